@@ -1,0 +1,352 @@
+Kalimba-SVB specification
+=========================
+
+Kalimba-SVB is the string-view column builder of an analytics offload chip.
+It converts string columns from offset-and-data arrays into 16-byte views and
+payload buffers, and gathers views back into contiguous data and offsets. The
+chip carries four builders, one per query pipeline, and this block is one of
+them. It runs at 1.06 GHz (943 ps) in ASAP7 and is built as four identical
+hardened slices (``svb_slice``, instances ``u_slice0`` to ``u_slice3``) and a
+top level (``svb_top``) that holds the shared logic and the host interfaces.
+
+What is seen at the pins is given in the interface note (Kalimba-SVB
+interface). This document describes how the block works inside, its
+memories, clocks, test, floorplan and power grid, and derives its main sizes
+and margins.
+
+Data flow
+---------
+
+Packing:
+
+#. The stream distributor registers each input beat at the pins, pairs the
+   lengths with the data bytes and numbers the strings of the column.
+#. Each cycle it cuts up to four strings, and up to 32 bytes, from the byte
+   stream and deals each to a slice over that slice's lane.
+#. The slice's view former builds short views at once. Its append packer
+   writes long strings' bytes into the open 1 KB buffer slot and gives the
+   view its buffer index and offset.
+#. Views wait in the slice's view FIFO and then enter the view reorder buffer
+   at the top, which sends them to ``vw_`` in column order.
+#. A full slot closes, drains from the banks through the top's output merger
+   onto ``pl_``, and the slice continues in a new slot under a spare index.
+
+Gathering:
+
+#. The distributor checks each long view's index against the buffer-index
+   allocator and the descriptor table, and sends it to the slice that holds
+   the buffer.
+#. The slice checks the slot's owner and fill, waits for bytes still being
+   written, reads the banks, rotates the bytes to lane 0 and queues them in its
+   gather FIFO.
+#. The output merger takes each view's bytes in batch order (short views
+   carry theirs), packs them into beats and emits one offset per view.
+
+Stream distributor
+------------------
+
+Input beats are registered at the pins and enter a three-beat buffer. The
+cutter works on a 32-byte chunk taken from the two oldest beats at the
+current byte pointer, so a string piece can cross a beat boundary without
+costing a cycle. The lengths enter a 32-entry length queue. The cutter keeps
+the next eight lengths in a head window, with each length also saturated to
+6 bits so that the piece ends can be found with three 6-bit additions.
+
+Each cycle the cutter takes pieces in string order: the rest of the current
+string first, then whole new strings, up to four pieces and up to the end of
+the chunk. A piece is the part of one string inside the chunk, and may have 0
+bytes (an empty string, or a rejected string whose bytes have run out). All
+four lanes carry the same chunk, and each lane's descriptor names its piece.
+
+Dealing. A piece that continues a string goes to the slice that has the
+string. Each new string goes to the free slice with the smallest load, where
+the load is the bytes a slice still has to write or drain, as the slice last
+reported it plus the bytes dealt to it since. Ties go to the lower slice
+number. A slice that has no staging credit is not free. If the next piece
+cannot be dealt, it and the pieces after it wait for the next cycle, so
+strings keep their order on every lane.
+
+Sequence numbers. Each string of the column gets the next sequence number
+``k``. The distributor holds a string back while ``k`` would overrun the
+reorder buffer, that is while ``k`` minus the rows already read times four
+reaches 512.
+
+Pacing. Under the rule of the interface note, the length queue never holds
+more than Q = 16 lengths of strings whose data has not fully arrived, plus
+the four of the beat in the input register, so ``in_tready`` never waits on
+the lengths' own data.
+
+Gather beats pass the same input register. Each view is classified: short,
+empty and rejected views go straight to the merger's order queue. For a long
+view the distributor subtracts ``INDEX_BASE``, checks that ``n`` is below the
+count the allocator has given out and not older than the last 256, and reads
+the descriptor table. The entry's tag (``n`` bits 17:8 and the column number)
+must match. It then sends the request to the slice named by the entry and a
+record of it to the merger's order queue. A view that fails goes to the
+merger as flagged. The distributor takes one gather view a cycle.
+
+Column start and end. A column start waits until the previous column has
+drained, every gather batch has ended and the configuration has been
+fetched. At the start the distributor latches ``ENABLE``, ``MAX_LENGTH`` and
+``INDEX_BASE``, resets the sequence count and pulses ``col_start`` to every
+slice and to the allocator. After the column's last piece it pulses
+``col_end``.
+
+Slice
+-----
+
+Each slice holds:
+
+- the length classifier and view former,
+- the append packer with ``STAGE_ENTRIES`` staging entries,
+- eight 1 KB slots in two 4 KB banks, with an owner, fill and gather count for
+  each slot,
+- the drain reader,
+- the gather path with its request queue and gather FIFO,
+- the view FIFO,
+- a March C- BIST controller for its six macros.
+
+View former. A piece with ``lane_start`` begins a string. A string of at most
+12 bytes collects its bytes (from one or two pieces) and its view leaves when
+the last arrives. A rejected string (over ``cfg_limit``) leaves its view at
+once and its bytes are discarded. A long string takes its buffer index and
+offset from the append cursor when its first piece is packed, collects its
+4-byte prefix, and its view leaves only when its last piece has entered the
+staging, so a view never reaches the host ahead of its payload.
+
+Append packer. Pieces enter a FIFO of ``STAGE_ENTRIES`` entries, each one
+chunk with its descriptor. The packer takes one entry a cycle. For a long
+string's first piece it performs the cursor update in one cycle: add the
+length to the cursor, compare with the slot end (1,024), and select either the
+current slot or a rollover. On a rollover the open slot closes, its partial
+word is written, a spare index and a free slot are taken, the cursor restarts
+at 0, and a refill request is sent. The packer rotates each piece's bytes to
+the cursor's position in a 48-byte word buffer and writes every complete
+16-byte word, up to two a cycle. Slot ``s`` occupies rows ``32*s`` to ``32*s+31`` of
+both banks, and its word ``w`` lies in bank ``w mod 2`` at row ``32*s + w div
+2``, so one string is written and read at 32 bytes a cycle. A
+partial word stays in the word buffer until it is completed or the slot
+closes. When a gather needs bytes of the partial word, the packer writes it
+zero padded and keeps it, and writes it again once it grows.
+
+Staging bubble. A rollover takes the packer one extra cycle, which the
+staging absorbs if it has a free entry. With two entries the input loses one
+cycle at a rollover.
+
+Spares. A slice holds two spare indices. Both arrive from the allocator at a
+column start. A rollover uses one and requests another. If none is left the
+packer waits. Every refill is granted within six cycles of the request
+(checked by an assertion in the slice).
+
+Slots. A slot is free, open or closed. Opening a slot sends a table write
+(open) with the index, slot and fill 0. Closing it sends a table write
+(close) with the fill and queues the slot for draining. A closed slot becomes
+free when its drain has been read out and its gather count is zero, and it
+keeps its owner and contents until it is reused. At a column start every
+owner is cleared.
+
+Drain reader. The oldest closed slot is read two words a cycle into a
+four-beat drain FIFO, whenever the banks are free of appends. Each beat
+added is reported to the top, which pulls the beats in order.
+
+Gather path. Requests wait in a four-entry queue. The head is checked: the
+slot's owner must equal ``n``, offset plus length must not exceed the slot's
+fill, and the offset must be below 1,024. A failed request gives one flagged
+beat with no bytes. Otherwise the slot's gather count rises, and if the slot
+is open, the path waits until the packer has written everything up to offset
+plus length (asking for the partial word when needed). It then reads the
+needed words two a cycle, registers them, rotates them so the first byte is at
+lane 0, and writes up to 32 bytes a beat into a four-beat gather FIFO. The
+last read lowers the gather count.
+
+Bank arbitration. Appends have priority. A drain or gather read that has
+waited four cycles takes the next cycle, and drain and gather reads alternate
+between themselves, so no read waits more than eight cycles.
+
+View FIFO. 64 entries of 128 bits in two 64x64 register files, with the
+sequence numbers in flip-flops beside them. Views leave toward the top under
+a credit of four.
+
+Top
+---
+
+Buffer-index allocator. At a column start it grants two indices to every
+slice (``n`` 0 to 7). Each cycle it grants all refill requests at once,
+numbering them in round-robin order from the slice after the last one served,
+and queues one table write per grant (granted, not open). It keeps the count
+of indices given out, which bounds gather look-ups.
+
+Descriptor table. 256 entries of 34 bits in one 256x34 macro, addressed by
+``n`` bits 7:0. An entry holds open, slice, slot, fill, the tag ``n`` bits
+17:8 and the column number modulo 128. Writes come from a 16-entry queue and
+have priority over look-ups.
+
+View reorder buffer. 128 rows of four views in eight 128x64 register files,
+a pair for each column. View ``k`` goes to row ``(k div 4) mod 128``, column
+``k mod 4``. Each column's write port takes one view a cycle from the four
+slices' landing queues in round-robin order. A valid bit for each entry
+records arrival. The reader sends one row a cycle when it is complete, or
+when it is the column's last row and holds all of the column's views.
+
+Output merger. Four sources compete for ``pl_`` beat by beat: payload, gathered
+data, gathered offsets and the buffer list. Payload is pulled from the slices
+buffer by buffer in closing order and packed back to back in a 64-byte
+accumulator, recording up to three starts a beat. Gathered bytes come from
+short views' own bytes and from the slices' gather FIFOs, one view a cycle in
+batch order, packed in a second accumulator. Offsets are summed as views
+pass and sent eight a beat.
+
+Ring node and configuration. The ring node runs on ``clk_ring``. The core
+fetches the configuration with a four-phase request and acknowledge: the
+core raises a request, the ring node sees it through a two-flop
+synchronizer, captures the configuration into a holding register and raises
+its acknowledge, and the core, seeing that through its own synchronizer,
+takes the held configuration and lowers the request. The status counters
+travel the other way in the same handshake, held stable by the core while the
+request is high. A ``ring_ready`` level from the ring node, low in ring
+reset, tells the core to start a fresh fetch after a ring reset ends.
+
+Slice boundary
+--------------
+
+Every slice port is driven and captured by a register on both sides, so a
+slice port path is register to register across at most about 100 um. Pulses
+last one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - Core reset, already synchronized, used as a synchronous reset
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 16, 16
+     - Scan
+   * - ``mbist_en``, ``mbist_start``
+     - in
+     - 1, 1
+     - BIST mode and start (core domain level)
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 1, 1
+     - BIST result for the slice's six macros
+   * - ``cfg_limit``
+     - in
+     - 11
+     - Longest accepted string, 12 to 1,024, stable during a column
+   * - ``cfg_index_base``
+     - in
+     - 32
+     - ``INDEX_BASE``, stable during a column
+   * - ``col_start``, ``col_end``
+     - in
+     - 1, 1
+     - Pulses. ``col_start`` comes before the column's first piece and
+       grants. ``col_end`` comes after its last piece.
+   * - ``col_done``
+     - out
+     - 1
+     - Pulse: every close and unused-spare message of the column has been sent
+   * - ``lane_valid``
+     - in
+     - 1
+     - A piece for this slice
+   * - ``lane_data``
+     - in
+     - 256
+     - The chunk, shared by all lanes
+   * - ``lane_first``, ``lane_count``
+     - in
+     - 5, 6
+     - The piece's first byte in the chunk and its byte count (0 to 32)
+   * - ``lane_start``, ``lane_end``
+     - in
+     - 1, 1
+     - The piece begins, or ends, a string
+   * - ``lane_length``
+     - in
+     - 16
+     - String length, with ``lane_start``
+   * - ``lane_seq``
+     - in
+     - 9
+     - Sequence number modulo 512, with ``lane_start``
+   * - ``lane_credit``
+     - out
+     - 1
+     - Pulse: one staging entry freed. The top starts with
+       ``STAGE_ENTRIES`` credits.
+   * - ``load_bytes``
+     - out
+     - 14
+     - Bytes still to write or drain
+   * - ``grant_valid``, ``grant_index``
+     - in
+     - 1, 18
+     - A spare index ``n``
+   * - ``refill_req``
+     - out
+     - 1
+     - Pulse: a spare was taken
+   * - ``tbl_valid``
+     - out
+     - 1
+     - A table message
+   * - ``tbl_op``
+     - out
+     - 2
+     - 0 open, 1 close, 2 unused spare at the column end
+   * - ``tbl_index``, ``tbl_slot``, ``tbl_fill``
+     - out
+     - 18, 3, 11
+     - Index ``n``, slot and fill
+   * - ``view_valid``, ``view_data``, ``view_seq``
+     - out
+     - 1, 128, 9
+     - A view and its sequence number
+   * - ``view_credit``
+     - in
+     - 1
+     - Pulse: one landing entry freed at the top. The slice starts with four.
+   * - ``gq_valid``
+     - in
+     - 1
+     - A gather request
+   * - ``gq_slot``, ``gq_index``, ``gq_offset``, ``gq_length``
+     - in
+     - 3, 18, 10, 11
+     - Slot, index ``n``, offset and length
+   * - ``gq_credit``
+     - out
+     - 1
+     - Pulse: one request entry freed. The top starts with four.
+   * - ``rt_pull``, ``rt_pull_kind``
+     - in
+     - 1, 1
+     - Pop one beat from the drain FIFO (0) or the gather FIFO (1)
+   * - ``rt_valid``, ``rt_kind``
+     - out
+     - 1, 1
+     - Returned beat, three cycles after its pull
+   * - ``rt_data``, ``rt_count``
+     - out
+     - 256, 6
+     - Bytes from byte 0 and their count
+   * - ``rt_last``, ``rt_flag``
+     - out
+     - 1, 1
+     - Last beat of the buffer or view, and a failed gather
+   * - ``rt_drain_avail``, ``rt_gather_avail``
+     - out
+     - 1, 1
+     - Pulses: one beat added to the drain FIFO or the gather FIFO

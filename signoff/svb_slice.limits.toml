@@ -1,0 +1,26 @@
+kind = "block"
+kit = "asap7"
+cells = 44000                  # twice the planned 22,000
+
+[limits]
+ir_drop_pct = 0.4              # 3% at 1.25 times power-virus power, less the top share
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+workload = "test=power_virus"
+macro_mw = { fakeram_256x64 = 3.0, fakeregfile_64x64 = 2.0 }
+
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func", "mbist"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]

@@ -1,0 +1,63 @@
+kind = "block"
+kit = "asap7"
+cells = 28000                  # twice the planned 14,000 of its own logic
+
+[limits]
+ir_drop_pct = 2.0              # 3% at 1.25 times power-virus power, less the slice share
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+workload = "test=power_virus"
+macro_mw = { fakeregfile_128x64 = 2.4, fakeram7_256x34 = 1.8 }
+
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func", "mbist"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["clk_ring"]
+modes = ["func", "mbist"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4f_ASAP7_75t_L"
+load_ff = 5.0
+
+[[goal]]
+figure = "bench_payload_bytes_per_cycle"
+min = 32.0
+
+[[goal]]
+figure = "bench_views_per_cycle"
+min = 4.0
