@@ -1,0 +1,110 @@
+// Core side of the configuration fetch, with the status counters it returns.
+module svb_config_fetch (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Handshake with the ring node
+  output logic        fetch_request,
+  input  logic        fetch_acknowledge,
+  input  logic        ring_ready,
+  input  logic        hold_enable,
+  input  logic [15:0] hold_max_length,
+  input  logic [31:0] hold_index_base,
+  output logic [31:0] status_word,
+  output logic [31:0] gather_status_word,
+  output logic [1:0]  mbist_status_word,
+
+  // Fetched configuration
+  output logic        config_valid,
+  output logic        config_enable,
+  output logic [15:0] config_max_length,
+  output logic [31:0] config_index_base,
+
+  // Events
+  input  logic        column_completed,
+  input  logic [2:0]  rejected_views,
+  input  logic        view_gathered,
+  input  logic        view_flagged,
+  input  logic        mbist_done,
+  input  logic        mbist_fail
+);
+
+  // SYNCHRONIZERS
+  logic acknowledge_seen;
+  logic ready_seen;
+
+  svb_sync2 u_acknowledge_sync (
+    .clk (clk),
+    .d   (fetch_acknowledge),
+    .q   (acknowledge_seen)
+  );
+
+  svb_sync2 u_ready_sync (
+    .clk (clk),
+    .d   (ring_ready),
+    .q   (ready_seen)
+  );
+
+  // STATUS COUNTERS
+  logic [15:0] columns_completed;
+  logic [15:0] strings_rejected;
+  logic [15:0] views_gathered;
+  logic [15:0] views_flagged;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      columns_completed <= '0;
+      strings_rejected <= '0;
+      views_gathered <= '0;
+      views_flagged <= '0;
+    end else begin
+      columns_completed <= columns_completed + 16'(column_completed);
+      strings_rejected <= strings_rejected + 16'(rejected_views);
+      views_gathered <= views_gathered + 16'(view_gathered);
+      views_flagged <= views_flagged + 16'(view_flagged);
+    end
+  end
+
+  // FOUR-PHASE FETCH
+  // The status words load while the request is low and hold while it is
+  // high, so the ring node samples them stable.
+  logic take;
+
+  assign take = fetch_request && acknowledge_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_request <= 1'b0;
+      config_valid <= 1'b0;
+      status_word <= '0;
+      gather_status_word <= '0;
+      mbist_status_word <= '0;
+    end else begin
+      if (!fetch_request && !acknowledge_seen) begin
+        fetch_request <= 1'b1;
+        status_word <= {strings_rejected, columns_completed};
+        gather_status_word <= {views_flagged, views_gathered};
+        mbist_status_word <= {mbist_fail, mbist_done};
+      end else if (take) begin
+        fetch_request <= 1'b0;
+      end
+      if (!ready_seen)
+        config_valid <= 1'b0;
+      else if (take)
+        config_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_enable <= 1'b0;
+      config_max_length <= 16'h0400;
+      config_index_base <= '0;
+    end else if (take) begin
+      config_enable <= hold_enable;
+      config_max_length <= hold_max_length;
+      config_index_base <= hold_index_base;
+    end
+  end
+
+endmodule

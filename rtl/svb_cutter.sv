@@ -1,0 +1,566 @@
+// Stream cutter that pairs string lengths with payload bytes and cuts pieces.
+module svb_cutter (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // Pack beats
+  input  logic              beat_push,
+  input  logic [255:0]      beat_data,
+  input  logic [5:0]        beat_bytes,
+  input  logic              beat_last,
+  input  logic [69:0]       beat_user,
+  output logic              pack_room,
+  output logic              pack_room_after,
+
+  // Column control
+  input  logic              start_allowed,
+  output logic              start_waiting,
+  output logic              start_fire,
+  output logic              column_start,
+  output logic              column_end,
+
+  // Dealer
+  input  logic              current_credit,
+  input  logic [2:0]        free_count,
+  output logic              current_active,
+  output logic [1:0]        current_slice,
+  input  logic [3:0][1:0]   free_order,
+  output logic [255:0]      chunk,
+  output logic [3:0]        piece_valid,
+  output logic [3:0][1:0]   piece_slice,
+  output logic [3:0][4:0]   piece_first,
+  output logic [3:0][5:0]   piece_count,
+  output logic [3:0]        piece_start,
+  output logic [3:0]        piece_end,
+  output logic [3:0][15:0]  piece_length,
+  output logic [3:0][8:0]   piece_seq,
+
+  // Reorder buffer room
+  input  logic              row_read,
+  output logic [19:0]       strings_dealt,
+
+  // Gather fence
+  output logic [15:0]       bytes_received,
+  output logic [15:0]       bytes_dealt
+);
+
+  // BYTE BUFFER
+  // Three 32-byte words in a ring, addressed by word and byte.
+  logic [2:0][31:0][7:0] buffer_word;
+  logic [1:0]            write_word;
+  logic [4:0]            write_byte;
+  logic [1:0]            read_word;
+  logic [4:0]            read_byte;
+  logic [6:0]            byte_count;
+  logic [6:0]            pushed_bytes;
+  logic                  start_pending;
+  logic                  column_active;
+
+  function automatic logic [1:0] next_word(input logic [1:0] word);
+    next_word = (word == 2'd2) ? 2'd0 : word + 2'd1;
+  endfunction
+
+  // Buffer write
+  // The beat is rotated up to the write byte and lands in one word, or
+  // across the end of one word and the start of the next.
+  logic [31:0][7:0] write_rotated;
+  logic [1:0]       write_word_next;
+  logic [5:0]       write_sum;
+  logic [63:0]      write_span;
+
+  assign write_word_next = next_word(write_word);
+
+  svb_byte_rotator u_write_rotator (
+    .data    (beat_data),
+    .amount  (write_byte),
+    .rotated (write_rotated)
+  );
+
+  assign write_sum = {1'b0, write_byte} + beat_bytes;
+  assign write_span = ((64'd1 << write_sum) - 64'd1) & ~((64'd1 << write_byte) - 64'd1);
+
+  for (genvar word = 0; word < 3; word++) begin : g_word
+    for (genvar lane = 0; lane < 32; lane++) begin : g_lane
+      logic low_write;
+      logic high_write;
+
+      assign low_write = (write_word == 2'(word)) && write_span[lane];
+      assign high_write = (write_word_next == 2'(word)) && write_span[32 + lane];
+
+      always_ff @(posedge clk) begin
+        if (beat_push && (low_write || high_write))
+          buffer_word[word][lane] <= write_rotated[lane];
+      end
+    end
+  end
+
+  // Chunk read
+  logic [63:0][7:0] read_pair;
+  logic [5:0]   available;
+
+  assign read_pair = {buffer_word[next_word(read_word)], buffer_word[read_word]};
+
+  // Shift down by the read byte, one power of two a stage
+  always_comb begin
+    logic [63:0][7:0] stage;
+    stage = read_pair;
+    for (int level = 4; level >= 0; level--) begin
+      if (read_byte[level]) begin
+        for (int lane = 0; lane < 64; lane++)
+          stage[lane] = (lane + (1 << level) < 64) ? stage[lane + (1 << level)] : 8'd0;
+      end
+    end
+    chunk = stage[31:0];
+  end
+
+  assign available = (byte_count >= 7'd32) ? 6'd32 : byte_count[5:0];
+
+  function automatic logic [5:0] saturate(input logic [15:0] length);
+    saturate = (length > 16'd63) ? 6'd63 : length[5:0];
+  endfunction
+
+  // LENGTH QUEUE
+  // 32 lengths in four banks of eight, so four consecutive entries sit in
+  // four different banks for both the write and the read.
+  logic [4:0]            queue_write;
+  logic [4:0]            queue_read;
+  logic [5:0]            queue_count;
+  logic [3:0][15:0]      beat_length;
+  logic [3:0]            beat_length_valid;
+  logic [3:0][15:0]      packed_length;
+  logic [2:0]            packed_count;
+
+  always_comb begin
+    for (int field = 0; field < 4; field++) begin
+      beat_length_valid[field] = beat_user[2 + 17 * field];
+      beat_length[field] = beat_user[3 + 17 * field +: 16];
+    end
+  end
+
+  // Compaction of the valid length fields
+  always_comb begin
+    packed_length = '0;
+    packed_count = '0;
+    for (int field = 0; field < 4; field++) begin
+      if (beat_length_valid[field]) begin
+        packed_length[packed_count[1:0]] = beat_length[field];
+        packed_count = packed_count + 3'd1;
+      end
+    end
+  end
+
+  logic [3:0][15:0] bank_read;
+  logic [3:0][15:0] refill_length;
+  logic [3:0]       bank_long;
+  logic [3:0]       refill_long;
+  logic [2:0]       refill_count;
+
+  // Each bank keeps its own read row, so the head read needs no adder.
+  // Each length is kept with a flag for lengths over 63.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic [7:0][16:0] entries;
+    logic [1:0]       write_slot;
+    logic [2:0]       write_row;
+    logic [1:0]       read_slot;
+    logic [2:0]       read_row;
+    logic             bank_enable;
+    logic             bank_clock;
+
+    assign write_slot = 2'(bank) - queue_write[1:0];
+    assign write_row = 3'((queue_write + 5'(write_slot)) >> 2);
+    assign read_slot = 2'(bank) - queue_read[1:0];
+    assign bank_enable = beat_push && (3'(write_slot) < packed_count);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        read_row <= '0;
+      else if (3'(read_slot) < refill_count)
+        read_row <= read_row + 3'd1;
+    end
+
+    svb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bank_enable),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clock)
+    );
+
+    always_ff @(posedge bank_clock) begin
+      entries[write_row] <= {packed_length[write_slot] > 16'd63, packed_length[write_slot]};
+    end
+
+    assign {bank_long[bank], bank_read[bank]} = entries[read_row];
+  end
+
+  // Head read for the window refill
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      refill_length[slot] = bank_read[2'(slot) + queue_read[1:0]];
+      refill_long[slot] = bank_long[2'(slot) + queue_read[1:0]];
+    end
+  end
+
+  // HEAD WINDOW
+  logic [7:0][15:0] window_length;
+  logic [7:0][5:0]  window_short;
+  logic [3:0]       window_count;
+
+  assign refill_count = (window_count > 4'd4) ? 3'd0 : ((queue_count > 6'd4) ? 3'd4 : queue_count[2:0]);
+
+  // Window with the refill appended, before the strings taken are removed
+  logic [11:0][15:0] extended_length;
+  logic [11:0][5:0]  extended_short;
+
+  always_comb begin
+    for (int position = 0; position < 12; position++) begin
+      logic [1:0] refill_slot;
+      refill_slot = 2'(4'(position) - window_count);
+      if (4'(position) < window_count && position < 8) begin
+        extended_length[position] = window_length[position[2:0]];
+        extended_short[position] = window_short[position[2:0]];
+      end else begin
+        extended_length[position] = refill_length[refill_slot];
+        extended_short[position] = refill_long[refill_slot] ? 6'd63 : refill_length[refill_slot][5:0];
+      end
+    end
+  end
+
+  // CURRENT STRING
+  logic        current_remaining_valid;
+  logic [15:0] current_remaining;
+  logic [5:0]  current_short;
+  logic [8:0]  sequence_next;
+  logic [9:0]  view_room;
+
+  assign current_active = current_remaining_valid;
+
+  // STRING LIST
+  // Entry 0 is the rest of the current string when there is one.
+  logic [3:0]       list_valid;
+  logic [3:0]       list_new;
+  logic [3:0][15:0] list_length;
+  logic [3:0][1:0]  list_new_index;
+
+  always_comb begin
+    for (int entry = 0; entry < 4; entry++) begin
+      if (current_remaining_valid) begin
+        if (entry == 0) begin
+          list_valid[entry] = 1'b1;
+          list_new[entry] = 1'b0;
+          list_length[entry] = current_remaining;
+          list_new_index[entry] = 2'd0;
+        end else begin
+          list_valid[entry] = 4'(entry - 1) < window_count;
+          list_new[entry] = 1'b1;
+          list_length[entry] = window_length[entry - 1];
+          list_new_index[entry] = 2'(entry - 1);
+        end
+      end else begin
+        list_valid[entry] = 4'(entry) < window_count;
+        list_new[entry] = 1'b1;
+        list_length[entry] = window_length[entry];
+        list_new_index[entry] = 2'(entry);
+      end
+    end
+  end
+
+  // PIECE ENDS
+  // Saturated lengths keep the end positions in eight bits. Each end is
+  // one sum of up to four terms, both with and without the rest of the
+  // current string, so no end waits for the one before it.
+  logic [3:0][7:0] piece_stop;
+  logic [3:0][7:0] piece_begin;
+  logic [3:0][5:0] piece_bytes;
+  logic [3:0]      piece_fits;
+  logic [3:0]      piece_closes;
+  logic [3:0]      take;
+
+  logic [3:0][7:0] stop_fresh;
+  logic [3:0][7:0] stop_continued;
+
+  assign stop_fresh[0] = 8'(window_short[0]);
+  assign stop_fresh[1] = 8'(window_short[0]) + 8'(window_short[1]);
+  assign stop_fresh[2] = 8'(window_short[0]) + 8'(window_short[1]) + 8'(window_short[2]);
+  assign stop_fresh[3] = 8'(window_short[0]) + 8'(window_short[1]) + 8'(window_short[2]) + 8'(window_short[3]);
+  assign stop_continued[0] = 8'(current_short);
+  assign stop_continued[1] = 8'(current_short) + 8'(window_short[0]);
+  assign stop_continued[2] = 8'(current_short) + 8'(window_short[0]) + 8'(window_short[1]);
+  assign stop_continued[3] = 8'(current_short) + 8'(window_short[0]) + 8'(window_short[1]) + 8'(window_short[2]);
+
+  always_comb begin
+    piece_stop = current_remaining_valid ? stop_continued : stop_fresh;
+    piece_begin[0] = 8'd0;
+    for (int entry = 1; entry < 4; entry++)
+      piece_begin[entry] = piece_stop[entry - 1];
+  end
+
+  // The compares against the available bytes are made for both lists and
+  // selected afterwards.
+  logic [3:0] closes_fresh;
+  logic [3:0] closes_continued;
+  logic [3:0] fits_fresh;
+  logic [3:0] fits_continued;
+
+  always_comb begin
+    for (int entry = 0; entry < 4; entry++) begin
+      logic [7:0] limit;
+      limit = (piece_stop[entry] < 8'(available)) ? piece_stop[entry] : 8'(available);
+      piece_bytes[entry] = 6'(limit - piece_begin[entry]);
+      closes_fresh[entry] = stop_fresh[entry] <= 8'(available);
+      closes_continued[entry] = stop_continued[entry] <= 8'(available);
+    end
+    fits_fresh[0] = (window_length[0] == 16'd0) || (available != 6'd0);
+    fits_continued[0] = available != 6'd0;
+    for (int entry = 1; entry < 4; entry++) begin
+      if (window_length[entry] == 16'd0)
+        fits_fresh[entry] = stop_fresh[entry - 1] <= 8'(available);
+      else
+        fits_fresh[entry] = stop_fresh[entry - 1] < 8'(available);
+      if (window_length[entry - 1] == 16'd0)
+        fits_continued[entry] = stop_continued[entry - 1] <= 8'(available);
+      else
+        fits_continued[entry] = stop_continued[entry - 1] < 8'(available);
+    end
+    piece_closes = current_remaining_valid ? closes_continued : closes_fresh;
+    piece_fits = current_remaining_valid ? fits_continued : fits_fresh;
+  end
+
+  // TAKE DECISION
+  // A piece that cannot be dealt holds back every piece after it.
+  always_comb begin
+    logic enabled;
+    enabled = column_active;
+    for (int entry = 0; entry < 4; entry++) begin
+      logic dealt;
+      if (list_new[entry])
+        dealt = (3'(list_new_index[entry]) < free_count) && (10'(list_new_index[entry]) < view_room);
+      else
+        dealt = current_credit;
+      take[entry] = enabled && list_valid[entry] && piece_fits[entry] && dealt;
+      enabled = take[entry];
+    end
+  end
+
+  logic [2:0]  new_taken;
+  logic        last_closes;
+  logic [15:0] last_remaining;
+  logic [5:0]  last_short;
+  logic [1:0]  last_slice;
+  logic [3:0][15:0] remaining_after;
+  logic [3:0][5:0]  short_after;
+
+  // What is left of each string whose piece runs to the end of the chunk,
+  // ahead of the take decision. The upper bits are chosen by the borrow of
+  // the low six, so only a six-bit subtraction follows the piece ends.
+  always_comb begin
+    for (int entry = 0; entry < 4; entry++) begin
+      logic [5:0]  chunk_bytes;
+      logic [6:0]  low_difference;
+      logic [9:0]  high_part;
+      logic [9:0]  high_less_one;
+      chunk_bytes = 6'(8'(available) - piece_begin[entry]);
+      low_difference = {1'b0, list_length[entry][5:0]} - {1'b0, chunk_bytes};
+      high_part = list_length[entry][15:6];
+      high_less_one = high_part - 10'd1;
+      if (low_difference[6]) begin
+        remaining_after[entry] = {high_less_one, low_difference[5:0]};
+        short_after[entry] = (high_part > 10'd1) ? 6'd63 : low_difference[5:0];
+      end else begin
+        remaining_after[entry] = {high_part, low_difference[5:0]};
+        short_after[entry] = (high_part != 10'd0) ? 6'd63 : low_difference[5:0];
+      end
+    end
+  end
+
+  always_comb begin
+    new_taken = '0;
+    last_closes = 1'b1;
+    last_remaining = '0;
+    last_short = '0;
+    last_slice = current_slice;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (take[entry]) begin
+        new_taken = new_taken + 3'(list_new[entry]);
+        last_closes = piece_closes[entry];
+        last_remaining = remaining_after[entry];
+        last_short = short_after[entry];
+        last_slice = piece_slice[entry];
+      end
+    end
+  end
+
+  // The byte count and read pointer are formed for each number of pieces
+  // in parallel with the take decision, which then only selects one.
+  logic [4:0][5:0] consumed_by_count;
+  logic [4:0][6:0] count_by_count;
+  logic [4:0][5:0] read_by_count;
+  logic [2:0]      pieces_taken;
+
+  always_comb begin
+    for (int count = 0; count < 5; count++) begin
+      if (count == 0)
+        consumed_by_count[count] = 6'd0;
+      else if (piece_stop[count - 1] < 8'(available))
+        consumed_by_count[count] = 6'(piece_stop[count - 1]);
+      else
+        consumed_by_count[count] = available;
+      count_by_count[count] = byte_count + pushed_bytes - 7'(consumed_by_count[count]);
+      read_by_count[count] = {1'b0, read_byte} + consumed_by_count[count];
+    end
+    pieces_taken = 3'(take[0]) + 3'(take[1]) + 3'(take[2]) + 3'(take[3]);
+  end
+
+
+  // PIECES
+  always_comb begin
+    for (int entry = 0; entry < 4; entry++) begin
+      piece_valid[entry] = take[entry];
+      piece_slice[entry] = list_new[entry] ? free_order[list_new_index[entry]] : current_slice;
+      piece_first[entry] = piece_begin[entry][4:0];
+      piece_count[entry] = piece_bytes[entry];
+      piece_start[entry] = list_new[entry];
+      piece_end[entry] = piece_closes[entry];
+      piece_length[entry] = list_length[entry];
+      piece_seq[entry] = sequence_next + 9'(list_new_index[entry]);
+    end
+  end
+
+  // POINTERS AND COUNTS
+  logic [5:0] read_sum;
+  logic [2:0] pushed_lengths;
+  logic       column_done;
+  logic       last_pending;
+
+  assign read_sum = read_by_count[pieces_taken];
+  assign pushed_bytes = beat_push ? 7'(beat_bytes) : 7'd0;
+  assign pushed_lengths = beat_push ? packed_count : 3'd0;
+
+  // The room checks use counts before this cycle's cut, which keeps the
+  // cut logic off the path to the ready register.
+  assign pack_room = (byte_count <= 7'd64) && (queue_count <= 6'd28);
+  assign pack_room_after = beat_push ? ((byte_count <= 7'd32) && (queue_count <= 6'd24))
+                                     : pack_room;
+
+  assign column_done = column_active && last_pending && (byte_count == 7'd0) && (queue_count == 6'd0)
+                       && (window_count == 4'd0) && !current_remaining_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_word <= '0;
+      write_byte <= '0;
+      read_word <= '0;
+      read_byte <= '0;
+      byte_count <= '0;
+      bytes_received <= '0;
+      bytes_dealt <= '0;
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+      window_count <= '0;
+    end else begin
+      if (beat_push) begin
+        write_byte <= write_sum[4:0];
+        if (write_sum[5])
+          write_word <= write_word_next;
+      end
+      read_byte <= read_sum[4:0];
+      if (read_sum[5])
+        read_word <= next_word(read_word);
+      byte_count <= count_by_count[pieces_taken];
+      bytes_received <= bytes_received + 16'(pushed_bytes);
+      bytes_dealt <= bytes_dealt + 16'(consumed_by_count[pieces_taken]);
+      queue_write <= queue_write + 5'(pushed_lengths);
+      queue_read <= queue_read + 5'(refill_count);
+      queue_count <= queue_count + 6'(pushed_lengths) - 6'(refill_count);
+      window_count <= count_after[new_taken];
+    end
+  end
+
+  // Window shift by the strings taken
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < 8; position++) begin
+      window_length[position] <= extended_length[4'(position) + 4'(new_taken)];
+      window_short[position] <= extended_short[4'(position) + 4'(new_taken)];
+    end
+  end
+
+  // CURRENT STRING STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_remaining_valid <= 1'b0;
+      current_remaining <= '0;
+      current_short <= '0;
+      current_slice <= '0;
+    end else if (take[0]) begin
+      current_remaining_valid <= !last_closes;
+      current_remaining <= last_remaining;
+      current_short <= last_short;
+      current_slice <= last_slice;
+    end
+  end
+
+  // SEQUENCE NUMBERS
+  // The reorder buffer holds 512 views, and each row read frees four.
+  // Every count is formed for each number of new strings, ahead of the
+  // take decision.
+  logic [4:0][3:0]  count_after;
+  logic [4:0][8:0]  sequence_after;
+  logic [4:0][9:0]  room_after;
+  logic [4:0][19:0] dealt_after;
+
+  always_comb begin
+    for (int taken = 0; taken < 5; taken++) begin
+      count_after[taken] = window_count + 4'(refill_count) - 4'(taken);
+      sequence_after[taken] = sequence_next + 9'(taken);
+      room_after[taken] = view_room - 10'(taken) + (row_read ? 10'd4 : 10'd0);
+      dealt_after[taken] = strings_dealt + 20'(taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sequence_next <= '0;
+      view_room <= 10'd512;
+      strings_dealt <= '0;
+    end else if (column_start) begin
+      sequence_next <= '0;
+      view_room <= 10'd512;
+      strings_dealt <= '0;
+    end else begin
+      sequence_next <= sequence_after[new_taken];
+      view_room <= room_after[new_taken];
+      strings_dealt <= dealt_after[new_taken];
+    end
+  end
+
+  // COLUMN CONTROL
+  assign start_fire = start_pending && !column_active && start_allowed && !column_start;
+  assign start_waiting = start_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+      last_pending <= 1'b0;
+      column_active <= 1'b0;
+      column_start <= 1'b0;
+      column_end <= 1'b0;
+    end else begin
+      column_start <= start_fire;
+      column_end <= column_done;
+      if (beat_push && !beat_user[0] && beat_user[1])
+        start_pending <= 1'b1;
+      else if (column_start)
+        start_pending <= 1'b0;
+      if (beat_push && !beat_user[0] && beat_last)
+        last_pending <= 1'b1;
+      else if (column_done)
+        last_pending <= 1'b0;
+      if (column_start)
+        column_active <= 1'b1;
+      else if (column_done)
+        column_active <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,213 @@
+// Dealer that ranks the slices by load and drives the four lanes.
+module svb_dealer #(
+  parameter int STAGE_ENTRIES = 4
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // Slice reports
+  input  logic [3:0][13:0]  slice_load_bytes,
+  input  logic [3:0]        slice_lane_credit,
+
+  // Cutter
+  input  logic              current_active,
+  input  logic [1:0]        current_slice,
+  output logic              current_credit,
+  output logic [2:0]        free_count,
+  output logic [3:0][1:0]   free_order,
+  input  logic [255:0]      chunk,
+  input  logic [3:0]        piece_valid,
+  input  logic [3:0][1:0]   piece_slice,
+  input  logic [3:0][4:0]   piece_first,
+  input  logic [3:0][5:0]   piece_count,
+  input  logic [3:0]        piece_start,
+  input  logic [3:0]        piece_end,
+  input  logic [3:0][15:0]  piece_length,
+  input  logic [3:0][8:0]   piece_seq,
+
+  // Lanes
+  output logic [255:0]      lane_data,
+  output logic [3:0]        lane_valid,
+  output logic [3:0][4:0]   lane_first,
+  output logic [3:0][5:0]   lane_count,
+  output logic [3:0]        lane_start,
+  output logic [3:0]        lane_end,
+  output logic [3:0][15:0]  lane_length,
+  output logic [3:0][8:0]   lane_seq,
+
+  // Gather fence
+  output logic [3:0][7:0]   pieces_dealt,
+  output logic [3:0][7:0]   pieces_done
+);
+
+  localparam int CREDIT_WIDTH = $clog2(STAGE_ENTRIES + 1);
+
+  // SLICE REPORTS
+  logic [3:0][13:0]           load_reported;
+  logic [3:0][CREDIT_WIDTH-1:0] credit;
+  logic [3:0][15:0]           load_estimate;
+  logic [3:0][5:0]            dealt_now;
+  logic [3:0][5:0]            dealt_before;
+  logic [3:0][5:0]            dealt_earlier;
+
+  always_ff @(posedge clk) begin
+    load_reported <= slice_load_bytes;
+  end
+
+  // FREE SLICES
+  // A slice is free when it has a staging credit and does not take the
+  // rest of the current string this cycle.
+  logic [3:0]      candidate;
+  logic [3:0][1:0] rank;
+  logic [3:0][1:0] by_load;
+
+  assign current_credit = credit[current_slice] != '0;
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++)
+      candidate[slice] = (credit[slice] != '0) && !(current_active && current_slice == 2'(slice));
+  end
+
+  // Ranking by load, ties to the lower slice number. The ranking is
+  // registered, so it lags the estimate by a cycle, and the free slices
+  // are then taken from it in order.
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      rank[slice] = '0;
+      for (int other = 0; other < 4; other++) begin
+        if (other != slice) begin
+          if (load_estimate[other] < load_estimate[slice]
+              || (load_estimate[other] == load_estimate[slice] && other < slice))
+            rank[slice] = rank[slice] + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 4; slice++)
+      by_load[rank[slice]] <= 2'(slice);
+  end
+
+  always_comb begin
+    free_order = '0;
+    free_count = '0;
+    for (int position = 0; position < 4; position++) begin
+      if (candidate[by_load[position]]) begin
+        free_order[free_count[1:0]] = by_load[position];
+        free_count = free_count + 3'd1;
+      end
+    end
+  end
+
+  // LANE SELECTION
+  logic [3:0][3:0] select;
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int piece = 0; piece < 4; piece++)
+        select[slice][piece] = piece_valid[piece] && piece_slice[piece] == 2'(slice);
+    end
+  end
+
+  logic       chunk_enable;
+  logic       chunk_clock;
+
+  assign chunk_enable = piece_valid[0];
+
+  svb_clock_gate u_chunk_gate (
+    .clk         (clk),
+    .enable      (chunk_enable),
+    .test_enable (scan_en),
+    .gated_clk   (chunk_clock)
+  );
+
+  always_ff @(posedge chunk_clock) begin
+    lane_data <= chunk;
+  end
+
+  // LANE REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= '0;
+    end else begin
+      for (int slice = 0; slice < 4; slice++)
+        lane_valid[slice] <= select[slice] != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 4; slice++) begin
+      logic [4:0]  first;
+      logic [5:0]  count;
+      logic        start;
+      logic        stop;
+      logic [15:0] length;
+      logic [8:0]  sequence_number;
+      first = '0;
+      count = '0;
+      start = 1'b0;
+      stop = 1'b0;
+      length = '0;
+      sequence_number = '0;
+      for (int piece = 0; piece < 4; piece++) begin
+        if (select[slice][piece]) begin
+          first = first | piece_first[piece];
+          count = count | piece_count[piece];
+          start = start | piece_start[piece];
+          stop = stop | piece_end[piece];
+          length = length | piece_length[piece];
+          sequence_number = sequence_number | piece_seq[piece];
+        end
+      end
+      lane_first[slice] <= first;
+      lane_count[slice] <= count;
+      lane_start[slice] <= start;
+      lane_end[slice] <= stop;
+      lane_length[slice] <= length;
+      lane_seq[slice] <= sequence_number;
+      dealt_now[slice] <= count;
+    end
+  end
+
+  // PIECE COUNTS
+  // A gather waits until the pieces dealt ahead of it have left staging.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pieces_dealt <= '0;
+      pieces_done <= '0;
+    end else begin
+      for (int slice = 0; slice < 4; slice++) begin
+        pieces_dealt[slice] <= pieces_dealt[slice] + 8'(lane_valid[slice]);
+        pieces_done[slice] <= pieces_done[slice] + 8'(slice_lane_credit[slice]);
+      end
+    end
+  end
+
+  // CREDITS AND LOAD
+  // The credit counters take the slice's lane_credit straight from the
+  // port, which keeps the credit loop at four cycles, the most that four
+  // staging entries can cover at one piece a cycle.
+  // The estimate adds the bytes dealt in the last three cycles to the load
+  // last reported, which covers the report's own delay.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        credit[slice] <= CREDIT_WIDTH'(STAGE_ENTRIES);
+        load_estimate[slice] <= '0;
+        dealt_before[slice] <= '0;
+        dealt_earlier[slice] <= '0;
+      end
+    end else begin
+      for (int slice = 0; slice < 4; slice++) begin
+        credit[slice] <= credit[slice] - CREDIT_WIDTH'(select[slice] != '0) + CREDIT_WIDTH'(slice_lane_credit[slice]);
+        dealt_before[slice] <= lane_valid[slice] ? dealt_now[slice] : 6'd0;
+        dealt_earlier[slice] <= dealt_before[slice];
+        load_estimate[slice] <= 16'(load_reported[slice]) + 16'(lane_valid[slice] ? dealt_now[slice] : 6'd0)
+                                + 16'(dealt_before[slice]) + 16'(dealt_earlier[slice]);
+      end
+    end
+  end
+
+endmodule
