@@ -1,0 +1,38 @@
+set stage [lindex $argv 0]
+set faults 0
+
+# LOG
+set log [open $stage.log]
+while {[gets $log line] >= 0} {
+  if {[regexp {\[WARNING (STA-03(49|51|61|63|66)|STA-047[0-9])\]} $line]} {
+    puts "unmatched constraint: $line"
+    incr faults
+  } elseif {[regexp {\[WARNING PSM-[0-9]+\].*nconnected} $line]} {
+    puts "unconnected supply: $line"
+    incr faults
+  } elseif {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $line -> overflow] && $overflow > 0} {
+    puts "global route overflow: $line"
+    incr faults
+  } elseif {[regexp {\[ERROR } $line]} {
+    puts "error: $line"
+    incr faults
+  }
+}
+close $log
+
+# CONSTRAINT REPORTS
+foreach report [lrange $argv 1 end] {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  foreach {match count kind} [regexp -all -inline {There (?:are|is) (\d+) ([a-z ]+?)\.} $text] {
+    puts "constraint gap: $count $kind"
+    incr faults
+  }
+}
+
+if {$faults > 0} {
+  puts "[file tail $stage]: $faults faults"
+  exit 1
+}
+puts "[file tail $stage]: log clean"

@@ -1,0 +1,36 @@
+# SYNTHESIS
+# Settings reach the script through the environment.
+SYNTH_TOOL := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L
+run_synth = $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1).log 2>&1 && grep -E 'FLOW-040' $(1).log \
+  || { tail -20 $(1).log; false; }
+
+# PLACE AND ROUTE
+PNR_TOOL := laypnr
+run_pnr = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(1).log $(2) > /dev/null 2>&1 \
+  || { grep -E 'ERROR|Error' $(1).log | tail -20; false; }
+check_pnr_log = tclsh tools/hooks/check_log.tcl $(1) $(2)
+
+# EQUIVALENCE
+run_equivalence = STAGE=4_gplace tools/hooks/equivalence.sh $(1) $(2) '$(3)' '$(4)'
+
+# PICTURES
+# The router draws no pictures, so the open tool renders the DEF.
+IMAGE_TOOL := openroad
+run_image = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -exit -no_splash -threads $(THREADS) -log $(1).log $(2) > /dev/null 2>&1 \
+  || { tail -20 $(1).log; exit 1; }
+
+# VERSIONS
+tool_versions:
+	@$(SYNTH_TOOL) --version
+	@$(PNR_TOOL) --version
+	@eqcheck --version
+	@poppy --version
+	@$(IMAGE_TOOL) -version
+
+# PRESENCE
+# CI stops here, before any stage, when a tool is missing.
+tool_check:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) eqcheck poppy $(IMAGE_TOOL) signoff verilator; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
