@@ -1,0 +1,43 @@
+source $::env(FLOW_DIR)/load.tcl
+load_stage 4_gplace
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max > $build/5_place_timing.rpt
+report_tns >> $build/5_place_timing.rpt
+report_worst_slack -min >> $build/5_place_timing.rpt
+report_worst_paths $build/5_place_paths.rpt 30
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -format full_clock_expanded >> $build/5_place_timing.rpt
+report_design_area > $build/5_place_area.rpt
+report_cell_usage >> $build/5_place_area.rpt
+
+# INSTANCE COUNT
+# Placed instances count standard cells and macros, without taps, fill and
+# decap. The SLVT share is taken over the same instances.
+set placed 0
+set fast_vt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    continue
+  }
+  incr placed
+  if {[string match *_SL $master]} {
+    incr fast_vt
+  }
+}
+set channel [open $build/5_place_area.rpt a]
+puts $channel [format "placed instances %d, SLVT %d (%.1f%%)" $placed $fast_vt [expr {100.0 * $fast_vt / $placed}]]
+close $channel
+
+save_stage 5_place

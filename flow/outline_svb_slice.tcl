@@ -1,0 +1,37 @@
+# STANDARD CELL AREA
+# Flops are counted at the size of their scan twins, which replace them
+# right after the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  # Every macro sits on the north or south core edge, so its halo
+  # covers three sides.
+  if {[$master isBlock]} {
+    set width [expr {double([$master getWidth]) / $dbu + $macro_halo}]
+    set height [expr {double([$master getHeight]) / $dbu + 2 * $macro_halo}]
+    set macro_area [expr {$macro_area + $width * $height}]
+    continue
+  }
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set twin_master [[ord::get_db] findMaster $twin]
+    set area [expr {double([$twin_master getWidth]) * [$twin_master getHeight] / $dbu / $dbu}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# CORE
+# Taps take about one percent of the rows at a 25 um pitch.
+set tap_share 0.01
+set core_area [expr {$cell_area * (1.0 + $tap_share) / $core_utilization + $macro_area}]
+set core_width [expr {sqrt($core_area / $core_aspect)}]
+# The bank rows and the port strip set the least width.
+set row_length [expr {$port_strip + 2 * 42.0 + $bank_gap + 28.0 + $macro_halo}]
+set core_width [expr {max($core_width, $row_length)}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "OUTLINE cell area %.1f um2, macros with halos %.1f um2" $cell_area $macro_area]

@@ -1,0 +1,46 @@
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M8 and M9 carry power only. The M9 straps run under the bumps, one rail
+# every bump pitch and VDD and VSS alternating at half of it, and are the
+# block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
+  -pitch $strap_m5_pitch -offset [expr {$strap_m5_pitch / 2}]
+add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_m6_spacing \
+  -pitch $strap_m6_pitch -offset [expr {$strap_m6_pitch / 2}]
+add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing \
+  -pitch $strap_m7_pitch -offset [expr {$strap_m7_pitch / 2}]
+set mesh_spacing [expr {$bump_pitch / 2 - $mesh_width}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
+  -pitch $bump_pitch -offset [expr {$bump_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
+  -pitch $bump_pitch -offset [expr {$bump_pitch / 4}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Via arrays between these layers get a wider cut pitch, because the
+# default one breaks the via spacing rules of the kit.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SLICES
+# The top's M7 straps land on the slices' M6 supply pins.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells svb_slice
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# MEMORIES
+# The register files and the table stand upright, so their M4 supply bars
+# run across the M5 straps.
+define_pdn_grid -name memories -voltage_domains CORE -macro -default \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,42 @@
+# FLOORPLAN
+set core_utilization 0.53       ;# standard cells and taps over free core area
+set core_aspect 0.615           ;# height over width, 80 over 130
+set core_margin 0.54            ;# die edge to core, two rows
+set macro_halo 2.0
+set row_halo 2.0
+set port_strip 16.0             ;# logic between the banks and the port edge
+set bank_gap 2.0                ;# between the register files and the banks
+set pin_edge right
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5}
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# SCAN
+set scan_chains 16
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_first_chain 0
+
+# POWER GRID
+set grid_pin_layer M6
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_spacing 0.072
+set strap_m5_pitch 5.4
+set strap_m6_width 0.288
+set strap_m6_spacing 0.096
+set strap_m6_pitch 5.4
+
+# PLACEMENT
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.62
+set place_options {}
+set setup_margin 0.0
+
+# ROUTING
+set route_top_layer M6
+set route_top_supply_layer M6
+set route_adjustment 0.25
+set route_adjusted_layers {M2 M3}

@@ -1,0 +1,51 @@
+# FLOORPLAN
+set core_aspect 1.4             ;# width over height, long edge south
+set core_margin 1.08            ;# die edge to core, four rows
+set spine_width 50.0
+set slice_channel 10.0          ;# between the two slices of a side
+set band_least 50.0             ;# south band, at least
+set macro_halo 2.0
+set row_halo 4.0                ;# rows stop at the widest halo
+set slice_halo 4.0              ;# room for the hub cells to reach the slice pins
+set rob_channel 8.0             ;# pin channel between reorder buffer macros
+set rob_top_gap 6.0             ;# reorder buffer to the slices above it
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+set host_pin_layer M5
+set north_pin_reach 60.0        ;# north pins within this of the spine centre
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# SCAN
+# Slice chains use scan_in[63:0], the top's own chains the next eight.
+set scan_chains 8
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_first_chain 64
+
+# POWER GRID
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_spacing 0.072
+set strap_m5_pitch 10.8
+set strap_m6_width 0.288
+set strap_m6_spacing 0.096
+set strap_m6_pitch 10.8
+set strap_m7_width 0.544
+set strap_m7_spacing 0.128
+set strap_m7_pitch 10.8
+set mesh_width 1.6
+set bump_pitch 50.0             ;# per rail, VDD and VSS alternate at half of it
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.45
+set place_options {-routability_driven}  ;# the south band is where the buses meet
+set setup_margin 0.0
+
+# ROUTING
+set route_top_layer M7
+set route_top_supply_layer M9
+set route_adjustment 0.25
+set route_adjusted_layers {M2 M3}
