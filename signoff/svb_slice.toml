@@ -1,0 +1,55 @@
+include = "signoff/svb_slice.limits.toml"
+design = "designs/svb_slice.json"
+patience = 3
+
+[files]
+synth = "build/slice/1_synth.v"
+def = "build/slice/9_final.def"
+gds = "build/slice/9_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "build/views/fakeram_256x64.lib" }
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/views/fakeregfile_64x64.lib" }
+model = ["models/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/svb_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/svb_slice.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/svb_slice.mbist.sdc"]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4f_ASAP7_75t_L"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
