@@ -21,7 +21,9 @@ module svb_reset_sync (
     end
   end
 
-  // Scan test drives the reset from the pin
-  assign rst_out_n = test_mode ? rst_in_n : second_stage;
+  // Scan test drives the reset from the pin. Written as an OR because the
+  // flops already follow the pin low, and a plain multiplexer was mapped to
+  // a gate that kept the raw pin as a live input in functional mode.
+  assign rst_out_n = second_stage | (test_mode & rst_in_n);
 
 endmodule
