@@ -350,3 +350,122 @@ last one cycle.
      - out
      - 1, 1
      - Pulses: one beat added to the drain FIFO or the gather FIFO
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Per
+     - Count
+     - Footprint (um)
+   * - Payload banks, two banks of two macros side by side
+     - ``fakeram_256x64``
+     - slice
+     - 16
+     - 16.72 x 42.0
+   * - View FIFO, two macros side by side
+     - ``fakeregfile_64x64``
+     - slice
+     - 8
+     - 8.36 x 28.0
+   * - View reorder buffer, a pair for each view column
+     - ``fakeregfile_128x64``
+     - top
+     - 8
+     - 8.36 x 33.6
+   * - Descriptor table
+     - ``fakeram7_256x34``
+     - top
+     - 1
+     - 8.93 x 42.0
+
+Every macro sits behind a wrapper (``svb_ram_256x64``, ``svb_ram_256x34``,
+``svb_rf_64x64``, ``svb_rf_128x64``) that also holds its BIST multiplexers.
+Both clock pins of a register file are on ``clk_core`` and its write mask is
+tied to all ones. Reads take one cycle, and every macro output is registered
+before any logic, so the bank read into the gather rotator and the
+reorder-buffer read are plain macro-to-register paths. The kit ships a
+register-file model with the wrong ports, so the project keeps its own
+models of all four macros.
+
+The macros have a typical view only. They are timed with a 10% derate, which
+takes the 218 ps clock-to-output to about 240 ps. Their Liberty views are
+built from the kit's at build time with the power tables removed, so the
+SRAM power used for IR analysis comes only from the stated figures: 3.0 mW
+for each 256x64, 2.0 mW for each 64x64, 2.4 mW for each 128x64 and 1.8 mW for
+the 256x34, 85.0 mW in all at 1.06 GHz with an access every cycle.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``mbist``
+     - ``shift``
+     - Drives
+   * - ``clk_core``
+     - 943 ps
+     - 943 ps
+     - 10 ns
+     - Everything but the ring node
+   * - ``clk_ring``
+     - 5.0 ns
+     - 5.0 ns
+     - 10 ns
+     - The ring node (top only)
+
+The two clocks are asynchronous. Only three signals cross between them, each
+through a two-flop synchronizer (``svb_sync2``): the configuration request,
+its acknowledge, and the BIST start. The configuration and status words that
+travel with the handshake are held stable while they are sampled, so they
+cross as qualified data.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain (``svb_reset_sync``). These are the only
+flip-flops with an asynchronous reset, because the kit's scan flip-flops have
+none. Every other register has a synchronous reset or none. In scan test
+(``test_mode`` high) the synchronizers are bypassed so the reset pins reach
+the registers directly.
+
+``in_tready``, ``vw_tvalid`` and ``pl_tvalid`` are gated after their pin
+registers by the synchronized core reset, and ``ring_out_valid`` by the
+synchronized ring reset. Because the synchronizer asserts its output
+asynchronously, these outputs fall as soon as the reset pin does, and no
+transfer completes at the edge where a reset begins. The gate is a plain
+path from the reset pin to the output, bounded by a ``set_max_delay``.
+
+Test
+----
+
+Scan is full, with clock gating. Every flip-flop but the reset
+synchronizers becomes a scan flip-flop after synthesis, and every clock gate
+is an ``svb_clock_gate`` whose test enable is ``scan_en``. A slice has 16
+balanced chains and the top 8, 72 in all. A chain that changes clock domain
+gets a lockup latch, and no chain ends on a synchronizer's first stage. The
+scan ports stand in the RTL with their outputs tied low, and the chains are
+stitched by the flow.
+
+Memory BIST is RTL. A March C- controller (``svb_mbist``) drives each group
+of identical macros in parallel and compares every macro's read data: one
+for the slice's four RAMs, one for its two register files, one for the
+top's eight register files and one for the descriptor table. In ``mbist``
+mode (``mbist_en`` high, a static pin) the wrappers give the macros to the
+controllers, and the test starts from the ring register ``CTRL``. A run
+takes 2,564 cycles on the 256-word macros.
+
+Size
+----
+
+The parameter that moves size most is ``STAGE_ENTRIES``, the slice's staging
+depth (2 to 8, planned 4). Each entry holds one 32-byte chunk with its
+descriptor, about 290 flip-flops and their multiplexers. It is set after the
+first synthesis so that a slice comes nearest 22,000 placed instances. The
+top's own logic is planned at 14,000 instances, which already holds its pin
+registers, BIST and the hold buffers at its macro inputs.
