@@ -19,6 +19,16 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "build/views/fakeregfile_64x64.lib" }
 model = ["models/fakeregfile_64x64.v"]
 
+# The bench runs the whole top around the slice, so the top's macros need
+# their simulation models here too.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/svb_slice.func.sdc"]
