@@ -197,6 +197,7 @@ module svb_append_packer #(
   logic [2:0]             flush_pending_slot;
   logic                   column_end_pending;
   column_state_t          column_state;
+  logic                   long_active;       // a long string is part way in
 
   // DECISION
   logic                   head_long;
@@ -246,6 +247,10 @@ module svb_append_packer #(
         end
       end else if (column_state == COLUMN_RELEASE) begin
         release_now = (spare_count != 2'd0);
+      end else if (!head_valid && open_valid && (room < 11'd256) && !long_active) begin
+        close_now = 1'b1;
+        issue = 1'b1;
+        issue_op = OP_CLOSE;
       end else if (head_valid && view_room) begin
         if (needs_slot && open_valid) begin
           close_now = 1'b1;
@@ -263,6 +268,18 @@ module svb_append_packer #(
         end
       end
     end
+  end
+
+  // FULL SLOT
+  // A slot with less than 256 bytes of room closes in the first idle
+  // cycle after its last string is in, so that it drains while another
+  // slice takes the input rather than when this slice's next long string
+  // arrives and finds no room.
+  always_ff @(posedge clk) begin
+    if (!rst_n || col_start)
+      long_active <= 1'b0;
+    else if (pop && head_long)
+      long_active <= !head_end;
   end
 
   // Cursor for the piece and after it

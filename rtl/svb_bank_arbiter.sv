@@ -33,7 +33,10 @@ module svb_bank_arbiter (
   // GRANT
   // A read that takes the banks from a pending append stalls the whole
   // packer for that cycle, so the append waits in its write register.
-  assign drain_urgent = drain_request && (drain_wait >= 3'd4);
+  // A drain read waits up to seven cycles, longer than a gather read,
+  // so that it does not cut into the appends of a string of up to 224
+  // bytes, whose lane credits have no slack.
+  assign drain_urgent = drain_request && (drain_wait == 3'd7);
   assign gather_urgent = gather_request && (gather_wait >= 3'd4);
 
   always_comb begin

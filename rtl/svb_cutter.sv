@@ -10,6 +10,7 @@ module svb_cutter (
   input  logic [5:0]        beat_bytes,
   input  logic              beat_last,
   input  logic [69:0]       beat_user,
+  input  logic [3:0]        beat_length_valid,
   output logic              pack_room,
   output logic              pack_room_after,
 
@@ -22,10 +23,10 @@ module svb_cutter (
 
   // Dealer
   input  logic              current_credit,
-  input  logic [2:0]        free_count,
+  input  logic [3:0]        free_slices,
+  input  logic [1:0]        free_first,
   output logic              current_active,
   output logic [1:0]        current_slice,
-  input  logic [3:0][1:0]   free_order,
   output logic [255:0]      chunk,
   output logic [3:0]        piece_valid,
   output logic [3:0][1:0]   piece_slice,
@@ -46,19 +47,19 @@ module svb_cutter (
 );
 
   // BYTE BUFFER
-  // Three 32-byte words in a ring, addressed by word and byte.
-  logic [2:0][31:0][7:0] buffer_word;
+  // Four 32-byte words in a ring, addressed by word and byte.
+  logic [3:0][31:0][7:0] buffer_word;
   logic [1:0]            write_word;
   logic [4:0]            write_byte;
   logic [1:0]            read_word;
   logic [4:0]            read_byte;
-  logic [6:0]            byte_count;
-  logic [6:0]            pushed_bytes;
+  logic [7:0]            byte_count;
+  logic [7:0]            pushed_bytes;
   logic                  start_pending;
   logic                  column_active;
 
   function automatic logic [1:0] next_word(input logic [1:0] word);
-    next_word = (word == 2'd2) ? 2'd0 : word + 2'd1;
+    next_word = word + 2'd1;
   endfunction
 
   // Buffer write
@@ -80,7 +81,7 @@ module svb_cutter (
   assign write_sum = {1'b0, write_byte} + beat_bytes;
   assign write_span = ((64'd1 << write_sum) - 64'd1) & ~((64'd1 << write_byte) - 64'd1);
 
-  for (genvar word = 0; word < 3; word++) begin : g_word
+  for (genvar word = 0; word < 4; word++) begin : g_word
     for (genvar lane = 0; lane < 32; lane++) begin : g_lane
       logic low_write;
       logic high_write;
@@ -114,7 +115,7 @@ module svb_cutter (
     chunk = stage[31:0];
   end
 
-  assign available = (byte_count >= 7'd32) ? 6'd32 : byte_count[5:0];
+  assign available = (byte_count >= 8'd32) ? 6'd32 : byte_count[5:0];
 
   function automatic logic [5:0] saturate(input logic [15:0] length);
     saturate = (length > 16'd63) ? 6'd63 : length[5:0];
@@ -127,13 +128,11 @@ module svb_cutter (
   logic [4:0]            queue_read;
   logic [5:0]            queue_count;
   logic [3:0][15:0]      beat_length;
-  logic [3:0]            beat_length_valid;
   logic [3:0][15:0]      packed_length;
   logic [2:0]            packed_count;
 
   always_comb begin
     for (int field = 0; field < 4; field++) begin
-      beat_length_valid[field] = beat_user[2 + 17 * field];
       beat_length[field] = beat_user[3 + 17 * field +: 16];
     end
   end
@@ -235,6 +234,22 @@ module svb_cutter (
 
   assign current_active = current_remaining_valid;
 
+  // ROW ROTATION
+  // The four strings of a view row go to four different slices, the first
+  // to the least loaded free slice and the rest in slice order after it.
+  // Each slice then writes its own reorder-buffer port and never meets
+  // another slice there.
+  logic [1:0]      row_rotation;
+  logic [1:0]      rotation_now;
+  logic [3:0][1:0] new_slice;
+
+  assign rotation_now = (sequence_next[1:0] == 2'd0) ? free_first : row_rotation;
+
+  always_comb begin
+    for (int entry = 0; entry < 4; entry++)
+      new_slice[entry] = rotation_now + sequence_next[1:0] + 2'(entry);
+  end
+
   // STRING LIST
   // Entry 0 is the rest of the current string when there is one.
   logic [3:0]       list_valid;
@@ -334,7 +349,7 @@ module svb_cutter (
     for (int entry = 0; entry < 4; entry++) begin
       logic dealt;
       if (list_new[entry])
-        dealt = (3'(list_new_index[entry]) < free_count) && (10'(list_new_index[entry]) < view_room);
+        dealt = free_slices[new_slice[list_new_index[entry]]] && (10'(list_new_index[entry]) < view_room);
       else
         dealt = current_credit;
       take[entry] = enabled && list_valid[entry] && piece_fits[entry] && dealt;
@@ -393,7 +408,7 @@ module svb_cutter (
   // The byte count and read pointer are formed for each number of pieces
   // in parallel with the take decision, which then only selects one.
   logic [4:0][5:0] consumed_by_count;
-  logic [4:0][6:0] count_by_count;
+  logic [4:0][7:0] count_by_count;
   logic [4:0][5:0] read_by_count;
   logic [2:0]      pieces_taken;
 
@@ -405,7 +420,7 @@ module svb_cutter (
         consumed_by_count[count] = 6'(piece_stop[count - 1]);
       else
         consumed_by_count[count] = available;
-      count_by_count[count] = byte_count + pushed_bytes - 7'(consumed_by_count[count]);
+      count_by_count[count] = byte_count + pushed_bytes - 8'(consumed_by_count[count]);
       read_by_count[count] = {1'b0, read_byte} + consumed_by_count[count];
     end
     pieces_taken = 3'(take[0]) + 3'(take[1]) + 3'(take[2]) + 3'(take[3]);
@@ -416,7 +431,7 @@ module svb_cutter (
   always_comb begin
     for (int entry = 0; entry < 4; entry++) begin
       piece_valid[entry] = take[entry];
-      piece_slice[entry] = list_new[entry] ? free_order[list_new_index[entry]] : current_slice;
+      piece_slice[entry] = list_new[entry] ? new_slice[list_new_index[entry]] : current_slice;
       piece_first[entry] = piece_begin[entry][4:0];
       piece_count[entry] = piece_bytes[entry];
       piece_start[entry] = list_new[entry];
@@ -433,16 +448,16 @@ module svb_cutter (
   logic       last_pending;
 
   assign read_sum = read_by_count[pieces_taken];
-  assign pushed_bytes = beat_push ? 7'(beat_bytes) : 7'd0;
+  assign pushed_bytes = beat_push ? 8'(beat_bytes) : 8'd0;
   assign pushed_lengths = beat_push ? packed_count : 3'd0;
 
   // The room checks use counts before this cycle's cut, which keeps the
   // cut logic off the path to the ready register.
-  assign pack_room = (byte_count <= 7'd64) && (queue_count <= 6'd28);
-  assign pack_room_after = beat_push ? ((byte_count <= 7'd32) && (queue_count <= 6'd24))
+  assign pack_room = (byte_count <= 8'd96) && (queue_count <= 6'd28);
+  assign pack_room_after = beat_push ? ((byte_count <= 8'd64) && (queue_count <= 6'd24))
                                      : pack_room;
 
-  assign column_done = column_active && last_pending && (byte_count == 7'd0) && (queue_count == 6'd0)
+  assign column_done = column_active && last_pending && (byte_count == 8'd0) && (queue_count == 6'd0)
                        && (window_count == 4'd0) && !current_remaining_valid;
 
   always_ff @(posedge clk) begin
@@ -516,6 +531,13 @@ module svb_cutter (
       room_after[taken] = view_room - 10'(taken) + (row_read ? 10'd4 : 10'd0);
       dealt_after[taken] = strings_dealt + 20'(taken);
     end
+  end
+
+  // A row that begins among the new strings of a cycle keeps the rotation
+  // in use, because its slices follow on from the row before.
+  always_ff @(posedge clk) begin
+    if (new_taken != 3'd0)
+      row_rotation <= rotation_now;
   end
 
   always_ff @(posedge clk) begin

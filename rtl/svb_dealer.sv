@@ -14,8 +14,8 @@ module svb_dealer #(
   input  logic              current_active,
   input  logic [1:0]        current_slice,
   output logic              current_credit,
-  output logic [2:0]        free_count,
-  output logic [3:0][1:0]   free_order,
+  output logic [3:0]        free_slices,
+  output logic [1:0]        free_first,
   input  logic [255:0]      chunk,
   input  logic [3:0]        piece_valid,
   input  logic [3:0][1:0]   piece_slice,
@@ -62,16 +62,26 @@ module svb_dealer #(
   logic [3:0][1:0] rank;
   logic [3:0][1:0] by_load;
 
-  assign current_credit = credit[current_slice] != '0;
+  // The counters take the dealt pieces from the lane registers, a cycle
+  // late, which keeps the cut off their inputs. A credit is free when the
+  // counter exceeds the piece still to be counted.
+  logic [3:0] has_credit;
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++)
-      candidate[slice] = (credit[slice] != '0) && !(current_active && current_slice == 2'(slice));
+      has_credit[slice] = credit[slice] > CREDIT_WIDTH'(lane_valid[slice]);
+  end
+
+  assign current_credit = has_credit[current_slice];
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++)
+      candidate[slice] = has_credit[slice] && !(current_active && current_slice == 2'(slice));
   end
 
   // Ranking by load, ties to the lower slice number. The ranking is
-  // registered, so it lags the estimate by a cycle, and the free slices
-  // are then taken from it in order.
+  // registered, so it lags the estimate by a cycle, and the first free
+  // slice is then taken from it.
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
       rank[slice] = '0;
@@ -90,14 +100,13 @@ module svb_dealer #(
       by_load[rank[slice]] <= 2'(slice);
   end
 
+  assign free_slices = candidate;
+
   always_comb begin
-    free_order = '0;
-    free_count = '0;
-    for (int position = 0; position < 4; position++) begin
-      if (candidate[by_load[position]]) begin
-        free_order[free_count[1:0]] = by_load[position];
-        free_count = free_count + 3'd1;
-      end
+    free_first = by_load[0];
+    for (int position = 3; position >= 0; position--) begin
+      if (candidate[by_load[position]])
+        free_first = by_load[position];
     end
   end
 
@@ -201,7 +210,7 @@ module svb_dealer #(
       end
     end else begin
       for (int slice = 0; slice < 4; slice++) begin
-        credit[slice] <= credit[slice] - CREDIT_WIDTH'(select[slice] != '0) + CREDIT_WIDTH'(slice_lane_credit[slice]);
+        credit[slice] <= credit[slice] - CREDIT_WIDTH'(lane_valid[slice]) + CREDIT_WIDTH'(slice_lane_credit[slice]);
         dealt_before[slice] <= lane_valid[slice] ? dealt_now[slice] : 6'd0;
         dealt_earlier[slice] <= dealt_before[slice];
         load_estimate[slice] <= 16'(load_reported[slice]) + 16'(lane_valid[slice] ? dealt_now[slice] : 6'd0)

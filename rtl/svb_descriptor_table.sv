@@ -40,6 +40,7 @@ module svb_descriptor_table (
   logic [3:0]                   queue_valid;
   logic [3:0][WRITE_WIDTH-1:0]  queue_head;
   logic [3:0]                   queue_pop;
+  logic [3:0][2:0]              queue_count;
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_queue
     logic [3:0][WRITE_WIDTH-1:0] entries;
@@ -79,28 +80,50 @@ module svb_descriptor_table (
     end
 
     assign queue_valid[slice] = count != 3'd0;
+    assign queue_count[slice] = count;
     assign queue_head[slice] = entries[read_pointer];
   end
 
   // PORT ARBITRATION
-  // Writes go first, round robin among the slices, then one look-up.
+  // Writes go first, from the fullest queue, then one look-up. Equal
+  // queues take turns. A slice that rolls over twice in a few cycles
+  // pushes six writes, which a plain round robin would let overflow.
   logic [1:0] last_writer;
   logic [1:0] writer;
   logic       writing;
 
   assign writing = queue_valid != 4'b0000;
 
+  // Every pair of queues is compared at once. A queue wins over another
+  // when it holds more, or as much and comes first after the last writer.
+  logic [3:0] wins;
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      logic [1:0] rank;
+      rank = 2'(slice) - last_writer - 2'd1;
+      wins[slice] = queue_valid[slice];
+      for (int other = 0; other < 4; other++) begin
+        logic [1:0] other_rank;
+        other_rank = 2'(other) - last_writer - 2'd1;
+        if (other != slice) begin
+          if (queue_count[other] > queue_count[slice]
+              || (queue_count[other] == queue_count[slice] && other_rank < rank))
+            wins[slice] = 1'b0;
+        end
+      end
+    end
+  end
+
   always_comb begin
     writer = last_writer;
-    for (int step = 4; step >= 1; step--) begin
-      logic [1:0] candidate;
-      candidate = last_writer + 2'(step);
-      if (queue_valid[candidate])
-        writer = candidate;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (wins[slice])
+        writer = 2'(slice);
     end
-    for (int slice = 0; slice < 4; slice++)
-      queue_pop[slice] = writing && (writer == 2'(slice));
   end
+
+  assign queue_pop = wins;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -120,7 +143,13 @@ module svb_descriptor_table (
   logic [10:0]            head_fill;
   logic [33:0]            write_entry;
 
-  assign head = queue_head[writer];
+  always_comb begin
+    head = '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (wins[slice])
+        head = head | queue_head[slice];
+    end
+  end
   assign head_kind = head[WRITE_WIDTH-1 -: 2];
   assign head_index = head[31:14];
   assign head_slot = head[13:11];

@@ -8,6 +8,7 @@ module svb_drain_reader (
   input  logic             close_event,
   input  logic [2:0]       close_slot,
   input  logic [7:0][10:0] fill,
+  input  logic [7:0][17:0] owner_index,
   output logic             drained_event,
   output logic [2:0]       drained_slot,
   output logic [5:0]       drained_bytes,
@@ -25,7 +26,9 @@ module svb_drain_reader (
   output logic [255:0]     head_data,
   output logic [5:0]       head_count,
   output logic             head_last,
-  output logic             beat_added
+  output logic [17:0]      head_index,
+  output logic             beat_added,
+  output logic             added_last
 );
 
   // CLOSED SLOT QUEUE
@@ -58,10 +61,12 @@ module svb_drain_reader (
   end
 
   // READ SEQUENCE
-  // A credit comes back with the pull, a cycle before its pop, because a
-  // read issued then reaches the FIFO two cycles after that pop.
+  // A credit comes back with the pull, which pops the FIFO in the same
+  // cycle, so a read may take the credit at once and reaches the FIFO two
+  // cycles later.
   logic              active;
   logic [2:0]        active_slot;
+  logic [17:0]       active_index;
   logic [4:0]        row;
   logic [10:0]       remaining;
   logic [2:0]        credits;
@@ -83,6 +88,7 @@ module svb_drain_reader (
       if (queue_pop) begin
         active <= 1'b1;
         active_slot <= queue[queue_read];
+        active_index <= owner_index[queue[queue_read]];
         row <= '0;
         remaining <= fill[queue[queue_read]];
       end else if (read_grant) begin
@@ -99,7 +105,7 @@ module svb_drain_reader (
     end
   end
 
-  assign read_request = active && (credits != 3'd0);
+  assign read_request = active && ((credits != 3'd0) || pull);
   assign read_row = {active_slot, row};
 
   // The slot is free once its last beat has left the banks
@@ -111,6 +117,7 @@ module svb_drain_reader (
   logic              tag_valid [2];
   logic [5:0]        tag_count [2];
   logic              tag_last [2];
+  logic [17:0]       tag_index [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -125,37 +132,43 @@ module svb_drain_reader (
   always_ff @(posedge clk) begin
     tag_count[0] <= beat_count;
     tag_last[0] <= beat_last;
+    tag_index[0] <= active_index;
     tag_count[1] <= tag_count[0];
     tag_last[1] <= tag_last[0];
+    tag_index[1] <= tag_index[0];
   end
 
   // DRAIN FIFO
-  logic [262:0]      head_entry;
+  logic [280:0]      head_entry;
 
   svb_flop_fifo #(
     .ENTRIES (4),
-    .WIDTH   (263)
+    .WIDTH   (281)
   ) u_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .load       (tag_valid[1]),
     .push       (tag_valid[1]),
-    .push_data  ({tag_last[1], tag_count[1], bank_data}),
+    .push_data  ({tag_index[1], tag_last[1], tag_count[1], bank_data}),
     .pop        (pop),
     .head_valid (head_valid),
     .head_data  (head_entry)
   );
 
-  assign {head_last, head_count, head_data} = head_entry;
+  assign {head_index, head_last, head_count, head_data} = head_entry;
 
-  // A beat is announced as its data leaves the banks, a cycle before it
-  // enters the FIFO, because no pull can reach the FIFO sooner than that.
+  // A beat is announced as its read is granted, two cycles before it
+  // enters the FIFO, because no pull can pop it sooner than four cycles
+  // after the grant.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       beat_added <= 1'b0;
-    else
-      beat_added <= tag_valid[0];
+      added_last <= 1'b0;
+    end else begin
+      beat_added <= read_grant;
+      added_last <= read_grant && beat_last;
+    end
   end
 
 endmodule

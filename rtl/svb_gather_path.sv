@@ -153,8 +153,8 @@ module svb_gather_path (
   assign reserved_slot = checked_slot;
 
   // ISSUE
-  // A credit comes back with the pull, a cycle before its pop, because an
-  // operation issued then reaches the FIFO two cycles after that pop.
+  // A credit comes back with the pull, which pops the FIFO in the same
+  // cycle, and an operation issued then reaches the FIFO two cycles later.
   logic [2:0]        slot;
   logic [10:0]       stop;
   logic [3:0]        shift;

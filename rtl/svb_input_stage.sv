@@ -30,7 +30,8 @@ module svb_input_stage (
   output logic [5:0]   beat_bytes,
   output logic         beat_two_views,
   output logic         beat_last,
-  output logic [69:0]  beat_user
+  output logic [69:0]  beat_user,
+  output logic [3:0]   beat_length_valid
 );
 
   logic ready;
@@ -72,6 +73,8 @@ module svb_input_stage (
   assign drain_hold_next = (drain_hold && !column_drained) || (accept && !in_tuser[0] && in_tlast);
 
   // PIN REGISTERS
+  // The length-valid bits are held a second time for the length queue,
+  // which splits their load.
   logic [31:0] beat_keep;
 
   always_ff @(posedge clk) begin
@@ -81,6 +84,7 @@ module svb_input_stage (
       beat_two_views <= in_tkeep[16];
       beat_last <= in_tlast;
       beat_user <= in_tuser;
+      beat_length_valid <= {in_tuser[53], in_tuser[36], in_tuser[19], in_tuser[2]};
     end
   end
 

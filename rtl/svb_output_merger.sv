@@ -10,9 +10,10 @@ module svb_output_merger (
   input  logic [3:0]         message_valid,
   input  logic [3:0][1:0]    message_op,
   input  logic [3:0][17:0]   message_index,
-  input  logic [3:0][10:0]   message_fill,
   input  logic [3:0]         column_done,
   input  logic [3:0]         drain_avail,
+  input  logic [3:0]         drain_last,
+  input  logic [3:0]         appending,
   input  logic [3:0]         gather_avail,
   input  logic [3:0]         slice_rt_valid,
   input  logic [3:0]         slice_rt_kind,
@@ -20,6 +21,7 @@ module svb_output_merger (
   input  logic [3:0][5:0]    slice_rt_count,
   input  logic [3:0]         slice_rt_last,
   input  logic [3:0]         slice_rt_flag,
+  input  logic [3:0][17:0]   slice_rt_index,
   output logic [3:0]         rt_pull,
   output logic [3:0]         rt_pull_kind,
 
@@ -50,12 +52,12 @@ module svb_output_merger (
 
   // LANDING QUEUE
   // Every returned beat lands here in pull order, written straight from the
-  // slice ports. One pull leaves a cycle, so at most one beat returns. The
-  // oldest beat waits in a head register, which keeps the queue's read
-  // multiplexer off the packers' paths. Five places cover the four cycles
-  // from a pull to its beat, with the beat taken in the same cycle counted
-  // as gone.
-  localparam int QUEUE_DEPTH = 4;
+  // slice ports. One pull leaves a cycle, so at most one beat returns, and
+  // the slices drive zero between beats. The oldest beat waits in a head
+  // register, which keeps the queue's read multiplexer off the packers'
+  // paths. Four places cover the three cycles from a pull to its beat,
+  // with the beat taken in the same cycle counted as gone.
+  localparam int QUEUE_DEPTH = 3;
   localparam int LANDING_DEPTH = QUEUE_DEPTH + 1;
 
   logic         return_valid;
@@ -64,8 +66,9 @@ module svb_output_merger (
   logic [5:0]   return_count;
   logic         return_last;
   logic         return_flag;
-  logic [264:0] return_word;
-  logic [QUEUE_DEPTH-1:0][264:0] queue_entry;
+  logic [17:0]  return_index;
+  logic [282:0] return_word;
+  logic [QUEUE_DEPTH-1:0][282:0] queue_entry;
   logic [2:0]   queue_write;
   logic [2:0]   queue_read;
   logic [2:0]   queue_count;
@@ -76,12 +79,13 @@ module svb_output_merger (
   logic         pull_space;
   logic         head_valid;
   logic         head_load;
-  logic [264:0] head_word;
+  logic [282:0] head_word;
   logic         head_kind;
   logic [255:0] head_data;
   logic [5:0]   head_count;
   logic         head_last;
   logic         head_flag;
+  logic [17:0]  head_index;
   logic         payload_pop;
   logic         gather_pop;
   logic         head_clock;
@@ -89,25 +93,24 @@ module svb_output_merger (
   logic         gather_grant;
 
   always_comb begin
-    return_valid = 1'b0;
+    return_valid = slice_rt_valid != 4'd0;
     return_kind = 1'b0;
     return_data = '0;
     return_count = '0;
     return_last = 1'b0;
     return_flag = 1'b0;
+    return_index = '0;
     for (int slice = 0; slice < 4; slice++) begin
-      if (slice_rt_valid[slice]) begin
-        return_valid = 1'b1;
-        return_kind = return_kind | slice_rt_kind[slice];
-        return_data = return_data | slice_rt_data[slice];
-        return_count = return_count | slice_rt_count[slice];
-        return_last = return_last | slice_rt_last[slice];
-        return_flag = return_flag | slice_rt_flag[slice];
-      end
+      return_kind = return_kind | slice_rt_kind[slice];
+      return_data = return_data | slice_rt_data[slice];
+      return_count = return_count | slice_rt_count[slice];
+      return_last = return_last | slice_rt_last[slice];
+      return_flag = return_flag | slice_rt_flag[slice];
+      return_index = return_index | slice_rt_index[slice];
     end
   end
 
-  assign return_word = {return_kind, return_flag, return_last, return_count, return_data};
+  assign return_word = {return_index, return_kind, return_flag, return_last, return_count, return_data};
 
   function automatic logic [2:0] advance(input logic [2:0] pointer);
     advance = (pointer == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : pointer + 3'd1;
@@ -124,7 +127,7 @@ module svb_output_merger (
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_landing
     logic         entry_enable;
     logic         entry_clock;
-    logic [264:0] entry_data;
+    logic [282:0] entry_data;
 
     assign entry_enable = queue_push && (queue_write == 3'(entry));
 
@@ -153,7 +156,7 @@ module svb_output_merger (
     head_word <= (queue_count != 3'd0) ? queue_entry[queue_read] : return_word;
   end
 
-  assign {head_kind, head_flag, head_last, head_count, head_data} = head_word;
+  assign {head_index, head_kind, head_flag, head_last, head_count, head_data} = head_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -195,13 +198,15 @@ module svb_output_merger (
     .message_valid   (message_valid),
     .message_op      (message_op),
     .message_index   (message_index),
-    .message_fill    (message_fill),
     .column_done     (column_done),
     .drain_avail     (drain_avail),
+    .drain_last      (drain_last),
+    .appending       (appending),
     .beat_valid      (head_valid && !head_kind),
     .beat_data       (head_data),
     .beat_count      (head_count),
     .beat_last       (head_last),
+    .beat_index      (head_index),
     .beat_pop        (payload_pop),
     .pull_space      (pull_space),
     .pull_want       (payload_want),

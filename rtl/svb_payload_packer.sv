@@ -9,15 +9,17 @@ module svb_payload_packer (
   input  logic [3:0]         message_valid,
   input  logic [3:0][1:0]    message_op,
   input  logic [3:0][17:0]   message_index,
-  input  logic [3:0][10:0]   message_fill,
   input  logic [3:0]         column_done,
   input  logic [3:0]         drain_avail,
+  input  logic [3:0]         drain_last,
+  input  logic [3:0]         appending,
 
   // Returned beats
   input  logic               beat_valid,
   input  logic [255:0]       beat_data,
   input  logic [5:0]         beat_count,
   input  logic               beat_last,
+  input  logic [17:0]        beat_index,
   output logic               beat_pop,
 
   // Pulls
@@ -39,17 +41,15 @@ module svb_payload_packer (
   output logic               column_drained
 );
 
-  // CLOSE ORDER
-  // The order queue keeps the slice of every close in arrival order, and
-  // each slice's own queue keeps the index and beat count.
-  logic [31:0][1:0] order_entry;
-  logic [4:0]       order_write;
-  logic [4:0]       order_read;
-  logic [5:0]       order_count;
-  logic [3:0]       close_valid;
-  logic [2:0]       close_pushes;
-  logic             order_pop;
-  logic [1:0]       order_head;
+  // CLOSED BUFFERS
+  // Each slice counts the buffers it has closed and not yet had pulled to
+  // their last beat. The count may run a close message behind the pulls
+  // during the column, and is exact once every slice has reported its
+  // column done.
+  logic [3:0]      close_valid;
+  logic [3:0]      last_pull;
+  logic [3:0][3:0] buffers_left;
+  logic            buffers_drained;
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++)
@@ -57,141 +57,107 @@ module svb_payload_packer (
   end
 
   always_ff @(posedge clk) begin
-    logic [4:0] position;
-    position = order_write;
-    for (int slice = 0; slice < 4; slice++) begin
-      if (close_valid[slice]) begin
-        order_entry[position] <= 2'(slice);
-        position = position + 5'd1;
-      end
+    if (!rst_n || column_start) begin
+      buffers_left <= '0;
+    end else begin
+      for (int slice = 0; slice < 4; slice++)
+        buffers_left[slice] <= buffers_left[slice] + 4'(close_valid[slice]) - 4'(last_pull[slice]);
     end
   end
 
-  always_comb begin
-    close_pushes = '0;
-    for (int slice = 0; slice < 4; slice++)
-      close_pushes = close_pushes + 3'(close_valid[slice]);
-  end
+  assign buffers_drained = buffers_left == '0;
 
-  assign order_head = order_entry[order_read];
+  // ANNOUNCED BEATS
+  // A slice announces every drain beat as it reads it, with a flag on the
+  // last beat of a buffer, and the flags wait in order for their pulls. A
+  // beat may be pulled in the cycle its announcement arrives.
+  logic [3:0][2:0] drain_ready;
+  logic [3:0][3:0] last_flags;        // bit 0 belongs to the next pull
+  logic [3:0]      beat_ready;
+  logic [3:0]      next_last;
+  logic [3:0]      slice_pull;
+  logic [3:0]      ready_after;
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      beat_ready[slice] = (drain_ready[slice] != 3'd0) || drain_avail[slice];
+      next_last[slice] = (drain_ready[slice] != 3'd0) ? last_flags[slice][0] : drain_last[slice];
+      slice_pull[slice] = pull_grant && (pull_slice == 2'(slice));
+      last_pull[slice] = slice_pull[slice] && next_last[slice];
+      ready_after[slice] = (drain_ready[slice] + 3'(drain_avail[slice]) - 3'(slice_pull[slice])) != 3'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      order_write <= '0;
-      order_read <= '0;
-      order_count <= '0;
+      drain_ready <= '0;
     end else begin
-      order_write <= order_write + 5'(close_pushes);
-      order_read <= order_read + 5'(order_pop);
-      order_count <= order_count + 6'(close_pushes) - 6'(order_pop);
+      for (int slice = 0; slice < 4; slice++)
+        drain_ready[slice] <= drain_ready[slice] + 3'(drain_avail[slice]) - 3'(slice_pull[slice]);
     end
   end
 
-  // Closed buffers of each slice
-  logic [3:0][17:0] close_index;
-  logic [3:0][5:0]  close_beats;
-
-  for (genvar slice = 0; slice < 4; slice++) begin : g_close
-    logic [7:0][23:0] entries;
-    logic [2:0]       write_pointer;
-    logic [2:0]       read_pointer;
-    logic             pop;
-
-    assign pop = order_pop && (order_head == 2'(slice));
-
-    always_ff @(posedge clk) begin
-      if (close_valid[slice])
-        entries[write_pointer] <= {message_index[slice], 6'((message_fill[slice] + 11'd31) >> 5)};
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        write_pointer <= '0;
-        read_pointer <= '0;
-      end else begin
-        write_pointer <= write_pointer + 3'(close_valid[slice]);
-        read_pointer <= read_pointer + 3'(pop);
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 4; slice++) begin
+      logic [4:0] flags;
+      flags = {drain_last[slice], last_flags[slice]};
+      for (int position = 0; position < 4; position++) begin
+        logic [2:0] source;
+        source = 3'(position) + 3'(slice_pull[slice]);
+        last_flags[slice][position] <= (source < drain_ready[slice]) ? flags[source] : drain_last[slice];
       end
     end
+  end
 
-    assign {close_index[slice], close_beats[slice]} = entries[read_pointer];
+  // DRAIN CHOICE
+  // A slice is drained buffer by buffer, so the choice falls only at a
+  // buffer's end. The next buffer comes from a slice that is not taking
+  // appends, when one has beats, because appends and drain reads of one
+  // slice share its banks. Slices take turns otherwise.
+  logic [3:0] drain_candidate;
+  logic [1:0] last_drained;
+  logic [1:0] order_head;
+  logic       order_pop;
+  logic       current_valid;
+  logic [1:0] current_slice;
+  logic [2:0] in_flight;              // pulled, not yet packed
+  logic       pull_done;
+
+  assign drain_candidate = ((ready_after & ~appending) != 4'd0) ? (ready_after & ~appending) : ready_after;
+
+  always_comb begin
+    order_head = last_drained;
+    for (int step = 4; step >= 1; step--) begin
+      logic [1:0] candidate;
+      candidate = last_drained + 2'(step);
+      if (drain_candidate[candidate])
+        order_head = candidate;
+    end
   end
 
   // PULLS
-  // The buffer at the head of the order queue is pulled beat by beat from
-  // its slice, and the next buffer is loaded behind its last pull.
-  logic              current_valid;
-  logic [1:0]        current_slice;
-  logic [5:0]        current_beats;
-  logic              current_first;
-  logic [17:0]       current_index;
-  logic [3:0][2:0]   drain_ready;
-  logic [2:0]        in_flight;         // pulled, not yet packed
-  logic              pull_done;
-  logic [5:0]        head_beats;
-  logic [17:0]       head_index;
-
+  // The current buffer is pulled beat by beat from its slice, and the
+  // next buffer is chosen behind its last pull.
   assign pull_slice = current_slice;
-  assign pull_want = current_valid && (drain_ready[current_slice] != 3'd0)
-                     && pull_space;
-  assign pull_done = pull_grant && (current_beats == 6'd1);
-  assign order_pop = (order_count != 6'd0) && (!current_valid || pull_done);
-  assign head_beats = close_beats[order_head];
-  assign head_index = close_index[order_head];
+  assign pull_want = current_valid && beat_ready[current_slice] && pull_space;
+  assign pull_done = pull_grant && next_last[current_slice];
+  assign order_pop = (drain_candidate != 4'd0) && (!current_valid || pull_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
-      current_beats <= '0;
-      current_first <= 1'b0;
       current_slice <= '0;
+      last_drained <= 2'd3;
       in_flight <= '0;
-      for (int slice = 0; slice < 4; slice++)
-        drain_ready[slice] <= '0;
     end else begin
       if (order_pop) begin
         current_valid <= 1'b1;
         current_slice <= order_head;
-        current_beats <= head_beats;
-        current_first <= 1'b1;
-      end else if (pull_grant) begin
-        current_valid <= !pull_done;
-        current_beats <= current_beats - 6'd1;
-        current_first <= 1'b0;
+        last_drained <= order_head;
+      end else if (pull_done) begin
+        current_valid <= 1'b0;
       end
       in_flight <= in_flight + 3'(pull_grant) - 3'(beat_pop);
-      for (int slice = 0; slice < 4; slice++)
-        drain_ready[slice] <= drain_ready[slice] + 3'(drain_avail[slice])
-                              - 3'(pull_grant && current_slice == 2'(slice));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (order_pop)
-      current_index <= head_index;
-  end
-
-  // Start indices, one for each buffer whose first beat is on its way
-  logic [7:0][17:0] start_entry;
-  logic [2:0]       start_write;
-  logic [2:0]       start_read;
-  logic             start_push;
-  logic             start_pop;
-
-  assign start_push = pull_grant && current_first;
-
-  always_ff @(posedge clk) begin
-    if (start_push)
-      start_entry[start_write] <= current_index;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      start_write <= '0;
-      start_read <= '0;
-    end else begin
-      start_write <= start_write + 3'(start_push);
-      start_read <= start_read + 3'(start_pop);
     end
   end
 
@@ -220,7 +186,6 @@ module svb_payload_packer (
   assign out_free = !out_valid || out_take;
   assign beat_pop = beat_valid && out_free;
   assign emit = beat_pop && total[5];
-  assign start_pop = beat_pop && expect_first;
 
   always_comb begin
     for (int lane = 0; lane < 32; lane++)
@@ -230,7 +195,7 @@ module svb_payload_packer (
     merged_index = start_index;
     if (expect_first) begin
       merged_byte[start_count] = residue_count;
-      merged_index[start_count] = index_base + 32'(start_entry[start_read]);
+      merged_index[start_count] = index_base + 32'(beat_index);
       merged_count = start_count + 2'd1;
     end
   end
@@ -269,10 +234,11 @@ module svb_payload_packer (
   logic             column_open;
   logic             all_drained;
   logic             send_list;
-  logic [7:0][31:0] spare_index;
+  logic [7:0][17:0] spare_number;
   logic [3:0]       spare_count;
+  logic [7:0][31:0] spare_index;
 
-  assign all_drained = column_open && (done_seen == 4'b1111) && (order_count == 6'd0) && !current_valid
+  assign all_drained = column_open && (done_seen == 4'b1111) && buffers_drained && !current_valid
                        && (in_flight == 3'd0);
   assign flush_residue = all_drained && out_free && (residue_count != 5'd0);
   assign send_list = all_drained && out_free && (residue_count == 5'd0);
@@ -295,7 +261,8 @@ module svb_payload_packer (
     end
   end
 
-  // Unused spares of the column
+  // Unused spares of the column, as n. The base is added as the list
+  // leaves.
   always_ff @(posedge clk) begin
     if (!rst_n || column_start) begin
       spare_count <= '0;
@@ -304,12 +271,17 @@ module svb_payload_packer (
       position = spare_count;
       for (int slice = 0; slice < 4; slice++) begin
         if (message_valid[slice] && message_op[slice] == 2'd2 && position < 4'd8) begin
-          spare_index[position[2:0]] <= index_base + 32'(message_index[slice]);
+          spare_number[position[2:0]] <= message_index[slice];
           position = position + 4'd1;
         end
       end
       spare_count <= position;
     end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < 8; entry++)
+      spare_index[entry] = index_base + 32'(spare_number[entry]);
   end
 
   // OUTPUT REGISTER

@@ -9,7 +9,6 @@ module svb_reorder_buffer (
   input  logic [3:0]          slice_view_valid,
   input  logic [3:0][127:0]   slice_view_data,
   input  logic [3:0][8:0]     slice_view_seq,
-  output logic [3:0]          view_credit,
 
   // Column
   input  logic                column_start,
@@ -36,131 +35,91 @@ module svb_reorder_buffer (
   output logic [8*64-1:0]     bist_rdata
 );
 
-  // LANDING QUEUES
-  // Four views for each slice, written straight from the slice ports.
-  logic [3:0]         landing_valid;
-  logic [3:0][127:0]  landing_view;
-  logic [3:0][8:0]    landing_seq;
-  logic [3:0]         landing_pop;
+  // VIEW PORTS
+  // Every slice writes its own register-file pair. The dealer gives the
+  // four strings of a row to four different slices, so a slice holds
+  // exactly one view of each row and its pair never takes two views of a
+  // row.
+  logic [3:0]         port_valid;
+  logic [3:0][127:0]  port_view;
+  logic [3:0][8:0]    port_seq;
 
-  for (genvar slice = 0; slice < 4; slice++) begin : g_landing
-    logic [3:0][136:0] entries;
-    logic [1:0]        write_pointer;
-    logic [1:0]        read_pointer;
-    logic [2:0]        count;
+  for (genvar slice = 0; slice < 4; slice++) begin : g_port
+    logic         port_clock;
+    logic [127:0] view;
+    logic [8:0]   sequence_number;
 
-    for (genvar entry = 0; entry < 4; entry++) begin : g_entry
-      logic         entry_enable;
-      logic         entry_clock;
-      logic [136:0] entry_data;
+    svb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slice_view_valid[slice]),
+      .test_enable (scan_en),
+      .gated_clk   (port_clock)
+    );
 
-      assign entry_enable = slice_view_valid[slice] && (write_pointer == 2'(entry));
-
-      svb_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (entry_enable),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clock)
-      );
-
-      always_ff @(posedge entry_clock) begin
-        entry_data <= {slice_view_seq[slice], slice_view_data[slice]};
-      end
-
-      assign entries[entry] = entry_data;
+    always_ff @(posedge port_clock) begin
+      view <= slice_view_data[slice];
+      sequence_number <= slice_view_seq[slice];
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        write_pointer <= '0;
-        read_pointer <= '0;
-        count <= '0;
-      end else begin
-        write_pointer <= write_pointer + 2'(slice_view_valid[slice]);
-        read_pointer <= read_pointer + 2'(landing_pop[slice]);
-        count <= count + 3'(slice_view_valid[slice]) - 3'(landing_pop[slice]);
-      end
-    end
-
-    assign landing_valid[slice] = count != 3'd0;
-    assign {landing_seq[slice], landing_view[slice]} = entries[read_pointer];
+    assign port_view[slice] = view;
+    assign port_seq[slice] = sequence_number;
   end
 
-  // COLUMN WRITE PORTS
-  // Each view column takes one view a cycle, round robin among the slices.
-  logic [3:0][1:0]   last_winner;
-  logic [3:0][1:0]   winner;
-  logic [3:0]        column_write;
-  logic [3:0][6:0]   write_row;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      port_valid <= '0;
+    else
+      port_valid <= slice_view_valid;
+  end
+
+  // VIEW COLUMN
+  // A length never exceeds 16 bits, so bits 17:16 of a view are free in
+  // the macros and carry the view's column. The reader finds each column
+  // by it and clears it on the way to the pins.
   logic [3:0][127:0] write_view;
 
   always_comb begin
-    landing_pop = '0;
-    for (int column = 0; column < 4; column++) begin
-      winner[column] = last_winner[column];
-      column_write[column] = 1'b0;
-      for (int step = 4; step >= 1; step--) begin
-        logic [1:0] candidate;
-        candidate = last_winner[column] + 2'(step);
-        if (landing_valid[candidate] && landing_seq[candidate][1:0] == 2'(column)) begin
-          winner[column] = candidate;
-          column_write[column] = 1'b1;
-        end
-      end
-      write_row[column] = landing_seq[winner[column]][8:2];
-      write_view[column] = landing_view[winner[column]];
-      if (column_write[column])
-        landing_pop[winner[column]] = 1'b1;
+    for (int slice = 0; slice < 4; slice++) begin
+      write_view[slice] = port_view[slice];
+      write_view[slice][17:16] = port_seq[slice][1:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_winner <= {4{2'd3}};
-      view_credit <= '0;
-    end else begin
-      view_credit <= landing_pop;
-      for (int column = 0; column < 4; column++) begin
-        if (column_write[column])
-          last_winner[column] <= winner[column];
-      end
-    end
+    for (int slice = 0; slice < 4; slice++)
+      assert (!rst_n || !port_valid[slice] || port_view[slice][31:16] == 16'd0)
+        else $error("view of slice %0d has a length over 16 bits", slice);
   end
 
-  // ENTRY VALID BITS
-  // A row's bits clear the cycle after its views reach the pins, which
-  // keeps the pin's ready off the 512 valid bits.
-  logic [127:0][3:0] entry_valid;
-  logic              confirm;
-  logic              cleared;
-  logic [6:0]        cleared_row;
+  // ROWS WRITTEN
+  // A slice sends its views in sequence order and holds exactly one view
+  // of every row, so the rows it has written are a count. A row is in a
+  // slice's pair once that count has passed it.
+  logic [3:0][7:0] rows_written;
+  logic            confirm;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
+    if (!rst_n || column_start) begin
+      rows_written <= '0;
     end else begin
-      if (cleared)
-        entry_valid[cleared_row] <= 4'd0;
-      for (int column = 0; column < 4; column++) begin
-        if (column_write[column])
-          entry_valid[write_row[column]][column] <= 1'b1;
-      end
+      for (int slice = 0; slice < 4; slice++)
+        rows_written[slice] <= rows_written[slice] + 8'(port_valid[slice]);
     end
   end
 
   // READER
-  // A full row is read when more views follow it or the column has ended,
-  // and the last row once all of the column's views are in it. The read
+  // A full row is read as soon as its four views are in, and the last row
+  // once the column has ended and all of its views are in. The read
   // is registered before it reaches the macros, and the read data goes
   // straight into the pin register. When that register is held by
   // vw_tready, both reads in flight are dropped and read again, so no skid
   // storage is needed.
   logic [19:0] issue_views;
-  logic [19:0] pending;
+  logic [9:0]  pending;           // at most 512
   logic        column_ended;
   logic        issue_enable;
-  logic [6:0]  read_row;
-  logic [3:0]  row_valid;
+  logic [3:0]  row_slices;
+  logic [2:0]  slices_in;
   logic [3:0]  last_mask;
   logic        issue_full;
   logic        issue_partial;
@@ -170,38 +129,39 @@ module svb_reorder_buffer (
   logic        request_valid;
   logic        request_read;
   logic [3:0]  request_mask;
+  logic [3:0]  request_slices;
   logic        request_last;
   logic [19:0] request_views;
   logic        reply_valid;
   logic        reply_read;
   logic [3:0]  reply_mask;
+  logic [3:0]  reply_slices;
   logic        reply_last;
   logic [19:0] reply_views;
   logic        hold;
   logic        drop;
 
-  assign pending = strings_dealt - issue_views;
-  assign read_row = issue_views[8:2];
-  assign row_valid = entry_valid[read_row];
+  assign pending = strings_dealt[9:0] - issue_views[9:0];
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++)
+      row_slices[slice] = rows_written[slice] != issue_views[9:2];
+  end
+  assign slices_in = 3'(row_slices[0]) + 3'(row_slices[1]) + 3'(row_slices[2]) + 3'(row_slices[3]);
+
   assign last_mask = (pending[1:0] == 2'd1) ? 4'b0001 : ((pending[1:0] == 2'd2) ? 4'b0011 : 4'b0111);
 
-  assign issue_full = (row_valid == 4'b1111) && ((pending > 20'd4) || (column_ended && pending == 20'd4));
-  assign issue_partial = column_ended && (pending != 20'd0) && (pending < 20'd4) && ((row_valid & last_mask) == last_mask);
-  assign issue_empty = column_ended && (pending == 20'd0);
+  // A full row leaves at once. When it turns out to be the column's last,
+  // an empty beat carries vw_tlast after it.
+  assign issue_full = (row_slices == 4'b1111);
+  assign issue_partial = column_ended && (pending != 10'd0) && (pending < 10'd4) && (slices_in == 3'(pending));
+  assign issue_empty = column_ended && (pending == 10'd0);
   assign read_issue = issue_enable && !mbist_en && (issue_full || issue_partial || issue_empty);
   assign read_macros = read_issue && !issue_empty;
 
   assign hold = vw_tvalid && !vw_tready;
   assign confirm = reply_valid && !hold;
   assign drop = reply_valid && hold;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      cleared <= 1'b0;
-    else
-      cleared <= confirm && reply_read;
-    cleared_row <= reply_views[8:2];
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -218,12 +178,14 @@ module svb_reorder_buffer (
   always_ff @(posedge clk) begin
     if (read_issue) begin
       request_mask <= issue_full ? 4'b1111 : (issue_partial ? last_mask : 4'b0000);
-      request_last <= !issue_full || (column_ended && pending == 20'd4);
+      request_slices <= row_slices;
+      request_last <= !issue_full || (column_ended && pending == 10'd4);
       request_views <= issue_views;
     end
     if (request_valid) begin
       reply_read <= request_read;
       reply_mask <= request_mask;
+      reply_slices <= request_slices;
       reply_last <= request_last;
       reply_views <= request_views;
     end
@@ -250,8 +212,8 @@ module svb_reorder_buffer (
           issue_views <= reply_views;
           issue_enable <= 1'b1;
         end else if (read_issue) begin
-          issue_views <= issue_views + 20'(issue_full ? 3'd4 : 3'(pending));
-          if (!issue_full || (column_ended && pending == 20'd4))
+          issue_views <= issue_full ? issue_views + 20'd4 : strings_dealt;
+          if (!issue_full || (column_ended && pending == 10'd4))
             issue_enable <= 1'b0;
         end
         if (column_end)
@@ -263,16 +225,16 @@ module svb_reorder_buffer (
   // MACROS
   logic [3:0][127:0] read_data;
 
-  for (genvar column = 0; column < 4; column++) begin : g_column
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice
     for (genvar half = 0; half < 2; half++) begin : g_half
       svb_rf_128x64 u_rf (
         .clk        (clk),
-        .we         (column_write[column]),
-        .waddr      (write_row[column]),
-        .wdata      (write_view[column][64*half +: 64]),
+        .we         (port_valid[slice]),
+        .waddr      (port_seq[slice][8:2]),
+        .wdata      (write_view[slice][64*half +: 64]),
         .re         (request_read),
         .raddr      (request_views[8:2]),
-        .rdata      (read_data[column][64*half +: 64]),
+        .rdata      (read_data[slice][64*half +: 64]),
         .bist_mode  (mbist_en),
         .bist_we    (bist_we),
         .bist_waddr (bist_waddr),
@@ -286,9 +248,21 @@ module svb_reorder_buffer (
   assign bist_rdata = read_data;
 
   // PIN REGISTERS
-  // The macro output enters the pin register with only its clear, so views
-  // past the mask leave as zeros.
-  logic output_clock;
+  // Each column takes the pair whose view carries its column, among the
+  // pairs that hold a view of the row. Views past the mask leave as zeros.
+  logic              output_clock;
+  logic [3:0][127:0] column_view;
+
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      column_view[column] = '0;
+      for (int slice = 0; slice < 4; slice++) begin
+        if (reply_slices[slice] && read_data[slice][17:16] == 2'(column))
+          column_view[column] = column_view[column] | read_data[slice];
+      end
+      column_view[column][17:16] = 2'd0;
+    end
+  end
 
   svb_clock_gate u_output_gate (
     .clk         (clk),
@@ -299,7 +273,7 @@ module svb_reorder_buffer (
 
   always_ff @(posedge output_clock) begin
     for (int column = 0; column < 4; column++)
-      vw_tdata[128*column +: 128] <= (reply_read && reply_mask[column]) ? read_data[column] : 128'd0;
+      vw_tdata[128*column +: 128] <= (reply_read && reply_mask[column]) ? column_view[column] : 128'd0;
     vw_tuser <= reply_mask;
     vw_tlast <= reply_last;
   end

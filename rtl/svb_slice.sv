@@ -47,7 +47,6 @@ module svb_slice #(
   output logic         view_valid,
   output logic [127:0] view_data,
   output logic [8:0]   view_seq,
-  input  logic         view_credit,
 
   // Gather requests
   input  logic         gq_valid,
@@ -66,7 +65,9 @@ module svb_slice #(
   output logic [5:0]   rt_count,
   output logic         rt_last,
   output logic         rt_flag,
+  output logic [17:0]  rt_index,
   output logic         rt_drain_avail,
+  output logic         rt_drain_last,
   output logic         rt_gather_avail
 );
 
@@ -96,7 +97,6 @@ module svb_slice #(
   logic [8:0]   lane_seq_q;
   logic         grant_valid_q;
   logic [17:0]  grant_index_q;
-  logic         view_credit_q;
   logic         gq_valid_q;
   logic [2:0]   gq_slot_q;
   logic [17:0]  gq_index_q;
@@ -113,7 +113,6 @@ module svb_slice #(
       col_end_q <= 1'b0;
       lane_valid_q <= 1'b0;
       grant_valid_q <= 1'b0;
-      view_credit_q <= 1'b0;
       gq_valid_q <= 1'b0;
       rt_pull_q <= 1'b0;
     end else begin
@@ -123,7 +122,6 @@ module svb_slice #(
       col_end_q <= col_end;
       lane_valid_q <= lane_valid;
       grant_valid_q <= grant_valid;
-      view_credit_q <= view_credit;
       gq_valid_q <= gq_valid;
       rt_pull_q <= rt_pull;
     end
@@ -365,6 +363,7 @@ module svb_slice #(
   logic [255:0] drain_head_data;
   logic [5:0]   drain_head_count;
   logic         drain_head_last;
+  logic [17:0]  drain_head_index;
 
   svb_drain_reader u_drain (
     .clk           (clk),
@@ -373,6 +372,7 @@ module svb_slice #(
     .close_event   (close_event),
     .close_slot    (close_event_slot),
     .fill          (fill),
+    .owner_index   (owner_index),
     .drained_event (drained_event),
     .drained_slot  (drained_slot),
     .drained_bytes (drained_bytes),
@@ -386,7 +386,9 @@ module svb_slice #(
     .head_data     (drain_head_data),
     .head_count    (drain_head_count),
     .head_last     (drain_head_last),
-    .beat_added    (rt_drain_avail)
+    .head_index    (drain_head_index),
+    .beat_added    (rt_drain_avail),
+    .added_last    (rt_drain_last)
   );
 
   // GATHER PATH
@@ -462,56 +464,38 @@ module svb_slice #(
   );
 
   // RETURN PATH
-  // The pull is delayed one cycle so that the beat leaves exactly three
-  // cycles after it, from the output registers below.
-  logic pull_delayed;
-  logic pull_kind_delayed;
-  logic return_clock;
-
+  // A pulled beat leaves from the output registers two cycles after its
+  // pull. Every return port is zero between beats, so the top can merge
+  // the four slices with a plain OR.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pull_delayed <= 1'b0;
+    if (!rst_n)
       rt_valid <= 1'b0;
-    end else begin
-      pull_delayed <= rt_pull_q;
-      rt_valid <= pull_delayed;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pull_kind_delayed <= rt_pull_kind_q;
-  end
-
-  assign drain_pop = pull_delayed && !pull_kind_delayed && drain_head_valid;
-  assign gather_pop = pull_delayed && pull_kind_delayed && gather_head_valid;
-
-  svb_clock_gate u_gate_return (
-    .clk         (clk),
-    .enable      (pull_delayed),
-    .test_enable (scan_en),
-    .gated_clk   (return_clock)
-  );
-
-  always_ff @(posedge return_clock) begin
-    if (pull_kind_delayed)
-      rt_data <= gather_head_data;
     else
-      rt_data <= drain_head_data;
+      rt_valid <= rt_pull_q;
   end
 
+  // The pull register is reset, so these clear in the cycle after it
+  // without a reset of their own.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rt_pull_q) begin
       rt_kind <= 1'b0;
+      rt_data <= '0;
       rt_count <= '0;
       rt_last <= 1'b0;
       rt_flag <= 1'b0;
-    end else if (pull_delayed) begin
-      rt_kind <= pull_kind_delayed;
-      rt_count <= pull_kind_delayed ? gather_head_count : drain_head_count;
-      rt_last <= pull_kind_delayed ? gather_head_last : drain_head_last;
-      rt_flag <= pull_kind_delayed && gather_head_flag;
+      rt_index <= '0;
+    end else begin
+      rt_kind <= rt_pull_kind_q;
+      rt_data <= rt_pull_kind_q ? gather_head_data : drain_head_data;
+      rt_count <= rt_pull_kind_q ? gather_head_count : drain_head_count;
+      rt_last <= rt_pull_kind_q ? gather_head_last : drain_head_last;
+      rt_flag <= rt_pull_kind_q && gather_head_flag;
+      rt_index <= rt_pull_kind_q ? 18'd0 : drain_head_index;
     end
   end
+
+  assign drain_pop = rt_pull_q && !rt_pull_kind_q && drain_head_valid;
+  assign gather_pop = rt_pull_q && rt_pull_kind_q && gather_head_valid;
 
   // LOAD
   logic [14:0] staged_bytes;
@@ -555,7 +539,6 @@ module svb_slice #(
     .file_re     (file_re),
     .file_raddr  (file_raddr),
     .file_rdata  (file_rdata),
-    .view_credit (view_credit_q),
     .view_valid  (view_valid),
     .view_data   (view_data),
     .view_seq    (view_seq)

@@ -97,6 +97,8 @@ module svb_top (
   logic [3:0][5:0]     slice_rt_count;
   logic [3:0]          slice_rt_last;
   logic [3:0]          slice_rt_flag;
+  logic [3:0][17:0]    slice_rt_index;
+  logic [3:0]          slice_drain_last;
   logic [3:0]          slice_drain_avail;
   logic [3:0]          slice_gather_avail;
   logic [3:0]          slice_mbist_done;
@@ -112,7 +114,6 @@ module svb_top (
   logic [3:0][8:0]     lane_seq;
   logic [3:0]          grant_valid;
   logic [3:0][17:0]    grant_index;
-  logic [3:0]          view_credit;
   logic [3:0]          gq_valid;
   logic [2:0]          gq_slot;
   logic [17:0]         gq_index;
@@ -129,6 +130,7 @@ module svb_top (
   // Slice reports registered on the top side
   logic [3:0]          col_done_seen;
   logic [3:0]          drain_avail_seen;
+  logic [3:0]          drain_last_seen;
   logic [3:0]          gather_avail_seen;
   logic [3:0]          message_valid;
   logic [3:0][1:0]     message_op;
@@ -142,11 +144,13 @@ module svb_top (
     if (!core_reset_n) begin
       col_done_seen <= '0;
       drain_avail_seen <= '0;
+      drain_last_seen <= '0;
       gather_avail_seen <= '0;
       message_valid <= '0;
     end else begin
       col_done_seen <= slice_col_done;
       drain_avail_seen <= slice_drain_avail;
+      drain_last_seen <= slice_drain_last;
       gather_avail_seen <= slice_gather_avail;
       message_valid <= slice_tbl_valid;
     end
@@ -274,6 +278,7 @@ module svb_top (
   logic         beat_two_views;
   logic         beat_last;
   logic [69:0]  beat_user;
+  logic [3:0]   beat_length_valid;
 
 
   svb_input_stage u_input (
@@ -297,17 +302,18 @@ module svb_top (
     .beat_bytes        (beat_bytes),
     .beat_two_views    (beat_two_views),
     .beat_last         (beat_last),
-    .beat_user         (beat_user)
+    .beat_user         (beat_user),
+    .beat_length_valid (beat_length_valid)
   );
 
   // DISTRIBUTOR
   logic              start_allowed;
   logic              start_waiting;
   logic              current_credit;
-  logic [2:0]        free_count;
+  logic [3:0]        free_slices;
   logic              current_active;
   logic [1:0]        current_slice;
-  logic [3:0][1:0]   free_order;
+  logic [1:0]        free_first;
   logic [255:0]      chunk;
   logic [3:0]        piece_valid;
   logic [3:0][1:0]   piece_slice;
@@ -333,6 +339,7 @@ module svb_top (
     .beat_bytes      (beat_bytes),
     .beat_last       (beat_last),
     .beat_user       (beat_user),
+    .beat_length_valid (beat_length_valid),
     .pack_room       (pack_room),
     .pack_room_after (pack_room_after),
     .start_allowed   (start_allowed),
@@ -341,10 +348,10 @@ module svb_top (
     .column_start    (column_start),
     .column_end      (column_end),
     .current_credit  (current_credit),
-    .free_count      (free_count),
+    .free_slices     (free_slices),
     .current_active  (current_active),
     .current_slice   (current_slice),
-    .free_order      (free_order),
+    .free_first      (free_first),
     .chunk           (chunk),
     .piece_valid     (piece_valid),
     .piece_slice     (piece_slice),
@@ -369,8 +376,8 @@ module svb_top (
     .current_active    (current_active),
     .current_slice     (current_slice),
     .current_credit    (current_credit),
-    .free_count        (free_count),
-    .free_order        (free_order),
+    .free_slices       (free_slices),
+    .free_first        (free_first),
     .chunk             (chunk),
     .piece_valid       (piece_valid),
     .piece_slice       (piece_slice),
@@ -509,7 +516,6 @@ module svb_top (
     .slice_view_valid  (slice_view_valid),
     .slice_view_data   (slice_view_data),
     .slice_view_seq    (slice_view_seq),
-    .view_credit       (view_credit),
     .column_start      (column_start),
     .column_end        (column_end),
     .strings_dealt     (strings_dealt),
@@ -531,8 +537,14 @@ module svb_top (
   );
 
   // OUTPUT MERGER
-  logic pl_tvalid_register;
-  logic list_sent;
+  logic       pl_tvalid_register;
+  logic       list_sent;
+  logic [3:0] slice_appending;
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++)
+      slice_appending[slice] = lane_valid[slice] && (lane_count[slice] != 6'd0);
+  end
 
   svb_output_merger u_merger (
     .clk            (clk_core),
@@ -543,9 +555,10 @@ module svb_top (
     .message_valid  (message_valid),
     .message_op     (message_op),
     .message_index  (message_index),
-    .message_fill   (message_fill),
     .column_done    (col_done_seen),
     .drain_avail    (drain_avail_seen),
+    .drain_last     (drain_last_seen),
+    .appending      (slice_appending),
     .gather_avail   (gather_avail_seen),
     .slice_rt_valid (slice_rt_valid),
     .slice_rt_kind  (slice_rt_kind),
@@ -553,6 +566,7 @@ module svb_top (
     .slice_rt_count (slice_rt_count),
     .slice_rt_last  (slice_rt_last),
     .slice_rt_flag  (slice_rt_flag),
+    .slice_rt_index (slice_rt_index),
     .rt_pull        (rt_pull),
     .rt_pull_kind   (rt_pull_kind),
     .record_valid   (record_valid),
@@ -674,7 +688,6 @@ module svb_top (
     .view_valid      (slice_view_valid[0]),
     .view_data       (slice_view_data[0]),
     .view_seq        (slice_view_seq[0]),
-    .view_credit     (view_credit[0]),
     .gq_valid        (gq_valid[0]),
     .gq_slot         (gq_slot),
     .gq_index        (gq_index),
@@ -689,7 +702,9 @@ module svb_top (
     .rt_count        (slice_rt_count[0]),
     .rt_last         (slice_rt_last[0]),
     .rt_flag         (slice_rt_flag[0]),
+    .rt_index        (slice_rt_index[0]),
     .rt_drain_avail  (slice_drain_avail[0]),
+    .rt_drain_last   (slice_drain_last[0]),
     .rt_gather_avail (slice_gather_avail[0])
   );
 
@@ -729,7 +744,6 @@ module svb_top (
     .view_valid      (slice_view_valid[1]),
     .view_data       (slice_view_data[1]),
     .view_seq        (slice_view_seq[1]),
-    .view_credit     (view_credit[1]),
     .gq_valid        (gq_valid[1]),
     .gq_slot         (gq_slot),
     .gq_index        (gq_index),
@@ -744,7 +758,9 @@ module svb_top (
     .rt_count        (slice_rt_count[1]),
     .rt_last         (slice_rt_last[1]),
     .rt_flag         (slice_rt_flag[1]),
+    .rt_index        (slice_rt_index[1]),
     .rt_drain_avail  (slice_drain_avail[1]),
+    .rt_drain_last   (slice_drain_last[1]),
     .rt_gather_avail (slice_gather_avail[1])
   );
 
@@ -784,7 +800,6 @@ module svb_top (
     .view_valid      (slice_view_valid[2]),
     .view_data       (slice_view_data[2]),
     .view_seq        (slice_view_seq[2]),
-    .view_credit     (view_credit[2]),
     .gq_valid        (gq_valid[2]),
     .gq_slot         (gq_slot),
     .gq_index        (gq_index),
@@ -799,7 +814,9 @@ module svb_top (
     .rt_count        (slice_rt_count[2]),
     .rt_last         (slice_rt_last[2]),
     .rt_flag         (slice_rt_flag[2]),
+    .rt_index        (slice_rt_index[2]),
     .rt_drain_avail  (slice_drain_avail[2]),
+    .rt_drain_last   (slice_drain_last[2]),
     .rt_gather_avail (slice_gather_avail[2])
   );
 
@@ -839,7 +856,6 @@ module svb_top (
     .view_valid      (slice_view_valid[3]),
     .view_data       (slice_view_data[3]),
     .view_seq        (slice_view_seq[3]),
-    .view_credit     (view_credit[3]),
     .gq_valid        (gq_valid[3]),
     .gq_slot         (gq_slot),
     .gq_index        (gq_index),
@@ -854,7 +870,9 @@ module svb_top (
     .rt_count        (slice_rt_count[3]),
     .rt_last         (slice_rt_last[3]),
     .rt_flag         (slice_rt_flag[3]),
+    .rt_index        (slice_rt_index[3]),
     .rt_drain_avail  (slice_drain_avail[3]),
+    .rt_drain_last   (slice_drain_last[3]),
     .rt_gather_avail (slice_gather_avail[3])
   );
 

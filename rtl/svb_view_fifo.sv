@@ -1,4 +1,4 @@
-// View FIFO in a register-file pair that sends views to the top under credit.
+// View FIFO in a register-file pair that sends one view a cycle to the top.
 module svb_view_fifo (
   input  logic         clk,
   input  logic         rst_n,
@@ -20,7 +20,6 @@ module svb_view_fifo (
   input  logic [127:0] file_rdata,
 
   // Views out
-  input  logic         view_credit,
   output logic         view_valid,
   output logic [127:0] view_data,
   output logic [8:0]   view_seq
@@ -29,7 +28,6 @@ module svb_view_fifo (
   logic [5:0]       write_pointer;
   logic [5:0]       read_pointer;
   logic [6:0]       count;
-  logic [2:0]       credits;
   logic             send;
   logic             sent;
   logic [8:0]       sent_seq;
@@ -49,7 +47,7 @@ module svb_view_fifo (
   assign room = (count <= 7'd60);
 
   // READ
-  assign send = (count != 7'd0) && (credits != 3'd0) && !mbist_en;
+  assign send = (count != 7'd0) && !mbist_en;
   assign file_re = send;
   assign file_raddr = read_pointer;
 
@@ -58,7 +56,6 @@ module svb_view_fifo (
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      credits <= 3'd4;
       sent <= 1'b0;
       view_valid <= 1'b0;
     end else begin
@@ -70,10 +67,6 @@ module svb_view_fifo (
         count <= count + 7'd1;
       else if (send && !push)
         count <= count - 7'd1;
-      if (send && !view_credit)
-        credits <= credits - 3'd1;
-      else if (view_credit && !send)
-        credits <= credits + 3'd1;
       sent <= send;
       view_valid <= sent;
     end

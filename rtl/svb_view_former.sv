@@ -128,13 +128,9 @@ module svb_view_former (
     end
   end
 
-  // A rejected string leaves at its first piece, the others at their last
-  always_comb begin
-    if (kind_now == KIND_REJECTED)
-      view_now = assemble_valid && assemble_start;
-    else
-      view_now = assemble_valid && assemble_end;
-  end
+  // Every view leaves at its string's last piece, so no view reaches the
+  // host ahead of the bytes it stands for, rejected ones included.
+  assign view_now = assemble_valid && assemble_end;
 
   always_comb begin
     if (kind_now == KIND_SHORT)
