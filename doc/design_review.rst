@@ -21,8 +21,9 @@ their plusargs (``+test=NAME``).
        repeating 256, 0, 0, 0 put every long string on one slice under
        round-robin dealing.
      - high
-     - A slot's words alternate between the two banks, and each new string
-       goes to the slice with the least load. Views are put back in order by
+     - A slot's words alternate between the two banks. The first string of
+       each view row goes to the slice with the least load and the row's
+       other three to the following slices. Views are put back in order by
        sequence number.
      - ``workload``: ``payload_bytes_per_cycle`` on 1,024-byte strings and on
        the 256, 0, 0, 0 pattern
@@ -40,8 +41,8 @@ their plusargs (``+test=NAME``).
      - Striped slots read 32 bytes a cycle, and each slice has a gather FIFO
        so that slices read ahead. No descriptor cache was built: the merger
        takes one view a cycle, so a second look-up a cycle would not raise
-       the rate. The specification states the gather rate as one view and up
-       to 32 bytes a cycle.
+       the rate. The interface note states the gather rate that the
+       block gives (0.37 views and 17.6 bytes a cycle on the bench's mix).
      - ``gather``: gather rate printed as a FIGURE
    * - DR4
      - A reused slot, an index past 256, a view of an earlier column or a view

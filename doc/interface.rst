@@ -188,7 +188,8 @@ A view is 16 bytes.
 
 The length limit is ``min(MAX_LENGTH, 1024)`` and never below 12, so short
 strings are never rejected. A rejected string's bytes are discarded, and its
-view is recognised by its length. A long string is never split: all its bytes
+view is recognised by its length. Every view, of any kind, leaves the block
+only after its string's last byte has been accepted. A long string is never split: all its bytes
 are in one buffer at consecutive offsets.
 
 Buffer indices are ``INDEX_BASE + n``, where ``n`` counts from 0 at each
@@ -221,15 +222,19 @@ View output ``vw_``
    * - ``vw_tuser``
      - 4
      - View-valid mask. All ones except in a column's last row, where the
-       low ``m`` bits are set for ``m`` views (``m`` may be 0 for an empty
-       column).
+       low ``m`` bits are set for ``m`` views. ``m`` is 0 for an empty
+       column, and for the closing beat described below.
    * - ``vw_tlast``
      - 1
      - Last row of the column
 
-Views come out in column order and complete, one row a beat. A column with no
-strings gives one beat with mask 0 and ``vw_tlast`` set. A long string's view
-leaves the block only after the string's last byte has been accepted.
+Views come out in column order and complete, one row a beat. A row leaves as
+soon as all its views are in, without waiting for later input. When the
+column ends, its last row carries ``vw_tlast``. If that row had already left
+full before the column's last beat was taken, the column ends with one extra
+beat of mask 0 and ``vw_tlast`` set. A column with no strings gives one beat
+with mask 0 and ``vw_tlast`` set. A long string's view leaves the block only
+after the string's last byte has been accepted.
 
 Payload output ``pl_``
 ----------------------
@@ -314,14 +319,15 @@ the offsets array is 0 followed by these). Eight a beat, in bytes ``4v`` to
 beat has ``pl_tlast`` set. A batch always ends with one kind 1 beat and one
 kind 2 beat that have ``pl_tlast`` set.
 
-A long view of a gather batch is flagged, and gives no bytes, when any of
-these holds:
+A long view of a gather batch, or a view longer than the current column's
+limit, is flagged, and gives no bytes, when any of these holds:
 
 - its index ``n`` (index less ``INDEX_BASE``) was not given out in the
   current column, or is not among the 256 most recently given out,
 - its buffer has been reused for another index since,
 - its offset is 1,024 or more, or offset plus length exceeds the bytes
-  written to the buffer,
+  written to the buffer (every byte of a string whose last byte was accepted
+  on ``in_`` before the gather beat counts as written),
 - its length is over the current column's limit.
 
 A short or empty view is never flagged. A view whose index names a buffer of
@@ -353,7 +359,11 @@ to 1,024 bytes, with these exceptions:
 - the payload output carries drained buffers and gathered data together at
   one beat a cycle, so heavy gathering slows packing once the buffers fill.
 
-Gathering takes one view a cycle and up to 32 bytes a cycle from one buffer.
+Gathering is not held to a sustained rate. The block takes at most one
+gather view a cycle, and a long view's bytes come from its slice at up to
+four beats in five cycles. Each view of a batch waits until the pack data
+dealt ahead of it has left staging. The ``gather`` run measures 0.37 views
+and 17.6 bytes a cycle on its mix of short and long views.
 
 Register ring ``ring_``
 -----------------------
@@ -386,11 +396,13 @@ The ring carries one packet a ``clk_ring`` cycle from node to node.
      - Write data, or read data on the way out
 
 Every packet is forwarded to ``ring_out_*`` two ``clk_ring`` cycles after it
-arrives. This node is node 2. A valid packet for node 2 that is not yet done
+arrives. A packet that arrives in the first two ``clk_ring`` cycles after
+``rst_ring_n`` rises may be lost, and is never changed. This node is node 2. A valid packet for node 2 that is not yet done
 is served: a write updates the register and is forwarded unchanged but with
 ``done`` set, and a read is forwarded with ``done`` set and ``data`` holding
 the register. Writes to read-only or unused addresses change nothing, and
-reads of unused addresses return 0. Every other packet passes unchanged.
+reads of unused addresses return 0, as do the bits that the table below
+does not name. Every other packet passes unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +442,8 @@ reads of unused addresses return 0. Every other packet passes unchanged.
      - ``GATHER_STATUS``
      - RO
      - 0
-     - bits 15:0 views gathered, bits 31:16 views flagged
+     - bits 15:0 views gathered (flagged ones included), bits 31:16 views
+       flagged
    * - 0x06
      - ``MBIST_STATUS``
      - RO
@@ -499,16 +512,18 @@ for each, and is what the bench holds the design to.
      - Outcome
    * - A slice's payload banks (single port)
      - Append writes, drain reads, gather reads
-     - Append first. A drain or gather read that has waited 4 cycles goes
-       next, and the two alternate. No read waits more than 8 cycles for a
-       bank.
-   * - Reorder-buffer column write port
-     - Views of four slices for the same column
-     - Round robin among slices. Views leave in column order whatever the
-       arrival order.
+     - Append first. A gather read that has waited 4 cycles, or a drain read
+       that has waited 7, goes next, and the two alternate. No read waits
+       more than 8 cycles for a bank.
+   * - Slices for the strings of one view row
+     - Up to four new strings a cycle
+     - The four strings of a row go to four different slices, the first to
+       the least loaded. A string whose slice cannot take it waits. Views
+       leave in column order whatever the order in which slices finish them.
    * - Descriptor table port
      - Index grants, buffer opens and closes, gather look-ups
-     - Writes first, in arrival order, then look-ups. A look-up always sees
+     - Writes first, from the slice with the fullest write queue, equal
+       queues in turn, then look-ups. A look-up always sees
        every write of a buffer whose view has left the block.
    * - Buffer-index allocator
      - Refill requests of the four slices in one cycle
@@ -520,5 +535,5 @@ for each, and is what the bench holds the design to.
        ordering rules of `Payload output pl_`_.
    * - A buffer slot
      - A new index, and a gather still reading the slot
-     - The slot is not given to a new index until every accepted gather of
-       it has read its last word.
+     - The slot is not given to a new index until every gather that has
+       passed its owner and fill checks on it has read its last word.

@@ -31,17 +31,46 @@ that run each stage are listed in ``tools/README.rst``.
        legalization and the constraint and macro checks
      - ``build/<level>/4_gplace.odb``
    * - ``5_place``
-     - Repair, detailed placement, timing reports
+     - Port buffers, repair, detailed placement, timing reports
      - ``build/<level>/5_place.odb``
+   * - ``6_cts``
+     - Clock tree, memory clocks, setup and hold repair at the slow and fast
+       corners
+     - ``build/<level>/6_cts.odb``
+   * - ``7_groute``
+     - Global route, repair on route parasitics, incremental route, antenna
+       check
+     - ``build/<level>/7_groute.odb``
+   * - ``8_route``
+     - Detailed route, repair on extracted parasitics, incremental route,
+       antenna check, decap and filler cells
+     - ``build/<level>/8_route.odb``
+   * - ``9_final``
+     - Extraction, SPEF, netlist, constraints, final timing and DRC reports
+     - ``build/<level>/9_final.odb``
+   * - GDS
+     - Merge of the final DEF with the cell layouts (and the slice's GDS at
+       the top)
+     - ``build/<level>/9_final.gds``
    * - views
-     - Slice LEF abstract and a timing view for each corner
-     - ``make slice``
-   * - ``6_groute``
-     - Global route of the top
-     - ``make top``
+     - Slice LEF abstract and a timing view for each corner, from the routed
+       slice
+     - ``make slice_views``
+   * - skew
+     - Register clock arrivals at each corner, across the hierarchy at the
+       top
+     - ``make slice_skew``, ``make top_skew``
+   * - IR
+     - Static drop of the placed top with a source over each bump
+     - ``make top_ir``
+   * - hand-off
+     - GDS, LEF, Liberty, netlist, SPEF and constraints of both levels in
+       ``build/handoff/``
+     - ``make handoff``
 
-Each stage also has a short target (``slice_floorplan``, ``top_groute`` and
-so on), and ``make all`` builds the top with its pictures. A stage is redone
+Each stage also has a short target (``slice_floorplan``, ``top_route`` and
+so on), ``make slice`` and ``make top`` build each level to its GDS, and
+``make all`` builds the top with its pictures. A stage is redone
 only when the content of its inputs or settings changes.
 The Makefile keeps a hash of each stage's input files and environment in a
 ``.key`` file, which is rewritten only when the hash changes. ``make ci``
@@ -74,13 +103,19 @@ Slice floorplan
 ---------------
 
 The slice is a rectangle whose ports all sit on the east edge, which faces the
-spine of the top when the slice is placed unmirrored. The payload banks run
-along the north and south core edges, turned by 90 degrees so that their pins
-face the logic band in the middle. Bank 0 is the north row and bank 1 the
-south row, two 256x64 macros side by side in each. The view FIFO register
-files continue each row to the west. A port strip of 16 um stays free of
-macros at the east edge for the port registers and the drain and gather
-output.
+spine of the top when the slice is placed unmirrored. The six memories stand
+upright in three columns along the west edge, mirrored so that their pins face
+east. Bank 0 takes the north end of the first two columns and bank 1 the south
+end, and the two view FIFO register files stand in the third column, next to
+the logic. The columns are 8 um apart, which leaves 4 um of rows between
+their halos for the registers at the memory pins.
+
+The memories are not turned by 90 degrees. Their pins are 0.024 um squares
+on M4, and along a horizontal edge the router can reach them only through a
+V4 via whose M4 enclosure runs into the memory's own obstruction
+(``runs/r06_slice_route.rst``). Every memory is also moved by less than a
+track after it is placed, so that its pins sit on the M4 tracks and under the
+M5 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -88,29 +123,30 @@ output.
    * - Item
      - Value
    * - Standard cells of the synthesized netlist, flops at scan size
-     - 4,220 um2
+     - 4,557 um2
    * - Macros with their halos (halo on three sides)
-     - 4 x 18.72 x 46.0 + 2 x 10.36 x 32.0 = 4,108 um2
+     - 4 x 20.72 x 44.0 + 2 x 12.36 x 30.0 = 4,388 um2
    * - Target utilization (cells and taps over core less macros and halos)
      - 53%
-   * - Core area, 4,220 x 1.01 / 0.53 + 4,108
-     - 12,150 um2
-   * - Core, at a height of 0.615 of the width
-     - 140.562 x 86.670 um
+   * - Core area, 4,557 x 1.01 / 0.53 + 4,388
+     - 13,072 um2
+   * - Core, at a height of 0.615 of the width, on the site and row grid
+     - 145.800 x 89.910 um
    * - Die, with a two-row margin
-     - 141.642 x 87.750 um
-   * - Least core width, 16 + 2 x 42 + 2 + 28 + 2
-     - 132 um
+     - 146.880 x 90.990 um
+   * - Least core height, two banks and their halos
+     - 88 um
    * - Macro halo
      - 2 um, a hard placement blockage
 
 The first cut of 130 x 80 um assumed 0.135 um2 a cell. Synthesis gave
 an average of about 0.19 um2, because a third of the cells are scan flops of
-0.36 um2, so the outline grew by about 9% each way.
+0.36 um2, so the outline grew. With ``STAGE_ENTRIES`` = 4, the memory
+columns and the RTL at the end of this session it is 146.880 x 90.990 um.
 
-The 903 slice ports are placed on M4 and M6 along the 87 um east edge. The
-scan flops are stitched into 16 chains of 472 or 473 flops on
-``scan_in[15:0]`` and ``scan_out[15:0]``.
+The 903 slice ports are placed on M4 and M6 along the 90 um east edge, and
+each port has a buffer of its own. The scan flops are stitched into 16
+chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
 
 Slice power grid
 ----------------
@@ -135,12 +171,9 @@ Slice power grid
      - 0.288 um
      - 5.4 um
 
-The macros' supply pins are M4 bars. The banks and register files are turned
-by 90 degrees, so their bars run upright beside the M5 straps and cannot be
-reached by M4 to M5 vias. The macro grid therefore joins them to the M6
-straps through via stacks. The slice's IR share is 0.4% of the supply, and
-the M6 pitch sets how far the drop runs between two landings of the top's M7
-straps.
+The memories' supply pins are horizontal M4 bars, which the M5 straps cross
+and join by vias. The slice's IR share is 0.4% of the supply, and the M6
+pitch sets how far the drop runs between two landings of the top's M7 straps.
 
 Top floorplan
 -------------
@@ -158,14 +191,14 @@ the south band.
      - 50 um
    * - Channel between the two slices of a side
      - 10 um
-   * - Core width, 2 x 141.642 + 50
-     - 333.288 um
-   * - Core height, 333.288 / 1.4, on the row grid
-     - 238.140 um
-   * - South band, 238.140 - 2 x 87.750 - 10
-     - 52.640 um
+   * - Core width, 2 x 146.124 + 50, on the site grid
+     - 342.252 um
+   * - Core height, 342.252 / 1.4, on the row grid
+     - 244.620 um
+   * - South band, 244.620 - 2 x 90.450 - 10
+     - 53.720 um
    * - Die, with a four-row margin
-     - 335.448 x 240.300 um
+     - 344.412 x 246.780 um
 
 The spine's 50 um give about 1,040 vertical tracks on M5 and 780 on M7. The
 slice buses end in the hub, so only the host buses (at most 1,300 signals)
@@ -173,7 +206,9 @@ run down through the foot to the band. The 10 um channel between the two slices 
 12 um limit and holds their halos and a few rows of cells.
 
 Slices 0 and 2 stand west of the spine in R0, slices 1 and 3 east of it in MY,
-so every slice's port edge faces the spine. The slices get a 4 um halo, which
+so every slice's port edge faces the spine. They stand on multiples of
+0.192 um in y, where their own M4 and M6 tracks meet the top's, so the lower
+pair starts at 54.720 um and the band is 0.1 um shorter than its share. The slices get a 4 um halo, which
 gives the hub cells room to reach the slice pins. The descriptor table stands
 in the middle of the spine, level with the channels, and global placement
 draws the hub logic (distributor, allocator, table and merger) around it
@@ -183,8 +218,18 @@ The reorder buffer's eight 128x64 register files stand in two groups of four
 in the south band, columns 0 and 1 west of the spine's foot in MY and columns
 2 and 3 east of it in R0, so that their pins face the foot. The foot itself
 holds no macro. The macros stand 8 um apart and 8 um from the foot, with
-their tops 6 um below the slices, which leaves 13 um of band under them for
-the pin registers and the buses that run along the band.
+their tops 7 um below the slices, which leaves 13 um of band under them for
+the pin registers and the buses that run along the band. The channel above
+them carries the wires from the band west of each group to the foot
+(``runs/r05_top_overflow.rst``).
+
+The kit's abstract of the 128x64 register file starts its M4 supply bars
+0.048 um from the pin edge, and no M4 wire can end on a pin there without an
+end-of-line fault against a bar. The flow reads a copy of the abstract in
+``build/views/`` whose bars start 0.096 um from either edge, as those of the
+64x64 register file do (``flow/macro_lef.py``). The register file has no
+layout of its own, so the GDS is not affected, but the memory that replaces
+it must keep that clearance.
 
 The 1,295 host pins are on M5 along the south edge in the order of
 ``pins/svb_top.pins`` (``in_``, then ``vw_``, then ``pl_``, each bus
@@ -211,45 +256,69 @@ Top power grid
      - 0.54 um
    * - M5
      - Vertical straps, off the slices
-     - 0.12 um
-     - 10.8 um
+     - 0.216 um
+     - 5.4 um
    * - M6
      - Horizontal straps, off the slices
      - 0.288 um
-     - 10.8 um
+     - 5.4 um
    * - M7
      - Vertical straps, landing on the slices' M6 pins
      - 0.544 um
      - 10.8 um
    * - M8
      - Horizontal mesh
-     - 1.6 um
-     - 50 um
+     - 2.0 um
+     - 12.5 um
    * - M9
      - Vertical mesh under the bumps, the supply pins
-     - 1.6 um
-     - 50 um
+     - 2.0 um
+     - 12.5 um
 
-The M8 and M9 straps of VDD and VSS alternate 25 um apart, so that each bump
-at the 50 um pitch sits on a strap of its own rail. The M6 to M7 and M8 to M9
-via arrays use a cut pitch of 0.078 um and 0.114 um, because the default
-arrays break the via spacing rules. The M5 and M6 straps of the top are half
-as dense as the slice's, which leaves most of the M4 to M7 tracks of the south
-band to the host pins and buses. The M7 pitch and width and the M8 and M9
-widths are first values, to be set from an IR run on the placed top before
-routing.
+The M8 and M9 straps of VDD and VSS alternate 6.25 um apart. The mesh pitch
+divides the 50 um bump pitch, so each bump sits on a crossing of its own
+rail's straps. The M6 to M7 and M8 to M9 via arrays use a cut pitch of
+0.078 um and 0.114 um, because the default arrays break the via spacing
+rules. The M5 and M6 straps stop at the slices' 4 um halo, so that their
+ends leave the slices' port edges free.
+
+The strap sizes come from the IR estimate on the placed top
+(``runs/r07_top_ir.rst``). The drop sits in the top's own cell area, so the
+M5 and M6 straps went from 10.8 to 5.4 um and M5 from 0.12 to 0.216 um, and
+the mesh got the widest straps that M8 and M9 allow. The estimate reads a
+worst drop of 2.25% on VDD and 2.09% on VSS, at two clock gates near the
+south edge, against the top's share of 2.0%.
 
 Clock structure
 ---------------
 
-``clk_core`` enters on the north edge at the spine and will be built as one
-tree rooted at the spine's centre. It drives the four slice clock pins, the
-top's registers and the nine top macros, and is balanced against the slices'
-own insertion delay, which their timing views carry. Every RTL clock gate is
-an ICG cell whose test enable is ``scan_en``. ``clk_ring`` clocks only the
-ring node and its synchronizers near the north edge. Placement times the
-clocks as ideal. The trees, the skew limit of 100 ps and hold repair come with
-the clock tree stage, which is not run yet.
+Each level builds one tree for ``clk_core`` from its clock pin, of
+``BUFx12f`` buffers alone, with clusters of up to 30 sinks and a skew limit of
+30 ps in the slice and 50 ps at the top. The tree is priced as M5 wire
+(``set_wire_rc -clock -layer M5``), because the platform's average clock wire
+is nearly three times as resistive, and it is routed on M4 and up. Every RTL
+clock gate is an ICG cell whose test enable is ``scan_en``, and the tree
+builder balances the gated branches with the rest.
+
+The memories come off the clock before the tree is built. Left on it, they
+would get a tree of their own that arrives well before the registers' and
+costs hold buffers on every memory input. After the tree each memory gets a
+buffer at its clock pins, fed from the net one level above the nearest leaf
+that drives registers, so that it is clocked with the registers around it.
+
+At the top the slices stay on the tree as sinks. Their timing views carry
+the slice's own insertion delay (about 180 to 210 ps at the slow corner), and
+the tree builder balances the top's registers against the slice registers
+behind each slice pin. ``clk_ring`` has its own small tree near the north
+edge.
+
+After the tree the constraints are read again with the tree marked as
+built, so that the port budgets follow the registers' mean clock arrival.
+Setup and hold are then repaired at the slow (SS) and fast (FF) corners in
+one session, and again on global-route and on extracted parasitics after
+detailed routing. Hold is repaired with a margin of 5 ps, with ``scan_en``,
+``test_mode`` and ``mbist_en`` freed from their case analysis, so that the
+shift and BIST modes' hold paths are repaired with the functional ones.
 
 Scan
 ----
@@ -269,49 +338,89 @@ that shift clocks pass every gate. Repair builds the buffer tree of
 ``scan_en`` like that of any other high-fanout net (134 buffers for about
 7,600 pins in the slice).
 
-Results after placement
------------------------
+Each flop's scan input is fed straight from the inverted output of its
+neighbour in the chain, so at the fast corner most scan hops miss hold by a
+few tens of ps once the tree is built. Hold repair puts about 6,800 buffers
+into the slice, nearly all of them on scan hops and memory inputs (the
+memories want 50 ps of hold). Freeing the platform's ``HB*`` delay cells for
+hold repair saved about 850 of them in one trial, and was not kept.
 
-The figures are at the slow corner with ideal clocks and placement
-parasitics, and rest on the typical-only macro views, so they are estimates.
-The run records in ``runs/`` hold the reports.
+Routing and GDS
+---------------
+
+The slice routes signals on M1 to M6 and the top on M1 to M7, with M8 and M9
+left to the power mesh. Global routing takes a quarter of the M2 and M3
+tracks off for pin access and the rails. After global routing and again after
+detailed routing, repair works on the route's own parasitics and the cells it
+adds are routed incrementally. The kit's technology LEF holds no antenna
+rules, so the antenna checks after both routes find nothing to repair and are
+kept as a guard. Decap cells take the larger gaps in the rows and filler
+cells the rest, and the lockup latches and port buffers get their supply by
+the global connection at the same step.
+
+The final stage extracts the routed wires with the platform's extraction
+rules, writes the SPEF, reads it back for the final timing at both corners,
+and checks the routed layout against the design rules once more. KLayout merges the final DEF
+with the kit's LVT and SLVT cell layouts, and at the top with the slice's
+GDS. The memories ship no layout and stay empty cells (``fake.*`` is the only
+name allowed to be empty). The slice's LEF abstract and its timing views are
+written from the routed slice and its SPEF, one session a corner, from
+constraints without ``set_driving_cell``.
+
+
+Results
+-------
+
+The figures are from each level's final stage, on extracted parasitics, with
+setup at the slow corner and hold at the fast corner (the worse of the two
+for each), on the typical-only macro views. The run records in ``runs/``
+hold the reports.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Placed instances
-     - SLVT
-     - WNS
-     - TNS
-     - Global route overflow
+     - Instances
+     - Setup WNS
+     - Hold WNS
+     - Skew
+     - Overflow
+     - DRC
    * - ``svb_slice``
-     - 22,327
-     - 0.5%
-     - +93 ps
+     - 31,277
+     - +83.9 ps (fast +199.7 ps)
+     - +6.6 ps (slow +18.7 ps)
+     - 44.9 ps slow, 33.5 ps fast
      - 0
-     - not run
+     - 0
    * - ``svb_top``
-     - 59,607 and four slices
-     - 8.5%
-     - +72 ps
+     - 75,549 and four slices
+     - +28.8 ps (fast +264.7 ps)
+     - +7.3 ps (slow +21.3 ps)
+     - 71.3 ps slow, 50.0 ps fast
      - 0
-     - 0 (WNS +36 ps, TNS 0 on route parasitics)
+     - 0
 
-The worst paths after placement:
+TNS is 0 at both corners at both levels. Skew is the spread of the
+registers' clock arrivals, each taken midway between its early and late
+arrival, and at the top it counts the slices' registers behind their clock
+pins with the slice's own arrivals. The slice passes sign-off's timing and
+electrical checks with +83.3 ps setup and +6.1 ps hold
+(``runs/r09_slice_signoff_slack.rst``).
 
-- Slice: the synchronized core reset into the registers' synchronous resets
-  (``rst_core_n`` to ``u_drain.remaining[10]``, +93 ps, 8 cells), which
-  carries the 550 ps port budget and fans out to most of the flops. The
-  worst register path is within a few ps of it.
-- Top: a slice's scan output to the top's ``scan_out`` pin (+72 ps, 6 cells),
-  which crosses the spine and the band to the north edge under the 420 ps
-  output budget, then the gather lookup's settled count into its reply
-  (``u_gather_lookup.given_settled[0]`` to ``reply_lookup``, +85 ps, 18 cells)
-  and the dealer's load comparison (``u_dealer.load_estimate[1]`` to
-  ``by_load[2]``, +94 ps, 20 cells). Logic depth dominates the last two. The
-  top's synthesis missed 943 ps by 7 ps on ``clk_core`` and 28 ps on
-  ``clk_ring`` by its own estimate, and the placed top meets both.
+The worst paths:
+
+- Slice: the gather's checked slot into the staged bytes
+  (``u_gather.checked_slot[0]`` to ``staged_bytes[8]``, +83.9 ps, 23 cells),
+  then the staging count into the same bytes and the synchronized core reset
+  into ``u_drain.remaining``, which carries the 550 ps port budget.
+- Top: a slice's ``rt_valid`` through the merger into its head word
+  (``u_slice1/rt_valid`` to ``u_merger.head_word[64]``, +28.8 ps, 21 cells),
+  then the reorder buffer's read pointer into a register file's write data
+  (+41.2 ps, 27 cells).
+
+Hold repair adds many buffers: about 6,800 in the slice and 15,600 at the
+top. Most of the slice's sit on scan hops and memory inputs.
 
 Checks
 ------
@@ -323,8 +432,16 @@ the routing layers, 16 (8 at the top) balanced chains that hold every scan
 flop, and the test enable of every clock gate on ``scan_en``. ``make check_floorplan`` runs it on the slice at ``4_gplace`` in CI and
 ``make check_floorplan_top`` on the placed top.
 
+Every layout stage fails when its log shows global route overflow, detailed
+route faults in the router's last count or in the final design rule check,
+antenna violations, an unconnected
+supply shape, a constraint that matched nothing or an error. The GDS merge
+fails when a cell other than a memory has no layout.
+
 Not run yet
 -----------
 
-- Clock tree synthesis, hold repair, detailed routing and sign-off.
-- The IR run that sets the top's M7 pitch and the M8 and M9 widths.
+- Sign-off of the top, and flat timing across the hierarchy.
+- The IR estimate on the routed top, and the slices' own drop between the
+  top's M7 landings.
+- A cut of the hold buffers (delay cells, chains ordered by clock leaf).

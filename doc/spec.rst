@@ -45,7 +45,7 @@ Gathering:
 Stream distributor
 ------------------
 
-Input beats are registered at the pins and enter a three-beat buffer. The
+Input beats are registered at the pins and enter a four-beat byte buffer. The
 cutter works on a 32-byte chunk taken from the two oldest beats at the
 current byte pointer, so a string piece can cross a beat boundary without
 costing a cycle. The lengths enter a 32-entry length queue. The cutter keeps
@@ -59,10 +59,14 @@ bytes (an empty string, or a rejected string whose bytes have run out). All
 four lanes carry the same chunk, and each lane's descriptor names its piece.
 
 Dealing. A piece that continues a string goes to the slice that has the
-string. Each new string goes to the free slice with the smallest load, where
-the load is the bytes a slice still has to write or drain, as the slice last
-reported it plus the bytes dealt to it since. Ties go to the lower slice
-number. A slice that has no staging credit is not free. If the next piece
+string. The four strings of a view row go to four different slices, because
+each slice owns one register-file pair of the reorder buffer. The first
+string of a row goes to the free slice with the smallest load, where the
+load is the bytes a slice still has to write or drain, as the slice last
+reported it plus the bytes dealt to it since, ties to the lower slice
+number. The row's next three strings go to the following slices in turn. A
+slice that has no staging credit, or already takes a piece this cycle, is
+not free, and a string whose slice is not free waits. If the next piece
 cannot be dealt, it and the pieces after it wait for the next cycle, so
 strings keep their order on every lane.
 
@@ -112,7 +116,8 @@ the last arrives. A rejected string (over ``cfg_limit``) leaves its view at
 once and its bytes are discarded. A long string takes its buffer index and
 offset from the append cursor when its first piece is packed, collects its
 4-byte prefix, and its view leaves only when its last piece has entered the
-staging, so a view never reaches the host ahead of its payload.
+staging, so a view never reaches the host ahead of its payload. Short and
+rejected strings' views also leave at their last piece.
 
 Append packer. Pieces enter a FIFO of ``STAGE_ENTRIES`` entries, each one
 chunk with its descriptor. The packer takes one entry a cycle. For a long
@@ -126,7 +131,9 @@ the cursor's position in a 48-byte word buffer and writes every complete
 both banks, and its word ``w`` lies in bank ``w mod 2`` at row ``32*s + w div
 2``, so one string is written and read at 32 bytes a cycle. A
 partial word stays in the word buffer until it is completed or the slot
-closes. When a gather needs bytes of the partial word, the packer writes it
+closes. A slot with less than 256 bytes of room closes in the packer's first
+idle cycle after its last long string, so that the next long string rarely
+has to wait for a rollover. When a gather needs bytes of the partial word, the packer writes it
 zero padded and keeps it, and writes it again once it grows.
 
 Staging bubble. A rollover takes the packer one extra cycle, which the
@@ -146,8 +153,10 @@ keeps its owner and contents until it is reused. At a column start every
 owner is cleared.
 
 Drain reader. The oldest closed slot is read two words a cycle into a
-four-beat drain FIFO, whenever the banks are free of appends. Each beat
-added is reported to the top, which pulls the beats in order.
+four-beat drain FIFO, whenever the banks are free of appends. Each beat is
+reported to the top when its bank read is granted, with a flag on the
+buffer's last beat, and the top pulls the beats in order. A pulled beat
+returns two cycles later with its buffer's index.
 
 Gather path. Requests wait in a four-entry queue. The head is checked: the
 slot's owner must equal ``n``, offset plus length must not exceed the slot's
@@ -159,13 +168,15 @@ needed words two a cycle, registers them, rotates them so the first byte is at
 lane 0, and writes up to 32 bytes a beat into a four-beat gather FIFO. The
 last read lowers the gather count.
 
-Bank arbitration. Appends have priority. A drain or gather read that has
-waited four cycles takes the next cycle, and drain and gather reads alternate
-between themselves, so no read waits more than eight cycles.
+Bank arbitration. Appends have priority. A gather read that has waited four
+cycles, or a drain read that has waited seven, takes the next cycle, and
+drain and gather reads alternate between themselves, so no read waits more
+than eight cycles.
 
 View FIFO. 64 entries of 128 bits in two 64x64 register files, with the
-sequence numbers in flip-flops beside them. Views leave toward the top under
-a credit of four.
+sequence numbers in flip-flops beside them. Views leave toward the top one a
+cycle, with no credit, because the top writes each one into the slice's own
+reorder-buffer pair in the cycle after it arrives.
 
 Top
 ---
@@ -182,16 +193,22 @@ Descriptor table. 256 entries of 34 bits in one 256x34 macro, addressed by
 have priority over look-ups.
 
 View reorder buffer. 128 rows of four views in eight 128x64 register files,
-a pair for each column. View ``k`` goes to row ``(k div 4) mod 128``, column
-``k mod 4``. Each column's write port takes one view a cycle from the four
-slices' landing queues in round-robin order. A valid bit for each entry
-records arrival. The reader sends one row a cycle when it is complete, or
-when it is the column's last row and holds all of the column's views.
+a pair for each slice. Because a row's four strings go to four different
+slices, view ``k`` is written into its slice's pair at row ``(k div 4) mod
+128``, with its column ``k mod 4`` kept in bits 17:16 of the stored view,
+which the length field never uses. A row count for each slice records
+arrival. The reader sends a row as soon as all four views are in, and the
+column's last row once the column has ended and all its views are in. The
+stored column bits steer each pair's view to its place in the row and are
+cleared before the pins. When the column's views fill its last row exactly
+and that row has already left, an empty beat carries ``vw_tlast``.
 
 Output merger. Four sources compete for ``pl_`` beat by beat: payload, gathered
 data, gathered offsets and the buffer list. Payload is pulled from the slices
-buffer by buffer in closing order and packed back to back in a 64-byte
-accumulator, recording up to three starts a beat. Gathered bytes come from
+one buffer at a time and packed back to back in a 64-byte accumulator,
+recording up to three starts a beat. At each buffer's end the next buffer
+comes from a slice that is not taking appends, so drains do not compete with
+the long string in flight, and otherwise the slices take turns. Gathered bytes come from
 short views' own bytes and from the slices' gather FIFOs, one view a cycle in
 batch order, packed in a second accumulator. Offsets are summed as views
 pass and sent eight a beat.
@@ -314,10 +331,6 @@ last one cycle.
      - out
      - 1, 128, 9
      - A view and its sequence number
-   * - ``view_credit``
-     - in
-     - 1
-     - Pulse: one landing entry freed at the top. The slice starts with four.
    * - ``gq_valid``
      - in
      - 1
@@ -337,7 +350,8 @@ last one cycle.
    * - ``rt_valid``, ``rt_kind``
      - out
      - 1, 1
-     - Returned beat, three cycles after its pull
+     - Returned beat, two cycles after its pull. Every return port is zero
+       between beats.
    * - ``rt_data``, ``rt_count``
      - out
      - 256, 6
@@ -346,10 +360,19 @@ last one cycle.
      - out
      - 1, 1
      - Last beat of the buffer or view, and a failed gather
-   * - ``rt_drain_avail``, ``rt_gather_avail``
+   * - ``rt_index``
+     - out
+     - 18
+     - Buffer index ``n`` of a drain beat
+   * - ``rt_drain_avail``, ``rt_drain_last``
      - out
      - 1, 1
-     - Pulses: one beat added to the drain FIFO or the gather FIFO
+     - Pulse: one drain beat granted its bank read, and whether it is its
+       buffer's last
+   * - ``rt_gather_avail``
+     - out
+     - 1
+     - Pulse: one beat added to the gather FIFO
 
 Memories
 --------
