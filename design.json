@@ -74,6 +74,7 @@
       "+test=power_virus",
       "+test=gather",
       "+test=gather_timing",
+      "+test=slots",
       "+test=resets",
       "+test=rollover",
       "+test=pacing",

@@ -232,8 +232,9 @@ Views come out in column order and complete, one row a beat. A row leaves as
 soon as all its views are in, without waiting for later input. When the
 column ends, its last row carries ``vw_tlast``. If that row had already left
 full before the column's last beat was taken, the column ends with one extra
-beat of mask 0 and ``vw_tlast`` set. A column with no strings gives one beat
-with mask 0 and ``vw_tlast`` set. A long string's view leaves the block only
+beat of mask 0 and ``vw_tlast`` set. A row counts as having left when it is
+first offered (``vw_tvalid`` high), whether or not ``vw_tready`` is high. A
+column with no strings gives one beat with mask 0 and ``vw_tlast`` set. A long string's view leaves the block only
 after the string's last byte has been accepted.
 
 Payload output ``pl_``
@@ -358,6 +359,9 @@ to 1,024 bytes, with these exceptions:
 - the column end, which waits for the drain,
 - the payload output carries drained buffers and gathered data together at
   one beat a cycle, so heavy gathering slows packing once the buffers fill.
+
+While ``pl_tready`` is held low, the block accepts at least 32 buffers of
+1,024 bytes (four slices of eight slots) before ``in_tready`` stays low.
 
 Gathering is not held to a sustained rate. The block takes at most one
 gather view a cycle, and a long view's bytes come from its slice at up to

@@ -63,7 +63,9 @@ package svb_model_pkg;
     svb_string strings[$];
     int fill_pointer = 0;
     bit input_done = 0;
+    longint last_beat_cycle = -1;
     int view_count = 0;
+    longint full_row_offered = -1;
     bit views_done = 0;
     svb_buffer buffers[int unsigned];
     int unsigned empty_list[$];
@@ -279,6 +281,7 @@ package svb_model_pkg;
             break;
           end
         column.input_done = 1'b1;
+        column.last_beat_cycle = cycle;
       end
     endfunction
 
@@ -317,7 +320,8 @@ package svb_model_pkg;
 
     // VIEW OUTPUT
 
-    function void view_row(longint cycle, logic [511:0] data, logic [3:0] mask, logic last);
+    // offered is the cycle in which the row was first valid on vw_
+    function void view_row(longint cycle, longint offered, logic [511:0] data, logic [3:0] mask, logic last);
       svb_column column;
       int valid_count;
 
@@ -347,13 +351,22 @@ package svb_model_pkg;
         if (errors >= error_limit) return;
       end
 
+      if (valid_count == 4 && !last) column.full_row_offered = offered;
+
       if (last) begin
         if (!column.input_done)
           fail($sformatf("cycle %0d: vw_tlast for column %0d before its last beat", cycle, column.id));
         else if (column.view_count != column.strings.size())
           fail($sformatf("cycle %0d: column %0d ended with %0d views, expected %0d", cycle, column.id, column.view_count, column.strings.size()));
-        if (valid_count == 0 && column.strings.size() != 0)
-          fail($sformatf("cycle %0d: empty last row in column %0d of %0d strings", cycle, column.id, column.strings.size()));
+
+        // A closing beat only follows a full row offered before the last beat was taken
+        if (valid_count == 0 && column.strings.size() != 0 &&
+            !(column.strings.size() % 4 == 0 && column.full_row_offered >= 0 && column.full_row_offered <= column.last_beat_cycle))
+          fail($sformatf("cycle %0d: closing beat of column %0d of %0d strings, its last full row offered at cycle %0d, last beat taken at cycle %0d",
+                         cycle, column.id, column.strings.size(), column.full_row_offered, column.last_beat_cycle));
+        if (valid_count > 0 && offered < column.last_beat_cycle)
+          fail($sformatf("cycle %0d: last row of column %0d carries vw_tlast but was offered at cycle %0d, before the last beat at cycle %0d",
+                         cycle, column.id, offered, column.last_beat_cycle));
         column.views_done = 1'b1;
         view_position++;
         try_check_column(column);

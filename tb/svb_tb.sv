@@ -255,6 +255,7 @@ module svb_tb;
 
   logic         vw_stalled = 1'b0;
   logic [516:0] vw_held = '0;
+  longint       vw_offered = 0;
   logic         pl_stalled = 1'b0;
   logic [412:0] pl_held = '0;
 
@@ -299,6 +300,7 @@ module svb_tb;
     end
 
     // views
+    if (!vw_stalled) vw_offered = cycle;
     if (rst_core_n && vw_tvalid && vw_tready) begin
       int column_id;
       int first_k;
@@ -308,7 +310,7 @@ module svb_tb;
         column_id = model.columns[model.view_position].id;
         first_k = model.columns[model.view_position].view_count;
       end
-      model.view_row(cycle, vw_tdata, vw_tuser, vw_tlast);
+      model.view_row(cycle, vw_offered, vw_tdata, vw_tuser, vw_tlast);
       last_activity = cycle;
       rows_out++;
       for (int i = 0; i < 4; i++)
@@ -1158,6 +1160,57 @@ module svb_tb;
     wait_idle(3000, "paused column");
   endtask
 
+  // TEST: SLOTS
+
+  // Views for every index a first buffer can have, one set for each string at offset 0
+  function automatic void column_candidates(ref logic [127:0] views[$], input int unsigned lengths[$]);
+    foreach (lengths[k])
+      for (int n = 0; n < 8; n++) views.push_back(make_view(lengths[k], 32'h0, base_now() + n, 0));
+  endfunction
+
+  task automatic test_slots();
+    int unsigned lengths[$];
+    in_beat_t beats[$];
+    logic [127:0] views[$];
+    longint accepted;
+    longint stalled;
+
+    // one row over four slices, gathered on every slot
+    for (int column = 0; column < 9; column++) begin
+      lengths = '{13, 14, 600 + column, 20};
+      beats.delete();
+      build_column(lengths, 1, 0, beats);
+      for (int i = 0; i < 6; i++) main_queue.push_back(beats.pop_front());
+      views.delete();
+      column_candidates(views, lengths);
+      queue_gather(views);
+      in_gap_percent = 60;
+      foreach (beats[i]) main_queue.push_back(beats[i]);
+      wait_idle(4000, "gather of a string still arriving");
+      in_gap_percent = 0;
+    end
+
+    // every slot of every slice filled while pl_ is held off
+    pl_ready_percent = 0;
+    cycles(4);
+    lengths.delete();
+    repeat_lengths(lengths, '{1024}, 40);
+    accepted = pack_bytes_in;
+    queue_column(lengths, 2);
+    stalled = 0;
+    while (stalled < 400 && driver_busy()) begin
+      @(posedge clk_core);
+      stalled = (in_present && !in_tready) ? stalled + 1 : 0;
+    end
+    accepted = pack_bytes_in - accepted;
+    $display("slots: %0d bytes taken with pl_tready low", accepted);
+    if (accepted < SLOT_BYTES * SLOT_TOTAL)
+      bench_fail($sformatf("only %0d bytes taken with pl_tready low, expected room for %0d buffers of %0d bytes",
+                           accepted, SLOT_TOTAL, SLOT_BYTES));
+    pl_ready_percent = 100;
+    wait_idle(6000, "column behind held payload");
+  endtask
+
   // TEST: RESETS
 
   task automatic test_resets();
@@ -1575,6 +1628,7 @@ module svb_tb;
       "power_virus": cycle_limit = 30000;
       "gather": cycle_limit = 26000;
       "gather_timing": cycle_limit = 14000;
+      "slots": cycle_limit = 12000;
       "resets": cycle_limit = 14000;
       "rollover": cycle_limit = 14000;
       "pacing": cycle_limit = 16000;
@@ -1595,6 +1649,7 @@ module svb_tb;
       "power_virus": test_power_virus();
       "gather": test_gather();
       "gather_timing": test_gather_timing();
+      "slots": test_slots();
       "resets": test_resets();
       "rollover": test_rollover();
       "pacing": test_pacing();
