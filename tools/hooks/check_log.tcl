@@ -1,5 +1,6 @@
 set stage [lindex $argv 0]
 set faults 0
+set violations 0
 
 # LOG
 set log [open $stage.log]
@@ -13,12 +14,22 @@ while {[gets $log line] >= 0} {
   } elseif {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $line -> overflow] && $overflow > 0} {
     puts "global route overflow: $line"
     incr faults
+  } elseif {[regexp {\[INFO DRT-0199\]\s+Number of violations = (\d+)} $line -> count]} {
+    set violations $count
+  } elseif {[regexp {^(ANTENNA|DRC) (\d+) violations} $line -> kind count] && $count > 0} {
+    puts "[string tolower $kind]: $line"
+    incr faults
   } elseif {[regexp {\[ERROR } $line]} {
     puts "error: $line"
     incr faults
   }
 }
 close $log
+# The router's last count is the one that stands.
+if {$violations > 0} {
+  puts "detailed route: $violations violations left"
+  incr faults
+}
 
 # CONSTRAINT REPORTS
 foreach report [lrange $argv 1 end] {
