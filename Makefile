@@ -12,9 +12,10 @@ VIEWS := $(BUILD)/views
 include flow/libraries.mk
 include tools/tools.mk
 
-.PHONY: all slice top views pictures check_floorplan check_floorplan_top equivalence ci clean FORCE \
-  slice_synth slice_floorplan slice_pdn slice_gplace slice_place slice_views \
-  top_synth top_floorplan top_pdn top_gplace top_place top_groute
+.PHONY: all slice top views pictures check_floorplan check_floorplan_top equivalence ci clean FORCE handoff \
+  slice_synth slice_floorplan slice_pdn slice_gplace slice_place slice_cts slice_groute slice_route slice_final \
+  slice_gds slice_views top_synth top_floorplan top_pdn top_gplace top_place top_cts top_groute top_route \
+  top_final top_gds top_ir top_skew top_views slice_skew
 .DELETE_ON_ERROR:
 
 all: top pictures
@@ -34,6 +35,15 @@ $(VIEWS)/views.key: $(KIT_MACRO_LIBS) flow/macro_views.py FORCE
 $(VIEW_LIBS) &: $(VIEWS)/views.key
 	python3 flow/macro_views.py $(VIEWS) $(KIT_MACRO_LIBS)
 
+# The 128x64 register file's abstract gets room between its pins and its
+# supply bars, which the router cannot enter otherwise.
+RF_LEF := $(VIEWS)/fakeregfile_128x64.lef
+$(VIEWS)/lef.key: $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef flow/macro_lef.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+$(RF_LEF): $(VIEWS)/lef.key
+	python3 flow/macro_lef.py $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $@
+
 # CONSTRAINTS
 # The layout is timed in the functional mode.
 SLICE_SDC := constraints/svb_slice.func.sdc
@@ -51,24 +61,35 @@ $(ABSTRACT_SDC): $(SLICE)/abstract.key
 	for file in $(wildcard constraints/svb_slice.*.sdc); do \
 	  grep -v '^[[:space:]]*set_driving_cell' $$file > $(@D)/$$(basename $$file); done
 
+TOP_ABSTRACT_SDC := $(TOP)/abstract/$(notdir $(TOP_SDC))
+$(TOP)/abstract.key: $(wildcard constraints/svb_top.*.sdc) FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+$(TOP_ABSTRACT_SDC): $(TOP)/abstract.key
+	@mkdir -p $(@D)
+	for file in $(wildcard constraints/svb_top.*.sdc); do \
+	  grep -v '^[[:space:]]*set_driving_cell' $$file > $(@D)/$$(basename $$file); done
+
 # LEVELS
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SLICE_LIBS := $(SLOW_LIBS) $(abspath $(VIEW_LIBS))
 TOP_LIBS := $(SLICE_LIBS) $(abspath $(SLICE)/svb_slice_slow.lib)
+SLICE_FAST_LIBS := $(FAST_LIBS) $(abspath $(VIEW_LIBS))
+TOP_FAST_LIBS := $(SLICE_FAST_LIBS) $(abspath $(SLICE)/svb_slice_fast.lib)
 
 common_env = FLOW_DIR='$(abspath flow)' PLATFORM_DIR='$(PLATFORM_DIR)' THREADS=$(THREADS) SDC_HELPER_DIR='$(SDC_HELPER_DIR)' \
   RTL_FILES='$(abspath $(RTL_FILES))' DONT_USE='$(DONT_USE)' LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' CLOCK_GATE_CELL='$(CLOCK_GATE_CELL)'
 
 svb_slice_env = $(common_env) DESIGN=svb_slice LEVEL_DIR='$(abspath $(SLICE))' \
-  SDC_FILE='$(abspath $(SLICE_SDC))' LIB_FILES='$(SLICE_LIBS)' \
+  SDC_FILE='$(abspath $(SLICE_SDC))' LIB_FILES='$(SLICE_LIBS)' FAST_LIB_FILES='$(SLICE_FAST_LIBS)' \
   MACRO_MASTERS='fakeram_256x64 fakeregfile_64x64' \
   MACRO_LEFS='$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef' \
   PARAMETERS='STAGE_ENTRIES=$(STAGE_ENTRIES)' BLACKBOXES=''
 
 svb_top_env = $(common_env) DESIGN=svb_top LEVEL_DIR='$(abspath $(TOP))' \
-  SDC_FILE='$(abspath $(TOP_SDC))' LIB_FILES='$(TOP_LIBS)' \
+  SDC_FILE='$(abspath $(TOP_SDC))' LIB_FILES='$(TOP_LIBS)' FAST_LIB_FILES='$(TOP_FAST_LIBS)' \
   MACRO_MASTERS='fakeregfile_128x64 fakeram7_256x34 svb_slice' \
-  MACRO_LEFS='$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(abspath $(SLICE)/svb_slice.lef)' \
+  MACRO_LEFS='$(abspath $(RF_LEF)) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(abspath $(SLICE)/svb_slice.lef)' \
   PARAMETERS='' BLACKBOXES='svb_slice' PINS_FILE='$(abspath pins/svb_top.pins)'
 
 # SYNTHESIS
@@ -105,16 +126,89 @@ $(eval $(call stage,$(SLICE),svb_slice,2_floorplan,1_synth.v,floorplan,$(call fl
 $(eval $(call stage,$(SLICE),svb_slice,3_pdn,2_floorplan.odb,pdn,$(call pdn_scripts,svb_slice)))
 $(eval $(call stage,$(SLICE),svb_slice,4_gplace,3_pdn.odb,global_place,$(GPLACE_SCRIPTS),$(SLICE)/check_setup.rpt))
 $(eval $(call stage,$(SLICE),svb_slice,5_place,4_gplace.odb,detail_place,flow/detail_place.tcl))
+$(eval $(call stage,$(SLICE),svb_slice,6_cts,5_place.odb,clock_tree,flow/clock_tree.tcl))
+$(eval $(call stage,$(SLICE),svb_slice,7_groute,6_cts.odb,global_route,flow/global_route.tcl))
+$(eval $(call stage,$(SLICE),svb_slice,8_route,7_groute.odb,detail_route,flow/detail_route.tcl))
+$(eval $(call stage,$(SLICE),svb_slice,9_final,8_route.odb,final,flow/final.tcl))
 
-$(eval $(call stage,$(TOP),svb_top,2_floorplan,1_synth.v,floorplan,$(call floorplan_scripts,svb_top) pins/svb_top.pins $(SLICE)/svb_slice.lef))
+$(eval $(call stage,$(TOP),svb_top,2_floorplan,1_synth.v,floorplan,$(call floorplan_scripts,svb_top) pins/svb_top.pins $(SLICE)/svb_slice.lef $(RF_LEF)))
 $(eval $(call stage,$(TOP),svb_top,3_pdn,2_floorplan.odb,pdn,$(call pdn_scripts,svb_top)))
 $(eval $(call stage,$(TOP),svb_top,4_gplace,3_pdn.odb,global_place,$(GPLACE_SCRIPTS),$(TOP)/check_setup.rpt))
 $(eval $(call stage,$(TOP),svb_top,5_place,4_gplace.odb,detail_place,flow/detail_place.tcl))
-$(eval $(call stage,$(TOP),svb_top,6_groute,5_place.odb,global_route,flow/global_route.tcl))
+$(eval $(call stage,$(TOP),svb_top,6_cts,5_place.odb,clock_tree,flow/clock_tree.tcl $(SLICE)/svb_slice_fast.lib))
+$(eval $(call stage,$(TOP),svb_top,7_groute,6_cts.odb,global_route,flow/global_route.tcl))
+$(eval $(call stage,$(TOP),svb_top,8_route,7_groute.odb,detail_route,flow/detail_route.tcl))
+$(eval $(call stage,$(TOP),svb_top,9_final,8_route.odb,final,flow/final.tcl))
+
+# The last stage's views come with its database.
+FINAL_VIEWS := 9_final.def 9_final.v 9_final.spef 9_final.sdc
+$(addprefix $(SLICE)/,$(FINAL_VIEWS)): $(SLICE)/9_final.odb ;
+$(addprefix $(TOP)/,$(FINAL_VIEWS)): $(TOP)/9_final.odb ;
+$(TOP)/7_groute.def: $(TOP)/7_groute.odb ;
+
+# GDS
+# KLayout puts the kit's cell layouts and the slices' GDS into the final
+# DEF. The memories ship no layout and stay empty cells.
+KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+GDS_ALLOW_EMPTY := fake.*
+
+define gds
+$(1)/gds.key: $(1)/9_final.def flow/gds_merge.py $(3) $(4) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$(KIT_GDS))
+
+$(1)/9_final.gds: $(1)/gds.key
+	@echo 'GDS of $(2)'
+	@klayout -zz -r flow/gds_merge.py -rd design=$(2) -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$(1)/9_final.def -rd lef_files='$(KIT_LEFS) $(4)' -rd gds_files='$(KIT_GDS) $(3)' \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$$@ > $(1)/9_final_gds.log 2>&1 \
+	  || { tail -5 $(1)/9_final_gds.log; rm -f $$@; false; }
+endef
+
+$(eval $(call gds,$(SLICE),svb_slice,,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef))
+$(eval $(call gds,$(TOP),svb_top,$(SLICE)/9_final.gds,$(RF_LEF) \
+  $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(SLICE)/svb_slice.lef))
+
+# SKEW ACROSS THE HIERARCHY
+# One session a corner. The top adds the slice's own register arrivals of
+# that corner behind each slice clock pin.
+$(TOP)/skew.key: $(TOP)/9_final.odb $(SLICE)/skew.rpt flow/skew.tcl flow/load.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(svb_top_env))
+
+$(TOP)/skew.rpt: $(TOP)/skew.key
+	@echo 'skew of svb_top'
+	@$(svb_top_env) CORNER=slow SLICE_SKEW='$(abspath $(SLICE)/skew.rpt)' \
+	  $(call run_pnr,$(TOP)/skew_slow,flow/skew.tcl)
+	@$(svb_top_env) CORNER=fast SLICE_SKEW='$(abspath $(SLICE)/skew.rpt)' LIB_FILES='$(TOP_FAST_LIBS)' \
+	  $(call run_pnr,$(TOP)/skew_fast,flow/skew.tcl)
+	@cat $(TOP)/skew_slow.rpt $(TOP)/skew_fast.rpt > $@
+	@cat $@
+
+$(SLICE)/skew.key: $(SLICE)/9_final.odb flow/skew.tcl flow/load.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(svb_slice_env))
+
+$(SLICE)/skew.rpt: $(SLICE)/skew.key
+	@echo 'skew of svb_slice'
+	@$(svb_slice_env) CORNER=slow $(call run_pnr,$(SLICE)/skew_slow,flow/skew.tcl)
+	@$(svb_slice_env) CORNER=fast LIB_FILES='$(SLICE_FAST_LIBS)' $(call run_pnr,$(SLICE)/skew_fast,flow/skew.tcl)
+	@cat $(SLICE)/skew_slow.rpt $(SLICE)/skew_fast.rpt > $@
+	@cat $@
+
+# IR ESTIMATE
+# Static drop of the placed top, with a source under each bump. The slices'
+# logic power follows their cell area in their final report.
+$(TOP)/ir.key: $(TOP)/5_place.odb $(SLICE)/9_final.odb flow/ir.tcl flow/load.tcl flow/settings/svb_top.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(svb_top_env))
+
+$(TOP)/ir.rpt: $(TOP)/ir.key
+	@echo 'IR estimate of svb_top'
+	@$(svb_top_env) SLICE_AREA_REPORT='$(abspath $(SLICE)/9_final_area.rpt)' $(call run_pnr,$(TOP)/ir,flow/ir.tcl)
+	@cat $@
 
 # SLICE VIEWS
 # One session a corner, so that each view holds its own corner's delays.
-$(SLICE)/views.key: $(SLICE)/5_place.odb $(ABSTRACT_SDC) flow/abstract.tcl flow/load.tcl FORCE
+$(SLICE)/views.key: $(SLICE)/9_final.odb $(ABSTRACT_SDC) flow/abstract.tcl flow/load.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(svb_slice_env) $(FAST_LIBS))
 
 $(SLICE)/svb_slice.lef $(SLICE)/svb_slice_slow.lib $(SLICE)/svb_slice_fast.lib &: $(SLICE)/views.key
@@ -125,10 +219,22 @@ $(SLICE)/svb_slice.lef $(SLICE)/svb_slice_slow.lib $(SLICE)/svb_slice_fast.lib &
 	  LIB_FILES='$(FAST_LIBS) $(abspath $(VIEW_LIBS))' \
 	  $(call run_pnr,$(SLICE)/6_abstract_fast,flow/abstract.tcl)
 
+# TOP VIEWS
+# The same views of the routed top, for the integration of the block.
+$(TOP)/views.key: $(TOP)/9_final.odb $(TOP_ABSTRACT_SDC) flow/abstract.tcl flow/load.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(svb_top_env) $(TOP_FAST_LIBS))
+
+$(TOP)/svb_top.lef $(TOP)/svb_top_slow.lib $(TOP)/svb_top_fast.lib &: $(TOP)/views.key
+	@echo 'views of svb_top'
+	@$(svb_top_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=slow \
+	  $(call run_pnr,$(TOP)/9_abstract_slow,flow/abstract.tcl)
+	@$(svb_top_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=fast LIB_FILES='$(TOP_FAST_LIBS)' \
+	  $(call run_pnr,$(TOP)/9_abstract_fast,flow/abstract.tcl)
+
 # PICTURES
 pictures: doc/images/svb_top_layout.png doc/images/svb_top_congestion.png
 
-doc/images/svb_top_layout.png doc/images/svb_top_congestion.png &: $(TOP)/6_groute.odb flow/images.tcl
+doc/images/svb_top_layout.png doc/images/svb_top_congestion.png &: $(TOP)/7_groute.odb flow/images.tcl
 	@$(svb_top_env) IMAGE_DIR='$(abspath doc/images)' $(call run_image,$(TOP)/7_images,flow/images.tcl)
 
 # PIN ORDER
@@ -158,26 +264,59 @@ equivalence: $(SLICE)/4_gplace.odb
 	@$(svb_slice_env) STAGE=4_gplace $(call run_pnr,$(SLICE)/4_gplace_netlist,flow/write_netlist.tcl)
 	@$(call run_equivalence,$(SLICE),svb_slice,$(SLOW_LIBS) $(abspath $(VIEW_LIBS)),-G STAGE_ENTRIES=$(STAGE_ENTRIES) $(abspath $(RTL_FILES)))
 
+# HAND-OFF
+# The views that leave the block: layout, abstract, timing, netlist,
+# parasitics and constraints of both levels.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := $(SLICE)/9_final.gds $(SLICE)/svb_slice.lef $(SLICE)/svb_slice_slow.lib $(SLICE)/svb_slice_fast.lib \
+  $(SLICE)/9_final.v $(SLICE)/9_final.spef $(SLICE)/9_final.sdc \
+  $(TOP)/9_final.gds $(TOP)/9_final.v $(TOP)/9_final.spef $(TOP)/9_final.sdc \
+  $(TOP)/svb_top.lef $(TOP)/svb_top_slow.lib $(TOP)/svb_top_fast.lib
+
+handoff: $(HANDOFF_FILES)
+	@mkdir -p $(HANDOFF)
+	@for file in $(SLICE)/9_final.gds $(SLICE)/9_final.v $(SLICE)/9_final.spef $(SLICE)/9_final.sdc; do \
+	  cp $$file $(HANDOFF)/svb_slice$${file##*/9_final}; done
+	@for file in $(TOP)/9_final.gds $(TOP)/9_final.v $(TOP)/9_final.spef $(TOP)/9_final.sdc; do \
+	  cp $$file $(HANDOFF)/svb_top$${file##*/9_final}; done
+	@cp $(SLICE)/svb_slice.lef $(SLICE)/svb_slice_slow.lib $(SLICE)/svb_slice_fast.lib $(HANDOFF)/
+	@cp $(TOP)/svb_top.lef $(TOP)/svb_top_slow.lib $(TOP)/svb_top_fast.lib $(HANDOFF)/
+	@cd $(HANDOFF) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
+	@ls $(HANDOFF)
+
 # TARGETS
-slice: $(SLICE)/svb_slice.lef
-top: $(TOP)/6_groute.odb
+slice: $(SLICE)/svb_slice.lef $(SLICE)/9_final.gds
+top: $(TOP)/9_final.gds
 
 slice_synth: $(SLICE)/1_synth.v
 slice_floorplan: $(SLICE)/2_floorplan.odb
 slice_pdn: $(SLICE)/3_pdn.odb
 slice_gplace: $(SLICE)/4_gplace.odb
 slice_place: $(SLICE)/5_place.odb
+slice_cts: $(SLICE)/6_cts.odb
+slice_groute: $(SLICE)/7_groute.odb
+slice_route: $(SLICE)/8_route.odb
+slice_final: $(SLICE)/9_final.odb
+slice_gds: $(SLICE)/9_final.gds
 slice_views: $(SLICE)/svb_slice.lef
+slice_skew: $(SLICE)/skew.rpt
 top_synth: $(TOP)/1_synth.v
 top_floorplan: $(TOP)/2_floorplan.odb
 top_pdn: $(TOP)/3_pdn.odb
 top_gplace: $(TOP)/4_gplace.odb
 top_place: $(TOP)/5_place.odb
-top_groute: $(TOP)/6_groute.odb
+top_cts: $(TOP)/6_cts.odb
+top_groute: $(TOP)/7_groute.odb
+top_route: $(TOP)/8_route.odb
+top_final: $(TOP)/9_final.odb
+top_gds: $(TOP)/9_final.gds
+top_ir: $(TOP)/ir.rpt
+top_skew: $(TOP)/skew.rpt
+top_views: $(TOP)/svb_top.lef
 
 ci: tool_check $(SLICE)/4_gplace.odb
 	$(MAKE) check_floorplan
 	$(MAKE) equivalence
 
 clean:
-	rm -rf $(SLICE) $(TOP) $(VIEWS)
+	rm -rf $(SLICE) $(TOP) $(VIEWS) $(HANDOFF)

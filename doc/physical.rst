@@ -286,8 +286,9 @@ The strap sizes come from the IR estimate on the placed top
 (``runs/r07_top_ir.rst``). The drop sits in the top's own cell area, so the
 M5 and M6 straps went from 10.8 to 5.4 um and M5 from 0.12 to 0.216 um, and
 the mesh got the widest straps that M8 and M9 allow. The estimate reads a
-worst drop of 2.25% on VDD and 2.09% on VSS, at two clock gates near the
-south edge, against the top's share of 2.0%.
+worst drop of 1.89% on VDD and 1.77% on VSS on the last placement, within
+the top's share of 2.0% (2.25% and 2.09% on the placement before the last RTL
+update, at two clock gates near the south edge).
 
 Clock structure
 ---------------
@@ -387,25 +388,27 @@ hold the reports.
      - Overflow
      - DRC
    * - ``svb_slice``
-     - 31,277
-     - +83.9 ps (fast +199.7 ps)
-     - +6.6 ps (slow +18.7 ps)
-     - 44.9 ps slow, 33.5 ps fast
+     - 31,484
+     - +107.8 ps (fast +215.8 ps)
+     - +7.7 ps (slow +19.8 ps)
+     - 53.1 ps slow, 38.4 ps fast
      - 0
      - 0
    * - ``svb_top``
-     - 75,549 and four slices
-     - +28.8 ps (fast +264.7 ps)
-     - +7.3 ps (slow +21.3 ps)
-     - 71.3 ps slow, 50.0 ps fast
+     - 63,019 and four slices
+     - +64.0 ps (fast +273.9 ps)
+     - +8.0 ps (slow +23.2 ps)
+     - 88.0 ps slow, 62.9 ps fast
      - 0
      - 0
 
+These are of the RTL at the end of this session; the run records give the
+figures of the earlier runs.
 TNS is 0 at both corners at both levels. Skew is the spread of the
 registers' clock arrivals, each taken midway between its early and late
 arrival, and at the top it counts the slices' registers behind their clock
 pins with the slice's own arrivals. The slice passes sign-off's timing and
-electrical checks with +83.3 ps setup and +6.1 ps hold
+electrical checks with +111.4 ps setup and +6.5 ps hold
 (``runs/r09_slice_signoff_slack.rst``).
 
 The worst paths:

@@ -1,13 +1,14 @@
 source $::env(FLOW_DIR)/load.tcl
-load_stage 5_place
+set ::clock_tree_built 1
+load_stage 9_final
 set corner $::env(CORNER)
+read_spef $build/9_final.spef
 
 # TIMING VIEW
-estimate_parasitics -placement
-write_timing_model -library_name svb_slice_$corner $build/svb_slice_$corner.lib
+write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
 
 # LAYOUT ABSTRACT
 # The same abstract serves every corner, so the slow session writes it.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/svb_slice.lef
+  write_abstract_lef -bloat_occupied_layers $build/$design.lef
 }

@@ -3,6 +3,15 @@ load_stage 4_gplace
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # REPAIR AND LEGALIZE
+# Every port gets a buffer of its own, so that no port meets logic directly.
+buffer_ports
+# Ports that a mode holds by case analysis are left out above. Their
+# buffers are kept from the repairs, which would take them out again.
+foreach port [get_ports -quiet {scan_en test_mode mbist_en}] {
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [get_name [get_nets -of_objects $port]] \
+    -buffer_name port_buffer_[get_name $port]]
+  set_dont_touch $buffer
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

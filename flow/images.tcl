@@ -9,7 +9,7 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-read_def $build/6_groute.def
+read_def $build/7_groute.def
 set width [expr {[[[ord::get_db_block] getDieArea] dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set resolution [expr {$width / 800.0}]
 

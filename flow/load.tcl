@@ -3,7 +3,9 @@ set platform $::env(PLATFORM_DIR)
 set build $::env(LEVEL_DIR)
 source $::env(FLOW_DIR)/settings/$design.tcl
 
-proc read_libraries {} {
+# From the clock tree on, every stage times the slow and the fast corner
+# together. The memories have a typical view only, which serves both.
+proc read_libraries {{corners {}}} {
   global platform
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -11,20 +13,36 @@ proc read_libraries {} {
   foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
   }
+  if {$corners eq {}} {
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
   foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
   }
 }
 
+# Behind the tree the constraints are read again, so that the port budgets
+# follow the registers' mean clock arrival.
 proc read_constraints {} {
   global platform
   read_sdc $::env(SDC_FILE)
   source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
   set_dont_use $::env(LAYOUT_DONT_USE)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
-proc load_stage {stage} {
-  read_libraries
+proc load_stage {stage {corners {}}} {
+  read_libraries $corners
   read_db $::build/$stage.odb
   read_constraints
 }
@@ -63,4 +81,78 @@ proc report_worst_paths {file count} {
       [expr {max(0, [llength $cells] - 2)}] $start [get_full_name [[$path_end vertex] pin]]]
   }
   close $channel
+}
+
+# One line a corner: setup and hold, worst slack and the sum of the misses
+# over their endpoints.
+proc report_corner_slacks {file} {
+  set channel [open $file w]
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    set values {}
+    foreach kind {max min} {
+      set worst ""
+      set total 0.0
+      set missed 0
+      foreach path_end [find_timing_paths -path_delay $kind -corner $corner -sort_by_slack \
+          -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        set slack [sta::time_sta_ui [$path_end slack]]
+        set total [expr {$total + $slack}]
+        incr missed
+      }
+      set path_end [lindex [find_timing_paths -path_delay $kind -corner $corner -sort_by_slack -group_path_count 1] 0]
+      if {$path_end ne ""} {
+        set worst [sta::time_sta_ui [$path_end slack]]
+      }
+      lappend values $worst $total $missed
+    }
+    puts $channel [format "%-5s setup WNS %8.1f TNS %10.1f (%d)  hold WNS %8.1f TNS %10.1f (%d)" $corner {*}$values]
+  }
+  close $channel
+}
+
+# A memory moves by less than a track, so that its M4 pins sit on an M4
+# track and under an M5 track. Off the tracks the router finds no way in,
+# which happens when a memory is turned by 90 degrees.
+proc snap_pins_to_tracks {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pitch [expr {round(0.048 * $dbu)}]
+  set offset [expr {round(0.012 * $dbu)}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set dx [expr {$offset + round(double($x - $offset) / $pitch) * $pitch - $x}]
+    set dy [expr {$offset + round(double($y - $offset) / $pitch) * $pitch - $y}]
+    # A memory on the core edge moves inward.
+    set core [[ord::get_db_block] getCoreArea]
+    set box [$inst getBBox]
+    if {[$box xMin] + $dx < [$core xMin]} {
+      incr dx $pitch
+    } elseif {[$box xMax] + $dx > [$core xMax]} {
+      incr dx -$pitch
+    }
+    if {[$box yMin] + $dy < [$core yMin]} {
+      incr dy $pitch
+    } elseif {[$box yMax] + $dy > [$core yMax]} {
+      incr dy -$pitch
+    }
+    lassign [$inst getLocation] left bottom
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$left + $dx}] [expr {$bottom + $dy}]
+    return
+  }
+}
+
+# Hold is repaired with the mode ports free, so that the hold paths of the
+# shift and BIST modes are repaired with the functional ones. The
+# constraints are read again after it.
+proc repair_hold {margin} {
+  foreach port [get_ports -quiet {scan_en test_mode mbist_en}] {
+    unset_case_analysis $port
+  }
+  repair_timing -hold -hold_margin $margin
+  read_constraints
 }

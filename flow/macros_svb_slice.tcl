@@ -20,39 +20,38 @@ proc footprint {name} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-# PAYLOAD BANKS
-# Bank 0 runs along the north edge and bank 1 along the south edge, turned
-# so that their pins face the logic between them.
+# MEMORY COLUMNS
+# The memories stand upright in three columns along the west edge, mirrored
+# so that their M4 pins face east, toward the ports. Turned by 90 degrees
+# their pins lie along a horizontal edge, where the via up from an M4 pin
+# runs into the memory's own obstruction. Bank 0 takes the north end of the
+# first two columns and bank 1 the south end, and the view FIFO register
+# files stand in the third column, next to the logic.
 set banks [macros_of fakeram_256x64]
 if {[llength $banks] != 4} {
   error "expected 4 payload bank macros, found [llength $banks]"
 }
 lassign [footprint [lindex $banks 0]] bank_width bank_height
-set row_right [expr {$core_right - $port_strip}]
-set north_y [expr {$core_top - $bank_width}]
-set south_y $core_bottom
-foreach name [lrange $banks 0 1] x [list [expr {$row_right - 2 * $bank_height}] [expr {$row_right - $bank_height}]] {
-  place_macro -macro_name $name -location [list $x $north_y] -orientation R90
-}
-foreach name [lrange $banks 2 3] x [list [expr {$row_right - 2 * $bank_height}] [expr {$row_right - $bank_height}]] {
-  place_macro -macro_name $name -location [list $x $south_y] -orientation R270
-}
-
-# VIEW FIFO
-# One register file continues each bank row to the west.
 set fifo [macros_of fakeregfile_64x64]
 if {[llength $fifo] != 2} {
   error "expected 2 view FIFO macros, found [llength $fifo]"
 }
 lassign [footprint [lindex $fifo 0]] fifo_width fifo_height
-set fifo_x [expr {$row_right - 2 * $bank_height - $bank_gap - $fifo_height}]
-place_macro -macro_name [lindex $fifo 0] -location [list $fifo_x [expr {$core_top - $fifo_width}]] -orientation R90
-place_macro -macro_name [lindex $fifo 1] -location [list $fifo_x $core_bottom] -orientation R270
+
+set column_x $core_left
+foreach north [list [lindex $banks 0] [lindex $banks 1] [lindex $fifo 0]] \
+        south [list [lindex $banks 2] [lindex $banks 3] [lindex $fifo 1]] {
+  lassign [footprint $north] width height
+  place_macro -macro_name $north -location [list $column_x [expr {$core_top - $height}]] -orientation MY
+  place_macro -macro_name $south -location [list $column_x $core_bottom] -orientation MY
+  set column_x [expr {$column_x + $width + $macro_channel}]
+}
 
 # The halos are hard blockages, so that no cell lands in the pin channels.
 set halo [expr {round($macro_halo * $dbu)}]
 foreach name [concat $banks $fifo] {
   set inst [$block findInst $name]
+  snap_pins_to_tracks $inst
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \

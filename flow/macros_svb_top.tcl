@@ -6,6 +6,16 @@ set spine_right [expr {$spine_left + $spine_width}]
 set lower_y [expr {$core_bottom + $band_height}]
 set upper_y [expr {$lower_y + $slice_height + $slice_channel}]
 
+proc on_grid {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# The slices' pins lie on their own M4 and M6 tracks, which meet the top's
+# only when a slice stands on a multiple of both pitches (0.048 and 0.064).
+set slice_grid 0.192
+set lower_y [expr {floor($lower_y / $slice_grid) * $slice_grid}]
+set upper_y [expr {floor($upper_y / $slice_grid) * $slice_grid}]
+
 proc macros_of {master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -14,10 +24,6 @@ proc macros_of {master} {
     }
   }
   return [lsort -dictionary $found]
-}
-
-proc on_grid {value step} {
-  return [expr {round($value / $step) * $step}]
 }
 
 # SLICES
@@ -35,11 +41,17 @@ foreach name $slices index {0 1 2 3} {
 }
 
 # REORDER BUFFER
-# Columns 0 and 1 go west of the foot and 2 and 3 east, which keeps the
-# view order of the vw_ bus. Each macro's pins face the foot.
+# Each slice writes its own pair of register files, so the pairs of slices
+# 0 and 2 go west of the foot and those of slices 1 and 3 east, under their
+# slices. Each macro's pins face the foot.
 set rob [macros_of fakeregfile_128x64]
 if {[llength $rob] != 8} {
   error "expected 8 reorder buffer macros, found [llength $rob]"
+}
+set rob_west [concat [lsearch -all -inline -regexp $rob {slice\\?\[0\\?\]}] [lsearch -all -inline -regexp $rob {slice\\?\[2\\?\]}]]
+set rob_east [concat [lsearch -all -inline -regexp $rob {slice\\?\[1\\?\]}] [lsearch -all -inline -regexp $rob {slice\\?\[3\\?\]}]]
+if {[llength $rob_west] != 4 || [llength $rob_east] != 4} {
+  error "reorder buffer macros not found by slice: $rob"
 }
 set rob_master [[ord::get_db] findMaster fakeregfile_128x64]
 set rob_width [expr {double([$rob_master getWidth]) / $dbu}]
@@ -51,8 +63,8 @@ set rob_y [on_grid [expr {$lower_y - $rob_top_gap - $rob_height}] $row_height]
 foreach index {0 1 2 3} {
   set west_x [expr {$spine_left - $rob_channel - $rob_width - $index * $rob_pitch}]
   set east_x [expr {$spine_right + $rob_channel + $index * $rob_pitch}]
-  place_macro -macro_name [lindex $rob [expr {3 - $index}]] -location [list [on_grid $west_x $site_width] $rob_y] -orientation MY
-  place_macro -macro_name [lindex $rob [expr {4 + $index}]] -location [list [on_grid $east_x $site_width] $rob_y] -orientation R0
+  place_macro -macro_name [lindex $rob_west $index] -location [list [on_grid $west_x $site_width] $rob_y] -orientation MY
+  place_macro -macro_name [lindex $rob_east $index] -location [list [on_grid $east_x $site_width] $rob_y] -orientation R0
 }
 
 # DESCRIPTOR TABLE
@@ -73,6 +85,9 @@ foreach inst [$block getInsts] {
   }
   set margin [expr {[[$inst getMaster] getName] eq "svb_slice" ? $slice_halo : $macro_halo}]
   set halo [expr {round($margin * $dbu)}]
+  if {[[$inst getMaster] getName] ne "svb_slice"} {
+    snap_pins_to_tracks $inst
+  }
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \

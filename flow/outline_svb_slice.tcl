@@ -6,11 +6,11 @@ set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  # Every macro sits on the north or south core edge, so its halo
+  # Every macro stands at the north or south core edge, so its halo
   # covers three sides.
   if {[$master isBlock]} {
-    set width [expr {double([$master getWidth]) / $dbu + $macro_halo}]
-    set height [expr {double([$master getHeight]) / $dbu + 2 * $macro_halo}]
+    set width [expr {double([$master getWidth]) / $dbu + 2 * $macro_halo}]
+    set height [expr {double([$master getHeight]) / $dbu + $macro_halo}]
     set macro_area [expr {$macro_area + $width * $height}]
     continue
   }
@@ -27,9 +27,11 @@ foreach inst [$block getInsts] {
 set tap_share 0.01
 set core_area [expr {$cell_area * (1.0 + $tap_share) / $core_utilization + $macro_area}]
 set core_width [expr {sqrt($core_area / $core_aspect)}]
-# The bank rows and the port strip set the least width.
-set row_length [expr {$port_strip + 2 * 42.0 + $bank_gap + 28.0 + $macro_halo}]
-set core_width [expr {max($core_width, $row_length)}]
+# Two banks and their halos, one above the other, set the least height.
+set least_height [expr {2 * 42.0 + 2 * $macro_halo}]
+if {$core_width * $core_aspect < $least_height} {
+  set core_width [expr {$core_area / $least_height}]
+}
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]

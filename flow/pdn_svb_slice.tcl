@@ -18,10 +18,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
-# The macros' supply pins are M4 bars. Turned by 90 degrees they run
-# upright beside the M5 straps, so the M6 straps reach them by via stacks.
+# The macros' supply pins are M4 bars across each memory, which the M5
+# straps cross.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M6}
+add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

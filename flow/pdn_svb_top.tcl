@@ -5,9 +5,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M8 and M9 carry power only. The M9 straps run under the bumps, one rail
-# every bump pitch and VDD and VSS alternating at half of it, and are the
-# block's supply pins.
+# M8 and M9 carry power only. The M9 straps run under the bumps, VDD and
+# VSS alternating at half the mesh pitch, which divides the bump pitch, and
+# are the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -17,11 +17,11 @@ add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_m6_sp
   -pitch $strap_m6_pitch -offset [expr {$strap_m6_pitch / 2}]
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing \
   -pitch $strap_m7_pitch -offset [expr {$strap_m7_pitch / 2}]
-set mesh_spacing [expr {$bump_pitch / 2 - $mesh_width}]
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $bump_pitch -offset [expr {$bump_pitch / 4}]
+  -pitch $mesh_pitch -offset [expr {$bump_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $bump_pitch -offset [expr {$bump_pitch / 4}]
+  -pitch $mesh_pitch -offset [expr {$bump_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -32,8 +32,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SLICES
-# The top's M7 straps land on the slices' M6 supply pins.
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells svb_slice
+# The top's M7 straps land on the slices' M6 supply pins. The M5 and M6
+# straps stop at the slices' halo, or their ends crowd the port edge, where
+# the router found no room between them and the slice pins.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells svb_slice \
+  -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # MEMORIES

@@ -1,13 +1,15 @@
 Runs
 ====
 
-Every figure is at the slow corner (SS, 0.63 V, 100 C) with the constraints'
-derates, ideal clocks and placement or global-route parasitics, on the
-typical-only macro views, so all of them are estimates. Hold is not listed
-before the clock tree, and no run has reached detailed routing, so there is
-no DRC count yet. Area is the standard cells and macros of the level as
-placed. Instances count standard cells and macros without taps, fill and
-decap.
+WNS and TNS are setup figures at the slow corner (SS, 0.63 V, 100 C) and
+Hold is the worst hold slack at the fast corner (FF), with the constraints'
+derates, on the typical-only macro views, so all of them are estimates.
+Placement rows have ideal clocks and placement or global-route parasitics,
+and hold is not listed before the clock tree. Rows from the clock tree on
+have propagated clocks, and ``9_final`` rows extracted parasitics. DRC is the
+detailed router's own count. Area is the standard cells and macros of the
+level without fill and taps. Instances count standard cells and macros
+without taps, fill and decap.
 
 .. list-table::
    :header-rows: 1
@@ -132,11 +134,94 @@ decap.
      - not run
      - 63,266
      - 59,607
+   * - slice, memories turned
+     - ``svb_slice``
+     - ``8_route`` (failed)
+     - +69.4 ps
+     - 0
+     - +5.2 ps
+     - 0
+     - 2,771
+     - not read
+     - not read
+   * - slice, memory columns
+     - ``svb_slice``
+     - ``9_final``, GDS, views
+     - +83.9 ps
+     - 0
+     - +6.6 ps
+     - 0
+     - 0
+     - 8,570
+     - 31,277
+   * - top, overflow mended (``rob_top_gap`` 7 um)
+     - ``svb_top``
+     - ``6_groute`` before the tree
+     - +37.7 ps
+     - 0
+     - not run
+     - 0
+     - not run
+     - not read
+     - not read
+   * - top route 1, kit's register file abstract
+     - ``svb_top``
+     - ``8_route`` (failed)
+     - +11.2 ps
+     - 0
+     - +6.4 ps
+     - 0
+     - 3,880
+     - not read
+     - not read
+   * - top route 2, denser M5 and M6 straps
+     - ``svb_top``
+     - ``8_route`` (failed)
+     - -3.3 ps
+     - -4.2 ps
+     - +1.5 ps
+     - 0
+     - 75
+     - not read
+     - not read
+   * - top route 3
+     - ``svb_top``
+     - ``9_final``, GDS
+     - +28.8 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 0
+     - 67,360
+     - 75,549
+   * - slice, RTL at the end of the session
+     - ``svb_slice``
+     - ``9_final``, GDS, views
+     - +107.8 ps
+     - 0
+     - +7.7 ps
+     - 0
+     - 0
+     - 8,646
+     - 31,484
+   * - top, RTL at the end of the session
+     - ``svb_top``
+     - ``9_final``, GDS, views
+     - +64.0 ps
+     - 0
+     - +8.0 ps
+     - 0
+     - 0
+     - 65,493
+     - 63,019
 
 The WNS of a ``6_groute`` row is on global-route parasitics. After placement
 the same runs read +30, +38, +40, +88 and +72 ps at the top. The last runs
 also connect the test enable of the inferred clock gates to ``scan_en``. The top's instances
-leave out its four slices, and its area holds them.
+leave out its four slices, and its area holds them. The rows of failed
+routes give the global-route figures of the same run. The rows of the
+earlier sessions are on the earlier flow, and those of ``STAGE_ENTRIES`` = 2
+on the earlier RTL.
 
 Records
 -------
@@ -146,3 +231,11 @@ Records
 - ``r02_top_size.rst``: the top's cell count against its estimate (DR14).
 - ``r03_top_route.rst``: from 524 to no overflow at the top (DR10, DR11).
 - ``r04_floorplan_check.rst``: the floorplan check on a bad input.
+- ``r05_top_overflow.rst``: the top's overflow of 3 after the slice grew.
+- ``r06_slice_route.rst``: memories off the tracks and turned memories, and
+  the memory columns of the slice.
+- ``r07_top_ir.rst``: IR estimate of the placed top and the strap sizes
+  (DR12).
+- ``r08_top_route.rst``: the register file abstract and the straps at the
+  slices' port edges, to a clean route of the top.
+- ``r09_slice_signoff_slack.rst``: sign-off timing of the routed slice.

@@ -4,8 +4,7 @@ set core_aspect 0.615           ;# height over width, 80 over 130
 set core_margin 0.54            ;# die edge to core, two rows
 set macro_halo 2.0
 set row_halo 2.0
-set port_strip 16.0             ;# logic between the banks and the port edge
-set bank_gap 2.0                ;# between the register files and the banks
+set macro_channel 8.0           ;# between memory columns, for their pins
 set pin_edge right
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5}
@@ -34,9 +33,22 @@ set clock_layers M4-M6
 set place_density 0.62
 set place_options {}
 set setup_margin 0.0
+set port_buffer BUFx4f_ASAP7_75t_L
+
+# CLOCK TREE
+set tree_blocks {}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers BUFx12f_ASAP7_75t_L
+set clock_cluster_size 30
+set clock_max_skew 30            ;# ps
+set hold_margin 5                ;# ps
 
 # ROUTING
 set route_top_layer M6
 set route_top_supply_layer M6
 set route_adjustment 0.25
 set route_adjusted_layers {M2 M3}
+
+# FILL
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

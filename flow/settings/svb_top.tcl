@@ -8,7 +8,7 @@ set macro_halo 2.0
 set row_halo 4.0                ;# rows stop at the widest halo
 set slice_halo 4.0              ;# room for the hub cells to reach the slice pins
 set rob_channel 8.0             ;# pin channel between reorder buffer macros
-set rob_top_gap 6.0             ;# reorder buffer to the slices above it
+set rob_top_gap 7.0             ;# reorder buffer to the slices above it
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
 set host_pin_layer M5
@@ -25,17 +25,18 @@ set scan_first_chain 64
 
 # POWER GRID
 set rail_width 0.018
-set strap_m5_width 0.12
+set strap_m5_width 0.216
 set strap_m5_spacing 0.072
-set strap_m5_pitch 10.8
+set strap_m5_pitch 5.4
 set strap_m6_width 0.288
 set strap_m6_spacing 0.096
-set strap_m6_pitch 10.8
+set strap_m6_pitch 5.4
 set strap_m7_width 0.544
 set strap_m7_spacing 0.128
 set strap_m7_pitch 10.8
-set mesh_width 1.6
-set bump_pitch 50.0             ;# per rail, VDD and VSS alternate at half of it
+set mesh_width 2.0               ;# the widest that M8 and M9 allow
+set mesh_pitch 12.5             ;# per rail, VDD and VSS alternate at half of it
+set bump_pitch 50.0
 
 # PLACEMENT
 set signal_layers M2-M7
@@ -43,9 +44,29 @@ set clock_layers M4-M7
 set place_density 0.45
 set place_options {-routability_driven}  ;# the south band is where the buses meet
 set setup_margin 0.0
+set port_buffer BUFx4f_ASAP7_75t_L
+
+# CLOCK TREE
+set tree_blocks {svb_slice}          ;# stay on the tree as sinks, with the insertion delay of their views
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers BUFx12f_ASAP7_75t_L
+set clock_cluster_size 30
+set clock_max_skew 50            ;# ps
+set hold_margin 5                ;# ps
 
 # ROUTING
 set route_top_layer M7
 set route_top_supply_layer M9
 set route_adjustment 0.25
 set route_adjusted_layers {M2 M3}
+
+# IR ESTIMATE
+set ir_supply 0.70
+set ir_total_power 0.140        ;# W, the block's estimate
+set ir_memory_power 0.085       ;# W, stated for all memories together
+set ir_slice_memories 6
+set bump_pad 16.0               ;# source square over each bump
+
+# FILL
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

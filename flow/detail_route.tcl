@@ -1,0 +1,36 @@
+source $::env(FLOW_DIR)/load.tcl
+set ::clock_tree_built 1
+load_stage 7_groute {slow fast}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_guides $build/7_groute.guide
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer M1 -top_routing_layer $route_top_layer \
+  -output_drc $build/8_route_drc.rpt -verbose 1
+
+# REPAIR ON EXTRACTED PARASITICS
+# Hold is repaired once more on the routed wires, and the new cells are
+# routed incrementally.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/8_route_repair.spef
+read_spef $build/8_route_repair.spef
+report_corner_slacks $build/8_route_before_repair.rpt
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer M1 -top_routing_layer $route_top_layer \
+  -output_drc $build/8_route_drc.rpt -verbose 1
+
+# ANTENNAS
+set antennas [check_antennas -report_file $build/8_route_antenna.rpt]
+puts "ANTENNA $antennas violations after detailed route"
+
+# FILL
+# Decaps take the larger gaps, plain fillers the rest.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage 8_route

@@ -1,0 +1,54 @@
+import re
+import sys
+
+import pya
+
+# Arguments come as KLayout's -rd variables: design, tech_file, def_file,
+# lef_files, gds_files, allow_empty and out_file.
+
+# LAYOUT FROM THE DEF
+# The LEF files are given with their full paths, because the technology
+# file's own paths count from the DEF's folder and the vias would be lost.
+technology = pya.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files.split()
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top_index = layout.cell(design).cell_index()
+
+# The cells from the LEF abstracts are emptied and take the drawn layouts.
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in gds_files.split():
+    layout.read(path, merge)
+
+# CHECKS
+# Only cells that match allow_empty may stay without a drawn layout.
+result = pya.Layout()
+result.dbu = layout.dbu
+result.create_cell(design).copy_tree(layout.cell(design))
+allowed = re.compile(allow_empty) if allow_empty else None
+errors = 0
+for cell in result.each_cell():
+    if cell.is_empty():
+        if allowed is not None and allowed.match(cell.name):
+            print(f"GDS {cell.name} stays empty, allowed")
+        else:
+            print(f"GDS error: {cell.name} has no drawn layout")
+            errors += 1
+    if cell.name != design and cell.parent_cells() == 0:
+        print(f"GDS error: orphan cell {cell.name}")
+        errors += 1
+
+if errors:
+    print(f"GDS {errors} errors, {out_file} not written")
+    sys.exit(1)
+result.write(out_file)
+print(f"GDS wrote {out_file}, {result.cells()} cells")
