@@ -314,9 +314,25 @@ top_ir: $(TOP)/ir.rpt
 top_skew: $(TOP)/skew.rpt
 top_views: $(TOP)/svb_top.lef
 
-ci: tool_check $(SLICE)/4_gplace.odb
+# CONTINUOUS INTEGRATION
+# The sign-off command's function checks at both levels, the slice flow
+# through global placement with its log checks, the floorplan and scan
+# check, the equivalence of the placed slice netlist with the RTL, and the
+# early constraint run of each level. Mutants run at the top, whose draw
+# covers the slice's modules too. The top's early run reads its synthesized
+# netlist, which needs the slice's timing view.
+SIGNOFF_CORES ?= 8
+CI_OUT := $(BUILD)/signoff
+
+ci: tool_check
+	signoff run signoff/svb_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_top
+	signoff run signoff/svb_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_slice
+	$(MAKE) $(SLICE)/4_gplace.odb
 	$(MAKE) check_floorplan
 	$(MAKE) equivalence
+	signoff run signoff/svb_slice.toml --early $(SLICE)/4_gplace.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/early_slice
+	$(MAKE) $(TOP)/1_synth.v
+	signoff run signoff/svb_top.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/early_top
 
 clean:
 	rm -rf $(SLICE) $(TOP) $(VIEWS) $(HANDOFF)

@@ -25,9 +25,12 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "build/views/fakeregfile_64x64.lib" }
 model = ["models/fakeregfile_64x64.v"]
 
+# The kit's abstract starts its supply bars 0.048 um from the pins, which
+# the router could not reach cleanly. The flow writes a copy with the bars
+# 0.096 um away, as on the 64x64 register file, and routes against it.
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lef = "build/views/fakeregfile_128x64.lef"
 lib = { typical = "build/views/fakeregfile_128x64.lib" }
 model = ["models/fakeregfile_128x64.v"]
 
