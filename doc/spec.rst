@@ -488,7 +488,10 @@ Size
 
 The parameter that moves size most is ``STAGE_ENTRIES``, the slice's staging
 depth (2 to 8, planned 4). Each entry holds one 32-byte chunk with its
-descriptor, about 290 flip-flops and their multiplexers. It is set after the
-first synthesis so that a slice comes nearest 22,000 placed instances. The
+descriptor, about 290 flip-flops and their multiplexers. It was to be set after
+the first synthesis so that a slice comes nearest 22,000 placed instances,
+which is 2. It is 4, because the lane credit loop from the dealer to the
+staging and back is four cycles, so fewer entries cannot take a piece every
+cycle and the payload rate falls. The
 top's own logic is planned at 14,000 instances, which already holds its pin
 registers, BIST and the hold buffers at its macro inputs.

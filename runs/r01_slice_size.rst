@@ -55,11 +55,13 @@ Sweep
      - +134 ps
 
 Each staging entry costs about 300 registers and 700 placed instances.
-``STAGE_ENTRIES`` = 2 comes nearest 22,000, so the Makefile sets it to 2.
+``STAGE_ENTRIES`` = 2 comes nearest 22,000. The rates decide instead: the
+lane credit loop is four cycles, so with two entries a slice takes a piece
+every other cycle (run r10), and the design keeps 4.
 The architecture allows 2, at the cost of one bubble when a long string
 crosses a slot end.
 
-With the RTL at the end of the session the slice at ``STAGE_ENTRIES`` = 2 has
+With the RTL of that time the slice at ``STAGE_ENTRIES`` = 2 has
 21,579 synthesized cells (7,561 registers) and 22,327 placed instances, of
 which 0.5% are SLVT.
 
@@ -67,4 +69,5 @@ Not checked
 -----------
 
 - The sweep was not repeated on the last RTL.
-- The bench rates at ``STAGE_ENTRIES`` = 2 were not measured here.
+- The bench rates at ``STAGE_ENTRIES`` = 2 were not measured in a bench run;
+  the credit loop of run r10 bounds them.
