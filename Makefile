@@ -76,6 +76,7 @@ SLICE_LIBS := $(SLOW_LIBS) $(abspath $(VIEW_LIBS))
 TOP_LIBS := $(SLICE_LIBS) $(abspath $(SLICE)/svb_slice_slow.lib)
 SLICE_FAST_LIBS := $(FAST_LIBS) $(abspath $(VIEW_LIBS))
 TOP_FAST_LIBS := $(SLICE_FAST_LIBS) $(abspath $(SLICE)/svb_slice_fast.lib)
+TOP_TYPICAL_LIBS := $(TYPICAL_LIBS) $(abspath $(VIEW_LIBS)) $(abspath $(SLICE)/svb_slice_typical.lib)
 
 common_env = FLOW_DIR='$(abspath flow)' PLATFORM_DIR='$(PLATFORM_DIR)' THREADS=$(THREADS) SDC_HELPER_DIR='$(SDC_HELPER_DIR)' \
   RTL_FILES='$(abspath $(RTL_FILES))' DONT_USE='$(DONT_USE)' LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' CLOCK_GATE_CELL='$(CLOCK_GATE_CELL)'
@@ -209,12 +210,16 @@ $(TOP)/ir.rpt: $(TOP)/ir.key
 # SLICE VIEWS
 # One session a corner, so that each view holds its own corner's delays.
 $(SLICE)/views.key: $(SLICE)/9_final.odb $(ABSTRACT_SDC) flow/abstract.tcl flow/load.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(svb_slice_env) $(FAST_LIBS))
+	$(call stamp,$(filter-out FORCE,$^),$(svb_slice_env) $(TYPICAL_LIBS) $(FAST_LIBS))
 
-$(SLICE)/svb_slice.lef $(SLICE)/svb_slice_slow.lib $(SLICE)/svb_slice_fast.lib &: $(SLICE)/views.key
+SLICE_VIEW_FILES := $(SLICE)/svb_slice.lef $(SLICE)/svb_slice_slow.lib $(SLICE)/svb_slice_typical.lib $(SLICE)/svb_slice_fast.lib
+$(SLICE_VIEW_FILES) &: $(SLICE)/views.key
 	@echo 'views of svb_slice'
 	@$(svb_slice_env) SDC_FILE='$(abspath $(ABSTRACT_SDC))' CORNER=slow \
 	  $(call run_pnr,$(SLICE)/6_abstract_slow,flow/abstract.tcl)
+	@$(svb_slice_env) SDC_FILE='$(abspath $(ABSTRACT_SDC))' CORNER=typical \
+	  LIB_FILES='$(TYPICAL_LIBS) $(abspath $(VIEW_LIBS))' \
+	  $(call run_pnr,$(SLICE)/6_abstract_typical,flow/abstract.tcl)
 	@$(svb_slice_env) SDC_FILE='$(abspath $(ABSTRACT_SDC))' CORNER=fast \
 	  LIB_FILES='$(FAST_LIBS) $(abspath $(VIEW_LIBS))' \
 	  $(call run_pnr,$(SLICE)/6_abstract_fast,flow/abstract.tcl)
@@ -222,12 +227,15 @@ $(SLICE)/svb_slice.lef $(SLICE)/svb_slice_slow.lib $(SLICE)/svb_slice_fast.lib &
 # TOP VIEWS
 # The same views of the routed top, for the integration of the block.
 $(TOP)/views.key: $(TOP)/9_final.odb $(TOP_ABSTRACT_SDC) flow/abstract.tcl flow/load.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(svb_top_env) $(TOP_FAST_LIBS))
+	$(call stamp,$(filter-out FORCE,$^),$(svb_top_env) $(TOP_TYPICAL_LIBS) $(TOP_FAST_LIBS))
 
-$(TOP)/svb_top.lef $(TOP)/svb_top_slow.lib $(TOP)/svb_top_fast.lib &: $(TOP)/views.key
+TOP_VIEW_FILES := $(TOP)/svb_top.lef $(TOP)/svb_top_slow.lib $(TOP)/svb_top_typical.lib $(TOP)/svb_top_fast.lib
+$(TOP_VIEW_FILES) &: $(TOP)/views.key
 	@echo 'views of svb_top'
 	@$(svb_top_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=slow \
 	  $(call run_pnr,$(TOP)/9_abstract_slow,flow/abstract.tcl)
+	@$(svb_top_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=typical LIB_FILES='$(TOP_TYPICAL_LIBS)' \
+	  $(call run_pnr,$(TOP)/9_abstract_typical,flow/abstract.tcl)
 	@$(svb_top_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=fast LIB_FILES='$(TOP_FAST_LIBS)' \
 	  $(call run_pnr,$(TOP)/9_abstract_fast,flow/abstract.tcl)
 
@@ -268,10 +276,10 @@ equivalence: $(SLICE)/4_gplace.odb
 # The views that leave the block: layout, abstract, timing, netlist,
 # parasitics and constraints of both levels.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_FILES := $(SLICE)/9_final.gds $(SLICE)/svb_slice.lef $(SLICE)/svb_slice_slow.lib $(SLICE)/svb_slice_fast.lib \
+HANDOFF_FILES := $(SLICE)/9_final.gds $(SLICE_VIEW_FILES) \
   $(SLICE)/9_final.v $(SLICE)/9_final.spef $(SLICE)/9_final.sdc \
   $(TOP)/9_final.gds $(TOP)/9_final.v $(TOP)/9_final.spef $(TOP)/9_final.sdc \
-  $(TOP)/svb_top.lef $(TOP)/svb_top_slow.lib $(TOP)/svb_top_fast.lib
+  $(TOP_VIEW_FILES)
 
 handoff: $(HANDOFF_FILES)
 	@mkdir -p $(HANDOFF)
@@ -279,8 +287,7 @@ handoff: $(HANDOFF_FILES)
 	  cp $$file $(HANDOFF)/svb_slice$${file##*/9_final}; done
 	@for file in $(TOP)/9_final.gds $(TOP)/9_final.v $(TOP)/9_final.spef $(TOP)/9_final.sdc; do \
 	  cp $$file $(HANDOFF)/svb_top$${file##*/9_final}; done
-	@cp $(SLICE)/svb_slice.lef $(SLICE)/svb_slice_slow.lib $(SLICE)/svb_slice_fast.lib $(HANDOFF)/
-	@cp $(TOP)/svb_top.lef $(TOP)/svb_top_slow.lib $(TOP)/svb_top_fast.lib $(HANDOFF)/
+	@cp $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES) $(HANDOFF)/
 	@cd $(HANDOFF) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
 	@ls $(HANDOFF)
 

@@ -11,7 +11,7 @@ gds = "build/top/9_final.gds"
 name = "svb_slice"
 lef = "build/slice/svb_slice.lef"
 gds = "build/slice/9_final.gds"
-lib = { slow = "build/slice/svb_slice_slow.lib", fast = "build/slice/svb_slice_fast.lib" }
+lib = { slow = "build/slice/svb_slice_slow.lib", typical = "build/slice/svb_slice_typical.lib", fast = "build/slice/svb_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
