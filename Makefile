@@ -16,7 +16,7 @@ include tools/tools.mk
 .PHONY: all slice top views pictures check_floorplan check_floorplan_top equivalence ci clean FORCE handoff \
   slice_synth slice_floorplan slice_pdn slice_gplace slice_place slice_cts slice_groute slice_route slice_final \
   slice_gds slice_views top_synth top_floorplan top_pdn top_gplace top_place top_cts top_groute top_route \
-  top_final top_gds top_ir top_skew top_views slice_skew
+  top_final top_gds top_ir top_skew top_views slice_skew flat_timing
 .DELETE_ON_ERROR:
 
 all: top pictures
@@ -197,6 +197,23 @@ $(SLICE)/skew.rpt: $(SLICE)/skew.key
 	@cat $(SLICE)/skew_slow.rpt $(SLICE)/skew_fast.rpt > $@
 	@cat $@
 
+# FLAT TIMING
+# Both levels' routed netlists and parasitics in one session a corner, with
+# each slice's registers behind its pins.
+FLAT_LEFS := $(abspath $(RF_LEF)) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+flat_env = $(svb_top_env) SLICE_DIR='$(abspath $(SLICE))' FLAT_LEFS='$(FLAT_LEFS)'
+
+$(TOP)/flat.key: $(TOP)/9_final.odb $(SLICE)/9_final.odb flow/flat_timing.tcl flow/load.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(TOP)/9_final.v $(SLICE)/9_final.v $(TOP)/9_final.spef $(SLICE)/9_final.spef,$(flat_env))
+
+$(TOP)/flat.rpt: $(TOP)/flat.key
+	@echo 'flat timing of svb_top'
+	@$(flat_env) CORNER=slow LIB_FILES='$(SLICE_LIBS)' $(call run_pnr,$(TOP)/flat_slow,flow/flat_timing.tcl)
+	@$(flat_env) CORNER=fast LIB_FILES='$(SLICE_FAST_LIBS)' $(call run_pnr,$(TOP)/flat_fast,flow/flat_timing.tcl)
+	@cat $(TOP)/flat_slow.rpt $(TOP)/flat_fast.rpt > $@
+	@cat $@
+
 # IR ESTIMATE
 # Static drop of the placed top, with a source under each bump. The slices'
 # logic power follows their cell area in their final report.
@@ -319,6 +336,7 @@ top_route: $(TOP)/8_route.odb
 top_final: $(TOP)/9_final.odb
 top_gds: $(TOP)/9_final.gds
 top_ir: $(TOP)/ir.rpt
+flat_timing: $(TOP)/flat.rpt
 top_skew: $(TOP)/skew.rpt
 top_views: $(TOP)/svb_top.lef
 

@@ -1,0 +1,88 @@
+source $::env(FLOW_DIR)/load.tcl
+set corner $::env(CORNER)
+set slice_dir $::env(SLICE_DIR)
+
+# FLAT NETLIST
+# The slice's routed netlist defines svb_slice, so the top's four instances
+# are read as logic and flattened, each with its own slice parasitics.
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach lef $::env(FLAT_LEFS) {
+  read_lef $lef
+}
+define_corners $corner
+foreach lib $::env(LIB_FILES) {
+  read_liberty -corner $corner $lib
+}
+read_verilog $slice_dir/9_final.v
+read_verilog $build/9_final.v
+link_design -hier svb_top
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+read_spef $build/9_final.spef
+foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+  if {[get_cells -quiet $slice] eq ""} {
+    error "no instance $slice"
+  }
+  read_spef -path $slice $slice_dir/9_final.spef
+}
+
+# PATHS
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build/flat_${corner}_paths.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $build/flat_${corner}_paths.rpt
+
+# SLACK
+report_corner_slacks $build/flat_$corner.rpt
+
+# SKEW
+# The limit holds for the spread of clock arrival over every register of
+# clk_core, top and slices together, which bounds the skew of any path
+# between them. Each register counts at the middle of its early and late
+# arrival, so the derates do not show as skew. Memories are given apart.
+set register_times {}
+set memory_times {}
+foreach pin [all_registers -clock_pins] {
+  if {"clk_core" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    continue
+  }
+  set inst [$pin instance]
+  set cell [get_name [$inst cell]]
+  set time [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  if {[string match fake* $cell]} {
+    lappend memory_times $time
+  } elseif {![string match ICG* $cell]} {
+    lappend register_times $time
+  }
+}
+set register_times [lsort -real $register_times]
+set memory_times [lsort -real $memory_times]
+if {[llength $register_times] < 40000 || [llength $memory_times] != 33} {
+  error "found [llength $register_times] registers and [llength $memory_times] memories"
+}
+set channel [open $build/flat_$corner.rpt a]
+puts $channel [format "%s clk_core registers %.1f to %.1f ps (%d), skew %.1f ps" $corner \
+  [lindex $register_times 0] [lindex $register_times end] [llength $register_times] \
+  [expr {[lindex $register_times end] - [lindex $register_times 0]}]]
+set all_times [lsort -real [concat $register_times $memory_times]]
+puts $channel [format "%s clk_core memories %.1f to %.1f ps (%d), skew with registers %.1f ps" $corner \
+  [lindex $memory_times 0] [lindex $memory_times end] [llength $memory_times] \
+  [expr {[lindex $all_times end] - [lindex $all_times 0]}]]
+close $channel
+
+# The tree's own report takes every check, clock gates and memories too.
+report_clock_skew -clock clk_core -setup -digits 1 > $build/flat_${corner}_skew.rpt
+report_clock_skew -clock clk_core -hold -digits 1 >> $build/flat_${corner}_skew.rpt
+set channel [open $build/flat_${corner}_skew.rpt]
+set text [read $channel]
+close $channel
+set channel [open $build/flat_$corner.rpt a]
+foreach kind {setup hold} {
+  if {![regexp "(-?\\d+\\.\\d+) $kind skew" $text -> value]} {
+    error "no $kind skew in the report"
+  }
+  puts $channel [format "%s clk_core %s skew with gates and memories %.1f ps" $corner $kind $value]
+}
+close $channel
