@@ -484,7 +484,9 @@ Test ports
        64 to 71 the top's
    * - ``scan_out``
      - 72
-     - Chain outputs, numbered as ``scan_in``
+     - Chain outputs, numbered as ``scan_in``. Defined only while shifting
+       (``test_mode`` and ``scan_en`` high). In functional use each carries
+       its chain's last register.
    * - ``mbist_en``
      - 1
      - Static. Selects memory BIST mode, in which the host ports accept

@@ -791,10 +791,8 @@ module svb_tb;
   endtask
 
   task automatic check_known(string what);
-    if ($isunknown({in_tready, vw_tvalid, pl_tvalid, ring_out_valid, mbist_done, mbist_fail, scan_out}))
+    if ($isunknown({in_tready, vw_tvalid, pl_tvalid, ring_out_valid, mbist_done, mbist_fail}))
       bench_fail($sformatf("cycle %0d: control output unknown %s", cycle, what));
-    if (scan_out !== '0)
-      bench_fail($sformatf("cycle %0d: scan_out %h not zero %s", cycle, scan_out, what));
   endtask
 
   // Drops the core reset between clock edges, and presents the next column while it is low
