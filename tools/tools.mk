@@ -34,3 +34,13 @@ tool_versions:
 tool_check:
 	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) eqcheck poppy $(IMAGE_TOOL) signoff verilator; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# GATE-LEVEL SIMULATION
+# A routed netlist runs in four states from X with the kit's cell models,
+# their timing left out. The bench gives the verdict: the run ends non-zero
+# on an error, and a run past the time limit ends non-zero too.
+GATE_SIM_TOOL := poppy
+GATE_SIM_SEED ?= 1
+GATE_SIM_SECONDS ?= 600
+run_gate_sim = timeout $(GATE_SIM_SECONDS) $(GATE_SIM_TOOL) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) \
+  --seed $(GATE_SIM_SEED) -f $(1) --top $(2) > $(3) 2>&1
