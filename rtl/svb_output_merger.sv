@@ -397,8 +397,9 @@ module svb_output_merger (
   logic [412:0] stage_data;
 
   svb_output_stage #(
-    .WIDTH (413),
-    .DEPTH (1)
+    .WIDTH       (413),
+    .DEPTH       (1),
+    .RESET_WIDTH (1)
   ) u_output (
     .clk         (clk),
     .rst_n       (rst_n),

@@ -1,7 +1,8 @@
 // Output pin register with a small skid queue in front of it.
 module svb_output_stage #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  parameter int RESET_WIDTH = 0           // upper data bits cleared by reset
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -104,8 +105,32 @@ module svb_output_stage #(
     .gated_clk   (output_clock)
   );
 
+  localparam int PLAIN_WIDTH = WIDTH - RESET_WIDTH;
+
+  logic [WIDTH-1:0]       next_data;
+  logic [PLAIN_WIDTH-1:0] plain_data;
+
+  assign next_data = skid_pop ? skid_entry[skid_read] : push_data;
+
   always_ff @(posedge output_clock) begin
-    data <= skid_pop ? skid_entry[skid_read] : push_data;
+    plain_data <= next_data[PLAIN_WIDTH-1:0];
+  end
+
+  // Flags among the data that a four-state reset check reads are kept off
+  // the gated clock and cleared, so that they are never unknown.
+  if (RESET_WIDTH > 0) begin : g_reset_data
+    logic [RESET_WIDTH-1:0] reset_data;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        reset_data <= '0;
+      else if (output_enable)
+        reset_data <= next_data[WIDTH-1:PLAIN_WIDTH];
+    end
+
+    assign data = {reset_data, plain_data};
+  end else begin : g_plain_data
+    assign data = plain_data;
   end
 
   always_ff @(posedge clk) begin

@@ -275,7 +275,13 @@ module svb_reorder_buffer (
     for (int column = 0; column < 4; column++)
       vw_tdata[128*column +: 128] <= (reply_read && reply_mask[column]) ? column_view[column] : 128'd0;
     vw_tuser <= reply_mask;
-    vw_tlast <= reply_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      vw_tlast <= 1'b0;
+    else if (confirm)
+      vw_tlast <= reply_last;
   end
 
   always_ff @(posedge clk) begin
