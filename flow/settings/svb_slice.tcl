@@ -22,7 +22,7 @@ set grid_pin_layer M6
 set rail_width 0.018
 set strap_m5_width 0.12
 set strap_m5_spacing 0.072
-set strap_m5_pitch 5.4
+set strap_m5_pitch 2.7             ;# twice the via stacks down to the rails, for the drop
 set strap_m6_width 0.288
 set strap_m6_spacing 0.096
 set strap_m6_pitch 5.4
