@@ -12,8 +12,9 @@ VIEWS := $(BUILD)/views
 
 include flow/libraries.mk
 include tools/tools.mk
+include scripts/gatesim.mk
 
-.PHONY: all slice top views pictures check_floorplan check_floorplan_top equivalence ci clean FORCE handoff \
+.PHONY: all slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
   slice_synth slice_floorplan slice_pdn slice_gplace slice_place slice_cts slice_groute slice_route slice_final \
   slice_gds slice_views top_synth top_floorplan top_pdn top_gplace top_place top_cts top_groute top_route \
   top_final top_gds top_ir top_skew top_views slice_skew flat_timing
@@ -163,7 +164,7 @@ $(1)/gds.key: $(1)/9_final.def flow/gds_merge.py $(3) $(4) FORCE
 $(1)/9_final.gds: $(1)/gds.key
 	@echo 'GDS of $(2)'
 	@klayout -zz -r flow/gds_merge.py -rd design=$(2) -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd def_file=$(1)/9_final.def -rd lef_files='$(KIT_LEFS) $(4)' -rd gds_files='$(KIT_GDS) $(3)' \
+	  -rd def_file=$(1)/9_final.def -rd lef_files='$(KIT_LEFS) $(abspath $(4))' -rd gds_files='$(KIT_GDS) $(abspath $(3))' \
 	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$$@ > $(1)/9_final_gds.log 2>&1 \
 	  || { tail -5 $(1)/9_final_gds.log; rm -f $$@; false; }
 endef
@@ -282,6 +283,19 @@ check_floorplan_top: $(TOP)/5_place.odb
 	@$(svb_top_env) STAGE=5_place $(call run_pnr,$(TOP)/check_floorplan,scripts/check_floorplan.tcl) \
 	  || { $(call report_checks,$(TOP)/check_floorplan.log); false; }
 	@$(call report_checks,$(TOP)/check_floorplan.log)
+
+# The final databases against the same targets, and the top's once more
+# with targets that it cannot meet, which must fail.
+check_final: $(SLICE)/9_final.odb $(TOP)/9_final.odb
+	@$(svb_slice_env) STAGE=9_final $(call run_pnr,$(SLICE)/check_final,scripts/check_floorplan.tcl) \
+	  || { $(call report_checks,$(SLICE)/check_final.log); false; }
+	@$(call report_checks,$(SLICE)/check_final.log)
+	@$(svb_top_env) STAGE=9_final $(call run_pnr,$(TOP)/check_final,scripts/check_floorplan.tcl) \
+	  || { $(call report_checks,$(TOP)/check_final.log); false; }
+	@$(call report_checks,$(TOP)/check_final.log)
+	@if $(svb_top_env) STAGE=9_final TIGHT_TARGETS=1 $(call run_pnr,$(TOP)/check_tight,scripts/check_floorplan.tcl); then \
+	  echo 'FAIL the checks passed targets that the top cannot meet'; false; \
+	else grep -E '^FAIL' $(TOP)/check_tight.log; echo 'PASS the checks fail on targets that the top cannot meet'; fi
 
 # EQUIVALENCE
 # The last netlist of the slice's CI flow against the RTL, scan held off.

@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -9,6 +10,13 @@ import pya
 # LAYOUT FROM THE DEF
 # The LEF files are given with their full paths, because the technology
 # file's own paths count from the DEF's folder and the vias would be lost.
+# A LEF that the reader cannot find is only a warning there, and its
+# macros are then placed from an empty outline.
+missing = [path for path in lef_files.split() + gds_files.split() if not os.path.isfile(path)]
+if missing:
+    print(f"GDS error: missing {' '.join(missing)}")
+    sys.exit(1)
+
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
