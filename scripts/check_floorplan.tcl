@@ -8,6 +8,16 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set failures 0
 set utilization_tolerance 0.03
+set slvt_limit 0.28
+set aspect_tolerance 0.02
+set channel_limit 12.0
+
+# A bad target, to see the checks fail.
+if {[info exists ::env(TIGHT_TARGETS)]} {
+  set slvt_limit 0.01
+  set aspect_tolerance 0.0
+  set channel_limit 5.0
+}
 
 # TARGETS BY LEVEL
 proc pin_side {bterm} {
@@ -136,10 +146,58 @@ for {set first 0} {$first < [llength $keepouts]} {incr first} {
     }
   }
 }
-if {[info exists core_utilization]} {
+# The target holds at the first placement. Later stages add the tree and
+# repair, and print the figure only.
+if {[info exists core_utilization] && $::env(STAGE) ne "4_gplace"} {
+  puts [format "INFO utilization %.3f at %s" [expr {$cell_area / $free_area}] $::env(STAGE)]
+} elseif {[info exists core_utilization]} {
   set utilization [expr {$cell_area / $free_area}]
   result [expr {abs($utilization - $core_utilization) <= $utilization_tolerance}] \
     [format "utilization %.3f, target %.2f within %.2f" $utilization $core_utilization $utilization_tolerance]
+}
+
+# SLVT SHARE
+# Over placed instances: standard cells and macros without taps, fill and decap.
+set placed 0
+set fast_vt 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    continue
+  }
+  incr placed
+  if {[string match *_SL $master]} {
+    incr fast_vt
+  }
+}
+set share [expr {double($fast_vt) / $placed}]
+result [expr {$share <= $slvt_limit}] [format "SLVT %.1f%% of %d placed instances, at most %.0f%%" \
+  [expr {100 * $share}] $placed [expr {100 * $slvt_limit}]]
+
+# OUTLINE AND CHANNELS
+# The top's long edge is south, and the two slices of a side stand one
+# channel apart. The spine between the sides is the hub, not a channel.
+if {$design eq "svb_top"} {
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  result [expr {abs($aspect - $core_aspect) <= $aspect_tolerance * $core_aspect}] \
+    [format "die %.3f by %.3f um, aspect %.3f, target %.2f" [microns [$die dx]] [microns [$die dy]] $aspect $core_aspect]
+  set slices [lsearch -all -inline -glob [lmap inst $macros {list [$inst getName] [$inst getBBox]}] {u_slice*}]
+  set channels 0
+  foreach first $slices {
+    foreach second $slices {
+      lassign $first first_name first_box
+      lassign $second second_name second_box
+      if {[$first_box yMax] > [$second_box yMin] || [$first_box xMax] <= [$second_box xMin] \
+          || [$second_box xMax] <= [$first_box xMin]} {
+        continue
+      }
+      set gap [microns [expr {[$second_box yMin] - [$first_box yMax]}]]
+      result [expr {$gap <= $channel_limit}] [format "channel %s to %s %.2f um, at most %.0f um" \
+        $first_name $second_name $gap $channel_limit]
+      incr channels
+    }
+  }
+  result [expr {$channels == 2}] "$channels slice channels found, 2 expected"
 }
 
 # KEEP-OUTS
