@@ -90,6 +90,18 @@ scheme = "qualified"
 from = ["u_config_fetch.status_word*", "u_config_fetch.gather_status_word*", "u_config_fetch.mbist_status_word*"]
 reason = "status words held by the core while its request is high, taken by the ring node only after the request has passed its synchronizer"
 
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.*"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "the top's last scan chain ends in the ring node, and scan outputs are read only in shift, where both clocks come from the tester's one source"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where the top's last scan chain passes from the core clock to the ring clock"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
