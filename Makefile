@@ -14,7 +14,7 @@ include flow/libraries.mk
 include tools/tools.mk
 include scripts/gatesim.mk
 
-.PHONY: all slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
+.PHONY: all signoff slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
   slice_synth slice_floorplan slice_pdn slice_gplace slice_place slice_cts slice_groute slice_route slice_final \
   slice_gds slice_views top_synth top_floorplan top_pdn top_gplace top_place top_cts top_groute top_route \
   top_final top_gds top_ir top_skew top_views slice_skew flat_timing
@@ -373,6 +373,21 @@ ci: tool_check
 	signoff run signoff/svb_slice.toml --early $(SLICE)/4_gplace.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/early_slice
 	$(MAKE) $(TOP)/1_synth.v
 	signoff run signoff/svb_top.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/early_top
+
+# SIGN-OFF
+# Both levels from the committed files to GDS and views, the whole sign-off
+# run at each level, the slice first since the top's run reads its verdict,
+# and the project's own checks. Every step runs, and any failure fails the
+# target at the end. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF_OWN := flat_timing check_final scan_sim scan_sim_broken reset_sim reset_sim_broken
+
+signoff: slice top pictures
+	@status=0; \
+	signoff run signoff/svb_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/svb_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	for target in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf $(SLICE) $(TOP) $(VIEWS) $(HANDOFF)

@@ -1,14 +1,14 @@
 # FLOORPLAN
 set core_aspect 1.4             ;# width over height, long edge south
-set core_margin 1.08            ;# die edge to core, four rows
-set spine_width 50.0
+set core_margin 1.62            ;# die edge to core, six rows, room for the host pins to turn
+set spine_width 58.0
 set slice_channel 10.0          ;# between the two slices of a side
 set band_least 50.0             ;# south band, at least
 set macro_halo 2.0
 set row_halo 4.0                ;# rows stop at the widest halo
 set slice_halo 4.0              ;# room for the hub cells to reach the slice pins
 set rob_channel 8.0             ;# pin channel between reorder buffer macros
-set rob_top_gap 7.0             ;# reorder buffer to the slices above it
+set rob_top_gap 9.0             ;# reorder buffer to the slices above it, the channel its east end turns through
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
 set host_pin_layer M5
@@ -57,7 +57,7 @@ set hold_margin 5                ;# ps
 # ROUTING
 set route_top_layer M7
 set route_top_supply_layer M9
-set route_adjustment 0.25
+set route_adjustment 0.20
 set route_adjusted_layers {M2 M3}
 
 # IR ESTIMATE
