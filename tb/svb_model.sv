@@ -12,6 +12,28 @@ package svb_model_pkg;
   // Lag allowed between the host stream and the index count of the allocator
   localparam int unsigned ALLOCATOR_LAG = 16;
 
+  // STUCK-AT CELL
+
+  // The bench's macro models store every word through stored_word, which
+  // forces one bit at one address of the macro whose instance path holds
+  // stuck_macro. An empty stuck_macro leaves every macro fault free.
+  string       stuck_macro = "";
+  int unsigned stuck_address = 0;
+  int unsigned stuck_bit = 0;
+  bit          stuck_value = 1'b0;
+
+  function automatic bit path_holds(const ref string path, const ref string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [63:0] stored_word(const ref string path, input int unsigned address, input logic [63:0] word);
+    if (stuck_macro.len() == 0 || address != stuck_address || !path_holds(path, stuck_macro)) return word;
+    word[stuck_bit] = stuck_value;
+    return word;
+  endfunction
+
   // CONFIGURATION
 
   class svb_config;

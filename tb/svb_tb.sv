@@ -1,4 +1,13 @@
 // Self-checking top-level testbench of the string-view column builder.
+
+// MACRO MODELS
+// These replace the project's macro models in every build of the bench, so
+// that the memory BIST run can place a stuck-at cell in one macro.
+`include "models/fakeram_256x64_stuck.v"
+`include "models/fakeregfile_64x64_stuck.v"
+`include "models/fakeregfile_128x64_stuck.v"
+`include "models/fakeram7_256x34_stuck.v"
+
 module svb_tb;
 
   import svb_model_pkg::*;
@@ -18,6 +27,8 @@ module svb_tb;
     logic [5:0]  address;
     logic [31:0] data;
   } ring_packet_t;
+
+  typedef int unsigned index_list_t[$];
 
   typedef struct {
     int           column;
@@ -742,6 +753,25 @@ module svb_tb;
     return '0;
   endfunction
 
+  // Payload bytes of a column taken on pl_ so far
+  function automatic int payload_bytes(int column);
+    int total;
+    total = 0;
+    foreach (model.columns[c])
+      if (model.columns[c].id == column) foreach (model.columns[c].buffers[n]) total += model.columns[c].buffers[n].data.size();
+    return total;
+  endfunction
+
+  // Buffers of a column whose payload has fully left on pl_
+  function automatic index_list_t closed_buffers(int column);
+    index_list_t numbers;
+    foreach (model.columns[c])
+      if (model.columns[c].id == column)
+        foreach (model.columns[c].buffers[n])
+          if (model.columns[c].buffers[n] != model.columns[c].open_buffer) numbers.push_back(n);
+    return numbers;
+  endfunction
+
   function automatic int current_column();
     return model.input_column == null ? -1 : model.input_column.id;
   endfunction
@@ -1172,6 +1202,11 @@ module svb_tb;
     logic [127:0] views[$];
     longint accepted;
     longint stalled;
+    int held_column;
+    int unsigned base;
+    int pushed;
+    int waited;
+    bit gathered[int unsigned];
 
     // one row over four slices, gathered on every slot
     for (int column = 0; column < 9; column++) begin
@@ -1207,6 +1242,61 @@ module svb_tb;
                            accepted, SLOT_TOTAL, SLOT_BYTES));
     pl_ready_percent = 100;
     wait_idle(6000, "column behind held payload");
+
+    // The oldest buffer of each slice is drained and gathered while every
+    // other slot still waits for pl_, so the next string in that slice can
+    // only have the gathered slot once the gather has read its last word.
+    pl_ready_percent = 0;
+    cycles(4);
+    lengths.delete();
+    repeat_lengths(lengths, '{1000}, 4 * (8 + 12));
+    beats.delete();
+    build_column(lengths, 2, 0, beats);
+    held_column = model.column_total;
+    base = base_now();
+    pushed = 0;
+    while (pushed < 8 * 4000) begin
+      pushed += count_ones(beats[0].keep);
+      main_queue.push_back(beats.pop_front());
+    end
+    while (driver_busy()) @(posedge clk_core);
+    cycles(20);
+    gathered.delete();
+    for (int round = 0; round < 12; round++) begin
+      index_list_t drained;
+
+      // drain four more buffers
+      pl_ready_percent = 100;
+      waited = 0;
+      do begin
+        @(posedge clk_core);
+        waited++;
+        drained = closed_buffers(held_column);
+      end while ((drained.size() < 4 * (round + 1) || model.data_position < model.batches.size()) && waited < 3000);
+      if (waited >= 3000)
+        bench_fail($sformatf("cycle %0d: column %0d drained only %0d buffers in round %0d", cycle, held_column, drained.size(), round));
+      pl_ready_percent = 0;
+      cycles(2);
+
+      // gather them, then the next row
+      views.delete();
+      foreach (drained[i])
+        if (!gathered.exists(drained[i])) begin
+          gathered[drained[i]] = 1;
+          foreach (view_log[v])
+            if (view_log[v].column == held_column && view_log[v].view[31:0] > SHORT_BYTES && view_log[v].view[95:64] == base + drained[i])
+              views.push_back(view_log[v].view);
+        end
+      if (views.size() > 0) insert_gather(views);
+      while (pushed < (9 + round) * 4000 && beats.size() > 0) begin
+        pushed += count_ones(beats[0].keep);
+        main_queue.push_back(beats.pop_front());
+      end
+      cycles(60);
+    end
+    pl_ready_percent = 100;
+    foreach (beats[i]) main_queue.push_back(beats[i]);
+    wait_idle(8000, "column with gathers holding drained slots");
   endtask
 
   // TEST: RESETS
@@ -1319,6 +1409,9 @@ module svb_tb;
   task automatic test_rollover();
     int unsigned lengths[$];
     in_beat_t beats[$];
+    int column;
+    int sent;
+    int waited;
 
     // four slices rolling over together, and 13 then 1,012 bytes
     lengths.delete();
@@ -1326,6 +1419,30 @@ module svb_tb;
     repeat_lengths(lengths, '{13, 1012}, 8);
     queue_column(lengths, 8);
     wait_idle(10000, "rollover column");
+
+    // slots left under 256 bytes of room close while the input pauses
+    lengths.delete();
+    repeat_lengths(lengths, '{800}, 4);
+    repeat_lengths(lengths, '{100, 13, 5, 40}, 3);
+    beats.delete();
+    build_column(lengths, 2, 0, beats);
+    column = model.column_total;
+    sent = 0;
+    while (sent < 3200) begin
+      sent += count_ones(beats[0].keep);
+      main_queue.push_back(beats.pop_front());
+    end
+    while (driver_busy()) @(posedge clk_core);
+    waited = 0;
+    while (payload_bytes(column) + 31 < 3200 && waited < 600) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (payload_bytes(column) + 31 < 3200)
+      bench_fail($sformatf("cycle %0d: %0d payload bytes of column %0d left in %0d cycles of paused input, expected the 3,200 bytes of four closed slots",
+                           cycle, payload_bytes(column), column, waited));
+    foreach (beats[i]) main_queue.push_back(beats[i]);
+    wait_idle(4000, "column paused after four full slots");
 
     // two adjacent columns, the first ending in rollovers
     lengths.delete();
@@ -1504,13 +1621,7 @@ module svb_tb;
 
   // TEST: MEMORY BIST
 
-  task automatic test_mbist();
-    logic [31:0] value;
-    int waited;
-    longint beats_before;
-
-    beats_before = pack_beats_in;
-    main_queue.push_back('{data: '0, keep: '0, last: 1'b1, user: 70'b10});
+  task automatic run_mbist(output int waited);
     ring_write(1, 32'h3);
     waited = 0;
     while (mbist_done !== 1'b1) begin
@@ -1522,6 +1633,20 @@ module svb_tb;
         return;
       end
     end
+  endtask
+
+  task automatic test_mbist();
+    in_beat_t held_start;
+    string macros[$];
+    int unsigned depths[$];
+    int unsigned widths[$];
+    int waited;
+    longint beats_before;
+
+    beats_before = pack_beats_in;
+    held_start = '{data: '0, keep: '0, last: 1'b1, user: 70'b10};
+    main_queue.push_back(held_start);
+    run_mbist(waited);
     $display("memory BIST done after %0d cycles, fail %b", waited, mbist_fail);
     if (mbist_fail !== 1'b0) bench_fail("memory BIST reports a fault");
     if (pack_beats_in != beats_before) bench_fail("in_ accepted a beat in memory BIST mode");
@@ -1530,6 +1655,41 @@ module svb_tb;
     ring_write(1, 32'h1);
     cycles(20);
     if (mbist_done !== 1'b1) bench_fail("mbist_done fell before mbist_en");
+
+    // a stuck-at cell in one macro of each controller, one run each
+    for (int slice = 0; slice < 4; slice++) begin
+      macros.push_back($sformatf("u_slice%0d.g_bank_macro[%0d]", slice, slice));
+      depths.push_back(256);
+      widths.push_back(64);
+      macros.push_back($sformatf("u_slice%0d.g_view_file[%0d]", slice, slice % 2));
+      depths.push_back(64);
+      widths.push_back(64);
+    end
+    macros.push_back($sformatf("u_reorder.g_slice[%0d].g_half[%0d]", random_range(0, 3), random_range(0, 1)));
+    depths.push_back(128);
+    widths.push_back(64);
+    macros.push_back("u_table.u_table");
+    depths.push_back(256);
+    widths.push_back(34);
+
+    foreach (macros[m]) begin
+      stuck_macro = macros[m];
+      stuck_address = random_range(0, depths[m] - 1);
+      stuck_bit = random_range(0, widths[m] - 1);
+      stuck_value = random_percent(50);
+      core_reset_pulse(3, '{held_start});
+      cycles(10);
+      if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) bench_fail("mbist_done or mbist_fail held after a core reset");
+      run_mbist(waited);
+      if (mbist_fail !== 1'b1)
+        bench_fail($sformatf("memory BIST missed bit %0d of word %0d stuck at %0d in %s", stuck_bit, stuck_address, stuck_value, stuck_macro));
+      cycles(50);
+      ring_expect(6, 32'h3, $sformatf("MBIST_STATUS with a stuck-at cell in %s", stuck_macro));
+      ring_write(1, 32'h1);
+    end
+    stuck_macro = "";
+    $display("memory BIST: %0d runs with a stuck-at cell", macros.size());
+    if (pack_beats_in != beats_before) bench_fail("in_ accepted a beat in memory BIST mode");
 
     mbist_en = 1'b0;
     cycles(20);
@@ -1631,7 +1791,7 @@ module svb_tb;
       "rollover": cycle_limit = 14000;
       "pacing": cycle_limit = 16000;
       "ring": cycle_limit = 12000;
-      "mbist": cycle_limit = 8000;
+      "mbist": cycle_limit = 40000;
       "random": cycle_limit = 16000;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
