@@ -116,8 +116,8 @@ module svb_output_stage #(
     plain_data <= next_data[PLAIN_WIDTH-1:0];
   end
 
-  // Flags among the data that a four-state reset check reads are kept off
-  // the gated clock and cleared, so that they are never unknown.
+  // Flags among the data are cleared by reset and whenever no beat is on
+  // the pins, so that they are never unknown, as a four-state check needs.
   if (RESET_WIDTH > 0) begin : g_reset_data
     logic [RESET_WIDTH-1:0] reset_data;
 
@@ -125,7 +125,7 @@ module svb_output_stage #(
       if (!rst_n)
         reset_data <= '0;
       else if (output_enable)
-        reset_data <= next_data[WIDTH-1:PLAIN_WIDTH];
+        reset_data <= (skid_pop || push) ? next_data[WIDTH-1:PLAIN_WIDTH] : '0;
     end
 
     assign data = {reset_data, plain_data};
