@@ -22,9 +22,15 @@ package svb_model_pkg;
   int unsigned stuck_bit = 0;
   bit          stuck_value = 1'b0;
 
+  // A netlist names a flattened macro with an escaped identifier, so
+  // backslashes and spaces are dropped before the match.
   function automatic bit path_holds(const ref string path, const ref string part);
-    for (int i = 0; i + part.len() <= path.len(); i++)
-      if (path.substr(i, i + part.len() - 1) == part) return 1'b1;
+    string plain = "";
+    foreach (path[i])
+      if (path[i] != "\\" && path[i] != " ")
+        plain = {plain, string'(path[i])};
+    for (int i = 0; i + part.len() <= plain.len(); i++)
+      if (plain.substr(i, i + part.len() - 1) == part) return 1'b1;
     return 1'b0;
   endfunction
 
