@@ -5,6 +5,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # REPAIR AND LEGALIZE
 # Every port gets a buffer of its own, so that no port meets logic directly.
 buffer_ports
+
+# The repairs later take out buffers that they find redundant, port buffers
+# among them, which sign-off wants on every port. They are kept.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
 # Ports that a mode holds by case analysis are left out above. Their
 # buffers are kept from the repairs, which would take them out again.
 foreach port [get_ports -quiet {scan_en test_mode mbist_en}] {

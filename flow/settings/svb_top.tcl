@@ -5,8 +5,8 @@ set spine_width 58.0
 set slice_channel 10.0          ;# between the two slices of a side
 set band_least 50.0             ;# south band, at least
 set macro_halo 2.0
-set row_halo 4.0                ;# rows stop at the widest halo
-set slice_halo 4.0              ;# room for the hub cells to reach the slice pins
+set row_halo 5.0                ;# rows stop at the widest halo
+set slice_halo 5.0              ;# room for the hub cells and wires to reach the slice pins
 set rob_channel 8.0             ;# pin channel between reorder buffer macros
 set rob_top_gap 9.0             ;# reorder buffer to the slices above it, the channel its east end turns through
 set pin_hor_layers {M4 M6}
