@@ -35,7 +35,21 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $build/flat_${corner}_paths.rpt
 
 # SLACK
+# Port budgets count from the mean register arrival, which the flat netlist
+# takes over the slices' registers too, so ports are judged at their own
+# level. Across the hierarchy the figure is that of register to register.
 report_corner_slacks $build/flat_$corner.rpt
+set channel [open $build/flat_$corner.rpt a]
+foreach kind {max min} name {setup hold} {
+  set path_end [lindex [find_timing_paths -path_delay $kind -from [all_registers -clock_pins] \
+    -to [all_registers -data_pins] -sort_by_slack -group_path_count 1] 0]
+  if {$path_end eq ""} {
+    error "no register to register path for $name"
+  }
+  puts $channel [format "%s register to register %s WNS %.1f ps, %s" $corner $name \
+    [sta::time_sta_ui [$path_end slack]] [get_full_name [[$path_end vertex] pin]]]
+}
+close $channel
 
 # SKEW
 # The limit holds for the spread of clock arrival over every register of

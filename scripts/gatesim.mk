@@ -43,7 +43,7 @@ $(GATESIM)/broken/svb_slice_swapped.v: $(SLICE)/9_final.v $(GATESIM_SCRIPT)
 
 $(GATESIM)/broken/svb_top_reset_cut.v: $(TOP)/9_final.v $(GATESIM_SCRIPT)
 	@mkdir -p $(@D)
-	@python3 $(GATESIM_SCRIPT) cut --top svb_top --instance 'u_core_reset.second_stage*' --pin QN \
+	@python3 $(GATESIM_SCRIPT) cut --top svb_top --instance 'u_core_reset.second_stage*_' --pin QN \
 	  --out $@ $(TOP)/9_final.v
 
 # RUNS
