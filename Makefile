@@ -14,7 +14,7 @@ include flow/libraries.mk
 include tools/tools.mk
 include scripts/gatesim.mk
 
-.PHONY: all signoff slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
+.PHONY: all signoff ir_maps slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
   slice_synth slice_floorplan slice_pdn slice_gplace slice_place slice_cts slice_groute slice_route slice_final \
   slice_gds slice_views top_synth top_floorplan top_pdn top_gplace top_place top_cts top_groute top_route \
   top_final top_gds top_ir top_skew top_views slice_skew flat_timing
@@ -264,6 +264,17 @@ pictures: doc/images/svb_top_layout.png doc/images/svb_top_congestion.png
 doc/images/svb_top_layout.png doc/images/svb_top_congestion.png &: $(TOP)/7_groute.odb flow/images.tcl
 	@$(svb_top_env) IMAGE_DIR='$(abspath doc/images)' $(call run_image,$(TOP)/7_images,flow/images.tcl)
 
+# IR MAPS
+# Drawn from the voltage tables of the last whole sign-off run of each level.
+IR_MAPS := $(foreach level,svb_slice svb_top,$(foreach net,vdd vss,doc/images/$(level)_ir_$(net).png))
+ir_maps: $(IR_MAPS)
+
+doc/images/%_ir_vdd.png: $(BUILD)/signoff/%/ir/VDD.voltage.csv scripts/ir_map.py
+	python3 scripts/ir_map.py $< --supply 0.7 --out $@
+
+doc/images/%_ir_vss.png: $(BUILD)/signoff/%/ir/VSS.voltage.csv scripts/ir_map.py
+	python3 scripts/ir_map.py $< --supply 0.7 --ground --out $@
+
 # PIN ORDER
 $(BUILD)/pins.key: scripts/make_pins.py rtl/svb_top.sv FORCE
 	$(call stamp,$(filter-out FORCE,$^),)
@@ -380,7 +391,7 @@ ci: tool_check
 # and the project's own checks. Every step runs, and any failure fails the
 # target at the end. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_OWN := flat_timing check_final scan_sim scan_sim_broken reset_sim reset_sim_broken
+SIGNOFF_OWN := flat_timing check_final scan_sim scan_sim_broken reset_sim reset_sim_broken ir_maps
 
 signoff: slice top pictures
 	@status=0; \
