@@ -22,16 +22,34 @@ package svb_model_pkg;
   int unsigned stuck_bit = 0;
   bit          stuck_value = 1'b0;
 
-  // A netlist names a flattened macro with an escaped identifier, so
-  // backslashes and spaces are dropped before the match.
+  // A netlist names a flattened macro with an escaped identifier, and a
+  // flattened netlist may prefix its parts, so backslashes and spaces are
+  // dropped and each dotted part of the name is found in order.
   function automatic bit path_holds(const ref string path, const ref string part);
     string plain = "";
+    string pieces[$];
+    int    start = 0;
+    int    from = 0;
+    bit    found;
     foreach (path[i])
       if (path[i] != "\\" && path[i] != " ")
         plain = {plain, string'(path[i])};
-    for (int i = 0; i + part.len() <= plain.len(); i++)
-      if (plain.substr(i, i + part.len() - 1) == part) return 1'b1;
-    return 1'b0;
+    for (int i = 0; i <= part.len(); i++)
+      if (i == part.len() || part[i] == ".") begin
+        pieces.push_back(part.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (pieces[p]) begin
+      found = 1'b0;
+      for (int i = from; i + pieces[p].len() <= plain.len(); i++)
+        if (plain.substr(i, i + pieces[p].len() - 1) == pieces[p]) begin
+          found = 1'b1;
+          from = i + pieces[p].len();
+          break;
+        end
+      if (!found) return 1'b0;
+    end
+    return 1'b1;
   endfunction
 
   function automatic logic [63:0] stored_word(const ref string path, input int unsigned address, input logic [63:0] word);
