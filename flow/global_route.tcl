@@ -18,6 +18,9 @@ global_route -congestion_iterations 50 -allow_congestion \
 # The cells that the repair adds are routed incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
+# Slew and load are repaired once more on routed wires, since the timing
+# repairs leave small buffers on long nets that sign-off finds too slow.
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
