@@ -59,7 +59,7 @@ foreach pass {1 2} {
           puts "SLEW [$inst getName] $master to $strong for $pin"
           incr swapped
         }
-      } else {
+      } elseif {[[[ord::get_db_block] findITerm $pin] isInputSignal]} {
         dict lappend far_loads [$net getName] $pin
       }
     }

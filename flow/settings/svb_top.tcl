@@ -43,7 +43,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.45
 set place_options {-routability_driven}  ;# the south band is where the buses meet
-set setup_margin 0.0
+set setup_margin 5.0              ;# ps kept in hand, since extraction at sign-off reads a few ps worse
 set port_buffer BUFx4f_ASAP7_75t_L
 
 # CLOCK TREE
