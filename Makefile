@@ -212,8 +212,9 @@ $(TOP)/flat.rpt: $(TOP)/flat.key
 	@echo 'flat timing of svb_top'
 	@$(flat_env) CORNER=slow LIB_FILES='$(SLICE_LIBS)' $(call run_pnr,$(TOP)/flat_slow,flow/flat_timing.tcl)
 	@$(flat_env) CORNER=fast LIB_FILES='$(SLICE_FAST_LIBS)' $(call run_pnr,$(TOP)/flat_fast,flow/flat_timing.tcl)
-	@cat $(TOP)/flat_slow.rpt $(TOP)/flat_fast.rpt > $@
-	@cat $@
+	@cat $(TOP)/flat_slow.rpt $(TOP)/flat_fast.rpt > $@.new
+	@cat $@.new
+	@if grep -q '^FAIL' $@.new; then rm -f $@.new; false; else mv $@.new $@; fi
 
 # IR ESTIMATE
 # Static drop of the placed top, with a source under each bump. The slices'

@@ -46,8 +46,9 @@ foreach kind {max min} name {setup hold} {
   if {$path_end eq ""} {
     error "no register to register path for $name"
   }
+  set register_slack($name) [sta::time_sta_ui [$path_end slack]]
   puts $channel [format "%s register to register %s WNS %.1f ps, %s" $corner $name \
-    [sta::time_sta_ui [$path_end slack]] [get_full_name [[$path_end vertex] pin]]]
+    $register_slack($name) [get_full_name [[$path_end vertex] pin]]]
 }
 close $channel
 
@@ -98,5 +99,27 @@ foreach kind {setup hold} {
     error "no $kind skew in the report"
   }
   puts $channel [format "%s clk_core %s skew with gates and memories %.1f ps" $corner $kind $value]
+}
+close $channel
+
+# VERDICT
+# Register to register slack and the arrival spread with the memories are
+# the figures held to their limits, slack 0 and skew 100 ps.
+set skew_limit 100.0
+set spread [expr {[lindex $all_times end] - [lindex $all_times 0]}]
+set misses {}
+foreach name {setup hold} {
+  if {$register_slack($name) < 0} {
+    lappend misses [format "%s register to register %s %.1f ps" $corner $name $register_slack($name)]
+  }
+}
+if {$spread > $skew_limit} {
+  lappend misses [format "%s skew %.1f ps over %.0f ps" $corner $spread $skew_limit]
+}
+set channel [open $build/flat_$corner.rpt a]
+if {[llength $misses] > 0} {
+  puts $channel "FAIL [join $misses {, }]"
+} else {
+  puts $channel "PASS $corner flat timing"
 }
 close $channel
