@@ -18,9 +18,6 @@ report_corner_slacks $build/8_route_before_repair.rpt
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
-# Slew on extracted wires, with a small margin. The new buffers' nets have
-# no parasitics until routed, so the second pass sees the old ones only.
-repair_slow_nets 300 $build/8_route_slew {}
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M1 -top_routing_layer $route_top_layer \

@@ -22,9 +22,81 @@ repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 
 # SLEW
-# Extraction reads up to a fifth more slew than the route estimate, so the
-# pass aims at 250 ps against the limit of 320 ps.
-repair_slow_nets 250 $build/7_groute_slew {estimate_parasitics -global_routing}
+# The timing repairs can leave a small buffer on a long net, which is over
+# the slew limit once routed. Each such buffer or inverter takes a strong
+# cell of its kind. repair_design is not run here, because on route
+# estimates it also buffers every net over the slices. Extraction reads up
+# to a fifth more slew than the route estimate, so the pass aims at 250 ps
+# against the limit of 320 ps, and runs twice, since a stronger driver also
+# sharpens the nets behind it.
+set_max_transition 250 [current_design]
+set swapped 0
+set inserted 0
+set far_loads [dict create]
+foreach pass {1 2} {
+  estimate_parasitics -global_routing
+  report_check_types -max_slew -violators -digits 3 > $build/7_groute_slew_$pass.rpt
+  set channel [open $build/7_groute_slew_$pass.rpt]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    set net [[[ord::get_db_block] findITerm $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)x[0-9]+[a-z]*_ASAP7_75t_(L|SL)$} $master -> kind vt]} {
+        set strong [expr {$kind eq "BUF" ? "BUFx12f" : "INVx11"}]_ASAP7_75t_$vt
+        if {$master ne $strong} {
+          # A kept port buffer may be sized, though not removed.
+          set kept [$inst isDoNotTouch]
+          $inst setDoNotTouch 0
+          $inst swapMaster [[ord::get_db] findMaster $strong]
+          $inst setDoNotTouch $kept
+          puts "SLEW [$inst getName] $master to $strong for $pin"
+          incr swapped
+        }
+      } elseif {[[[ord::get_db_block] findITerm $pin] isInputSignal]} {
+        dict lappend far_loads [$net getName] $pin
+      }
+    }
+  }
+  close $channel
+
+  # Loads that stay slow behind a strong driver lie far along the net, and
+  # get a buffer of their own among them.
+  dict for {net_name pins} $far_loads {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[[ord::get_db_block] findITerm $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+    set kept {}
+    foreach pin $pins {
+      set load [[[ord::get_db_block] findITerm $pin] getInst]
+      if {[$load isDoNotTouch]} {
+        lappend kept $load
+        $load setDoNotTouch 0
+      }
+    }
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $pins] \
+      -location $location -buffer_name slew_buffer -net_name slew_net]
+    foreach load $kept {
+      $load setDoNotTouch 1
+    }
+    puts "SLEW [get_full_name $buffer] for [llength $pins] loads of $net_name"
+    incr inserted
+  }
+  set far_loads [dict create]
+}
+puts "SLEW $swapped drivers made stronger, $inserted buffers among far loads"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/7_groute_congestion.rpt
 
