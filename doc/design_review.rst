@@ -113,14 +113,16 @@ their plusargs (``+test=NAME``).
      - The limit is split 0.4% slice and 2.0% top, top sources cover each
        bump's pad, slice sources sit at the M7 landings, and the M8 and M9
        straps are sized from an IR run on the placed top.
-     - IR estimate on the placed top, then sign-off drop at both levels
-       (not run yet)
+     - IR estimate on the placed top, then sign-off ``ir`` at both levels
+       (slice 0.365% VDD, 0.277% VSS after the M5 pitch was halved; top in
+       ``runs/r11_signoff.rst``)
    * - DR13
      - The kit's macro Liberty adds its own power to the stated SRAM power.
      - medium
      - The macro views are built from the kit's with their power tables
        removed.
-     - Sign-off power report: 85.0 mW of macro power (not run yet)
+     - Sign-off ``power``, whose notes state that the macros count with
+       their stated power only (slice 27.6 mW on the power-virus run)
    * - DR14
      - The top's fixed content nears 12,000 instances before its logic.
      - medium

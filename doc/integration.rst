@@ -24,8 +24,8 @@ Hand-off views
      - Outline, pins on the north and south edges, M8 and M9 supply straps
        as pins, and routing blockages on M1 to M7
    * - Liberty
-     - One view at the slow and one at the fast corner, each written in a
-       session of its own from constraints without driving cells
+     - One view at each of the slow, typical and fast corners, each written
+       in a session of its own from constraints without driving cells
    * - Netlist
      - The routed gate netlist with scan stitched
    * - SPEF

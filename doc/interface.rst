@@ -226,7 +226,7 @@ View output ``vw_``
        column, and for the closing beat described below.
    * - ``vw_tlast``
      - 1
-     - Last row of the column
+     - Last row of the column. Low after reset, and known at every cycle
 
 Views come out in column order and complete, one row a beat. A row leaves as
 soon as all its views are in, without waiting for later input. When the
@@ -260,7 +260,8 @@ Payload output ``pl_``
      - Valid bytes, contiguous from byte 0
    * - ``pl_tlast``
      - 1
-     - Last beat of a column (kind 3) or of a gather batch (kinds 1 and 2)
+     - Last beat of a column (kind 3) or of a gather batch (kinds 1 and 2).
+       Low while ``pl_tvalid`` is low
    * - ``pl_tuser``
      - 124
      - Kind, buffer starts, gather flags

@@ -165,7 +165,7 @@ Slice power grid
    * - M5
      - Vertical straps
      - 0.12 um
-     - 5.4 um
+     - 2.7 um
    * - M6
      - Horizontal straps, the supply pins
      - 0.288 um
@@ -174,6 +174,11 @@ Slice power grid
 The memories' supply pins are horizontal M4 bars, which the M5 straps cross
 and join by vias. The slice's IR share is 0.4% of the supply, and the M6
 pitch sets how far the drop runs between two landings of the top's M7 straps.
+The rails take their current up through single-cut stacks wherever they
+cross an M5 strap, so the M5 pitch sets both the rail length between stacks
+and the current of each stack. At 5.4 um the sign-off drop was 0.69% on VDD
+and 0.48% on VSS, at clock buffers. At 2.7 um it is within the share
+(``runs/r11_signoff.rst``).
 
 Top floorplan
 -------------
@@ -188,19 +193,19 @@ the south band.
    * - Item
      - Value
    * - Spine width
-     - 50 um
+     - 58 um
    * - Channel between the two slices of a side
      - 10 um
-   * - Core width, 2 x 146.124 + 50, on the site grid
-     - 342.252 um
-   * - Core height, 342.252 / 1.4, on the row grid
-     - 244.620 um
-   * - South band, 244.620 - 2 x 90.450 - 10
-     - 53.720 um
-   * - Die, with a four-row margin
-     - 344.412 x 246.780 um
+   * - Core width, 2 x 146.934 + 58, on the site grid
+     - 351.918 um
+   * - Core height, 351.918 / 1.4, on the row grid
+     - 251.640 um
+   * - South band, 251.640 - 2 x 90.990 - 10
+     - 59.660 um
+   * - Die, with a six-row margin
+     - 355.158 x 254.880 um (90,523 um2)
 
-The spine's 50 um give about 1,040 vertical tracks on M5 and 780 on M7. The
+The spine's 58 um give about 1,200 vertical tracks on M5 and 900 on M7. The
 slice buses end in the hub, so only the host buses (at most 1,300 signals)
 run down through the foot to the band. The 10 um channel between the two slices of a side stays under the
 12 um limit and holds their halos and a few rows of cells.
@@ -208,8 +213,8 @@ run down through the foot to the band. The 10 um channel between the two slices 
 Slices 0 and 2 stand west of the spine in R0, slices 1 and 3 east of it in MY,
 so every slice's port edge faces the spine. They stand on multiples of
 0.192 um in y, where their own M4 and M6 tracks meet the top's, so the lower
-pair starts at 54.720 um and the band is 0.1 um shorter than its share. The slices get a 4 um halo, which
-gives the hub cells room to reach the slice pins. The descriptor table stands
+pair starts at 58.176 um. The slices get a 5 um halo, which gives the hub
+cells and their wires room to reach the slice pins. The descriptor table stands
 in the middle of the spine, level with the channels, and global placement
 draws the hub logic (distributor, allocator, table and merger) around it
 without a region.
@@ -218,10 +223,14 @@ The reorder buffer's eight 128x64 register files stand in two groups of four
 in the south band, columns 0 and 1 west of the spine's foot in MY and columns
 2 and 3 east of it in R0, so that their pins face the foot. The foot itself
 holds no macro. The macros stand 8 um apart and 8 um from the foot, with
-their tops 7 um below the slices, which leaves 13 um of band under them for
+their tops 9 um below the slices, which leaves 14 um of band under them for
 the pin registers and the buses that run along the band. The channel above
 them carries the wires from the band west of each group to the foot
-(``runs/r05_top_overflow.rst``).
+(``runs/r05_top_overflow.rst``). The die keeps six rows of margin, where the
+wires into the host pins turn. The last RTL changes left global routes with
+up to ten overflowing edges at these channels and at the slices' pin
+corners, which the wider spine and channel, the margin and the 5 um slice
+halo cleared (``runs/r11_signoff.rst``).
 
 The kit's abstract of the 128x64 register file starts its M4 supply bars
 0.048 um from the pin edge, and no M4 wire can end on a pin there without an
@@ -279,7 +288,7 @@ The M8 and M9 straps of VDD and VSS alternate 6.25 um apart. The mesh pitch
 divides the 50 um bump pitch, so each bump sits on a crossing of its own
 rail's straps. The M6 to M7 and M8 to M9 via arrays use a cut pitch of
 0.078 um and 0.114 um, because the default arrays break the via spacing
-rules. The M5 and M6 straps stop at the slices' 4 um halo, so that their
+rules. The M5 and M6 straps stop at the slices' 5 um halo, so that their
 ends leave the slices' port edges free.
 
 The strap sizes come from the IR estimate on the placed top

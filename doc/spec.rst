@@ -495,3 +495,29 @@ staging and back is four cycles, so fewer entries cannot take a piece every
 cycle and the payload rate falls. The
 top's own logic is planned at 14,000 instances, which already holds its pin
 registers, BIST and the hold buffers at its macro inputs.
+
+RTL freeze
+----------
+
+The RTL is frozen. The whole sign-off runs of both levels and the project's
+own gate-level checks called for three last changes: ``vw_tlast`` is cleared
+by reset, ``pl_tlast`` is held low while ``pl_tvalid`` is low, and the slice
+grid and top floorplan moved (``runs/r11_signoff.rst``). From here on an RTL
+change needs a reason from a report, a review or a failing test, and the
+outlines below join the limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Core
+     - Die area
+   * - ``svb_slice``
+     - 146.934 x 90.990 um
+     - 145.854 x 89.910 um
+     - 13,369.5 um2
+   * - ``svb_top``
+     - 355.158 x 254.880 um
+     - 351.918 x 251.640 um
+     - 90,522.7 um2

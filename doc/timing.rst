@@ -272,7 +272,9 @@ where a registered ``in_tready`` would have left a whole cycle.
 
 In ``shift``, ``test_mode`` takes the reset pins straight to the registers,
 and the tester drives them like any other input, so they have the 3.0 ns
-budget and no exception.
+budget. The synchronizer registers themselves are masked then, because each
+synchronizer's output is its pin ORed with its second stage and the pin
+clears that stage. Their removal checks against the pins are left out.
 
 Exceptions
 ----------
@@ -307,6 +309,23 @@ Exceptions
    * - ``set_max_delay 4970`` from ``rst_ring_n`` to ``ring_out_valid``
      - ``func``, ``mbist``
      - The same for the ring output.
+   * - ``set_false_path -hold`` from ``clk_ring`` to ``clk_core``
+     - ``shift``
+     - The top's last chain enters the ring node from the core through its
+       lockup latch, so no scan path runs from the ring clock to the core
+       clock. What does is the functional crossing, which ends on a
+       synchronizer or a register that one qualifies and is not read while
+       shifting.
+   * - ``set_false_path -hold`` from the reset pins to the synchronizer
+       registers
+     - ``shift``
+     - The synchronizers are masked by ``test_mode``, as above.
+   * - ``scan_out[71]`` timed on ``clk_ring``
+     - ``shift``
+     - The top's last chain ends on a ring node register, so its output is
+       sampled against that clock. Outside ``shift`` the scan outputs are
+       not read, and the sign-off configuration lists that path as a
+       crossing with its reason.
 
 The slice has no exception but its case analysis.
 
@@ -324,11 +343,17 @@ What has been checked
 - The crossings check on that placement finds the crossings listed above
   and one more. The top chain that ends at ``scan_out[71]`` ends on a ring
   node register, and ``scan_out`` is timed on ``clk_core`` outside
-  ``shift``, so every top chain must end on a ``clk_core`` register.
-- The reset scheme of the crossings check fails for now, because synthesis
-  builds the ``test_mode`` bypass of ``svb_reset_sync`` with a redundant
-  term that still takes the reset pin when ``test_mode`` is low. On the
-  synthesized top with that gate replaced by a plain AND-OR, every crossing
-  entry passes.
-- Slack, clock skew and the port budgets against the built clock trees have
-  not been judged, since they need the routed layouts.
+  ``shift``. The whole sign-off run of the routed top found the same path
+  and two more in ``shift``, where the clocks are timed as one: the
+  functional crossings from the ring node missed hold by up to 244 ps, the
+  synchronizer registers' removal against the reset pins by 72 ps, and
+  ``scan_out[71]`` its output hold by 152 ps. The exceptions above answer
+  them.
+- The reset scheme of the crossings check failed on an earlier netlist,
+  where synthesis built the ``test_mode`` bypass of ``svb_reset_sync`` with
+  a redundant term. The bypass is now written as an OR, and the crossings
+  check passes at both levels in the whole runs.
+- The whole sign-off runs of the routed levels judge slack, clocks, port
+  budgets and the crossings in every mode at every corner
+  (``runs/r11_signoff.rst``). Skew across the hierarchy is judged by flat
+  timing of both levels' netlists and parasitics (``make flat_timing``).
