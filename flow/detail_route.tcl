@@ -5,7 +5,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 read_guides $build/7_groute.guide
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer M1 -top_routing_layer $route_top_layer \
+# Signal wires start on M2. A routed M1 wire over a cell pin changes the
+# pin's width against the cell's V0, which the kit's deck flags.
+detailed_route -bottom_routing_layer M2 -top_routing_layer $route_top_layer \
   -output_drc $build/8_route_drc.rpt -verbose 1
 
 # REPAIR ON EXTRACTED PARASITICS
@@ -20,7 +22,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
-detailed_route -bottom_routing_layer M1 -top_routing_layer $route_top_layer \
+detailed_route -bottom_routing_layer M2 -top_routing_layer $route_top_layer \
   -output_drc $build/8_route_drc.rpt -verbose 1
 
 # ANTENNAS
