@@ -131,17 +131,25 @@ violations in the detailed router, so it was taken back, and the net stands
 in ``signoff/pending`` with one capacitance miss of 0.4 fF.
 
 The deck also found two markers of V0.M1.AUX.3 in the top's sampled
-windows, where a routed M1 wire meets a cell's V0. The flow routes from M1,
-which stock blocks do not. Starting detailed routing at M2 is the next
-change to try, with the slew net, in an ECO on the routed database.
+windows, where a routed M1 wire meets a cell's V0. The flow routed from M1,
+which stock blocks do not. Detailed routing now starts at M2 at both
+levels, and the next run found no marker. Without M1 the scan-enable nets
+run on M2 and M3 instead, and the slew miss grew from 7 to 44 pins on the
+same kind of net (the registers of the reorder buffer's view output and of
+the distributor's lanes). The capacitance miss went.
 
 Last runs
 ---------
 
-The slice at commit ``2413c7a`` and the top at commit ``3ce5305``, the
-layout that the flow at the head of this record rebuilds. The command's
-output is in ``runs/signoff_svb_slice.txt`` and
-``runs/signoff_svb_top.txt``, and the figures in ``runs/signoff.csv``.
+The slice and the top at commit ``854e1a7``, on one build of that commit.
+The command's output is in ``runs/signoff_svb_slice.txt`` and
+``runs/signoff_svb_top.txt``, and the figures in ``runs/signoff.csv``. The
+top's ``levels`` check ran before the slice's run had ended, and passed in
+a run of its own (``--only levels``) afterwards. Its ``power`` check ran
+before that too, so its 50.1 mW leave out the slices' 4 x 27.6 mW, and its
+drop figures count the slices at their stated power only. On the layout
+before the last (commit ``3ce5305``, routed from M1) the top read 160.1 mW
+with its slices and 1.36% and 1.44% of drop.
 
 .. list-table::
    :header-rows: 1
@@ -151,19 +159,19 @@ output is in ``runs/signoff_svb_slice.txt`` and
      - ``svb_top``
    * - Verdict
      - SIGNOFF PASS, 27 checks
-     - SIGNOFF FAIL, 27 passed, ``drc`` and ``electrical`` failed
+     - SIGNOFF FAIL, ``electrical`` failed, the rest passed
    * - Setup slack, worst mode and corner
-     - +90.3 ps
-     - +15.0 ps
+     - +92.2 ps
+     - +56.1 ps
    * - Hold slack
-     - +6.9 ps
-     - +7.7 ps
+     - +6.4 ps
+     - +7.5 ps
    * - Static drop, VDD and VSS
-     - 0.365%, 0.277% (share 0.4%)
-     - 1.358%, 1.442% (share 2.0%)
+     - 0.366%, 0.276% (share 0.4%)
+     - 1.562%, 1.400% (share 2.0%)
    * - Power, power-virus run, TT
      - 27.6 mW
-     - 160.1 mW, 131.2 mW of it macros
+     - 50.1 mW without the slices
    * - Coverage, lines and branches
      - 98.9%, 98.5%
      - 99.6%, 99.1%
@@ -172,16 +180,19 @@ output is in ``runs/signoff_svb_slice.txt`` and
      - 26 of 30, 15 of 20
    * - Cells at synthesis
      - 22,855
-     - 41,033 (limit 42,000)
+     - 40,882 (limit 42,000)
    * - Router and deck violations
      - 0
-     - 0 router, 2 deck markers
+     - 0
+   * - Slew misses
+     - 0
+     - 44 pins, up to 0.425 ns
 
-The project's own checks on the same layouts (``make flat_timing
+The project's own checks on the same build (``make flat_timing
 check_final scan_sim scan_sim_broken reset_sim reset_sim_broken``) all
-passed. Flat timing read +6.0 ps of register-to-register setup at the slow
-corner and +7.3 ps of hold at the fast one, and a register arrival spread
-of 72.9 ps (99.4 ps with the memories) against the 100 ps limit.
+passed. Flat timing read +45.8 ps of register-to-register setup at the slow
+corner and +7.8 ps of hold at the fast one, and a register arrival spread
+of 56.8 ps (74.3 ps with the memories) against the 100 ps limit.
 
 Not run or left open
 --------------------
