@@ -146,10 +146,10 @@ The command's output is in ``runs/signoff_svb_slice.txt`` and
 ``runs/signoff_svb_top.txt``, and the figures in ``runs/signoff.csv``. The
 top's ``levels`` check ran before the slice's run had ended, and passed in
 a run of its own (``--only levels``) afterwards. Its ``power`` check ran
-before that too, so its 50.1 mW leave out the slices' 4 x 27.6 mW, and its
-drop figures count the slices at their stated power only. On the layout
-before the last (commit ``3ce5305``, routed from M1) the top read 160.1 mW
-with its slices and 1.36% and 1.44% of drop.
+before that too, so its 50.1 mW leave out the slices' 4 x 27.6 mW. A run
+of ``power`` and ``ir`` alone afterwards (``--only power,ir``) counted each
+slice with its own run and read 160.4 mW, with the drop within the 2.0%
+share.
 
 .. list-table::
    :header-rows: 1
@@ -168,10 +168,10 @@ with its slices and 1.36% and 1.44% of drop.
      - +7.5 ps
    * - Static drop, VDD and VSS
      - 0.366%, 0.276% (share 0.4%)
-     - 1.562%, 1.400% (share 2.0%)
+     - 1.562%, 1.444% (share 2.0%), from the own ``power,ir`` run
    * - Power, power-virus run, TT
      - 27.6 mW
-     - 50.1 mW without the slices
+     - 160.4 mW with the slices (own ``power,ir`` run)
    * - Coverage, lines and branches
      - 98.9%, 98.5%
      - 99.6%, 99.1%
