@@ -24,3 +24,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 13370.0                  # outline at RTL freeze, 146.934 x 90.990 um at 53% utilization

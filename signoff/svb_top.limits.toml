@@ -61,3 +61,7 @@ min = 32.0
 [[goal]]
 figure = "bench_views_per_cycle"
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 90523.0                  # outline at RTL freeze, 355.158 x 254.880 um, 1.4:1
