@@ -8,7 +8,8 @@ run_synth = $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1).log 2>&1 && grep -E 'FLOW-040' 
 
 # PLACE AND ROUTE
 PNR_TOOL := laypnr
-run_pnr = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(1).log $(2) > /dev/null 2>&1 \
+PNR_HOOKS := tools/hooks/repair.tcl
+run_pnr = PNR_HOOKS='$(abspath $(PNR_HOOKS))' $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(1).log $(2) > /dev/null 2>&1 \
   || { grep -E 'ERROR|Error' $(1).log | tail -20; false; }
 check_pnr_log = tclsh tools/hooks/check_log.tcl $(1) $(2)
 
