@@ -27,6 +27,9 @@ foreach port [get_ports -quiet {scan_en test_mode mbist_en}] {
     -buffer_name port_buffer_[get_name $port]]
   set_dont_touch $buffer
 }
+
+# SCAN ENABLE TREE
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -34,6 +34,10 @@ set place_density 0.62
 set place_options {}
 set setup_margin 0.0
 set port_buffer BUFx4f_ASAP7_75t_L
+set scan_enable_leaf_loads 24
+set scan_enable_leaf_span 25.0    ;# um, each way
+set scan_enable_leaf_buffer BUFx4f_ASAP7_75t_L
+set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L
 
 # CLOCK TREE
 set tree_blocks {}

@@ -45,6 +45,10 @@ set place_density 0.45
 set place_options {-routability_driven}  ;# the south band is where the buses meet
 set setup_margin 5.0              ;# ps kept in hand, since extraction at sign-off reads a few ps worse
 set port_buffer BUFx4f_ASAP7_75t_L
+set scan_enable_leaf_loads 24
+set scan_enable_leaf_span 25.0    ;# um, each way
+set scan_enable_leaf_buffer BUFx4f_ASAP7_75t_L
+set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L
 
 # CLOCK TREE
 set tree_blocks {svb_slice}          ;# stay on the tree as sinks, with the insertion delay of their views
