@@ -27,9 +27,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
 # MEMORIES ON THE REGISTER TREE
-# Each memory gets a buffer of its own at its clock pins, fed from the net
-# one level above the nearest register leaf, so that it is clocked with the
-# registers around it and not a long leaf wire later.
+# Each memory gets a buffer of its own at its clock pins, fed from the
+# branch above the nearest register leaf.
 proc leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -76,6 +75,7 @@ foreach entry $memory_pins {
   dict lappend pins_of [list [[$iterm getInst] getName] $root_name] $iterm
 }
 set index 0
+set memory_buffers {}
 dict for {key iterms} $pins_of {
   lassign $key name root_name
   if {![dict exists $leaves_of $root_name]} {
@@ -110,9 +110,67 @@ dict for {key iterms} $pins_of {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts [format "CLOCK %s on clkbuf_memory_%d, fed beside %s" $name $index [$best getName]]
+  lappend memory_buffers [list $buffer [$block findInst $name]]
   incr index
 }
 detailed_placement
+
+# MEMORY CLOCK LEAD
+# A memory needs about 50 ps of hold at its inputs, so it is clocked ahead
+# of the registers that launch its inputs, whose paths into it have setup
+# slack to pay for that. Its buffer's feed climbs the tree until the
+# memory's clock arrives the lead ahead of the earliest of them at the fast
+# corner, or the tree's root is reached.
+proc min_arrival {pins} {
+  set least ""
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_min_rise]
+    if {$arrival ne "" && ($least eq "" || $arrival < $least)} {
+      set least $arrival
+    }
+  }
+  return $least
+}
+
+set ::clock_tree_built 1
+read_constraints
+foreach entry $memory_buffers {
+  lassign $entry buffer memory
+  set memory_name [string map {\\ {}} [$memory getName]]
+  set clock_pins {}
+  set data_pins {}
+  foreach iterm [$memory getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins $memory_name/[[$iterm getMTerm] getName]]
+    if {[$iterm getNet] eq [[$buffer findITerm Y] getNet]} {
+      lappend clock_pins $pin
+    } else {
+      lappend data_pins $pin
+    }
+  }
+  estimate_parasitics -placement
+  set launchers [get_fanin -to $data_pins -startpoints_only -flat]
+  set launch [min_arrival [lmap pin $launchers {expr {[get_property $pin is_register_clock] ? $pin : [continue]}}]]
+  if {$launch eq ""} {
+    continue
+  }
+  set climbs 0
+  while {[min_arrival $clock_pins] > $launch - $memory_clock_lead} {
+    set feed [[$buffer findITerm A] getNet]
+    set driver [driver_of $feed]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+    incr climbs
+  }
+  puts [format "CLOCK %s clocked at %.1f ps, its earliest launching register at %.1f ps, %d levels up" \
+    $memory_name [min_arrival $clock_pins] $launch $climbs]
+}
 
 # TIMING BEHIND THE TREE
 set ::clock_tree_built 1

@@ -147,12 +147,19 @@ proc snap_pins_to_tracks {inst} {
 }
 
 # Hold is repaired with the mode ports free, so that the hold paths of the
-# shift and BIST modes are repaired with the functional ones. The
-# constraints are read again after it.
+# shift and BIST modes are repaired with the functional ones. The kit's
+# delay cells are free for it alone, since one of them does the work of two
+# or three small buffers. The constraints are read again after it.
+set hold_repair_options {}
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
 proc repair_hold {margin} {
   foreach port [get_ports -quiet {scan_en test_mode mbist_en}] {
     unset_case_analysis $port
   }
-  repair_timing -hold -hold_margin $margin
+  unset_dont_use [get_lib_cells $::hold_cells]
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
   read_constraints
 }
