@@ -49,8 +49,11 @@ proc output_net {inst pin} {
 }
 
 # FLOPS BY CLOCK AND PLACE
+# Flops behind one clock gate follow each other, so that a shift hop rarely
+# crosses between branches of the tree, whose skew would need hold buffers.
 # A serpentine over 10 um bands keeps each chain's hops short.
 set flops {}
+set group_places [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -58,11 +61,33 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set band [expr {$y / $band_height}]
   set key [expr {$band % 2 ? -$x : $x}]
-  set root [clock_root [[$inst findITerm CLK] getNet]]
-  lappend flops [list $root $band $key [$inst getName]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set root [clock_root $clock_net]
+  lappend flops [list $root $band $key [$inst getName] [$clock_net getName] $x $y]
+  dict lappend group_places [$clock_net getName] [list $x $y]
 }
+
+# The groups follow a serpentine of their own over 40 um bands, so that a
+# chain steps from one group to a near one.
+set group_height [expr {4 * $band_height}]
+set group_order [dict create]
+dict for {name places} $group_places {
+  set x 0
+  set y 0
+  foreach place $places {
+    set x [expr {$x + [lindex $place 0]}]
+    set y [expr {$y + [lindex $place 1]}]
+  }
+  set x [expr {$x / [llength $places]}]
+  set band [expr {($y / [llength $places]) / $group_height}]
+  dict set group_order $name [list $band [expr {$band % 2 ? -$x : $x}]]
+}
+set flops [lmap flop $flops {concat $flop [dict get $group_order [lindex $flop 4]]}]
 set flops [lsort -index 2 -integer $flops]
 set flops [lsort -index 1 -integer $flops]
+set flops [lsort -index 4 $flops]
+set flops [lsort -index 8 -integer $flops]
+set flops [lsort -index 7 -integer $flops]
 set flops [lsort -index 0 $flops]
 set total [llength $flops]
 if {$total < $scan_chains} {
