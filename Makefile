@@ -14,7 +14,7 @@ include flow/libraries.mk
 include tools/tools.mk
 include scripts/gatesim.mk
 
-.PHONY: all signoff ir_maps slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
+.PHONY: all signoff ir_maps closure_reports slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
   slice_synth slice_floorplan slice_pdn slice_gplace slice_place slice_cts slice_groute slice_route slice_final \
   slice_gds slice_views top_synth top_floorplan top_pdn top_gplace top_place top_cts top_groute top_route \
   top_final top_gds top_ir top_skew top_views slice_skew flat_timing
@@ -112,7 +112,7 @@ $(eval $(call synthesis,$(TOP),svb_top,$(TOP_SDC),$(SLICE)/svb_slice_slow.lib))
 # Each stage reads the database of the one before and writes its own
 # database and DEF. It reruns only when its inputs' content changes.
 define stage
-$(1)/$(3).key: $(1)/$(4) flow/load.tcl flow/settings/$(2).tcl $(6) FORCE
+$(1)/$(3).key: $(1)/$(4) flow/load.tcl flow/settings/$(2).tcl $(PNR_HOOKS) $(6) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$$($(2)_env))
 
 $(1)/$(3).odb: $(1)/$(3).key
@@ -260,10 +260,33 @@ $(TOP_VIEW_FILES) &: $(TOP)/views.key
 	  $(call run_pnr,$(TOP)/9_abstract_fast,flow/abstract.tcl)
 
 # PICTURES
-pictures: doc/images/svb_top_layout.png doc/images/svb_top_congestion.png
+TOP_PICTURES := doc/images/svb_top_layout.png doc/images/svb_top_detail.png doc/images/svb_top_congestion.png
+pictures: $(TOP_PICTURES) doc/images/svb_slice_layout.png
 
-doc/images/svb_top_layout.png doc/images/svb_top_congestion.png &: $(TOP)/7_groute.odb flow/images.tcl
-	@$(svb_top_env) IMAGE_DIR='$(abspath doc/images)' $(call run_image,$(TOP)/7_images,flow/images.tcl)
+$(TOP_PICTURES) &: $(TOP)/9_final.odb flow/images.tcl
+	@$(svb_top_env) IMAGE_DIR='$(abspath doc/images)' $(call run_image,$(TOP)/9_images,flow/images.tcl)
+
+doc/images/svb_slice_layout.png: $(SLICE)/9_final.odb flow/images.tcl
+	@$(svb_slice_env) IMAGE_DIR='$(abspath doc/images)' $(call run_image,$(SLICE)/9_images,flow/images.tcl)
+
+# CLOSURE REPORTS
+# Hold buffers of each level by the endpoints they serve, and the scan-enable
+# slews on route estimates against extraction.
+closure_reports: $(foreach level,$(SLICE) $(TOP),$(level)/hold_breakdown.rpt $(level)/slew_compare.rpt)
+
+$(SLICE)/hold_breakdown.rpt: $(SLICE)/9_final.odb scripts/hold_breakdown.tcl
+	@$(svb_slice_env) STAGE=9_final REPORT='$(abspath $@)' $(call run_pnr,$(SLICE)/hold_breakdown,scripts/hold_breakdown.tcl)
+	@cat $@
+
+$(TOP)/hold_breakdown.rpt: $(TOP)/9_final.odb scripts/hold_breakdown.tcl
+	@$(svb_top_env) STAGE=9_final REPORT='$(abspath $@)' $(call run_pnr,$(TOP)/hold_breakdown,scripts/hold_breakdown.tcl)
+	@cat $@
+
+%/slew_compare.rpt: %/9_final.odb scripts/slew_compare.py
+	python3 scripts/slew_compare.py --estimate $*/7_groute_scan_enable.txt --extracted $*/9_final_scan_enable.txt \
+	  --estimate-spef $*/7_groute_estimate_slow.spef --extracted-spef $*/9_final.spef > $@.new
+	@mv $@.new $@
+	@cat $@
 
 # IR MAPS
 # Drawn from the voltage tables of the last whole sign-off run of each level.

@@ -8,6 +8,7 @@ write_spef $build/9_final.spef
 read_spef $build/9_final.spef
 
 # REPORTS
+write_scan_enable_slews $build/9_final_scan_enable.txt
 report_corner_slacks $build/9_final_timing.rpt
 report_worst_paths $build/9_final_paths.rpt 30
 report_clock_skew > $build/9_final_skew.rpt

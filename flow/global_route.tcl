@@ -107,7 +107,8 @@ set antennas [check_antennas -report_file $build/7_groute_antenna.rpt]
 puts "ANTENNA $antennas violations after global route"
 
 # REPORTS
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file $build/7_groute_estimate.spef
+write_scan_enable_slews $build/7_groute_scan_enable.txt
 report_corner_slacks $build/7_groute_timing.rpt
 report_worst_paths $build/7_groute_paths.rpt 30
 report_clock_skew > $build/7_groute_skew.rpt

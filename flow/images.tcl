@@ -9,24 +9,43 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-read_def $build/7_groute.def
+read_def $build/9_final.def
 set width [expr {[[[ord::get_db_block] getDieArea] dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set resolution [expr {$width / 800.0}]
+set resolution [expr {$width / 1600.0}]
 
 # LAYOUT
+# The routed layout with its cells and signal and clock wires. Supply
+# straps and fill would hide both.
 save_image -resolution $resolution \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option {Instances/Physical/* false} \
   $images/$::env(DESIGN)_layout.png
+
+# DETAIL
+# A window of the spine's foot shows the cells under the wires.
+if {$::env(DESIGN) eq "svb_top"} {
+  set core [ord::get_db_core]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+  set bottom [expr {[$core yMin] / double($dbu)}]
+  save_image -resolution 0.015 -area [list [expr {$middle - 12}] $bottom [expr {$middle + 12}] [expr {$bottom + 14}]] \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Instances/Physical/* false} \
+    $images/$::env(DESIGN)_detail.png
+}
 
 # CONGESTION
 # The map is the routing demand estimated from the placed wires (RUDY) on
 # the router's layers. Route guides read back do not fill a congestion map,
 # and a second global route of the top here ran over ten minutes or stopped
-# on an edge count. The overflow that counts is the router's own.
+# on an edge count. The overflow that counts is the router's own. Only the
+# top's map is kept.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach layer $route_adjusted_layers {
   set_global_routing_layer_adjustment $layer $route_adjustment
+}
+if {$::env(DESIGN) ne "svb_top"} {
+  return
 }
 save_image -resolution $resolution \
   -display_option {Nets/* false} -display_option {Instances/StdCells/* false} \

@@ -83,6 +83,26 @@ proc report_worst_paths {file count} {
   close $channel
 }
 
+# Scan-enable pins with their slew at the slow corner and the wire
+# resistance and capacitance of their nets, for the comparison of route
+# estimates with extraction.
+proc write_scan_enable_slews {file} {
+  set channel [open $file w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm scan_en]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+    puts $channel [format "%s %s %.1f" [get_full_name $pin] [[$iterm getNet] getName] \
+      [get_property $pin slew_max]]
+  }
+  close $channel
+}
+
 # One line a corner: setup and hold, worst slack and the sum of the misses
 # over their endpoints.
 proc report_corner_slacks {file} {
