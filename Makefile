@@ -415,7 +415,7 @@ ci: tool_check
 # and the project's own checks. Every step runs, and any failure fails the
 # target at the end. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_OWN := flat_timing check_final scan_sim scan_sim_broken reset_sim reset_sim_broken ir_maps
+SIGNOFF_OWN := flat_timing check_final scan_sim scan_sim_broken reset_sim reset_sim_broken ir_maps closure_reports
 
 signoff: slice top pictures
 	@status=0; \
