@@ -44,10 +44,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach layer $route_adjusted_layers {
   set_global_routing_layer_adjustment $layer $route_adjustment
 }
-if {$::env(DESIGN) ne "svb_top"} {
-  return
+if {$::env(DESIGN) eq "svb_top"} {
+  save_image -resolution $resolution \
+    -display_option {Nets/* false} -display_option {Instances/StdCells/* false} \
+    -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+    $images/$::env(DESIGN)_congestion.png
 }
-save_image -resolution $resolution \
-  -display_option {Nets/* false} -display_option {Instances/StdCells/* false} \
-  -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
-  $images/$::env(DESIGN)_congestion.png
