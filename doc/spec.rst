@@ -149,8 +149,10 @@ Slots. A slot is free, open or closed. Opening a slot sends a table write
 (open) with the index, slot and fill 0. Closing it sends a table write
 (close) with the fill and queues the slot for draining. A closed slot becomes
 free when its drain has been read out and its gather count is zero, and it
-keeps its owner and contents until it is reused. At a column start every
-owner is cleared.
+keeps its owner and contents until it is reused. Free slots are taken in
+turn, starting after the slot opened last, so that a drained buffer stays
+readable by gathers for as long as possible. At a column start every owner
+is cleared.
 
 Drain reader. The oldest closed slot is read two words a cycle into a
 four-beat drain FIFO, whenever the banks are free of appends. Each beat is

@@ -762,6 +762,11 @@ module svb_tb;
     return total;
   endfunction
 
+  function automatic int buffer_count(int column);
+    foreach (model.columns[c]) if (model.columns[c].id == column) return model.columns[c].buffers.size();
+    return 0;
+  endfunction
+
   // Buffers of a column whose payload has fully left on pl_
   function automatic index_list_t closed_buffers(int column);
     index_list_t numbers;
@@ -877,6 +882,8 @@ module svb_tb;
     real phase_views[4];
     real payload_figure;
     longint stalls;
+    int column;
+    int allowed;
     string names[4];
     names = '{"strings_1024", "lengths_256_0_0_0", "strings_173_200", "short_strings"};
 
@@ -891,6 +898,7 @@ module svb_tb;
       clear_logs();
       logging = 1'b1;
       stalls = in_stall_cycles;
+      column = model.column_total;
       queue_column(lengths, 2);
       wait_idle(20000, names[phase]);
       logging = 1'b0;
@@ -899,6 +907,12 @@ module svb_tb;
       phase_views[phase] = log_rate(row_log_cycle, row_log_views, 64);
       $display("workload phase %s: %0d beats, %0d cycles with in_tready low, %.3f payload bytes per cycle, %.3f views per cycle",
                names[phase], pack_log_cycle.size(), stalls, phase_bytes[phase], phase_views[phase]);
+
+      // one full beat a cycle, less the column's first cycles and a bubble a rollover
+      allowed = 10 + buffer_count(column);
+      if (stalls > allowed)
+        bench_fail($sformatf("workload phase %s: %0d cycles with in_tready low, at most %0d expected for its %0d buffers",
+                             names[phase], stalls, allowed, buffer_count(column)));
     end
 
     payload_figure = phase_bytes[0];
@@ -1297,6 +1311,43 @@ module svb_tb;
     pl_ready_percent = 100;
     foreach (beats[i]) main_queue.push_back(beats[i]);
     wait_idle(8000, "column with gathers holding drained slots");
+
+    // Rows of 520-byte strings, one to each slice and each in a buffer of
+    // its own. Slots are taken in turn, so a slice holds its last eight rows,
+    // and once the closed buffers have drained the oldest of them sits in
+    // the next free slot. Its view must be read, and the view of the row
+    // before, whose slot the newest row took, must be flagged.
+    lengths.delete();
+    repeat_lengths(lengths, '{520}, 4 * 16);
+    beats.delete();
+    build_column(lengths, 2, 0, beats);
+    held_column = model.column_total;
+    pushed = 0;
+    for (int row = 0; row < 16; row++) begin
+      while (pushed < 4 * 520 * (row + 1)) begin
+        pushed += count_ones(beats[0].keep);
+        main_queue.push_back(beats.pop_front());
+      end
+      if (row < 8) continue;
+      wait_views(held_column, 4 * (row + 1), 2000, $sformatf("views of row %0d", row));
+      waited = 0;
+      while (payload_bytes(held_column) < 4 * 520 * row && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (waited >= 2000)
+        bench_fail($sformatf("cycle %0d: rows before row %0d not drained while the input paused", cycle, row));
+      views.delete();
+      for (int k = 4 * (row - 8); k < 4 * (row - 6); k++) views.push_back(find_view(held_column, k));
+      insert_gather(views);
+      wait_batch_output(2000, $sformatf("gather of rows %0d and %0d", row - 8, row - 7));
+      foreach (views[v])
+        if (model.batches[model.batches.size() - 1].flags[v] !== (v < 4))
+          bench_fail($sformatf("cycle %0d: view of row %0d flagged %0b after row %0d, expected %0b", cycle, row - 8 + v / 4,
+                               model.batches[model.batches.size() - 1].flags[v], row, v < 4));
+    end
+    foreach (beats[i]) main_queue.push_back(beats[i]);
+    wait_idle(4000, "column of rows paused after each row");
   endtask
 
   // TEST: RESETS
@@ -1472,6 +1523,16 @@ module svb_tb;
     queue_column('{13, 13, 13, 13, 13, 13}, 0);
     queue_column('{13, 13, 13, 13, 13, 13, 13, 13}, 0);
     wait_idle(2000, "empty columns");
+
+    // Over 512 buffers in one column, so that drained buffers carry index
+    // bit 9. Every row opens a buffer in each slice.
+    lengths.delete();
+    repeat_lengths(lengths, '{1012, 1012, 1012, 1012, 13, 13, 13, 13}, 68);
+    column = model.column_total;
+    queue_column(lengths, 8);
+    wait_idle(12000, "column of over 512 buffers");
+    if (buffer_count(column) < 520)
+      bench_fail($sformatf("column %0d carried %0d buffers, expected over 512", column, buffer_count(column)));
 
     $display("rollover: beats with 2 starts %0d, with 3 starts %0d, buffer lists of 0..8 entries %p",
              model.starts_per_beat[2], model.starts_per_beat[3], model.empty_list_sizes);
@@ -1786,9 +1847,9 @@ module svb_tb;
       "power_virus": cycle_limit = 30000;
       "gather": cycle_limit = 26000;
       "gather_timing": cycle_limit = 14000;
-      "slots": cycle_limit = 12000;
+      "slots": cycle_limit = 20000;
       "resets": cycle_limit = 14000;
-      "rollover": cycle_limit = 14000;
+      "rollover": cycle_limit = 24000;
       "pacing": cycle_limit = 16000;
       "ring": cycle_limit = 12000;
       "mbist": cycle_limit = 40000;
