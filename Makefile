@@ -13,6 +13,7 @@ VIEWS := $(BUILD)/views
 include flow/libraries.mk
 include tools/tools.mk
 include scripts/gatesim.mk
+include eco/eco.mk
 
 .PHONY: all signoff ir_maps closure_reports slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
   slice_synth slice_floorplan slice_pdn slice_gplace slice_place slice_cts slice_groute slice_route slice_final \
@@ -412,15 +413,19 @@ ci: tool_check
 # SIGN-OFF
 # Both levels from the committed files to GDS and views, the whole sign-off
 # run at each level, the slice first since the top's run reads its verdict,
-# and the project's own checks. Every step runs, and any failure fails the
-# target at the end. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# then the IR ECO on the top's routed database and the whole run of its own
+# configuration, and the project's own checks. Every step runs, and any
+# failure fails the target at the end. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, for the ECO's run too.
 SIGNOFF_FLAGS ?=
-SIGNOFF_OWN := flat_timing check_final scan_sim scan_sim_broken reset_sim reset_sim_broken ir_maps closure_reports
+SIGNOFF_OWN := flat_timing check_final scan_sim scan_sim_broken reset_sim reset_sim_broken ir_maps closure_reports \
+  eco_whole_drop eco_maps
 
 signoff: slice top pictures
 	@status=0; \
 	signoff run signoff/svb_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/svb_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco_signoff ECO_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
 	for target in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
 
