@@ -246,19 +246,20 @@ $(SLICE_VIEW_FILES) &: $(SLICE)/views.key
 	  $(call run_pnr,$(SLICE)/6_abstract_fast,flow/abstract.tcl)
 
 # TOP VIEWS
-# The same views of the routed top, for the integration of the block.
-$(TOP)/views.key: $(TOP)/9_final.odb $(TOP_ABSTRACT_SDC) flow/abstract.tcl flow/load.tcl FORCE
+# The same views of the top after the IR ECO, for the integration of the
+# block.
+$(TOP)/views.key: $(TOP)/10_eco.odb $(TOP_ABSTRACT_SDC) flow/abstract.tcl flow/load.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(svb_top_env) $(TOP_TYPICAL_LIBS) $(TOP_FAST_LIBS))
 
 TOP_VIEW_FILES := $(TOP)/svb_top.lef $(TOP)/svb_top_slow.lib $(TOP)/svb_top_typical.lib $(TOP)/svb_top_fast.lib
 $(TOP_VIEW_FILES) &: $(TOP)/views.key
 	@echo 'views of svb_top'
-	@$(svb_top_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=slow \
-	  $(call run_pnr,$(TOP)/9_abstract_slow,flow/abstract.tcl)
-	@$(svb_top_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=typical LIB_FILES='$(TOP_TYPICAL_LIBS)' \
-	  $(call run_pnr,$(TOP)/9_abstract_typical,flow/abstract.tcl)
-	@$(svb_top_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=fast LIB_FILES='$(TOP_FAST_LIBS)' \
-	  $(call run_pnr,$(TOP)/9_abstract_fast,flow/abstract.tcl)
+	@$(svb_top_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=slow STAGE=10_eco \
+	  $(call run_pnr,$(TOP)/10_abstract_slow,flow/abstract.tcl)
+	@$(svb_top_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=typical STAGE=10_eco LIB_FILES='$(TOP_TYPICAL_LIBS)' \
+	  $(call run_pnr,$(TOP)/10_abstract_typical,flow/abstract.tcl)
+	@$(svb_top_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=fast STAGE=10_eco LIB_FILES='$(TOP_FAST_LIBS)' \
+	  $(call run_pnr,$(TOP)/10_abstract_fast,flow/abstract.tcl)
 
 # PICTURES
 TOP_PICTURES := doc/images/svb_top_layout.png doc/images/svb_top_detail.png doc/images/svb_top_congestion.png
@@ -341,23 +342,24 @@ equivalence: $(SLICE)/4_gplace.odb
 	@$(call run_equivalence,$(SLICE),svb_slice,$(SLOW_LIBS) $(abspath $(VIEW_LIBS)),-G STAGE_ENTRIES=$(STAGE_ENTRIES) $(abspath $(RTL_FILES)))
 
 # HAND-OFF
-# The views that leave the block: layout, abstract, timing, netlist,
-# parasitics and constraints of both levels.
+# The views that leave the block: the slice as routed and the top after the
+# IR ECO, each with GDS, LEF, Liberty at every corner, netlist and SPEF, and
+# the constraints of every mode with the files they source.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_FILES := $(SLICE)/9_final.gds $(SLICE_VIEW_FILES) \
-  $(SLICE)/9_final.v $(SLICE)/9_final.spef $(SLICE)/9_final.sdc \
-  $(TOP)/9_final.gds $(TOP)/9_final.v $(TOP)/9_final.spef $(TOP)/9_final.sdc \
-  $(TOP_VIEW_FILES)
+HANDOFF_FILES := $(SLICE)/9_final.gds $(SLICE_VIEW_FILES) $(SLICE)/9_final.v $(SLICE)/9_final.spef \
+  $(TOP)/10_eco.gds $(TOP_VIEW_FILES) $(TOP)/10_eco.v $(TOP)/10_eco.spef
+HANDOFF_SDC := $(wildcard constraints/svb_slice.*.sdc constraints/svb_top.*.sdc)
 
-handoff: $(HANDOFF_FILES)
-	@mkdir -p $(HANDOFF)
-	@for file in $(SLICE)/9_final.gds $(SLICE)/9_final.v $(SLICE)/9_final.spef $(SLICE)/9_final.sdc; do \
+handoff: $(HANDOFF_FILES) $(HANDOFF_SDC)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints
+	@for file in $(SLICE)/9_final.gds $(SLICE)/9_final.v $(SLICE)/9_final.spef; do \
 	  cp $$file $(HANDOFF)/svb_slice$${file##*/9_final}; done
-	@for file in $(TOP)/9_final.gds $(TOP)/9_final.v $(TOP)/9_final.spef $(TOP)/9_final.sdc; do \
-	  cp $$file $(HANDOFF)/svb_top$${file##*/9_final}; done
+	@for file in $(TOP)/10_eco.gds $(TOP)/10_eco.v $(TOP)/10_eco.spef; do \
+	  cp $$file $(HANDOFF)/svb_top$${file##*/10_eco}; done
 	@cp $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES) $(HANDOFF)/
-	@cd $(HANDOFF) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
-	@ls $(HANDOFF)
+	@cp $(HANDOFF_SDC) $(HANDOFF)/constraints/
+	@cd $(HANDOFF) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
+	@ls -R $(HANDOFF)
 
 # TARGETS
 slice: $(SLICE)/svb_slice.lef $(SLICE)/9_final.gds

@@ -11,7 +11,8 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers the views of the last full run under
-``build/handoff/``.
+``build/handoff/``, with a ``SHA256SUMS`` file. The top's views are those
+after the IR ECO, the slice's those of its routed database.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +20,8 @@ Hand-off views
    * - View
      - Content
    * - GDS
-     - ``svb_top`` with the four slices and the macro abstracts merged
+     - ``svb_top`` with the four slices merged, and ``svb_slice`` alone. The
+       memories ship no layout and are empty cells of their own names.
    * - LEF
      - Outline, pins on the north and south edges, M8 and M9 supply straps
        as pins, and routing blockages on M1 to M7
@@ -29,21 +31,44 @@ Hand-off views
    * - Netlist
      - The routed gate netlist with scan stitched
    * - SPEF
-     - Extracted parasitics of the routed top
+     - Extracted parasitics of the routed layout
    * - SDC
-     - The ``func``, ``shift`` and ``mbist`` constraints
+     - The ``func``, ``shift`` and ``mbist`` constraints of each level under
+       ``constraints/``, with the files they source. Port budgets are set
+       against the mean clock arrival by ``at_mean_arrival`` from the
+       sign-off installation's ``sdc.tcl``, which the chip's timing
+       environment must provide.
 
 Clocks and resets
 -----------------
 
-- ``clk_core`` must arrive at 943 ps or slower. The top's tree is rooted at
-  the ``clk_core`` pin in the north band near the spine. The chip's clock
-  should be balanced to that pin.
-- ``clk_ring`` is the register ring's clock, 5.0 ns, asynchronous to
-  ``clk_core``. Nothing needs a phase relation between them.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``mbist``
+     - ``shift``
+     - Source
+   * - ``clk_core``
+     - 943 ps
+     - 943 ps
+     - 10 ns
+     - the chip's core clock, or the tester in ``shift``
+   * - ``clk_ring``
+     - 5.0 ns
+     - 5.0 ns
+     - 10 ns
+     - the register ring's clock, or the tester in ``shift``
+
+- The top's tree is rooted at the ``clk_core`` pin in the north band near
+  the spine. The chip's clock should be balanced to that pin.
+- ``clk_ring`` is asynchronous to ``clk_core``, and nothing needs a phase
+  relation between them.
 - ``rst_core_n`` and ``rst_ring_n`` may be asserted at any time and
-  independently. Each is synchronized inside the block.
-- In ``shift`` mode both clocks must come from the tester at 10 ns.
+  independently. Each is synchronized inside the block, in ``func`` and
+  ``mbist``. In ``shift`` (``test_mode`` high) they bypass the synchronizers
+  and the tester drives them as ordinary inputs.
 
 Host ports
 ----------
@@ -51,7 +76,9 @@ Host ports
 The 1,295 host pins (``in_``, ``vw_``, ``pl_``) sit on the south edge in the
 order of ``pins/svb_top.pins``, which is the DMA adapter's bus order: input,
 views, payload, west to east, each bus bit-ascending. The adapter must place
-its registers in the same order so that no bus crosses another.
+its registers in the same order so that no bus crosses another. The file is
+generated from the RTL's port list by ``scripts/make_pins.py``, and ``make
+check_final`` checks the routed top's pins against it, in order and side.
 
 Every host port is registered inside the block next to its pin. The chip
 must meet 380 ps of input delay and 420 ps of output delay, counted from the
@@ -80,6 +107,11 @@ Test
 Power
 -----
 
+The bump plan is a 50 um grid over the whole block, VDD and VSS
+alternating, each bump over an M9 strap of its rail. The block's M9 straps
+are its supply pins (2 um wide, VDD and VSS alternating at 6.25 um), and
+the chip's bumps land on them. The supply is 0.70 V.
+
 The block takes its supply from bumps on a 50 um pitch over its whole area,
 alternating VDD and VSS, on M9. M8 and M9 carry power only, so chip signals
 may not cross the block on those layers. The static drop limit is 3% per
@@ -87,3 +119,11 @@ rail at 1.25 times the power-virus power. Static drop is linear in current,
 so that is 2.4% at the power that sign-off measures, split as 0.4% in the
 slices and 2.0% in the top. The bumps themselves are taken as ideal sources.
 Total power is about 140 mW, of which 85 mW is SRAM.
+
+Drops add on the shared grid. The block's own drop is at most 2.0% at the
+power that sign-off measures (less after the ECO, see the release notes),
+with the bumps as ideal sources. A neighbour that shares bumps with the
+block must keep its own drop at those bumps within the chip's budget less
+the block's share, so that the sum at any cell stays within 3% at 1.25
+times power-virus power. The bumps, their redistribution and the package
+are the chip's to account for.

@@ -311,10 +311,15 @@ clock gate is an ICG cell whose test enable is ``scan_en``, and the tree
 builder balances the gated branches with the rest.
 
 The memories come off the clock before the tree is built. Left on it, they
-would get a tree of their own that arrives well before the registers' and
-costs hold buffers on every memory input. After the tree each memory gets a
-buffer at its clock pins, fed from the net one level above the nearest leaf
-that drives registers, so that it is clocked with the registers around it.
+would get a tree of their own whose arrival follows nothing in the design.
+After the tree each memory gets a buffer at its clock pins, first fed from
+the net one level above the nearest leaf that drives registers. The memories
+want about 50 ps of hold at every input, so each memory is then clocked 25
+ps ahead of the earliest register that launches its inputs, at the fast
+corner: the buffer's feed climbs the tree a level at a time until its
+arrival is that far ahead, or the root is reached. The register-to-memory
+paths pay for the lead out of their setup slack, and the memory-to-register
+paths gain it.
 
 At the top the slices stay on the tree as sinks. Their timing views carry
 the slice's own insertion delay (about 180 to 210 ps at the slow corner), and
@@ -336,24 +341,36 @@ Scan
 Scan is inserted in the layout flow. After the floorplan every
 ``DFFHQNx1`` to ``DFFHQNx3`` becomes the ``SDFHx1`` to ``SDFHx3`` of the same
 Vt, with its test enable on ``scan_en``. After a first wire-length placement
-the flops are ordered by clock, then in a serpentine over 10 um bands, cut into
-equal chains and stitched from ``scan_in`` to ``scan_out``. The RTL ties
+the flops are ordered by clock, then by clock gate, the gates in a
+serpentine of their own over 40 um bands, and within a gate in a serpentine
+over 10 um bands. The list is cut into equal chains and stitched from
+``scan_in`` to ``scan_out``. Flops behind one gate hang on the same branch
+of the tree, so a shift hop seldom crosses between branches, whose arrivals
+differ by up to 35 ps. The RTL ties
 ``scan_out`` low, and that tie is removed. A chain that changes clock gets a
 ``DLLx1`` lockup latch, and no chain ends on a synchronizer's first stage.
 SDFH has only an inverted output, so every chain inverts at each flop.
 
 Synthesis ties the test enable of the clock gates it infers low (445 of the
 slice's 465 gates). The scan step connects them to ``scan_en`` as well, so
-that shift clocks pass every gate. Repair builds the buffer tree of
-``scan_en`` like that of any other high-fanout net (134 buffers for about
-7,600 pins in the slice).
+that shift clocks pass every gate.
+
+``scan_en`` gets a planned tree at placement, after the port buffer. Its
+loads (every scan flop, clock gate and, at the top, slice pin) are split
+across their longer side until each group holds at most 24 loads within 25
+um each way, and each group gets a ``BUFx4f`` at its centre. Each level
+above takes up to eight buffers of the level below over twice the span,
+driven by ``BUFx12f``, until one group is left for the port buffer. The
+slice gets 584 buffers in three levels for 8,763 loads and the top 618 in
+four levels for 12,126. The tree's cells are kept from the repairs. A tree
+built by repair for slew alone had left nets of 30 loads over 100 um at the
+top, whose routed slew was 30% over the route estimate
+(``runs/r12_closure.rst``).
 
 Each flop's scan input is fed straight from the inverted output of its
-neighbour in the chain, so at the fast corner most scan hops miss hold by a
-few tens of ps once the tree is built. Hold repair puts about 6,800 buffers
-into the slice, nearly all of them on scan hops and memory inputs (the
-memories want 50 ps of hold). Freeing the platform's ``HB*`` delay cells for
-hold repair saved about 850 of them in one trial, and was not kept.
+neighbour in the chain. Hold repair uses the kit's ``HB1xp67`` to
+``HB4xp67`` delay cells, which are barred from every other step, and pads
+only endpoints under its 5 ps margin.
 
 Routing and GDS
 ---------------
@@ -383,8 +400,9 @@ Results
 
 The figures are from each level's final stage, on extracted parasitics, with
 setup at the slow corner and hold at the fast corner (the worse of the two
-for each), on the typical-only macro views. The run records in ``runs/``
-hold the reports.
+for each), on the typical-only macro views. They are those of the layout
+that ``make signoff`` built at the closing run (``runs/r12_closure.rst``),
+which sign-off's own figures follow in the README.
 
 .. list-table::
    :header-rows: 1
@@ -393,46 +411,33 @@ hold the reports.
      - Instances
      - Setup WNS
      - Hold WNS
-     - Skew
+     - Hold cells
      - Overflow
      - DRC
    * - ``svb_slice``
-     - 31,484
-     - +107.8 ps (fast +215.8 ps)
-     - +7.7 ps (slow +19.8 ps)
-     - 53.1 ps slow, 38.4 ps fast
+     - 26,061
+     - +56.9 ps (fast +187.2 ps)
+     - +5.3 ps (slow +13.3 ps)
+     - 624
      - 0
      - 0
    * - ``svb_top``
-     - 63,019 and four slices
-     - +64.0 ps (fast +273.9 ps)
-     - +8.0 ps (slow +23.2 ps)
-     - 88.0 ps slow, 62.9 ps fast
+     - 58,756 and four slices
+     - +40.5 ps (fast +242.4 ps)
+     - +5.1 ps (slow +16.2 ps)
+     - 2,366
      - 0
      - 0
 
-These are of the RTL at the end of this session; the run records give the
-figures of the earlier runs.
-TNS is 0 at both corners at both levels. Skew is the spread of the
-registers' clock arrivals, each taken midway between its early and late
-arrival, and at the top it counts the slices' registers behind their clock
-pins with the slice's own arrivals. The slice passes sign-off's timing and
-electrical checks with +111.4 ps setup and +6.5 ps hold
-(``runs/r09_slice_signoff_slack.rst``).
+TNS is 0 at both corners at both levels.
 
-The worst paths:
+.. image:: images/svb_slice_layout.png
+   :width: 480
+   :alt: Routed slice with its six memories
 
-- Slice: the gather's checked slot into the staged bytes
-  (``u_gather.checked_slot[0]`` to ``staged_bytes[8]``, +83.9 ps, 23 cells),
-  then the staging count into the same bytes and the synchronized core reset
-  into ``u_drain.remaining``, which carries the 550 ps port budget.
-- Top: a slice's ``rt_valid`` through the merger into its head word
-  (``u_slice1/rt_valid`` to ``u_merger.head_word[64]``, +28.8 ps, 21 cells),
-  then the reorder buffer's read pointer into a register file's write data
-  (+41.2 ps, 27 cells).
-
-Hold repair adds many buffers: about 6,800 in the slice and 15,600 at the
-top. Most of the slice's sit on scan hops and memory inputs.
+.. image:: images/svb_top_detail.png
+   :width: 480
+   :alt: Cells and wires at the foot of the top's spine
 
 Checks
 ------
@@ -449,11 +454,3 @@ route faults in the router's last count or in the final design rule check,
 antenna violations, an unconnected
 supply shape, a constraint that matched nothing or an error. The GDS merge
 fails when a cell other than a memory has no layout.
-
-Not run yet
------------
-
-- Sign-off of the top, and flat timing across the hierarchy.
-- The IR estimate on the routed top, and the slices' own drop between the
-  top's M7 landings.
-- A cut of the hold buffers (delay cells, chains ordered by clock leaf).

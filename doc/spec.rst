@@ -495,8 +495,33 @@ the first synthesis so that a slice comes nearest 22,000 placed instances,
 which is 2. It is 4, because the lane credit loop from the dealer to the
 staging and back is four cycles, so fewer entries cannot take a piece every
 cycle and the payload rate falls. The
-top's own logic is planned at 14,000 instances, which already holds its pin
-registers, BIST and the hold buffers at its macro inputs.
+top's own logic was first planned at 14,000 instances and synthesizes to
+about 41,000 cells, most of them the registers and multiplexers of the
+merger, the reorder buffer and the distributor.
+
+The planned size is now the one measured on the signed-off layout
+(``runs/r12_closure.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed instances
+     - Of them
+   * - ``svb_slice``
+     - 26,061
+     - 6 memories, 22,956 synthesized cells, 624 hold cells, 584
+       scan-enable buffers, 313 clock cells, 1,578 port and repair buffers
+   * - ``svb_top``, its own logic
+     - 58,756
+     - 9 memories, 41,490 synthesized cells, 2,366 hold cells, 628
+       scan-enable buffers, 475 clock cells, 13,788 port and repair buffers
+   * - Whole block
+     - 163,000
+     - four slices and the top
+
+Placed instances count standard cells and macros, without taps, fill and
+decap.
 
 RTL freeze
 ----------

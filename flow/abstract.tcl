@@ -1,8 +1,9 @@
 source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
-load_stage 9_final
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "9_final"}]
+load_stage $stage
 set corner $::env(CORNER)
-read_spef $build/9_final.spef
+read_spef $build/$stage.spef
 
 # TIMING VIEW
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
