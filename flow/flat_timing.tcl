@@ -56,7 +56,10 @@ close $channel
 # The limit holds for the spread of clock arrival over every register of
 # clk_core, top and slices together, which bounds the skew of any path
 # between them. Each register counts at the middle of its early and late
-# arrival, so the derates do not show as skew. Memories are given apart.
+# arrival, so the derates do not show as skew. Memories are given apart,
+# because each is clocked ahead of its registers on purpose, for its hold
+# requirement. Their lead on the earliest register is held to the same
+# limit.
 set register_times {}
 set memory_times {}
 foreach pin [all_registers -clock_pins] {
@@ -82,8 +85,9 @@ puts $channel [format "%s clk_core registers %.1f to %.1f ps (%d), skew %.1f ps"
   [lindex $register_times 0] [lindex $register_times end] [llength $register_times] \
   [expr {[lindex $register_times end] - [lindex $register_times 0]}]]
 set all_times [lsort -real [concat $register_times $memory_times]]
-puts $channel [format "%s clk_core memories %.1f to %.1f ps (%d), skew with registers %.1f ps" $corner \
-  [lindex $memory_times 0] [lindex $memory_times end] [llength $memory_times] \
+set lead [expr {[lindex $register_times 0] - [lindex $memory_times 0]}]
+puts $channel [format "%s clk_core memories %.1f to %.1f ps (%d), lead on the registers up to %.1f ps, spread with registers %.1f ps" \
+  $corner [lindex $memory_times 0] [lindex $memory_times end] [llength $memory_times] $lead \
   [expr {[lindex $all_times end] - [lindex $all_times 0]}]]
 close $channel
 
@@ -103,10 +107,11 @@ foreach kind {setup hold} {
 close $channel
 
 # VERDICT
-# Register to register slack and the arrival spread with the memories are
-# the figures held to their limits, slack 0 and skew 100 ps.
+# Register to register slack, the registers' arrival spread and the
+# memories' lead are the figures held to their limits, slack 0, skew 100 ps
+# and a lead of 100 ps. No memory may be clocked after the latest register.
 set skew_limit 100.0
-set spread [expr {[lindex $all_times end] - [lindex $all_times 0]}]
+set spread [expr {[lindex $register_times end] - [lindex $register_times 0]}]
 set misses {}
 foreach name {setup hold} {
   if {$register_slack($name) < 0} {
@@ -115,6 +120,13 @@ foreach name {setup hold} {
 }
 if {$spread > $skew_limit} {
   lappend misses [format "%s skew %.1f ps over %.0f ps" $corner $spread $skew_limit]
+}
+if {$lead > $skew_limit} {
+  lappend misses [format "%s memory lead %.1f ps over %.0f ps" $corner $lead $skew_limit]
+}
+if {[lindex $memory_times end] > [lindex $register_times end]} {
+  lappend misses [format "%s a memory is clocked %.1f ps after the latest register" $corner \
+    [expr {[lindex $memory_times end] - [lindex $register_times end]}]]
 }
 set channel [open $build/flat_$corner.rpt a]
 if {[llength $misses] > 0} {
