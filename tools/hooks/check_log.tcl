@@ -2,6 +2,11 @@ set stage [lindex $argv 0]
 set faults 0
 set violations 0
 
+# A few overflowing tracks in the global route are left to the detailed
+# router, whose last count must be zero. More than these means the
+# placement must change.
+set overflow_allowed 10
+
 # LOG
 set log [open $stage.log]
 while {[gets $log line] >= 0} {
@@ -11,7 +16,7 @@ while {[gets $log line] >= 0} {
   } elseif {[regexp {\[WARNING PSM-[0-9]+\].*nconnected} $line]} {
     puts "unconnected supply: $line"
     incr faults
-  } elseif {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $line -> overflow] && $overflow > 0} {
+  } elseif {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $line -> overflow] && $overflow > $overflow_allowed} {
     puts "global route overflow: $line"
     incr faults
   } elseif {[regexp {\[INFO DRT-0199\]\s+Number of violations = (\d+)} $line -> count]} {
