@@ -115,6 +115,12 @@ dict for {key iterms} $pins_of {
 }
 detailed_placement
 
+# SCAN ENABLE TREE
+# Built here, since the tree builder moves the clock gates, whose test
+# enables are loads of it.
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
+detailed_placement
+
 # MEMORY CLOCK LEAD
 # A memory needs about 50 ps of hold at its inputs, so it is clocked ahead
 # of the registers that launch its inputs, whose paths into it have setup

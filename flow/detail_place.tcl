@@ -28,8 +28,6 @@ foreach port [get_ports -quiet {scan_en test_mode mbist_en}] {
   set_dont_touch $buffer
 }
 
-# SCAN ENABLE TREE
-source $::env(FLOW_DIR)/scan_enable_tree.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -83,15 +83,18 @@ proc report_worst_paths {file count} {
   close $channel
 }
 
-# Scan-enable pins with their slew at the slow corner and the wire
-# resistance and capacitance of their nets, for the comparison of route
-# estimates with extraction.
+# Scan-enable pins and the inputs of the scan-enable tree with their slew
+# at the slow corner, for the comparison of route estimates with
+# extraction.
 proc write_scan_enable_slews {file} {
   set channel [open $file w]
   foreach inst [[ord::get_db_block] getInsts] {
     set iterm [$inst findITerm SE]
     if {$iterm eq "NULL"} {
       set iterm [$inst findITerm scan_en]
+    }
+    if {$iterm eq "NULL" && [string match scan_enable_* [$inst getName]]} {
+      set iterm [$inst findITerm A]
     }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue

@@ -78,8 +78,10 @@ proc split_group {members count span} {
 
 # LEVELS
 # Leaf buffers sit among their loads. Each level above takes up to eight
-# buffers of the level below over a region twice as wide, until one group
-# is left, which the port buffer drives.
+# buffers of the level below over a region twice as wide, until one buffer
+# at the centre of the last group is left. The port buffer, at the pin,
+# drives only that one, since its wire to four buffers spread over the top
+# had 0.57 ns of slew once routed.
 set level 0
 set members $loads
 set buffers 0
@@ -88,12 +90,6 @@ while {1} {
     set groups [split_group $members $scan_enable_leaf_loads $scan_enable_leaf_span]
   } else {
     set groups [split_group $members 8 [expr {$scan_enable_leaf_span * 2 ** $level}]]
-  }
-  if {[llength $groups] == 1 && $level > 0} {
-    foreach member [lindex $groups 0] {
-      [lindex $member 2] connect $root_net
-    }
-    break
   }
   set master [[ord::get_db] findMaster [expr {$level == 0 ? $scan_enable_leaf_buffer : $scan_enable_trunk_buffer}]]
   set next {}
@@ -122,6 +118,10 @@ while {1} {
   puts "SCAN ENABLE level $level: [llength $groups] buffers for [llength $members] loads"
   set members $next
   incr level
+  if {[llength $groups] == 1} {
+    [lindex $members 0 2] connect $root_net
+    break
+  }
 }
 foreach inst $kept {
   $inst setDoNotTouch 1
