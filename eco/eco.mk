@@ -51,7 +51,12 @@ ECO_SIGNOFF_INPUTS := signoff/svb_top_eco.toml signoff/svb_top.limits.toml desig
   $(wildcard constraints/svb_top.*.sdc) $(TOP)/1_synth.v $(TOP)/9_final.def $(TOP)/10_eco.def $(TOP)/10_eco.gds \
   $(SLICE)/9_final.gds $(SLICE_VIEW_FILES) $(VIEW_LIBS) $(RF_LEF)
 
-$(ECO_SIGNOFF).key: $(ECO_SIGNOFF_INPUTS) FORCE
+ECO_GOALS := $(BUILD)/signoff/svb_top_eco_goals.toml
+
+$(ECO_GOALS): $(ECO_FROZEN_SIGNOFF)/report.json scripts/eco_goals.py
+	python3 scripts/eco_goals.py $< $@
+
+$(ECO_SIGNOFF).key: $(ECO_SIGNOFF_INPUTS) $(ECO_GOALS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(ECO_SIGNOFF_FLAGS))
 
 $(ECO_SIGNOFF).log: $(ECO_SIGNOFF).key

@@ -1,9 +1,11 @@
-include = "signoff/svb_top.limits.toml"
+include = ["signoff/svb_top.limits.toml", "$build/signoff/svb_top_eco_goals.toml"]
 design = "design.json"
 patience = 4
 
 # The ECO'd top against the frozen database of the same build. The run
-# reads the slice's own whole run for its power.
+# reads the slice's own whole run for its power. Its goals, slack, drop and
+# violation counts no worse than the frozen run's, are written from that
+# run's figures by scripts/eco_goals.py.
 [vars]
 build = "build"
 
@@ -119,25 +121,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
-
-# GOALS
-# Slack no lower than the frozen run's, and the drop that the ECO aims at.
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.050                    # frozen top, func and mbist at SS
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.0046                   # frozen top, func, mbist and shift at FF
-
-[[goal]]
-figure = "ir_drop_pct"
-max = 1.94                     # frozen top 1.933%, at the east row end of the spine's foot
-
-[[goal]]
-figure = "router_violations"
-max = 0                        # frozen top
-
-[[goal]]
-figure = "drc_violations"
-max = 0                        # frozen top
