@@ -26,7 +26,10 @@ set m6_m7_via via6_7_544_288_4_7_78_78
 set m7_m8_via via7_8_544_2000_26_7_78_78
 
 # REROUTE
-set strap_net_limit 60          ;# routed nets a strap may displace, else it is left out
+# A band strap must displace no routed net. The one that came under 60
+# displaced nets in a trial left 68 rect-only markers on M3 at its stacks,
+# where the router rewired the nets round them.
+set strap_net_limit 0           ;# routed nets a strap may displace, else it is left out
 set clock_net_weight 10         ;# a clock net counts as this many in the choice of place
 
 # CLOCK BUFFERS
