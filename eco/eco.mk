@@ -56,8 +56,10 @@ ECO_GOALS := $(BUILD)/signoff/svb_top_eco_goals.toml
 $(ECO_GOALS): $(ECO_FROZEN_SIGNOFF)/report.json scripts/eco_goals.py
 	python3 scripts/eco_goals.py $< $@
 
+# The run's flags stay out of the stamp, or the own checks' call without
+# --record would run it again.
 $(ECO_SIGNOFF).key: $(ECO_SIGNOFF_INPUTS) $(ECO_GOALS) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(ECO_SIGNOFF_FLAGS))
+	$(call stamp,$(filter-out FORCE,$^),)
 
 $(ECO_SIGNOFF).log: $(ECO_SIGNOFF).key
 	-signoff run signoff/svb_top_eco.toml -j $(SIGNOFF_CORES) -D build=$(BUILD) $(ECO_SIGNOFF_FLAGS) \
