@@ -355,17 +355,18 @@ Synthesis ties the test enable of the clock gates it infers low (445 of the
 slice's 465 gates). The scan step connects them to ``scan_en`` as well, so
 that shift clocks pass every gate.
 
-``scan_en`` gets a planned tree at placement, after the port buffer. Its
-loads (every scan flop, clock gate and, at the top, slice pin) are split
-across their longer side until each group holds at most 24 loads within 25
-um each way, and each group gets a ``BUFx4f`` at its centre. Each level
-above takes up to eight buffers of the level below over twice the span,
-driven by ``BUFx12f``, until one group is left for the port buffer. The
-slice gets 584 buffers in three levels for 8,763 loads and the top 618 in
-four levels for 12,126. The tree's cells are kept from the repairs. A tree
-built by repair for slew alone had left nets of 30 loads over 100 um at the
-top, whose routed slew was 30% over the route estimate
-(``runs/r12_closure.rst``).
+``scan_en`` gets a planned tree after the clock tree, since the tree builder
+moves the clock gates whose test enables are among its loads. Its loads
+(every scan flop, clock gate and, at the top, slice pin) are split across
+their longer side until each group holds at most 24 loads within 25 um each
+way, and each group gets a ``BUFx4f`` at its centre. Each level above takes
+up to eight buffers of the level below over twice the span, driven by
+``BUFx12f``, until one root buffer at the centre of the last group is left,
+which the port buffer drives. The slice gets 585 buffers in four levels for
+8,763 loads and the top 635 in five levels for 12,126. The tree's cells are
+kept from the repairs. A tree built by repair for slew alone had left nets
+of 30 loads over 100 um at the top, whose routed slew was 30% over the route
+estimate (``runs/r12_closure.rst``).
 
 Each flop's scan input is fed straight from the inverted output of its
 neighbour in the chain. Hold repair uses the kit's ``HB1xp67`` to
@@ -415,21 +416,22 @@ which sign-off's own figures follow in the README.
      - Overflow
      - DRC
    * - ``svb_slice``
-     - 26,061
-     - +56.9 ps (fast +187.2 ps)
-     - +5.3 ps (slow +13.3 ps)
-     - 624
+     - 25,960 cells and 6 memories
+     - +84.2 ps (fast +204.7 ps)
+     - +5.1 ps (slow +12.8 ps)
+     - 533
      - 0
      - 0
    * - ``svb_top``
-     - 58,756 and four slices
-     - +40.5 ps (fast +242.4 ps)
-     - +5.1 ps (slow +16.2 ps)
-     - 2,366
-     - 0
+     - 57,225 cells, 9 memories and four slices
+     - +31.2 ps (fast +234.0 ps)
+     - +5.0 ps (slow +14.5 ps)
+     - 2,724
+     - 4 tracks
      - 0
 
-TNS is 0 at both corners at both levels.
+TNS is 0 at both corners at both levels. Overflow is that of the first
+global route, which the detailed router clears.
 
 .. image:: images/svb_slice_layout.png
    :width: 480
@@ -438,6 +440,139 @@ TNS is 0 at both corners at both levels.
 .. image:: images/svb_top_detail.png
    :width: 480
    :alt: Cells and wires at the foot of the top's spine
+
+Power-virus IR ECO
+------------------
+
+The hot spots of the power-virus drop are cleared on the routed top as an
+ECO stage after ``9_final`` (``eco/ir_eco.tcl``, with the top's list in
+``eco/ir_eco_svb_top.tcl``), which writes ``10_eco`` databases, DEF,
+netlist, SPEF and GDS. The slice's own drop is well inside its share and it
+is not touched. ``make signoff`` runs the stage after the frozen top's
+whole run, then the whole run of ``signoff/svb_top_eco.toml``, whose
+``[frozen]`` table holds ports, netlist, clock tree, placement, pins, pin
+order and outline to the frozen DEF, and whose goals are the frozen run's
+slack, drop and violation counts, written by ``scripts/eco_goals.py``.
+
+The maps of the frozen top show three kinds of hot spot:
+
+- The slices. Sign-off's solver draws a slice's current from the middle of
+  each of its M6 supply pins, 2.3 to 3.3 um from the nearest M7 landing of
+  the top's grid.
+- The row ends beside the reorder buffer groups, where the band's rows run
+  past the last M5 strap with stacks down to the rails. The memories'
+  clock buffers stand there, the top's highest-power cells.
+- The band's south edge, under the host pins' output buffers, the mesh's
+  own drop between bumps.
+
+The ECO puts a pair of M7 straps over the middle of each slice's pins,
+landing on all 17 M6 pins of each rail, where M7 is free of signal wires.
+A pair of M5 straps at each row end was planned where it would displace
+the fewest routed nets. The best places still displaced 59 to 138 nets,
+mostly host bus and register file pin wires with no other tracks, and the
+one under 60 left 68 rect-only markers on M3 at its stacks once its nets
+were rewired, so no band strap goes in. Moving the clock buffers at the
+row ends to the nearest stacks was tried as well. It rerouted the tree's
+upper branches, since the memories' clock buffers are fed high in the tree,
+and cost scan hops elsewhere 9 ps of hold, so the buffers stay.
+``scripts/whole_drop.py`` adds the slice's own drop to the top's drop under
+each slice and scales the sum to 1.25 times the power-virus power, against
+3%.
+
+The drops of the closing run (``runs/r12_closure.rst``), in percent of
+0.7 V at the power-virus power, frozen top against the top after the ECO,
+the worst point of each place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place (um)
+     - Rail
+     - Frozen
+     - After the ECO
+     - Cause
+     - Fix
+   * - West row end of the foot (146.2, 50.8)
+     - VSS
+     - 1.943%
+     - 1.943%
+     - ``clkbuf_memory_0`` and ``_1`` past the last stacked M5 strap
+     - none, no free tracks
+   * - East row end of the foot (208.9, 50.5)
+     - VDD
+     - 1.724%
+     - 1.724%
+     - ``clkbuf_memory_2`` and ``_3``, the same
+     - none, no free tracks
+   * - Slice 2, pins' middle (75.1, 208.7)
+     - VSS
+     - 1.403%
+     - 0.666%
+     - slice current drawn 3.3 um from the nearest M7 landing
+     - M7 strap pair over the pins' middle
+   * - Slice 0, pins' middle (75.1, 107.7)
+     - VSS
+     - 1.391%
+     - 0.655%
+     - the same
+     - the same
+   * - Slice 3, pins' middle (280.0, 209.1)
+     - VDD
+     - 1.295%
+     - 0.586%
+     - the same, 2.3 um
+     - the same
+   * - Slices 0 to 3, other rail
+     - both
+     - 1.207% to 1.272%
+     - 0.582% to 0.633%
+     - the same
+     - the same
+   * - West outer row end of the reorder buffer (77.5, 50.5)
+     - VDD
+     - 0.982%
+     - 0.980%
+     - memory clock buffers past the stacked strap
+     - none
+   * - South edge (287.9, 1.9)
+     - VDD
+     - 0.684%
+     - 0.684%
+     - the mesh between bumps, under the host pins' buffers
+     - none
+
+The ECO's own run passed with no change to ports, netlist, clock tree,
+placement, pins, pin order, outline or M9, and with the frozen run's setup
+(+29.0 ps), hold (+4.8 ps) and violation counts (0). The drop the design
+sees, the slice's own added to the top's under each slice and scaled to
+1.25 times the power-virus power, is 2.155% on VDD and 2.429% on VSS at its
+worst, at the row ends, where the slices alone read at most 1.19% after the
+ECO against 2.11% before.
+
+.. list-table::
+   :header-rows: 0
+
+   * - .. image:: images/svb_top_ir_vss.png
+          :width: 320
+          :alt: VSS drop of the frozen top
+     - .. image:: images/svb_top_eco_ir_vss.png
+          :width: 320
+          :alt: VSS drop of the top after the ECO
+   * - .. image:: images/svb_top_ir_vdd.png
+          :width: 320
+          :alt: VDD drop of the frozen top
+     - .. image:: images/svb_top_eco_ir_vdd.png
+          :width: 320
+          :alt: VDD drop of the top after the ECO
+   * - .. image:: images/svb_slice_ir_vdd.png
+          :width: 320
+          :alt: VDD drop of the slice
+     - .. image:: images/svb_slice_ir_vss.png
+          :width: 320
+          :alt: VSS drop of the slice
+
+The maps show the frozen top (left) and the top after the ECO (right) on
+both rails, and the slice, which the ECO does not touch, on both rails.
 
 Checks
 ------

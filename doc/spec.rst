@@ -506,22 +506,21 @@ The planned size is now the one measured on the signed-off layout
    :header-rows: 1
 
    * - Level
-     - Placed instances
+     - Placed cells
      - Of them
    * - ``svb_slice``
-     - 26,061
-     - 6 memories, 22,956 synthesized cells, 624 hold cells, 584
-       scan-enable buffers, 313 clock cells, 1,578 port and repair buffers
+     - 25,960 and 6 memories
+     - 22,953 synthesized cells, 533 hold cells, 585 scan-enable buffers,
+       312 clock cells, 1,577 port and repair buffers
    * - ``svb_top``, its own logic
-     - 58,756
-     - 9 memories, 41,490 synthesized cells, 2,366 hold cells, 628
-       scan-enable buffers, 475 clock cells, 13,788 port and repair buffers
+     - 57,225 and 9 memories
+     - 41,537 synthesized cells, 2,724 hold cells, 635 scan-enable buffers,
+       475 clock cells, 11,853 port and repair buffers, one lockup latch
    * - Whole block
-     - 163,000
+     - 161,065 and 33 memories
      - four slices and the top
 
-Placed instances count standard cells and macros, without taps, fill and
-decap.
+Placed cells are standard cells without taps, fill and decap.
 
 RTL freeze
 ----------

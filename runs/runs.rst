@@ -239,3 +239,8 @@ Records
 - ``r08_top_route.rst``: the register file abstract and the straps at the
   slices' port edges, to a clean route of the top.
 - ``r09_slice_signoff_slack.rst``: sign-off timing of the routed slice.
+- ``r10_rates.rst``: the payload and view rates of the workload run.
+- ``r11_signoff.rst``: the first whole sign-off runs of both levels.
+- ``r12_closure.rst``: the scan-enable tree, the hold buffers by cause,
+  the closing run of ``make signoff`` with the IR ECO, the worst paths
+  and the surviving mutants.
