@@ -124,22 +124,42 @@ detailed_placement
 # MEMORY CLOCK LEAD
 # A memory needs about 50 ps of hold at its inputs, so it is clocked ahead
 # of the registers that launch its inputs, whose paths into it have setup
-# slack to pay for that. Its buffer's feed climbs the tree until the
-# memory's clock arrives the lead ahead of the earliest of them at the fast
-# corner, or the tree's root is reached.
-proc min_arrival {pins} {
-  set least ""
+# slack to pay for that. A tap buffer feeds the memory's buffer, and climbs
+# the tree a level at a time until the memory's clock arrives the lead
+# ahead of the earliest of them at the fast corner. The tap stands beside
+# the driver of the net that it climbs to, so that the trunk sees one input
+# pin and not the long wire to the memory, which would slow every register
+# below it; the memory's own buffer stays at the memory, so that the long
+# wire ends in one input pin and not in the memory's clock pins. The
+# launching registers are timed again after each climb. A climb that takes
+# the lead at the slow corner over its limit is undone, since a level is 20
+# to 30 ps at the fast corner and about twice that at the slow one.
+proc arrival {pins kind} {
+  set extreme ""
   foreach pin $pins {
-    set arrival [get_property $pin arrival_min_rise]
-    if {$arrival ne "" && ($least eq "" || $arrival < $least)} {
-      set least $arrival
+    set value [get_property $pin arrival_${kind}_rise]
+    if {$value eq ""} {
+      continue
+    }
+    if {$extreme eq "" || $value < $extreme} {
+      set extreme $value
     }
   }
-  return $least
+  return $extreme
+}
+
+# The lead at the fast corner from early arrivals, and at the slow corner
+# from late ones.
+proc memory_leads {clock_pins launchers} {
+  estimate_parasitics -placement
+  set fast [expr {[arrival $launchers min] - [arrival $clock_pins min]}]
+  set slow [expr {[arrival $launchers max] - [arrival $clock_pins max]}]
+  return [list $fast $slow]
 }
 
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
 foreach entry $memory_buffers {
   lassign $entry buffer memory
   set memory_name [string map {\\ {}} [$memory getName]]
@@ -156,26 +176,77 @@ foreach entry $memory_buffers {
       lappend data_pins $pin
     }
   }
-  estimate_parasitics -placement
-  set launchers [get_fanin -to $data_pins -startpoints_only -flat]
-  set launch [min_arrival [lmap pin $launchers {expr {[get_property $pin is_register_clock] ? $pin : [continue]}}]]
-  if {$launch eq ""} {
+  set launchers [lmap pin [get_fanin -to $data_pins -startpoints_only -flat] \
+    {expr {[get_property $pin is_register_clock] ? $pin : [continue]}}]
+  if {$launchers eq ""} {
     continue
   }
+  set tap [odb::dbInst_create $block $buffer_master "[$buffer getName]_tap"]
+  set tap_net [odb::dbNet_create $block "[[[$buffer findITerm Y] getNet] getName]_tap"]
+  $tap_net setSigType CLOCK
+  set feed [[$buffer findITerm A] getNet]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $tap_net
+  [$tap findITerm A] connect $feed
+  [$tap findITerm Y] connect $tap_net
+  set driver [driver_of $feed]
+  $tap setLocation {*}[$driver getLocation]
+  $tap setPlacementStatus PLACED
   set climbs 0
-  while {[min_arrival $clock_pins] > $launch - $memory_clock_lead} {
-    set feed [[$buffer findITerm A] getNet]
+  lassign [memory_leads $clock_pins $launchers] fast_lead slow_lead
+  while {$fast_lead < $memory_clock_lead} {
+    set feed [[$tap findITerm A] getNet]
     set driver [driver_of $feed]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
       break
     }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    estimate_parasitics -placement
+    set location [$tap getLocation]
+    set above [[$driver findITerm A] getNet]
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $above
+    set above_driver [driver_of $above]
+    if {$above_driver ne ""} {
+      $tap setLocation {*}[$above_driver getLocation]
+    }
+    lassign [memory_leads $clock_pins $launchers] next_fast next_slow
+    if {$next_slow > $memory_clock_lead_limit} {
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect $feed
+      $tap setLocation {*}$location
+      lassign [memory_leads $clock_pins $launchers] fast_lead slow_lead
+      puts [format "CLOCK %s stays below %s, since the climb would lead by %.1f ps at the slow corner" \
+        $memory_name [$driver getName] $next_slow]
+      break
+    }
+    set fast_lead $next_fast
+    set slow_lead $next_slow
     incr climbs
   }
-  puts [format "CLOCK %s clocked at %.1f ps, its earliest launching register at %.1f ps, %d levels up" \
-    $memory_name [min_arrival $clock_pins] $launch $climbs]
+  puts [format "CLOCK %s leads its earliest launching register by %.1f ps at the fast corner and %.1f ps at the slow one, %d levels up" \
+    $memory_name $fast_lead $slow_lead $climbs]
+}
+detailed_placement
+
+# Each climb adds an input pin to a trunk that other memories' clocks may
+# pass through, so every lead is given again once all are done.
+foreach entry $memory_buffers {
+  lassign $entry buffer memory
+  set memory_name [string map {\\ {}} [$memory getName]]
+  set clock_pins [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"]
+  set data_pins {}
+  foreach pin [get_pins -of_objects [get_cells $memory_name] -filter "direction == input"] {
+    if {[lsearch -exact $clock_pins $pin] < 0} {
+      lappend data_pins $pin
+    }
+  }
+  set launchers [lmap pin [get_fanin -to $data_pins -startpoints_only -flat] \
+    {expr {[get_property $pin is_register_clock] ? $pin : [continue]}}]
+  if {$launchers eq ""} {
+    continue
+  }
+  lassign [memory_leads $clock_pins $launchers] fast_lead slow_lead
+  puts [format "CLOCK %s placed, leading by %.1f ps at the fast corner and %.1f ps at the slow one" \
+    $memory_name $fast_lead $slow_lead]
 }
 
 # TIMING BEHIND THE TREE

@@ -15,10 +15,12 @@ global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $build/7_groute_congestion.rpt -verbose
 
 # REPAIR ON ROUTE PARASITICS
-# The cells that the repair adds are routed incrementally.
+# The cells that the repair adds are routed incrementally. The hook may
+# narrow the setup repair here, since the route stage repairs again on
+# extracted wires.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$::route_setup_repair_options
 repair_hold $hold_margin
 
 # SLEW

@@ -174,6 +174,7 @@ proc snap_pins_to_tracks {inst} {
 # delay cells are free for it alone, since one of them does the work of two
 # or three small buffers. The constraints are read again after it.
 set hold_repair_options {}
+set route_setup_repair_options {}
 if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
 }

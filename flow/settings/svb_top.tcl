@@ -59,6 +59,7 @@ set clock_max_skew 50            ;# ps
 set hold_margin 5                ;# ps
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set memory_clock_lead 25          ;# ps at the fast corner, ahead of the memory's launching registers
+set memory_clock_lead_limit 80   ;# ps at the slow corner, most that a climb may reach
 
 # ROUTING
 set route_top_layer M7
