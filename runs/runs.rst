@@ -214,6 +214,26 @@ without taps, fill and decap.
      - 0
      - 65,493
      - 63,019
+   * - slice, closing run at ``05d8b5c``
+     - ``svb_slice``
+     - ``9_final``, GDS, views
+     - +88.8 ps
+     - 0
+     - +5.3 ps
+     - 0
+     - 0
+     - 8,206
+     - 25,919
+   * - top, closing run at ``05d8b5c``
+     - ``svb_top``
+     - ``9_final``, GDS
+     - +4.7 ps
+     - 0
+     - +5.0 ps
+     - 5 tracks
+     - 0
+     - 64,879
+     - 56,103
 
 The WNS of a ``6_groute`` row is on global-route parasitics. After placement
 the same runs read +30, +38, +40, +88 and +72 ps at the top. The last runs
@@ -244,3 +264,6 @@ Records
 - ``r12_closure.rst``: the scan-enable tree, the hold buffers by cause,
   the closing run of ``make signoff`` with the IR ECO, the worst paths
   and the surviving mutants.
+- ``r13_memory_lead.rst``: the memories' clock lead in flat timing, the
+  tap buffers that fixed it, the global-route repair's finishing pass, and
+  the closing run of release 1.1 with its worst paths.
