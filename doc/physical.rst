@@ -312,14 +312,19 @@ builder balances the gated branches with the rest.
 
 The memories come off the clock before the tree is built. Left on it, they
 would get a tree of their own whose arrival follows nothing in the design.
-After the tree each memory gets a buffer at its clock pins, first fed from
-the net one level above the nearest leaf that drives registers. The memories
-want about 50 ps of hold at every input, so each memory is then clocked 25
-ps ahead of the earliest register that launches its inputs, at the fast
-corner: the buffer's feed climbs the tree a level at a time until its
-arrival is that far ahead, or the root is reached. The register-to-memory
-paths pay for the lead out of their setup slack, and the memory-to-register
-paths gain it.
+After the tree each memory gets a buffer at its clock pins, fed by a tap
+buffer of its own that first hangs on the net one level above the nearest
+leaf that drives registers. The memories want about 50 ps of hold at every
+input, so each memory is then clocked 25 ps ahead of the earliest register
+that launches its inputs, at the fast corner: the tap climbs the tree a
+level at a time, placed beside the driver of the net it climbs to, until
+the memory's arrival is that far ahead, or the root is reached. The
+launching registers are timed again after each climb, and a climb that
+would make the memory lead them by more than 80 ps at the slow corner is
+undone. The memory's own buffer stays at the memory, so its 50 fF of clock
+pins hang on a short wire, and the tree's nets carry only the tap's input
+pin. The register-to-memory paths pay for the lead out of their setup
+slack, and the memory-to-register paths gain it.
 
 At the top the slices stay on the tree as sinks. Their timing views carry
 the slice's own insertion delay (about 180 to 210 ps at the slow corner), and
@@ -402,7 +407,7 @@ Results
 The figures are from each level's final stage, on extracted parasitics, with
 setup at the slow corner and hold at the fast corner (the worse of the two
 for each), on the typical-only macro views. They are those of the layout
-that ``make signoff`` built at the closing run (``runs/r12_closure.rst``),
+that ``make signoff`` built at the closing run (``runs/r13_memory_lead.rst``),
 which sign-off's own figures follow in the README.
 
 .. list-table::
@@ -416,22 +421,22 @@ which sign-off's own figures follow in the README.
      - Overflow
      - DRC
    * - ``svb_slice``
-     - 25,960 cells and 6 memories
-     - +84.2 ps (fast +204.7 ps)
-     - +5.1 ps (slow +12.8 ps)
-     - 533
+     - 25,913 cells and 6 memories
+     - +88.8 ps (fast +202.3 ps)
+     - +5.3 ps (slow +11.0 ps)
+     - 483
      - 0
      - 0
    * - ``svb_top``
-     - 57,225 cells, 9 memories and four slices
-     - +31.2 ps (fast +234.0 ps)
-     - +5.0 ps (slow +14.5 ps)
-     - 2,724
-     - 4 tracks
+     - 56,090 cells, 9 memories and four slices
+     - +4.7 ps (fast +237.5 ps)
+     - +5.0 ps (slow +20.3 ps)
+     - 2,356
+     - 5 tracks
      - 0
 
-TNS is 0 at both corners at both levels. Overflow is that of the first
-global route, which the detailed router clears.
+TNS is 0 at both corners at both levels. Overflow is what global routing
+leaves at its end, which the detailed router clears.
 
 .. image:: images/svb_slice_layout.png
    :width: 480
@@ -479,7 +484,7 @@ and cost scan hops elsewhere 9 ps of hold, so the buffers stay.
 each slice and scales the sum to 1.25 times the power-virus power, against
 3%.
 
-The drops of the closing run (``runs/r12_closure.rst``), in percent of
+The drops of the closing run (``runs/r13_memory_lead.rst``), in percent of
 0.7 V at the power-virus power, frozen top against the top after the ECO,
 the worst point of each place:
 
@@ -492,62 +497,81 @@ the worst point of each place:
      - After the ECO
      - Cause
      - Fix
-   * - West row end of the foot (146.2, 50.8)
-     - VSS
-     - 1.943%
-     - 1.943%
-     - ``clkbuf_memory_0`` and ``_1`` past the last stacked M5 strap
-     - none, no free tracks
-   * - East row end of the foot (208.9, 50.5)
+   * - West row end of the foot (146.2, 50.5)
      - VDD
-     - 1.724%
-     - 1.724%
-     - ``clkbuf_memory_2`` and ``_3``, the same
+     - 1.572%
+     - 1.572%
+     - ``clkbuf_memory_0`` and ``_1`` past the last stacked M5 strap
      - none, no free tracks
    * - Slice 2, pins' middle (75.1, 208.7)
      - VSS
-     - 1.403%
-     - 0.666%
+     - 1.407%
+     - 0.668%
      - slice current drawn 3.3 um from the nearest M7 landing
      - M7 strap pair over the pins' middle
    * - Slice 0, pins' middle (75.1, 107.7)
      - VSS
-     - 1.391%
-     - 0.655%
+     - 1.395%
+     - 0.657%
      - the same
      - the same
    * - Slice 3, pins' middle (280.0, 209.1)
      - VDD
-     - 1.295%
-     - 0.586%
+     - 1.299%
+     - 0.588%
      - the same, 2.3 um
      - the same
+   * - East outer row end of the reorder buffer (277.6, 50.5)
+     - VDD
+     - 1.281%
+     - 1.275%
+     - ``clkbuf_memory_6`` past the stacked strap
+     - none
    * - Slices 0 to 3, other rail
      - both
-     - 1.207% to 1.272%
-     - 0.582% to 0.633%
-     - the same
-     - the same
-   * - West outer row end of the reorder buffer (77.5, 50.5)
-     - VDD
-     - 0.982%
-     - 0.980%
-     - memory clock buffers past the stacked strap
+     - 1.211% to 1.276%
+     - 0.584% to 0.640%
+     - the slice current, as above
+     - the M7 strap pairs
+   * - West outer row end of the reorder buffer (77.5, 52.1)
+     - VDD, VSS
+     - 1.062%, 0.978%
+     - 1.059%, 0.972%
+     - ``clkbuf_memory_5``, the same
      - none
-   * - South edge (287.9, 1.9)
+   * - East row end of the foot (208.9, 50.5)
      - VDD
-     - 0.684%
-     - 0.684%
+     - 0.987%
+     - 0.987%
+     - ``clkbuf_memory_2`` and ``_3``, the same
+     - none, no free tracks
+   * - West row end of the foot (146.2, 50.8)
+     - VSS
+     - 0.893%
+     - 0.893%
+     - ``clkbuf_memory_0`` and ``_1``, the same
+     - none, no free tracks
+   * - South edge (283.9, 1.9)
+     - VDD
+     - 0.760%
+     - 0.760%
      - the mesh between bumps, under the host pins' buffers
      - none
 
+At the closing run of release 1.0 the foot's row ends were the worst
+points, 1.943% on VSS and 1.724% on VDD. Since each memory's clock buffer
+is now fed by its own tap buffer (Clock structure above), they read 0.893%
+and 1.572% on the same rails. The maps were not compared point by point,
+so what made the difference there is not known.
+
 The ECO's own run passed with no change to ports, netlist, clock tree,
 placement, pins, pin order, outline or M9, and with the frozen run's setup
-(+29.0 ps), hold (+4.8 ps) and violation counts (0). The drop the design
+(+9.3 ps), hold (+5.1 ps) and violation counts (0). The drop the design
 sees, the slice's own added to the top's under each slice and scaled to
-1.25 times the power-virus power, is 2.155% on VDD and 2.429% on VSS at its
-worst, at the row ends, where the slices alone read at most 1.19% after the
-ECO against 2.11% before.
+1.25 times the power-virus power, is 1.965% on VDD and 1.225% on VSS at its
+worst after the ECO, against 1.965% and 2.149% before: the worst VDD point
+is the foot's row end, which the slices do not reach, and the worst VSS
+point before the ECO was under slice 2's pins.
 
 .. list-table::
    :header-rows: 0

@@ -500,7 +500,7 @@ about 41,000 cells, most of them the registers and multiplexers of the
 merger, the reorder buffer and the distributor.
 
 The planned size is now the one measured on the signed-off layout
-(``runs/r12_closure.rst``):
+(``runs/r13_memory_lead.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -509,15 +509,15 @@ The planned size is now the one measured on the signed-off layout
      - Placed cells
      - Of them
    * - ``svb_slice``
-     - 25,960 and 6 memories
-     - 22,953 synthesized cells, 533 hold cells, 585 scan-enable buffers,
-       312 clock cells, 1,577 port and repair buffers
+     - 25,913 and 6 memories
+     - 22,907 synthesized cells, 483 hold cells, 585 scan-enable buffers,
+       318 clock cells, 1,620 port and repair buffers
    * - ``svb_top``, its own logic
-     - 57,225 and 9 memories
-     - 41,537 synthesized cells, 2,724 hold cells, 635 scan-enable buffers,
-       475 clock cells, 11,853 port and repair buffers, one lockup latch
+     - 56,090 and 9 memories
+     - 40,581 synthesized cells, 2,356 hold cells, 623 scan-enable buffers,
+       464 clock cells, 12,065 port and repair buffers, one lockup latch
    * - Whole block
-     - 161,065 and 33 memories
+     - 159,742 and 33 memories
      - four slices and the top
 
 Placed cells are standard cells without taps, fill and decap.
