@@ -87,7 +87,12 @@ count the allocator has given out and not older than the last 256, and reads
 the descriptor table. The entry's tag (``n`` bits 17:8 and the column number)
 must match. It then sends the request to the slice named by the entry and a
 record of it to the merger's order queue. A view that fails goes to the
-merger as flagged. The distributor takes one gather view a cycle.
+merger as flagged. The distributor takes one gather view a cycle. A view
+enters the look-up only when the order queue has room for it and for every
+view ahead of it, a short view only when the inline queue also has room
+for its bytes, and a long view only when every slice has a request credit
+left for it, since its slice is known only after the table read (see
+Gather pipeline).
 
 Column start and end. A column start waits until the previous column has
 drained, every gather batch has ended and the configuration has been
@@ -160,15 +165,22 @@ reported to the top when its bank read is granted, with a flag on the
 buffer's last beat, and the top pulls the beats in order. A pulled beat
 returns two cycles later with its buffer's index.
 
-Gather path. Requests wait in a four-entry queue. The head is checked: the
+Gather path. Requests wait in a six-entry queue. The head is checked: the
 slot's owner must equal ``n``, offset plus length must not exceed the slot's
-fill, and the offset must be below 1,024. A failed request gives one flagged
-beat with no bytes. Otherwise the slot's gather count rises, and if the slot
-is open, the path waits until the packer has written everything up to offset
-plus length (asking for the partial word when needed). It then reads the
-needed words two a cycle, registers them, rotates them so the first byte is at
-lane 0, and writes up to 32 bytes a beat into a four-beat gather FIFO. The
-last read lowers the gather count.
+fill, and the offset must be below 1,024. A failed request gives as many
+flagged beats with no bytes as its length would fill (one for each 32 bytes
+or part), so that every request returns the number of beats that the merger
+expects from its length. Otherwise the slot's gather count rises, and if the
+slot is open, the path waits until the packer has written everything up to
+offset plus length (asking for the partial word when needed). It then reads
+the needed words two a cycle, registers them, rotates them so the first byte
+is at lane 0, and writes up to 32 bytes a beat into a four-beat gather FIFO.
+The last read lowers the gather count. Each beat is announced to the top
+when its operation issues (its bank read is granted, or its flagged or tail
+beat leaves the issue stage), two cycles before it enters the FIFO. The
+FIFO's credits count free entries less the beats issued toward them; a pull
+returns a credit in the cycle it arrives, and an operation may take that
+credit at once.
 
 Bank arbitration. Appends have priority. A gather read that has waited four
 cycles, or a drain read that has waited seven, takes the next cycle, and
@@ -212,8 +224,14 @@ recording up to three starts a beat. At each buffer's end the next buffer
 comes from a slice that is not taking appends, so drains do not compete with
 the long string in flight, and otherwise the slices take turns. Gathered bytes come from
 short views' own bytes and from the slices' gather FIFOs, one view a cycle in
-batch order, packed in a second accumulator. Offsets are summed as views
-pass and sent eight a beat.
+batch order, packed in a second accumulator. The gather packer's order queue
+holds 24 records of mode, flag, slice, length and batch end, and a short
+view's 12 bytes wait beside them in an inline queue of eight, read in the
+same order. Pulls follow the order queue ahead of the packing: each pulled
+view gets exactly the beats that its length fills, back to back, and the
+next view's pulls follow at once, from whichever slice holds it. A slice's
+beat may be pulled in the cycle that its announcement arrives. Offsets are
+summed as views pass and sent eight a beat.
 
 Ring node and configuration. The ring node runs on ``clk_ring``. The core
 fetches the configuration with a four-phase request and acknowledge: the
@@ -224,6 +242,85 @@ takes the held configuration and lowers the request. The status counters
 travel the other way in the same handshake, held stable by the core while the
 request is high. A ``ring_ready`` level from the ring node, low in ring
 reset, tells the core to start a fresh fetch after a ring reset ends.
+
+Gather pipeline
+---------------
+
+A long view passes these registered stages, one cycle each, at one view a
+cycle when nothing waits. Cycle 0 is the cycle in which it leaves the
+distributor's view queue for the look-up register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - What waits there
+   * - 0
+     - Look-up register; the table is read if the view may enter (order
+       queue, inline queue and request credits, above)
+     - the gather fence while pack data dealt ahead of it is still in
+       staging, and table writes, which have priority
+   * - 1, 2
+     - Table read, tag and range check on the registered entry
+     - nothing
+   * - 3
+     - Request to its slice and record to the merger's order queue
+     - nothing: room was taken at cycle 0
+   * - 4, 5
+     - Slice input register, request queue (six entries)
+     - the check stage
+   * - 6
+     - Owner, fill and offset check
+     - the issue stage, busy with the request ahead
+   * - 7
+     - Bank read granted and the beat announced
+     - appends (priority), drain reads (they alternate), a free FIFO credit,
+       bytes of an open slot not yet written
+   * - 8, 9
+     - Registered bank data, rotation, gather FIFO (four beats)
+     - nothing
+   * - 9, 10
+     - Announcement at the top, pull issued
+     - the pull arbiter (payload and gather alternate) and the landing
+       queue's four places
+   * - 11, 12
+     - Pull at the slice, FIFO pop, returned beat
+     - nothing
+   * - 13
+     - Landing head, packed into the gather accumulator
+     - the order of the batch, and ``pl_tready``
+
+The stages bound the rates. A slice's gather FIFO credit goes round in four
+cycles (issue at 7, pull at the slice at 11, where the credit is taken again
+at once), so four beats sustain one beat a cycle from one slice. A view's
+record lives from cycle 0 to cycle 13, about fourteen cycles; 24 records
+keep one view a cycle with room for bursts. A request credit goes round in
+about seven cycles (taken at 2, back at the distributor at 9); since a long
+view must find a credit at every slice before its slice is known, six a
+slice keep one view a cycle. A view whose bytes span ``b`` beats costs ``b``
+cycles of pulls, and pulls of consecutive views follow without a gap, so
+long views gather at up to 32 bytes a cycle. Packing shares ``pl_`` and the
+pull slot with gathering beat by beat, and banks with appends and drains.
+
+Column end. A gather batch may follow its column's end. The next column
+starts only once every batch has ended, the order queue and the inline
+queue are empty and no pulled beat is still to be packed, so no record or
+beat crosses a column start.
+
+Reset. A core reset empties every queue of the pipeline at once: the view
+queue, the look-up stages, both order queues, the slices' request queues
+and gather FIFOs and the landing queue, and sets the credits back to six
+requests and four beats for each slice. A ring reset touches none of it;
+the next column start fetches the configuration again.
+
+Backpressure. With ``pl_tready`` low the output stage keeps its beat, the
+accumulator stops and beats wait in the landing queue, which stops the
+pulls. The slices' gather FIFOs fill and their reads stop for want of
+credit, then their request queues fill and the look-up stops for want of
+request credit, then the order queue fills and the view queue, and
+``in_tready`` falls for gather beats. Nothing is dropped or reordered, and
+the pipeline restarts at full rate when ``pl_tready`` rises.
 
 Slice boundary
 --------------
@@ -344,7 +441,7 @@ last one cycle.
    * - ``gq_credit``
      - out
      - 1
-     - Pulse: one request entry freed. The top starts with four.
+     - Pulse: one request entry freed. The top starts with six.
    * - ``rt_pull``, ``rt_pull_kind``
      - in
      - 1, 1
@@ -361,7 +458,7 @@ last one cycle.
    * - ``rt_last``, ``rt_flag``
      - out
      - 1, 1
-     - Last beat of the buffer or view, and a failed gather
+     - Last beat of the buffer or view, and a beat of a failed gather
    * - ``rt_index``
      - out
      - 18
@@ -374,7 +471,8 @@ last one cycle.
    * - ``rt_gather_avail``
      - out
      - 1
-     - Pulse: one beat added to the gather FIFO
+     - Pulse: one gather beat issued, two cycles before it enters the
+       gather FIFO
 
 Memories
 --------
