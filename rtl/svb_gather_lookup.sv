@@ -33,7 +33,8 @@ module svb_gather_lookup (
   output logic [10:0]       gq_length,
 
   // Order records
-  input  logic [2:0]        record_count,
+  input  logic [4:0]        record_count,
+  input  logic [3:0]        inline_count,
   output logic              record_valid,
   output logic [1:0]        record_mode,
   output logic              record_flagged,
@@ -56,7 +57,8 @@ module svb_gather_lookup (
   localparam logic [1:0] MODE_INLINE = 2'd0;
   localparam logic [1:0] MODE_PULLED = 2'd1;
   localparam logic [1:0] MODE_NONE = 2'd2;
-  localparam int         RECORD_DEPTH = 6;
+  localparam int         RECORD_DEPTH = 24;
+  localparam int         INLINE_DEPTH = 8;
 
   // VIEW QUEUE
   logic [3:0][128:0] view_entry;
@@ -149,6 +151,9 @@ module svb_gather_lookup (
   logic        reading_lookup;
   logic        reply_lookup;
   logic        result_space;
+  logic        inline_space;
+  logic [1:0]  reading_mode;
+  logic [1:0]  reply_mode;
   logic        credit_space;
   logic        fence_clear;
   logic [3:0][2:0] gq_credits;
@@ -157,7 +162,12 @@ module svb_gather_lookup (
   // Nothing waits after the table read. A view enters it only when the
   // packer's order queue has room for every view ahead of it, and a long
   // view only when every slice has a request credit left for it.
-  assign result_space = (4'(record_count) + 4'(record_valid) + 4'(reading_valid) + 4'(reply_valid)) < 4'(RECORD_DEPTH);
+  assign result_space = (5'(record_count) + 5'(record_valid) + 5'(reading_valid) + 5'(reply_valid)) < 5'(RECORD_DEPTH)
+                        && (!request_short || inline_space);
+  // A short view's bytes also need a place in the packer's inline queue
+  assign inline_space = (4'(inline_count) + 4'(record_valid && record_mode == MODE_INLINE)
+                         + 4'(reading_valid && reading_mode == MODE_INLINE)
+                         + 4'(reply_valid && reply_mode == MODE_INLINE)) < 4'(INLINE_DEPTH);
 
   always_comb begin
     logic [2:0] reserved;
@@ -285,13 +295,11 @@ module svb_gather_lookup (
   end
 
   // TABLE READ
-  logic [1:0]  reading_mode;
   logic [17:0] reading_n;
   logic [9:0]  reading_offset;
   logic [10:0] reading_length;
   logic [95:0] reading_bytes;
   logic        reading_last;
-  logic [1:0]  reply_mode;
   logic [17:0] reply_n;
   logic [9:0]  reply_offset;
   logic [10:0] reply_length;
@@ -370,7 +378,7 @@ module svb_gather_lookup (
       gq_valid <= '0;
       record_valid <= 1'b0;
       for (int slice = 0; slice < 4; slice++)
-        gq_credits[slice] <= 3'd4;
+        gq_credits[slice] <= 3'd6;
     end else begin
       credit_returned <= slice_gq_credit;
       record_valid <= reply_valid;

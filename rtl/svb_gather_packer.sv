@@ -12,12 +12,11 @@ module svb_gather_packer (
   input  logic [10:0]        record_length,
   input  logic [95:0]        record_bytes,
   input  logic               record_last,
-  output logic [2:0]         record_count,
+  output logic [4:0]         record_count,
+  output logic [3:0]         inline_count,
 
   // Returned beats
   input  logic [3:0]         gather_avail,
-  input  logic               beat_returned,
-  input  logic               returned_last,
   input  logic               beat_valid,
   input  logic [255:0]       beat_data,
   input  logic [5:0]         beat_count,
@@ -54,30 +53,42 @@ module svb_gather_packer (
 
   localparam logic [1:0] MODE_INLINE = 2'd0;
   localparam logic [1:0] MODE_PULLED = 2'd1;
-  localparam int         RECORD_WIDTH = 2 + 1 + 2 + 11 + 96 + 1;
+  localparam int         RECORD_WIDTH = 2 + 1 + 2 + 11 + 1;
 
   // ORDER QUEUE
-  // Six entries cover the look-up's records in flight at one view a cycle
-  localparam int ORDER_DEPTH = 6;
+  // Twenty-four records cover the views in flight from the look-up to
+  // their bytes, about fourteen cycles at one view a cycle, with room for
+  // the bursts of one slice. A short view's own bytes wait beside them in
+  // an inline queue of eight, written and read in the same order.
+  localparam int ORDER_DEPTH = 24;
+  localparam int INLINE_DEPTH = 8;
 
   logic [ORDER_DEPTH-1:0][RECORD_WIDTH-1:0] order_entry;
-  logic [2:0]                   order_write;
-  logic [2:0]                   order_read;
-  logic [2:0]                   order_count;
+  logic [4:0]                   order_write;
+  logic [4:0]                   order_read;
+  logic [4:0]                   order_count;
   logic                         order_pop;
+  logic [INLINE_DEPTH-1:0][95:0] inline_entry;
+  logic [2:0]                   inline_write;
+  logic [2:0]                   inline_read;
+  logic [3:0]                   inline_queued;
+  logic                         inline_push;
+  logic                         inline_pop;
 
-  function automatic logic [2:0] advance(input logic [2:0] pointer);
-    advance = (pointer == 3'(ORDER_DEPTH - 1)) ? 3'd0 : pointer + 3'd1;
+  function automatic logic [4:0] advance(input logic [4:0] pointer);
+    advance = (pointer == 5'(ORDER_DEPTH - 1)) ? 5'd0 : pointer + 5'd1;
   endfunction
 
   assign record_count = order_count;
+  assign inline_count = inline_queued;
+  assign inline_push = record_valid && (record_mode == MODE_INLINE);
 
   for (genvar entry = 0; entry < ORDER_DEPTH; entry++) begin : g_order
     logic                    entry_enable;
     logic                    entry_clock;
     logic [RECORD_WIDTH-1:0] entry_data;
 
-    assign entry_enable = record_valid && (order_write == 3'(entry));
+    assign entry_enable = record_valid && (order_write == 5'(entry));
 
     svb_clock_gate u_gate (
       .clk         (clk),
@@ -87,10 +98,31 @@ module svb_gather_packer (
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_data <= {record_mode, record_flagged, record_slice, record_length, record_bytes, record_last};
+      entry_data <= {record_mode, record_flagged, record_slice, record_length, record_last};
     end
 
     assign order_entry[entry] = entry_data;
+  end
+
+  for (genvar entry = 0; entry < INLINE_DEPTH; entry++) begin : g_inline
+    logic        entry_enable;
+    logic        entry_clock;
+    logic [95:0] entry_data;
+
+    assign entry_enable = inline_push && (inline_write == 3'(entry));
+
+    svb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_data <= record_bytes;
+    end
+
+    assign inline_entry[entry] = entry_data;
   end
 
   always_ff @(posedge clk) begin
@@ -98,49 +130,59 @@ module svb_gather_packer (
       order_write <= '0;
       order_read <= '0;
       order_count <= '0;
+      inline_write <= '0;
+      inline_read <= '0;
+      inline_queued <= '0;
     end else begin
       if (record_valid)
         order_write <= advance(order_write);
       if (order_pop)
         order_read <= advance(order_read);
-      order_count <= order_count + 3'(record_valid) - 3'(order_pop);
+      order_count <= order_count + 5'(record_valid) - 5'(order_pop);
+      if (inline_push)
+        inline_write <= inline_write + 3'd1;
+      if (inline_pop)
+        inline_read <= inline_read + 3'd1;
+      inline_queued <= inline_queued + 4'(inline_push) - 4'(inline_pop);
     end
   end
 
   // PULL ISSUE
-  // A view longer than one beat waits for its first beat before pulling
-  // the rest, because a view that fails the slice's checks returns a
-  // single flagged beat and a further pull would take a later view's bytes.
-  logic [2:0]        issue_pointer;
-  logic [2:0]        issue_count;
+  // Every pulled view returns exactly as many beats as its length fills,
+  // flagged beats with no bytes when it fails the slice's checks, so the
+  // pulls of a view and of the next follow each other without a wait. A
+  // slice's beat may be pulled in the cycle that its announcement arrives.
+  logic [4:0]        issue_pointer;
+  logic [4:0]        issue_count;
   logic [1:0]        issue_mode;
   logic [1:0]        issue_slice;
   logic [10:0]       issue_length;
   logic [5:0]        issue_beats;
   logic              issue_started;
-  logic              issue_waiting;
   logic [5:0]        issue_left;
   logic              issue_advance;
   logic [3:0][2:0]   gather_ready;
-  logic [2:0]        in_flight;          // pulled, not yet landed
+  logic [3:0]        beat_ready;
   logic [2:0]        outstanding;        // pulled, not yet packed
-  logic              landed_last;
 
   assign {issue_mode, issue_slice, issue_length} = {order_entry[issue_pointer][RECORD_WIDTH-1 -: 2],
                                                     order_entry[issue_pointer][RECORD_WIDTH-4 -: 2],
                                                     order_entry[issue_pointer][RECORD_WIDTH-6 -: 11]};
   assign issue_beats = 6'((issue_length + 11'd31) >> 5);
   assign pull_slice = issue_slice;
-  assign pull_want = (issue_count != 3'd0) && (issue_mode == MODE_PULLED) && !issue_waiting
-                     && (gather_ready[issue_slice] != 3'd0) && pull_space;
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++)
+      beat_ready[slice] = (gather_ready[slice] != 3'd0) || gather_avail[slice];
+  end
+
+  assign pull_want = (issue_count != 5'd0) && (issue_mode == MODE_PULLED) && beat_ready[issue_slice] && pull_space;
 
   always_comb begin
     issue_advance = 1'b0;
-    if (issue_count != 3'd0) begin
+    if (issue_count != 5'd0) begin
       if (issue_mode != MODE_PULLED)
         issue_advance = 1'b1;
-      else if (issue_waiting)
-        issue_advance = (in_flight == 3'd0) && landed_last;
       else if (pull_grant)
         issue_advance = issue_started ? (issue_left == 6'd1) : (issue_beats == 6'd1);
     end
@@ -151,36 +193,25 @@ module svb_gather_packer (
       issue_pointer <= '0;
       issue_count <= '0;
       outstanding <= '0;
-      landed_last <= 1'b0;
       issue_started <= 1'b0;
-      issue_waiting <= 1'b0;
       issue_left <= '0;
-      in_flight <= '0;
       for (int slice = 0; slice < 4; slice++)
         gather_ready[slice] <= '0;
     end else begin
       if (issue_advance)
         issue_pointer <= advance(issue_pointer);
-      issue_count <= issue_count + 3'(record_valid) - 3'(issue_advance);
+      issue_count <= issue_count + 5'(record_valid) - 5'(issue_advance);
       if (issue_advance) begin
         issue_started <= 1'b0;
-        issue_waiting <= 1'b0;
-      end else if (issue_waiting) begin
-        if (in_flight == 3'd0)
-          issue_waiting <= 1'b0;
       end else if (pull_grant) begin
         if (!issue_started) begin
           issue_started <= 1'b1;
-          issue_waiting <= 1'b1;
           issue_left <= issue_beats - 6'd1;
         end else begin
           issue_left <= issue_left - 6'd1;
         end
       end
-      in_flight <= in_flight + 3'(pull_grant) - 3'(beat_returned);
       outstanding <= outstanding + 3'(pull_grant) - 3'(beat_pop);
-      if (beat_returned)
-        landed_last <= returned_last;
       for (int slice = 0; slice < 4; slice++)
         gather_ready[slice] <= gather_ready[slice] + 3'(gather_avail[slice])
                                - 3'(pull_grant && issue_slice == 2'(slice));
@@ -207,7 +238,7 @@ module svb_gather_packer (
   assign head_mode = order_entry[order_read][RECORD_WIDTH-1 -: 2];
   assign head_flagged = order_entry[order_read][RECORD_WIDTH-3];
   assign head_count = order_entry[order_read][RECORD_WIDTH-16 +: 4];
-  assign head_bytes = order_entry[order_read][96:1];
+  assign head_bytes = inline_entry[inline_read];
   assign head_last = order_entry[order_read][0];
 
   always_comb begin
@@ -233,9 +264,10 @@ module svb_gather_packer (
   end
 
   assign outputs_free = (!data_valid || data_take) && (!offset_valid || offset_take);
-  assign consume = (order_count != 3'd0) && chunk_ready && outputs_free && !flush_pending;
+  assign consume = (order_count != 5'd0) && chunk_ready && outputs_free && !flush_pending;
   assign beat_pop = consume && (head_mode == MODE_PULLED);
   assign order_pop = consume && chunk_view_end;
+  assign inline_pop = order_pop && (head_mode == MODE_INLINE);
 
   // DATA ACCUMULATOR
   logic [31:0][7:0] residue;
@@ -353,7 +385,7 @@ module svb_gather_packer (
     end
   end
 
-  assign idle = (order_count == 3'd0) && !record_valid && !flush_pending && !data_valid && !offset_valid
+  assign idle = (order_count == 5'd0) && !record_valid && !flush_pending && !data_valid && !offset_valid
                 && (outstanding == 3'd0);
 
 endmodule

@@ -67,7 +67,7 @@ module svb_gather_path (
   logic              queue_pop;
 
   svb_flop_fifo #(
-    .ENTRIES (4),
+    .ENTRIES (6),
     .WIDTH   (42)
   ) u_queue (
     .clk        (clk),
@@ -154,7 +154,10 @@ module svb_gather_path (
 
   // ISSUE
   // A credit comes back with the pull, which pops the FIFO in the same
-  // cycle, and an operation issued then reaches the FIFO two cycles later.
+  // cycle, so an operation may take the credit at once; it reaches the
+  // FIFO two cycles later. A failed request gives as many flagged beats
+  // as its length would fill, so that the merger may pull every beat of a
+  // view without waiting for the first.
   logic [2:0]        slot;
   logic [10:0]       stop;
   logic [3:0]        shift;
@@ -168,6 +171,7 @@ module svb_gather_path (
   logic              flush_asked;
   logic              flag_bit;
   logic [2:0]        credits;
+  logic              credit_free;
 
   logic [5:0]        first_word;
   logic [5:0]        last_word;
@@ -188,6 +192,7 @@ module svb_gather_path (
   logic              beat_last_now;
   logic [5:0]        beat_count_now;
 
+  assign credit_free = (credits != 3'd0) || pull;
   assign bytes_ready = (committed[slot] >= stop);
   assign checked_ready = (committed[checked_slot] >= checked_stop);
   assign beat_last_now = (remaining <= 11'd32);
@@ -200,18 +205,18 @@ module svb_gather_path (
     op_emit = 1'b0;
     case (issue_state)
       ISSUE_FLAG: begin
-        op_issue = (credits != 3'd0);
+        op_issue = credit_free;
         op_kind = OP_FLAG;
         op_emit = 1'b1;
       end
       ISSUE_READ: begin
-        read_request = (credits != 3'd0);
+        read_request = credit_free;
         op_issue = read_grant;
         op_kind = OP_READ;
         op_emit = !first_read || solo;
       end
       ISSUE_TAIL: begin
-        op_issue = (credits != 3'd0);
+        op_issue = credit_free;
         op_kind = OP_TAIL;
         op_emit = 1'b1;
       end
@@ -226,7 +231,7 @@ module svb_gather_path (
   // The next request is taken in the cycle that the current one ends
   always_comb begin
     case (issue_state)
-      ISSUE_FLAG: issue_finishing = op_issue;
+      ISSUE_FLAG: issue_finishing = op_issue && beat_last_now;
       ISSUE_TAIL: issue_finishing = op_issue;
       ISSUE_READ: issue_finishing = read_grant && (reads_left == 6'd1) && !tail_needed;
       default: issue_finishing = 1'b0;
@@ -257,7 +262,7 @@ module svb_gather_path (
       end else begin
         case (issue_state)
           ISSUE_FLAG: begin
-            if (op_issue)
+            if (op_issue && beat_last_now)
               issue_state <= ISSUE_IDLE;
           end
           ISSUE_WAIT: begin
@@ -336,7 +341,7 @@ module svb_gather_path (
     tag_kind[0] <= op_kind;
     tag_emit[0] <= op_emit;
     tag_count[0] <= (op_kind == OP_FLAG) ? 6'd0 : beat_count_now;
-    tag_last[0] <= (op_kind == OP_FLAG) ? 1'b1 : beat_last_now;
+    tag_last[0] <= beat_last_now;
     tag_flag[0] <= (op_kind == OP_FLAG) && flag_bit;
     tag_shift[0] <= shift;
     tag_swap[0] <= swap;
@@ -396,13 +401,14 @@ module svb_gather_path (
 
   assign {head_flag, head_last, head_count, head_data} = head_entry;
 
-  // A beat is announced as its data leaves the banks, a cycle before it
-  // enters the FIFO, because no pull can reach the FIFO sooner than that.
+  // A beat is announced as its operation issues, two cycles before it
+  // enters the FIFO, because no pull can pop it sooner than four cycles
+  // after the issue.
   always_ff @(posedge clk) begin
     if (!rst_n)
       beat_added <= 1'b0;
     else
-      beat_added <= tag_valid[0] && tag_emit[0];
+      beat_added <= op_issue && op_emit;
   end
 
 endmodule

@@ -33,7 +33,8 @@ module svb_output_merger (
   input  logic [10:0]        record_length,
   input  logic [95:0]        record_bytes,
   input  logic               record_last,
-  output logic [2:0]         record_count,
+  output logic [4:0]         record_count,
+  output logic [3:0]         inline_count,
 
   // Status
   output logic               column_drained,
@@ -250,9 +251,8 @@ module svb_output_merger (
     .record_bytes    (record_bytes),
     .record_last     (record_last),
     .record_count    (record_count),
+    .inline_count    (inline_count),
     .gather_avail    (gather_avail),
-    .beat_returned   (return_valid && return_kind),
-    .returned_last   (return_last),
     .beat_valid      (head_valid && head_kind),
     .beat_data       (head_data),
     .beat_count      (head_count),

@@ -180,6 +180,15 @@ module svb_payload_packer (
   logic [2:0][31:0] merged_index;
   logic             flush_residue;
 
+  // Carry select: n has 18 bits, so only the low 18 bits of the base wait
+  // for the sum, and the high bits choose between the base and its
+  // increment, which does not depend on n.
+  function automatic logic [31:0] add_index(input logic [31:0] base, input logic [17:0] number);
+    logic [18:0] low;
+    low = {1'b0, base[17:0]} + {1'b0, number};
+    add_index = {low[18] ? base[31:18] + 14'd1 : base[31:18], low[17:0]};
+  endfunction
+
   assign doubled = {beat_data, beat_data};
   assign rotated = doubled[9'd256 - {1'b0, residue_count, 3'b000} +: 256];
   assign total = 6'(residue_count) + beat_count;
@@ -195,7 +204,7 @@ module svb_payload_packer (
     merged_index = start_index;
     if (expect_first) begin
       merged_byte[start_count] = residue_count;
-      merged_index[start_count] = index_base + 32'(beat_index);
+      merged_index[start_count] = add_index(index_base, beat_index);
       merged_count = start_count + 2'd1;
     end
   end
@@ -281,7 +290,7 @@ module svb_payload_packer (
 
   always_comb begin
     for (int entry = 0; entry < 8; entry++)
-      spare_index[entry] = index_base + 32'(spare_number[entry]);
+      spare_index[entry] = add_index(index_base, spare_number[entry]);
   end
 
   // OUTPUT REGISTER

@@ -446,7 +446,8 @@ module svb_top (
   );
 
   // GATHER LOOK-UP
-  logic [2:0]  record_count;
+  logic [4:0]  record_count;
+  logic [3:0]  inline_count;
   logic        record_valid;
   logic [1:0]  record_mode;
   logic        record_flagged;
@@ -483,6 +484,7 @@ module svb_top (
     .gq_offset         (gq_offset),
     .gq_length         (gq_length),
     .record_count      (record_count),
+    .inline_count      (inline_count),
     .record_valid      (record_valid),
     .record_mode       (record_mode),
     .record_flagged    (record_flagged),
@@ -577,6 +579,7 @@ module svb_top (
     .record_bytes   (record_bytes),
     .record_last    (record_last),
     .record_count   (record_count),
+    .inline_count   (inline_count),
     .column_drained (list_sent),
     .gather_idle    (gather_idle),
     .view_gathered  (view_gathered),
