@@ -63,5 +63,13 @@ figure = "bench_views_per_cycle"
 min = 4.0
 
 [[goal]]
+figure = "bench_gather_bytes_per_cycle"
+min = 28.0                     # long views, near the payload bus's 32 bytes a cycle
+
+[[goal]]
+figure = "bench_gather_views_per_cycle"
+min = 0.9                      # 16-byte long views, near one look-up a cycle
+
+[[goal]]
 figure = "die_area_um2"
 max = 90523.0                  # outline at RTL freeze, 355.158 x 254.880 um, 1.4:1
