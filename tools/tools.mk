@@ -45,3 +45,10 @@ GATE_SIM_SEED ?= 1
 GATE_SIM_SECONDS ?= 600
 run_gate_sim = timeout $(GATE_SIM_SECONDS) $(GATE_SIM_TOOL) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) \
   --seed $(GATE_SIM_SEED) -f $(1) --top $(2) > $(3) 2>&1
+
+# RTL WAVEFORM
+# One bench run of a source tree with its waveform, for cycle traces.
+RTL_SIM_TOOL := poppy
+run_rtl_wave = cd $(1) && timeout $(GATE_SIM_SECONDS) $(RTL_SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) \
+  --seed $(GATE_SIM_SEED) --top svb_tb --timescale 1ns/1ps -Itb -Irtl -I. models/ICGx1_ASAP7_75t_L.v \
+  $(sort $(wildcard $(1)/rtl/*.sv)) tb/svb_model.sv tb/svb_tb.sv +test=$(2) +period_ns=0.943 -vcd $(3) > $(4) 2>&1
