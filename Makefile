@@ -15,7 +15,7 @@ include tools/tools.mk
 include scripts/gatesim.mk
 include eco/eco.mk
 
-.PHONY: all signoff ir_maps closure_reports slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
+.PHONY: all gather_trace signoff ir_maps closure_reports slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
   slice_synth slice_floorplan slice_pdn slice_gplace slice_place slice_cts slice_groute slice_route slice_final \
   slice_gds slice_views top_synth top_floorplan top_pdn top_gplace top_place top_cts top_groute top_route \
   top_final top_gds top_ir top_skew top_views slice_skew flat_timing
@@ -411,6 +411,41 @@ ci: tool_check
 	signoff run signoff/svb_slice.toml --early $(SLICE)/4_gplace.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/early_slice
 	$(MAKE) $(TOP)/1_synth.v
 	signoff run signoff/svb_top.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/early_top
+
+# GATHER TRACES
+# Cycle tables of the bench's gather run from its waveform: one 16-byte
+# view through the distributor, slice 0 and the merger, and the slices'
+# reads and pulls on the 1,000-byte views. TRACE_SOURCE names another
+# checkout to trace its RTL against the same bench.
+TRACE := $(BUILD)/trace
+TRACE_SOURCE ?= .
+DUT := svb_tb.dut
+TRACE_COMMON := --clock $(DUT).clk_core --when log --signal log=svb_tb.logging
+TRACE_VIEW := --signal in_ready=$(DUT).in_tready --signal view_queue=$(DUT).u_gather_lookup.view_count \
+  --signal advance=$(DUT).u_gather_lookup.request_advance --signal record_room=$(DUT).u_gather_lookup.result_space \
+  --signal credit_room=$(DUT).u_gather_lookup.credit_space --signal reply=$(DUT).u_gather_lookup.reply_valid \
+  --signal request=$(DUT).u_gather_lookup.gq_valid --signal records=$(DUT).u_merger.u_gather.order_count \
+  --signal s0_in=$(DUT).u_slice0.gq_valid_q --signal s0_queue=$(DUT).u_slice0.u_gather.queue_valid \
+  --signal s0_check=$(DUT).u_slice0.u_gather.checked_valid --signal s0_grant=$(DUT).u_slice0.u_gather.read_grant \
+  --signal s0_fifo=$(DUT).u_slice0.u_gather.beat_push --signal s0_credits=$(DUT).u_slice0.u_gather.credits \
+  --signal s0_avail=$(DUT).u_slice0.rt_gather_avail --signal s0_pull=$(DUT).u_slice0.rt_pull_q \
+  --signal s0_return=$(DUT).u_slice0.rt_valid --signal pull=$(DUT).u_merger.u_gather.pull_grant \
+  --signal pull_slice=$(DUT).u_merger.u_gather.pull_slice --signal packed=$(DUT).u_merger.u_gather.consume \
+  --signal view_end=$(DUT).u_merger.u_gather.order_pop
+TRACE_LONG := $(foreach s,0 1 2 3,--signal s$(s)_grant=$(DUT).u_slice$(s).u_gather.read_grant \
+  --signal s$(s)_credits=$(DUT).u_slice$(s).u_gather.credits --signal s$(s)_pull=$(DUT).u_slice$(s).rt_pull_q) \
+  --signal pull=$(DUT).u_merger.u_gather.pull_grant --signal pull_slice=$(DUT).u_merger.u_gather.pull_slice \
+  --signal packed=$(DUT).u_merger.u_gather.consume --signal records=$(DUT).u_merger.u_gather.order_count \
+  --signal data_out=$(DUT).u_merger.data_take
+
+gather_trace:
+	@mkdir -p $(TRACE)
+	$(call run_rtl_wave,$(abspath $(TRACE_SOURCE)),gather,$(abspath $(TRACE))/gather.vcd,$(abspath $(TRACE))/gather.log)
+	grep -E '^FIGURE|^BENCH' $(TRACE)/gather.log
+	grep -q '^BENCH PASS' $(TRACE)/gather.log
+	python3 scripts/wave_table.py $(TRACE)/gather.vcd $(TRACE_COMMON) $(TRACE_VIEW) --rows 40 > $(TRACE)/view16.txt
+	python3 scripts/wave_table.py $(TRACE)/gather.vcd $(TRACE_COMMON) $(TRACE_LONG) > $(TRACE)/gather_all.txt
+	@echo "$(TRACE)/view16.txt and $(TRACE)/gather_all.txt"
 
 # SIGN-OFF
 # Both levels from the committed files to GDS and views, the whole sign-off
