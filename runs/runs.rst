@@ -267,3 +267,6 @@ Records
 - ``r13_memory_lead.rst``: the memories' clock lead in flat timing, the
   tap buffers that fixed it, the global-route repair's finishing pass, and
   the closing run of release 1.1 with its worst paths.
+- ``r14_gather_rate.rst``: the gather rates of release 1.1 traced cycle by
+  cycle to the order queue and the slices' credit loop, the change of
+  release 1.2 and its rates, and the top's registers by unit.
