@@ -364,11 +364,15 @@ to 1,024 bytes, with these exceptions:
 While ``pl_tready`` is held low, the block accepts at least 32 buffers of
 1,024 bytes (four slices of eight slots) before ``in_tready`` stays low.
 
-Gathering is not held to a sustained rate. The block takes at most one
-gather view a cycle, and a long view's bytes come from its slice at up to
-four beats in five cycles. Each view of a batch waits until the pack data
-dealt ahead of it has left staging. The ``gather`` run measures 0.37 views
-and 17.6 bytes a cycle on its mix of short and long views.
+With ``pl_tready`` held high and no pack beats in flight, the block takes
+one gather view a cycle, and gathers a batch of long views at up to 32
+bytes a cycle, one beat a cycle of each view's bytes with no gap between
+views. The ``gather`` run measures 0.933 views a cycle on 16-byte long
+views and 31.2 bytes a cycle on 1,000-byte views. Each view of a batch
+waits until the pack data dealt ahead of it has left staging, and gathered
+data shares the payload output with drained buffers beat by beat, so
+gathering during packing runs slower. A view that fails its checks in its
+slice takes as many cycles as its bytes would have.
 
 Register ring ``ring_``
 -----------------------
