@@ -169,12 +169,14 @@ module svb_gather_lookup (
                          + 4'(reading_valid && reading_mode == MODE_INLINE)
                          + 4'(reply_valid && reply_mode == MODE_INLINE)) < 4'(INLINE_DEPTH);
 
+  // A credit counts in the cycle it arrives, a cycle before the count
+  // takes it, which keeps four credits enough for one view a cycle.
   always_comb begin
     logic [2:0] reserved;
     reserved = 3'(reading_valid && reading_lookup) + 3'(reply_valid && reply_lookup);
     credit_space = 1'b1;
     for (int slice = 0; slice < 4; slice++) begin
-      if (gq_credits[slice] <= reserved)
+      if (gq_credits[slice] + 3'(credit_returned[slice]) <= reserved)
         credit_space = 1'b0;
     end
   end
@@ -378,7 +380,7 @@ module svb_gather_lookup (
       gq_valid <= '0;
       record_valid <= 1'b0;
       for (int slice = 0; slice < 4; slice++)
-        gq_credits[slice] <= 3'd6;
+        gq_credits[slice] <= 3'd4;
     end else begin
       credit_returned <= slice_gq_credit;
       record_valid <= reply_valid;

@@ -67,7 +67,7 @@ module svb_gather_path (
   logic              queue_pop;
 
   svb_flop_fifo #(
-    .ENTRIES (6),
+    .ENTRIES (4),
     .WIDTH   (42)
   ) u_queue (
     .clk        (clk),
