@@ -332,7 +332,10 @@ limit, is flagged, and gives no bytes, when any of these holds:
   on ``in_`` before the gather beat counts as written),
 - its length is over the current column's limit.
 
-A short or empty view is never flagged. A view whose index names a buffer of
+Bytes of a string whose last byte had not been accepted before the gather
+beat may be read or flagged, as the timing gives, but a view never waits
+for input that follows its own gather beat. A short or empty view is never
+flagged. A view whose index names a buffer of
 the current column is read from it, so a stale view that happens to name a
 live index cannot be told apart.
 
@@ -362,7 +365,10 @@ to 1,024 bytes, with these exceptions:
   one beat a cycle, so heavy gathering slows packing once the buffers fill.
 
 While ``pl_tready`` is held low, the block accepts at least 32 buffers of
-1,024 bytes (four slices of eight slots) before ``in_tready`` stays low.
+1,024 bytes (four slices of eight slots) before ``in_tready`` stays low,
+unless a gather batch is sent meanwhile: its views then fill the gather
+queues, ``in_tready`` stays low on one of its beats, and the pack beats
+behind it wait too.
 
 With ``pl_tready`` held high and no pack beats in flight, the block takes
 one gather view a cycle, and gathers a batch of long views at up to 32
@@ -371,7 +377,11 @@ views. The ``gather`` run measures 0.933 views a cycle on 16-byte long
 views and 31.2 bytes a cycle on 1,000-byte views. Each view of a batch
 waits until the pack data dealt ahead of it has left staging, and gathered
 data shares the payload output with drained buffers beat by beat, so
-gathering during packing runs slower. A view that fails its checks in its
+gathering during packing runs slower. A gather read of a slice that is
+writing a long string takes one bank cycle in five from it, which slows
+both. Long views that all name one slice's buffers gather at up to four in
+nine cycles, and a batch whose short views come more than eight to a long
+view slows to the long views' pace. A view that fails its checks in its
 slice takes as many cycles as its bytes would have.
 
 Register ring ``ring_``
@@ -548,3 +558,7 @@ for each, and is what the bench holds the design to.
      - A new index, and a gather still reading the slot
      - The slot is not given to a new index until every gather that has
        passed its owner and fill checks on it has read its last word.
+       A view whose buffer was reused before its gather beat was accepted
+       is flagged. One whose buffer is reused while the view is in flight
+       gives either the old bytes or a flag, never another buffer's bytes,
+       and which one is free to the design.

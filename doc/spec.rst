@@ -80,19 +80,34 @@ more than Q = 16 lengths of strings whose data has not fully arrived, plus
 the four of the beat in the input register, so ``in_tready`` never waits on
 the lengths' own data.
 
-Gather beats pass the same input register. Each view is classified: short,
-empty and rejected views go straight to the merger's order queue. For a long
-view the distributor subtracts ``INDEX_BASE``, checks that ``n`` is below the
-count the allocator has given out and not older than the last 256, and reads
-the descriptor table. The entry's tag (``n`` bits 17:8 and the column number)
-must match. It then sends the request to the slice named by the entry and a
-record of it to the merger's order queue. A view that fails goes to the
-merger as flagged. The distributor takes one gather view a cycle. A view
-enters the look-up only when the order queue has room for it and for every
-view ahead of it, a short view only when the inline queue also has room
-for its bytes, and a long view only when every slice has a request credit
-left for it, since its slice is known only after the table read (see
-Gather pipeline).
+Gather beats pass the same input register, and their views wait in a
+four-entry view queue. Every view then passes the same three look-up stages
+in batch order, so its record reaches the merger's order queue in order.
+Short and empty views are recorded with their bytes. A view longer than the
+column's limit is recorded flagged. For a long view the distributor
+subtracts ``INDEX_BASE`` and checks all 32 bits of ``n`` and of the offset:
+``n`` must be below the count the allocator has given out and not older
+than the last 256, and the offset below 1,024. It then reads the
+descriptor table. The entry's tag (``n`` bits 17:8 and the column number)
+must match. It sends the request to the slice named by the entry and a
+record of it to the merger's order queue. A view that fails any check is
+recorded flagged and sends no request. The distributor takes one gather
+view a cycle. A view enters the look-up only when the order queue has room
+for it and for every view ahead of it, a short view only when the inline
+queue also has room for its bytes, and a long view only when every slice has
+a request credit left for it, since its slice is known only after the table
+read (see Gather pipeline).
+
+Gather fence. A long view may name a buffer that pack beats accepted ahead
+of it are still filling or opening. Unless packing has been settled for
+four cycles (every accepted pack byte dealt, and every dealt piece out of
+staging), its look-up waits until every pack byte accepted before it has
+been dealt, every piece dealt by then has left the slices' staging, and four
+more cycles have passed for a buffer opened by those pieces to reach the
+table. The byte count is taken as the view enters the look-up register, so
+it covers every byte accepted before its gather beat and perhaps a few
+after, and the slices' piece counts are taken once those bytes have been
+dealt.
 
 Column start and end. A column start waits until the previous column has
 drained, every gather batch has ended and the configuration has been
@@ -165,19 +180,29 @@ reported to the top when its bank read is granted, with a flag on the
 buffer's last beat, and the top pulls the beats in order. A pulled beat
 returns two cycles later with its buffer's index.
 
-Gather path. Requests wait in a six-entry queue. The head is checked: the
-slot's owner must equal ``n``, offset plus length must not exceed the slot's
-fill, and the offset must be below 1,024. A failed request gives as many
-flagged beats with no bytes as its length would fill (one for each 32 bytes
-or part), so that every request returns the number of beats that the merger
-expects from its length. Otherwise the slot's gather count rises, and if the
+Gather path. Requests wait in a four-entry queue. The head is checked: the
+slot's owner must equal ``n``, and offset plus length must not exceed the
+slot's fill, which counts the bytes of long strings that have left staging
+into the packer. A slot opened in the cycle of its check, or while the
+checked request waits for the issue stage, fails the check, and a slot that
+has passed a check is not given to a new index until its gather count is
+back to zero. A failed request gives as many flagged beats with no bytes as
+its length would fill (one for each 32 bytes or part), so that every
+request returns the number of beats that the merger expects from its
+length. Otherwise the slot's gather count rises, and if the
 slot is open, the path waits until the packer has written everything up to
 offset plus length (asking for the partial word when needed). It then reads
 the needed words two a cycle, registers them, rotates them so the first byte
 is at lane 0, and writes up to 32 bytes a beat into a four-beat gather FIFO.
-The last read lowers the gather count. Each beat is announced to the top
-when its operation issues (its bank read is granted, or its flagged or tail
-beat leaves the issue stage), two cycles before it enters the FIFO. The
+The last read lowers the gather count. Because the bytes are rotated from
+the current and the previous read, a view whose bytes span ``r`` reads of
+32 bytes gives ``ceil(length / 32)`` beats, which is ``r`` or ``r - 1``: the
+first read of a view that spans more than one gives no beat, and a last
+tail beat from the previous read alone follows when the count is ``r``. The
+fill bounds the wait for an open slot to bytes already past staging. Each
+beat is announced to the top when its operation issues (the bank read that
+supplies its last byte is granted, or its flagged or tail beat leaves the
+issue stage), two cycles before it enters the FIFO. The
 FIFO's credits count free entries less the beats issued toward them; a pull
 returns a credit in the cycle it arrives, and an operation may take that
 credit at once.
@@ -259,8 +284,7 @@ distributor's view queue for the look-up register.
    * - 0
      - Look-up register; the table is read if the view may enter (order
        queue, inline queue and request credits, above)
-     - the gather fence while pack data dealt ahead of it is still in
-       staging, and table writes, which have priority
+     - the gather fence, and table writes, which have priority
    * - 1, 2
      - Table read, tag and range check on the registered entry
      - nothing
@@ -268,7 +292,7 @@ distributor's view queue for the look-up register.
      - Request to its slice and record to the merger's order queue
      - nothing: room was taken at cycle 0
    * - 4, 5
-     - Slice input register, request queue (six entries)
+     - Slice input register, request queue (four entries)
      - the check stage
    * - 6
      - Owner, fill and offset check
@@ -282,8 +306,9 @@ distributor's view queue for the look-up register.
      - nothing
    * - 9, 10
      - Announcement at the top, pull issued
-     - the pull arbiter (payload and gather alternate) and the landing
-       queue's four places
+     - the pull arbiter (payload and gather alternate when both want a
+       pull) and the landing queue's four places, where a place freed by
+       packing in a cycle may be taken by a pull in the same cycle
    * - 11, 12
      - Pull at the slice, FIFO pop, returned beat
      - nothing
@@ -294,25 +319,42 @@ distributor's view queue for the look-up register.
 The stages bound the rates. A slice's gather FIFO credit goes round in four
 cycles (issue at 7, pull at the slice at 11, where the credit is taken again
 at once), so four beats sustain one beat a cycle from one slice. A view's
-record lives from cycle 0 to cycle 13, about fourteen cycles; 24 records
-keep one view a cycle with room for bursts. A request credit goes round in
-about seven cycles (taken at 2, back at the distributor at 9); since a long
-view must find a credit at every slice before its slice is known, six a
-slice keep one view a cycle. A view whose bytes span ``b`` beats costs ``b``
-cycles of pulls, and pulls of consecutive views follow without a gap, so
-long views gather at up to 32 bytes a cycle. Packing shares ``pl_`` and the
-pull slot with gathering beat by beat, and banks with appends and drains.
+record lives from cycle 0 to cycle 13, about fourteen cycles, and 24
+records keep one view a cycle with room for bursts. A request credit is held
+from cycle 0, where every slice must have one left beyond the views still
+in the table read, to cycle 9, where its return is counted as it arrives.
+Four credits a slice therefore keep one view a cycle while a batch's long
+views spread over the slices, as the views of consecutive strings do, and
+views that all name buffers of one slice gather at up to four in nine
+cycles. The inline queue holds eight short views, so a batch keeps one view
+a cycle while no more than eight short views follow a long one within its
+fourteen cycles. A view whose bytes span ``b`` beats costs ``b`` cycles of
+pulls, and pulls of consecutive views follow without a gap, so long views
+gather at up to 32 bytes a cycle while no drain competes for the pull slot.
+A failed view costs the same cycles as one that passed, without bytes.
+Packing shares ``pl_`` and the pull slot with gathering beat by beat, and
+banks with appends and drains: a gather read that has waited four cycles
+takes one bank cycle from a slice that is writing a long string, so a gather
+from an appending slice runs at about one beat in five and slows that
+string's appends by as much.
 
 Column end. A gather batch may follow its column's end. The next column
-starts only once every batch has ended, the order queue and the inline
-queue are empty and no pulled beat is still to be packed, so no record or
-beat crosses a column start.
+starts only once the last gather beat of every batch has been accepted, the
+view queue and the three look-up stages are empty, the order queue and the
+inline queue are empty, and no pulled beat is still to be packed, so no
+view, record or beat crosses a column start.
 
-Reset. A core reset empties every queue of the pipeline at once: the view
-queue, the look-up stages, both order queues, the slices' request queues
-and gather FIFOs and the landing queue, and sets the credits back to six
-requests and four beats for each slice. A ring reset touches none of it;
-the next column start fetches the configuration again.
+Reset. The core reset reaches the top and the slices from one
+synchronizer, so both sides of every slice port are reset in the same
+cycles and no pulse crosses it. It empties every
+queue of the pipeline: the view queue, the look-up stages and the fence,
+both order queues, the slices' request queues, check and issue stages and
+gather FIFOs, the top's counts of announced beats and of pulls in flight,
+the landing queue and the gather accumulator with its running offset. It
+clears every slot's gather count and sets the credits back to four requests
+and four beats for each slice. A ring reset touches none of it. The core
+starts a fresh configuration fetch when the ring reset ends, as for any
+fetch, and gather beats wait at ``in_`` until it completes.
 
 Backpressure. With ``pl_tready`` low the output stage keeps its beat, the
 accumulator stops and beats wait in the landing queue, which stops the
@@ -441,7 +483,7 @@ last one cycle.
    * - ``gq_credit``
      - out
      - 1
-     - Pulse: one request entry freed. The top starts with six.
+     - Pulse: one request entry freed. The top starts with four.
    * - ``rt_pull``, ``rt_pull_kind``
      - in
      - 1, 1
