@@ -167,3 +167,154 @@ their plusargs (``+test=NAME``).
        eight empty indices.
      - ``workload`` and ``columns``: beats with two and three starts, and the
        buffer list
+
+Release 1.2 gather pipeline
+---------------------------
+
+The changed specification of the gather pipeline was reviewed by an
+engineer who had no part in the change, from the requirements, the
+specification and the interface note, working the cases of the change
+through them cycle by cycle. Every finding was then checked against the
+RTL. None found a fault in the RTL: each was a gap or an error in the text,
+or a cost of the design that the text did not state, and the fix is in the
+specification or the interface note. The bench is locked for this release,
+so no run was added, and where no bench run reaches a case the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The fence was described as waiting for pack data already dealt, so a
+       string still in the byte buffer behind a full staging seemed to
+       escape it.
+     - medium
+     - The fence counts the pack bytes accepted before the view, then the
+       pieces dealt from them (specification, gather fence).
+     - ``gather_timing``: gathers one cycle behind the last pack beat of a
+       20-byte and of a 256-byte string
+   * - G2
+     - If an open slot's fill were its cursor, a stale view into a string
+       still arriving would wait for bytes behind its own batch, and a long
+       batch would fill the queues and hang ``in_``.
+     - high
+     - The fill counts bytes of long strings out of staging, so a view
+       waits only for bytes already in the packer. The interface states
+       that such a view is read or flagged and never waits for later input.
+     - ``gather_timing``: a view gathered from a guessed index while its
+       string is still arriving
+   * - G3
+     - A check on a free slot and a rollover taking that slot in the same
+       cycle seemed able to pass a view onto the new index's bytes.
+     - high
+     - A slot opened in the check's cycle, or while the checked request
+       waits, fails the check, and the allocator skips a slot under a
+       passed check.
+     - ``slots`` (reuse under gathers) and ``gather_timing`` (a slot reused
+       while a gather still reads it)
+   * - G4
+     - The pins did not say what a view gives when its buffer is reused
+       while the view is in flight.
+     - medium
+     - The interface's table of shared resources gives it: a flag or the
+       old bytes, never another buffer's, and which is free.
+     - ``slots`` and ``gather_timing``, whose model takes either outcome
+   * - G5
+     - The beat count and the announcing read of a view that is not
+       aligned to 16 bytes were undefined.
+     - high
+     - A view gives ``ceil(length / 32)`` beats, the first of several reads
+       gives none, a tail beat may follow, and a beat is announced at the
+       read that supplies its last byte.
+     - ``gather`` and ``random`` (seeds 1 and 2): views at every offset of
+       back-to-back strings
+   * - G6
+     - Aged gather reads take bank cycles from a slice writing a long
+       string, which the pins did not list.
+     - medium
+     - The cost (one bank cycle in five) is stated in the specification
+       and among the interface's rate exceptions.
+     - ``power_virus``: gathers between pack beats, payload checked; the
+       rate cost is not measured
+   * - G7
+     - The promise of 32 buffers taken while ``pl_tready`` is low fails
+       once a gather batch waits on ``in_``.
+     - low
+     - The interface qualifies the promise.
+     - No bench run holds ``pl_tready`` low with a gather batch waiting
+   * - G8
+     - The reset text left out state: gather counts, the issue stage, the
+       top's announced-beat counts, the accumulator and the port
+       registers.
+     - medium
+     - The text lists every state that the core reset clears and says that
+       both sides of every slice port reset in the same cycles. The RTL's
+       reset terms were read to confirm it.
+     - ``resets`` covers core resets during packing only; no run resets the
+       core in mid-gather
+   * - G9
+     - The text disagreed on when the configuration is fetched after a ring
+       reset.
+     - low
+     - A fresh fetch starts when the ring reset ends, and gather beats wait
+       for it.
+     - ``resets``: a ring reset in the middle of a column
+   * - G10
+     - "Straight to the order queue" let a short view's record overtake the
+       long view ahead of it.
+     - medium
+     - Every view passes the same three look-up stages, so records enter
+       in batch order.
+     - ``gather`` and ``random`` (seeds 1 and 2): batches of short and long
+       views
+   * - G11
+     - ``gq_offset`` has 10 bits, so an offset of 1,024 or more seemed to
+       reach the slice wrapped.
+     - high
+     - The distributor checks all 32 bits of the offset and of ``n`` and
+       flags the view without a request.
+     - ``gather``: a view at offset 1,024
+   * - G12
+     - A failed 1,000-byte view costs 32 empty beats of issue, pull and
+       landing slots.
+     - medium
+     - Kept, and stated in the specification and the interface: to skip
+       the beats the merger would need the failure before it pulls, the
+       round trip that the change removed.
+     - ``gather``: flagged views among good ones, flags and bytes checked
+   * - G13
+     - Eight inline places are fewer than a record's fourteen cycles, so a
+       batch with many short views behind each long one cannot keep one
+       view a cycle.
+     - low
+     - The bound is stated (eight short views per long view's latency). A
+       deeper inline queue does not fit the top's cell limit.
+     - Not measured
+   * - G14
+     - The column-start condition seemed to miss views still in the view
+       queue or the look-up stages.
+     - high
+     - The start also waits for the view queue and the three look-up
+       stages, as the RTL does.
+     - ``gather_timing``: rollovers of a new column right behind a slow
+       gather
+   * - G15
+     - The request-credit loop is held from cycle 0, not 2, so six credits
+       would not keep one view a cycle to one slice, and the landing
+       queue's reuse rule was unstated.
+     - medium
+     - The loop is given as cycle 0 to 9 with the credit counted as it
+       arrives, the one-slice rate (four in nine) is stated, and so is the
+       same-cycle reuse of a landing place.
+     - ``gather``: ``gather_views_per_cycle`` 0.933
+   * - G16
+     - The specification did not say that a view over the limit is
+       recorded flagged.
+     - low
+     - It says so.
+     - ``ring``: a gather at ``MAX_LENGTH`` 40

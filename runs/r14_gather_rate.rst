@@ -106,9 +106,13 @@ The change
 - The order queue keeps 24 records of 17 bits (mode, flag, slice, length,
   batch end), and a short view's 12 bytes wait in an inline queue of eight
   beside it, in place of six records of 113 bits.
-- The slices' request queues hold six requests, and the distributor starts
-  with six credits a slice. With four, the look-up waited for a credit at
-  every slice in one cycle of eight and the view rate stayed at 0.874.
+- The look-up counts a request credit in the cycle it arrives from the
+  slice, a cycle before its credit count takes it. Without this, the
+  look-up waited for a credit at every slice in one cycle of eight and the
+  view rate stayed at 0.874. A first try gave the slices six-entry request
+  queues and six credits instead, which also reached 0.933 but grew the
+  slice's outline to 13,404 um2 against the locked 13,370 (run at
+  ``de45cb6``), so it was taken back.
 
 The credit loop is now four cycles (issue at 7, pull at the slice at 11,
 where the credit is taken again), so four beats sustain one beat a cycle.
