@@ -295,11 +295,11 @@ $(TOP)/hold_breakdown.rpt: $(TOP)/9_final.odb scripts/hold_breakdown.tcl
 IR_MAPS := $(foreach level,svb_slice svb_top,$(foreach net,vdd vss,doc/images/$(level)_ir_$(net).png))
 ir_maps: $(IR_MAPS)
 
-doc/images/%_ir_vdd.png: $(BUILD)/signoff/%/ir/VDD.voltage.csv scripts/ir_map.py
-	python3 scripts/ir_map.py $< --supply 0.7 --out $@
+doc/images/%_ir_vdd.png: $(BUILD)/signoff/%/ir/VDD.voltage.csv scripts/ir_map.py signoff/%.limits.toml
+	python3 scripts/ir_map.py $< --supply 0.7 --limits signoff/$*.limits.toml --out $@
 
-doc/images/%_ir_vss.png: $(BUILD)/signoff/%/ir/VSS.voltage.csv scripts/ir_map.py
-	python3 scripts/ir_map.py $< --supply 0.7 --ground --out $@
+doc/images/%_ir_vss.png: $(BUILD)/signoff/%/ir/VSS.voltage.csv scripts/ir_map.py signoff/%.limits.toml
+	python3 scripts/ir_map.py $< --supply 0.7 --ground --limits signoff/$*.limits.toml --out $@
 
 # PIN ORDER
 $(BUILD)/pins.key: scripts/make_pins.py rtl/svb_top.sv FORCE

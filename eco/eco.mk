@@ -87,8 +87,8 @@ eco_maps: $(ECO_MAPS)/svb_top_eco_ir_vdd.png $(ECO_MAPS)/svb_top_eco_ir_vss.png
 
 $(ECO_MAPS)/svb_top_eco_ir_vdd.png: $(ECO_SIGNOFF).log scripts/ir_map.py
 	@mkdir -p $(@D)
-	python3 scripts/ir_map.py $(ECO_SIGNOFF)/ir/VDD.voltage.csv --supply 0.7 --out $@
+	python3 scripts/ir_map.py $(ECO_SIGNOFF)/ir/VDD.voltage.csv --supply 0.7 --limits signoff/svb_top.limits.toml --out $@
 
 $(ECO_MAPS)/svb_top_eco_ir_vss.png: $(ECO_SIGNOFF).log scripts/ir_map.py
 	@mkdir -p $(@D)
-	python3 scripts/ir_map.py $(ECO_SIGNOFF)/ir/VSS.voltage.csv --supply 0.7 --ground --out $@
+	python3 scripts/ir_map.py $(ECO_SIGNOFF)/ir/VSS.voltage.csv --supply 0.7 --ground --limits signoff/svb_top.limits.toml --out $@
