@@ -52,3 +52,10 @@ RTL_SIM_TOOL := poppy
 run_rtl_wave = cd $(1) && timeout $(GATE_SIM_SECONDS) $(RTL_SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) \
   --seed $(GATE_SIM_SEED) --top svb_tb --timescale 1ns/1ps -Itb -Irtl -I. models/ICGx1_ASAP7_75t_L.v \
   $(sort $(wildcard $(1)/rtl/*.sv)) tb/svb_model.sv tb/svb_tb.sv +test=$(2) +period_ns=0.943 -vcd $(3) > $(4) 2>&1
+
+# GATHER STRESS TEST
+# The directed gather testbench of tests/cases, self-checking; it ends
+# non-zero on any error, and a run past the time limit ends non-zero too.
+run_stress_sim = timeout $(GATE_SIM_SECONDS) $(RTL_SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) \
+  --seed $(GATE_SIM_SEED) --top gather_stress_tb --timescale 1ns/1ps -Itb -Irtl -I. models/ICGx1_ASAP7_75t_L.v \
+  $(RTL_FILES) tests/cases/gather_stress_tb.sv > $(1) 2>&1
