@@ -442,6 +442,7 @@ module svb_cutter (
   end
 
   // POINTERS AND COUNTS
+  logic [4:0][3:0] count_after;
   logic [5:0] read_sum;
   logic [2:0] pushed_lengths;
   logic       column_done;
@@ -519,7 +520,6 @@ module svb_cutter (
   // The reorder buffer holds 512 views, and each row read frees four.
   // Every count is formed for each number of new strings, ahead of the
   // take decision.
-  logic [4:0][3:0]  count_after;
   logic [4:0][8:0]  sequence_after;
   logic [4:0][9:0]  room_after;
   logic [4:0][19:0] dealt_after;

@@ -157,6 +157,7 @@ module svb_gather_lookup (
   logic        credit_space;
   logic        fence_clear;
   logic [3:0][2:0] gq_credits;
+  logic [3:0]      credit_returned;
 
   assign request_needs_lookup = request_long && request_fits;
   // Nothing waits after the table read. A view enters it only when the
@@ -369,7 +370,6 @@ module svb_gather_lookup (
   // DISPATCH
   logic [1:0] reply_result_mode;
   logic       reply_request;
-  logic [3:0] credit_returned;
 
   assign reply_result_mode = reply_hit ? MODE_PULLED : reply_mode;
   assign reply_request = reply_valid && reply_hit;

@@ -38,6 +38,7 @@ module svb_input_stage (
   logic held;
   logic accept;
   logic move;
+  logic [31:0] beat_keep;
   logic held_next;
   logic drain_hold;
   logic drain_hold_next;
@@ -75,7 +76,6 @@ module svb_input_stage (
   // PIN REGISTERS
   // The length-valid bits are held a second time for the length queue,
   // which splits their load.
-  logic [31:0] beat_keep;
 
   always_ff @(posedge clk) begin
     if (accept) begin
