@@ -15,7 +15,7 @@ include tools/tools.mk
 include scripts/gatesim.mk
 include eco/eco.mk
 
-.PHONY: all gather_trace signoff ir_maps closure_reports slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
+.PHONY: all gather_trace stress_sim signoff ir_maps closure_reports slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
   slice_synth slice_floorplan slice_pdn slice_gplace slice_place slice_cts slice_groute slice_route slice_final \
   slice_gds slice_views top_synth top_floorplan top_pdn top_gplace top_place top_cts top_groute top_route \
   top_final top_gds top_ir top_skew top_views slice_skew flat_timing
@@ -402,7 +402,7 @@ top_views: $(TOP)/svb_top.lef
 SIGNOFF_CORES ?= 8
 CI_OUT := $(BUILD)/signoff
 
-ci: tool_check
+ci: tool_check stress_sim
 	signoff run signoff/svb_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_top
 	signoff run signoff/svb_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_slice
 	$(MAKE) $(SLICE)/4_gplace.odb
@@ -437,6 +437,15 @@ TRACE_LONG := $(foreach s,0 1 2 3,--signal s$(s)_grant=$(DUT).u_slice$(s).u_gath
   --signal pull=$(DUT).u_merger.u_gather.pull_grant --signal pull_slice=$(DUT).u_merger.u_gather.pull_slice \
   --signal packed=$(DUT).u_merger.u_gather.consume --signal records=$(DUT).u_merger.u_gather.order_count \
   --signal data_out=$(DUT).u_merger.data_take
+
+# GATHER STRESS TEST
+# Core reset in mid-gather, a long pl_tready stall under a gather batch and
+# pack beats, and batches of failed views, checked from the pins alone.
+stress_sim:
+	@mkdir -p $(BUILD)/stress
+	$(call run_stress_sim,$(BUILD)/stress/gather_stress.log) || { tail -20 $(BUILD)/stress/gather_stress.log; false; }
+	grep -E '^FIGURE|PASS|FAIL' $(BUILD)/stress/gather_stress.log
+	grep -q '^STRESS PASS' $(BUILD)/stress/gather_stress.log
 
 gather_trace:
 	@mkdir -p $(TRACE)
