@@ -178,7 +178,9 @@ through them cycle by cycle. Every finding was then checked against the
 RTL. None found a fault in the RTL: each was a gap or an error in the text,
 or a cost of the design that the text did not state, and the fix is in the
 specification or the interface note. The bench is locked for this release,
-so no run was added, and where no bench run reaches a case the row says so.
+so three cases that it does not reach are run by a directed testbench
+written from the interface note (``tests/cases/gather_stress_tb.sv``,
+``make stress_sim``), and where neither reaches a case the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +248,9 @@ so no run was added, and where no bench run reaches a case the row says so.
        once a gather batch waits on ``in_``.
      - low
      - The interface qualifies the promise.
-     - No bench run holds ``pl_tready`` low with a gather batch waiting
+     - ``make stress_sim``: ``pl_tready`` low for 2,000 cycles under a
+       64-view batch with pack beats behind it, then held high and
+       toggling
    * - G8
      - The reset text left out state: gather counts, the issue stage, the
        top's announced-beat counts, the accumulator and the port
@@ -255,8 +259,9 @@ so no run was added, and where no bench run reaches a case the row says so.
      - The text lists every state that the core reset clears and says that
        both sides of every slice port reset in the same cycles. The RTL's
        reset terms were read to confirm it.
-     - ``resets`` covers core resets during packing only; no run resets the
-       core in mid-gather
+     - ``make stress_sim``: a core reset with 28 views taken and 10 gather
+       beats waiting, then a column gathered exactly; ``resets`` covers
+       core resets during packing
    * - G9
      - The text disagreed on when the configuration is fetched after a ring
        reset.
@@ -286,7 +291,8 @@ so no run was added, and where no bench run reaches a case the row says so.
      - Kept, and stated in the specification and the interface: to skip
        the beats the merger would need the failure before it pulls, the
        round trip that the change removed.
-     - ``gather``: flagged views among good ones, flags and bytes checked
+     - ``gather``: flagged views among good ones, flags and bytes checked;
+       ``make stress_sim``: 45 failed 1,000-byte views in one batch
    * - G13
      - Eight inline places are fewer than a record's fourteen cycles, so a
        batch with many short views behind each long one cannot keep one
