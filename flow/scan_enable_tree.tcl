@@ -78,10 +78,11 @@ proc split_group {members count span} {
 
 # LEVELS
 # Leaf buffers sit among their loads. Each level above takes up to eight
-# buffers of the level below over a region twice as wide, until one buffer
-# at the centre of the last group is left. The port buffer, at the pin,
-# drives only that one, since its wire to four buffers spread over the top
-# had 0.57 ns of slew once routed.
+# buffers of the level below over a region twice as wide, and from the
+# second level up at most scan_enable_trunk_loads, until one buffer at the
+# centre of the last group is left. The port buffer, at the pin, drives
+# only that one, since its wire to four buffers spread over the top had
+# 0.57 ns of slew once routed.
 set level 0
 set members $loads
 set buffers 0
@@ -89,7 +90,8 @@ while {1} {
   if {$level == 0} {
     set groups [split_group $members $scan_enable_leaf_loads $scan_enable_leaf_span]
   } else {
-    set groups [split_group $members 8 [expr {$scan_enable_leaf_span * 2 ** $level}]]
+    set count [expr {$level == 1 ? 8 : $scan_enable_trunk_loads}]
+    set groups [split_group $members $count [expr {$scan_enable_leaf_span * 2 ** $level}]]
   }
   set master [[ord::get_db] findMaster [expr {$level == 0 ? $scan_enable_leaf_buffer : $scan_enable_trunk_buffer}]]
   set next {}

@@ -38,6 +38,7 @@ set scan_enable_leaf_loads 24
 set scan_enable_leaf_span 25.0    ;# um, each way
 set scan_enable_leaf_buffer BUFx4f_ASAP7_75t_L
 set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L
+set scan_enable_trunk_loads 8
 
 # CLOCK TREE
 set tree_blocks {}

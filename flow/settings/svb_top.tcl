@@ -49,6 +49,7 @@ set scan_enable_leaf_loads 24
 set scan_enable_leaf_span 25.0    ;# um, each way
 set scan_enable_leaf_buffer BUFx4f_ASAP7_75t_L
 set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L
+set scan_enable_trunk_loads 4   ;# from the second level: six buffers spread over 200 um had 0.36 ns of slew
 
 # CLOCK TREE
 set tree_blocks {svb_slice}          ;# stay on the tree as sinks, with the insertion delay of their views
