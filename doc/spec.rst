@@ -639,8 +639,8 @@ top's own logic was first planned at 14,000 instances and synthesizes to
 about 41,000 cells, most of them the registers and multiplexers of the
 merger, the reorder buffer and the distributor.
 
-The planned size is now the one measured on the signed-off layout
-(``runs/r13_memory_lead.rst``):
+The planned size is now the one measured on the layout of release 1.2
+(``runs/r15_release_1_2.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -649,16 +649,20 @@ The planned size is now the one measured on the signed-off layout
      - Placed cells
      - Of them
    * - ``svb_slice``
-     - 25,913 and 6 memories
-     - 22,907 synthesized cells, 483 hold cells, 585 scan-enable buffers,
-       318 clock cells, 1,620 port and repair buffers
+     - 25,887 and 6 memories
+     - 22,823 synthesized cells, 588 hold cells, 585 scan-enable
+       buffers
    * - ``svb_top``, its own logic
-     - 56,090 and 9 memories
-     - 40,581 synthesized cells, 2,356 hold cells, 623 scan-enable buffers,
-       464 clock cells, 12,065 port and repair buffers, one lockup latch
+     - 60,576 and 9 memories
+     - 41,622 synthesized cells, 1,725 hold cells, 1,082 scan-enable
+       buffers, one lockup latch
    * - Whole block
-     - 159,742 and 33 memories
+     - 164,124 and 33 memories
      - four slices and the top
+
+The top's synthesized cells stay under the size check's 42,000. Release
+1.2 added 513 registers to the gather packer (its order and inline
+queues), and the top synthesizes to 1,090 cells more than release 1.1.
 
 Placed cells are standard cells without taps, fill and decap.
 

@@ -234,6 +234,26 @@ without taps, fill and decap.
      - 0
      - 64,879
      - 56,103
+   * - slice, release 1.2 at ``c3f32e3``
+     - ``svb_slice``
+     - ``9_final``, GDS, views
+     - +65.2 ps
+     - 0
+     - +5.1 ps
+     - 1 track
+     - 0
+     - 8,272
+     - 25,893
+   * - top, release 1.2 at ``c3f32e3``
+     - ``svb_top``
+     - ``9_final``, GDS
+     - +28.9 ps
+     - 0
+     - +5.1 ps
+     - 4 tracks
+     - 0
+     - 65,593
+     - 60,589
 
 The WNS of a ``6_groute`` row is on global-route parasitics. After placement
 the same runs read +30, +38, +40, +88 and +72 ps at the top. The last runs
@@ -270,3 +290,6 @@ Records
 - ``r14_gather_rate.rst``: the gather rates of release 1.1 traced cycle by
   cycle to the order queue and the slices' credit loop, the change of
   release 1.2 and its rates, and the top's registers by unit.
+- ``r15_release_1_2.rst``: the trial runs of release 1.2 and their fixes
+  (the slice outline, the scan-enable trunk, the ECO goal's resolution),
+  the figures of the layout, the worst paths and the new surviving mutant.
