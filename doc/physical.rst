@@ -407,7 +407,7 @@ Results
 The figures are from each level's final stage, on extracted parasitics, with
 setup at the slow corner and hold at the fast corner (the worse of the two
 for each), on the typical-only macro views. They are those of the layout
-that ``make signoff`` built at the closing run (``runs/r13_memory_lead.rst``),
+that ``make signoff`` built for release 1.2 (``runs/r15_release_1_2.rst``),
 which sign-off's own figures follow in the README.
 
 .. list-table::
@@ -421,18 +421,18 @@ which sign-off's own figures follow in the README.
      - Overflow
      - DRC
    * - ``svb_slice``
-     - 25,913 cells and 6 memories
-     - +88.8 ps (fast +202.3 ps)
-     - +5.3 ps (slow +11.0 ps)
-     - 483
-     - 0
+     - 25,887 cells and 6 memories
+     - +65.2 ps (fast +201.8 ps)
+     - +5.1 ps (slow +6.0 ps)
+     - 588
+     - 1 track
      - 0
    * - ``svb_top``
-     - 56,090 cells, 9 memories and four slices
-     - +4.7 ps (fast +237.5 ps)
-     - +5.0 ps (slow +20.3 ps)
-     - 2,356
-     - 5 tracks
+     - 60,576 cells, 9 memories and four slices
+     - +28.9 ps (fast +243.8 ps)
+     - +5.1 ps (slow +14.6 ps)
+     - 1,725
+     - 4 tracks
      - 0
 
 TNS is 0 at both corners at both levels. Overflow is what global routing
@@ -484,94 +484,51 @@ and cost scan hops elsewhere 9 ps of hold, so the buffers stay.
 each slice and scales the sum to 1.25 times the power-virus power, against
 3%.
 
-The drops of the closing run (``runs/r13_memory_lead.rst``), in percent of
-0.7 V at the power-virus power, frozen top against the top after the ECO,
-the worst point of each place:
+The drops of release 1.2 (``runs/r15_release_1_2.rst``), in percent of
+0.7 V at the power-virus power, from sign-off's ``ir`` check and
+``scripts/whole_drop.py``, whose column adds the slice's own drop (0.260%
+VDD, 0.296% VSS) and scales the sum by 1.25:
 
 .. list-table::
    :header-rows: 1
 
-   * - Place (um)
+   * - Place
      - Rail
      - Frozen
      - After the ECO
-     - Cause
-     - Fix
-   * - West row end of the foot (146.2, 50.5)
-     - VDD
-     - 1.572%
-     - 1.572%
-     - ``clkbuf_memory_0`` and ``_1`` past the last stacked M5 strap
-     - none, no free tracks
-   * - Slice 2, pins' middle (75.1, 208.7)
+     - Seen by the design, frozen and after the ECO
+   * - West row end of the foot, ``clkbuf_memory_0`` (146.2, 50.8)
      - VSS
-     - 1.407%
-     - 0.668%
-     - slice current drawn 3.3 um from the nearest M7 landing
-     - M7 strap pair over the pins' middle
-   * - Slice 0, pins' middle (75.1, 107.7)
+     - 1.508%
+     - 1.508%
+     - 1.885%, 1.885%
+   * - Over slice 3's pins (280.0, 209.3)
+     - VDD
+     - 1.334%
+     - 0.612%
+     - 1.993%, 1.090%
+   * - Over slice 2's pins
      - VSS
-     - 1.395%
-     - 0.657%
-     - the same
-     - the same
-   * - Slice 3, pins' middle (280.0, 209.1)
-     - VDD
-     - 1.299%
-     - 0.588%
-     - the same, 2.3 um
-     - the same
-   * - East outer row end of the reorder buffer (277.6, 50.5)
-     - VDD
-     - 1.281%
-     - 1.275%
-     - ``clkbuf_memory_6`` past the stacked strap
-     - none
-   * - Slices 0 to 3, other rail
+     - 1.436%
+     - 0.680%
+     - 2.165%, 1.219%
+   * - Over slices 0 to 3, the rest
      - both
-     - 1.211% to 1.276%
-     - 0.584% to 0.640%
-     - the slice current, as above
-     - the M7 strap pairs
-   * - West outer row end of the reorder buffer (77.5, 52.1)
-     - VDD, VSS
-     - 1.062%, 0.978%
-     - 1.059%, 0.972%
-     - ``clkbuf_memory_5``, the same
-     - none
-   * - East row end of the foot (208.9, 50.5)
+     - 1.235% to 1.422%
+     - 0.586% to 0.672%
+     - 1.508% to 2.147%, 1.059% to 1.209%
+   * - East row end of the foot, ``clkbuf_memory_2`` (208.9, 51.0)
      - VDD
-     - 0.987%
-     - 0.987%
-     - ``clkbuf_memory_2`` and ``_3``, the same
-     - none, no free tracks
-   * - West row end of the foot (146.2, 50.8)
-     - VSS
-     - 0.893%
-     - 0.893%
-     - ``clkbuf_memory_0`` and ``_1``, the same
-     - none, no free tracks
-   * - South edge (283.9, 1.9)
-     - VDD
-     - 0.760%
-     - 0.760%
-     - the mesh between bumps, under the host pins' buffers
-     - none
+     - below 1.334%
+     - 1.259%
+     - 1.573% after the ECO
 
-At the closing run of release 1.0 the foot's row ends were the worst
-points, 1.943% on VSS and 1.724% on VDD. Since each memory's clock buffer
-is now fed by its own tap buffer (Clock structure above), they read 0.893%
-and 1.572% on the same rails. The maps were not compared point by point,
-so what made the difference there is not known.
-
-The ECO's own run passed with no change to ports, netlist, clock tree,
-placement, pins, pin order, outline or M9, and with the frozen run's setup
-(+9.3 ps), hold (+5.1 ps) and violation counts (0). The drop the design
-sees, the slice's own added to the top's under each slice and scaled to
-1.25 times the power-virus power, is 1.965% on VDD and 1.225% on VSS at its
-worst after the ECO, against 1.965% and 2.149% before: the worst VDD point
-is the foot's row end, which the slices do not reach, and the worst VSS
-point before the ECO was under slice 2's pins.
+The ECO's strap pairs over the slices' pins halve the drop there, as in
+release 1.1. The row ends of the foot, where the memories' clock buffers
+stand past the last stacked strap, have no free tracks for straps and stay
+the worst points after the ECO. The ECO's run passed with no change to
+ports, netlist, clock tree, placement, pins, pin order, outline or M9, and
+with the frozen run's setup (+36.3 ps) and hold (+4.2 ps).
 
 .. list-table::
    :header-rows: 0
