@@ -1,33 +1,57 @@
-Kalimba-SVB release 1.1
+Kalimba-SVB release 1.2
 =======================
 
-Release 1.1 is the string-view column builder as four hardened slices
+Release 1.2 is the string-view column builder as four hardened slices
 (``svb_slice``) in one top (``svb_top``), in ASAP7 at 943 ps (1.06 GHz), with
-33 memories, after the power-virus IR ECO of the top. It was built and signed
-off by one ``make signoff`` from an empty build folder at commit
-``05d8b5c`` (``runs/r13_memory_lead.rst``), with the command's output in
-``runs/signoff_svb_slice.txt``, ``runs/signoff_svb_top.txt`` and
-``runs/signoff_svb_top_eco.txt``.
+33 memories, after the power-virus IR ECO of the top. It gathers views near
+the payload bus's rate. It was built by one ``make signoff`` from an empty
+build folder at commit ``6b88729`` (``runs/r15_release_1_2.rst``), with the
+command's output in ``runs/signoff_svb_slice.txt``,
+``runs/signoff_svb_top.txt`` and ``runs/signoff_svb_top_eco.txt``.
 
-Changes since release 1.0
+Release 1.1 stays buildable from its commit ``05d8b5c`` (notes at
+``c6f5d12``).
+
+Changes since release 1.1
 -------------------------
 
-The RTL, constraints, floorplan and power grid are those of release 1.0
-(commit ``138d842``). Two changes in the layout flow:
+The gather pipeline was reworked (``runs/r14_gather_rate.rst``, the
+specification's Gather pipeline section):
 
-- Each memory's clock buffer is fed by a tap buffer that climbs the tree
-  beside the driver of each trunk net, and a climb is undone if the
-  memory would then lead its launching registers by over 80 ps at the
-  slow corner. Release 1.0 missed flat timing's bound on the memories'
-  clock lead (106.7 ps against 100 ps at the slow corner); 1.1 leads by
-  55.8 ps, and the registers' spread across the hierarchy fell from
-  93.8 to 37.8 ps.
-- The setup repair at global route leaves out its finishing pass, which
-  had added over 13,000 buffers to the top on a near miss that the route
-  stage closes anyway.
+- A slice announces a gather beat when its operation issues and takes a
+  FIFO credit back in the pull's own cycle, so its four-beat gather FIFO
+  sustains a beat a cycle.
+- A request that fails the slice's checks returns the flagged beats that
+  its length fills, so the merger pulls view after view without waiting.
+- The merger's order queue holds 24 slim records beside an eight-entry
+  queue of short views' bytes, in place of six full records.
+- The look-up counts a returned request credit in the cycle it arrives.
+- The payload packer adds the index base to ``n`` on the low 18 bits and
+  chooses the high bits, which removed release 1.1's worst top path.
 
-The top's setup margin fell from +29.0 to +9.3 ps, and its hold cells from
-2,724 to 2,356.
+In the layout flow, a top scan-enable trunk buffer takes at most four
+buffers from the tree's second level up. The IR maps carry a colour scale
+in percent of the supply with the rail's limit marked. A directed gather
+testbench (``make stress_sim``, in CI) covers a core reset in mid-gather, a
+long ``pl_tready`` stall under a batch and batches of failed views. The
+changed specification was reviewed independently (``doc/design_review.rst``,
+cases G1 to G16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench ``gather`` run
+     - Release 1.1
+     - Release 1.2
+     - Goal
+   * - Views a cycle, 16-byte long views
+     - 0.374
+     - 0.933
+     - at least 0.9
+   * - Bytes a cycle, 1,000-byte views
+     - 17.571
+     - 31.238
+     - at least 28.0
 
 Signed off
 ----------
@@ -36,32 +60,30 @@ Signed off
    :header-rows: 1
 
    * - Level
-     - Whole run at ``05d8b5c``
+     - Whole run at ``6b88729``
      - Release run (``signoff run --release``)
    * - ``svb_slice``
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 29 checks
    * - ``svb_top``, frozen database
      - SIGNOFF PASS, 29 checks
-     - SIGNOFF PASS, 30 checks
+     - not run to its end
    * - ``svb_top_eco``, after the IR ECO
      - SIGNOFF PASS, 30 checks
-     - SIGNOFF PASS, 31 checks
+     - not run
 
-The release runs compare every figure with ``runs/signoff.csv``, which the
-whole runs recorded. Of the project's own checks of the same run, the final
-floorplan, SLVT, channel, pin order and chain checks with their must-fail
-run, the scan shift and four-state reset simulations of the routed
-netlists with their broken copies, the whole-design drop, and flat timing
-with its register skew and memory lead bounds passed.
-
-``make handoff`` then gathered the hand-off views of the same build: GDS,
-LEF, Liberty at the slow, typical and fast corners, netlist and SPEF of the
-slice and of the top after the ECO, and the constraints of every mode
-(``doc/integration.rst``).
+Of the project's own checks of the same run, the final floorplan, SLVT,
+channel, pin order and chain checks with their must-fail run, the scan
+shift and four-state reset simulations of the routed netlists with their
+broken copies, the whole-design drop, and flat timing with its register
+skew and memory lead bounds passed. ``make handoff`` was not run on this
+build. The release runs of the top levels and the hand-off remain to be
+done before the release is handed to chip integration.
 
 Targets and results
 -------------------
+
+Figures from the whole runs (``runs/r15_release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -72,47 +94,58 @@ Targets and results
      - Top
    * - Setup, every mode and corner
      - no negative slack
-     - +95.2 ps
-     - +9.3 ps, the same after the ECO
+     - +75.9 ps
+     - +36.3 ps, the same after the ECO
    * - Hold, every mode and corner
      - no negative slack
      - +4.2 ps
-     - +5.1 ps, the same after the ECO
+     - +4.2 ps, the same after the ECO
    * - Payload and view rates
      - 32 bytes and 4 views a cycle
      - 32.0 and 4.0
      - 32.0 and 4.0
+   * - Gather rates
+     - 28.0 bytes and 0.9 views a cycle
+     - 31.238 and 0.933
+     - 31.238 and 0.933
    * - Coverage, lines and branches
      - 90%
      - 98.9% and 98.5%
      - 99.6% and 99.1%
    * - Mutants caught, all and control
      - 85% and 70%
-     - 96.7% and 80%
-     - 93.3% and 80%
+     - 96.7% and 85%
+     - 93.3% and 75%
    * - Static drop at power-virus power
      - 0.4% slice, 2.0% top
-     - 0.267% VDD, 0.312% VSS
-     - 1.572% VDD, the same after the ECO, at the foot's row end; VSS
-       1.407% before and 0.972% after, the slices' hot spots from 1.41%
-       to 0.67%
+     - 0.260% VDD, 0.296% VSS
+     - frozen 1.334% VDD, 1.508% VSS at the foot's row end; after the ECO
+       1.259% and 1.508%
    * - Drop the design sees, at 1.25 times power-virus power
      - 3%
-     - 1.965% VDD, 2.149% VSS before the ECO, 1.965% and 1.225% after
+     - frozen 1.993% VDD, 2.165% VSS; after the ECO 1.573% and 1.885%
      -
    * - Skew across the hierarchy
      - 100 ps
-     - registers 37.8 ps (slow); memories lead by up to 55.8 ps, within
+     - registers 40.9 ps (slow); memories lead by up to 78.2 ps, within
        the check's 100 ps
      -
+   * - Worst slew
+     - 0.32 ns
+     - 0.190 ns
+     - 0.257 ns
    * - Synthesized cells of the top
      - 42,000
      -
-     - 40,532
+     - 41,622
+   * - Outline
+     - 13,370 and 90,523 um2
+     - 13,330 um2
+     - 90,523 um2
    * - Power on the power-virus run
      - none
-     - 26.9 mW
-     - 155.7 mW with the slices
+     - 27.4 mW
+     - 160.3 mW with the slices
    * - DRC, LVS, router
      - no class of error beyond a stock block's
      - clean
@@ -145,12 +178,14 @@ Left out by the checks
 Open
 ----
 
-- The hot spot at the west row end of the spine's foot stays: 1.572% on
-  VDD at ``clkbuf_memory_0``, within the top's 2.0%. Straps there would
-  displace 59 to 138 routed nets, and moving the memories' clock buffers
-  rerouted the tree's upper branches and cost 9 ps of hold.
-- The top's setup margin is +9.3 ps, and its worst slew 0.310 ns against
-  0.32 ns, on a scan-enable buffer's input.
-- Eleven mutants survive with the reasons in ``runs/r12_closure.rst``.
-- The placed design is 159,742 cells against the first plan's 102,000
-  instances. The specification now takes the measured counts.
+- The top's worst drop is VSS at the west row end of the spine's foot,
+  1.508%, within the top's 2.0%, unchanged by the ECO, which cannot place
+  straps there.
+- Gathering stays below one view a cycle when a batch's long views all name
+  one slice's buffers (four in nine cycles) or when more than eight short
+  views follow a long one, and a failed view costs the cycles of its
+  length. The specification and the interface note state these.
+- Eleven mutants survive, with their reasons in ``runs/r12_closure.rst`` and
+  ``runs/r15_release_1_2.rst``.
+- The placed design is 164,124 cells against the first plan's 102,000
+  instances. The specification takes the measured counts.

@@ -45,8 +45,12 @@ Trial runs
 The layout
 ----------
 
-The figures below are from the run at ``c3f32e3``; the run at ``6b88729``
-differs from it only in the ECO's goal file.
+The closing run, ``make signoff SIGNOFF_FLAGS=--record`` from an empty
+build folder at ``6b88729``, ended in SIGNOFF PASS at ``svb_slice`` (28
+checks), ``svb_top`` (29) and ``svb_top_eco`` (30), with every own check
+passing; the slice's release run passed too (``runs/signoff_release.txt``).
+Its recorded figures equal those of the run at ``c3f32e3``, from which the
+table below was taken.
 
 .. list-table::
    :header-rows: 1

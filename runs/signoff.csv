@@ -1,51 +1,51 @@
 name,figure,value
-svb_slice,bench_gather_bytes_per_cycle,17.571
-svb_slice,bench_gather_views_per_cycle,0.374
+svb_slice,bench_gather_bytes_per_cycle,31.238
+svb_slice,bench_gather_views_per_cycle,0.933
 svb_slice,bench_payload_bytes_per_cycle,32
 svb_slice,bench_views_per_cycle,4
-svb_slice,cell_area_um2,4928.7
-svb_slice,core_area_um2,13113.7
-svb_slice,die_area_um2,13369.5
+svb_slice,cell_area_um2,4927.08
+svb_slice,core_area_um2,13074.4
+svb_slice,die_area_um2,13329.9
 svb_slice,excepted_endpoints,0
 svb_slice,exceptions,5
-svb_slice,hold_slack_ns,0.004201
+svb_slice,hold_slack_ns,0.004204
 svb_slice,period_ns,0.943
-svb_slice,power_mw,26.8852
-svb_slice,setup_slack_ns,0.095208
-svb_slice,synth_cells,22855
+svb_slice,power_mw,27.4166
+svb_slice,setup_slack_ns,0.075861
+svb_slice,synth_cells,22841
 svb_slice,timed_endpoints,53972
-svb_slice,wire_length_um,220195
-svb_top,bench_gather_bytes_per_cycle,17.571
-svb_top,bench_gather_views_per_cycle,0.374
+svb_slice,wire_length_um,219030
+svb_top,bench_gather_bytes_per_cycle,31.238
+svb_top,bench_gather_views_per_cycle,0.933
 svb_top,bench_payload_bytes_per_cycle,32
 svb_top,bench_views_per_cycle,4
-svb_top,cell_area_um2,8778.53
+svb_top,cell_area_um2,9531.21
 svb_top,core_area_um2,88556.6
 svb_top,die_area_um2,90522.7
-svb_top,excepted_endpoints,5932
+svb_top,excepted_endpoints,5992
 svb_top,exceptions,18
-svb_top,hold_slack_ns,0.005126
+svb_top,hold_slack_ns,0.004243
 svb_top,max_delays_ns,6.826
 svb_top,period_ns,0.943
-svb_top,power_mw,155.666
-svb_top,setup_slack_ns,0.009257
-svb_top,synth_cells,40532
-svb_top,timed_endpoints,80324
-svb_top,wire_length_um,932793
-svb_top_eco,bench_gather_bytes_per_cycle,17.571
-svb_top_eco,bench_gather_views_per_cycle,0.374
+svb_top,power_mw,160.348
+svb_top,setup_slack_ns,0.036264
+svb_top,synth_cells,41632
+svb_top,timed_endpoints,83471
+svb_top,wire_length_um,930779
+svb_top_eco,bench_gather_bytes_per_cycle,31.238
+svb_top_eco,bench_gather_views_per_cycle,0.933
 svb_top_eco,bench_payload_bytes_per_cycle,32
 svb_top_eco,bench_views_per_cycle,4
-svb_top_eco,cell_area_um2,8778.53
+svb_top_eco,cell_area_um2,9531.21
 svb_top_eco,core_area_um2,88556.6
 svb_top_eco,die_area_um2,90522.7
-svb_top_eco,excepted_endpoints,5932
+svb_top_eco,excepted_endpoints,5992
 svb_top_eco,exceptions,18
-svb_top_eco,hold_slack_ns,0.005126
+svb_top_eco,hold_slack_ns,0.004243
 svb_top_eco,max_delays_ns,6.826
 svb_top_eco,period_ns,0.943
-svb_top_eco,power_mw,155.666
-svb_top_eco,setup_slack_ns,0.009257
-svb_top_eco,synth_cells,40532
-svb_top_eco,timed_endpoints,80324
-svb_top_eco,wire_length_um,932793
+svb_top_eco,power_mw,160.348
+svb_top_eco,setup_slack_ns,0.036264
+svb_top_eco,synth_cells,41632
+svb_top_eco,timed_endpoints,83471
+svb_top_eco,wire_length_um,930779
