@@ -67,18 +67,20 @@ Signed off
      - SIGNOFF PASS, 29 checks
    * - ``svb_top``, frozen database
      - SIGNOFF PASS, 29 checks
-     - not run to its end
+     - SIGNOFF PASS, 30 checks
    * - ``svb_top_eco``, after the IR ECO
      - SIGNOFF PASS, 30 checks
-     - not run
+     - SIGNOFF PASS, 31 checks
 
 Of the project's own checks of the same run, the final floorplan, SLVT,
 channel, pin order and chain checks with their must-fail run, the scan
 shift and four-state reset simulations of the routed netlists with their
 broken copies, the whole-design drop, and flat timing with its register
-skew and memory lead bounds passed. ``make handoff`` was not run on this
-build. The release runs of the top levels and the hand-off remain to be
-done before the release is handed to chip integration.
+skew and memory lead bounds passed. The release runs, on the same build
+and with the output in ``runs/signoff_release.txt``, gave the figures of
+the whole runs. ``make handoff`` then gathered the GDS, netlists,
+parasitics, views and constraints of both levels from that build under
+``build/handoff/``; their checksums are in ``runs/r15_release_1_2.rst``.
 
 Targets and results
 -------------------

@@ -292,4 +292,5 @@ Records
   release 1.2 and its rates, and the top's registers by unit.
 - ``r15_release_1_2.rst``: the trial runs of release 1.2 and their fixes
   (the slice outline, the scan-enable trunk, the ECO goal's resolution),
-  the figures of the layout, the worst paths and the new surviving mutant.
+  the figures of the layout, the worst paths, the new surviving mutant,
+  the release runs and the hand-off's checksums.
