@@ -28,3 +28,7 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 13370.0                  # outline at RTL freeze, 146.934 x 90.990 um at 53% utilization
+
+[[goal]]
+figure = "power_mw"
+max = 26.4                     # power-virus run, 16.0 mW of it the macros; 1.0 mW below release 1.2

@@ -73,3 +73,7 @@ min = 0.9                      # 16-byte long views, near one look-up a cycle
 [[goal]]
 figure = "die_area_um2"
 max = 90523.0                  # outline at RTL freeze, 355.158 x 254.880 um, 1.4:1
+
+[[goal]]
+figure = "power_mw"
+max = 154.0                    # power-virus run with the slices at their own runs; 6.35 mW below release 1.2
