@@ -15,7 +15,7 @@ include tools/tools.mk
 include scripts/gatesim.mk
 include eco/eco.mk
 
-.PHONY: all gather_trace stress_sim signoff ir_maps closure_reports slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
+.PHONY: all gds_merge_broken gather_trace stress_sim signoff ir_maps closure_reports slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
   slice_synth slice_floorplan slice_pdn slice_gplace slice_place slice_cts slice_groute slice_route slice_final \
   slice_gds slice_views top_synth top_floorplan top_pdn top_gplace top_place top_cts top_groute top_route \
   top_final top_gds top_ir top_skew top_views slice_skew flat_timing
@@ -173,6 +173,19 @@ endef
 $(eval $(call gds,$(SLICE),svb_slice,,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef))
 $(eval $(call gds,$(TOP),svb_top,$(SLICE)/9_final.gds,$(RF_LEF) \
   $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(SLICE)/svb_slice.lef))
+
+# The merge must refuse a drawn layout that holds a cell of the design's
+# own, such as a block's via of the same name and another shape.
+gds_merge_broken: $(SLICE)/4_gplace.odb tests/cases/gds_clash.py flow/gds_merge.py
+	@klayout -zz -r tests/cases/gds_clash.py -rd design=svb_slice -rd out_file=$(SLICE)/gds_clash.gds > /dev/null
+	@if klayout -zz -r flow/gds_merge.py -rd design=svb_slice -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$(SLICE)/4_gplace.def -rd lef_files='$(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef' \
+	  -rd gds_files='$(KIT_GDS) $(abspath $(SLICE)/gds_clash.gds)' -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd out_file=$(SLICE)/gds_clash_merged.gds > $(SLICE)/gds_clash.log 2>&1; then \
+	  echo 'FAIL the merge took a layout that overwrites the design'"'"'s own via'; false; \
+	elif grep -q "holds cells of the design's own" $(SLICE)/gds_clash.log; then \
+	  grep 'GDS error' $(SLICE)/gds_clash.log; echo 'PASS the merge refuses a layout that overwrites the design'"'"'s own via'; \
+	else tail -5 $(SLICE)/gds_clash.log; echo 'FAIL the merge stopped for another reason'; false; fi
 
 # SKEW ACROSS THE HIERARCHY
 # One session a corner. The top adds the slice's own register arrivals of
@@ -407,6 +420,7 @@ ci: tool_check stress_sim
 	signoff run signoff/svb_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_slice
 	$(MAKE) $(SLICE)/4_gplace.odb
 	$(MAKE) check_floorplan
+	$(MAKE) gds_merge_broken
 	$(MAKE) equivalence
 	signoff run signoff/svb_slice.toml --early $(SLICE)/4_gplace.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/early_slice
 	$(MAKE) $(TOP)/1_synth.v

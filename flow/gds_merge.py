@@ -28,9 +28,26 @@ layout.read(def_file, options)
 top_index = layout.cell(design).cell_index()
 
 # The cells from the LEF abstracts are emptied and take the drawn layouts.
+# The DEF's own vias take the design's name, because a block's GDS can hold
+# a via of the same name and another shape, which would overwrite them.
+own_cells = set()
 for cell in layout.each_cell():
-    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+    if cell.name.startswith("VIA_"):
+        cell.name = f"{design}_{cell.name}"
+        own_cells.add(cell.name)
+    elif cell.cell_index() != top_index:
         cell.clear()
+own_cells.add(design)
+
+# MERGE
+# A drawn layout may replace only an emptied abstract.
+for path in gds_files.split():
+    drawn = pya.Layout()
+    drawn.read(path)
+    clashes = sorted(own_cells.intersection(cell.name for cell in drawn.each_cell()))
+    if clashes:
+        print(f"GDS error: {path} holds cells of the design's own: {' '.join(clashes[:5])}")
+        sys.exit(1)
 
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
