@@ -13,6 +13,7 @@ VIEWS := $(BUILD)/views
 include flow/libraries.mk
 include tools/tools.mk
 include scripts/gatesim.mk
+include scripts/power.mk
 include eco/eco.mk
 
 .PHONY: all gds_merge_broken gather_trace stress_sim signoff ir_maps closure_reports slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
@@ -287,7 +288,16 @@ doc/images/svb_slice_layout.png: $(SLICE)/9_final.odb flow/images.tcl
 # CLOSURE REPORTS
 # Hold buffers of each level by the endpoints they serve, and the scan-enable
 # slews on route estimates against extraction.
-closure_reports: $(foreach level,$(SLICE) $(TOP),$(level)/hold_breakdown.rpt $(level)/slew_compare.rpt)
+closure_reports: $(foreach level,$(SLICE) $(TOP),$(level)/hold_breakdown.rpt $(level)/slew_compare.rpt $(level)/clock_tree.rpt) \
+  $(TOP)/repair_buffers.rpt
+
+$(SLICE)/clock_tree.rpt: $(SLICE)/9_final.odb scripts/clock_tree.tcl
+	@$(svb_slice_env) STAGE=9_final REPORT='$(abspath $@)' $(call run_pnr,$(SLICE)/clock_tree,scripts/clock_tree.tcl)
+	@cat $@
+
+$(TOP)/clock_tree.rpt: $(TOP)/9_final.odb scripts/clock_tree.tcl
+	@$(svb_top_env) STAGE=9_final REPORT='$(abspath $@)' $(call run_pnr,$(TOP)/clock_tree,scripts/clock_tree.tcl)
+	@cat $@
 
 $(SLICE)/hold_breakdown.rpt: $(SLICE)/9_final.odb scripts/hold_breakdown.tcl
 	@$(svb_slice_env) STAGE=9_final REPORT='$(abspath $@)' $(call run_pnr,$(SLICE)/hold_breakdown,scripts/hold_breakdown.tcl)
@@ -421,6 +431,7 @@ ci: tool_check stress_sim
 	$(MAKE) $(SLICE)/4_gplace.odb
 	$(MAKE) check_floorplan
 	$(MAKE) gds_merge_broken
+	$(MAKE) power_breakdown_broken
 	$(MAKE) equivalence
 	signoff run signoff/svb_slice.toml --early $(SLICE)/4_gplace.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/early_slice
 	$(MAKE) $(TOP)/1_synth.v
@@ -479,7 +490,7 @@ gather_trace:
 # runs/signoff.csv, for the ECO's run too.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN := flat_timing check_final scan_sim scan_sim_broken reset_sim reset_sim_broken ir_maps closure_reports \
-  eco_whole_drop eco_maps
+  power_breakdown power_breakdown_broken eco_whole_drop eco_maps
 
 signoff: slice top pictures
 	@status=0; \
