@@ -24,7 +24,7 @@ puts "CLOCK [llength $memory_pins] memory clock pins taken off the tree"
 
 # TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+  -sink_clustering_buffer $clock_leaf_buffer -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
 # MEMORIES ON THE REGISTER TREE
 # Each memory gets a buffer of its own at its clock pins, fed from the
@@ -67,7 +67,7 @@ proc driver_of {net} {
   return ""
 }
 
-set buffer_master [[ord::get_db] findMaster $clock_buffers]
+set buffer_master [[ord::get_db] findMaster $clock_root_buffer]
 set leaves_of [dict create]
 set pins_of [dict create]
 foreach entry $memory_pins {

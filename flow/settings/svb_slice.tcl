@@ -44,6 +44,7 @@ set scan_enable_trunk_loads 8
 set tree_blocks {}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers BUFx12f_ASAP7_75t_L
+set clock_leaf_buffer BUFx6f_ASAP7_75t_L   ;# drives a cluster of up to 30 clock pins
 set clock_cluster_size 30
 set clock_max_skew 30            ;# ps
 set hold_margin 5                ;# ps

@@ -55,6 +55,7 @@ set scan_enable_trunk_loads 4   ;# from the second level: six buffers spread ove
 set tree_blocks {svb_slice}          ;# stay on the tree as sinks, with the insertion delay of their views
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers BUFx12f_ASAP7_75t_L
+set clock_leaf_buffer BUFx6f_ASAP7_75t_L   ;# drives a cluster of up to 30 clock pins
 set clock_cluster_size 30
 set clock_max_skew 50            ;# ps
 set hold_margin 5                ;# ps
