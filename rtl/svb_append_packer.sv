@@ -463,12 +463,25 @@ module svb_append_packer #(
   logic [2:0]             rotate_slot;
   logic [10:0]            rotate_cursor;
   logic                   stage_clock;
+  logic                   piece_enable;
+  logic                   piece_clock;
 
   svb_clock_gate u_gate_stage (
     .clk         (clk),
     .enable      (advance),
     .test_enable (scan_en),
     .gated_clk   (stage_clock)
+  );
+
+  // Piece fields load only while the head is valid. The pop would be
+  // tighter, but it would bring the packer decision onto a clock gate enable.
+  assign piece_enable = advance && head_valid;
+
+  svb_clock_gate u_gate_piece (
+    .clk         (clk),
+    .enable      (piece_enable),
+    .test_enable (scan_en),
+    .gated_clk   (piece_clock)
   );
 
   always_ff @(posedge clk) begin
@@ -483,6 +496,9 @@ module svb_append_packer #(
     rotate_pack <= (issue_op == OP_PIECE) && head_long;
     rotate_slot <= (issue_op == OP_PIECE) ? (open_now ? free_slot : open_slot) : open_slot;
     rotate_cursor <= (issue_op == OP_PIECE) ? piece_cursor : cursor;
+  end
+
+  always_ff @(posedge piece_clock) begin
     piece_data <= head_data;
     piece_first <= head_first;
     piece_count <= head_count;
@@ -524,6 +540,10 @@ module svb_append_packer #(
   logic [5:0]             merge_stop;
   logic [255:0]           merge_rotated;
   logic [47:0]            merge_mask;
+  logic                   merge_enable;
+  logic                   merge_clock;
+  logic                   rotated_enable;
+  logic                   rotated_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -532,11 +552,32 @@ module svb_append_packer #(
       merge_valid <= rotate_valid;
   end
 
-  always_ff @(posedge stage_clock) begin
+  // Rotated bytes are used only by long strings' pieces
+  assign merge_enable = advance && rotate_valid;
+  assign rotated_enable = merge_enable && rotate_pack;
+
+  svb_clock_gate u_gate_merge (
+    .clk         (clk),
+    .enable      (merge_enable),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clock)
+  );
+
+  svb_clock_gate u_gate_rotated (
+    .clk         (clk),
+    .enable      (rotated_enable),
+    .test_enable (scan_en),
+    .gated_clk   (rotated_clock)
+  );
+
+  always_ff @(posedge merge_clock) begin
     merge_op <= rotate_op;
     merge_pack <= rotate_pack;
     merge_slot <= rotate_slot;
     merge_cursor <= rotate_cursor;
+  end
+
+  always_ff @(posedge rotated_clock) begin
     merge_stop <= piece_stop;
     merge_rotated <= rotated;
     merge_mask <= byte_mask;
@@ -621,6 +662,10 @@ module svb_append_packer #(
   logic [2:0]             store_slot;
   logic                   store_commit;
   logic [10:0]            store_committed;
+  logic                   store_enable;
+  logic                   store_clock;
+  logic                   write_enable;
+  logic                   write_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -639,11 +684,32 @@ module svb_append_packer #(
     end
   end
 
-  always_ff @(posedge stage_clock) begin
+  // Bank words load only for a write
+  assign store_enable = advance && merge_valid;
+  assign write_enable = advance && merge_write;
+
+  svb_clock_gate u_gate_store (
+    .clk         (clk),
+    .enable      (store_enable),
+    .test_enable (scan_en),
+    .gated_clk   (store_clock)
+  );
+
+  svb_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge store_clock) begin
     store_op <= merge_op;
     store_slot <= merge_slot;
     store_commit <= (merge_op != OP_PIECE) || merge_pack;
     store_committed <= merge_committed;
+  end
+
+  always_ff @(posedge write_clock) begin
     if (word[0]) begin
       write_data[1] <= first_word;
       write_data[0] <= second_word;

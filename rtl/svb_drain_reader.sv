@@ -130,12 +130,16 @@ module svb_drain_reader (
   end
 
   always_ff @(posedge clk) begin
-    tag_count[0] <= beat_count;
-    tag_last[0] <= beat_last;
-    tag_index[0] <= active_index;
-    tag_count[1] <= tag_count[0];
-    tag_last[1] <= tag_last[0];
-    tag_index[1] <= tag_index[0];
+    if (read_grant) begin
+      tag_count[0] <= beat_count;
+      tag_last[0] <= beat_last;
+      tag_index[0] <= active_index;
+    end
+    if (tag_valid[0]) begin
+      tag_count[1] <= tag_count[0];
+      tag_last[1] <= tag_last[0];
+      tag_index[1] <= tag_index[0];
+    end
   end
 
   // DRAIN FIFO

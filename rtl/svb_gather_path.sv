@@ -338,22 +338,26 @@ module svb_gather_path (
   end
 
   always_ff @(posedge clk) begin
-    tag_kind[0] <= op_kind;
-    tag_emit[0] <= op_emit;
-    tag_count[0] <= (op_kind == OP_FLAG) ? 6'd0 : beat_count_now;
-    tag_last[0] <= beat_last_now;
-    tag_flag[0] <= (op_kind == OP_FLAG) && flag_bit;
-    tag_shift[0] <= shift;
-    tag_swap[0] <= swap;
-    tag_solo[0] <= solo;
-    tag_kind[1] <= tag_kind[0];
-    tag_emit[1] <= tag_emit[0];
-    tag_count[1] <= tag_count[0];
-    tag_last[1] <= tag_last[0];
-    tag_flag[1] <= tag_flag[0];
-    tag_shift[1] <= tag_shift[0];
-    tag_swap[1] <= tag_swap[0];
-    tag_solo[1] <= tag_solo[0];
+    if (op_issue) begin
+      tag_kind[0] <= op_kind;
+      tag_emit[0] <= op_emit;
+      tag_count[0] <= (op_kind == OP_FLAG) ? 6'd0 : beat_count_now;
+      tag_last[0] <= beat_last_now;
+      tag_flag[0] <= (op_kind == OP_FLAG) && flag_bit;
+      tag_shift[0] <= shift;
+      tag_swap[0] <= swap;
+      tag_solo[0] <= solo;
+    end
+    if (tag_valid[0]) begin
+      tag_kind[1] <= tag_kind[0];
+      tag_emit[1] <= tag_emit[0];
+      tag_count[1] <= tag_count[0];
+      tag_last[1] <= tag_last[0];
+      tag_flag[1] <= tag_flag[0];
+      tag_shift[1] <= tag_shift[0];
+      tag_swap[1] <= tag_swap[0];
+      tag_solo[1] <= tag_solo[0];
+    end
   end
 
   // ALIGN

@@ -130,22 +130,35 @@ module svb_slice #(
   always_ff @(posedge clk) begin
     cfg_limit_q <= cfg_limit;
     cfg_index_base_q <= cfg_index_base;
-    grant_index_q <= grant_index;
-    gq_slot_q <= gq_slot;
-    gq_index_q <= gq_index;
-    gq_offset_q <= gq_offset;
-    gq_length_q <= gq_length;
     rt_pull_kind_q <= rt_pull_kind;
   end
 
+  // Data registers load only with their valid. The top drives a new chunk
+  // on lane_data in every cycle, whichever lane takes it.
   always_ff @(posedge clk) begin
-    lane_data_q <= lane_data;
-    lane_first_q <= lane_first;
-    lane_count_q <= lane_count;
-    lane_start_q <= lane_start;
-    lane_end_q <= lane_end;
-    lane_length_q <= lane_length;
-    lane_seq_q <= lane_seq;
+    if (grant_valid)
+      grant_index_q <= grant_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (gq_valid) begin
+      gq_slot_q <= gq_slot;
+      gq_index_q <= gq_index;
+      gq_offset_q <= gq_offset;
+      gq_length_q <= gq_length;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_valid) begin
+      lane_data_q <= lane_data;
+      lane_first_q <= lane_first;
+      lane_count_q <= lane_count;
+      lane_start_q <= lane_start;
+      lane_end_q <= lane_end;
+      lane_length_q <= lane_length;
+      lane_seq_q <= lane_seq;
+    end
   end
 
   // APPEND PACKER
@@ -474,23 +487,25 @@ module svb_slice #(
       rt_valid <= rt_pull_q;
   end
 
-  // The pull register is reset, so these clear in the cycle after it
-  // without a reset of their own.
+  // These have no reset of their own. They load a pulled beat, clear in
+  // the next cycle or in reset, and hold their zeros in between. A reset
+  // lasts at least two cycles, so a beat pulled as it asserts is cleared
+  // before it ends.
   always_ff @(posedge clk) begin
-    if (!rt_pull_q) begin
-      rt_kind <= 1'b0;
-      rt_data <= '0;
-      rt_count <= '0;
-      rt_last <= 1'b0;
-      rt_flag <= 1'b0;
-      rt_index <= '0;
-    end else begin
+    if (rt_pull_q) begin
       rt_kind <= rt_pull_kind_q;
       rt_data <= rt_pull_kind_q ? gather_head_data : drain_head_data;
       rt_count <= rt_pull_kind_q ? gather_head_count : drain_head_count;
       rt_last <= rt_pull_kind_q ? gather_head_last : drain_head_last;
       rt_flag <= rt_pull_kind_q && gather_head_flag;
       rt_index <= rt_pull_kind_q ? 18'd0 : drain_head_index;
+    end else if (rt_valid || !rst_n) begin
+      rt_kind <= 1'b0;
+      rt_data <= '0;
+      rt_count <= '0;
+      rt_last <= 1'b0;
+      rt_flag <= 1'b0;
+      rt_index <= '0;
     end
   end
 

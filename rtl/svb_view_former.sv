@@ -73,15 +73,17 @@ module svb_view_former (
   end
 
   always_ff @(posedge stage_clock) begin
-    assemble_start <= piece_start;
-    assemble_end <= piece_end;
-    assemble_kind <= piece_kind;
-    assemble_length <= piece_length;
-    assemble_seq <= piece_seq;
-    assemble_offset <= piece_offset;
-    assemble_buffer_index <= piece_buffer_index;
-    assemble_bytes <= inline_bytes;
-    assemble_mask <= inline_mask;
+    if (piece_valid) begin
+      assemble_start <= piece_start;
+      assemble_end <= piece_end;
+      assemble_kind <= piece_kind;
+      assemble_length <= piece_length;
+      assemble_seq <= piece_seq;
+      assemble_offset <= piece_offset;
+      assemble_buffer_index <= piece_buffer_index;
+      assemble_bytes <= inline_bytes;
+      assemble_mask <= inline_mask;
+    end
   end
 
   // STRING ASSEMBLY
@@ -152,8 +154,10 @@ module svb_view_former (
   end
 
   always_ff @(posedge stage_clock) begin
-    view_data <= view_value;
-    view_seq <= seq_now;
+    if (view_now) begin
+      view_data <= view_value;
+      view_seq <= seq_now;
+    end
   end
 
   assign view_push = advance && out_valid;
