@@ -95,7 +95,7 @@ module svb_allocator (
     for (int slice = 0; slice < 4; slice++) begin
       if (startup != 2'd0)
         grant_index[slice] <= given_count[17:0] + 18'(slice);
-      else
+      else if (granting[slice])
         grant_index[slice] <= given_count[17:0] + 18'(order[slice]);
     end
   end

@@ -493,8 +493,24 @@ module svb_cutter (
     end
   end
 
-  // Window shift by the strings taken
-  always_ff @(posedge clk) begin
+  // Window shift by the strings taken. The window is clocked only while it
+  // holds a string that may be taken or takes a refill, and places past
+  // window_count are never read. The gate is placed by hand because
+  // synthesis keeps most of the window on a multiplexer, and its enable
+  // leaves out the take decision, which comes too late for a clock gate.
+  logic window_enable;
+  logic window_clock;
+
+  assign window_enable = (column_active && (window_count != 4'd0)) || (refill_count != 3'd0);
+
+  svb_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_enable),
+    .test_enable (scan_en),
+    .gated_clk   (window_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
     for (int position = 0; position < 8; position++) begin
       window_length[position] <= extended_length[4'(position) + 4'(new_taken)];
       window_short[position] <= extended_short[4'(position) + 4'(new_taken)];

@@ -146,6 +146,8 @@ module svb_dealer #(
     end
   end
 
+  // A lane's descriptor loads only with a piece, because the slice reads
+  // it only with lane_valid.
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < 4; slice++) begin
       logic [4:0]  first;
@@ -170,13 +172,15 @@ module svb_dealer #(
           sequence_number = sequence_number | piece_seq[piece];
         end
       end
-      lane_first[slice] <= first;
-      lane_count[slice] <= count;
-      lane_start[slice] <= start;
-      lane_end[slice] <= stop;
-      lane_length[slice] <= length;
-      lane_seq[slice] <= sequence_number;
-      dealt_now[slice] <= count;
+      if (select[slice] != '0) begin
+        lane_first[slice] <= first;
+        lane_count[slice] <= count;
+        lane_start[slice] <= start;
+        lane_end[slice] <= stop;
+        lane_length[slice] <= length;
+        lane_seq[slice] <= sequence_number;
+        dealt_now[slice] <= count;
+      end
     end
   end
 

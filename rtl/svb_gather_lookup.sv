@@ -79,11 +79,17 @@ module svb_gather_lookup (
     logic         second_write;
     logic         entry_enable;
     logic         entry_clock;
+    logic [128:0] entry_next;
     logic [128:0] entry_data;
 
     assign first_write = beat_push && (view_write == 2'(entry));
     assign second_write = beat_push && two_views && (view_write + 2'd1 == 2'(entry));
     assign entry_enable = first_write || second_write;
+
+    // The word is zero outside a write to this entry, so the pack beats
+    // that pass the input register leave the entry's selection still.
+    assign entry_next = ({129{first_write}} & {beat_last && !two_views, beat_data[127:0]})
+                        | ({129{second_write}} & {beat_last, beat_data[255:128]});
 
     svb_clock_gate u_gate (
       .clk         (clk),
@@ -93,10 +99,7 @@ module svb_gather_lookup (
     );
 
     always_ff @(posedge entry_clock) begin
-      if (second_write)
-        entry_data <= {beat_last, beat_data[255:128]};
-      else
-        entry_data <= {beat_last && !two_views, beat_data[127:0]};
+      entry_data <= entry_next;
     end
 
     assign view_entry[entry] = entry_data;
@@ -244,7 +247,6 @@ module svb_gather_lookup (
       fence_wait <= '0;
     end else if (request_new) begin
       fence_state <= FENCE_BYTES;
-      fence_bytes <= bytes_received;
     end else begin
       case (fence_state)
         FENCE_BYTES: begin
@@ -254,7 +256,6 @@ module svb_gather_lookup (
         // The piece counts trail the byte count by a cycle
         FENCE_COUNT: begin
           fence_state <= FENCE_PIECES;
-          fence_pieces <= pieces_dealt;
         end
         FENCE_PIECES: begin
           if (pieces_passed) begin
@@ -270,6 +271,16 @@ module svb_gather_lookup (
         default: ;
       endcase
     end
+  end
+
+  // The fence counts have no reset and load apart from the state, so that
+  // each loads only in its own step. The state leaves reset in
+  // FENCE_CLEAR, which reads neither.
+  always_ff @(posedge clk) begin
+    if (request_new)
+      fence_bytes <= bytes_received;
+    if (fence_state == FENCE_COUNT && !request_new)
+      fence_pieces <= pieces_dealt;
   end
 
   assign lookup_address = request_n[7:0];

@@ -80,6 +80,7 @@ module svb_output_merger (
   logic         pull_space;
   logic         head_valid;
   logic         head_load;
+  logic         head_fill;
   logic [282:0] head_word;
   logic         head_kind;
   logic [255:0] head_data;
@@ -121,6 +122,7 @@ module svb_output_merger (
   // waits ahead of it.
   assign landing_pop = payload_pop || gather_pop;
   assign head_load = !head_valid || landing_pop;
+  assign head_fill = head_load && ((queue_count != 3'd0) || return_valid);
   assign queue_pop = head_load && (queue_count != 3'd0);
   assign queue_push = return_valid && !(head_load && queue_count == 3'd0);
   assign pull_space = (4'(queue_count) + 4'(head_valid) - 4'(landing_pop) + 4'(in_flight)) < 4'(LANDING_DEPTH);
@@ -146,9 +148,11 @@ module svb_output_merger (
     assign queue_entry[entry] = entry_data;
   end
 
+  // The head word loads only with a beat. The packers read it only while
+  // head_valid is set.
   svb_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_fill),
     .test_enable (scan_en),
     .gated_clk   (head_clock)
   );

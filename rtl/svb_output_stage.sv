@@ -31,6 +31,7 @@ module svb_output_stage #(
   logic                        skid_push;
   logic                        bypass;
   logic                        output_enable;
+  logic                        data_enable;
   logic                        output_clock;
 
   function automatic logic [POINTER_WIDTH-1:0] advance(input logic [POINTER_WIDTH-1:0] pointer);
@@ -96,11 +97,14 @@ module svb_output_stage #(
   end
 
   // PIN REGISTER
+  // The data loads only with a beat, so the pins keep the last beat while
+  // valid is low.
   assign output_enable = !hold;
+  assign data_enable = output_enable && (skid_pop || push);
 
   svb_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_enable),
+    .enable      (data_enable),
     .test_enable (scan_en),
     .gated_clk   (output_clock)
   );

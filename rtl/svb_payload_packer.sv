@@ -302,16 +302,27 @@ module svb_payload_packer (
     end
   end
 
+  // A start slot's byte and index load only with a start, since pl_tuser
+  // gives them only where start_valid is set.
+  logic [2:0] start_next;
+
+  always_comb begin
+    for (int slot = 0; slot < 3; slot++)
+      start_next[slot] = emit ? (2'(slot) < merged_count) : (2'(slot) < start_count);
+  end
+
   always_ff @(posedge clk) begin
     if (emit || flush_residue) begin
       out_kind <= 2'd0;
       out_data <= emit ? low_part : residue;
       out_count <= emit ? 6'd32 : 6'(residue_count);
       out_last <= 1'b0;
+      out_start_valid <= start_next;
       for (int slot = 0; slot < 3; slot++) begin
-        out_start_valid[slot] <= emit ? (2'(slot) < merged_count) : (2'(slot) < start_count);
-        out_start_byte[slot] <= emit ? merged_byte[slot] : start_byte[slot];
-        out_start_index[slot] <= emit ? merged_index[slot] : start_index[slot];
+        if (start_next[slot]) begin
+          out_start_byte[slot] <= emit ? merged_byte[slot] : start_byte[slot];
+          out_start_index[slot] <= emit ? merged_index[slot] : start_index[slot];
+        end
       end
     end else if (send_list) begin
       out_kind <= 2'd3;

@@ -157,10 +157,14 @@ module svb_top (
   end
 
   always_ff @(posedge clk_core) begin
-    message_op <= slice_tbl_op;
-    message_index <= slice_tbl_index;
-    message_slot <= slice_tbl_slot;
-    message_fill <= slice_tbl_fill;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (slice_tbl_valid[slice]) begin
+        message_op[slice] <= slice_tbl_op[slice];
+        message_index[slice] <= slice_tbl_index[slice];
+        message_slot[slice] <= slice_tbl_slot[slice];
+        message_fill[slice] <= slice_tbl_fill[slice];
+      end
+    end
     mbist_done_seen <= slice_mbist_done;
     mbist_fail_seen <= slice_mbist_fail;
   end
