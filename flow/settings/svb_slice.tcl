@@ -1,5 +1,5 @@
 # FLOORPLAN
-set core_utilization 0.53       ;# standard cells and taps over free core area
+set core_utilization 0.535      ;# standard cells and taps over free core area
 set core_aspect 0.615           ;# height over width, 80 over 130
 set core_margin 0.54            ;# die edge to core, two rows
 set macro_halo 2.0
