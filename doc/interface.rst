@@ -266,6 +266,10 @@ Payload output ``pl_``
      - 124
      - Kind, buffer starts, gather flags
 
+``pl_tdata``, ``pl_tkeep`` and ``pl_tuser`` hold the last beat while
+``pl_tvalid`` is low, and a start slot whose valid bit is clear holds an
+earlier value. Neither is part of a beat.
+
 ``pl_tuser`` fields:
 
 .. list-table::

@@ -123,17 +123,17 @@ M5 tracks.
    * - Item
      - Value
    * - Standard cells of the synthesized netlist, flops at scan size
-     - 4,557 um2
+     - 4,590 um2
    * - Macros with their halos (halo on three sides)
      - 4 x 20.72 x 44.0 + 2 x 12.36 x 30.0 = 4,388 um2
    * - Target utilization (cells and taps over core less macros and halos)
-     - 53%
-   * - Core area, 4,557 x 1.01 / 0.53 + 4,388
-     - 13,072 um2
+     - 53.5%
+   * - Core area, 4,590 x 1.01 / 0.535 + 4,388
+     - 13,053 um2
    * - Core, at a height of 0.615 of the width, on the site and row grid
-     - 145.800 x 89.910 um
+     - 145.692 x 89.640 um
    * - Die, with a two-row margin
-     - 146.880 x 90.990 um
+     - 146.772 x 90.720 um
    * - Least core height, two banks and their halos
      - 88 um
    * - Macro halo
@@ -142,7 +142,10 @@ M5 tracks.
 The first cut of 130 x 80 um assumed 0.135 um2 a cell. Synthesis gave
 an average of about 0.19 um2, because a third of the cells are scan flops of
 0.36 um2, so the outline grew. With ``STAGE_ENTRIES`` = 4, the memory
-columns and the RTL at the end of this session it is 146.880 x 90.990 um.
+columns and the RTL of release 1.2 it was 146.934 x 90.720 um. The data
+enables of release 1.3 added 42 cells, which at 53% would have taken the
+outline to 13,399 um2, over the specification's 13,370, so the target
+utilization went to 53.5%. The slice is now 146.772 x 90.720 um.
 
 The 903 slice ports are placed on M4 and M6 along the 90 um east edge, and
 each port has a buffer of its own. The scan flops are stitched into 16
@@ -196,14 +199,14 @@ the south band.
      - 58 um
    * - Channel between the two slices of a side
      - 10 um
-   * - Core width, 2 x 146.934 + 58, on the site grid
-     - 351.918 um
-   * - Core height, 351.918 / 1.4, on the row grid
-     - 251.640 um
-   * - South band, 251.640 - 2 x 90.990 - 10
-     - 59.660 um
+   * - Core width, 2 x 146.772 + 58, on the site grid
+     - 351.594 um
+   * - Core height, 351.594 / 1.4, on the row grid
+     - 251.370 um
+   * - South band, 251.370 - 2 x 90.720 - 10
+     - 59.930 um
    * - Die, with a six-row margin
-     - 355.158 x 254.880 um (90,523 um2)
+     - 354.834 x 254.610 um (90,344 um2)
 
 The spine's 58 um give about 1,200 vertical tracks on M5 and 900 on M7. The
 slice buses end in the hub, so only the host buses (at most 1,300 signals)
@@ -302,9 +305,10 @@ update, at two clock gates near the south edge).
 Clock structure
 ---------------
 
-Each level builds one tree for ``clk_core`` from its clock pin, of
-``BUFx12f`` buffers alone, with clusters of up to 30 sinks and a skew limit of
-30 ps in the slice and 50 ps at the top. The tree is priced as M5 wire
+Each level builds one tree for ``clk_core`` from its clock pin, with
+clusters of up to 30 sinks and a skew limit of 30 ps in the slice and 50 ps
+at the top. A cluster's leaf buffer is a ``BUFx6f``, and the trunk, the root
+and the memories' buffers are ``BUFx12f``. The tree is priced as M5 wire
 (``set_wire_rc -clock -layer M5``), because the platform's average clock wire
 is nearly three times as resistive, and it is routed on M4 and up. Every RTL
 clock gate is an ICG cell whose test enable is ``scan_en``, and the tree
@@ -325,6 +329,42 @@ undone. The memory's own buffer stays at the memory, so its 50 fF of clock
 pins hang on a short wire, and the tree's nets carry only the tap's input
 pin. The register-to-memory paths pay for the lead out of their setup
 slack, and the memory-to-register paths gain it.
+
+The leaf size follows from its load. A leaf drives at most 30 register
+clock pins of about 0.6 fF each on up to 75 um of wire (30 um on
+average), some 25 to 35 fF in all. ``BUFx6f`` drives that with at most 52 ps of slew at the slow corner
+and about 30 ps at the typical one, where sign-off allows 60 ps. A
+``BUFx12f`` leaf drove it with 26 ps at the typical corner and spent
+6.2 uW inside itself on the power-virus run, against about 3 uW for the
+``BUFx6f``. The trunk nets run 35 to 190 um between buffers and carry up to
+21 loads, and a smaller cell there gained nothing (``runs/r16_release_1_3.rst``),
+so they keep ``BUFx12f``. ``make closure_reports`` writes each level's tree
+by level, with loads, wire and slew, to ``build/<level>/clock_tree.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, release 1.3
+     - Leaves
+     - Loads a leaf
+     - Leaf wire
+     - Trunk buffers
+     - Longest trunk net
+     - Worst slew, slow corner
+   * - ``svb_slice``
+     - 228 ``BUFx6f``
+     - 21 (at most 28)
+     - 30 um (at most 56)
+     - 79
+     - 150 um
+     - 64 ps (trunk), 49 ps (leaf)
+   * - ``svb_top``
+     - 355 ``BUFx6f``
+     - 18 (at most 30)
+     - 26 um (at most 75)
+     - 135
+     - 190 um
+     - 75 ps (trunk), 52 ps (leaf)
 
 At the top the slices stay on the tree as sinks. Their timing views carry
 the slice's own insertion delay (about 180 to 210 ps at the slow corner), and
@@ -407,7 +447,7 @@ Results
 The figures are from each level's final stage, on extracted parasitics, with
 setup at the slow corner and hold at the fast corner (the worse of the two
 for each), on the typical-only macro views. They are those of the layout
-that ``make signoff`` built for release 1.2 (``runs/r15_release_1_2.rst``),
+that ``make signoff`` built for release 1.3 (``runs/r16_release_1_3.rst``),
 which sign-off's own figures follow in the README.
 
 .. list-table::
@@ -421,18 +461,18 @@ which sign-off's own figures follow in the README.
      - Overflow
      - DRC
    * - ``svb_slice``
-     - 25,887 cells and 6 memories
-     - +65.2 ps (fast +201.8 ps)
-     - +5.1 ps (slow +6.0 ps)
-     - 588
+     - 26,116 cells and 6 memories
+     - +76.0 ps (fast +199.0 ps)
+     - +5.2 ps (slow +9.3 ps)
+     - 624
      - 1 track
      - 0
    * - ``svb_top``
-     - 60,576 cells, 9 memories and four slices
-     - +28.9 ps (fast +243.8 ps)
-     - +5.1 ps (slow +14.6 ps)
-     - 1,725
-     - 4 tracks
+     - 58,797 cells, 9 memories and four slices
+     - +17.9 ps (fast +233.0 ps)
+     - +5.1 ps (slow +19.0 ps)
+     - 2,501
+     - 1 track
      - 0
 
 TNS is 0 at both corners at both levels. Overflow is what global routing
@@ -559,7 +599,7 @@ Checks
 ------
 
 ``scripts/check_floorplan.tcl`` holds the placed database and these settings
-to the targets above: utilization within 3 points of 53%, no cell in a macro
+to the targets above: utilization within 3 points of 53.5%, no cell in a macro
 halo, every macro's pins toward the logic, the port sides, the host pin order,
 the routing layers, 16 (8 at the top) balanced chains that hold every scan
 flop, and the test enable of every clock gate on ``scan_en``. ``make check_floorplan`` runs it on the slice at ``4_gplace`` in CI and

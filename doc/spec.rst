@@ -369,7 +369,10 @@ Slice boundary
 
 Every slice port is driven and captured by a register on both sides, so a
 slice port path is register to register across at most about 100 um. Pulses
-last one cycle.
+last one cycle. A data field is read only while its valid is set, and both
+sides load data registers only with their valid, so a field holds its last
+value in other cycles. The return ports are the exception: they read zero
+between beats, because the top combines the four slices' returns by OR.
 
 .. list-table::
    :header-rows: 1
@@ -639,8 +642,8 @@ top's own logic was first planned at 14,000 instances and synthesizes to
 about 41,000 cells, most of them the registers and multiplexers of the
 merger, the reorder buffer and the distributor.
 
-The planned size is now the one measured on the layout of release 1.2
-(``runs/r15_release_1_2.rst``):
+The planned size is now the one measured on the layout of release 1.3
+(``runs/r16_release_1_3.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -649,20 +652,22 @@ The planned size is now the one measured on the layout of release 1.2
      - Placed cells
      - Of them
    * - ``svb_slice``
-     - 25,887 and 6 memories
-     - 22,823 synthesized cells, 588 hold cells, 585 scan-enable
+     - 26,116 and 6 memories
+     - 22,883 synthesized cells, 624 hold cells, 602 scan-enable
        buffers
    * - ``svb_top``, its own logic
-     - 60,576 and 9 memories
-     - 41,622 synthesized cells, 1,725 hold cells, 1,082 scan-enable
+     - 58,797 and 9 memories
+     - 41,704 synthesized cells, 2,501 hold cells, 1,162 scan-enable
        buffers, one lockup latch
    * - Whole block
-     - 164,124 and 33 memories
+     - 163,261 and 33 memories
      - four slices and the top
 
 The top's synthesized cells stay under the size check's 42,000. Release
 1.2 added 513 registers to the gather packer (its order and inline
 queues), and the top synthesizes to 1,090 cells more than release 1.1.
+The data enables of release 1.3 added 42 cells to the slice and 72 to the
+top, counted by the size check.
 
 Placed cells are standard cells without taps, fill and decap.
 

@@ -254,6 +254,26 @@ without taps, fill and decap.
      - 0
      - 65,593
      - 60,589
+   * - slice, release 1.3 at ``27ead03``
+     - ``svb_slice``
+     - ``9_final``, GDS, views
+     - +76.0 ps
+     - 0
+     - +5.2 ps
+     - 1 track
+     - 0
+     - 8,292
+     - 26,116
+   * - top, release 1.3 at ``27ead03``
+     - ``svb_top``
+     - ``9_final``, GDS
+     - +17.9 ps
+     - 0
+     - +5.1 ps
+     - 1 track
+     - 0
+     - 65,250
+     - 58,797
 
 The WNS of a ``6_groute`` row is on global-route parasitics. After placement
 the same runs read +30, +38, +40, +88 and +72 ps at the top. The last runs
@@ -294,3 +314,8 @@ Records
   (the slice outline, the scan-enable trunk, the ECO goal's resolution),
   the figures of the layout, the worst paths, the new surviving mutant,
   the release runs and the hand-off's checksums.
+- ``r16_release_1_3.rst``: power by class of release 1.2 and the cause of
+  the largest classes, the clock leaves, the global-route repair's closing
+  step and the data enables with what each gained, what was tried and not
+  kept, the lost vias of the ``de45cb6`` trial, and the closing and release
+  runs of release 1.3 with the hand-off's checksums.
