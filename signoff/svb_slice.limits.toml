@@ -31,4 +31,8 @@ max = 13370.0                  # outline at RTL freeze, 146.934 x 90.990 um at 5
 
 [[goal]]
 figure = "power_mw"
-max = 26.4                     # power-virus run, 16.0 mW of it the macros; 1.0 mW below release 1.2
+max = 23.0                     # power-virus run, 16.0 mW of it the macros; release 1.3 drew 22.635 mW
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010                    # setup margin kept at every corner for a metal-only ECO

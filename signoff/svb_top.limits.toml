@@ -76,4 +76,8 @@ max = 90523.0                  # outline at RTL freeze, 355.158 x 254.880 um, 1.
 
 [[goal]]
 figure = "power_mw"
-max = 154.0                    # power-virus run with the slices at their own runs; 6.35 mW below release 1.2
+max = 141.0                    # power-virus run with the slices at their own runs; release 1.3 drew 139.303 mW
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010                    # setup margin kept at every corner for a metal-only ECO
