@@ -16,7 +16,7 @@ include scripts/gatesim.mk
 include scripts/power.mk
 include eco/eco.mk
 
-.PHONY: all gds_merge_broken gather_trace stress_sim signoff ir_maps closure_reports slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
+.PHONY: all check_spares_broken gds_merge_broken gather_trace stress_sim signoff ir_maps closure_reports slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
   slice_synth slice_floorplan slice_pdn slice_gplace slice_place slice_cts slice_groute slice_route slice_final \
   slice_gds slice_views top_synth top_floorplan top_pdn top_gplace top_place top_cts top_groute top_route \
   top_final top_gds top_ir top_skew top_views slice_skew flat_timing
@@ -123,7 +123,7 @@ $(1)/$(3).odb: $(1)/$(3).key
 	@$$(call check_pnr_log,$(1)/$(3),$(7))
 endef
 
-floorplan_scripts = flow/floorplan.tcl flow/outline_$(1).tcl flow/macros_$(1).tcl flow/pins_$(1).tcl flow/scan_swap.tcl
+floorplan_scripts = flow/floorplan.tcl flow/spares.tcl flow/outline_$(1).tcl flow/macros_$(1).tcl flow/pins_$(1).tcl flow/scan_swap.tcl
 pdn_scripts = flow/pdn.tcl flow/pdn_$(1).tcl
 GPLACE_SCRIPTS := flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl
 
@@ -289,7 +289,21 @@ doc/images/svb_slice_layout.png: $(SLICE)/9_final.odb flow/images.tcl
 # Hold buffers of each level by the endpoints they serve, and the scan-enable
 # slews on route estimates against extraction.
 closure_reports: $(foreach level,$(SLICE) $(TOP),$(level)/hold_breakdown.rpt $(level)/slew_compare.rpt $(level)/clock_tree.rpt) \
-  $(TOP)/repair_buffers.rpt
+  $(TOP)/repair_buffers.rpt $(SLICE)/spare_tracks.rpt $(TOP)/spare_tracks.rpt
+
+# Free tracks around each spare cluster of the routed slice and of the top
+# after the IR ECO, with each level's spare list for the hand-off.
+SPARE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+$(SLICE)/spare_tracks.rpt: $(SLICE)/9_final.def scripts/spare_tracks.py
+	python3 scripts/spare_tracks.py $< --lef $(SPARE_LEFS) --list $(SLICE)/svb_slice_spares.txt > $@.new
+	@mv $@.new $@
+	@cat $@
+
+$(TOP)/spare_tracks.rpt: $(TOP)/10_eco.def scripts/spare_tracks.py
+	python3 scripts/spare_tracks.py $< --lef $(SPARE_LEFS) --list $(TOP)/svb_top_spares.txt > $@.new
+	@mv $@.new $@
+	@cat $@
 
 $(SLICE)/clock_tree.rpt: $(SLICE)/9_final.odb scripts/clock_tree.tcl
 	@$(svb_slice_env) STAGE=9_final REPORT='$(abspath $@)' $(call run_pnr,$(SLICE)/clock_tree,scripts/clock_tree.tcl)
@@ -344,6 +358,17 @@ check_floorplan_top: $(TOP)/5_place.odb
 	  || { $(call report_checks,$(TOP)/check_floorplan.log); false; }
 	@$(call report_checks,$(TOP)/check_floorplan.log)
 
+# The checks must fail on a placed slice with a floating spare input and on
+# one with a spare cluster missing.
+check_spares_broken: $(SLICE)/4_gplace.odb tests/cases/spare_faults.tcl scripts/check_floorplan.tcl
+	@for fault in floating missing; do \
+	  $(svb_slice_env) STAGE=4_gplace SPARE_FAULT=$$fault $(call run_pnr,$(SLICE)/spare_$$fault,tests/cases/spare_faults.tcl) || exit 1; \
+	  if $(svb_slice_env) STAGE=4_gplace_$$fault $(call run_pnr,$(SLICE)/check_spare_$$fault,scripts/check_floorplan.tcl); then \
+	    echo "FAIL the checks passed a slice with a $$fault spare fault"; exit 1; fi; \
+	  grep -E '^FAIL.*spare' $(SLICE)/check_spare_$$fault.log || { echo "FAIL the $$fault fault failed no spare check"; exit 1; }; \
+	  echo "PASS the checks fail on a slice with a $$fault spare fault"; \
+	done
+
 # The final databases against the same targets, and the top's once more
 # with targets that it cannot meet, which must fail.
 check_final: $(SLICE)/9_final.odb $(TOP)/9_final.odb
@@ -366,15 +391,16 @@ equivalence: $(SLICE)/4_gplace.odb
 
 # HAND-OFF
 # The views that leave the block: the slice as routed and the top after the
-# IR ECO, each with GDS, LEF, Liberty at every corner, netlist and SPEF, and
-# the constraints of every mode with the files they source.
+# IR ECO, each with GDS, LEF, Liberty at every corner, netlist, SPEF and
+# spare list, and the constraints of every mode with the files they source.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_FILES := $(SLICE)/9_final.gds $(SLICE_VIEW_FILES) $(SLICE)/9_final.v $(SLICE)/9_final.spef \
   $(TOP)/10_eco.gds $(TOP_VIEW_FILES) $(TOP)/10_eco.v $(TOP)/10_eco.spef
 HANDOFF_SDC := $(wildcard constraints/svb_slice.*.sdc constraints/svb_top.*.sdc)
 
-handoff: $(HANDOFF_FILES) $(HANDOFF_SDC)
+handoff: $(HANDOFF_FILES) $(HANDOFF_SDC) $(SLICE)/spare_tracks.rpt $(TOP)/spare_tracks.rpt
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints
+	@cp $(SLICE)/svb_slice_spares.txt $(TOP)/svb_top_spares.txt $(HANDOFF)/
 	@for file in $(SLICE)/9_final.gds $(SLICE)/9_final.v $(SLICE)/9_final.spef; do \
 	  cp $$file $(HANDOFF)/svb_slice$${file##*/9_final}; done
 	@for file in $(TOP)/10_eco.gds $(TOP)/10_eco.v $(TOP)/10_eco.spef; do \
@@ -430,6 +456,7 @@ ci: tool_check stress_sim
 	signoff run signoff/svb_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_slice
 	$(MAKE) $(SLICE)/4_gplace.odb
 	$(MAKE) check_floorplan
+	$(MAKE) check_spares_broken
 	$(MAKE) gds_merge_broken
 	$(MAKE) power_breakdown_broken
 	$(MAKE) equivalence

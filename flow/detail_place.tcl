@@ -47,13 +47,18 @@ report_design_area > $build/5_place_area.rpt
 report_cell_usage >> $build/5_place_area.rpt
 
 # INSTANCE COUNT
-# Placed instances count standard cells and macros, without taps, fill and
-# decap. The SLVT share is taken over the same instances.
+# Placed instances count standard cells and macros, without taps, fill,
+# decap and spare cells. The SLVT share is taken over the same instances.
 set placed 0
 set fast_vt 0
+set spares 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    continue
+  }
+  if {[is_spare $inst]} {
+    incr spares
     continue
   }
   incr placed
@@ -62,7 +67,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set channel [open $build/5_place_area.rpt a]
-puts $channel [format "placed instances %d, SLVT %d (%.1f%%)" $placed $fast_vt [expr {100.0 * $fast_vt / $placed}]]
+puts $channel [format "placed instances %d, SLVT %d (%.1f%%), spare cells %d" $placed $fast_vt \
+  [expr {100.0 * $fast_vt / $placed}] $spares]
 close $channel
 
 save_stage 5_place

@@ -33,4 +33,7 @@ source $::env(FLOW_DIR)/pins_$design.tcl
 # SCAN FLOPS
 source $::env(FLOW_DIR)/scan_swap.tcl
 
+# SPARE CELLS
+source $::env(FLOW_DIR)/spares.tcl
+
 save_stage 2_floorplan

@@ -52,6 +52,22 @@ proc save_stage {stage} {
   write_def $::build/$stage.def
 }
 
+# SPARE CELLS
+# One recipe for every cluster at both levels, by role and cell: the logic
+# cells in one row and the flops in the row above. The multiplexer is an
+# AND-OR with one of the inverters on its select, since the library has no
+# two-input mux.
+set spare_recipe_rows {
+  {tielo TIELOx1 tiehi TIEHIx1 inv0 INVx2 inv1 INVx2 nand0 NAND2x1 nand1 NAND2x1
+   nor0 NOR2x1 nor1 NOR2x1 andor0 AO21x1 orand0 OA21x2 mux0 AO22x1}
+  {flop0 SDFHx1 flop1 SDFHx1}
+}
+set spare_recipe [concat {*}$spare_recipe_rows]
+
+proc is_spare {inst} {
+  return [string match eco_spare_* [$inst getName]]
+}
+
 # Rising-edge flops with QN have an SDFH twin with the same pins.
 proc scan_twin {master} {
   if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL)$} $master -> drive vt]} {

@@ -55,7 +55,7 @@ proc output_net {inst pin} {
 set flops {}
 set group_places [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} {
     continue
   }
   lassign [$inst getLocation] x y

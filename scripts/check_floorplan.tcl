@@ -124,12 +124,17 @@ foreach inst $macros {
 # UTILIZATION
 # Standard cells and taps over the core less the macros and their halos.
 set cell_area 0.0
+set spare_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
   if {[string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} {
     continue
   }
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[is_spare $inst]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
 }
 set free_area [expr {double([$core dx]) * [$core dy]}]
 foreach keepout $keepouts {
@@ -146,6 +151,8 @@ for {set first 0} {$first < [llength $keepouts]} {incr first} {
     }
   }
 }
+puts [format "INFO spare cells %.1f um2, utilization without them %.3f" [expr {$spare_area / $dbu / $dbu}] \
+  [expr {($cell_area - $spare_area) / $free_area}]]
 # The target holds at the first placement. Later stages add the tree and
 # repair, and print the figure only.
 if {[info exists core_utilization] && $::env(STAGE) ne "4_gplace"} {
@@ -162,7 +169,7 @@ set placed 0
 set fast_vt 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || [is_spare $inst]} {
     continue
   }
   incr placed
@@ -287,6 +294,109 @@ foreach net [$block getNets] {
 }
 result [expr {$high_shapes == 0}] "no supply shape above $route_top_supply_layer ($high_shapes found)"
 
+# SPARE CELLS
+# Clusters of the fixed recipe, fixed in place, every input on the
+# cluster's own tie-low net, no output used, and every logic cell within an
+# ECO wire's reach of a cluster.
+set clusters [dict create]
+foreach inst $cells {
+  if {[regexp {^(eco_spare_[0-9]+)_(.+)$} [$inst getName] -> cluster role]} {
+    dict set clusters $cluster $role $inst
+  }
+}
+result [expr {[dict size $clusters] == $spare_clusters}] \
+  "[dict size $clusters] spare clusters, $spare_clusters planned"
+
+set wrong_recipe {}
+set loose {}
+set floating {}
+set used {}
+set centres {}
+dict for {cluster members} $clusters {
+  set roles [lsort [dict keys $members]]
+  set planned [lsort [dict keys $spare_recipe]]
+  if {$roles ne $planned} {
+    lappend wrong_recipe "$cluster has [llength $roles] of [llength $planned] roles"
+    continue
+  }
+  set low ""
+  if {[dict exists $members tielo]} {
+    set low [[[dict get $members tielo] findITerm L] getNet]
+  }
+  set left ""
+  set right ""
+  set bottom ""
+  dict for {role inst} $members {
+    set master [[$inst getMaster] getName]
+    if {$master ne "[dict get $spare_recipe $role]_ASAP7_75t_L"} {
+      lappend wrong_recipe "[$inst getName] is $master"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend loose "[$inst getName] is [$inst getPlacementStatus]"
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$mterm getIoType] eq "INPUT"} {
+        if {$net eq "NULL" || $net ne $low} {
+          lappend floating "[$inst getName]/[$mterm getName]"
+        }
+      } elseif {$role ne "tielo" && $net ne "NULL"} {
+        lappend used "[$inst getName]/[$mterm getName] on [$net getName]"
+      }
+    }
+    set box [$inst getBBox]
+    set left [expr {$left eq "" ? [$box xMin] : min($left, [$box xMin])}]
+    set right [expr {$right eq "" ? [$box xMax] : max($right, [$box xMax])}]
+    set bottom [$box yMin]
+  }
+  if {$low eq "NULL" || $low eq ""} {
+    lappend floating "$cluster has no tie-low net"
+  } else {
+    foreach iterm [$low getITerms] {
+      if {![is_spare [$iterm getInst]]} {
+        lappend used "[[$iterm getInst] getName] on [$low getName]"
+      }
+    }
+  }
+  lappend centres [list [expr {($left + $right) / 2}] $bottom]
+}
+foreach {label entries} [list "recipe" $wrong_recipe "fixed" $loose "inputs tied low" $floating "outputs open" $used] {
+  result [expr {[llength $entries] == 0}] "spare cells: $label ([llength $entries] faults)"
+  foreach entry [lrange $entries 0 4] {
+    puts "  $entry"
+  }
+}
+
+set reach [expr {round($spare_pitch * $dbu)}]
+set far 0
+set farthest 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[is_spare $inst] || [regexp {^(TAPCELL|FILLER|DECAP)} $master] || ![$inst isPlaced]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach centre $centres {
+    set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest eq "" || $nearest > $reach} {
+    incr far
+  }
+  if {$nearest ne "" && $nearest > $farthest} {
+    set farthest $nearest
+  }
+}
+result [expr {$far == 0}] [format "every logic cell within %.0f um of a spare cluster (%d beyond, farthest %.1f um)" \
+  $spare_pitch $far [microns $farthest]]
+
 # SCAN CHAINS
 # Each chain is traced from its scan input through the flops' scan pins,
 # lockup latches and the buffers that repair has put on the way.
@@ -370,7 +480,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set scan_flops 0
 foreach inst $cells {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
     incr scan_flops
   }
 }

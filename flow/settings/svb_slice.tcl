@@ -17,6 +17,11 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_first_chain 0
 
+# SPARE CELLS
+set spare_pitch 30.0            ;# um, twice the reach of an ECO wire each way
+set spare_clusters 15
+set spare_keepout 1.08            ;# um each side, and a row above and below
+
 # POWER GRID
 set grid_pin_layer M6
 set rail_width 0.018
