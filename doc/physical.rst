@@ -418,6 +418,144 @@ neighbour in the chain. Hold repair uses the kit's ``HB1xp67`` to
 ``HB4xp67`` delay cells, which are barred from every other step, and pads
 only endpoints under its 5 ps margin.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only ECOs. They are placed as
+clusters of one fixed recipe, fixed after the floorplan and before any
+placement, so that no later stage moves them and a later change needs new
+wires and vias only. Spares are added after synthesis and are not in the
+synthesized count. The placed counts list them apart.
+
+Recipe
+~~~~~~
+
+A metal ECO of this design is most often a changed condition, an extra
+term in an enable or a register bit. Each cluster holds what such a change
+needs, in two rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Count
+   * - Tie-low, drives every input of the cluster
+     - ``TIELOx1``
+     - 1
+   * - Tie-high, free for a change that needs a constant one
+     - ``TIEHIx1``
+     - 1
+   * - Inverter
+     - ``INVx2``
+     - 2
+   * - Two-input NAND and NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - AND-OR and OR-AND
+     - ``AO21x1``, ``OA21x2``
+     - 1 each
+   * - Two-input multiplexer, with an inverter on its select
+     - ``AO22x1``
+     - 1
+   * - Register, in the row above
+     - ``SDFHx1``
+     - 2
+
+The library has no two-input multiplexer, so ``AO22x1`` serves with one of
+the inverters. The register is the design's own scan flop. The design
+resets synchronously, so a spare register with a reset takes its scan pins:
+``SI`` tied low and ``SE`` on the reset term load zero, as a gate in front of
+``D`` would. The logic row is 3.24 um wide and the flop row 2.70 um, so a
+cluster is 3.24 x 0.54 um (1.60 um2 of cells) and fits the 3.67 um of row
+between the halos of two memories.
+
+Count and pitch
+~~~~~~~~~~~~~~~
+
+The pitch follows from the wire that an ECO can afford. The weakest driver
+of the recipe, ``NAND2x1`` at the SS corner, adds 3.35 ps a fF (falling,
+20 ps input slew). With the platform's estimate of 32.3 ohm and 0.173 fF an
+um, a wire of length L costs about 0.58 L + 0.0028 L^2 ps. We allow 5% of
+the 943 ps period, 47 ps, for the new wire, which gives 62 um. The wire runs
+from the point of change to the spare and back, so a spare must stand
+within 31 um of any logic cell. On a square grid the nearest point is at
+most one pitch away (half in x, half in y), so the pitch is 30 um.
+
+Clusters stand at the points of a 30 um grid over the core, each in the
+free two-row place nearest to its point within 15 um. Points over macros and
+their halos find none and are dropped. A second pass walks the free rows in
+5 um steps and gives any stretch that lies beyond 30 um of every cluster a
+cluster of its own. The floorplan stage stops if the count differs from the
+planned one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - Logic cells (5_place)
+     - Cells a cluster
+   * - Slice rows, including the 4 um columns between memories
+     - 15
+     - 24,828
+     - 1,655
+   * - Top south band
+     - 21
+     - 34,637
+     - 1,649
+   * - Top spine, and two at its north end by the pins
+     - 14
+     - 21,283
+     - 1,520
+
+The three regions are equally dense, about 1,600 placed cells a cluster,
+so one pitch serves both levels. A cluster has 11 gates and 2 registers,
+which covers a change of a few gates from one cluster and a larger one from
+its neighbours 30 um away.
+
+Keep-out and tracks
+~~~~~~~~~~~~~~~~~~~
+
+Each cluster gets a ring of hard placement blockage, one row high above and
+below it and 1.08 um wide at either side. Logic then leaves the cluster's
+pins and the M1 and M2 around them to the ECO, which matters most in the
+spine, where the hub's cells stand closest. The ring takes 4.08 um2 a
+cluster. It keeps no routing track: the spine's M3 and M5 carry the host
+and slice buses straight through, and an obstruction there would push
+those buses around every cluster. An ECO wire in the spine therefore may
+need a neighbouring wire moved, which a metal-only change allows. After
+routing, ``scripts/spare_tracks.py`` lists the tracks of M2 to M5 within
+2 um of each cluster that no other net uses (the cluster's own tie net
+gives way to an ECO).
+
+Tie-off and clocks
+~~~~~~~~~~~~~~~~~~
+
+Every input of a cluster, the registers' ``D``, ``SI``, ``SE`` and ``CLK``
+included, is on the cluster's own tie-low net, and no output is connected.
+The registers are on no scan chain, and the scan stitcher skips every
+instance named ``eco_spare_*``. The cells and the tie nets are marked
+do-not-touch, so repair neither buffers nor resizes them.
+
+The registers' clocks are tied low. On the tree, each register would cost
+about 2 uW on the power-virus run (0.49 fF of clock pin, about 1 fF of leaf
+wire and about 1 fJ of internal energy a cycle), 0.4 mW for the 190 spare
+registers of the block, and would add 190 sinks for the tree to balance.
+Tied, they cost leakage only. The price is paid by the ECO that uses one:
+it must join the register's clock to the nearest leaf buffer's net, whose
+arrival then rises by the new wire, a few ps at up to 15 um.
+
+Every spare is named ``eco_spare_NN_ROLE`` (``eco_spare_07_nand1``, for
+example), so that reports, listed exceptions and a ``[frozen]`` table can
+find them apart from the payload packer's ``spare_`` registers. The
+project's floorplan checks verify the count, the recipe, the fixed status,
+the tie-off and that every logic cell lies within 30 um of a cluster
+(``check_floorplan`` and ``check_final``), and ``check_spares_broken`` shows
+them failing on a slice with a floating spare input and on one with a
+cluster removed. ``make handoff`` adds each level's spare list (instance,
+cell, location, orientation).
+
 Routing and GDS
 ---------------
 
