@@ -19,7 +19,7 @@ read_spef $build/8_route_repair.spef
 report_corner_slacks $build/8_route_before_repair.rpt
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer $route_top_layer \

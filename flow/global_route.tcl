@@ -21,7 +21,9 @@ global_route -congestion_iterations 50 -allow_congestion \
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin {*}$::route_setup_repair_options
-repair_hold $hold_margin
+if {$global_route_hold_margin ne ""} {
+  repair_hold $global_route_hold_margin
+}
 
 # SLEW
 # The timing repairs can leave a small buffer on a long net, which is over

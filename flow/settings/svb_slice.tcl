@@ -53,6 +53,8 @@ set memory_clock_lead 25          ;# ps at the fast corner, ahead of the memory'
 set memory_clock_lead_limit 80   ;# ps at the slow corner, most that a climb may reach
 
 # ROUTING
+set global_route_hold_margin 5   ;# ps
+set route_hold_margin 5          ;# ps
 set route_top_layer M6
 set route_top_supply_layer M6
 set route_adjustment 0.25

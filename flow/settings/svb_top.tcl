@@ -64,6 +64,13 @@ set memory_clock_lead 25          ;# ps at the fast corner, ahead of the memory'
 set memory_clock_lead_limit 80   ;# ps at the slow corner, most that a climb may reach
 
 # ROUTING
+# Hold is repaired on extracted wires alone. On global-route estimates the
+# top's registers are clocked about 30 ps later against the slice pins than
+# once extracted, and that repair added 600 to 900 cells where 68 were
+# needed after detailed routing. Sign-off reads the paths from the slices up
+# to 6 ps worse than the flow's extraction, so the last repair keeps 10 ps.
+set global_route_hold_margin {}
+set route_hold_margin 10         ;# ps
 set route_top_layer M7
 set route_top_supply_layer M9
 set route_adjustment 0.20
