@@ -379,6 +379,12 @@ one session, and again on global-route and on extracted parasitics after
 detailed routing. Hold is repaired with a margin of 5 ps, with ``scan_en``,
 ``test_mode`` and ``mbist_en`` freed from their case analysis, so that the
 shift and BIST modes' hold paths are repaired with the functional ones.
+The top repairs hold on global routes not at all and keeps 10 ps on
+extracted wires. Global-route estimates clock its registers about 30 ps
+late against the slice pins, and their repair added 600 to 900 hold cells
+where 68 were needed after detailed routing. Sign-off reads the paths from
+the slices up to 6 ps worse than the flow's extraction (run record "Hold
+cells of release 1.3").
 
 Scan
 ----
@@ -416,7 +422,7 @@ estimate (``runs/r12_closure.rst``).
 Each flop's scan input is fed straight from the inverted output of its
 neighbour in the chain. Hold repair uses the kit's ``HB1xp67`` to
 ``HB4xp67`` delay cells, which are barred from every other step, and pads
-only endpoints under its 5 ps margin.
+only endpoints under its margin.
 
 Routing and GDS
 ---------------

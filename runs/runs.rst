@@ -319,3 +319,7 @@ Records
   step and the data enables with what each gained, what was tried and not
   kept, the lost vias of the ``de45cb6`` trial, and the closing and release
   runs of release 1.3 with the hand-off's checksums.
+- ``r18_hold_cells.rst``: the top's hold cells of release 1.3 traced to the
+  clock leaves, through the global-route hold repair, and to the data
+  enables, the flow's hold against sign-off's, and the top's hold repair on
+  extracted wires alone.
