@@ -523,11 +523,13 @@ its neighbours 30 um away.
 Keep-out and tracks
 ~~~~~~~~~~~~~~~~~~~
 
-Each cluster gets a ring of hard placement blockage, one row high above and
-below it and 1.08 um wide at either side. Logic then leaves the cluster's
-pins and the M1 and M2 around them to the ECO, which matters most in the
-spine, where the hub's cells stand closest. The ring takes 4.08 um2 a
-cluster. It keeps no routing track: the spine's M3 and M5 carry the host
+Each cluster of the top gets a ring of hard placement blockage, one row
+high above and below it and 1.08 um wide at either side. Logic then leaves
+the cluster's pins and the M1 and M2 around them to the ECO, which matters
+most in the spine, where the hub's cells stand closest. The ring takes
+4.08 um2 a cluster. The slice's clusters have no ring, because a ring does
+not fit the 3.67 um columns between its memories, whose clusters serve the
+memories' pin logic. It keeps no routing track: the spine's M3 and M5 carry the host
 and slice buses straight through, and an obstruction there would push
 those buses around every cluster. An ECO wire in the spine therefore may
 need a neighbouring wire moved, which a metal-only change allows. After

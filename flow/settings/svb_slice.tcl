@@ -20,7 +20,7 @@ set scan_first_chain 0
 # SPARE CELLS
 set spare_pitch 30.0            ;# um, twice the reach of an ECO wire each way
 set spare_clusters 15
-set spare_keepout 1.08            ;# um each side, and a row above and below
+set spare_keepout 0.0
 
 # POWER GRID
 set grid_pin_layer M6
@@ -59,7 +59,7 @@ set memory_clock_lead_limit 80   ;# ps at the slow corner, most that a climb may
 
 # ROUTING
 set global_route_hold_margin 5   ;# ps
-set route_hold_margin 5          ;# ps
+set route_hold_margin 8          ;# ps, sign-off read the spare-cell slice 3 ps worse than the flow
 set route_top_layer M6
 set route_top_supply_layer M6
 set route_adjustment 0.25
