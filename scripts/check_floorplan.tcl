@@ -371,7 +371,7 @@ foreach {label entries} [list "recipe" $wrong_recipe "fixed" $loose "inputs tied
   }
 }
 
-set reach [expr {round($spare_pitch * $dbu)}]
+set reach [expr {round($spare_reach * $dbu)}]
 set far 0
 set farthest 0
 foreach inst $cells {
@@ -395,7 +395,7 @@ foreach inst $cells {
   }
 }
 result [expr {$far == 0}] [format "every logic cell within %.0f um of a spare cluster (%d beyond, farthest %.1f um)" \
-  $spare_pitch $far [microns $farthest]]
+  $spare_reach $far [microns $farthest]]
 
 # SCAN CHAINS
 # Each chain is traced from its scan input through the flops' scan pins,

@@ -18,7 +18,8 @@ set scan_out_port scan_out
 set scan_first_chain 0
 
 # SPARE CELLS
-set spare_pitch 30.0            ;# um, twice the reach of an ECO wire each way
+set spare_pitch 30.0            ;# um
+set spare_reach 31.0            ;# um, half the 62 um of wire an ECO can afford
 set spare_clusters 15
 set spare_keepout 0.0
 

@@ -24,7 +24,8 @@ set scan_out_port scan_out
 set scan_first_chain 64
 
 # SPARE CELLS
-set spare_pitch 30.0            ;# um, twice the reach of an ECO wire each way
+set spare_pitch 30.0            ;# um
+set spare_reach 31.0            ;# um, half the 62 um of wire an ECO can afford
 set spare_clusters 35
 set spare_keepout 1.08            ;# um each side, and a row above and below
 
