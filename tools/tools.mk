@@ -59,3 +59,17 @@ run_rtl_wave = cd $(1) && timeout $(GATE_SIM_SECONDS) $(RTL_SIM_TOOL) sim --thre
 run_stress_sim = timeout $(GATE_SIM_SECONDS) $(RTL_SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) \
   --seed $(GATE_SIM_SEED) --top gather_stress_tb --timescale 1ns/1ps -Itb -Irtl -I. models/ICGx1_ASAP7_75t_L.v \
   $(RTL_FILES) tests/cases/gather_stress_tb.sv > $(1) 2>&1
+
+# BENCH TEST ON AN RTL COPY
+# One bench test against the RTL files of a folder, without waveform, for
+# the mutant checks. The folder's files are taken when the rule runs.
+BENCH_TEST_SECONDS ?= 300
+run_bench_test = timeout $(BENCH_TEST_SECONDS) $(RTL_SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) \
+  --seed $(GATE_SIM_SEED) --top svb_tb --timescale 1ns/1ps -Itb -I$(1) -I. models/ICGx1_ASAP7_75t_L.v \
+  $(1)/*.sv tb/svb_model.sv tb/svb_tb.sv +test=$(2) +period_ns=0.943 > $(3) 2>&1
+
+# UNIT EQUIVALENCE
+# A unit of an RTL copy against the same unit of another, from a reset,
+# with some inputs held (NAME=VALUE).
+UNIT_CELL_LIB ?= $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
+run_unit_equivalence = CELL_LIB='$(UNIT_CELL_LIB)' tools/hooks/unit_equivalence.sh $(1) $(2) $(3) $(4) $(5)
