@@ -7,6 +7,14 @@ synth = "build/top/1_synth.v"
 def = "build/top/9_final.def"
 gds = "build/top/9_final.gds"
 
+# Tests that reach past the design bench's twelve runs, which the design
+# check allows no more of. They count for the mutant check, not at a release.
+[[extra_bench]]
+top = "svb_tb"
+files = ["tb/svb_model.sv", "tb/svb_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=partial_word", "+test=long_column"]
+
 [[macro]]
 name = "svb_slice"
 lef = "build/slice/svb_slice.lef"

@@ -1831,6 +1831,67 @@ module svb_tb;
     $display("random: %0d columns", columns);
   endtask
 
+  // TEST: PARTIAL WORD
+
+  // Long strings that end one byte into a word, each the first of its
+  // buffer, gathered while the input pauses. The last byte is still in the
+  // packer's word buffer, so it must be written before the view is read.
+  // Every slot is filled first, so a word read too early holds other bytes.
+  task automatic test_partial_word();
+    int unsigned lengths[$];
+    in_beat_t beats[$];
+    logic [127:0] views[$];
+    int column;
+
+    lengths.delete();
+    repeat_lengths(lengths, '{1024}, 40);
+    queue_column(lengths, 2);
+    wait_idle(6000, "column over every slot");
+
+    for (int round = 0; round < 4; round++) begin
+      lengths.delete();
+      for (int i = 0; i < 4; i++) lengths.push_back(17 + 16 * (4 * round + i));
+      beats.delete();
+      build_column(lengths, 0, 0, beats);
+      beats[beats.size() - 1].last = 1'b0;
+      column = model.column_total;
+      foreach (beats[i]) main_queue.push_back(beats[i]);
+      wait_views(column, 4, 2000, $sformatf("views of round %0d", round));
+      views.delete();
+      for (int k = 0; k < 4; k++) views.push_back(find_view(column, k));
+      queue_gather(views);
+      wait_batch_output(2000, $sformatf("gather of round %0d", round));
+      foreach (views[v])
+        if (model.batches[model.batches.size() - 1].flags[v] !== 1'b0)
+          bench_fail($sformatf("cycle %0d: view of %0d bytes flagged in round %0d", cycle, lengths[v], round));
+      main_queue.push_back('{data: '0, keep: '0, last: 1'b1, user: '0});
+      wait_idle(3000, $sformatf("column of round %0d", round));
+    end
+  endtask
+
+  // TEST: LONG COLUMN
+
+  // Over 4,088 buffers in one column, so that the unused spares of its
+  // buffer list lie on both sides of n = 4,096 and differ in n bit 12.
+  // Every group of eight strings opens a buffer in each slice for its
+  // long string and one for its short one, and a last row adds four.
+  task automatic test_long_column();
+    int unsigned lengths[$];
+    int column;
+    int buffers;
+
+    lengths.delete();
+    repeat_lengths(lengths, '{1012, 1012, 1012, 1012, 13, 13, 13, 13}, 511);
+    repeat_lengths(lengths, '{1012, 1012, 1012, 1012}, 1);
+    column = model.column_total;
+    queue_column(lengths, 8);
+    wait_idle(80000, "column of over 4,088 buffers");
+    buffers = buffer_count(column);
+    $display("long column: %0d buffers, unused spares %p", buffers, model.columns[column].empty_list);
+    if (buffers < 4089 || buffers > 4095)
+      bench_fail($sformatf("column %0d carried %0d buffers, expected 4,089 to 4,095", column, buffers));
+  endtask
+
   // MAIN
 
   initial begin
@@ -1854,6 +1915,8 @@ module svb_tb;
       "ring": cycle_limit = 12000;
       "mbist": cycle_limit = 40000;
       "random": cycle_limit = 16000;
+      "partial_word": cycle_limit = 12000;
+      "long_column": cycle_limit = 90000;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $fatal(1, "unknown test %s", test_name);
@@ -1874,6 +1937,8 @@ module svb_tb;
       "pacing": test_pacing();
       "ring": test_ring();
       "mbist": test_mbist();
+      "partial_word": test_partial_word();
+      "long_column": test_long_column();
       default: test_random();
     endcase
 
