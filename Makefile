@@ -15,6 +15,7 @@ include tools/tools.mk
 include scripts/gatesim.mk
 include scripts/power.mk
 include eco/eco.mk
+include scripts/mutants.mk
 
 .PHONY: all gds_merge_broken gather_trace stress_sim signoff ir_maps closure_reports slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
   slice_synth slice_floorplan slice_pdn slice_gplace slice_place slice_cts slice_groute slice_route slice_final \
