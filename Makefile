@@ -458,6 +458,7 @@ ci: tool_check stress_sim
 	$(MAKE) $(SLICE)/4_gplace.odb
 	$(MAKE) check_floorplan
 	$(MAKE) check_spares_broken
+	$(MAKE) mutant_checks
 	$(MAKE) gds_merge_broken
 	$(MAKE) power_breakdown_broken
 	$(MAKE) equivalence
@@ -518,7 +519,7 @@ gather_trace:
 # runs/signoff.csv, for the ECO's run too.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN := flat_timing check_final scan_sim scan_sim_broken reset_sim reset_sim_broken ir_maps closure_reports \
-  power_breakdown power_breakdown_broken eco_whole_drop eco_maps
+  power_breakdown power_breakdown_broken eco_whole_drop eco_maps mutant_checks
 
 signoff: slice top pictures
 	@status=0; \
