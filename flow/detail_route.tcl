@@ -29,6 +29,38 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer $route_top_layer \
 set antennas [check_antennas -report_file $build/8_route_antenna.rpt]
 puts "ANTENNA $antennas violations after detailed route"
 
+# SPARE KEEP-OUTS
+# The rings of blockage around the spare clusters give way to fill, or the
+# clusters' wells would reach no tap.
+set block [ord::get_db_block]
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(eco_spare_[0-9]+)_} [$inst getName] -> cluster]} {
+    set box [$inst getBBox]
+    if {[dict exists $clusters $cluster]} {
+      lassign [dict get $clusters $cluster] x0 y0 x1 y1
+      dict set clusters $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      dict set clusters $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set reach [expr {round(($spare_keepout + 0.27) * [$block getDbUnitsPerMicron])}]
+set removed 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  dict for {cluster bounds} $clusters {
+    lassign $bounds x0 y0 x1 y1
+    if {[$box xMin] >= $x0 - $reach && [$box xMax] <= $x1 + $reach && [$box yMin] >= $y0 - $reach && [$box yMax] <= $y1 + $reach} {
+      odb::dbBlockage_destroy $blockage
+      incr removed
+      break
+    }
+  }
+}
+puts "SPARE $removed keep-out blockages removed before fill"
+
 # FILL
 # Decaps take the larger gaps, plain fillers the rest.
 filler_placement $fill_cells
