@@ -1,7 +1,7 @@
 # IR ECO
 # The slice is not touched, so its own run stands for it.
 
-.PHONY: eco eco_top eco_gds eco_signoff eco_whole_drop eco_maps
+.PHONY: eco eco_top eco_gds eco_signoff eco_whole_drop eco_maps metal_eco metal_eco_gds metal_dry_run
 
 ECO_SCRIPTS := eco/ir_eco.tcl eco/ir_eco_svb_top.tcl
 ECO_VIEWS := 10_eco.def 10_eco.v 10_eco.spef 10_eco.sdc
@@ -92,3 +92,42 @@ $(ECO_MAPS)/svb_top_eco_ir_vdd.png: $(ECO_SIGNOFF).log scripts/ir_map.py
 $(ECO_MAPS)/svb_top_eco_ir_vss.png: $(ECO_SIGNOFF).log scripts/ir_map.py
 	@mkdir -p $(@D)
 	python3 scripts/ir_map.py $(ECO_SIGNOFF)/ir/VSS.voltage.csv --supply 0.7 --ground --limits signoff/svb_top.limits.toml --out $@
+
+# METAL ECO
+# Spare cells rewired on the released top by a change list, and only the
+# nets that change routed again. METAL_CHANGES names the list.
+METAL_CHANGES ?= eco/changes/inverter_pair.txt
+METAL_VIEWS := 11_metal.def 11_metal.v 11_metal.spef 11_metal.sdc
+METAL_SIGNOFF := $(BUILD)/signoff/metal_dry_run
+METAL_CHECKS := frozen,equiv,rtl,routing,drc,lvs,slack,electrical
+
+metal_eco: $(TOP)/11_metal.odb
+metal_eco_gds: $(TOP)/11_metal.gds
+
+$(TOP)/11_metal.key: $(TOP)/10_eco.odb flow/load.tcl flow/settings/svb_top.tcl $(PNR_HOOKS) eco/metal_eco.tcl $(METAL_CHANGES) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(svb_top_env) METAL_CHANGES=$(METAL_CHANGES))
+
+$(TOP)/11_metal.odb: $(TOP)/11_metal.key
+	@echo '11_metal of svb_top from $(METAL_CHANGES)'
+	@$(svb_top_env) METAL_CHANGES='$(abspath $(METAL_CHANGES))' $(call run_pnr,$(TOP)/11_metal,eco/metal_eco.tcl)
+	@$(call check_pnr_log,$(TOP)/11_metal)
+
+$(addprefix $(TOP)/,$(METAL_VIEWS)): $(TOP)/11_metal.odb ;
+
+$(TOP)/11_metal_gds.key: $(TOP)/11_metal.def flow/gds_merge.py $(SLICE)/9_final.gds $(ECO_GDS_LEFS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(KIT_GDS))
+
+$(TOP)/11_metal.gds: $(TOP)/11_metal_gds.key
+	@echo 'GDS of svb_top after the metal ECO'
+	@klayout -zz -r flow/gds_merge.py -rd design=svb_top -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$(TOP)/11_metal.def -rd lef_files='$(KIT_LEFS) $(abspath $(ECO_GDS_LEFS))' \
+	  -rd gds_files='$(KIT_GDS) $(abspath $(SLICE)/9_final.gds)' \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$@ > $(TOP)/11_metal_gds.log 2>&1 \
+	  || { tail -5 $(TOP)/11_metal_gds.log; rm -f $@; false; }
+
+# The dry run's sign-off is called by hand and is no part of make signoff.
+# It judges the layout against the released top of the same build.
+metal_dry_run: $(TOP)/11_metal.gds
+	@mkdir -p $(dir $(METAL_SIGNOFF))
+	@status=0; signoff run signoff/svb_top_metal.toml --only $(METAL_CHECKS) -j $(THREADS) -D build=$(BUILD) \
+	  --out $(METAL_SIGNOFF) > $(METAL_SIGNOFF).log 2>&1 || status=$$?; cat $(METAL_SIGNOFF).log; exit $$status
