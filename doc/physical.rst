@@ -741,6 +741,60 @@ with the frozen run's setup (+36.3 ps) and hold (+4.2 ps).
 The maps show the frozen top (left) and the top after the ECO (right) on
 both rails, and the slice, which the ECO does not touch, on both rails.
 
+Metal-only ECO
+--------------
+
+A functional change after release is made in metal alone, from the spare
+cells, by the stage in ``eco/metal_eco.tcl``. It reads the released top
+(``10_eco``, after the IR ECO) with its SPEF, applies a change list,
+routes again only the nets whose pins changed and writes ``11_metal``
+databases, DEF, netlist, SPEF and SDC. ``make metal_eco`` runs it and
+``make metal_eco_gds`` merges the GDS as for ``10_eco``. ``METAL_CHANGES``
+names the list (``eco/changes/inverter_pair.txt`` by default).
+
+The list holds one edit a line, applied in order, and ``#`` starts a
+comment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Edit
+   * - ``net NAME``
+     - creates an empty net, which must not exist yet
+   * - ``disconnect INST PIN``
+     - takes the pin off its net
+   * - ``connect INST PIN NET``
+     - puts a free pin on an existing net
+
+Names are those of the database, and a bracket may be written with or
+without its backslash. A pin must be disconnected before it is connected
+elsewhere, so a spare's input leaves its tie net by its own line. The stage
+stops without writing anything on a line it cannot read, an instance, pin
+or net it cannot find, a net that already exists, or a touched net that
+ends with other than one driver or with no load. Every instance and net
+that an edit touches loses its do-not-touch mark.
+
+The touched nets lose their wires inside an incremental global route, and
+the detailed router then routes them on M2 to M7. No cell is added, moved
+or resized and no repair runs. The stage compares every cell's master,
+place and orientation with the start and fails on any difference. It
+reports in ``11_metal_changes.rpt`` the edits, the touched nets, their new
+wire by layer and the wire that other nets gained, and in
+``11_metal_paths_before.rpt`` and ``11_metal_paths_after.rpt`` the worst
+setup path (slow corner) and hold path (fast corner) through each design
+pin that the list moved. The log is held to the same rules as a layout
+stage, including a clean design rule check.
+
+``signoff/svb_top_metal.toml`` judges the result against the released top.
+Its ``[frozen]`` table keeps base layers, placement, pins and outline to
+``10_eco.def`` with no exception, since a metal-only change moves nothing
+else. ``make metal_dry_run`` runs the frozen, equiv, rtl, routing, drc,
+lvs, slack and electrical checks into ``build/signoff/metal_dry_run``.
+``make signoff`` does not run it. For a functional change the RTL must
+carry the change and ``files.synth`` must name a netlist synthesized from
+it, since equiv compares the layout with that netlist and rtl with the RTL.
+
 Checks
 ------
 
