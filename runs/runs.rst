@@ -274,6 +274,16 @@ without taps, fill and decap.
      - 0
      - 65,250
      - 58,797
+   * - top, metal ECO dry run at ``0f6eb6e``
+     - ``svb_top``
+     - ``11_metal``, GDS
+     - +26.2 ps
+     - 0
+     - +10.1 ps
+     - 1 track
+     - 0
+     - 65,198
+     - 59,599
 
 The WNS of a ``6_groute`` row is on global-route parasitics. After placement
 the same runs read +30, +38, +40, +88 and +72 ps at the top. The last runs
@@ -281,7 +291,9 @@ also connect the test enable of the inferred clock gates to ``scan_en``. The top
 leave out its four slices, and its area holds them. The rows of failed
 routes give the global-route figures of the same run. The rows of the
 earlier sessions are on the earlier flow, and those of ``STAGE_ENTRIES`` = 2
-on the earlier RTL.
+on the earlier RTL. The metal ECO row counts the spare cells among its
+instances, and its slack is that of the released top of the same build,
+which the change left as it was.
 
 Records
 -------
@@ -323,3 +335,6 @@ Records
   clock leaves, through the global-route hold repair, and to the data
   enables, the flow's hold against sign-off's, and the top's hold repair on
   extracted wires alone.
+- ``r19_metal_eco.rst``: the metal-only ECO stage tried with an inverter
+  pair from the spares in a ring node net, its wire and path timing before
+  and after, and the dry run's sign-off against the released top.
