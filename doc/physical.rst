@@ -537,11 +537,11 @@ routing, ``scripts/spare_tracks.py`` lists the tracks of M2 to M5 within
 2 um of each cluster that no other net uses (the cluster's own tie net
 gives way to an ECO).
 
-The ring keeps fill out as well, so at the top the row segments beside a
-cluster stay empty and the cluster's n-well reaches no tap. Sign-off's lvs
-check fails the top of ``920c67c`` on 54 such wells (run record "Metal ECO
-dry run"). The ring must be taken away or filled before fill, which only a
-new layout can do.
+The ring would keep fill out as well, and a top built with it in place
+(``920c67c``) left the row segments beside its clusters empty, so that 54
+cluster n-wells reached no tap and sign-off's lvs check failed (run record
+"Metal ECO dry run"). The detailed-route stage therefore removes the rings
+just before fill, once no cell will be placed again.
 
 Tie-off and clocks
 ~~~~~~~~~~~~~~~~~~
