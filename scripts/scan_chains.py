@@ -59,6 +59,16 @@ class Module:
         return [name]
 
 
+# A spare register stays off the chains, with its scan input on its
+# cluster's tie-low net and its output open.
+def spare_off_chain(instance):
+    if not instance.name.startswith("eco_spare_"):
+        return False
+    low = instance.name.rsplit("_", 1)[0] + "_low"
+    scan_in = [str(bit).strip("\\ ") for bit in instance.pins.get("SI", [])]
+    return scan_in == [low] and not instance.pins.get("QN")
+
+
 class Instance:
     def __init__(self, cell, name):
         self.cell = cell
@@ -482,6 +492,8 @@ def trace(args):
         level = modules[name]
         for instance in level.instances.values():
             if SCAN_FLOP.match(instance.cell) and (name, instance.name) not in covered:
+                if spare_off_chain(instance):
+                    continue
                 errors.append(f"{name}: scan flop {instance.name} is on no chain")
 
     # Scan enable and clocks of this level's chain flops.
