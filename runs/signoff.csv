@@ -3,49 +3,49 @@ svb_slice,bench_gather_bytes_per_cycle,31.238
 svb_slice,bench_gather_views_per_cycle,0.933
 svb_slice,bench_payload_bytes_per_cycle,32
 svb_slice,bench_views_per_cycle,4
-svb_slice,cell_area_um2,4946.41
+svb_slice,cell_area_um2,4988.53
 svb_slice,core_area_um2,13059.8
 svb_slice,die_area_um2,13315.2
 svb_slice,excepted_endpoints,0
 svb_slice,exceptions,5
-svb_slice,hold_slack_ns,0.004752
+svb_slice,hold_slack_ns,0.004553
 svb_slice,period_ns,0.943
-svb_slice,power_mw,22.635
-svb_slice,setup_slack_ns,0.078234
+svb_slice,power_mw,22.6185
+svb_slice,setup_slack_ns,0.086932
 svb_slice,synth_cells,22883
 svb_slice,timed_endpoints,54440
-svb_slice,wire_length_um,225604
+svb_slice,wire_length_um,224247
 svb_top,bench_gather_bytes_per_cycle,31.238
 svb_top,bench_gather_views_per_cycle,0.933
 svb_top,bench_payload_bytes_per_cycle,32
 svb_top,bench_views_per_cycle,4
-svb_top,cell_area_um2,9246.83
+svb_top,cell_area_um2,9314.86
 svb_top,core_area_um2,88380.2
 svb_top,die_area_um2,90344.3
 svb_top,excepted_endpoints,5800
 svb_top,exceptions,18
-svb_top,hold_slack_ns,0.004266
+svb_top,hold_slack_ns,0.00539
 svb_top,max_delays_ns,6.826
 svb_top,period_ns,0.943
-svb_top,power_mw,139.303
-svb_top,setup_slack_ns,0.024703
-svb_top,synth_cells,41704
+svb_top,power_mw,139.168
+svb_top,setup_slack_ns,0.035091
+svb_top,synth_cells,41759
 svb_top,timed_endpoints,83693
-svb_top,wire_length_um,957650
+svb_top,wire_length_um,959837
 svb_top_eco,bench_gather_bytes_per_cycle,31.238
 svb_top_eco,bench_gather_views_per_cycle,0.933
 svb_top_eco,bench_payload_bytes_per_cycle,32
 svb_top_eco,bench_views_per_cycle,4
-svb_top_eco,cell_area_um2,9246.83
+svb_top_eco,cell_area_um2,9314.86
 svb_top_eco,core_area_um2,88380.2
 svb_top_eco,die_area_um2,90344.3
 svb_top_eco,excepted_endpoints,5800
 svb_top_eco,exceptions,18
-svb_top_eco,hold_slack_ns,0.004266
+svb_top_eco,hold_slack_ns,0.00539
 svb_top_eco,max_delays_ns,6.826
 svb_top_eco,period_ns,0.943
-svb_top_eco,power_mw,139.303
-svb_top_eco,setup_slack_ns,0.024704
-svb_top_eco,synth_cells,41704
+svb_top_eco,power_mw,139.168
+svb_top_eco,setup_slack_ns,0.035091
+svb_top_eco,synth_cells,41759
 svb_top_eco,timed_endpoints,83693
-svb_top_eco,wire_length_um,957650
+svb_top_eco,wire_length_um,959837
