@@ -38,6 +38,11 @@ after the IR ECO, the slice's those of its routed database.
        against the mean clock arrival by ``at_mean_arrival`` from the
        sign-off installation's ``sdc.tcl``, which the chip's timing
        environment must provide.
+   * - Spare list
+     - ``svb_slice_spares.txt`` and ``svb_top_spares.txt``: every spare
+       cell (``eco_spare_NN_ROLE``) with its cell, place, orientation and
+       status, for metal-only ECOs. The spares are tied low and their
+       outputs are open.
 
 Clocks and resets
 -----------------

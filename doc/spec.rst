@@ -642,8 +642,8 @@ top's own logic was first planned at 14,000 instances and synthesizes to
 about 41,000 cells, most of them the registers and multiplexers of the
 merger, the reorder buffer and the distributor.
 
-The planned size is now the one measured on the layout of release 1.3
-(``runs/r16_release_1_3.rst``):
+The planned size is now the one measured on the layout of release 1.4
+(``runs/r20_release_1_4.rst``), with the spare cells apart:
 
 .. list-table::
    :header-rows: 1
@@ -652,22 +652,24 @@ The planned size is now the one measured on the layout of release 1.3
      - Placed cells
      - Of them
    * - ``svb_slice``
-     - 26,116 and 6 memories
-     - 22,883 synthesized cells, 624 hold cells, 602 scan-enable
+     - 26,376, 195 spare cells and 6 memories
+     - 22,883 synthesized cells, 805 hold cells, 590 scan-enable
        buffers
    * - ``svb_top``, its own logic
-     - 58,797 and 9 memories
-     - 41,704 synthesized cells, 2,501 hold cells, 1,162 scan-enable
+     - 59,131, 455 spare cells and 9 memories
+     - 41,759 synthesized cells, 2,564 hold cells, 1,158 scan-enable
        buffers, one lockup latch
    * - Whole block
-     - 163,261 and 33 memories
+     - 164,635, 1,235 spare cells and 33 memories
      - four slices and the top
 
 The top's synthesized cells stay under the size check's 42,000. Release
 1.2 added 513 registers to the gather packer (its order and inline
 queues), and the top synthesizes to 1,090 cells more than release 1.1.
 The data enables of release 1.3 added 42 cells to the slice and 72 to the
-top, counted by the size check.
+top, counted by the size check. In release 1.4 the top synthesizes to 55
+cells more with the same RTL, because its synthesis reads the slice's new
+timing view.
 
 Placed cells are standard cells without taps, fill and decap.
 

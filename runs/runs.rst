@@ -274,6 +274,26 @@ without taps, fill and decap.
      - 0
      - 65,250
      - 58,797
+   * - slice, release 1.4 at ``da59303``
+     - ``svb_slice``
+     - ``9_final``, GDS, views
+     - +77.5 ps
+     - 0
+     - +8.1 ps
+     - 1 track
+     - 0
+     - 8,334
+     - 26,571
+   * - top, release 1.4 at ``da59303``
+     - ``svb_top``
+     - ``9_final``, GDS
+     - +26.2 ps
+     - 0
+     - +10.1 ps
+     - 1 track
+     - 0
+     - 65,318
+     - 59,586
    * - top, metal ECO dry run at ``0f6eb6e``
      - ``svb_top``
      - ``11_metal``, GDS
@@ -291,8 +311,8 @@ also connect the test enable of the inferred clock gates to ``scan_en``. The top
 leave out its four slices, and its area holds them. The rows of failed
 routes give the global-route figures of the same run. The rows of the
 earlier sessions are on the earlier flow, and those of ``STAGE_ENTRIES`` = 2
-on the earlier RTL. The metal ECO row counts the spare cells among its
-instances, and its slack is that of the released top of the same build,
+on the earlier RTL. The release 1.4 and metal ECO rows count the spare
+cells among their instances, and its slack is that of the released top of the same build,
 which the change left as it was.
 
 Records
@@ -331,6 +351,9 @@ Records
   step and the data enables with what each gained, what was tried and not
   kept, the lost vias of the ``de45cb6`` trial, and the closing and release
   runs of release 1.3 with the hand-off's checksums.
+- ``r17_mutants.rst``: the eleven surviving mutants of release 1.3, each
+  with the bench test, proof or argument that answers it, and the two that
+  stay.
 - ``r18_hold_cells.rst``: the top's hold cells of release 1.3 traced to the
   clock leaves, through the global-route hold repair, and to the data
   enables, the flow's hold against sign-off's, and the top's hold repair on
@@ -338,3 +361,7 @@ Records
 - ``r19_metal_eco.rst``: the metal-only ECO stage tried with an inverter
   pair from the spares in a ring node net, its wire and path timing before
   and after, and the dry run's sign-off against the released top.
+- ``r20_release_1_4.rst``: the spare cells' trial faults and cost, the
+  top's hold cells in the closing build, the closing run of release 1.4 and
+  its own checks, the metal ECO dry run on the released top, and the
+  release runs with the hand-off's checksums.
