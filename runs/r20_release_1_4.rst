@@ -116,7 +116,7 @@ sign-off configuration, and documents, none of which ``make signoff``
 reads. Then a ``make metal_dry_run`` started from another checkout that
 pointed at the same folder rebuilt the slice's stages and views and began
 the top's synthesis before it was stopped, because the stage stamps hold
-absolute paths. The rebuilt slice DEF, timing view and top netlist are
+absolute paths. The rebuilt slice DEFs, slow timing view and top netlist are
 byte for byte those of another build of the same flow (``cmp``), so the
 signed-off files kept their content. The stamps were written again from
 the run's clone afterwards, and the remaining targets did not rebuild.
