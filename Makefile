@@ -531,3 +531,6 @@ signoff: slice top pictures
 
 clean:
 	rm -rf $(SLICE) $(TOP) $(VIEWS) $(HANDOFF)
+
+# Revision 2 reads the names above.
+include eco/rev2.mk
