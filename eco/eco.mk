@@ -104,12 +104,13 @@ METAL_CHECKS := frozen,equiv,rtl,routing,drc,lvs,slack,electrical
 metal_eco: $(TOP)/11_metal.odb
 metal_eco_gds: $(TOP)/11_metal.gds
 
-$(TOP)/11_metal.key: $(TOP)/10_eco.odb flow/load.tcl flow/settings/svb_top.tcl $(PNR_HOOKS) eco/metal_eco.tcl $(METAL_CHANGES) FORCE
+$(TOP)/11_metal.key: $(TOP)/10_eco.odb flow/load.tcl flow/settings/svb_top.tcl $(PNR_HOOKS) eco/metal_eco.tcl eco/change_list.tcl \
+  $(METAL_CHANGES) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(svb_top_env) METAL_CHANGES=$(METAL_CHANGES))
 
 $(TOP)/11_metal.odb: $(TOP)/11_metal.key
 	@echo '11_metal of svb_top from $(METAL_CHANGES)'
-	@$(svb_top_env) METAL_CHANGES='$(abspath $(METAL_CHANGES))' $(call run_pnr,$(TOP)/11_metal,eco/metal_eco.tcl)
+	@$(svb_top_env) METAL_CHANGES='$(abspath $(METAL_CHANGES))' ECO_STAGE=11_metal $(call run_pnr,$(TOP)/11_metal,eco/metal_eco.tcl)
 	@$(call check_pnr_log,$(TOP)/11_metal)
 
 $(addprefix $(TOP)/,$(METAL_VIEWS)): $(TOP)/11_metal.odb ;

@@ -9,54 +9,9 @@ foreach layer $route_adjusted_layers {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set stage $::env(ECO_STAGE)
 
-# CHANGE LIST
-# One edit a line, applied in order: net NAME, disconnect INST PIN and
-# connect INST PIN NET. Names are those of the database; a bracket may be
-# written with or without its backslash.
-set changes {}
-set channel [open $::env(METAL_CHANGES)]
-set number 0
-while {[gets $channel line] >= 0} {
-  incr number
-  set words [regexp -all -inline {\S+} [regsub {#.*} $line {}]]
-  if {[llength $words] == 0} {
-    continue
-  }
-  set arity [dict create net 2 disconnect 3 connect 4]
-  set verb [lindex $words 0]
-  if {![dict exists $arity $verb] || [llength $words] != [dict get $arity $verb]} {
-    error "change list line $number: cannot read '$line'"
-  }
-  lappend changes [list $number {*}$words]
-}
-close $channel
-if {[llength $changes] == 0} {
-  error "change list $::env(METAL_CHANGES) holds no edit"
-}
-
-proc find_inst {name line} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$inst eq "NULL"} {
-    error "change list line $line: no instance $name"
-  }
-  return $inst
-}
-
-proc find_iterm {name pin line} {
-  set iterm [[find_inst $name $line] findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "change list line $line: instance $name has no pin $pin"
-  }
-  return $iterm
-}
-
-proc sta_pin {iterm} {
-  return [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-}
+source [file join [file dirname [file normalize [info script]]] change_list.tcl]
 
 proc lookup {dictionary args} {
   set default [lindex $args end]
@@ -90,39 +45,7 @@ proc wire_lengths {nets} {
   return $lengths
 }
 
-# PATHS BEFORE
-# Timing is followed through every pin of a design cell that the list
-# moves onto another net.
-set followed {}
-foreach change $changes {
-  lassign $change line verb name pin
-  if {$verb eq "connect" && ![is_spare [find_inst $name $line]]} {
-    lappend followed [find_iterm $name $pin $line]
-  }
-}
-
-proc report_followed {file} {
-  set channel [open $file w]
-  foreach iterm $::followed {
-    set pin [sta_pin $iterm]
-    foreach {kind corner} {max slow min fast} {
-      set path_end [lindex [find_timing_paths -through $pin -path_delay $kind -corner $corner] 0]
-      if {$path_end eq ""} {
-        puts $channel "[get_full_name $pin] $kind $corner: no path"
-        continue
-      }
-      puts $channel [format "%s %s %s slack %.1f ps" [get_full_name $pin] $kind $corner \
-        [sta::time_sta_ui [$path_end slack]]]
-    }
-  }
-  close $channel
-  foreach iterm $::followed {
-    report_checks -through [sta_pin $iterm] -path_delay max -corner slow -fields {slew cap} -digits 1 >> $file
-    report_checks -through [sta_pin $iterm] -path_delay min -corner fast -fields {slew cap} -digits 1 >> $file
-  }
-}
-
-report_followed $build/11_metal_paths_before.rpt
+report_followed $build/${stage}_paths_before.rpt
 
 # PLACEMENT AT THE START
 set places [dict create]
@@ -137,7 +60,7 @@ set lengths_before [wire_lengths [$block getNets]]
 # mark first, since the database refuses to rewire them otherwise.
 global_route -start_incremental
 set touched [dict create]
-set report [open $build/11_metal_changes.rpt w]
+set report [open $build/${stage}_changes.rpt w]
 foreach change $changes {
   lassign $change line verb name pin net_name
   switch $verb {
@@ -209,9 +132,9 @@ global_route -end_incremental
 
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer M2 -top_routing_layer $route_top_layer \
-  -output_drc $build/11_metal_route_drc.rpt -verbose 1
+  -output_drc $build/${stage}_route_drc.rpt -verbose 1
 
-set antennas [check_antennas -report_file $build/11_metal_antenna.rpt]
+set antennas [check_antennas -report_file $build/${stage}_antenna.rpt]
 puts "ANTENNA $antennas violations after the metal ECO route"
 
 # PLACEMENT AT THE END
@@ -267,24 +190,24 @@ puts $report "$moved_nets other nets rewired by the router"
 close $report
 
 # DESIGN RULES
-drt::check_drc -output_file $build/11_metal_drc.rpt
-set channel [open $build/11_metal_drc.rpt]
+drt::check_drc -output_file $build/${stage}_drc.rpt
+set channel [open $build/${stage}_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $channel]]
 close $channel
 puts "DRC $violations violations"
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
-save_stage 11_metal
+save_stage $stage
 
 # EXTRACTION AND TIMING
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/11_metal.spef
-read_spef $build/11_metal.spef
-report_corner_slacks $build/11_metal_timing.rpt
-report_worst_paths $build/11_metal_paths.rpt 30
-report_followed $build/11_metal_paths_after.rpt
+write_spef $build/$stage.spef
+read_spef $build/$stage.spef
+report_corner_slacks $build/${stage}_timing.rpt
+report_worst_paths $build/${stage}_paths.rpt 30
+report_followed $build/${stage}_paths_after.rpt
 
 # HAND-OFF VIEWS
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/11_metal.v
-write_sdc $build/11_metal.sdc
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/$stage.v
+write_sdc $build/$stage.sdc
