@@ -401,6 +401,7 @@ HANDOFF_SDC := $(wildcard constraints/svb_slice.*.sdc constraints/svb_top.*.sdc)
 
 handoff: $(HANDOFF_FILES) $(HANDOFF_SDC) $(SLICE)/spare_tracks.rpt $(TOP)/spare_tracks.rpt
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints
+	@$(MAKE) --no-print-directory rev2_handoff
 	@cp $(SLICE)/svb_slice_spares.txt $(TOP)/svb_top_spares.txt $(HANDOFF)/
 	@for file in $(SLICE)/9_final.gds $(SLICE)/9_final.v $(SLICE)/9_final.spef; do \
 	  cp $$file $(HANDOFF)/svb_slice$${file##*/9_final}; done
@@ -514,7 +515,8 @@ gather_trace:
 # Both levels from the committed files to GDS and views, the whole sign-off
 # run at each level, the slice first since the top's run reads its verdict,
 # then the IR ECO on the top's routed database and the whole run of its own
-# configuration, and the project's own checks. Every step runs, and any
+# configuration, revision 2 on the released top and its run, and the
+# project's own checks. Every step runs, and any
 # failure fails the target at the end. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv, for the ECO's run too.
 SIGNOFF_FLAGS ?=
@@ -526,6 +528,7 @@ signoff: slice top pictures
 	signoff run signoff/svb_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/svb_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco_signoff ECO_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
+	$(MAKE) --no-print-directory rev2_signoff REV2_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
 	for target in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
 

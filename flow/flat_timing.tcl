@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/load.tcl
 set corner $::env(CORNER)
 set slice_dir $::env(SLICE_DIR)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "9_final"}]
+set report [expr {$stage eq "9_final" ? "flat" : "flat_$stage"}]
 
 # FLAT NETLIST
 # The slice's routed netlist defines svb_slice, so the top's four instances
@@ -16,13 +18,13 @@ foreach lib $::env(LIB_FILES) {
   read_liberty -corner $corner $lib
 }
 read_verilog $slice_dir/9_final.v
-read_verilog $build/9_final.v
+read_verilog $build/$stage.v
 link_design -hier svb_top
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef $build/9_final.spef
+read_spef $build/$stage.spef
 foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
   if {[get_cells -quiet $slice] eq ""} {
     error "no instance $slice"
@@ -31,15 +33,15 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
 }
 
 # PATHS
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build/flat_${corner}_paths.rpt
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $build/flat_${corner}_paths.rpt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build/${report}_${corner}_paths.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $build/${report}_${corner}_paths.rpt
 
 # SLACK
 # Port budgets count from the mean register arrival, which the flat netlist
 # takes over the slices' registers too, so ports are judged at their own
 # level. Across the hierarchy the figure is that of register to register.
-report_corner_slacks $build/flat_$corner.rpt
-set channel [open $build/flat_$corner.rpt a]
+report_corner_slacks $build/${report}_$corner.rpt
+set channel [open $build/${report}_$corner.rpt a]
 foreach kind {max min} name {setup hold} {
   set path_end [lindex [find_timing_paths -path_delay $kind -from [all_registers -clock_pins] \
     -to [all_registers -data_pins] -sort_by_slack -group_path_count 1] 0]
@@ -80,7 +82,7 @@ set memory_times [lsort -real $memory_times]
 if {[llength $register_times] < 40000 || [llength $memory_times] != 33} {
   error "found [llength $register_times] registers and [llength $memory_times] memories"
 }
-set channel [open $build/flat_$corner.rpt a]
+set channel [open $build/${report}_$corner.rpt a]
 puts $channel [format "%s clk_core registers %.1f to %.1f ps (%d), skew %.1f ps" $corner \
   [lindex $register_times 0] [lindex $register_times end] [llength $register_times] \
   [expr {[lindex $register_times end] - [lindex $register_times 0]}]]
@@ -97,7 +99,7 @@ report_clock_skew -clock clk_core -hold -digits 1 >> $build/flat_${corner}_skew.
 set channel [open $build/flat_${corner}_skew.rpt]
 set text [read $channel]
 close $channel
-set channel [open $build/flat_$corner.rpt a]
+set channel [open $build/${report}_$corner.rpt a]
 foreach kind {setup hold} {
   if {![regexp "(-?\\d+\\.\\d+) $kind skew" $text -> value]} {
     error "no $kind skew in the report"
@@ -128,7 +130,7 @@ if {[lindex $memory_times end] > [lindex $register_times end]} {
   lappend misses [format "%s a memory is clocked %.1f ps after the latest register" $corner \
     [expr {[lindex $memory_times end] - [lindex $register_times end]}]]
 }
-set channel [open $build/flat_$corner.rpt a]
+set channel [open $build/${report}_$corner.rpt a]
 if {[llength $misses] > 0} {
   puts $channel "FAIL [join $misses {, }]"
 } else {

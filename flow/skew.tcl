@@ -1,7 +1,9 @@
 source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
-load_stage 9_final
-read_spef $build/9_final.spef
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "9_final"}]
+set report [expr {$stage eq "9_final" ? "skew" : "skew_$stage"}]
+load_stage $stage
+read_spef $build/$stage.spef
 set corner $::env(CORNER)
 
 # SLICE INSERTION DELAY
@@ -50,7 +52,7 @@ foreach pin [all_registers -clock_pins] {
 set top_times [lsort -real $top_times]
 set slice_times [lsort -real $slice_times]
 set all_times [lsort -real [concat $top_times $slice_times]]
-set channel [open $build/skew_$corner.rpt w]
+set channel [open $build/${report}_$corner.rpt w]
 puts -nonewline $channel [format "%s clk_core: %s registers %.1f to %.1f ps (%d)" \
   $corner $design [lindex $top_times 0] [lindex $top_times end] [llength $top_times]]
 if {[llength $slice_times] > 0} {

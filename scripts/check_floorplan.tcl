@@ -7,6 +7,29 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set failures 0
+
+# USED SPARES
+# A revision's layout may use spare cells. With SPARES_USED set, a spare
+# whose output drives a net counts as logic, and the spare checks judge the
+# others.
+set used_spares {}
+if {[info exists ::env(SPARES_USED)]} {
+  foreach inst [$block getInsts] {
+    if {![is_spare $inst] || [string match *_tielo [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend used_spares [$inst getName]
+        break
+      }
+    }
+  }
+}
+
+proc idle_spare {inst} {
+  return [expr {[is_spare $inst] && [lsearch -exact $::used_spares [$inst getName]] < 0}]
+}
 set utilization_tolerance 0.03
 set slvt_limit 0.28
 set aspect_tolerance 0.02
@@ -132,7 +155,7 @@ foreach inst $cells {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   set cell_area [expr {$cell_area + $area}]
-  if {[is_spare $inst]} {
+  if {[idle_spare $inst]} {
     set spare_area [expr {$spare_area + $area}]
   }
 }
@@ -169,7 +192,7 @@ set placed 0
 set fast_vt 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || [is_spare $inst]} {
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || [idle_spare $inst]} {
     continue
   }
   incr placed
@@ -312,6 +335,7 @@ set loose {}
 set floating {}
 set used {}
 set centres {}
+set whole_centres {}
 dict for {cluster members} $clusters {
   set roles [lsort [dict keys $members]]
   set planned [lsort [dict keys $spare_recipe]]
@@ -334,9 +358,16 @@ dict for {cluster members} $clusters {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
       lappend loose "[$inst getName] is [$inst getPlacementStatus]"
     }
+    if {![idle_spare $inst]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+          lappend floating "[$inst getName]/[[$iterm getMTerm] getName] of a used spare"
+        }
+      }
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] in {POWER GROUND}} {
+      if {[$mterm getSigType] in {POWER GROUND} || ![idle_spare $inst]} {
         continue
       }
       set net [$iterm getNet]
@@ -363,6 +394,15 @@ dict for {cluster members} $clusters {
     }
   }
   lappend centres [list [expr {($left + $right) / 2}] $bottom]
+  set touched 0
+  dict for {role inst} $members {
+    if {![idle_spare $inst]} {
+      incr touched
+    }
+  }
+  if {$touched == 0} {
+    lappend whole_centres [list [expr {($left + $right) / 2}] $bottom]
+  }
 }
 foreach {label entries} [list "recipe" $wrong_recipe "fixed" $loose "inputs tied low" $floating "outputs open" $used] {
   result [expr {[llength $entries] == 0}] "spare cells: $label ([llength $entries] faults)"
@@ -371,31 +411,46 @@ foreach {label entries} [list "recipe" $wrong_recipe "fixed" $loose "inputs tied
   }
 }
 
-set reach [expr {round($spare_reach * $dbu)}]
-set far 0
-set farthest 0
-foreach inst $cells {
-  set master [[$inst getMaster] getName]
-  if {[is_spare $inst] || [regexp {^(TAPCELL|FILLER|DECAP)} $master] || ![$inst isPlaced]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set nearest ""
-  foreach centre $centres {
-    set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
-    if {$nearest eq "" || $distance < $nearest} {
-      set nearest $distance
+proc spare_reach {cells centres} {
+  set reach [expr {round($::spare_reach * $::dbu)}]
+  set far 0
+  set farthest 0
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[idle_spare $inst] || [regexp {^(TAPCELL|FILLER|DECAP)} $master] || ![$inst isPlaced]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach centre $centres {
+      set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest eq "" || $nearest > $reach} {
+      incr far
+    }
+    if {$nearest ne "" && $nearest > $farthest} {
+      set farthest $nearest
     }
   }
-  if {$nearest eq "" || $nearest > $reach} {
-    incr far
-  }
-  if {$nearest ne "" && $nearest > $farthest} {
-    set farthest $nearest
-  }
+  return [list $far $farthest]
 }
+
+lassign [spare_reach $cells $centres] far farthest
 result [expr {$far == 0}] [format "every logic cell within %.0f um of a spare cluster (%d beyond, farthest %.1f um)" \
   $spare_reach $far [microns $farthest]]
+if {[llength $used_spares] > 0} {
+  lassign [spare_reach $cells $whole_centres] far farthest
+  puts [format "INFO %d spare cells used as logic, %d of %d clusters untouched" [llength $used_spares] \
+    [llength $whole_centres] [llength $centres]]
+  puts [format "INFO untouched clusters: %d logic cells beyond %.0f um, farthest %.1f um" $far $spare_reach \
+    [microns $farthest]]
+  foreach name [lsort $used_spares] {
+    puts "  used $name"
+  }
+}
 
 # SCAN CHAINS
 # Each chain is traced from its scan input through the flops' scan pins,
@@ -480,7 +535,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set scan_flops 0
 foreach inst $cells {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![idle_spare $inst]} {
     incr scan_flops
   }
 }

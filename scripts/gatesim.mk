@@ -14,7 +14,7 @@ GATESIM_SCRIPT := scripts/scan_chains.py
 GATESIM_NETLISTS := $(SLICE)/9_final.v $(TOP)/9_final.v
 
 # The file lists under tb/gate name their inputs through these.
-gatesim_env = GATESIM_KIT='$(GATESIM_KIT)' GATESIM_DIR='$(abspath $(GATESIM))' \
+gatesim_env = GATESIM_KIT='$(GATESIM_KIT)' GATESIM_DIR='$(abspath $(or $(3),$(GATESIM)))' \
   GATESIM_SLICE_NETLIST='$(abspath $(1))' GATESIM_TOP_NETLIST='$(abspath $(2))'
 
 # The bench's own lines: its verdict, and the faults it names.
@@ -47,11 +47,12 @@ $(GATESIM)/broken/svb_top_reset_cut.v: $(TOP)/9_final.v $(GATESIM_SCRIPT)
 	  --out $@ $(TOP)/9_final.v
 
 # RUNS
-# gatesim_pass: list, top, log, slice netlist, top netlist. The run must end
-# well and the bench must say PASS.
+# gatesim_pass: list, top, log, slice netlist, top netlist, and the folder
+# of cell models and chain tables if not the default. The run must end well
+# and the bench must say PASS.
 define gatesim_pass
 	@echo 'gate-level simulation: $(2) on $(strip $(4) $(5))'
-	@start=$$(date +%s); $(call gatesim_env,$(4),$(5)) $(call run_gate_sim,$(1),$(2),$(3)); status=$$?; \
+	@start=$$(date +%s); $(call gatesim_env,$(4),$(5),$(6)) $(call run_gate_sim,$(1),$(2),$(3)); status=$$?; \
 	  echo "  $$(( $$(date +%s) - start )) s, log $(3)"; \
 	  grep -q '^PASS' $(3) && [ $$status -eq 0 ] && $(call gatesim_lines,$(3),8) \
 	  || { $(call gatesim_lines,$(3),30); echo 'FAIL: $(2), see $(3)'; false; }

@@ -52,6 +52,7 @@ def read_def(path, direction):
     tracks = defaultdict(list)
     cells = []
     wires = []
+    used = set()
     section = None
     with open(path) as deffile:
         body = []
@@ -73,12 +74,14 @@ def read_def(path, direction):
                     cells = list(components(body))
                 else:
                     wires.extend(routes(body, section == "SPECIALNETS"))
+                if section == "NETS":
+                    used = spare_uses(body)
                 section = None
             elif section:
                 body.append(line)
     if units is None:
         fail(f"{path} has no UNITS line")
-    return units, {layer: sorted(set(values)) for layer, values in tracks.items()}, cells, wires
+    return units, {layer: sorted(set(values)) for layer, values in tracks.items()}, cells, wires, used
 
 
 def components(lines):
@@ -92,6 +95,17 @@ def components(lines):
             fail(f"unplaced spare cell {words[1]}")
         orient = statement[where.end():].split()[0]
         yield words[1], words[2], int(where.group(1)), int(where.group(2)), orient, status
+
+
+# A spare on any net but its cluster's tie-low net is in use.
+def spare_uses(lines):
+    used = set()
+    for statement in statements(lines):
+        words = statement.split()
+        if len(words) < 2 or re.match(r"eco_spare_\d+_low$", words[1]):
+            continue
+        used.update(re.findall(r"\(\s*(eco_spare_\d+_\w+)\s+\S+\s*\)", statement))
+    return used
 
 
 def routes(lines, special):
@@ -136,7 +150,7 @@ def main():
     args = parser.parse_args()
 
     direction, width, size = read_lef(args.lef)
-    units, tracks, cells, wires = read_def(args.def_file, direction)
+    units, tracks, cells, wires, used = read_def(args.def_file, direction)
     if not cells:
         fail(f"{args.def_file} holds no spare cell")
     for layer in LAYERS:
@@ -212,9 +226,11 @@ def main():
 
     if args.list:
         with open(args.list, "w") as listing:
-            listing.write("instance cell x_um y_um orient status\n")
+            listing.write("instance cell x_um y_um orient status use\n")
             for name, master, x, y, orient, status in sorted(cells):
-                listing.write(f"{name} {master} {x / units:.3f} {y / units:.3f} {orient} {status}\n")
+                use = "used" if name in used else "free"
+                listing.write(f"{name} {master} {x / units:.3f} {y / units:.3f} {orient} {status} {use}\n")
+    print(f"{len(used)} spare cells in use")
 
 
 if __name__ == "__main__":
