@@ -116,6 +116,10 @@ foreach inst $used_spares {
   }
   puts $report [format "  %-24s %s, %.1f um from the nearest rewired design cell" [$inst getName] \
     [[$inst getMaster] getName] $nearest]
+  if {$nearest > $spare_reach} {
+    puts $report "  [$inst getName] is beyond the reach"
+    incr short
+  }
 }
 
 # WIRE ESTIMATE
@@ -145,5 +149,5 @@ close $report
 report_followed $build/${stage}_feasibility_paths.rpt
 
 if {$short > 0} {
-  error "$short spare cell types are short within $spare_reach um"
+  error "$short spare cell types are short, or spares lie beyond $spare_reach um"
 }
