@@ -97,10 +97,10 @@ $(TOP)/11_rev2.gds: $(TOP)/11_rev2_gds.key
 	  || { tail -5 $(TOP)/11_rev2_gds.log; rm -f $@; false; }
 
 # SIGN-OFF
-# Revision 2's goals come from the released top's run of the same build,
-# and its run follows that run in make signoff.
+# Revision 2's goals are committed, written from the released top's run,
+# and must equal those written from the build's own run of it.
 REV2_SIGNOFF := $(BUILD)/signoff/svb_top_rev2
-REV2_GOALS := $(BUILD)/signoff/svb_top_rev2_goals.toml
+REV2_GOALS := signoff/svb_top_rev2.goals.toml
 REV2_SIGNOFF_FLAGS ?=
 REV2_SIGNOFF_INPUTS := signoff/svb_top_rev2.toml signoff/svb_top.limits.toml $(REV2_DESIGN) $(REV2_RTL_FILES) \
   $(REV2_TB_FILES) $(wildcard constraints/svb_top.*.sdc) $(REV2)/1_synth.v $(TOP)/10_eco.def $(TOP)/11_rev2.def \
@@ -109,8 +109,11 @@ REV2_SIGNOFF_INPUTS := signoff/svb_top_rev2.toml signoff/svb_top.limits.toml $(R
 .PHONY: rev2_signoff rev2_handoff
 rev2_signoff: $(REV2_SIGNOFF).verdict
 
-$(REV2_GOALS): $(ECO_SIGNOFF).log scripts/eco_goals.py
-	python3 scripts/eco_goals.py $(ECO_SIGNOFF)/report.json $@
+.PHONY: rev2_goals_check
+rev2_goals_check: $(ECO_SIGNOFF).log scripts/eco_goals.py
+	@python3 scripts/eco_goals.py $(ECO_SIGNOFF)/report.json $(REV2)/goals.toml
+	@cmp $(REV2)/goals.toml $(REV2_GOALS) && echo 'PASS revision 2 goals equal those of the build'"'"'s released top' \
+	  || { diff $(REV2)/goals.toml $(REV2_GOALS); echo 'FAIL revision 2 goals differ from the build'"'"'s released top'; false; }
 
 $(REV2_SIGNOFF).key: $(REV2_SIGNOFF_INPUTS) $(REV2_GOALS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),)
@@ -156,7 +159,7 @@ $(REV2)/views_compare.txt: $(REV2_VIEW_FILES) $(TOP_VIEW_FILES) scripts/view_com
 # scan shift and four-state reset of the routed netlist, and the drop the
 # design sees. Their reports sit beside revision 1's under names of their own.
 REV2_GATESIM := $(GATESIM)/rev2
-REV2_OWN := rev2_feasibility_broken rev2_check_final rev2_flat_timing rev2_skew rev2_scan_sim rev2_reset_sim rev2_whole_drop rev2_views
+REV2_OWN := rev2_goals_check rev2_feasibility_broken rev2_check_final rev2_flat_timing rev2_skew rev2_scan_sim rev2_reset_sim rev2_whole_drop rev2_views
 
 .PHONY: $(REV2_OWN)
 

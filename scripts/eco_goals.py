@@ -23,8 +23,8 @@ def main():
         name = report["name"]
     except (OSError, ValueError, KeyError) as error:
         raise SystemExit(f"eco_goals: {sys.argv[1]}: {error}")
-    lines = [f"# The ECO's goals, no worse than the frozen run of {name}.",
-             f"# Written by scripts/eco_goals.py from {sys.argv[1]}.", ""]
+    lines = [f"# Goals no worse than the sign-off run of {name}.",
+             f"# Written by scripts/eco_goals.py from that run's report.json.", ""]
     for figure, bound in GOALS:
         if figure not in figures or not isinstance(figures[figure], (int, float)):
             raise SystemExit(f"eco_goals: the frozen run gives no figure {figure}")

@@ -1,12 +1,13 @@
-include = ["signoff/svb_top.limits.toml", "$build/signoff/svb_top_rev2_goals.toml"]
+include = ["signoff/svb_top.limits.toml", "signoff/svb_top_rev2.goals.toml"]
 design = "$build/rev2/design.json"
 patience = 4
 
 # Revision 2 on the released top: the patched RTL, model and bench, the
 # patched RTL's synthesis for the equivalence check, and the layout of the
 # change list in spare cells and metal. Its goals, slack, drop and
-# violation counts no worse than revision 1's, are written from the
-# released top's run by scripts/eco_goals.py.
+# violation counts no worse than revision 1's, were written by
+# scripts/eco_goals.py from the released top's run (svb_top_eco, release
+# 1.4), and make rev2_goals_check writes them again from the build's own.
 [vars]
 build = "build"
 
