@@ -123,26 +123,35 @@ foreach inst $used_spares {
 }
 
 # WIRE ESTIMATE
-# Half the perimeter of each changed net's pins once the list is applied.
-set total 0.0
-foreach name [lsort [dict keys $pins]] {
+# Half the perimeter of each changed net's pins, before and after the list.
+proc half_perimeter {entries} {
   set xs {}
   set ys {}
-  foreach entry [dict get $pins $name] {
-    lassign [centre [$block findInst [lindex $entry 0]]] x y
+  foreach entry $entries {
+    lassign [centre [$::block findInst [lindex $entry 0]]] x y
     lappend xs $x
     lappend ys $y
   }
   if {[llength $xs] < 2} {
-    puts $report "  $name has [llength $xs] pins after the list"
-    continue
+    return 0.0
   }
-  set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  set total [expr {$total + $length}]
-  puts $report [format "  wire %-32s %2d pins, %.1f um" $name [llength $xs] $length]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
 }
-puts $report [format "Estimated wire of the changed nets: %.1f um" $total]
+
+set added 0.0
+foreach name [lsort [dict keys $pins]] {
+  set net [$block findNet $name]
+  set before 0.0
+  if {$net ne "NULL"} {
+    set before [half_perimeter [lmap iterm [$net getITerms] {list [[$iterm getInst] getName]}]]
+  }
+  set after [half_perimeter [dict get $pins $name]]
+  set added [expr {$added + $after - $before}]
+  puts $report [format "  wire %-32s %2d pins, %.1f um, %+.1f um" $name [llength [dict get $pins $name]] $after \
+    [expr {$after - $before}]]
+}
+puts $report [format "Estimated wire added: %.1f um" $added]
 close $report
 
 # SLACK BEFORE
