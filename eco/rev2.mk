@@ -6,7 +6,7 @@
 .PHONY: rev2_sources rev2_synth
 
 REV2 := $(BUILD)/rev2
-REV2_PATCHES := eco/rev2/rtl.patch
+REV2_PATCHES := eco/rev2/rtl.patch eco/rev2/model.patch eco/rev2/tb.patch
 REV2_RTL_FILES := $(addprefix $(REV2)/,$(RTL_FILES))
 REV2_TB_FILES := $(REV2)/tb/svb_model.sv $(REV2)/tb/svb_tb.sv
 REV2_DESIGN := $(REV2)/design.json
