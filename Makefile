@@ -534,3 +534,4 @@ clean:
 
 # Revision 2 reads the names above.
 include eco/rev2.mk
+include eco/rev2_bench.mk
