@@ -446,8 +446,9 @@ top_views: $(TOP)/svb_top.lef
 # CONTINUOUS INTEGRATION
 # The sign-off command's function checks at both levels, the slice flow
 # through global placement with its log checks, the floorplan and scan
-# check, the equivalence of the placed slice netlist with the RTL, and the
-# early constraint run of each level. Mutants run at the top, whose draw
+# check, the equivalence of the placed slice netlist with the RTL, the
+# early constraint run of each level, and revision 2's bench, on its own RTL
+# and, where it must fail, on revision 1's. Mutants run at the top, whose draw
 # covers the slice's modules too. The top's early run reads its synthesized
 # netlist, which needs the slice's timing view.
 SIGNOFF_CORES ?= 8
@@ -466,6 +467,9 @@ ci: tool_check stress_sim
 	signoff run signoff/svb_slice.toml --early $(SLICE)/4_gplace.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/early_slice
 	$(MAKE) $(TOP)/1_synth.v
 	signoff run signoff/svb_top.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/early_top
+	$(MAKE) rev2_sources
+	signoff run signoff/svb_top_rev2.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_rev2
+	$(MAKE) rev2_bench_broken
 
 # GATHER TRACES
 # Cycle tables of the bench's gather run from its waveform: one 16-byte

@@ -239,4 +239,4 @@ rev2_handoff: $(REV2_HANDOFF_FILES) $(REV2)/svb_top_spares.txt $(REV2)/views_com
 	@cp $(REV2_VIEW_FILES) $(REV2)/svb_top_spares.txt $(HANDOFF)/rev2/
 	@cp $(wildcard constraints/svb_top.*.sdc) $(HANDOFF)/rev2/constraints/
 
-SIGNOFF_OWN += $(REV2_OWN)
+SIGNOFF_OWN += $(REV2_OWN) rev2_bench_broken

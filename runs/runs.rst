@@ -365,3 +365,11 @@ Records
   top's hold cells in the closing build, the closing run of release 1.4 and
   its own checks, the metal ECO dry run on the released top, and the
   release runs with the hand-off's checksums.
+- ``r21_revision_2.rst``: revision 2 made on the released top in spare
+  cells and metal, from the gate-level derivation and the feasibility
+  report through the change list, its wire and touched paths, to its
+  sign-off.
+- ``r22_vss_trace.rst``: the top's worst VSS drop of release 1.4 at the
+  memory clock buffer, traced against the release 1.3 layout.
+- ``r23_release_1_5.rst``: the closing run of release 1.5 with both
+  revisions, its own checks, the release runs and the hand-off's checksums.
