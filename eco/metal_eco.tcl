@@ -134,6 +134,13 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer $route_top_layer \
   -output_drc $build/${stage}_route_drc.rpt -verbose 1
 
+# RAIL TIES
+# Supply metal that a list may add beside its edits, drawn clear of the
+# signal wires just routed.
+if {[info exists ::env(RAIL_TIES)] && $::env(RAIL_TIES) ne ""} {
+  source [file join [file dirname [file normalize [info script]]] rail_ties.tcl]
+}
+
 set antennas [check_antennas -report_file $build/${stage}_antenna.rpt]
 puts "ANTENNA $antennas violations after the metal ECO route"
 

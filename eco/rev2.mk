@@ -38,8 +38,10 @@ $(REV2)/1_synth.v: $(REV2)/1_synth.key
 	@$(svb_top_env) RTL_FILES='$(abspath $(REV2_RTL_FILES))' RESULT_DIR='$(abspath $(REV2))' $(call run_synth,$(REV2)/1_synth)
 
 # METAL ECO
-# Revision 2's change list on the released top, by the metal ECO stage.
+# Revision 2's change list on the released top, by the metal ECO stage,
+# with the VSS rail ties that the stage draws after routing.
 REV2_CHANGES := eco/changes/rev2.txt
+REV2_RAIL_TIES := eco/changes/rev2_rail_ties.txt
 REV2_VIEWS := 11_rev2.def 11_rev2.v 11_rev2.spef 11_rev2.sdc
 
 .PHONY: rev2_eco rev2_gds
@@ -75,12 +77,13 @@ rev2_feasibility_broken: $(TOP)/10_eco.odb eco/feasibility.tcl eco/change_list.t
 	done
 
 $(TOP)/11_rev2.key: $(TOP)/10_eco.odb $(TOP)/11_rev2_feasibility.rpt flow/load.tcl flow/settings/svb_top.tcl $(PNR_HOOKS) \
-  eco/metal_eco.tcl eco/change_list.tcl $(REV2_CHANGES) FORCE
+  eco/metal_eco.tcl eco/change_list.tcl eco/rail_ties.tcl $(REV2_CHANGES) $(REV2_RAIL_TIES) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(svb_top_env))
 
 $(TOP)/11_rev2.odb: $(TOP)/11_rev2.key
 	@echo '11_rev2 of svb_top from $(REV2_CHANGES)'
-	@$(svb_top_env) METAL_CHANGES='$(abspath $(REV2_CHANGES))' ECO_STAGE=11_rev2 $(call run_pnr,$(TOP)/11_rev2,eco/metal_eco.tcl)
+	@$(svb_top_env) METAL_CHANGES='$(abspath $(REV2_CHANGES))' RAIL_TIES='$(abspath $(REV2_RAIL_TIES))' ECO_STAGE=11_rev2 \
+	  $(call run_pnr,$(TOP)/11_rev2,eco/metal_eco.tcl)
 	@$(call check_pnr_log,$(TOP)/11_rev2)
 
 $(addprefix $(TOP)/,$(REV2_VIEWS)): $(TOP)/11_rev2.odb ;
