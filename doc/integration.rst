@@ -40,9 +40,25 @@ after the IR ECO, the slice's those of its routed database.
        environment must provide.
    * - Spare list
      - ``svb_slice_spares.txt`` and ``svb_top_spares.txt``: every spare
-       cell (``eco_spare_NN_ROLE``) with its cell, place, orientation and
-       status, for metal-only ECOs. The spares are tied low and their
-       outputs are open.
+       cell (``eco_spare_NN_ROLE``) with its cell, place, orientation,
+       status and use, for metal-only ECOs. Free spares are tied low and
+       their outputs are open.
+
+Revision 2
+----------
+
+Revision 2 of ``svb_top`` is the released top with a change made in spare
+cells and metal alone. Its views sit under ``build/handoff/rev2/``, beside
+revision 1's, and the same ``SHA256SUMS`` covers both. Its spare list marks
+the 18 spares that it uses.
+
+For the chip, only two register values change: ``ID`` reads 0x5356_4202, and
+the views-flagged count of ``GATHER_STATUS`` stops at 0xFFFF until a core
+reset (interface note, Ring node). The pins, the outline, the base layers and
+the clock tree are those of revision 1. The LEF is the same, and the timing
+views have the same pins and arcs with values within 0.2 ps of revision 1's,
+so either revision fits the same slot and the chip's timing need not be run
+again for the block's ports. The slices are not touched.
 
 Clocks and resets
 -----------------

@@ -438,7 +438,7 @@ does not name. Every other packet passes unchanged.
    * - 0x00
      - ``ID``
      - RO
-     - 0x5356_4201
+     - 0x5356_4201 (revision 1), 0x5356_4202 (revision 2)
      - Block identity
    * - 0x01
      - ``CTRL``
@@ -466,7 +466,7 @@ does not name. Every other packet passes unchanged.
      - RO
      - 0
      - bits 15:0 views gathered (flagged ones included), bits 31:16 views
-       flagged
+       flagged (saturating in revision 2)
    * - 0x06
      - ``MBIST_STATUS``
      - RO
@@ -479,7 +479,13 @@ over and over, and one fetch takes under 40 ``clk_core`` cycles and 10
 ``clk_ring`` cycles, so a write that completes on the ring 100 ns before a
 column start applies to that column. A column already started keeps its
 values. The status registers are snapshots of counters in the core, renewed
-by each fetch, and count modulo 2^16.
+by each fetch, and count modulo 2^16, so the host takes differences between
+reads.
+
+In revision 2 the views-flagged count is an error count. It stops at 0xFFFF
+and holds there until a core reset, so a host that reads rarely never sees a
+storm of failed views as a few. The other three counts still count modulo
+2^16. ``ID`` tells the revisions apart. Nothing else differs between them.
 
 Test ports
 ----------

@@ -698,3 +698,32 @@ outlines below join the limits.
      - 355.158 x 254.880 um
      - 351.918 x 251.640 um
      - 90,522.7 um2
+
+Revisions
+---------
+
+Revision 1 is the RTL of ``rtl/`` and the layouts of release 1.4. Revision 2
+differs from it in two registers and nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision 1
+     - Revision 2
+   * - ``ID``
+     - 0x5356_4201
+     - 0x5356_4202
+   * - Views-flagged count, ``GATHER_STATUS`` bits 31:16
+     - counts modulo 2^16
+     - stops at 0xFFFF until a core reset
+
+Revision 2 is made on the released top in spare cells and metal alone, and
+the slices are the same in both. Its RTL, model and testbench are the
+patches of ``eco/rev2``, which the build applies to copies in the build
+folder, and its layout is the change list ``eco/changes/rev2.txt`` laid on
+the top's ``10_eco`` (``runs/r21_revision_2.rst``). In gates, the count is
+held by blocking its increment: 15 spare cells form the AND of the sixteen
+count bits, and a last spare ORs it into the inverted increment at the head
+of the carry chain. Bit 0 of the ``ID`` read loses its address-0 term by a
+rewire, and bit 1 gains it through one spare.
