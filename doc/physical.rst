@@ -802,6 +802,19 @@ setup path (slow corner) and hold path (fast corner) through each design
 pin that the list moved. The log is held to the same rules as a layout
 stage, including a clean design rule check.
 
+``ECO_STAGE`` names the stage, so that more than one list can be laid on
+the released top. A list may come with rail ties (``RAIL_TIES``), supply
+metal that the stage draws after routing: each ties a rail's row end to an
+M5 strap of its net that stops just past it, with the grid's own vias, and
+the stage fails when one finds no landing clear of the signal wires.
+
+Before a list is laid, ``eco/feasibility.tcl`` reports the spare cells it
+needs by type against those free within the 31 um reach of the design
+cells it rewires, the distance of each spare used, the change in each
+touched net's half perimeter and the setup and hold slack through every
+moved pin at both corners. It fails when a type is short or a spare lies
+beyond the reach.
+
 ``signoff/svb_top_metal.toml`` judges the result against the released top.
 Its ``[frozen]`` table keeps base layers, placement, pins and outline to
 ``10_eco.def`` with no exception, since a metal-only change moves nothing
@@ -810,6 +823,17 @@ lvs, slack and electrical checks into ``build/signoff/metal_dry_run``.
 ``make signoff`` does not run it. For a functional change the RTL must
 carry the change and ``files.synth`` must name a netlist synthesized from
 it, since equiv compares the layout with that netlist and rtl with the RTL.
+
+Revision 2 is such a change (``eco/rev2.mk``, ``runs/r21_revision_2.rst``).
+Its list ``eco/changes/rev2.txt`` and rail ties
+``eco/changes/rev2_rail_ties.txt`` make stage ``11_rev2``, and
+``signoff/svb_top_rev2.toml`` judges it with the patched RTL, bench and
+model, and the patched RTL's synthesis. It uses 18 spares of clusters 31,
+33 and 34 beside ``u_config_fetch`` and ``u_ring_node``. The floorplan
+checks then count those as logic (``SPARES_USED``), and after it 1,736 of
+the top's logic cells lie beyond 31 um of an untouched cluster, the
+farthest 69.3 um. The other cells of the three clusters stay free for a
+later change there.
 
 Checks
 ------
