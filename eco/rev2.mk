@@ -243,3 +243,16 @@ rev2_handoff: $(REV2_HANDOFF_FILES) $(REV2)/svb_top_spares.txt $(REV2)/views_com
 	@cp $(wildcard constraints/svb_top.*.sdc) $(HANDOFF)/rev2/constraints/
 
 SIGNOFF_OWN += $(REV2_OWN) rev2_bench_broken
+
+# MAPS
+# Revision 2's drop maps from the voltage tables of its last whole run.
+.PHONY: rev2_maps
+rev2_maps: $(ECO_MAPS)/svb_top_rev2_ir_vdd.png $(ECO_MAPS)/svb_top_rev2_ir_vss.png
+
+$(ECO_MAPS)/svb_top_rev2_ir_vdd.png: $(REV2_SIGNOFF).log scripts/ir_map.py
+	@mkdir -p $(@D)
+	python3 scripts/ir_map.py $(REV2_SIGNOFF)/ir/VDD.voltage.csv --supply 0.7 --limits signoff/svb_top.limits.toml --out $@
+
+$(ECO_MAPS)/svb_top_rev2_ir_vss.png: $(REV2_SIGNOFF).log scripts/ir_map.py
+	@mkdir -p $(@D)
+	python3 scripts/ir_map.py $(REV2_SIGNOFF)/ir/VSS.voltage.csv --supply 0.7 --ground --limits signoff/svb_top.limits.toml --out $@
