@@ -343,8 +343,8 @@ Not checked
 Result
 ------
 
-The stage routed 41 nets again, the changed ones and the four clusters' tie
-nets, with no violation after the router's second pass, no antenna
+The stage routed 41 nets again, the changed ones and the three clusters'
+tie nets, with no violation after the router's second pass, no antenna
 violation and no DRC::
 
    wire added on changed nets: +460.461 um (M2 +38.549, M3 +78.501, M4 +135.218, M5 +85.729, M6 +54.336, M7 +68.128)
@@ -355,3 +355,42 @@ violation and no DRC::
 The flow's timing of ``11_rev2`` is that of ``10_eco`` at every corner
 (slow setup +26.2 ps, fast hold +10.1 ps), since the change is on no worst
 path.
+
+After routing, the stage drew the three VSS rail ties of
+``eco/changes/rev2_rail_ties.txt`` at the places of the trial in
+``runs/r22_vss_trace.rst``::
+
+   TIE VSS rail 50.760, M2 144.612 to 145.422, M3 at 144.720, M5 via at 144.720, M4 landing 50.748
+   TIE VSS rail 51.300, M2 209.358 to 209.628, M3 at 209.606, M5 via at 209.520, M4 landing 51.324
+   TIE VSS rail 50.760, M2 209.358 to 209.628, M3 at 209.606, M5 via at 209.520, M4 landing 50.796
+
+These figures are those of the closing build of release 1.5 at
+``8df1b9b``, whose ``11_rev2`` DEF equals that of the first build.
+
+Sign-off
+--------
+
+In the closing run, the whole run of ``signoff/svb_top_rev2.toml`` ended in
+SIGNOFF PASS with 30 checks, and its release run with 31
+(``runs/r23_release_1_5.rst``)::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   drop/VDD 1.315 % (at most 2), 9.2 mV at clkbuf_memory_2 (208.764, 51.57)
+   drop/VSS 1.187 % (at most 2), 8.31 mV at clkbuf_memory_5 (77.328, 51.84)
+   SIGNOFF PASS svb_top_rev2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Every goal held: setup +35.091 ps and hold +5.39 ps, equal to revision 1's,
+and a worst drop of 1.315% against revision 1's 1.876%. The bench passed
+16 of 16 items, gate simulation 24 of 24 (the ring run took 12 to 37 s on
+each netlist), coverage 99.6% of lines and 99.1% of branches.
+
+What was not done
+-----------------
+
+- No part of the change needed the all-layer fallback, so none was built.
+- No spare register was used, so the clock tree was kept frozen and not
+  tried with a spare register on it.
+- The flow's slack figures before and after are its own timing; sign-off
+  judges the whole top and found revision 1's worst paths unchanged.

@@ -49,3 +49,20 @@ svb_top_eco,setup_slack_ns,0.035091
 svb_top_eco,synth_cells,41759
 svb_top_eco,timed_endpoints,83693
 svb_top_eco,wire_length_um,959837
+svb_top_rev2,bench_gather_bytes_per_cycle,31.238
+svb_top_rev2,bench_gather_views_per_cycle,0.933
+svb_top_rev2,bench_payload_bytes_per_cycle,32
+svb_top_rev2,bench_views_per_cycle,4
+svb_top_rev2,cell_area_um2,9314.86
+svb_top_rev2,core_area_um2,88380.2
+svb_top_rev2,die_area_um2,90344.3
+svb_top_rev2,excepted_endpoints,5800
+svb_top_rev2,exceptions,18
+svb_top_rev2,hold_slack_ns,0.00539
+svb_top_rev2,max_delays_ns,6.826
+svb_top_rev2,period_ns,0.943
+svb_top_rev2,power_mw,139.169
+svb_top_rev2,setup_slack_ns,0.035091
+svb_top_rev2,synth_cells,41647
+svb_top_rev2,timed_endpoints,83693
+svb_top_rev2,wire_length_um,960292
