@@ -195,3 +195,7 @@ Revision 2's lie under ``rev2/``. The checksums:
    01fbaa91ef6eb3472a5862a180106b57b77bf11fd4204500d638d7e01859e2dd  ./svb_top_slow.lib
    a83fff8f37ee12bee17abd3eb2621fe84fc2d1bb673cd5dd7a67dd354951c3dc  ./svb_top_spares.txt
    6d3e937ef81aedb38252c502c3a1527f54170de9757b3991ff36b2da2e275eee  ./svb_top_typical.lib
+
+Commits after the closing run change documents only, and add ``make
+rev2_maps``, which draws the committed drop maps of revision 2 from the
+closing run's tables.
