@@ -1,7 +1,15 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-BUILD ?= build
+
+# SPEED GRADES
+# The released grade clocks clk_core at 943 ps. GRADE=1150 builds the
+# 1.15 GHz grade, 870 ps, with the same stage scripts under build/1150,
+# from settings, constraints, design descriptions and sign-off
+# configurations that carry the suffix _1150.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+BUILD ?= build$(if $(GRADE),/$(GRADE))
 THREADS := 4
 STAGE_ENTRIES ?= 4
 SDC_HELPER_DIR ?= /opt/signoff
@@ -17,7 +25,7 @@ include scripts/power.mk
 include eco/eco.mk
 include scripts/mutants.mk
 
-.PHONY: all check_spares_broken gds_merge_broken gather_trace stress_sim signoff ir_maps closure_reports slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
+.PHONY: all released_compare lef_pins lef_pins_broken rail_stubs rail_stubs_broken check_spares_broken gds_merge_broken gather_trace stress_sim signoff ir_maps closure_reports slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
   slice_synth slice_floorplan slice_pdn slice_gplace slice_place slice_cts slice_groute slice_route slice_final \
   slice_gds slice_views top_synth top_floorplan top_pdn top_gplace top_place top_cts top_groute top_route \
   top_final top_gds top_ir top_skew top_views slice_skew flat_timing
@@ -51,28 +59,34 @@ $(RF_LEF): $(VIEWS)/lef.key
 
 # CONSTRAINTS
 # The layout is timed in the functional mode.
-SLICE_SDC := constraints/svb_slice.func.sdc
-TOP_SDC := constraints/svb_top.func.sdc
+SLICE_SDC := constraints/svb_slice$(GRADE_SUFFIX).func.sdc
+TOP_SDC := constraints/svb_top$(GRADE_SUFFIX).func.sdc
+# Each level's constraints of every mode with the files they source. A
+# grade keeps the released shift mode and the common margins.
+SLICE_MODE_SDC := $(sort $(wildcard constraints/svb_slice$(GRADE_SUFFIX).*.sdc) \
+  $(if $(GRADE),constraints/svb_slice.common.sdc constraints/svb_slice.shift.sdc))
+TOP_MODE_SDC := $(sort $(wildcard constraints/svb_top$(GRADE_SUFFIX).*.sdc) \
+  $(if $(GRADE),constraints/svb_top.common.sdc constraints/svb_top.shift.sdc))
 
 # The slice's timing views come from constraints without driving cells,
 # which would otherwise count into every arc of the view. The files that
 # the mode constraints source are copied beside them.
 ABSTRACT_SDC := $(SLICE)/abstract/$(notdir $(SLICE_SDC))
-$(SLICE)/abstract.key: $(wildcard constraints/svb_slice.*.sdc) FORCE
+$(SLICE)/abstract.key: $(SLICE_MODE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^),)
 
 $(ABSTRACT_SDC): $(SLICE)/abstract.key
 	@mkdir -p $(@D)
-	for file in $(wildcard constraints/svb_slice.*.sdc); do \
+	for file in $(SLICE_MODE_SDC); do \
 	  grep -v '^[[:space:]]*set_driving_cell' $$file > $(@D)/$$(basename $$file); done
 
 TOP_ABSTRACT_SDC := $(TOP)/abstract/$(notdir $(TOP_SDC))
-$(TOP)/abstract.key: $(wildcard constraints/svb_top.*.sdc) FORCE
+$(TOP)/abstract.key: $(TOP_MODE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^),)
 
 $(TOP_ABSTRACT_SDC): $(TOP)/abstract.key
 	@mkdir -p $(@D)
-	for file in $(wildcard constraints/svb_top.*.sdc); do \
+	for file in $(TOP_MODE_SDC); do \
 	  grep -v '^[[:space:]]*set_driving_cell' $$file > $(@D)/$$(basename $$file); done
 
 # LEVELS
@@ -86,13 +100,13 @@ TOP_TYPICAL_LIBS := $(TYPICAL_LIBS) $(abspath $(VIEW_LIBS)) $(abspath $(SLICE)/s
 common_env = FLOW_DIR='$(abspath flow)' PLATFORM_DIR='$(PLATFORM_DIR)' THREADS=$(THREADS) SDC_HELPER_DIR='$(SDC_HELPER_DIR)' \
   RTL_FILES='$(abspath $(RTL_FILES))' DONT_USE='$(DONT_USE)' LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' CLOCK_GATE_CELL='$(CLOCK_GATE_CELL)'
 
-svb_slice_env = $(common_env) DESIGN=svb_slice LEVEL_DIR='$(abspath $(SLICE))' \
+svb_slice_env = $(common_env) DESIGN=svb_slice$(if $(GRADE), SETTINGS=svb_slice$(GRADE_SUFFIX)) LEVEL_DIR='$(abspath $(SLICE))' \
   SDC_FILE='$(abspath $(SLICE_SDC))' LIB_FILES='$(SLICE_LIBS)' FAST_LIB_FILES='$(SLICE_FAST_LIBS)' \
   MACRO_MASTERS='fakeram_256x64 fakeregfile_64x64' \
   MACRO_LEFS='$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef' \
   PARAMETERS='STAGE_ENTRIES=$(STAGE_ENTRIES)' BLACKBOXES=''
 
-svb_top_env = $(common_env) DESIGN=svb_top LEVEL_DIR='$(abspath $(TOP))' \
+svb_top_env = $(common_env) DESIGN=svb_top$(if $(GRADE), SETTINGS=svb_top$(GRADE_SUFFIX)) LEVEL_DIR='$(abspath $(TOP))' \
   SDC_FILE='$(abspath $(TOP_SDC))' LIB_FILES='$(TOP_LIBS)' FAST_LIB_FILES='$(TOP_FAST_LIBS)' \
   MACRO_MASTERS='fakeregfile_128x64 fakeram7_256x34 svb_slice' \
   MACRO_LEFS='$(abspath $(RF_LEF)) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(abspath $(SLICE)/svb_slice.lef)' \
@@ -112,10 +126,13 @@ $(eval $(call synthesis,$(SLICE),svb_slice,$(SLICE_SDC),))
 $(eval $(call synthesis,$(TOP),svb_top,$(TOP_SDC),$(SLICE)/svb_slice_slow.lib))
 
 # LAYOUT STAGES
+# A grade's settings file sources the released one and changes some values.
+settings = flow/settings/$(1).tcl $(if $(GRADE),flow/settings/$(1)$(GRADE_SUFFIX).tcl)
+
 # Each stage reads the database of the one before and writes its own
 # database and DEF. It reruns only when its inputs' content changes.
 define stage
-$(1)/$(3).key: $(1)/$(4) flow/load.tcl flow/settings/$(2).tcl $(PNR_HOOKS) $(6) FORCE
+$(1)/$(3).key: $(1)/$(4) flow/load.tcl $(call settings,$(2)) $(PNR_HOOKS) $(6) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$$($(2)_env))
 
 $(1)/$(3).odb: $(1)/$(3).key
@@ -125,7 +142,7 @@ $(1)/$(3).odb: $(1)/$(3).key
 endef
 
 floorplan_scripts = flow/floorplan.tcl flow/spares.tcl flow/outline_$(1).tcl flow/macros_$(1).tcl flow/pins_$(1).tcl flow/scan_swap.tcl
-pdn_scripts = flow/pdn.tcl flow/pdn_$(1).tcl
+pdn_scripts = flow/pdn.tcl flow/pdn_$(1).tcl flow/rail_ends.tcl
 GPLACE_SCRIPTS := flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl
 
 $(eval $(call stage,$(SLICE),svb_slice,2_floorplan,1_synth.v,floorplan,$(call floorplan_scripts,svb_slice)))
@@ -235,7 +252,7 @@ $(TOP)/flat.rpt: $(TOP)/flat.key
 # IR ESTIMATE
 # Static drop of the placed top, with a source under each bump. The slices'
 # logic power follows their cell area in their final report.
-$(TOP)/ir.key: $(TOP)/5_place.odb $(SLICE)/9_final.odb flow/ir.tcl flow/load.tcl flow/settings/svb_top.tcl FORCE
+$(TOP)/ir.key: $(TOP)/5_place.odb $(SLICE)/9_final.odb flow/ir.tcl flow/load.tcl $(call settings,svb_top) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(svb_top_env))
 
 $(TOP)/ir.rpt: $(TOP)/ir.key
@@ -261,29 +278,32 @@ $(SLICE_VIEW_FILES) &: $(SLICE)/views.key
 	  $(call run_pnr,$(SLICE)/6_abstract_fast,flow/abstract.tcl)
 
 # TOP VIEWS
-# The same views of the top after the IR ECO, for the integration of the
-# block.
-$(TOP)/views.key: $(TOP)/10_eco.odb $(TOP_ABSTRACT_SDC) flow/abstract.tcl flow/load.tcl FORCE
+# The same views of the top as released, for the integration of the block:
+# after the IR ECO at the 943 ps grade, and routed at the 870 ps grade,
+# whose drop needs none.
+TOP_RELEASE := $(if $(GRADE),9_final,10_eco)
+$(TOP)/views.key: $(TOP)/$(TOP_RELEASE).odb $(TOP_ABSTRACT_SDC) flow/abstract.tcl flow/load.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(svb_top_env) $(TOP_TYPICAL_LIBS) $(TOP_FAST_LIBS))
 
 TOP_VIEW_FILES := $(TOP)/svb_top.lef $(TOP)/svb_top_slow.lib $(TOP)/svb_top_typical.lib $(TOP)/svb_top_fast.lib
 $(TOP_VIEW_FILES) &: $(TOP)/views.key
 	@echo 'views of svb_top'
-	@$(svb_top_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=slow STAGE=10_eco \
+	@$(svb_top_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=slow STAGE=$(TOP_RELEASE) \
 	  $(call run_pnr,$(TOP)/10_abstract_slow,flow/abstract.tcl)
-	@$(svb_top_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=typical STAGE=10_eco LIB_FILES='$(TOP_TYPICAL_LIBS)' \
+	@$(svb_top_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=typical STAGE=$(TOP_RELEASE) LIB_FILES='$(TOP_TYPICAL_LIBS)' \
 	  $(call run_pnr,$(TOP)/10_abstract_typical,flow/abstract.tcl)
-	@$(svb_top_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=fast STAGE=10_eco LIB_FILES='$(TOP_FAST_LIBS)' \
+	@$(svb_top_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=fast STAGE=$(TOP_RELEASE) LIB_FILES='$(TOP_FAST_LIBS)' \
 	  $(call run_pnr,$(TOP)/10_abstract_fast,flow/abstract.tcl)
 
 # PICTURES
-TOP_PICTURES := doc/images/svb_top_layout.png doc/images/svb_top_detail.png doc/images/svb_top_congestion.png
-pictures: $(TOP_PICTURES) doc/images/svb_slice_layout.png
+TOP_PICTURES := $(foreach kind,layout detail congestion,doc/images/svb_top$(GRADE_SUFFIX)_$(kind).png)
+SLICE_PICTURE := doc/images/svb_slice$(GRADE_SUFFIX)_layout.png
+pictures: $(TOP_PICTURES) $(SLICE_PICTURE)
 
 $(TOP_PICTURES) &: $(TOP)/9_final.odb flow/images.tcl
 	@$(svb_top_env) IMAGE_DIR='$(abspath doc/images)' $(call run_image,$(TOP)/9_images,flow/images.tcl)
 
-doc/images/svb_slice_layout.png: $(SLICE)/9_final.odb flow/images.tcl
+$(SLICE_PICTURE): $(SLICE)/9_final.odb flow/images.tcl
 	@$(svb_slice_env) IMAGE_DIR='$(abspath doc/images)' $(call run_image,$(SLICE)/9_images,flow/images.tcl)
 
 # CLOSURE REPORTS
@@ -301,7 +321,7 @@ $(SLICE)/spare_tracks.rpt: $(SLICE)/9_final.def scripts/spare_tracks.py
 	@mv $@.new $@
 	@cat $@
 
-$(TOP)/spare_tracks.rpt: $(TOP)/10_eco.def scripts/spare_tracks.py
+$(TOP)/spare_tracks.rpt: $(TOP)/$(TOP_RELEASE).def scripts/spare_tracks.py
 	python3 scripts/spare_tracks.py $< --lef $(SPARE_LEFS) --list $(TOP)/svb_top_spares.txt > $@.new
 	@mv $@.new $@
 	@cat $@
@@ -330,7 +350,7 @@ $(TOP)/hold_breakdown.rpt: $(TOP)/9_final.odb scripts/hold_breakdown.tcl
 
 # IR MAPS
 # Drawn from the voltage tables of the last whole sign-off run of each level.
-IR_MAPS := $(foreach level,svb_slice svb_top,$(foreach net,vdd vss,doc/images/$(level)_ir_$(net).png))
+IR_MAPS := $(foreach level,svb_slice$(GRADE_SUFFIX) svb_top$(GRADE_SUFFIX),$(foreach net,vdd vss,doc/images/$(level)_ir_$(net).png))
 ir_maps: $(IR_MAPS)
 
 doc/images/%_ir_vdd.png: $(BUILD)/signoff/%/ir/VDD.voltage.csv scripts/ir_map.py signoff/%.limits.toml
@@ -383,6 +403,55 @@ check_final: $(SLICE)/9_final.odb $(TOP)/9_final.odb
 	  echo 'FAIL the checks passed targets that the top cannot meet'; false; \
 	else grep -E '^FAIL' $(TOP)/check_tight.log; echo 'PASS the checks fail on targets that the top cannot meet'; fi
 
+# BARE RAIL STUBS
+# The longest bare rail stub of each level's routed layout, which fails past
+# the grid's own longest (scripts/rail_stubs.tcl), and the same check on the
+# 943 ps grade's routed top, whose band rows end on bare stubs, which must
+# fail. RELEASED_BUILD names that grade's build folder.
+RELEASED_BUILD ?= build
+RELEASED_LEFS := $(abspath $(RELEASED_BUILD)/views/fakeregfile_128x64.lef) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef \
+  $(abspath $(RELEASED_BUILD)/slice/svb_slice.lef)
+report_stubs = grep -E '^(RAILS|STUB|PASS|FAIL)' $(1)
+
+rail_stubs: $(SLICE)/9_final.odb $(TOP)/9_final.odb scripts/rail_stubs.tcl
+	@$(svb_slice_env) STAGE=9_final $(call run_pnr,$(SLICE)/rail_stubs,scripts/rail_stubs.tcl) \
+	  || { $(call report_stubs,$(SLICE)/rail_stubs.log); false; }
+	@$(call report_stubs,$(SLICE)/rail_stubs.log)
+	@$(svb_top_env) STAGE=9_final $(call run_pnr,$(TOP)/rail_stubs,scripts/rail_stubs.tcl) \
+	  || { $(call report_stubs,$(TOP)/rail_stubs.log); false; }
+	@$(call report_stubs,$(TOP)/rail_stubs.log)
+
+rail_stubs_broken: $(RELEASED_BUILD)/top/9_final.odb scripts/rail_stubs.tcl
+	@mkdir -p $(TOP)
+	@if $(svb_top_env) LEVEL_DIR='$(abspath $(RELEASED_BUILD)/top)' MACRO_LEFS='$(RELEASED_LEFS)' STAGE=9_final \
+	  $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(TOP)/rail_stubs_released.log scripts/rail_stubs.tcl > /dev/null 2>&1; then \
+	  echo 'FAIL the check passed the 943 ps top, whose band rows end on bare stubs'; false; \
+	elif grep -q '^FAIL rail stubs' $(TOP)/rail_stubs_released.log; then \
+	  grep -E '^(RAILS|FAIL)' $(TOP)/rail_stubs_released.log; echo 'PASS the check fails on the 943 ps top'; \
+	else tail -5 $(TOP)/rail_stubs_released.log; echo 'FAIL the check stopped for another reason'; false; fi
+
+# RELEASE 1.5
+# The 943 ps grade's netlists and layouts against release 1.5's closing
+# build, whose checksums runs/release_1_5_layouts.sha256 holds.
+RELEASE_1_5 := $(abspath runs/release_1_5_layouts.sha256)
+released_compare: $(SLICE)/1_synth.v $(SLICE)/9_final.def $(SLICE)/9_final.v $(TOP)/1_synth.v $(TOP)/9_final.def \
+  $(TOP)/9_final.v $(TOP)/10_eco.def $(TOP)/10_eco.v $(TOP)/11_rev2.def $(TOP)/11_rev2.v
+	cd $(BUILD) && sha256sum --check --strict $(RELEASE_1_5)
+
+# DROP-IN PINS
+# A grade's top against the 943 ps grade's: outline, pins, their order,
+# kinds, layers and shapes (scripts/lef_pins.py), and the comparison once
+# more against a copy of that abstract with one pin moved, which must fail.
+lef_pins: $(TOP)/svb_top.lef $(RELEASED_BUILD)/top/svb_top.lef scripts/lef_pins.py
+	python3 scripts/lef_pins.py $(RELEASED_BUILD)/top/svb_top.lef $(TOP)/svb_top.lef --macro svb_top
+
+lef_pins_broken: $(RELEASED_BUILD)/top/svb_top.lef scripts/lef_pins.py tests/cases/moved_pin.py
+	@mkdir -p $(TOP)
+	@python3 tests/cases/moved_pin.py $< $(TOP)/svb_top_moved_pin.lef
+	@if python3 scripts/lef_pins.py $< $(TOP)/svb_top_moved_pin.lef --macro svb_top; then \
+	  echo 'FAIL the comparison passed an abstract with a moved pin'; false; \
+	else echo 'PASS the comparison fails on an abstract with a moved pin'; fi
+
 # EQUIVALENCE
 # The last netlist of the slice's CI flow against the RTL, scan held off.
 equivalence: $(SLICE)/4_gplace.odb
@@ -391,22 +460,22 @@ equivalence: $(SLICE)/4_gplace.odb
 	@$(call run_equivalence,$(SLICE),svb_slice,$(SLOW_LIBS) $(abspath $(VIEW_LIBS)),-G STAGE_ENTRIES=$(STAGE_ENTRIES) $(abspath $(RTL_FILES)))
 
 # HAND-OFF
-# The views that leave the block: the slice as routed and the top after the
-# IR ECO, each with GDS, LEF, Liberty at every corner, netlist, SPEF and
+# The views that leave the block: the slice as routed and the top as
+# released, each with GDS, LEF, Liberty at every corner, netlist, SPEF and
 # spare list, and the constraints of every mode with the files they source.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_FILES := $(SLICE)/9_final.gds $(SLICE_VIEW_FILES) $(SLICE)/9_final.v $(SLICE)/9_final.spef \
-  $(TOP)/10_eco.gds $(TOP_VIEW_FILES) $(TOP)/10_eco.v $(TOP)/10_eco.spef
-HANDOFF_SDC := $(wildcard constraints/svb_slice.*.sdc constraints/svb_top.*.sdc)
+  $(TOP)/$(TOP_RELEASE).gds $(TOP_VIEW_FILES) $(TOP)/$(TOP_RELEASE).v $(TOP)/$(TOP_RELEASE).spef
+HANDOFF_SDC := $(SLICE_MODE_SDC) $(TOP_MODE_SDC)
 
 handoff: $(HANDOFF_FILES) $(HANDOFF_SDC) $(SLICE)/spare_tracks.rpt $(TOP)/spare_tracks.rpt
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints
-	@$(MAKE) --no-print-directory rev2_handoff
+	@$(if $(GRADE),,$(MAKE) --no-print-directory rev2_handoff)
 	@cp $(SLICE)/svb_slice_spares.txt $(TOP)/svb_top_spares.txt $(HANDOFF)/
 	@for file in $(SLICE)/9_final.gds $(SLICE)/9_final.v $(SLICE)/9_final.spef; do \
 	  cp $$file $(HANDOFF)/svb_slice$${file##*/9_final}; done
-	@for file in $(TOP)/10_eco.gds $(TOP)/10_eco.v $(TOP)/10_eco.spef; do \
-	  cp $$file $(HANDOFF)/svb_top$${file##*/10_eco}; done
+	@for file in $(TOP)/$(TOP_RELEASE).gds $(TOP)/$(TOP_RELEASE).v $(TOP)/$(TOP_RELEASE).spef; do \
+	  cp $$file $(HANDOFF)/svb_top$${file##*/$(TOP_RELEASE)}; done
 	@cp $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES) $(HANDOFF)/
 	@cp $(HANDOFF_SDC) $(HANDOFF)/constraints/
 	@cd $(HANDOFF) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS

@@ -1,4 +1,9 @@
-source $::env(FLOW_DIR)/settings/$::env(DESIGN).tcl
+# A grade's pictures carry its settings' name.
+set name $::env(DESIGN)
+if {[info exists ::env(SETTINGS)]} {
+  set name $::env(SETTINGS)
+}
+source $::env(FLOW_DIR)/settings/$name.tcl
 set platform $::env(PLATFORM_DIR)
 set build $::env(LEVEL_DIR)
 set images $::env(IMAGE_DIR)
@@ -19,7 +24,7 @@ set resolution [expr {$width / 1600.0}]
 save_image -resolution $resolution \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
-  $images/$::env(DESIGN)_layout.png
+  $images/${name}_layout.png
 
 # DETAIL
 # A window of the spine's foot shows the cells under the wires.
@@ -31,7 +36,7 @@ if {$::env(DESIGN) eq "svb_top"} {
   save_image -resolution 0.015 -area [list [expr {$middle - 12}] $bottom [expr {$middle + 12}] [expr {$bottom + 14}]] \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/* false} \
-    $images/$::env(DESIGN)_detail.png
+    $images/${name}_detail.png
 }
 
 # CONGESTION
@@ -48,5 +53,5 @@ if {$::env(DESIGN) eq "svb_top"} {
   save_image -resolution $resolution \
     -display_option {Nets/* false} -display_option {Instances/StdCells/* false} \
     -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
-    $images/$::env(DESIGN)_congestion.png
+    $images/${name}_congestion.png
 }

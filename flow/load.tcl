@@ -1,7 +1,13 @@
 set design $::env(DESIGN)
 set platform $::env(PLATFORM_DIR)
 set build $::env(LEVEL_DIR)
-source $::env(FLOW_DIR)/settings/$design.tcl
+# A speed grade other than the released one names its own settings, which
+# source the design's and change some of them.
+if {[info exists ::env(SETTINGS)]} {
+  source $::env(FLOW_DIR)/settings/$::env(SETTINGS).tcl
+} else {
+  source $::env(FLOW_DIR)/settings/$design.tcl
+}
 
 # From the clock tree on, every stage times the slow and the fast corner
 # together. The memories have a typical view only, which serves both.

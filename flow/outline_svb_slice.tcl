@@ -34,6 +34,10 @@ if {$core_width * $core_aspect < $least_height} {
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+# A grade may keep the core of another, so that the top keeps its outline.
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "OUTLINE cell area %.1f um2, macros with halos %.1f um2" $cell_area $macro_area]

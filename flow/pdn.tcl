@@ -2,6 +2,9 @@ source $::env(FLOW_DIR)/load.tcl
 load_stage 2_floorplan
 
 source $::env(FLOW_DIR)/pdn_$design.tcl
+if {[info exists rail_end_clearance]} {
+  source $::env(FLOW_DIR)/rail_ends.tcl
+}
 
 # SUPPLY CHECK
 foreach net {VDD VSS} {

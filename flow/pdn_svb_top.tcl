@@ -13,6 +13,16 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
   -pitch $strap_m5_pitch -offset [expr {$strap_m5_pitch / 2}]
+# The core's width is no whole number of M5 pitches, so the last pair
+# stands 3.2 to 3.5 um from the east edge of the core. Where the settings
+# ask for it, one more pair stands at that edge.
+if {[info exists strap_m5_east_pair] && $strap_m5_east_pair} {
+  set core_box [[ord::get_db_block] getCoreArea]
+  set core_width [expr {[$core_box dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
+    -pitch $strap_m5_pitch -number_of_straps 1 \
+    -offset [expr {$core_width - 2 * ($strap_m5_width + $strap_m5_spacing)}]
+}
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_m6_spacing \
   -pitch $strap_m6_pitch -offset [expr {$strap_m6_pitch / 2}]
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing \
