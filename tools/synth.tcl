@@ -34,6 +34,7 @@ write_hints $out_dir/stages
 
 # RESULTS
 report_results > $out_dir/synth_results.rpt
+report_estimate -path_count 4 > $out_dir/synth_estimate.txt
 report_cell_usage -flat > $out_dir/synth_cells.rpt
 report_design_area > $out_dir/synth_area.rpt
 report_checks -path_count 20 > $out_dir/synth_paths.rpt
