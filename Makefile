@@ -10,6 +10,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 BUILD ?= build$(if $(GRADE),/$(GRADE))
+# The clock period of the project's own bench runs.
+BENCH_PERIOD_NS := $(if $(GRADE),0.870,0.943)
 THREADS := 4
 STAGE_ENTRIES ?= 4
 SDC_HELPER_DIR ?= /opt/signoff
@@ -25,7 +27,7 @@ include scripts/power.mk
 include eco/eco.mk
 include scripts/mutants.mk
 
-.PHONY: all released_compare lef_pins lef_pins_broken rail_stubs rail_stubs_broken check_spares_broken gds_merge_broken gather_trace stress_sim signoff ir_maps closure_reports slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
+.PHONY: all path_classes released_compare lef_pins lef_pins_broken rail_stubs rail_stubs_broken check_spares_broken gds_merge_broken gather_trace stress_sim signoff ir_maps closure_reports slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
   slice_synth slice_floorplan slice_pdn slice_gplace slice_place slice_cts slice_groute slice_route slice_final \
   slice_gds slice_views top_synth top_floorplan top_pdn top_gplace top_place top_cts top_groute top_route \
   top_final top_gds top_ir top_skew top_views slice_skew flat_timing
@@ -430,6 +432,21 @@ rail_stubs_broken: $(RELEASED_BUILD)/top/9_final.odb scripts/rail_stubs.tcl
 	  grep -E '^(RAILS|FAIL)' $(TOP)/rail_stubs_released.log; echo 'PASS the check fails on the 943 ps top'; \
 	else tail -5 $(TOP)/rail_stubs_released.log; echo 'FAIL the check stopped for another reason'; false; fi
 
+# PATH CLASSES
+# The setup endpoints of a stage under SLACK_BELOW ps at the slow corner, by
+# the class of their worst path (scripts/path_classes.tcl), at each level.
+CLASS_STAGE ?= 5_place
+SLACK_BELOW ?= 10
+CLOCK_SKEW_PS ?= 20
+class_env = STAGE=$(CLASS_STAGE) SLACK_BELOW=$(SLACK_BELOW) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS)
+
+path_classes: $(SLICE)/$(CLASS_STAGE).odb $(TOP)/$(CLASS_STAGE).odb scripts/path_classes.tcl
+	@$(svb_slice_env) $(class_env) REPORT='$(abspath $(SLICE)/$(CLASS_STAGE)_classes.rpt)' \
+	  $(call run_pnr,$(SLICE)/$(CLASS_STAGE)_classes,scripts/path_classes.tcl)
+	@$(svb_top_env) $(class_env) REPORT='$(abspath $(TOP)/$(CLASS_STAGE)_classes.rpt)' \
+	  $(call run_pnr,$(TOP)/$(CLASS_STAGE)_classes,scripts/path_classes.tcl)
+	@for level in $(SLICE) $(TOP); do echo "$$level/$(CLASS_STAGE)_classes.rpt"; tail -7 $$level/$(CLASS_STAGE)_classes.rpt; done
+
 # RELEASE 1.5
 # The 943 ps grade's netlists and layouts against release 1.5's closing
 # build, whose checksums runs/release_1_5_layouts.sha256 holds.
@@ -589,7 +606,8 @@ gather_trace:
 # run at each level, the slice first since the top's run reads its verdict,
 # then the IR ECO on the top's routed database and the whole run of its own
 # configuration, revision 2 on the released top and its run, and the
-# project's own checks. Every step runs, and any
+# project's own checks; the comparison with release 1.5's netlists and
+# layouts; then the same for the 870 ps grade (grade_1150_signoff). Every step runs, and any
 # failure fails the target at the end. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv, for the ECO's run too.
 SIGNOFF_FLAGS ?=
@@ -603,7 +621,47 @@ signoff: slice top pictures
 	$(MAKE) --no-print-directory eco_signoff ECO_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
 	$(MAKE) --no-print-directory rev2_signoff REV2_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
 	for target in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	$(MAKE) --no-print-directory released_compare || status=1; \
+	$(MAKE) --no-print-directory grade_1150_signoff || status=1; \
 	exit $$status
+
+# THE 870 PS GRADE
+# grade_1150 builds the grade's layouts and views alone, for working runs,
+# and grade_1150_signoff signs them off with the project's own checks, as
+# the sign-off target does for both grades. Inside, GRADE=1150 names the
+# grade's files and build folder. The grade's own checks add the rail
+# stubs and the drop-in pins, with their broken cases, to the released
+# grade's set, and judge the routed top, which needs no IR ECO.
+GRADE_OWN := rail_stubs rail_stubs_broken lef_pins lef_pins_broken flat_timing top_skew check_final scan_sim \
+  scan_sim_broken reset_sim reset_sim_broken ir_maps closure_reports power_breakdown power_breakdown_broken \
+  whole_drop mutant_checks
+GRADE_SIGNOFF_FLAGS ?=
+.PHONY: grade_1150 grade_1150_signoff grade_signoff whole_drop
+
+grade_1150:
+	$(MAKE) --no-print-directory GRADE=1150 slice top top_views pictures
+
+grade_1150_signoff:
+	$(MAKE) --no-print-directory GRADE=1150 grade_signoff GRADE_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+
+grade_signoff: slice top top_views pictures
+	@status=0; \
+	signoff run signoff/svb_slice$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) -D build=$(BUILD) $(GRADE_SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_RUNS)/svb_slice$(GRADE_SUFFIX) || status=1; \
+	signoff run signoff/svb_top$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) -D build=$(BUILD) $(GRADE_SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_RUNS)/svb_top$(GRADE_SUFFIX) || status=1; \
+	for target in $(GRADE_OWN); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	exit $$status
+
+# WHOLE DROP
+# The slice's own drop on top of the top's drop under each slice, from the
+# grade's whole runs.
+whole_drop: $(SIGNOFF_RUNS)/$(SLICE_RUN)/report.json $(SIGNOFF_RUNS)/$(TOP_RUN)/report.json scripts/whole_drop.py
+	python3 scripts/whole_drop.py --slice $(SIGNOFF_RUNS)/$(SLICE_RUN) --top routed=$(SIGNOFF_RUNS)/$(TOP_RUN) \
+	  --def $(TOP)/9_final.def --lef $(SLICE)/svb_slice.lef > $(SIGNOFF_RUNS)/whole_drop.txt.new \
+	  || { cat $(SIGNOFF_RUNS)/whole_drop.txt.new; false; }
+	@mv $(SIGNOFF_RUNS)/whole_drop.txt.new $(SIGNOFF_RUNS)/whole_drop.txt
+	@cat $(SIGNOFF_RUNS)/whole_drop.txt
 
 clean:
 	rm -rf $(SLICE) $(TOP) $(VIEWS) $(HANDOFF)

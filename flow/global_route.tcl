@@ -37,7 +37,15 @@ set_max_transition 250 [current_design]
 set swapped 0
 set inserted 0
 set far_loads [dict create]
-foreach pass {1 2} {
+set far_drivers [dict create]
+# Where the settings give slew_chain_length (um), a long net gets a chain
+# of strong buffers instead, from its driver to its slow loads at most that
+# far apart, so that no gate and no buffer drives the whole wire; a strong
+# buffer whose loads stay slow gets one as well, and the pass runs a third
+# time.
+set chain_length [expr {[info exists slew_chain_length] ? $slew_chain_length : 0.0}]
+set slew_passes [expr {$chain_length > 0 ? {1 2 3} : {1 2}}]
+foreach pass $slew_passes {
   estimate_parasitics -global_routing
   report_check_types -max_slew -violators -digits 3 > $build/7_groute_slew_$pass.rpt
   set channel [open $build/7_groute_slew_$pass.rpt]
@@ -62,9 +70,13 @@ foreach pass {1 2} {
           $inst setDoNotTouch $kept
           puts "SLEW [$inst getName] $master to $strong for $pin"
           incr swapped
+        } elseif {$chain_length > 0 && [[[ord::get_db_block] findITerm $pin] isInputSignal]} {
+          dict lappend far_loads [$net getName] $pin
+          dict set far_drivers [$net getName] $iterm
         }
       } elseif {[[[ord::get_db_block] findITerm $pin] isInputSignal]} {
         dict lappend far_loads [$net getName] $pin
+        dict set far_drivers [$net getName] $iterm
       }
     }
   }
@@ -82,6 +94,20 @@ foreach pass {1 2} {
     }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+    set locations [list $location]
+    if {$chain_length > 0} {
+      lassign [[dict get $far_drivers $net_name] getAvgXY] found driver_x driver_y
+      lassign $location load_x load_y
+      set driver_x [expr {double($driver_x) / $dbu}]
+      set driver_y [expr {double($driver_y) / $dbu}]
+      set distance [expr {hypot($load_x - $driver_x, $load_y - $driver_y)}]
+      set steps [expr {max(1, int(ceil($distance / $chain_length)))}]
+      set locations {}
+      for {set step $steps} {$step >= 1} {incr step -1} {
+        lappend locations [list [expr {$driver_x + ($load_x - $driver_x) * $step / $steps}] \
+          [expr {$driver_y + ($load_y - $driver_y) * $step / $steps}]]
+      }
+    }
     set kept {}
     foreach pin $pins {
       set load [[[ord::get_db_block] findITerm $pin] getInst]
@@ -90,15 +116,20 @@ foreach pass {1 2} {
         $load setDoNotTouch 0
       }
     }
-    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $pins] \
-      -location $location -buffer_name slew_buffer -net_name slew_net]
+    set loads [get_pins $pins]
+    foreach location $locations {
+      set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads \
+        -location $location -buffer_name slew_buffer -net_name slew_net]
+      set loads [get_pins [get_full_name $buffer]/A]
+      puts "SLEW [get_full_name $buffer] at $location for [llength $pins] loads of $net_name"
+      incr inserted
+    }
     foreach load $kept {
       $load setDoNotTouch 1
     }
-    puts "SLEW [get_full_name $buffer] for [llength $pins] loads of $net_name"
-    incr inserted
   }
   set far_loads [dict create]
+  set far_drivers [dict create]
 }
 puts "SLEW $swapped drivers made stronger, $inserted buffers among far loads"
 detailed_placement

@@ -100,6 +100,67 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CAUSES
+# Each buffer by the launch and capture pair of the worst hold path through
+# it at the fast corner, with the mode ports free as the repair sees them:
+# a slice pin at either end (skew between the slice's tree and the top's),
+# a memory's output (the memories' clock lead), a scan-in pin (scan paths),
+# a pin of the level, or a pair of the level's own registers.
+foreach port [get_ports -quiet {scan_en test_mode mbist_en}] {
+  unset_case_analysis $port
+}
+proc pin_kind {pin} {
+  if {[$pin is_top_level_port]} {
+    return port
+  }
+  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+  if {[$master isBlock]} {
+    return [expr {[$master getName] eq "svb_slice" ? "slice" : "memory"}]
+  }
+  return [expr {[get_name $pin] eq "SI" || [string match */SI [get_full_name $pin]] ? "scan" : "cell"}]
+}
+set causes [dict create]
+set pairs [dict create]
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  set path_end [lindex [find_timing_paths -through [get_pins $name/A] -path_delay min -corner fast \
+    -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path_end eq ""} {
+    dict incr causes "no timed path"
+    continue
+  }
+  set start ""
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if {![sta::is_clock $pin]} {
+      set start $pin
+      break
+    }
+  }
+  set kinds [list [pin_kind $start] [pin_kind [[$path_end vertex] pin]]]
+  if {"slice" in $kinds} {
+    set cause "slice-to-top skew"
+  } elseif {[lindex $kinds 0] eq "memory"} {
+    set cause "memories' lead"
+  } elseif {"memory" in $kinds} {
+    set cause "into a memory"
+  } elseif {[lindex $kinds 1] eq "scan"} {
+    set cause "scan paths"
+  } elseif {"port" in $kinds} {
+    set cause "pins of the level"
+  } else {
+    set cause "other register pairs"
+  }
+  dict incr causes $cause
+  if {$cause eq "other register pairs"} {
+    set pair "[lindex [split [get_full_name $start] .] 0] -> [lindex [split [get_full_name [[$path_end vertex] pin]] .] 0]"
+    dict incr pairs $pair
+  }
+}
+read_constraints
+
 # SLACK WITHOUT THEM
 # The buffers come out, and hold is timed at each corner with the mode
 # ports held as in functional mode, then free as the repair sees them.
@@ -140,6 +201,16 @@ dict for {class count} $counts {
   puts $channel [format "%-32s %8d" $class $count]
 }
 puts $channel [format "%-32s %8d" total $total]
+puts $channel ""
+puts $channel [format "%-32s %8s" "cause" buffers]
+dict for {cause count} $causes {
+  puts $channel [format "%-32s %8d" $cause $count]
+}
+puts $channel ""
+puts $channel "other register pairs by the units at their ends, the ten largest"
+foreach {pair count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $pairs] 0 19] {
+  puts $channel [format "  %-60s %6d" $pair $count]
+}
 puts $channel ""
 dict for {key count} $misses {
   puts $channel [format "endpoints under the margin without the buffers, %-12s %8d" $key $count]

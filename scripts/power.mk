@@ -9,20 +9,23 @@ POWER_SCRIPT := scripts/power_breakdown.py
 POWER_CASES := tests/cases/power_breakdown
 SIGNOFF_RUNS := $(BUILD)/signoff
 
-power_breakdown: $(SIGNOFF_RUNS)/svb_slice_power_breakdown.txt $(SIGNOFF_RUNS)/svb_top_power_breakdown.txt
+SLICE_RUN := svb_slice$(GRADE_SUFFIX)
+TOP_RUN := svb_top$(GRADE_SUFFIX)
+
+power_breakdown: $(SIGNOFF_RUNS)/$(SLICE_RUN)_power_breakdown.txt $(SIGNOFF_RUNS)/$(TOP_RUN)_power_breakdown.txt
 
 power_inputs = $(SIGNOFF_RUNS)/$(1)/power/instances.tsv $(SIGNOFF_RUNS)/$(1)/report.json \
   $(SIGNOFF_RUNS)/$(1)/activity/activity.tcl signoff/$(1).limits.toml $(POWER_SCRIPT)
 power_options = --instances $(SIGNOFF_RUNS)/$(1)/power/instances.tsv --report $(SIGNOFF_RUNS)/$(1)/report.json \
   --activity $(SIGNOFF_RUNS)/$(1)/activity/activity.tcl --limits signoff/$(1).limits.toml
 
-$(SIGNOFF_RUNS)/svb_slice_power_breakdown.txt: $(call power_inputs,svb_slice)
-	python3 $(POWER_SCRIPT) $(call power_options,svb_slice) > $@.new
+$(SIGNOFF_RUNS)/$(SLICE_RUN)_power_breakdown.txt: $(call power_inputs,$(SLICE_RUN))
+	python3 $(POWER_SCRIPT) $(call power_options,$(SLICE_RUN)) > $@.new
 	@mv $@.new $@
 	@cat $@
 
-$(SIGNOFF_RUNS)/svb_top_power_breakdown.txt: $(call power_inputs,svb_top) $(SIGNOFF_RUNS)/svb_slice/report.json
-	python3 $(POWER_SCRIPT) $(call power_options,svb_top) --slice-report $(SIGNOFF_RUNS)/svb_slice/report.json > $@.new
+$(SIGNOFF_RUNS)/$(TOP_RUN)_power_breakdown.txt: $(call power_inputs,$(TOP_RUN)) $(SIGNOFF_RUNS)/$(SLICE_RUN)/report.json
+	python3 $(POWER_SCRIPT) $(call power_options,$(TOP_RUN)) --slice-report $(SIGNOFF_RUNS)/$(SLICE_RUN)/report.json > $@.new
 	@mv $@.new $@
 	@cat $@
 
@@ -56,8 +59,8 @@ power_breakdown_broken: $(POWER_SCRIPT)
 # that their chains join, with their slack at the slow corner and their
 # power on the power-virus run.
 $(TOP)/repair_buffers.rpt: private THREADS := 2
-$(TOP)/repair_buffers.rpt: $(TOP)/9_final.odb $(TOP)/9_final.spef $(SIGNOFF_RUNS)/svb_top/power/instances.tsv \
+$(TOP)/repair_buffers.rpt: $(TOP)/9_final.odb $(TOP)/9_final.spef $(SIGNOFF_RUNS)/$(TOP_RUN)/power/instances.tsv \
   scripts/repair_buffers.tcl
-	@$(svb_top_env) STAGE=9_final INSTANCES='$(abspath $(SIGNOFF_RUNS)/svb_top/power/instances.tsv)' \
+	@$(svb_top_env) STAGE=9_final INSTANCES='$(abspath $(SIGNOFF_RUNS)/$(TOP_RUN)/power/instances.tsv)' \
 	  REPORT='$(abspath $@)' $(call run_pnr,$(TOP)/repair_buffers,scripts/repair_buffers.tcl)
 	@cat $@

@@ -14,3 +14,10 @@ set strap_m5_east_pair 1
 # Sign-off asks +10 ps at every corner at this grade, and reads a few ps
 # worse than the flow's extraction.
 set setup_margin 20.0             ;# ps
+
+# ROUTING
+# A logic gate whose net runs from the north pins down the spine to the
+# host pins got its slew buffer among the far loads, and still drove the
+# long wire to it (0.432 ns at sign-off's slow corner, against 0.32). Such
+# nets get a chain of strong buffers at most this far apart.
+set slew_chain_length 60.0        ;# um
