@@ -30,7 +30,35 @@ puts [format "PINS %d host pins on the south edge, %.3f um apart" [llength $host
 
 # NORTH PINS
 # Clock, resets, ring, scan and BIST enter near the spine.
-set centre [expr {$core_left + $slice_width + $spine_width / 2.0}]
-set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$centre - $north_pin_reach}] [expr {$centre + $north_pin_reach}]] \
-  -pin_names [get_ports -quiet {clk_* rst_* ring_* scan_* test_mode mbist_*}]
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+# A grade that drops into another's slot places them where that grade's
+# abstract has them, from the list that the settings name
+# (north_pin_places, written by scripts/pin_places.py).
+if {[info exists north_pin_places]} {
+  set channel [open [file join $::env(FLOW_DIR) .. $north_pin_places]]
+  set placed 0
+  while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "north pin places: the design has no pin $name"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {round($x0 * $dbu)}] \
+      [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $bpin setPlacementStatus FIRM
+    incr placed
+  }
+  close $channel
+  puts "PINS $placed north pins placed from $north_pin_places"
+} else {
+  set centre [expr {$core_left + $slice_width + $spine_width / 2.0}]
+  set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$centre - $north_pin_reach}] [expr {$centre + $north_pin_reach}]] \
+    -pin_names [get_ports -quiet {clk_* rst_* ring_* scan_* test_mode mbist_*}]
+  place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+}

@@ -21,3 +21,8 @@ set setup_margin 20.0             ;# ps
 # long wire to it (0.432 ns at sign-off's slow corner, against 0.32). Such
 # nets get a chain of strong buffers at most this far apart.
 set slew_chain_length 60.0        ;# um
+
+# PINS
+# The north pins stand where release 1.5 has them, so that the grade drops
+# into the same slot.
+set north_pin_places pins/svb_top_north_1_5.txt
