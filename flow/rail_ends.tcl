@@ -42,6 +42,7 @@ proc clear_of_macros {x0 y0 x1 y1} {
 }
 
 set tied 0
+set tied_at [dict create]
 set extended 0
 set left_bare 0
 foreach net_name {VDD VSS} {
@@ -174,8 +175,12 @@ foreach net_name {VDD VSS} {
             [expr {$centre + $dx1}] [expr {$y + $dy1}] $type
         }
       }
+      dict incr tied_at "$side [rail_um [expr {$side eq "west" ? $x0 : $x1}]]"
       incr tied
     }
   }
+}
+dict for {end count} $tied_at {
+  puts "RAIL TIES $count at the $end um end"
 }
 puts "RAIL ENDS $tied rail ends run on to a strap, $extended straps run on to a rail, $left_bare left bare past the stub limit of [rail_um $stub_limit] um"
