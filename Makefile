@@ -537,7 +537,8 @@ top_views: $(TOP)/svb_top.lef
 # early constraint run of each level, and revision 2's bench, on its own RTL
 # and, where it must fail, on revision 1's. Mutants run at the top, whose draw
 # covers the slice's modules too. The top's early run reads its synthesized
-# netlist, which needs the slice's timing view.
+# netlist, which needs the slice's timing view. The 870 ps grade's lock,
+# design and bench checks run the released bench at that grade's period.
 SIGNOFF_CORES ?= 8
 CI_OUT := $(BUILD)/signoff
 
@@ -557,6 +558,7 @@ ci: tool_check stress_sim
 	$(MAKE) rev2_sources
 	signoff run signoff/svb_top_rev2.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_rev2
 	$(MAKE) rev2_bench_broken
+	signoff run signoff/svb_top_1150.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_top_1150
 
 # GATHER TRACES
 # Cycle tables of the bench's gather run from its waveform: one 16-byte
