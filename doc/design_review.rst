@@ -324,3 +324,86 @@ written from the interface note (``tests/cases/gather_stress_tb.sv``,
      - low
      - It says so.
      - ``ring``: a gather at ``MAX_LENGTH`` 40
+
+870 ps grade
+------------
+
+The cases that the 1.15 GHz grade adds, each with the check or run that
+covers it (``runs/r24_grade_1150.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Built by the released flow, the grade's top places its north pins
+       anew: 194 of the 243 stood elsewhere than in release 1.5, so the
+       block no longer fits the chip's slot.
+     - high
+     - The grade places those pins from a list written from release 1.5's
+       abstract (``pins/svb_top_north_1_5.txt``).
+     - ``make GRADE=1150 lef_pins``, and ``lef_pins_broken``, which fails
+       on one pin moved by a track
+   * - S2
+     - The grade's cells need 0.2% more area, which widens the slice by
+       0.108 um and the top, built from two slices and the spine, by
+       0.216 um.
+     - high
+     - The grade's slice keeps the released core.
+     - ``check_final`` die size; the outline in ``lef_pins``
+   * - S3
+     - Rows that end beside a memory group leave the rail bare up to the
+       first stack inside the rows, and two memory clock buffers on one
+       stub gave release 1.5's worst drop.
+     - medium
+     - Rail ends run on to the next strap of their net, with the grid's
+       stack, in the grid stage.
+     - ``make GRADE=1150 rail_stubs``, and ``rail_stubs_broken`` on release
+       1.5's top; sign-off ``ir`` of the grade
+   * - S4
+     - The reset gate drives ``in_tready``, ``vw_tvalid`` and
+       ``pl_tvalid`` from the north reset pin to the south host pins. Its
+       slew buffer stood among the loads, so the gate drove 190 um of wire
+       (0.432 ns at the slow corner, limit 0.32).
+     - high
+     - Long nets get a chain of strong buffers at most 60 um apart.
+     - sign-off ``electrical`` of the grade's top
+   * - S5
+     - The scaled port budgets leave the slice 363 ps of a port path and
+       the top 507 ps. A split that suits one level may not suit the two
+       joined.
+     - medium
+     - Both shares are scaled from the 943 ps split. Flat timing judges the
+       joined paths.
+     - sign-off ``slack`` at both levels; ``make GRADE=1150 flat_timing``
+   * - S6
+     - The grade's top must keep +10 ps at every corner for a metal-only
+       ECO. The flow's slack of the top spread from +4 to +25 ps between
+       runs.
+     - high
+     - The top's repairs aim at 20 ps.
+     - sign-off ``goals`` (``setup_slack_ns`` at least 0.010)
+   * - S7
+     - The released bench must pass unchanged at 870 ps. Its cycle limits
+       and rate figures count cycles, and its clock follows the period.
+     - medium
+     - None needed; the bench is locked and run at the grade's period.
+     - sign-off ``bench`` and ``design`` of both grade configurations
+   * - S8
+     - A change made for the grade could move the 943 ps grade's netlists
+       or layouts.
+     - high
+     - Every grade setting is read only where a grade's settings give it,
+       and the released settings are unchanged.
+     - ``make released_compare`` against release 1.5's checksums
+   * - S9
+     - The setup margin that the grade needs costs hold cells: 2,727 at the
+       top, against 1,944 with the released margin.
+     - low
+     - None. The count is stated, with its cause.
+     - ``make GRADE=1150 closure_reports`` (hold cells by cause)

@@ -60,6 +60,29 @@ views have the same pins and arcs with values within 0.2 ps of revision 1's,
 so either revision fits the same slot and the chip's timing need not be run
 again for the block's ports. The slices are not touched.
 
+870 ps grade
+------------
+
+The 1.15 GHz grade drops into the same slot as the 943 ps grade. The chip
+changes its clock and nothing else:
+
+- ``clk_core`` runs at 870 ps in functional use and in memory BIST.
+  ``clk_ring`` and the scan shift clock are as before.
+- The host budgets outside the block are 350 ps in and 387 ps out, the
+  943 ps budgets scaled to the period. The ring ports keep 2.0 ns.
+- The top's outline, its 1,540 pins, their order, layers and shapes, and
+  its M8 and M9 supply straps equal release 1.5's abstract.
+  ``make GRADE=1150 lef_pins`` compares them.
+- The block draws up to 153.0 mW on the power-virus run, against 141.0 mW
+  at 943 ps, and its memories draw in proportion to the clock.
+
+``make GRADE=1150 handoff`` gathers the grade's views under
+``build/1150/handoff/``, with its own ``SHA256SUMS``: the same kinds of
+view as above, from the routed top (the grade needs no IR ECO) and the
+routed slice, with the grade's constraints under ``constraints/``. The
+timing views hold the grade's arcs, so the chip must read them, not the
+943 ps grade's.
+
 Clocks and resets
 -----------------
 

@@ -850,3 +850,76 @@ route faults in the router's last count or in the final design rule check,
 antenna violations, an unconnected
 supply shape, a constraint that matched nothing or an error. The GDS merge
 fails when a cell other than a memory has no layout.
+
+870 ps grade
+------------
+
+The 1.15 GHz grade is laid out by the same stage scripts, under
+``build/1150``, with ``flow/settings/svb_slice_1150.tcl`` and
+``svb_top_1150.tcl``. Each sources the released settings and changes the
+items below (``runs/r24_grade_1150.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Level
+     - Value at 870 ps
+     - Why
+   * - ``core_size``
+     - slice
+     - 145.692 x 89.640 um, the released core
+     - The grade's cells need 0.2% more area, which made the slice 0.108 um
+       wider, and so the top 0.216 um wider, than release 1.5. The top must
+       keep the released outline.
+   * - ``north_pin_places``
+     - top
+     - ``pins/svb_top_north_1_5.txt``
+     - The north pins stand where release 1.5's abstract has them,
+       instead of where the pin placer puts them.
+   * - ``rail_end_clearance``
+     - both
+     - 0.5 um
+     - Rail ends run on to the next strap (below). A tie that would come
+       within 0.5 um of a macro is left out.
+   * - ``strap_m5_east_pair``
+     - top
+     - 1
+     - One more M5 pair at the east core edge, where the last pair stood
+       3.2 to 3.5 um in.
+   * - ``setup_margin``
+     - top
+     - 20 ps
+     - Sign-off asks +10 ps at every corner. The flow's slack spread over 4
+       to 25 ps between runs that differed only in this margin.
+   * - ``slew_chain_length``
+     - top
+     - 60 um
+     - A net whose slow loads lie far from its driver gets strong buffers
+       at most 60 um apart, from the driver to the loads.
+
+The outline, the slices' places and orientations, the memories, the spine,
+the band, the channels and the host pins are those of release 1.5. The
+slice's pins are placed anew by the pin placer, inside the same outline.
+
+Grid
+~~~~
+
+The straps, their widths and pitches are the released ones. At the end of
+the power grid stage, ``flow/rail_ends.tcl`` reads each M2 rail with its
+stacks. A rail end is left bare if it lies no farther from a stack than
+the grid's own longest stub: half the M5 pitch, plus one strap and its
+spacing, to the middle of the next strap. Otherwise the rail runs on in
+M2 to the next M5 strap of its net past the end, within one strap pitch,
+and gets the grid's own stack from M2 to M5 there. The stack is copied
+from one of the net's stacks, with its M3 and M4 patches. A strap that
+stops short of the rail, where the grid trimmed it past its last stack,
+runs on to the rail. In the band this takes every row end beside the
+reorder buffer groups to the last strap stack beside the group. The memory
+clock buffers at those row ends are no longer on a bare stub.
+
+``scripts/rail_stubs.tcl`` gives the longest bare stub of a routed layout
+and fails past the grid's own longest (1.656 um at the slice, 3.150 um at
+the top). It passes on the grade's layouts, at 1.542 um and 2.988 um. It
+fails on release 1.5's top, whose longest stub is 5.238 um
+(``make rail_stubs_broken``).

@@ -1,5 +1,55 @@
-Kalimba-SVB release 1.5
-=======================
+Kalimba-SVB release notes
+=========================
+
+Release 1.6, in progress
+------------------------
+
+Release 1.6 adds the 870 ps grade (1.15 GHz) of the same block for the
+chip's fast bin, beside the 943 ps grade of release 1.5, which stays as
+released. It is not signed off yet.
+
+- The grade is the released RTL and testbench, built by the same stage
+  scripts from settings, constraints and sign-off configurations of its
+  own (``*_1150``), under ``build/1150`` (``runs/r24_grade_1150.rst``).
+- It drops into the same slot. The top's outline, its 1,540 pins, their
+  order, layers and shapes equal release 1.5's abstract
+  (``make GRADE=1150 lef_pins``). Only the clock changes for the chip
+  (``doc/integration.rst``).
+- Its grid runs every rail end that hung bare past the grid's own longest
+  stub on to the next strap. The longest bare stub is 1.542 um at the
+  slice and 2.988 um at the top, against 5.238 um in release 1.5's top.
+- The 943 ps grade's rebuild compares equal to release 1.5's closing
+  build (``make released_compare``).
+
+Working runs of the grade, not the closing run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Whole run
+     - Release run
+   * - ``svb_slice_1150``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - ``svb_top_1150``
+     - see ``runs/r24_grade_1150.rst``; the payload rate goal fails
+     - not run
+
+Open for release 1.6:
+
+- ``bench_payload_bytes_per_cycle`` of the grade's top reads 31.983 against
+  32.0. One rollover bubble of the RTL falls inside the bench's counted
+  window at this period. No fix has been tried yet.
+- The closing run of both grades from an empty build folder, the grade's
+  release runs and its hand-off.
+- The grade's hold cells (932 a slice, 2,727 at the top) stay above the
+  943 ps grade's. At the top the setup margin that the grade needs stops
+  it. At the slice the cause is the pins of the level and the rail ties
+  between the bank memories.
+
+Release 1.5
+-----------
 
 Release 1.5 is the string-view column builder as four hardened slices
 (``svb_slice``) in one top (``svb_top``), in ASAP7 at 943 ps (1.06 GHz), with
@@ -14,7 +64,7 @@ Release 1.4 stays buildable from its commit ``da59303`` (notes at
 ``d145078``), release 1.3 from ``27ead03`` (notes at ``3b4727f``).
 
 Revision 2
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +106,7 @@ The whole of revision 2 is metal-only. No part needed the all-layer
 fallback.
 
 Signed off
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +134,7 @@ revisions' views from that build, and their checksums are in the closure
 record.
 
 Targets and results
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Figures from the whole runs at ``8df1b9b`` (``runs/signoff.csv``).
 
@@ -158,7 +208,7 @@ Figures from the whole runs at ``8df1b9b`` (``runs/signoff.csv``).
      - clean
 
 Estimates
----------
+~~~~~~~~~
 
 - The memories have a typical timing view only, derated by 10% each way
   at the slow and fast corners. Their paths are estimates.
@@ -168,7 +218,7 @@ Estimates
   each rail.
 
 Left out by the checks
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 - DRC runs the kit's deck on a sample of windows of each level, not on the
   whole layout.
@@ -182,7 +232,7 @@ Left out by the checks
   after a core reset) cannot fail on revision 1 and have no failing line.
 
 Open
-----
+~~~~
 
 - Revision 1 keeps its worst drop of 1.876% of VSS. Its cause is traced and
   revision 2 carries the fix in metal. In revision 2 the worst rail is VDD,

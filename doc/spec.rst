@@ -727,3 +727,58 @@ held by blocking its increment: 15 spare cells form the AND of the sixteen
 count bits, and a last spare ORs it into the inverted increment at the head
 of the carry chain. Bit 0 of the ``ID`` read loses its address-0 term by a
 rewire, and bit 1 gains it through one spare.
+
+Grades
+------
+
+The block comes in two speed grades for the same chip slot. The 943 ps
+grade (1.06 GHz) is the released one, revisions 1 and 2 above. The 870 ps
+grade (1.15 GHz) is a second implementation of the same RTL for the
+chip's fast bin (``runs/r24_grade_1150.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 943 ps grade
+     - 870 ps grade
+   * - ``clk_core`` in ``func`` and ``mbist``
+     - 943 ps
+     - 870 ps
+   * - ``clk_ring``, ``shift``
+     - 5.0 ns, 10 ns
+     - the same
+   * - Host port budgets outside the block
+     - 380 ps in, 420 ps out
+     - 350 ps in, 387 ps out, the 943 ps budgets scaled to the period
+   * - The top's share of each slice port path
+     - 550 ps
+     - 507 ps, scaled the same way
+   * - Power goals, power-virus run
+     - 23.0 mW a slice, 141.0 mW the block
+     - 25.0 mW a slice, 153.0 mW the block, scaled by frequency
+   * - Memory power for IR analysis
+     - 85.0 mW in all
+     - scaled by frequency
+   * - RTL, testbench, latencies in cycles
+     - ``rtl/``, ``tb/``
+     - the same
+   * - Outline, pins, pin order and pin layers of the top
+     - release 1.5
+     - the same
+   * - Slice outline
+     - 146.772 x 90.720 um
+     - the same
+   * - Power grid
+     - rails end where the rows end
+     - rails run on to the last strap, and one more M5 pair at the top's
+       east core edge
+
+The 870 ps grade differs in timing and layout only. No path class needed a
+retimed stage, a register in the spine or a duplicated register. Every
+latency in cycles is therefore the same in both grades: the append cursor
+updates in one cycle, and a rollover's request, grant and return take at
+most six. In time, each latency is 870/943 of the released one. The grade
+keeps the slice outline so that the top keeps its outline and pins. Its
+grid removes the bare rail stubs that release 1.5 traced to its worst
+drop.

@@ -357,3 +357,83 @@ What has been checked
   budgets and the crossings in every mode at every corner
   (``runs/r11_signoff.rst``). Skew across the hierarchy is judged by flat
   timing of both levels' netlists and parasitics (``make flat_timing``).
+
+The 870 ps grade
+----------------
+
+The 1.15 GHz grade has constraints of its own for the functional and BIST
+modes (``constraints/svb_slice_1150.*.sdc``, ``svb_top_1150.*.sdc``,
+``svb_top_1150.at_speed.sdc``). It keeps the released shift mode and the
+common margins, derates, drivers and loads, which those files source.
+Every figure that follows the period is scaled by 870/943. Every exception
+above is kept, with the bounds below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 943 ps grade
+     - 870 ps grade
+   * - ``clk_core``, ``func`` and ``mbist``
+     - 943 ps
+     - 870 ps
+   * - ``clk_ring``; ``shift``
+     - 5.0 ns; 10 ns
+     - the same
+   * - Uncertainty, derates
+     - 30 ps setup, 8 ps hold; 5%, 10% on the macros and slices
+     - the same
+   * - Host inputs, outside (hold 0)
+     - 380 ps
+     - 350 ps
+   * - Host outputs, outside (hold 0)
+     - 420 ps
+     - 387 ps
+   * - Ring ports, outside
+     - 2,000 ps each way
+     - the same
+   * - Slice ports, the top's share (hold 0)
+     - 550 ps each way
+     - 507 ps each way, which leaves the slice 363 ps
+   * - Setup kept at sign-off for a metal-only ECO
+     - none asked
+     - +10 ps at every corner
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception at 870 ps
+     - Modes
+     - What answers it
+   * - ``set_max_delay 870 -ignore_clock_latency`` between ``clk_core``
+       and ``clk_ring``, both ways, and ``set_false_path -hold`` between
+       them
+     - ``func``, ``mbist``
+     - The clocks are asynchronous. Sign-off's ``crossings`` check finds
+       every crossing to be a two-flop synchronizer or a register that one
+       qualifies, as the top's configuration lists them. That check passes
+       in the grade's whole run.
+   * - ``set_max_delay 870`` from ``rst_core_n`` and ``rst_ring_n``, and
+       ``set_false_path -hold`` from them
+     - ``func``, ``mbist``
+     - Asynchronous assertion and synchronized release. The ``crossings``
+       check proves the reset scheme in ``func`` and ``mbist``, and the
+       four-state reset simulation of the routed netlists
+       (``make GRADE=1150 reset_sim``) checks the release. Its broken copy,
+       with the synchronizer cut, fails.
+   * - ``set_max_delay 840`` from ``rst_core_n`` to ``in_tready``,
+       ``vw_tvalid``, ``pl_tvalid``
+     - ``func``, ``mbist``
+     - The period less the setup uncertainty. With 387 ps outside, the gate
+       has 453 ps, the budget of a registered output at 870 ps. The reset
+       simulation asserts that the three outputs are low throughout the
+       reset.
+   * - ``set_max_delay 4970`` from ``rst_ring_n`` to ``ring_out_valid``
+     - ``func``, ``mbist``
+     - Unchanged, on the ring clock.
+   * - The ``shift`` exceptions
+     - ``shift``
+     - Unchanged. The grade reads the released shift constraints.
+
+None of these exceptions is a multicycle path or a false path inside one
+clock. The grade adds none.

@@ -373,3 +373,8 @@ Records
   memory clock buffer, traced against the release 1.3 layout.
 - ``r23_release_1_5.rst``: the closing run of release 1.5 with both
   revisions, its own checks, the release runs and the hand-off's checksums.
+- ``r24_grade_1150.rst``: the 870 ps grade, where its period goes by path
+  class after the first synthesis and placement, each fix and what it
+  gained, its floorplan and grid, the longest bare rail stub, its hold
+  cells by cause, the worst paths of its layout and its working sign-off
+  runs.
