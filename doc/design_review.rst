@@ -402,7 +402,7 @@ covers it (``runs/r24_grade_1150.rst``).
        and the released settings are unchanged.
      - ``make released_compare`` against release 1.5's checksums
    * - S9
-     - The setup margin that the grade needs costs hold cells: 2,727 at the
+     - The setup margin that the grade needs costs hold cells: 2,597 at the
        top, against 1,944 with the released margin.
      - low
      - None. The count is stated, with its cause.

@@ -30,11 +30,14 @@ Working runs of the grade, not the closing run:
      - Whole run
      - Release run
    * - ``svb_slice_1150``
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 29 checks
    * - ``svb_top_1150``
-     - see ``runs/r24_grade_1150.rst``; the payload rate goal fails
+     - SIGNOFF FAIL: 28 checks pass, and the payload rate goal fails
      - not run
+
+At 870 ps the top reads +24.1 ps setup, +7.1 ps hold, 150.868 mW on the
+power-virus run and a worst static drop of 1.279% (``runs/r24_grade_1150.rst``).
 
 Open for release 1.6:
 
@@ -43,7 +46,7 @@ Open for release 1.6:
   window at this period. No fix has been tried yet.
 - The closing run of both grades from an empty build folder, the grade's
   release runs and its hand-off.
-- The grade's hold cells (932 a slice, 2,727 at the top) stay above the
+- The grade's hold cells (932 a slice, 2,597 at the top) stay above the
   943 ps grade's. At the top the setup margin that the grade needs stops
   it. At the slice the cause is the pins of the level and the rail ties
   between the bank memories.

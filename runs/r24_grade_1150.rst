@@ -113,7 +113,7 @@ margin changed:
      - 2,091
    * - 20 ps (kept)
      - +24.7 ps
-     - 2,727
+     - 2,597
 
 Only 20 ps kept the +10 ps that the specification asks for, with room
 for the flow's spread of 4 to 20 ps between these runs. The hold cells
@@ -210,7 +210,7 @@ release 1.5 that compares equal to its closing build.
      - —
      - —
      - 1,458
-     - 1,400
+     - 1,246
    * - The memories' lead (from a memory's output)
      - 0
      - 0
@@ -220,35 +220,38 @@ release 1.5 that compares equal to its closing build.
      - 0
      - 0
      - 5
-     - 0
+     - 55
    * - Scan paths (to a scan-in pin)
      - 139
      - 186
      - 265
-     - 237
+     - 252
    * - Pins of the level
      - 622
      - 719
      - 781
-     - 785
+     - 967
    * - Other register pairs
      - 44
      - 27
      - 55
-     - 305
+     - 77
    * - Total
      - 805
      - 932
      - 2,564
-     - 2,727
+     - 2,597
 
 Neither level stays under the 943 ps grade's count.
 
-- At the top, the setup margin stops it, as the table of margins above
-  shows. The 305 other register pairs run inside the gather units:
-  ``u_gather_lookup`` to ``u_merger`` 146, inside ``u_merger`` 86, inside
-  ``u_gather_lookup`` 48. These are the units whose paths the repair
-  speeds up most for the margin.
+- At the top, the setup margin stops it (33 cells over). The table of
+  margins above shows the same layout with 1,944 cells at the released
+  5 ps margin, but at +7.8 ps. By cause, the host pins take 186 more
+  cells than at 943 ps and the memories' inputs 50 more, while the paths
+  across the slice edge take 212 fewer. The host input budget is 30 ps
+  shorter at this grade, so the repair makes those paths faster. The
+  build before the north pins moved to release 1.5's places had 2,727
+  cells, 305 of them between registers of the gather units.
 - At the slice the cause is the pins of the level (+97) and scan (+47). The
   first build had 817 hold cells. Two flow runs of the slice took the
   grid and outline changes apart: with the released core and no rail ties
@@ -347,3 +350,92 @@ close cycle means a change in the append packer: a close in the same cycle
 as the next open, or a slot closed a cycle ahead, in a unit that only the
 grade's design description selects. The same bubble could fall inside the
 counted window of a 943 ps run with another draw. This is open.
+
+Working sign-off runs
+---------------------
+
+``make grade_1150_signoff SIGNOFF_FLAGS=--record`` at ``07a80bc``, on the
+grade's build in ``build/1150``. The layouts are those of ``9630d43``. The
+later commits changed no stage input but a report line of the power grid
+stage, and the rerun stage wrote the same database. This is a working run,
+not the closing run from an empty build folder:
+
+.. code-block:: text
+
+   SIGNOFF PASS svb_slice_1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL svb_top_1150 (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults, record
+           fail bench_payload_bytes_per_cycle: 31.983 (at least 32)
+
+The slice's ``--release`` run on the same layout (a copy of the build)
+ended in SIGNOFF PASS with 29 checks. No release run of the top was made,
+since its goal fails. The output of both whole runs is in
+``runs/signoff_svb_slice_1150.txt`` and ``runs/signoff_svb_top_1150.txt``,
+and their figures in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - ``svb_slice_1150``
+     - ``svb_top_1150``
+   * - Setup, every mode and corner
+     - +10 ps
+     - +48.9 ps
+     - +24.1 ps
+   * - Hold, every mode and corner
+     - no negative slack
+     - +7.2 ps
+     - +7.1 ps
+   * - Power, power-virus run
+     - 25.0 mW, 153.0 mW
+     - 24.633 mW
+     - 150.868 mW, the slices at 24.63 mW each
+   * - Static drop
+     - 0.4%, 2.0%
+     - 0.281% VDD, 0.235% VSS
+     - 1.145% VDD at ``u_slice3``, 1.279% VSS at ``u_slice2``
+   * - Drop the design sees, 1.25 times power-virus power
+     - 3%
+     -
+     - 1.782% VDD, 1.893% VSS (``make GRADE=1150 whole_drop``)
+   * - Payload and view rates
+     - 32 bytes and 4 views a cycle (top)
+     - 31.983 and 4.0
+     - 31.983 and 4.0, the one miss
+   * - Gather rates
+     - 28.0 bytes and 0.9 views a cycle
+     - 31.238 and 0.933
+     - 31.238 and 0.933
+   * - Mutants caught, all and control
+     - 85% and 70%
+     - 
+     - 29 of 30 and 15 of 20 (4 proved equivalent, 1 set aside)
+   * - Synthesized cells
+     - 44,000 and 28,000
+     - 22,882
+     - 41,809
+   * - Die area
+     - 13,370 and 90,523 um2
+     - 13,315 um2
+     - 90,344 um2
+
+The worst static drop of the top has left the memory clock buffers at the
+band's row ends (release 1.5: 1.876% VSS at ``clkbuf_memory_0``). It now
+lies under the north slices, at 1.279%. The flat timing of both grade's
+levels passed at both corners (``make GRADE=1150 flat_timing``):
+
+- register skew 54.9 ps slow and 35.4 ps fast, against 100 ps;
+- the memories lead the registers by up to 51.3 ps;
+- register-to-register slack is +24.7 ps setup (slow) and +8.1 ps hold
+  (fast).
+
+Every own check of the grade in the same ``make`` passed:
+
+- ``rail_stubs`` and ``rail_stubs_broken``, ``lef_pins`` and
+  ``lef_pins_broken``;
+- ``flat_timing``, ``top_skew`` and ``check_final``;
+- the scan shift and reset simulations with their broken copies;
+- ``ir_maps``, ``closure_reports``, ``power_breakdown`` and
+  ``power_breakdown_broken``;
+- ``whole_drop`` and ``mutant_checks``.
