@@ -13,7 +13,14 @@ BUILD ?= build$(if $(GRADE),/$(GRADE))
 # The clock period of the project's own bench runs.
 BENCH_PERIOD_NS := $(if $(GRADE),0.870,0.943)
 THREADS := 4
-STAGE_ENTRIES ?= 4
+# Staging depth of the slices. The 870 ps grade takes one entry more than
+# the four-cycle lane credit loop, so that a rollover's extra packer cycle
+# does not stall the input (runs/r24_grade_1150.rst). Its design
+# descriptions give the RTL the same define, which the 943 ps grade leaves
+# out, so that its RTL keeps four entries.
+STAGE_ENTRIES ?= $(if $(GRADE),5,4)
+RTL_DEFINES := $(if $(GRADE),SVB_STAGE_ENTRIES=$(STAGE_ENTRIES))
+SIM_DEFINES := $(addprefix -D,$(RTL_DEFINES))
 SDC_HELPER_DIR ?= /opt/signoff
 
 SLICE := $(BUILD)/slice
@@ -100,7 +107,7 @@ TOP_FAST_LIBS := $(SLICE_FAST_LIBS) $(abspath $(SLICE)/svb_slice_fast.lib)
 TOP_TYPICAL_LIBS := $(TYPICAL_LIBS) $(abspath $(VIEW_LIBS)) $(abspath $(SLICE)/svb_slice_typical.lib)
 
 common_env = FLOW_DIR='$(abspath flow)' PLATFORM_DIR='$(PLATFORM_DIR)' THREADS=$(THREADS) SDC_HELPER_DIR='$(SDC_HELPER_DIR)' \
-  RTL_FILES='$(abspath $(RTL_FILES))' DONT_USE='$(DONT_USE)' LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' CLOCK_GATE_CELL='$(CLOCK_GATE_CELL)'
+  RTL_FILES='$(abspath $(RTL_FILES))' DONT_USE='$(DONT_USE)' LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' CLOCK_GATE_CELL='$(CLOCK_GATE_CELL)'$(if $(RTL_DEFINES), DEFINES='$(RTL_DEFINES)')
 
 svb_slice_env = $(common_env) DESIGN=svb_slice$(if $(GRADE), SETTINGS=svb_slice$(GRADE_SUFFIX)) LEVEL_DIR='$(abspath $(SLICE))' \
   SDC_FILE='$(abspath $(SLICE_SDC))' LIB_FILES='$(SLICE_LIBS)' FAST_LIB_FILES='$(SLICE_FAST_LIBS)' \

@@ -35,6 +35,9 @@
     "rtl/svb_view_former.sv"
   ],
   "inc": [],
+  "defines": [
+    "SVB_STAGE_ENTRIES=5"
+  ],
   "clocks": [
     {
       "port": "clk_core",

@@ -158,7 +158,9 @@ zero padded and keeps it, and writes it again once it grows.
 
 Staging bubble. A rollover takes the packer one extra cycle, which the
 staging absorbs if it has a free entry. With two entries the input loses one
-cycle at a rollover.
+cycle at a rollover. With four, as many as the cycles of the lane credit
+loop, no entry is free while the dealer keeps the slice's credits in use,
+and the input can lose one cycle at a rollover; five absorb it (Grades).
 
 Spares. A slice holds two spare indices. Both arrive from the allocator at a
 column start. A rollover uses one and requests another. If none is left the
@@ -637,7 +639,7 @@ descriptor, about 290 flip-flops and their multiplexers. It was to be set after
 the first synthesis so that a slice comes nearest 22,000 placed instances,
 which is 2. It is 4, because the lane credit loop from the dealer to the
 staging and back is four cycles, so fewer entries cannot take a piece every
-cycle and the payload rate falls. The
+cycle and the payload rate falls. The 870 ps grade takes 5 (Grades, below). The
 top's own logic was first planned at 14,000 instances and synthesizes to
 about 41,000 cells, most of them the registers and multiplexers of the
 merger, the reorder buffer and the distributor.
@@ -760,8 +762,16 @@ chip's fast bin (``runs/r24_grade_1150.rst``).
    * - Memory power for IR analysis
      - 85.0 mW in all
      - scaled by frequency
-   * - RTL, testbench, latencies in cycles
+   * - RTL and testbench
      - ``rtl/``, ``tb/``
+     - the same files
+   * - ``STAGE_ENTRIES``, the slices' staging depth and the dealer's lane
+       credits
+     - 4
+     - 5, from the define ``SVB_STAGE_ENTRIES=5`` in the grade's design
+       descriptions
+   * - Latencies in cycles
+     - as above
      - the same
    * - Outline, pins, pin order and pin layers of the top
      - release 1.5
@@ -774,11 +784,22 @@ chip's fast bin (``runs/r24_grade_1150.rst``).
      - rails run on to the last strap, and one more M5 pair at the top's
        east core edge
 
-The 870 ps grade differs in timing and layout only. No path class needed a
-retimed stage, a register in the spine or a duplicated register. Every
-latency in cycles is therefore the same in both grades: the append cursor
-updates in one cycle, and a rollover's request, grant and return take at
-most six. In time, each latency is 870/943 of the released one. The grade
+No path class of the 870 ps grade needed a retimed stage, a register in
+the spine or a duplicated register. Its one RTL difference is a fifth
+staging entry in each slice, with a fifth lane credit at the dealer. It is
+there for the payload rate, not for timing. The lane credit loop is four
+cycles, so four entries leave no entry free for a rollover's extra packer
+cycle (staging bubble, above). At 870 ps the locked bench's random draw
+gives the 173 to 200 byte phase a mix of lengths in which one such rollover
+falls inside the counted window, and the input then loses a cycle. The
+fifth entry absorbs it: the workload run gives 32.000 bytes a cycle against
+31.983 with four entries (``runs/r24_grade_1150.rst``). A piece that finds
+the staging empty still passes it in the same cycle, so the depth adds no
+latency. Every latency in cycles is the same in both grades: the append
+cursor updates in one cycle, and a rollover's request, grant and return
+take at most six. In time, each latency is 870/943 of the released one.
+The 943 ps grade's design descriptions leave the define out, so its RTL
+keeps four entries and builds release 1.5's netlists byte for byte. The grade
 keeps the slice outline so that the top keeps its outline and pins. Its
 grid removes the bare rail stubs that release 1.5 traced to its worst
 drop.

@@ -1,6 +1,15 @@
 // Dealer that ranks the slices by load and drives the four lanes.
+
+// Staging depth. The lane credit loop from the dealer to a slice's staging
+// and back is four cycles. The 943 ps grade leaves SVB_STAGE_ENTRIES
+// undefined and so has four entries; the 870 ps grade's design descriptions
+// define it as 5, so that a rollover's extra packer cycle finds a free entry.
+`ifndef SVB_STAGE_ENTRIES
+`define SVB_STAGE_ENTRIES 4
+`endif
+
 module svb_dealer #(
-  parameter int STAGE_ENTRIES = 4
+  parameter int STAGE_ENTRIES = `SVB_STAGE_ENTRIES
 ) (
   input  logic              clk,
   input  logic              rst_n,

@@ -1,6 +1,15 @@
 // One hardened slice of the string-view column builder.
+
+// Staging depth. The lane credit loop from the dealer to a slice's staging
+// and back is four cycles. The 943 ps grade leaves SVB_STAGE_ENTRIES
+// undefined and so has four entries; the 870 ps grade's design descriptions
+// define it as 5, so that a rollover's extra packer cycle finds a free entry.
+`ifndef SVB_STAGE_ENTRIES
+`define SVB_STAGE_ENTRIES 4
+`endif
+
 module svb_slice #(
-  parameter int STAGE_ENTRIES = 4
+  parameter int STAGE_ENTRIES = `SVB_STAGE_ENTRIES
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
