@@ -17,6 +17,12 @@ set_keep_registers
 set_clock_gating -cells $::env(CLOCK_GATE_CELL)
 
 # DESIGN
+# A grade's defines, as its design descriptions give them.
+if {[info exists ::env(DEFINES)]} {
+  foreach define $::env(DEFINES) {
+    read_rtl -define $define
+  }
+}
 foreach param $::env(PARAMETERS) {
   read_rtl -parameter $param
 }

@@ -50,14 +50,14 @@ run_gate_sim = timeout $(GATE_SIM_SECONDS) $(GATE_SIM_TOOL) sim -nospecify --thr
 # One bench run of a source tree with its waveform, for cycle traces.
 RTL_SIM_TOOL := poppy
 run_rtl_wave = cd $(1) && timeout $(GATE_SIM_SECONDS) $(RTL_SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) \
-  --seed $(GATE_SIM_SEED) --top svb_tb --timescale 1ns/1ps -Itb -Irtl -I. models/ICGx1_ASAP7_75t_L.v \
+  --seed $(GATE_SIM_SEED) --top svb_tb --timescale 1ns/1ps $(SIM_DEFINES) -Itb -Irtl -I. models/ICGx1_ASAP7_75t_L.v \
   $(sort $(wildcard $(1)/rtl/*.sv)) tb/svb_model.sv tb/svb_tb.sv +test=$(2) +period_ns=$(BENCH_PERIOD_NS) -vcd $(3) > $(4) 2>&1
 
 # GATHER STRESS TEST
 # The directed gather testbench of tests/cases, self-checking; it ends
 # non-zero on any error, and a run past the time limit ends non-zero too.
 run_stress_sim = timeout $(GATE_SIM_SECONDS) $(RTL_SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) \
-  --seed $(GATE_SIM_SEED) --top gather_stress_tb --timescale 1ns/1ps -Itb -Irtl -I. models/ICGx1_ASAP7_75t_L.v \
+  --seed $(GATE_SIM_SEED) --top gather_stress_tb --timescale 1ns/1ps $(SIM_DEFINES) -Itb -Irtl -I. models/ICGx1_ASAP7_75t_L.v \
   $(RTL_FILES) tests/cases/gather_stress_tb.sv > $(1) 2>&1
 
 # BENCH TEST ON AN RTL COPY
@@ -65,14 +65,14 @@ run_stress_sim = timeout $(GATE_SIM_SECONDS) $(RTL_SIM_TOOL) sim --threads $(THR
 # the mutant checks. The folder's files are taken when the rule runs.
 BENCH_TEST_SECONDS ?= 300
 run_bench_test = timeout $(BENCH_TEST_SECONDS) $(RTL_SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) \
-  --seed $(GATE_SIM_SEED) --top svb_tb --timescale 1ns/1ps -Itb -I$(1) -I. models/ICGx1_ASAP7_75t_L.v \
+  --seed $(GATE_SIM_SEED) --top svb_tb --timescale 1ns/1ps $(SIM_DEFINES) -Itb -I$(1) -I. models/ICGx1_ASAP7_75t_L.v \
   $(1)/*.sv tb/svb_model.sv tb/svb_tb.sv +test=$(2) +period_ns=$(BENCH_PERIOD_NS) > $(3) 2>&1
 
 # BENCH TEST OF A SOURCE COPY
 # One bench test of a testbench folder against the RTL files of another,
 # with plusargs of its own, for patched copies such as revision 2's.
 run_bench_copy = timeout $(BENCH_TEST_SECONDS) $(RTL_SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) \
-  --seed $(GATE_SIM_SEED) --top svb_tb --timescale 1ns/1ps -I$(2) -I$(1) -I. models/ICGx1_ASAP7_75t_L.v \
+  --seed $(GATE_SIM_SEED) --top svb_tb --timescale 1ns/1ps $(SIM_DEFINES) -I$(2) -I$(1) -I. models/ICGx1_ASAP7_75t_L.v \
   $(1)/*.sv $(2)/svb_model.sv $(2)/svb_tb.sv +test=$(3) +period_ns=$(BENCH_PERIOD_NS) $(5) > $(4) 2>&1
 
 # UNIT EQUIVALENCE
