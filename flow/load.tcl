@@ -206,6 +206,12 @@ proc repair_hold {margin} {
     unset_case_analysis $port
   }
   unset_dont_use [get_lib_cells $::hold_cells]
-  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+  # A grade may keep a setup margin through hold repair (hold_setup_margin),
+  # so that a hold cell does not take a path that setup repair has closed.
+  set options $::hold_repair_options
+  if {[info exists ::hold_setup_margin]} {
+    lappend options -setup_margin $::hold_setup_margin
+  }
+  repair_timing -hold -hold_margin $margin {*}$options
   read_constraints
 }

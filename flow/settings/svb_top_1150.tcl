@@ -14,6 +14,10 @@ set strap_m5_east_pair 1
 # Sign-off asks +10 ps at every corner at this grade, and reads a few ps
 # worse than the flow's extraction.
 set setup_margin 20.0             ;# ps
+# Hold repair after routing put a hold buffer at the end of the gather
+# rotator's path to data_bytes[135], which setup repair had closed, and left
+# it at +5.0 ps. Hold repair keeps this much setup slack in hand.
+set hold_setup_margin 15.0        ;# ps
 
 # ROUTING
 # A logic gate whose net runs from the north pins down the spine to the
