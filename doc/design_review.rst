@@ -407,3 +407,23 @@ covers it (``runs/r24_grade_1150.rst``).
      - low
      - None. The count is stated, with its cause.
      - ``make GRADE=1150 closure_reports`` (hold cells by cause)
+   * - S10
+     - At 870 ps the locked bench's draw puts a rollover of slice 3 inside
+       the counted window of the 173 to 200 byte phase. Its close cycle
+       withholds a lane credit, and with four entries, as many as the
+       cycles of the credit loop, the input loses a cycle: 31.983 bytes a
+       cycle against at least 32.
+     - high
+     - The grade has five staging entries and five lane credits a slice
+       (define ``SVB_STAGE_ENTRIES=5`` in its design descriptions).
+     - sign-off ``bench`` and ``goals`` of ``svb_top_1150``
+       (``bench_payload_bytes_per_cycle``); ``make released_compare`` for
+       the 943 ps grade's netlists
+   * - S11
+     - Hold repair after routing may put a hold buffer on a path that setup
+       repair has just closed: the top's path to ``data_bytes[135]`` fell
+       to +5.0 ps.
+     - medium
+     - The grade's top keeps 15 ps of setup in hand through hold repair.
+     - sign-off ``slack`` and ``goals`` (``setup_slack_ns``) of
+       ``svb_top_1150``

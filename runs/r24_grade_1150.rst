@@ -344,12 +344,58 @@ rollover"). The four staging entries hide it at most rollovers, but not at
 this one. It is a property of the RTL that both grades share. At 943 ps the
 bench's draw leaves no such bubble inside the counted window.
 
-No fix was tried in this release's working runs. The grade keeps the
-released RTL, and the allowed RTL changes serve path classes. Hiding the
-close cycle means a change in the append packer: a close in the same cycle
-as the next open, or a slot closed a cycle ahead, in a unit that only the
-grade's design description selects. The same bubble could fall inside the
-counted window of a 943 ps run with another draw. This is open.
+The fix (``371a837``) answers the cause, not the draw. The lane credit
+loop from the dealer to a slice's staging and back is four cycles, so with
+four entries no entry is free for the close cycle while the dealer keeps
+the slice's credits in use. The grade's design descriptions define
+``SVB_STAGE_ENTRIES=5``, which gives each slice a fifth staging entry and
+the dealer a fifth lane credit for each slice. ``STAGE_ENTRIES`` is the
+parameter that the architecture sets between 2 and 8; 5 was among the
+values sized in ``runs/r01_slice_size.rst`` (about 300 registers and 700
+placed instances a slice). The 943 ps descriptions leave the define out.
+
+.. list-table:: The locked bench at 870 ps, by hand with the bench's own
+   command line (``+verilator+seed+1``)
+   :header-rows: 1
+
+   * - Staging entries
+     - ``workload`` payload rate
+     - ``gather`` rate
+     - Other runs
+   * - 4 (released RTL)
+     - 31.983
+     - 31.238
+     - pass
+   * - 5 (grade)
+     - 32.000
+     - 31.238
+     - all twelve pass
+
+A sign-off ``--only design,bench`` run of ``svb_top_1150`` on that commit
+compiled the bench with ``-DSVB_STAGE_ENTRIES=5`` and read 32.000. The
+extra entry adds no latency: a piece that finds the staging empty passes
+it in the same cycle, as before. Synthesis of the 943 ps slice and top on
+the same commit wrote ``1_synth.v`` equal to release 1.5's, byte for byte.
+The slice grew from 22,889 to 23,177 synthesized cells (8,296 to 8,594
+registers) in the grade.
+
+The same bubble could fall inside the counted window of a 943 ps run with
+another draw; the 943 ps grade stays as released, and this stays a
+property of its RTL.
+
+Hold cells on closed paths
+--------------------------
+
+The first routed top with the fifth entry read +5.0 ps setup in the flow
+(``9_final``, slow corner). One endpoint stood alone: the gather rotator's
+path from ``order_read[0]`` to ``data_bytes[135]``, 28 cells, whose last
+cell was a hold buffer (``HB1xp67``, 24.8 ps) put in by the hold repair
+after routing, behind the setup repair that had closed the path. The next
+endpoint read +15.2 ps. Hold repair by default keeps no setup slack in
+hand, so the grade's top now gives it 15 ps (``hold_setup_margin``,
+``397385b``). The same build then read +20.6 ps setup, +14.4 ps hold at
+the slow corner and +10.1 ps at the fast one, with 1,654 instances named
+as hold cells against 1,711.
 
 Working sign-off runs
 ---------------------
