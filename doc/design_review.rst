@@ -403,9 +403,11 @@ covers it (``runs/r24_grade_1150.rst``).
      - ``make released_compare`` against release 1.5's checksums
    * - S9
      - The setup margin that the grade needs costs hold cells: 2,597 at the
-       top, against 1,944 with the released margin.
+       top, against 1,944 with the released margin, and 2,564 at 943 ps.
      - low
-     - None. The count is stated, with its cause.
+     - Hold repair keeps 15 ps of setup in hand (S11), and the top has
+       1,654. The slice's 872, against 805 at 943 ps, is stated with its
+       cause, the pins of the level.
      - ``make GRADE=1150 closure_reports`` (hold cells by cause)
    * - S10
      - At 870 ps the locked bench's draw puts a rollover of slice 3 inside

@@ -892,11 +892,22 @@ items below (``runs/r24_grade_1150.rst``).
      - 20 ps
      - Sign-off asks +10 ps at every corner. The flow's slack spread over 4
        to 25 ps between runs that differed only in this margin.
+   * - ``hold_setup_margin``
+     - top
+     - 15 ps
+     - Hold repair keeps this much setup slack in hand. After routing it
+       had put a hold buffer on a gather rotator path that setup repair had
+       closed, which fell to +5.0 ps.
    * - ``slew_chain_length``
      - top
      - 60 um
      - A net whose slow loads lie far from its driver gets strong buffers
        at most 60 um apart, from the driver to the loads.
+
+The grade's slices have five staging entries (``STAGE_ENTRIES``, from the
+define in its design descriptions), about 300 registers more a slice; they
+fit the released core at 54.2% utilization in global placement, against
+53.6% with four.
 
 The outline, the slices' places and orientations, the memories, the spine,
 the band, the channels and the host pins are those of release 1.5. The

@@ -124,7 +124,8 @@ Floorplan and grid
 
 - Outline. The slice keeps release 1.5's core, 145.692 by 89.640 um (die
   146.772 by 90.720 um). Its cells need 0.2% more area than at 943 ps, so
-  its first-placement utilization is 0.536 against the aim of 0.535. The
+  its first-placement utilization is 0.536 against the aim of 0.535; with
+  the fifth staging entry it is 0.542 (global placement at ``4b0ad60``). The
   top follows from the slice, as before, and equals release 1.5: 354.834
   by 254.610 um.
 - Pins. The 1,295 host pins are placed by order, as before. The 243 north
@@ -198,20 +199,31 @@ worst hold path through it at the fast corner. The mode ports are free, as
 the repair sees them. Counts of the 943 ps grade are from a rebuild of
 release 1.5 that compares equal to its closing build.
 
+The 870 ps columns are the closing layout (``make GRADE=1150
+closure_reports`` at ``4b0ad60``); the column "870 ps, 07a80bc" is the
+working layout before the fifth staging entry and the hold repair's setup
+margin.
+
 .. list-table::
    :header-rows: 1
 
    * - Cause
      - Slice, 943 ps
+     - Slice, 870 ps, 07a80bc
      - Slice, 870 ps
      - Top, 943 ps
+     - Top, 870 ps, 07a80bc
      - Top, 870 ps
    * - Slice-to-top skew (a slice pin at either end)
      - —
      - —
+     - —
      - 1,458
      - 1,246
+     - 503
    * - The memories' lead (from a memory's output)
+     - 0
+     - 0
      - 0
      - 0
      - 0
@@ -219,46 +231,54 @@ release 1.5 that compares equal to its closing build.
    * - Into a memory
      - 0
      - 0
+     - 0
      - 5
      - 55
+     - 0
    * - Scan paths (to a scan-in pin)
      - 139
      - 186
+     - 137
      - 265
      - 252
+     - 273
    * - Pins of the level
      - 622
      - 719
+     - 672
      - 781
      - 967
+     - 777
    * - Other register pairs
      - 44
      - 27
+     - 63
      - 55
      - 77
+     - 101
    * - Total
      - 805
      - 932
+     - 872
      - 2,564
      - 2,597
+     - 1,654
 
-Neither level stays under the 943 ps grade's count.
+The top now stays under the 943 ps grade's count: 1,654 against 2,564.
+The slice does not: 872 against 805.
 
-- At the top, the setup margin stops it (33 cells over). The table of
-  margins above shows the same layout with 1,944 cells at the released
-  5 ps margin, but at +7.8 ps. By cause, the host pins take 186 more
-  cells than at 943 ps and the memories' inputs 50 more, while the paths
-  across the slice edge take 212 fewer. The host input budget is 30 ps
-  shorter at this grade, so the repair makes those paths faster. The
-  build before the north pins moved to release 1.5's places had 2,727
-  cells, 305 of them between registers of the gather units.
-- At the slice the cause is the pins of the level (+97) and scan (+47). The
-  first build had 817 hold cells. Two flow runs of the slice took the
-  grid and outline changes apart: with the released core and no rail ties
-  it had 845, and with the rail ties alone 951. The ties in the 3.9 um
-  strips between the bank memories, where the memories' M4 pins are
-  reached, cost about 100 hold cells. Why was not traced. The slice keeps
-  its ties, since the grid ask and the stub check need them.
+- At the top, hold repair with 15 ps of setup in hand (``397385b``) took
+  943 cells fewer than the working layout, most of them across the slice
+  edge (1,246 to 503) and at the host pins (967 to 777). Why the count
+  fell that far was not traced cell by cell. Hold at sign-off stays
+  +7.5 ps, against +7.1 ps in the working layout.
+- At the slice the pins of the level stop it (+50 against 943 ps), with
+  the other register pairs (+19, 42 of them from the append packer to the
+  view former). The host input budget is shorter at this grade, so the
+  port paths are repaired faster and need more padding for hold. The rail
+  ties in the 3.9 um strips between the bank memories, where the memories'
+  M4 pins are reached, cost about 100 cells in the working layouts; the
+  slice keeps them, since the grid ask and the stub check need them.
 
 Figures of the layout
 ---------------------
