@@ -1,16 +1,23 @@
 Kalimba-SVB release notes
 =========================
 
-Release 1.6, in progress
-------------------------
+Release 1.6
+-----------
 
 Release 1.6 adds the 870 ps grade (1.15 GHz) of the same block for the
 chip's fast bin, beside the 943 ps grade of release 1.5, which stays as
-released. It is not signed off yet.
+released. Both grades were built and signed off by one ``make signoff``
+from an empty build folder at commit ``4b0ad60``
+(``runs/r24_grade_1150.rst``).
 
 - The grade is the released RTL and testbench, built by the same stage
-  scripts from settings, constraints and sign-off configurations of its
-  own (``*_1150``), under ``build/1150`` (``runs/r24_grade_1150.rst``).
+  scripts from settings, constraints, design descriptions and sign-off
+  configurations of its own (``*_1150``), under ``build/1150``.
+- Its one RTL difference is a fifth staging entry in each slice, with a
+  fifth lane credit at the dealer (``STAGE_ENTRIES`` 5, from the define
+  ``SVB_STAGE_ENTRIES=5`` in its design descriptions). With four, one
+  rollover bubble fell inside the bench's counted window at 870 ps and the
+  payload rate read 31.983. No latency in cycles changes.
 - It drops into the same slot. The top's outline, its 1,540 pins, their
   order, layers and shapes equal release 1.5's abstract
   (``make GRADE=1150 lef_pins``). Only the clock changes for the chip
@@ -18,10 +25,8 @@ released. It is not signed off yet.
 - Its grid runs every rail end that hung bare past the grid's own longest
   stub on to the next strap. The longest bare stub is 1.542 um at the
   slice and 2.988 um at the top, against 5.238 um in release 1.5's top.
-- The 943 ps grade's rebuild compares equal to release 1.5's closing
-  build (``make released_compare``).
-
-Working runs of the grade, not the closing run:
+- The 943 ps grade's netlists and layouts compare equal to release 1.5's
+  closing build (``make released_compare``), in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -29,27 +34,30 @@ Working runs of the grade, not the closing run:
    * - Configuration
      - Whole run
      - Release run
+   * - ``svb_slice``, ``svb_top``, ``svb_top_eco``, ``svb_top_rev2``
+     - SIGNOFF PASS
+     - as released in 1.5
    * - ``svb_slice_1150``
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 29 checks
    * - ``svb_top_1150``
-     - SIGNOFF FAIL: 28 checks pass, and the payload rate goal fails
-     - not run
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
 
-At 870 ps the top reads +24.1 ps setup, +7.1 ps hold, 150.868 mW on the
-power-virus run and a worst static drop of 1.279% (``runs/r24_grade_1150.rst``).
+At 870 ps the slice reads +57.5 ps setup, +7.2 ps hold and 24.644 mW; the
+top +24.1 ps setup, +7.5 ps hold, 151.22 mW on the power-virus run and a
+worst static drop of 1.320% (VSS). The whole design sees at most 1.895% at
+1.25 times that power.
 
 Open for release 1.6:
 
-- ``bench_payload_bytes_per_cycle`` of the grade's top reads 31.983 against
-  32.0. One rollover bubble of the RTL falls inside the bench's counted
-  window at this period. No fix has been tried yet.
-- The closing run of both grades from an empty build folder, the grade's
-  release runs and its hand-off.
-- The grade's hold cells (932 a slice, 2,597 at the top) stay above the
-  943 ps grade's. At the top the setup margin that the grade needs stops
-  it. At the slice the cause is the pins of the level and the rail ties
-  between the bank memories.
+- The grade's slice has 872 hold cells against the 943 ps grade's 805.
+  The pins of the level stop it: the host input budget is shorter at this
+  grade. The top has 1,654 against 2,564.
+- The 943 ps grade keeps four staging entries, so the same rollover bubble
+  could fall inside the counted window of a 943 ps bench run with another
+  draw. The released bench at 943 ps reads 32.000.
+- Open items of release 1.5 stand as they were.
 
 Release 1.5
 -----------

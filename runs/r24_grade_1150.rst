@@ -94,6 +94,15 @@ the routed top. The first three rows were working runs before
      - The drop-in check failed: the pin placer had put 194 of the 243
        north pins elsewhere.
      - The pins compare equal. Setup +24.7 ps in the flow.
+   * - A fifth staging entry and lane credit a slice (``371a837``)
+     - The payload goal: a rollover's close cycle took the input's only
+       spare lane credit (Payload rate at 870 ps, below).
+     - Payload 31.983 to 32.000 bytes a cycle. The top's flow setup fell
+       to +5.0 ps on one path.
+   * - Hold repair keeps 15 ps of setup (``397385b``)
+     - A hold buffer on a closed path (Hold cells on closed paths, below).
+     - Setup +5.0 to +20.6 ps in the flow, +24.1 ps at sign-off; top hold
+       cells 2,597 to 1,654.
 
 Three changes to the setup margin were weighed against the hold cells
 that it costs. Each is a flow run of the top on ``9630d43`` with only the
@@ -283,8 +292,8 @@ The slice does not: 872 against 805.
 Figures of the layout
 ---------------------
 
-From the flow and the project's own checks on the grade's build at
-``9630d43`` (``make GRADE=1150 ...``):
+From the project's own checks on the closing layout (``make signoff`` at
+``4b0ad60``, below):
 
 .. list-table::
    :header-rows: 1
@@ -293,17 +302,17 @@ From the flow and the project's own checks on the grade's build at
      - ``svb_slice``
      - ``svb_top``
    * - SLVT share of placed instances (``check_final``)
-     - 4.3% of 26,392
-     - 13.1% of 59,864
+     - 4.3% of 26,742
+     - 14.0% of 58,723
    * - Spare clusters, farthest logic cell
-     - 15, 30.0 um
+     - 15, 29.9 um
      - 35, 30.8 um
    * - Scan chains
-     - 16, 518 to 519 flops
+     - 16, 537 to 538 flops
      - 8, 1,468 to 1,469 flops
    * - Flat timing, register skew (limit 100 ps)
      - —
-     - slow 54.9 ps, fast 35.4 ps, pass at both corners
+     - slow 41.4 ps, fast 32.1 ps, pass at both corners
    * - Scan shift and four-state reset of the routed netlists
      - 16 chains, 2,048 bits: pass
      - 72 chains, 9,216 bits: pass; reset: pass
@@ -311,24 +320,31 @@ From the flow and the project's own checks on the grade's build at
      - fails, naming ``scan_out[3]`` and ``scan_out[4]``
      - fails, naming the three gated outputs
 
+In the working layout of ``9630d43``, with four staging entries, the slice
+had 26,392 placed instances (4.3% SLVT), chains of 518 to 519 flops, and
+the top 59,864 (13.1%) with a register skew of 54.9 ps slow.
+
 Worst paths of the layout
 -------------------------
 
-The routed top at the slow corner, by ``make path_classes
-CLASS_STAGE=9_final SLACK_BELOW=40``. All 182 endpoints under +40 ps are
-logic, but for two ports:
+The routed closing top at the slow corner, by ``make GRADE=1150
+path_classes CLASS_STAGE=9_final SLACK_BELOW=40``. Of the 323 endpoints
+under +40 ps, 322 are logic and one is a port (``pl_tready`` to the
+output gate's enable, +25.9 ps). The slice has none:
 
 .. code-block:: text
 
    class  slack cells  skew  start -> end
-   logic   24.7   28   59.6 u_cutter.current_remaining_valid$_DFFE_PP_/QN -> u_cutter.bytes_dealt[15]$_DFF_P_/D
-   logic   25.3   26   62.1 u_merger.u_gather.order_read[0]$_DFFE_PP_/QN -> u_merger.u_gather.data_bytes[80]$_DFFE_PP_/D
-   logic   25.5   28   60.3 u_cutter.current_remaining_valid$_DFFE_PP_/QN -> u_cutter.bytes_dealt[8]$_DFF_P_/D
-   logic   26.9   26   61.3 u_merger.u_gather.order_read[0]$_DFFE_PP_/QN -> u_merger.u_gather.data_bytes[88]$_DFFE_PP_/D
-   logic   27.3   28   89.1 u_cutter.current_remaining_valid$_DFFE_PP_/QN -> u_cutter.read_word[1]$_DFFE_PP_/D
+   logic   20.6   26   64.1 u_merger.u_gather.order_read[0]$_DFFE_PP_/QN -> u_merger.u_gather.data_bytes[93]$_DFFE_PP_/D
+   logic   20.9   26   66.1 u_merger.u_gather.order_read[0]$_DFFE_PP_/QN -> u_merger.u_gather.data_bytes[66]$_DFFE_PP_/D
+   logic   21.4   26   64.2 u_merger.u_gather.order_read[0]$_DFFE_PP_/QN -> u_merger.u_gather.data_bytes[92]$_DFFE_PP_/D
+   logic   21.5   26   67.3 u_merger.u_gather.order_read[0]$_DFFE_PP_/QN -> u_merger.u_gather.data_bytes[255]$_DFFE_PP_/D
+   logic   21.8   26   79.8 u_cutter.current_remaining_valid$_DFFE_PP_/QN -> u_cutter.read_word[0]$_DFFE_PP_/D
 
-Each of these paths has the capture clock 50 to 90 ps after the launch
-clock, which the repair gives it. The slice has no endpoint under +40 ps.
+The gather rotator's reads of ``order_read`` into ``data_bytes`` and the
+cutter's window lead. Each of these paths has the capture clock 60 to 80
+ps after the launch clock, which the repair gives it. Sign-off reads the
+top at +24.1 ps.
 
 Payload rate at 870 ps
 ----------------------
@@ -420,23 +436,55 @@ as hold cells against 1,711.
 Working sign-off runs
 ---------------------
 
-``make grade_1150_signoff SIGNOFF_FLAGS=--record`` at ``07a80bc``, on the
-grade's build in ``build/1150``. The layouts are those of ``9630d43``. The
-later commits changed no stage input but a report line of the power grid
-stage, and the rerun stage wrote the same database. This is a working run,
-not the closing run from an empty build folder:
+- ``make grade_1150_signoff`` at ``07a80bc``, with four staging entries:
+  ``svb_slice_1150`` SIGNOFF PASS (28 checks); ``svb_top_1150`` SIGNOFF
+  FAIL, 28 checks passed and ``goals`` failed on
+  ``bench_payload_bytes_per_cycle`` at 31.983 (at least 32). Setup
+  +48.9 ps and +24.1 ps, hold +7.2 ps and +7.1 ps, 24.633 mW and
+  150.868 mW.
+- ``make grade_1150_signoff SIGNOFF_FLAGS=--record`` at ``397385b`` (the
+  sources of ``4b0ad60``, which added documents only), in ``build/1150``:
+  SIGNOFF PASS at both configurations, and every own check passed. The
+  grade's release runs were made on this build (below).
+
+Closing run
+-----------
+
+One ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder
+in a clone at ``4b0ad60``, with the lock folder beside it. It built the
+943 ps grade's two levels, the IR ECO and revision 2 from the committed
+files and signed off its four configurations with their own checks; it
+compared the 943 ps grade's files with release 1.5's closing build
+(``released_compare``); then it built the 870 ps grade under
+``build/1150`` and signed off its two configurations with their own checks:
 
 .. code-block:: text
 
+   SIGNOFF PASS svb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS svb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS svb_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS svb_top_rev2: 30 passed; not applicable: antenna, rebuilt, faults, record
    SIGNOFF PASS svb_slice_1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF FAIL svb_top_1150 (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults, record
-           fail bench_payload_bytes_per_cycle: 31.983 (at least 32)
+   SIGNOFF PASS svb_top_1150: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The slice's ``--release`` run on the same layout (a copy of the build)
-ended in SIGNOFF PASS with 29 checks. No release run of the top was made,
-since its goal fails. The output of both whole runs is in
-``runs/signoff_svb_slice_1150.txt`` and ``runs/signoff_svb_top_1150.txt``,
-and their figures in ``runs/signoff.csv``.
+The run took 197 minutes, from 20:58 to 00:15 UTC, with other work on the
+machine beside it. Every own check of both grades passed in it; ``make``
+ended with status 0. The grade's figures in ``runs/signoff.csv`` equal
+those of the working run at ``397385b``, and the 943 ps grade's did not
+move from release 1.5's.
+
+``released_compare`` checked these files of the 943 ps grade against
+``runs/release_1_5_layouts.sha256``, the checksums of release 1.5's closing
+build, and every one was equal (``OK``): ``slice/1_synth.v``,
+``slice/9_final.def``, ``slice/9_final.v``, ``top/1_synth.v``,
+``top/9_final.def``, ``top/9_final.v``, ``top/10_eco.def``,
+``top/10_eco.v``, ``top/11_rev2.def`` and ``top/11_rev2.v``.
+
+The output of the grade's two runs is in ``runs/signoff_svb_slice_1150.txt``
+and ``runs/signoff_svb_top_1150.txt``, that of the 943 ps grade's four runs
+in ``runs/signoff_1_6_943.txt``, and every figure in ``runs/signoff.csv``.
+The layout and drop pictures of the grade (``doc/images/svb_*_1150_*.png``)
+are those of this run.
 
 .. list-table::
    :header-rows: 1
@@ -447,56 +495,53 @@ and their figures in ``runs/signoff.csv``.
      - ``svb_top_1150``
    * - Setup, every mode and corner
      - +10 ps
-     - +48.9 ps
+     - +57.5 ps
      - +24.1 ps
    * - Hold, every mode and corner
      - no negative slack
      - +7.2 ps
-     - +7.1 ps
+     - +7.5 ps
    * - Power, power-virus run
      - 25.0 mW, 153.0 mW
-     - 24.633 mW
-     - 150.868 mW, the slices at 24.63 mW each
+     - 24.644 mW
+     - 151.22 mW
    * - Static drop
      - 0.4%, 2.0%
-     - 0.281% VDD, 0.235% VSS
-     - 1.145% VDD at ``u_slice3``, 1.279% VSS at ``u_slice2``
+     - 0.282% VDD, 0.236% VSS
+     - 1.145% VDD, 1.320% VSS
    * - Drop the design sees, 1.25 times power-virus power
      - 3%
      -
-     - 1.782% VDD, 1.893% VSS (``make GRADE=1150 whole_drop``)
+     - 1.784% VDD, 1.895% VSS (``whole_drop``)
    * - Payload and view rates
      - 32 bytes and 4 views a cycle (top)
-     - 31.983 and 4.0
-     - 31.983 and 4.0, the one miss
+     - 32.000 and 4.0
+     - 32.000 and 4.0
    * - Gather rates
      - 28.0 bytes and 0.9 views a cycle
      - 31.238 and 0.933
      - 31.238 and 0.933
-   * - Mutants caught, all and control
+   * - Mutants, caught by the design's own bench
      - 85% and 70%
-     - 
-     - 29 of 30 and 15 of 20 (4 proved equivalent, 1 set aside)
+     - pass; survivors 21, 97, 99, 103
+     - 90.0% and 80.0%; survivors 8, 91, 105, 107, 113
    * - Synthesized cells
-     - 44,000 and 28,000
-     - 22,882
-     - 41,809
+     - sign-off ``size`` (passed at both)
+     - 23,171
+     - 41,956
    * - Die area
      - 13,370 and 90,523 um2
      - 13,315 um2
      - 90,344 um2
 
 The worst static drop of the top has left the memory clock buffers at the
-band's row ends (release 1.5: 1.876% VSS at ``clkbuf_memory_0``). It now
-lies under the north slices, at 1.279%. The flat timing of both grade's
-levels passed at both corners (``make GRADE=1150 flat_timing``):
+band's row ends (release 1.5: 1.876% VSS at ``clkbuf_memory_0``). The flat
+timing of the grade's levels passed at both corners (``flat_timing``):
+register skew 41.4 ps slow and 32.1 ps fast, against 100 ps; the memories
+lead the registers by up to 69.7 ps; register-to-register slack +20.6 ps
+setup (slow) and +8.1 ps hold (fast).
 
-- register skew 54.9 ps slow and 35.4 ps fast, against 100 ps;
-- the memories lead the registers by up to 51.3 ps;
-- register-to-register slack is +24.7 ps setup (slow) and +8.1 ps hold
-  (fast).
-
-Every own check of the grade in the same ``make`` passed:
+Every own check of the grade in the same run passed:
 
 - ``rail_stubs`` and ``rail_stubs_broken``, ``lef_pins`` and
   ``lef_pins_broken``;
@@ -505,3 +550,65 @@ Every own check of the grade in the same ``make`` passed:
 - ``ir_maps``, ``closure_reports``, ``power_breakdown`` and
   ``power_breakdown_broken``;
 - ``whole_drop`` and ``mutant_checks``.
+
+The mutant survivors are those of the 943 ps grade (slice 21, 97, 99, 103;
+top 8, 91, 105, 107, 113), answered by ``mutant_checks`` as in release 1.4.
+
+Release runs
+------------
+
+``signoff run signoff/svb_slice_1150.toml -D build=build/1150 --release``
+and the same for ``svb_top_1150``, each with its own ``--out``, on the
+working build of ``397385b`` (the closing run's sources):
+
+.. code-block:: text
+
+   SIGNOFF PASS svb_slice_1150: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS svb_top_1150: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+That build's layouts are the closing run's: ``1_synth.v``, ``9_final.def``,
+``9_final.v``, ``9_final.spef`` and the LEF of both levels have equal
+SHA-256 sums, and the GDS of both levels differ only in the dates of their
+library and structure records (``scripts/gds_digest.py``, which fails on a
+copy with one coordinate changed). The output is in
+``runs/signoff_release_1150.txt``.
+
+Hand-off
+--------
+
+``make GRADE=1150 handoff`` in the closing run's clone gathered the grade's
+views in ``build/1150/handoff``: GDS, LEF, Liberty at three corners,
+routed netlist and SPEF of both levels, the grade's constraints with the
+shared shift and common files, and both spare lists, with these SHA-256
+sums (``SHA256SUMS``):
+
+.. code-block:: text
+
+   2f034e59bc91e0332cc85ecddf28d35f6fd5b281b31d56190ba24cf52b3c4245  constraints/svb_slice.common.sdc
+   5b7fdcf01b3ebde90d379c3fd9c882fc8f98a209c337d484df93add1717af582  constraints/svb_slice.shift.sdc
+   4cd9640bf8ca3c4e865e26209c5f49ffe06d8e380aa8c23b9b006a4a114913db  constraints/svb_slice_1150.func.sdc
+   eabcdb6d38c8d2e486d30ec7749140119f2a90d58fb52ab0922eea6578b62333  constraints/svb_slice_1150.mbist.sdc
+   c2523e373629e96b29fa51794abe3687bcb2daeb2699e1e2493821e0d2f21744  constraints/svb_top.common.sdc
+   40ab8c5fba846106f24a341157d8c7f05e2a8c89082cf8ea8a70dc2a360e45bc  constraints/svb_top.shift.sdc
+   f3768e1f990cabc877e009cab11cfbf74d6c73e3976491dbe31c25e9ebc614b9  constraints/svb_top_1150.at_speed.sdc
+   670adf0ce62cd5ef2d9ebc3accddd464d78cca328f0aa82ced6d6a2d24c41fae  constraints/svb_top_1150.func.sdc
+   26f731702313279fb488519f12e6feb647c9574ccf99a46253563750bd7011b4  constraints/svb_top_1150.mbist.sdc
+   73080f6a11395f348c9c932e856c38b40d139a3898f6cd2d1da1492e3d8d1160  svb_slice.gds
+   c1740e1da5959a02f86b32d47c38aa6efd4df4b0c6ff6ac243d65ae243bd5441  svb_slice.lef
+   b30cf5a331af5a601c6778d9632245776a9e4c6812d83d0e4ccc2fbca642c81f  svb_slice.spef
+   9a825bd385aa477c23813caa74d7b94c2cb9e1f5cd17ab1fc9f72d1524011c71  svb_slice.v
+   5586488709299776e6ed1267650dbc5b5dbbaee8b945cfb791838ff62bb0d182  svb_slice_fast.lib
+   54917d171cba73c8e85225ad3a7515a2da04e726d78ab7e8fa32160d6ce4e55f  svb_slice_slow.lib
+   8cb478c2dd35bd5f6ecdd1db2bb334a7d2b7ffa06f1dcaa1e278d11e54c3c54a  svb_slice_spares.txt
+   e8722c054ab4f2202376af2e216b893df885a2a7224eab15f43cbdddc403c3ef  svb_slice_typical.lib
+   d765a80ac49f489728c0e46fe5f6b23e97c1576b16ac901e681e15977032545f  svb_top.gds
+   06d46abcfff822de4f1446a436aa3e68c3e89810f76777d4e0911066215c28b1  svb_top.lef
+   245acb50e6a42bfdf929ad90509472afb42a21b90fba58f79adaba53e7227006  svb_top.spef
+   7adfe814f399d5277605ec9428ac2f30d368ba088860829f436ec0cebf551aa0  svb_top.v
+   a69c92faf2501c524544f8036e23a468d048b91c125d14f738cc79565c822a04  svb_top_fast.lib
+   56f115dc15e1bc6b595ddec4bc1168f40e718c7ce186bca86fe5dd407eb399a9  svb_top_slow.lib
+   a83fff8f37ee12bee17abd3eb2621fe84fc2d1bb673cd5dd7a67dd354951c3dc  svb_top_spares.txt
+   2c6106b86e5d1574da9bbc072b29906c3a5283a20c005db518ee2fa7a027f942  svb_top_typical.lib
+
+The same target on the working build gave the same sums but for the two
+GDS files, whose dates differ (``scripts/gds_digest.py``, above).

@@ -376,5 +376,9 @@ Records
 - ``r24_grade_1150.rst``: the 870 ps grade, where its period goes by path
   class after the first synthesis and placement, each fix and what it
   gained, its floorplan and grid, the longest bare rail stub, its hold
-  cells by cause, the worst paths of its layout and its working sign-off
-  runs.
+  cells by cause, the payload rate and its fifth staging entry, the worst
+  paths of its layout, the closing run of release 1.6 with both grades,
+  the grade's release runs and its hand-off checksums.
+- ``signoff_release_1150.txt``: the output of the grade's release runs.
+- ``signoff_1_6_943.txt``: the output of the 943 ps grade's four whole runs
+  in the closing run of release 1.6.

@@ -17,20 +17,20 @@ svb_slice,timed_endpoints,54440
 svb_slice,wire_length_um,224247
 svb_slice_1150,bench_gather_bytes_per_cycle,31.238
 svb_slice_1150,bench_gather_views_per_cycle,0.933
-svb_slice_1150,bench_payload_bytes_per_cycle,31.983
+svb_slice_1150,bench_payload_bytes_per_cycle,32
 svb_slice_1150,bench_views_per_cycle,4
-svb_slice_1150,cell_area_um2,4996.95
+svb_slice_1150,cell_area_um2,5133.3
 svb_slice_1150,core_area_um2,13059.8
 svb_slice_1150,die_area_um2,13315.2
 svb_slice_1150,excepted_endpoints,0
 svb_slice_1150,exceptions,5
-svb_slice_1150,hold_slack_ns,0.007184
+svb_slice_1150,hold_slack_ns,0.007194
 svb_slice_1150,period_ns,0.87
-svb_slice_1150,power_mw,24.6332
-svb_slice_1150,setup_slack_ns,0.048908
-svb_slice_1150,synth_cells,22882
-svb_slice_1150,timed_endpoints,54440
-svb_slice_1150,wire_length_um,225241
+svb_slice_1150,power_mw,24.6437
+svb_slice_1150,setup_slack_ns,0.057525
+svb_slice_1150,synth_cells,23171
+svb_slice_1150,timed_endpoints,56240
+svb_slice_1150,wire_length_um,230530
 svb_top,bench_gather_bytes_per_cycle,31.238
 svb_top,bench_gather_views_per_cycle,0.933
 svb_top,bench_payload_bytes_per_cycle,32
@@ -50,21 +50,21 @@ svb_top,timed_endpoints,83693
 svb_top,wire_length_um,959837
 svb_top_1150,bench_gather_bytes_per_cycle,31.238
 svb_top_1150,bench_gather_views_per_cycle,0.933
-svb_top_1150,bench_payload_bytes_per_cycle,31.983
+svb_top_1150,bench_payload_bytes_per_cycle,32
 svb_top_1150,bench_views_per_cycle,4
-svb_top_1150,cell_area_um2,9361.98
+svb_top_1150,cell_area_um2,9261.23
 svb_top_1150,core_area_um2,88380.2
 svb_top_1150,die_area_um2,90344.3
 svb_top_1150,excepted_endpoints,5800
 svb_top_1150,exceptions,18
-svb_top_1150,hold_slack_ns,0.007096
+svb_top_1150,hold_slack_ns,0.007482
 svb_top_1150,max_delays_ns,6.68
 svb_top_1150,period_ns,0.87
-svb_top_1150,power_mw,150.868
-svb_top_1150,setup_slack_ns,0.024093
-svb_top_1150,synth_cells,41809
+svb_top_1150,power_mw,151.225
+svb_top_1150,setup_slack_ns,0.024074
+svb_top_1150,synth_cells,41956
 svb_top_1150,timed_endpoints,83693
-svb_top_1150,wire_length_um,951100
+svb_top_1150,wire_length_um,951433
 svb_top_eco,bench_gather_bytes_per_cycle,31.238
 svb_top_eco,bench_gather_views_per_cycle,0.933
 svb_top_eco,bench_payload_bytes_per_cycle,32
