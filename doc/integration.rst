@@ -75,6 +75,9 @@ changes its clock and nothing else:
   ``make GRADE=1150 lef_pins`` compares them.
 - The block draws up to 153.0 mW on the power-virus run, against 141.0 mW
   at 943 ps, and its memories draw in proportion to the clock.
+- The ports' protocols and latencies in cycles are those of the 943 ps
+  grade. Its one RTL difference, a fifth staging entry a slice, stays
+  inside the block.
 
 ``make GRADE=1150 handoff`` gathers the grade's views under
 ``build/1150/handoff/``, with its own ``SHA256SUMS``: the same kinds of

@@ -10,7 +10,7 @@ released. Both grades were built and signed off by one ``make signoff``
 from an empty build folder at commit ``4b0ad60``
 (``runs/r24_grade_1150.rst``).
 
-- The grade is the released RTL and testbench, built by the same stage
+- The grade is the released RTL files and testbench, built by the same stage
   scripts from settings, constraints, design descriptions and sign-off
   configurations of its own (``*_1150``), under ``build/1150``.
 - Its one RTL difference is a fifth staging entry in each slice, with a

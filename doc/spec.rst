@@ -735,8 +735,9 @@ Grades
 
 The block comes in two speed grades for the same chip slot. The 943 ps
 grade (1.06 GHz) is the released one, revisions 1 and 2 above. The 870 ps
-grade (1.15 GHz) is a second implementation of the same RTL for the
-chip's fast bin (``runs/r24_grade_1150.rst``).
+grade (1.15 GHz) is a second implementation of the same RTL files, with
+one more staging entry a slice, for the chip's fast bin
+(``runs/r24_grade_1150.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -6,8 +6,10 @@ implementation of the same RTL for the same chip slot, beside the released
 943 ps grade. It is built by the same stage scripts under ``build/1150``
 (``make grade_1150``), from settings that source the released ones
 (``flow/settings/*_1150.tcl``). It has constraints, design descriptions and
-sign-off configurations of its own (``*_1150``). The RTL and the testbench
-are the released ones: no path class needed an RTL change.
+sign-off configurations of its own (``*_1150``). The RTL files and the
+testbench are the released ones. No path class needed an RTL change; the
+payload goal needed a fifth staging entry a slice, which the grade's
+design descriptions select by a define (Payload rate at 870 ps).
 
 Where the period goes
 ---------------------
@@ -349,8 +351,9 @@ top at +24.1 ps.
 Payload rate at 870 ps
 ----------------------
 
-The grade's top misses one goal in its whole run: ``bench_payload_bytes_per_cycle``
-reads 31.983 against at least 32.0. The slice's configuration reads the same
+With four staging entries, the grade's top missed one goal in its working
+run at ``07a80bc``: ``bench_payload_bytes_per_cycle`` read 31.983 against
+at least 32.0. The slice's configuration reads the same
 figure, but the slice's limits set no rate goal. The layout plays no part:
 the bench runs the RTL, and it gives the same figure when run by hand at
 ``+period_ns=0.870`` (31.983) and 32.000 at ``+period_ns=0.943``.
