@@ -17,6 +17,7 @@ module svb_cutter (
   // Column control
   input  logic              start_allowed,
   output logic              start_waiting,
+  output logic              start_waiting_next,
   output logic              start_fire,
   output logic              column_start,
   output logic              column_end,
@@ -468,7 +469,6 @@ module svb_cutter (
       read_word <= '0;
       read_byte <= '0;
       byte_count <= '0;
-      bytes_received <= '0;
       bytes_dealt <= '0;
       queue_write <= '0;
       queue_read <= '0;
@@ -484,12 +484,34 @@ module svb_cutter (
       if (read_sum[5])
         read_word <= next_word(read_word);
       byte_count <= count_by_count[pieces_taken];
-      bytes_received <= bytes_received + 16'(pushed_bytes);
       bytes_dealt <= bytes_dealt + 16'(consumed_by_count[pieces_taken]);
       queue_write <= queue_write + 5'(pushed_lengths);
       queue_read <= queue_read + 5'(refill_count);
       queue_count <= queue_count + 6'(pushed_lengths) - 6'(refill_count);
       window_count <= count_after[new_taken];
+    end
+  end
+
+  // BYTES RECEIVED
+  // Bytes of a column whose start is still pending are held apart and
+  // join the count as the column starts, so that the gather fence of the
+  // column before never waits on them.
+  logic [7:0] pending_bytes;
+  logic       start_push;
+
+  assign start_push = beat_push && !beat_user[0] && beat_user[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bytes_received <= '0;
+      pending_bytes <= '0;
+    end else if (column_start) begin
+      bytes_received <= bytes_received + 16'(pending_bytes) + 16'(pushed_bytes);
+      pending_bytes <= '0;
+    end else if (start_pending || start_push) begin
+      pending_bytes <= pending_bytes + pushed_bytes;
+    end else begin
+      bytes_received <= bytes_received + 16'(pushed_bytes);
     end
   end
 
@@ -575,6 +597,7 @@ module svb_cutter (
   // COLUMN CONTROL
   assign start_fire = start_pending && !column_active && start_allowed && !column_start;
   assign start_waiting = start_pending;
+  assign start_waiting_next = start_push || (start_pending && !column_start);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -586,7 +609,7 @@ module svb_cutter (
     end else begin
       column_start <= start_fire;
       column_end <= column_done;
-      if (beat_push && !beat_user[0] && beat_user[1])
+      if (start_push)
         start_pending <= 1'b1;
       else if (column_start)
         start_pending <= 1'b0;

@@ -13,7 +13,10 @@ module svb_input_stage (
 
   // Admission
   input  logic         accept_enable,
+  input  logic         gather_only,
   input  logic         column_drained,
+  input  logic         start_waiting,
+  input  logic         start_waiting_next,
 
   // Pack beats to the cutter
   input  logic         pack_room,
@@ -42,6 +45,10 @@ module svb_input_stage (
   logic held_next;
   logic drain_hold;
   logic drain_hold_next;
+  logic next_gather;
+  logic batch_open;
+  logic batch_open_next;
+  logic gather_next;
 
   assign in_tready = ready;
   assign accept = in_tvalid && ready;
@@ -65,13 +72,22 @@ module svb_input_stage (
 
   // STEERING
   assign pack_push = held && !beat_user[0] && pack_room;
-  assign gather_push = held && beat_user[0] && gather_room;
+  assign gather_push = held && beat_user[0] && gather_room && !start_waiting;
   assign move = pack_push || gather_push;
   assign held_next = accept || (held && !move);
 
   // The beat after a column's last pack beat waits for the drain, so the
   // ready register drops in the same cycle as that beat is taken.
   assign drain_hold_next = (drain_hold && !column_drained) || (accept && !in_tuser[0] && in_tlast);
+
+  // GATHERS BETWEEN COLUMNS
+  // While only gather beats may be taken, the ready register rises for a
+  // gather beat already offered at the pins, or inside an open batch. The
+  // host holds an offered beat until it is taken, so a column's first beat
+  // is never taken this way.
+  assign next_gather = accept ? in_tuser[0] : beat_user[0];
+  assign batch_open_next = (accept && in_tuser[0]) ? !in_tlast : batch_open;
+  assign gather_next = batch_open_next || (in_tvalid && !accept && in_tuser[0]);
 
   // PIN REGISTERS
   // The length-valid bits are held a second time for the length queue,
@@ -93,10 +109,13 @@ module svb_input_stage (
       held <= 1'b0;
       ready <= 1'b0;
       drain_hold <= 1'b0;
+      batch_open <= 1'b0;
     end else begin
       held <= held_next;
       drain_hold <= drain_hold_next;
-      ready <= accept_enable && !drain_hold_next && (!held_next || (pack_room_after && gather_room_after));
+      batch_open <= batch_open_next;
+      ready <= (accept_enable || (gather_only && gather_next)) && !drain_hold_next
+               && (!held_next || (pack_room_after && gather_room_after && !(start_waiting_next && next_gather)));
     end
   end
 

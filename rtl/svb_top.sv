@@ -270,6 +270,7 @@ module svb_top (
   // INPUT
   logic         in_tready_register;
   logic         accept_enable;
+  logic         gather_only;
   logic         column_finished;
   logic         pack_room;
   logic         pack_room_after;
@@ -295,7 +296,10 @@ module svb_top (
     .in_tlast          (in_tlast),
     .in_tuser          (in_tuser),
     .accept_enable     (accept_enable),
+    .gather_only       (gather_only),
     .column_drained    (column_finished),
+    .start_waiting     (start_waiting),
+    .start_waiting_next (start_waiting_next),
     .pack_room         (pack_room),
     .pack_room_after   (pack_room_after),
     .pack_push         (pack_push),
@@ -313,6 +317,7 @@ module svb_top (
   // DISTRIBUTOR
   logic              start_allowed;
   logic              start_waiting;
+  logic              start_waiting_next;
   logic              current_credit;
   logic [3:0]        free_slices;
   logic              current_active;
@@ -348,6 +353,7 @@ module svb_top (
     .pack_room_after (pack_room_after),
     .start_allowed   (start_allowed),
     .start_waiting   (start_waiting),
+    .start_waiting_next (start_waiting_next),
     .start_fire      (start_fire),
     .column_start    (column_start),
     .column_end      (column_end),
@@ -630,9 +636,10 @@ module svb_top (
 
   assign column_completed = column_finished;
 
-  // Between columns the input waits for ENABLE, so no new column is taken
-  // while it is 0.
+  // Between columns with ENABLE at 0 only gather beats of the ended column
+  // are taken, so no new column starts.
   assign accept_enable = config_valid && !mbist_mode && (config_enable || column_busy || start_waiting);
+  assign gather_only = config_valid && !mbist_mode && !config_enable && !column_busy && !start_waiting;
   assign start_allowed = !column_busy && config_valid && config_enable && !mbist_mode && !lookup_busy
                          && !batch_open && gather_idle;
 
