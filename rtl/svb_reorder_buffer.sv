@@ -271,10 +271,15 @@ module svb_reorder_buffer (
     .gated_clk   (output_clock)
   );
 
+  // The row keeps its own column's limit, since the next column may start
+  // while the row waits on vw_tready.
+  logic [10:0] row_limit;
+
   always_ff @(posedge output_clock) begin
     for (int column = 0; column < 4; column++)
       vw_tdata[128*column +: 128] <= (reply_read && reply_mask[column]) ? column_view[column] : 128'd0;
     vw_tuser <= reply_mask;
+    row_limit <= limit;
   end
 
   always_ff @(posedge clk) begin
@@ -297,7 +302,7 @@ module svb_reorder_buffer (
   always_comb begin
     rejected_count = '0;
     for (int column = 0; column < 4; column++) begin
-      if (vw_tuser[column] && vw_tdata[128*column +: 32] > 32'(limit))
+      if (vw_tuser[column] && vw_tdata[128*column +: 32] > 32'(row_limit))
         rejected_count = rejected_count + 3'd1;
     end
   end
