@@ -18,8 +18,8 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
 # CROSSINGS
 # The core's configuration request reaches the ring node through a two-flop
-# synchronizer, and the status words wait in registers that the core holds
-# while its request is high. Bound these paths to one core period without the
+# synchronizer, and the status words wait in registers that the core loads
+# only as its request rises. Bound these paths to one core period without the
 # clock trees, so every bit lands within a cycle of its qualifier.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # The clocks are asynchronous, so no hold relation exists between them.

@@ -66,32 +66,49 @@ module svb_config_fetch (
   end
 
   // FOUR-PHASE FETCH
-  // The status words load while the request is low and hold while it is
-  // high, so the ring node samples them stable.
-  logic take;
+  // The status words load only as the request rises and hold until it
+  // rises again, so the ring node samples them stable. A core reset drops
+  // the request without an acknowledge while the node may still be taking
+  // the words, so the words have no reset, and the first request after a
+  // reset waits 32 cycles, longer than the node's synchronizer and
+  // sampling edge (three ring cycles).
+  logic       take;
+  logic       load;
+  logic [5:0] settle_count;
+  logic       settled;
 
   assign take = fetch_request && acknowledge_seen;
+  assign settled = settle_count[5];
+  assign load = !fetch_request && !acknowledge_seen && settled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      settle_count <= '0;
+    else if (!settled)
+      settle_count <= settle_count + 6'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_request <= 1'b0;
       config_valid <= 1'b0;
-      status_word <= '0;
-      gather_status_word <= '0;
-      mbist_status_word <= '0;
     end else begin
-      if (!fetch_request && !acknowledge_seen) begin
+      if (load)
         fetch_request <= 1'b1;
-        status_word <= {strings_rejected, columns_completed};
-        gather_status_word <= {views_flagged, views_gathered};
-        mbist_status_word <= {mbist_fail, mbist_done};
-      end else if (take) begin
+      else if (take)
         fetch_request <= 1'b0;
-      end
       if (!ready_seen)
         config_valid <= 1'b0;
       else if (take)
         config_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      status_word <= {strings_rejected, columns_completed};
+      gather_status_word <= {views_flagged, views_gathered};
+      mbist_status_word <= {mbist_fail, mbist_done};
     end
   end
 

@@ -102,7 +102,7 @@ reason = "held configuration, stable while the acknowledge is high, taken by the
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_fetch.status_word*", "u_config_fetch.gather_status_word*", "u_config_fetch.mbist_status_word*"]
-reason = "status words held by the core while its request is high, taken by the ring node only after the request has passed its synchronizer"
+reason = "status words loaded only as the core raises its request, at least 32 core cycles after a core reset, and held until it rises again, taken by the ring node only after the request has passed its synchronizer"
 
 [[crossing]]
 scheme = "other"
