@@ -54,6 +54,14 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x34.lef"
 lib = { typical = "$build/views/fakeram7_256x34.lib" }
 model = ["models/fakeram7_256x34.v"]
 
+# The bumps feed the grid, 50 um apart with the rails alternating, each
+# over a 16 um pad on its own M9 strap.
+[power]
+# BUMP SOURCES BEGIN (scripts/bump_sources.py writes the lines up to the end mark)
+sources.VDD = [["M9", 20.370, 12.370], ["M9", 20.370, 14.370], ["M9", 20.370, 16.370], ["M9", 20.370, 18.370], ["M9", 20.370, 20.370], ["M9", 20.370, 22.370], ["M9", 20.370, 24.370], ["M9", 20.370, 26.370], ["M9", 20.370, 28.370], ["M9", 20.370, 112.370], ["M9", 20.370, 114.370], ["M9", 20.370, 116.370], ["M9", 20.370, 118.370], ["M9", 20.370, 120.370], ["M9", 20.370, 122.370], ["M9", 20.370, 124.370], ["M9", 20.370, 126.370], ["M9", 20.370, 128.370], ["M9", 20.370, 212.370], ["M9", 20.370, 214.370], ["M9", 20.370, 216.370], ["M9", 20.370, 218.370], ["M9", 20.370, 220.370], ["M9", 20.370, 222.370], ["M9", 20.370, 224.370], ["M9", 20.370, 226.370], ["M9", 20.370, 228.370], ["M9", 70.370, 62.370], ["M9", 70.370, 64.370], ["M9", 70.370, 66.370], ["M9", 70.370, 68.370], ["M9", 70.370, 70.370], ["M9", 70.370, 72.370], ["M9", 70.370, 74.370], ["M9", 70.370, 76.370], ["M9", 70.370, 78.370], ["M9", 70.370, 162.370], ["M9", 70.370, 164.370], ["M9", 70.370, 166.370], ["M9", 70.370, 168.370], ["M9", 70.370, 170.370], ["M9", 70.370, 172.370], ["M9", 70.370, 174.370], ["M9", 70.370, 176.370], ["M9", 70.370, 178.370], ["M9", 120.370, 12.370], ["M9", 120.370, 14.370], ["M9", 120.370, 16.370], ["M9", 120.370, 18.370], ["M9", 120.370, 20.370], ["M9", 120.370, 22.370], ["M9", 120.370, 24.370], ["M9", 120.370, 26.370], ["M9", 120.370, 28.370], ["M9", 120.370, 112.370], ["M9", 120.370, 114.370], ["M9", 120.370, 116.370], ["M9", 120.370, 118.370], ["M9", 120.370, 120.370], ["M9", 120.370, 122.370], ["M9", 120.370, 124.370], ["M9", 120.370, 126.370], ["M9", 120.370, 128.370], ["M9", 120.370, 212.370], ["M9", 120.370, 214.370], ["M9", 120.370, 216.370], ["M9", 120.370, 218.370], ["M9", 120.370, 220.370], ["M9", 120.370, 222.370], ["M9", 120.370, 224.370], ["M9", 120.370, 226.370], ["M9", 120.370, 228.370], ["M9", 170.370, 62.370], ["M9", 170.370, 64.370], ["M9", 170.370, 66.370], ["M9", 170.370, 68.370], ["M9", 170.370, 70.370], ["M9", 170.370, 72.370], ["M9", 170.370, 74.370], ["M9", 170.370, 76.370], ["M9", 170.370, 78.370], ["M9", 170.370, 162.370], ["M9", 170.370, 164.370], ["M9", 170.370, 166.370], ["M9", 170.370, 168.370], ["M9", 170.370, 170.370], ["M9", 170.370, 172.370], ["M9", 170.370, 174.370], ["M9", 170.370, 176.370], ["M9", 170.370, 178.370], ["M9", 220.370, 12.370], ["M9", 220.370, 14.370], ["M9", 220.370, 16.370], ["M9", 220.370, 18.370], ["M9", 220.370, 20.370], ["M9", 220.370, 22.370], ["M9", 220.370, 24.370], ["M9", 220.370, 26.370], ["M9", 220.370, 28.370], ["M9", 220.370, 112.370], ["M9", 220.370, 114.370], ["M9", 220.370, 116.370], ["M9", 220.370, 118.370], ["M9", 220.370, 120.370], ["M9", 220.370, 122.370], ["M9", 220.370, 124.370], ["M9", 220.370, 126.370], ["M9", 220.370, 128.370], ["M9", 220.370, 212.370], ["M9", 220.370, 214.370], ["M9", 220.370, 216.370], ["M9", 220.370, 218.370], ["M9", 220.370, 220.370], ["M9", 220.370, 222.370], ["M9", 220.370, 224.370], ["M9", 220.370, 226.370], ["M9", 220.370, 228.370], ["M9", 270.370, 62.370], ["M9", 270.370, 64.370], ["M9", 270.370, 66.370], ["M9", 270.370, 68.370], ["M9", 270.370, 70.370], ["M9", 270.370, 72.370], ["M9", 270.370, 74.370], ["M9", 270.370, 76.370], ["M9", 270.370, 78.370], ["M9", 270.370, 162.370], ["M9", 270.370, 164.370], ["M9", 270.370, 166.370], ["M9", 270.370, 168.370], ["M9", 270.370, 170.370], ["M9", 270.370, 172.370], ["M9", 270.370, 174.370], ["M9", 270.370, 176.370], ["M9", 270.370, 178.370], ["M9", 320.370, 12.370], ["M9", 320.370, 14.370], ["M9", 320.370, 16.370], ["M9", 320.370, 18.370], ["M9", 320.370, 20.370], ["M9", 320.370, 22.370], ["M9", 320.370, 24.370], ["M9", 320.370, 26.370], ["M9", 320.370, 28.370], ["M9", 320.370, 112.370], ["M9", 320.370, 114.370], ["M9", 320.370, 116.370], ["M9", 320.370, 118.370], ["M9", 320.370, 120.370], ["M9", 320.370, 122.370], ["M9", 320.370, 124.370], ["M9", 320.370, 126.370], ["M9", 320.370, 128.370], ["M9", 320.370, 212.370], ["M9", 320.370, 214.370], ["M9", 320.370, 216.370], ["M9", 320.370, 218.370], ["M9", 320.370, 220.370], ["M9", 320.370, 222.370], ["M9", 320.370, 224.370], ["M9", 320.370, 226.370], ["M9", 320.370, 228.370]]
+sources.VSS = [["M9", 14.120, 6.120], ["M9", 14.120, 8.120], ["M9", 14.120, 10.120], ["M9", 14.120, 12.120], ["M9", 14.120, 14.120], ["M9", 14.120, 16.120], ["M9", 14.120, 18.120], ["M9", 14.120, 20.120], ["M9", 14.120, 22.120], ["M9", 14.120, 106.120], ["M9", 14.120, 108.120], ["M9", 14.120, 110.120], ["M9", 14.120, 112.120], ["M9", 14.120, 114.120], ["M9", 14.120, 116.120], ["M9", 14.120, 118.120], ["M9", 14.120, 120.120], ["M9", 14.120, 122.120], ["M9", 14.120, 206.120], ["M9", 14.120, 208.120], ["M9", 14.120, 210.120], ["M9", 14.120, 212.120], ["M9", 14.120, 214.120], ["M9", 14.120, 216.120], ["M9", 14.120, 218.120], ["M9", 14.120, 220.120], ["M9", 14.120, 222.120], ["M9", 64.120, 56.120], ["M9", 64.120, 58.120], ["M9", 64.120, 60.120], ["M9", 64.120, 62.120], ["M9", 64.120, 64.120], ["M9", 64.120, 66.120], ["M9", 64.120, 68.120], ["M9", 64.120, 70.120], ["M9", 64.120, 72.120], ["M9", 64.120, 156.120], ["M9", 64.120, 158.120], ["M9", 64.120, 160.120], ["M9", 64.120, 162.120], ["M9", 64.120, 164.120], ["M9", 64.120, 166.120], ["M9", 64.120, 168.120], ["M9", 64.120, 170.120], ["M9", 64.120, 172.120], ["M9", 114.120, 6.120], ["M9", 114.120, 8.120], ["M9", 114.120, 10.120], ["M9", 114.120, 12.120], ["M9", 114.120, 14.120], ["M9", 114.120, 16.120], ["M9", 114.120, 18.120], ["M9", 114.120, 20.120], ["M9", 114.120, 22.120], ["M9", 114.120, 106.120], ["M9", 114.120, 108.120], ["M9", 114.120, 110.120], ["M9", 114.120, 112.120], ["M9", 114.120, 114.120], ["M9", 114.120, 116.120], ["M9", 114.120, 118.120], ["M9", 114.120, 120.120], ["M9", 114.120, 122.120], ["M9", 114.120, 206.120], ["M9", 114.120, 208.120], ["M9", 114.120, 210.120], ["M9", 114.120, 212.120], ["M9", 114.120, 214.120], ["M9", 114.120, 216.120], ["M9", 114.120, 218.120], ["M9", 114.120, 220.120], ["M9", 114.120, 222.120], ["M9", 164.120, 56.120], ["M9", 164.120, 58.120], ["M9", 164.120, 60.120], ["M9", 164.120, 62.120], ["M9", 164.120, 64.120], ["M9", 164.120, 66.120], ["M9", 164.120, 68.120], ["M9", 164.120, 70.120], ["M9", 164.120, 72.120], ["M9", 164.120, 156.120], ["M9", 164.120, 158.120], ["M9", 164.120, 160.120], ["M9", 164.120, 162.120], ["M9", 164.120, 164.120], ["M9", 164.120, 166.120], ["M9", 164.120, 168.120], ["M9", 164.120, 170.120], ["M9", 164.120, 172.120], ["M9", 214.120, 6.120], ["M9", 214.120, 8.120], ["M9", 214.120, 10.120], ["M9", 214.120, 12.120], ["M9", 214.120, 14.120], ["M9", 214.120, 16.120], ["M9", 214.120, 18.120], ["M9", 214.120, 20.120], ["M9", 214.120, 22.120], ["M9", 214.120, 106.120], ["M9", 214.120, 108.120], ["M9", 214.120, 110.120], ["M9", 214.120, 112.120], ["M9", 214.120, 114.120], ["M9", 214.120, 116.120], ["M9", 214.120, 118.120], ["M9", 214.120, 120.120], ["M9", 214.120, 122.120], ["M9", 214.120, 206.120], ["M9", 214.120, 208.120], ["M9", 214.120, 210.120], ["M9", 214.120, 212.120], ["M9", 214.120, 214.120], ["M9", 214.120, 216.120], ["M9", 214.120, 218.120], ["M9", 214.120, 220.120], ["M9", 214.120, 222.120], ["M9", 264.120, 56.120], ["M9", 264.120, 58.120], ["M9", 264.120, 60.120], ["M9", 264.120, 62.120], ["M9", 264.120, 64.120], ["M9", 264.120, 66.120], ["M9", 264.120, 68.120], ["M9", 264.120, 70.120], ["M9", 264.120, 72.120], ["M9", 264.120, 156.120], ["M9", 264.120, 158.120], ["M9", 264.120, 160.120], ["M9", 264.120, 162.120], ["M9", 264.120, 164.120], ["M9", 264.120, 166.120], ["M9", 264.120, 168.120], ["M9", 264.120, 170.120], ["M9", 264.120, 172.120], ["M9", 314.120, 6.120], ["M9", 314.120, 8.120], ["M9", 314.120, 10.120], ["M9", 314.120, 12.120], ["M9", 314.120, 14.120], ["M9", 314.120, 16.120], ["M9", 314.120, 18.120], ["M9", 314.120, 20.120], ["M9", 314.120, 22.120], ["M9", 314.120, 106.120], ["M9", 314.120, 108.120], ["M9", 314.120, 110.120], ["M9", 314.120, 112.120], ["M9", 314.120, 114.120], ["M9", 314.120, 116.120], ["M9", 314.120, 118.120], ["M9", 314.120, 120.120], ["M9", 314.120, 122.120], ["M9", 314.120, 206.120], ["M9", 314.120, 208.120], ["M9", 314.120, 210.120], ["M9", 314.120, 212.120], ["M9", 314.120, 214.120], ["M9", 314.120, 216.120], ["M9", 314.120, 218.120], ["M9", 314.120, 220.120], ["M9", 314.120, 222.120]]
+# BUMP SOURCES END
+
 [[mode]]
 name = "func"
 sdc = ["constraints/svb_top_1150.func.sdc"]

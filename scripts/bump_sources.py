@@ -1,0 +1,143 @@
+#!/usr/bin/env python3
+"""Feed points of the top's bumps for the sign-off configurations.
+
+Each rail's bumps sit on every other crossing of its own M9 and M8 straps
+at the bump pitch, as the flow's own drop estimate places them. A bump
+feeds its M9 strap over the pad's height, so each bump gives points along
+that strap every 2 um across the pad.
+"""
+import argparse
+import re
+import sys
+
+BEGIN = "# BUMP SOURCES BEGIN (scripts/bump_sources.py writes the lines up to the end mark)"
+END = "# BUMP SOURCES END"
+
+
+def read_def(path):
+    units = None
+    die = None
+    wires = {}
+    net = None
+    layer = None
+    width = None
+    in_special = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = int(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                die = numbers[:4]
+            elif words[0] == "SPECIALNETS":
+                in_special = True
+            elif words[0] == "END" and len(words) > 1 and words[1] == "SPECIALNETS":
+                in_special = False
+            elif in_special:
+                if words[0] == "-":
+                    net = words[1]
+                    layer = None
+                for match in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)", line):
+                    layer, width = match.group(1), int(match.group(2))
+                if "STRIPE" in words and layer in ("M8", "M9"):
+                    points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*(?:-?\d+\s*)?\)", line)
+                    if len(points) == 1 and width == 0:
+                        continue
+                    if len(points) != 2:
+                        sys.exit(f"unparsed stripe in {path}: {line.strip()}")
+                    (x1, y1), (x2, y2) = points
+                    x2 = x1 if x2 == "*" else x2
+                    y2 = y1 if y2 == "*" else y2
+                    wires.setdefault((net, layer), []).append((int(x1), int(y1), int(x2), int(y2), width))
+    if units is None or die is None:
+        sys.exit(f"{path}: no UNITS or DIEAREA")
+    return units, die, wires
+
+
+def sources(path, pitch, pad, step):
+    units, die, wires = read_def(path)
+    right = die[2] / units
+    top = die[3] / units
+    result = {}
+    for net in ("VDD", "VSS"):
+        verticals = [w for w in wires.get((net, "M9"), []) if w[0] == w[2]]
+        horizontals = [w for w in wires.get((net, "M8"), []) if w[1] == w[3]]
+        if not verticals or not horizontals:
+            sys.exit(f"{path}: {net} has no M9 or no M8 straps")
+        first_x = min(w[0] for w in verticals) / units
+        first_y = min(w[1] for w in horizontals) / units
+        points = []
+        column = 0
+        while first_x + column * pitch < right:
+            row = 0
+            while first_y + row * pitch < top:
+                if (column + row) % 2 == 0:
+                    x = first_x + column * pitch
+                    y = first_y + row * pitch
+                    strap = [w for w in verticals if abs(w[0] / units - x) < 1e-3]
+                    if not strap:
+                        sys.exit(f"{path}: no {net} M9 strap at x = {x:.3f} um")
+                    low = min(min(w[1], w[3]) for w in strap) / units
+                    high = max(max(w[1], w[3]) for w in strap) / units
+                    offsets = int(round(pad / step / 2))
+                    for k in range(-offsets, offsets + 1):
+                        along = y + k * step
+                        if low <= along <= high:
+                            points.append((x, along))
+                row += 1
+            column += 1
+        result[net] = points
+    return result
+
+
+def toml_lines(points):
+    lines = [BEGIN]
+    for net in ("VDD", "VSS"):
+        body = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points[net])
+        lines.append(f"sources.{net} = [{body}]")
+    lines.append(END)
+    return lines
+
+
+def update(path, lines):
+    text = open(path).read().split("\n")
+    try:
+        begin = text.index(BEGIN)
+        end = text.index(END)
+    except ValueError:
+        sys.exit(f"{path}: no bump source marks")
+    text[begin:end + 1] = lines
+    open(path, "w").write("\n".join(text))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--pitch", type=float, default=50.0)
+    parser.add_argument("--pad", type=float, default=16.0)
+    parser.add_argument("--step", type=float, default=2.0)
+    parser.add_argument("--update", nargs="*", default=[], help="configurations whose marked lines are renewed")
+    parser.add_argument("--check", nargs="*", default=[], help="configurations whose marked lines must match")
+    args = parser.parse_args()
+    points = sources(args.def_file, args.pitch, args.pad, args.step)
+    lines = toml_lines(points)
+    for path in args.update:
+        update(path, lines)
+    status = 0
+    for path in args.check:
+        text = open(path).read().split("\n")
+        if BEGIN not in text or END not in text or text[text.index(BEGIN):text.index(END) + 1] != lines:
+            print(f"{path}: bump sources differ from {args.def_file}")
+            status = 1
+    counts = ", ".join(f"{net} {len(points[net])} points" for net in points)
+    print(f"bump sources from {args.def_file}: {counts}")
+    if not args.update and not args.check:
+        print("\n".join(lines))
+    sys.exit(status)
+
+
+if __name__ == "__main__":
+    main()
