@@ -63,8 +63,10 @@ again for the block's ports. The slices are not touched.
 870 ps grade
 ------------
 
-The 1.15 GHz grade drops into the same slot as the 943 ps grade. The chip
-changes its clock and nothing else:
+The 1.15 GHz grade drops into the same slot as the 943 ps grade. The grade
+is revision 1, whose ``ID`` reads 0x5356_4201 and whose views-flagged count
+wraps.
+Against revision 1, the chip changes its clock and nothing else:
 
 - ``clk_core`` runs at 870 ps in functional use and in memory BIST.
   ``clk_ring`` and the scan shift clock are as before.

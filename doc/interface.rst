@@ -48,10 +48,12 @@ Core reset alone
 
 Ring reset alone
    The ring registers return to their reset values. The core keeps running.
-   A column in flight keeps the configuration that it sampled at its start.
-   After release the core fetches the configuration again, and ``in_tready``
-   is low until the fetch has completed, so a column can pause for some
-   cycles but loses nothing.
+   ``in_tready`` falls within 10 ns of ``rst_ring_n`` falling. After release
+   the core fetches the configuration again, and ``in_tready`` is low until
+   the fetch has completed, so a column can pause for some cycles but loses
+   nothing. A column in flight keeps the configuration that it sampled at
+   its start. A column whose start beat was taken before ``in_tready`` fell
+   takes the configuration fetched either before the reset or after it.
 
 No port completes a transfer while the logic behind it is in reset.
 ``in_tready``, ``vw_tvalid`` and ``pl_tvalid`` are forced low as soon as
@@ -138,9 +140,8 @@ check them, and its behaviour is undefined when one is broken.
    received and have not yet had their last byte received. Empty strings
    count as complete when their length is received.
 
-A new column may start in the beat after a column's last beat, but the block
-holds ``in_tready`` low from that beat until the previous column has fully
-drained (see `Column end`_), so the two never mix.
+A new column may start in the beat after a column's last beat. Its first
+beat then waits at the input as `Column end`_ describes.
 
 Gather beats
 ~~~~~~~~~~~~
@@ -152,8 +153,9 @@ of gather beats whose last has ``in_tlast`` set. The views of a batch are
 gathered in order.
 
 Gather beats may be sent at any time after a column has started, between pack
-beats of that column or after its end, until the next column starts. A gather
-batch must end before the next column's first beat is sent. They
+beats of that column or after its end, until the next column starts. A
+batch's beats may be interleaved with pack beats of the running column. A
+gather batch must end before the next column's first beat is sent. They
 always refer to the current column, the one most recently started. Gathering
 a view waits for its bytes if they are still being written.
 
@@ -198,7 +200,9 @@ column start, with 32-bit wrap. A column may use at most 262,144 buffers
 is delivered on ``pl_`` exactly once, as a payload buffer or as an empty
 buffer. The order in which indices are given to buffers, and the order in
 which buffers appear on ``pl_``, is free, and the host must take both from
-``pl_tuser``. A buffer holds at most 1,024 bytes.
+``pl_tuser``. A buffer holds at most 1,024 bytes. It closes when a long
+string does not fit in it, and a buffer with less than 256 bytes of room may
+also close while its slice has no long string to append.
 
 View output ``vw_``
 -------------------
@@ -230,11 +234,11 @@ View output ``vw_``
 
 Views come out in column order and complete, one row a beat. A row leaves as
 soon as all its views are in, without waiting for later input. When the
-column ends, its last row carries ``vw_tlast``. If that row had already left
-full before the column's last beat was taken, the column ends with one extra
-beat of mask 0 and ``vw_tlast`` set. A row counts as having left when it is
-first offered (``vw_tvalid`` high), whether or not ``vw_tready`` is high. A
-column with no strings gives one beat with mask 0 and ``vw_tlast`` set. A long string's view leaves the block only
+column ends, its last row carries ``vw_tlast``. Where the views fill the last
+row exactly, either that row carries ``vw_tlast`` or one extra beat of mask 0
+with ``vw_tlast`` set follows it, and which one is free to the design. A row
+counts as having left when it is first offered (``vw_tvalid`` high), whether
+or not ``vw_tready`` is high. A column with no strings gives one beat with mask 0 and ``vw_tlast`` set. A long string's view leaves the block only
 after the string's last byte has been accepted.
 
 Payload output ``pl_``
@@ -261,7 +265,8 @@ Payload output ``pl_``
    * - ``pl_tlast``
      - 1
      - Last beat of a column (kind 3) or of a gather batch (kinds 1 and 2).
-       Low while ``pl_tvalid`` is low
+       Low while ``pl_tvalid`` is low, from the first ``clk_core`` edge of
+       a reset on
    * - ``pl_tuser``
      - 124
      - Kind, buffer starts, gather flags
@@ -317,6 +322,7 @@ Kind 1, gathered data. The bytes of the batch's views, in view order and
 back to back: a short view gives its inline bytes, a long view the bytes read
 from its buffer, and a rejected or flagged view none. Every beat is full but
 the batch's last, which has ``pl_tlast`` set and may be partial or empty.
+When the bytes fill whole beats, an empty beat with ``pl_tlast`` follows.
 
 Kind 2, gathered offsets. For each view of the batch, in order, the 32-bit
 end offset of its bytes in the batch's gathered data (the running total, so
@@ -347,9 +353,11 @@ Column end
 ~~~~~~~~~~
 
 After a column's last pack beat, every slice closes its open buffer, all
-closed buffers drain, and the buffer list beat follows. Only then does the
-block accept the next column's first beat. Gather batches of the ended column
-may still be sent until then and after, until the next column starts.
+closed buffers drain, and the buffer list beat follows. ``in_tready`` stays
+low from the beat after the column's last pack beat until its buffer list is
+queued behind its payload and its last row has been offered on ``vw_``, so
+gather beats of the ended column also wait for both. On ``pl_`` the buffer
+list always comes before the next column's payload.
 
 Sustained rates
 ---------------
@@ -360,8 +368,9 @@ pack beat a cycle when the strings average 8 bytes or more, and four views a
 cycle when they average 8 bytes or less. These hold for any mix of lengths up
 to 1,024 bytes, with these exceptions:
 
-- a long string that does not fit the open buffer closes it, which costs one
-  bubble when the staging holds fewer than three beats,
+- a long string that does not fit the open buffer closes it, which can cost
+  one bubble in the 943 ps grade, whose slices stage four beats, and none in
+  the 870 ps grade, whose five absorb it,
 - the first cycles of a column, until the spare indices arrive (under ten
   cycles),
 - the column end, which waits for the drain,
@@ -480,7 +489,10 @@ over and over, and one fetch takes under 40 ``clk_core`` cycles and 10
 column start applies to that column. A column already started keeps its
 values. The status registers are snapshots of counters in the core, renewed
 by each fetch, and count modulo 2^16, so the host takes differences between
-reads.
+reads. A count includes an event at the latest 20 ``clk_core`` cycles after
+its last output was accepted (a column's buffer list and last row, a rejected
+string's row, a gathered view's offsets beat), and never before the input
+behind it was accepted.
 
 In revision 2 the views-flagged count is an error count. It stops at 0xFFFF
 and holds there until a core reset, so a host that reads rarely never sees a
@@ -514,8 +526,10 @@ Test ports
        its chain's last register.
    * - ``mbist_en``
      - 1
-     - Static. Selects memory BIST mode, in which the host ports accept
-       nothing and the macros belong to the BIST controllers.
+     - Static. Selects memory BIST mode, in which the macros belong to the
+       BIST controllers. Changed only while the host ports are idle. From
+       the second ``clk_core`` edge after it rises, the host ports accept
+       nothing.
    * - ``mbist_done``
      - 1
      - BIST has finished on all 33 macros
@@ -523,11 +537,13 @@ Test ports
      - 1
      - BIST found a fault. Valid with ``mbist_done``.
 
-Memory BIST starts when ``mbist_en`` is high and ``CTRL.MBIST_START`` is
-written to 1, and runs March C- at speed on every macro at once. It finishes
-within 4,000 ``clk_core`` cycles, and ``mbist_done`` and ``mbist_fail`` then
-hold until ``mbist_en`` falls or a core reset. ``MBIST_STATUS`` reads the
-same two bits. The macro contents are lost.
+Memory BIST runs once while ``mbist_en`` and ``CTRL.MBIST_START`` are both
+1, and ``mbist_en`` falling ends it and clears the result. A run tests every
+macro at once with March C- at speed and finishes within 4,000 ``clk_core``
+cycles. ``mbist_done`` and ``mbist_fail`` then hold until ``mbist_en`` falls
+or a core reset. ``MBIST_STATUS`` reads the same two bits. The macro
+contents are lost. Functional use may follow a run once ``mbist_en`` is low,
+without a core reset.
 
 Where requests meet
 -------------------
@@ -566,8 +582,11 @@ for each, and is what the bench holds the design to.
        ordering rules of `Payload output pl_`_.
    * - A buffer slot
      - A new index, and a gather still reading the slot
-     - The slot is not given to a new index until every gather that has
-       passed its owner and fill checks on it has read its last word.
+     - Each slice reuses its eight slots in turn after the one it opened
+       last, passing over a slot that is still draining or that a gather
+       still reads. The slot is not given to a new index until every gather
+       that has passed its owner and fill checks on it has read its last
+       word.
        A view whose buffer was reused before its gather beat was accepted
        is flagged. One whose buffer is reused while the view is in flight
        gives either the old bytes or a flag, never another buffer's bytes,
