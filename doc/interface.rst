@@ -9,6 +9,8 @@ behind it is described in the specification.
 
 All host ports are AXI4-Stream and follow its handshake: a transfer completes
 on a rising edge of ``clk_core`` where ``tvalid`` and ``tready`` are both high.
+The host must hold an offered beat unchanged until it is taken, because the
+block may decide ``in_tready`` from the beat that is waiting.
 Multi-byte fields are little-endian. Bytes are numbered from bit 0 of
 ``tdata``, so byte ``b`` is ``tdata[8*b+7:8*b]``.
 
@@ -43,8 +45,11 @@ Core reset alone
    The pipeline is emptied. Every column, gather batch, view and buffer in
    flight is lost, and the block waits for a new column start. The ring
    registers keep their values. After release the core fetches the whole
-   configuration from the ring, and ``in_tready`` stays low until that fetch
-   has completed (about 40 core cycles). The status counters restart from 0.
+   configuration from the ring, starting 32 ``clk_core`` cycles after the
+   release at the earliest, and ``in_tready`` stays low until that fetch has
+   completed. Until then the status registers read the last snapshot taken
+   before the reset, and from then the counts since the reset, which start
+   at 0.
 
 Ring reset alone
    The ring registers return to their reset values. The core keeps running.
@@ -136,9 +141,11 @@ check them, and its behaviour is undefined when one is broken.
 2. The length of an empty string arrives no later than the beat that holds
    the first byte of the next non-empty string, and otherwise no later than
    the column's last beat.
-3. At the end of each beat, at most Q = 16 strings have had their length
-   received and have not yet had their last byte received. Empty strings
-   count as complete when their length is received.
+3. At the end of each beat, at most Q = 16 strings are outstanding. A
+   string is outstanding from the beat that holds its length until it is
+   complete. A non-empty string is complete when its last byte has been
+   received, and an empty string when every string before it in the column
+   is complete.
 
 A new column may start in the beat after a column's last beat. Its first
 beat then waits at the input as `Column end`_ describes.
@@ -152,12 +159,14 @@ length fields and ``column_start`` must be zero. A gather batch is a sequence
 of gather beats whose last has ``in_tlast`` set. The views of a batch are
 gathered in order.
 
-Gather beats may be sent at any time after a column has started, between pack
-beats of that column or after its end, until the next column starts. A
-batch's beats may be interleaved with pack beats of the running column. A
-gather batch must end before the next column's first beat is sent. They
-always refer to the current column, the one most recently started. Gathering
-a view waits for its bytes if they are still being written.
+Gather beats may be sent at any time after a column's first beat, between pack
+beats of that column or after its end. A batch's beats may be interleaved with
+pack beats of the running column. A gather batch must end before the next
+column's first beat is sent. Gather beats always refer to the column whose
+first beat came last before them. Those sent after the next column's first
+beat wait at the input (``in_tready`` low) until that column has started, so a
+gather of the new column never waits on the ended column. Gathering a view
+waits for its bytes if they are still being written.
 
 String views
 ------------
@@ -359,6 +368,16 @@ queued behind its payload and its last row has been offered on ``vw_``, so
 gather beats of the ended column also wait for both. On ``pl_`` the buffer
 list always comes before the next column's payload.
 
+Only a column's first beat waits for ``CTRL.ENABLE``. While ``ENABLE`` is 0
+between columns (after a column has ended and before the next column's first
+beat is taken), gather beats of the ended column are taken and answered.
+``in_tready`` is a register, so in that state it rises only in the cycle
+after a gather beat has been offered (``in_tvalid`` high with ``in_tuser``
+bit 0 set), and stays high through the rest of that batch. The first beat of
+each batch then costs one extra cycle. A column's first beat offered while
+``ENABLE`` is 0 sees ``in_tready`` low until ``ENABLE`` is 1 and has been
+fetched.
+
 Sustained rates
 ---------------
 
@@ -492,7 +511,9 @@ by each fetch, and count modulo 2^16, so the host takes differences between
 reads. A count includes an event at the latest 20 ``clk_core`` cycles after
 its last output was accepted (a column's buffer list and last row, a rejected
 string's row, a gathered view's offsets beat), and never before the input
-behind it was accepted.
+behind it was accepted. ``STATUS`` bits 31:16 count each rejected string
+against the limit of its own column, even when its row leaves on ``vw_``
+after the next column has started.
 
 In revision 2 the views-flagged count is an error count. It stops at 0xFFFF
 and holds there until a core reset, so a host that reads rarely never sees a

@@ -76,9 +76,11 @@ reorder buffer, that is while ``k`` minus the rows already read times four
 reaches 512.
 
 Pacing. Under the rule of the interface note, the length queue never holds
-more than Q = 16 lengths of strings whose data has not fully arrived, plus
-the four of the beat in the input register, so ``in_tready`` never waits on
-the lengths' own data.
+more than Q = 16 lengths of outstanding strings, plus the four of the beat
+in the input register, so ``in_tready`` never waits on the lengths' own
+data. The rule counts an empty string as outstanding until the strings
+before it are complete, because its length leaves the queue only behind
+theirs.
 
 Gather beats pass the same input register, and their views wait in a
 four-entry view queue. Every view then passes the same three look-up stages
