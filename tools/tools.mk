@@ -60,6 +60,14 @@ run_stress_sim = timeout $(GATE_SIM_SECONDS) $(RTL_SIM_TOOL) sim --threads $(THR
   --seed $(GATE_SIM_SEED) --top gather_stress_tb --timescale 1ns/1ps $(SIM_DEFINES) -Itb -Irtl -I. models/ICGx1_ASAP7_75t_L.v \
   $(RTL_FILES) tests/cases/gather_stress_tb.sv > $(1) 2>&1
 
+# DIRECTED TESTS
+# One directed testbench of tests/cases, named by its top module. It prints
+# a verdict line for each case; the exit code is left to the caller, which
+# judges the cases against the list of known misses.
+run_directed_sim = timeout $(GATE_SIM_SECONDS) $(RTL_SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) \
+  --seed $(GATE_SIM_SEED) --top $(1) --timescale 1ns/1ps $(SIM_DEFINES) -Itb -Irtl -I. models/ICGx1_ASAP7_75t_L.v \
+  $(RTL_FILES) tests/cases/$(1).sv > $(2) 2>&1
+
 # BENCH TEST ON AN RTL COPY
 # One bench test against the RTL files of a folder, without waveform, for
 # the mutant checks. The folder's files are taken when the rule runs.
