@@ -34,6 +34,7 @@ include scripts/power.mk
 include eco/eco.mk
 include scripts/mutants.mk
 
+.PHONY: directed_sim directed_sim_broken
 .PHONY: all path_classes released_compare lef_pins lef_pins_broken rail_stubs rail_stubs_broken check_spares_broken gds_merge_broken gather_trace stress_sim signoff ir_maps closure_reports slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
   slice_synth slice_floorplan slice_pdn slice_gplace slice_place slice_cts slice_groute slice_route slice_final \
   slice_gds slice_views top_synth top_floorplan top_pdn top_gplace top_place top_cts top_groute top_route \
@@ -538,20 +539,23 @@ top_skew: $(TOP)/skew.rpt
 top_views: $(TOP)/svb_top.lef
 
 # CONTINUOUS INTEGRATION
-# The sign-off command's function checks at both levels, the slice flow
+# The directed testbenches at both grades, and the sign-off command's
+# function and coverage checks at both levels, the slice flow
 # through global placement with its log checks, the floorplan and scan
 # check, the equivalence of the placed slice netlist with the RTL, the
 # early constraint run of each level, and revision 2's bench, on its own RTL
 # and, where it must fail, on revision 1's. Mutants run at the top, whose draw
 # covers the slice's modules too. The top's early run reads its synthesized
 # netlist, which needs the slice's timing view. The 870 ps grade's lock,
-# design and bench checks run the released bench at that grade's period.
+# design, bench and coverage checks run the released bench at that grade's
+# period.
 SIGNOFF_CORES ?= 8
 CI_OUT := $(BUILD)/signoff
 
-ci: tool_check stress_sim
-	signoff run signoff/svb_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_top
-	signoff run signoff/svb_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_slice
+ci: tool_check stress_sim directed_sim directed_sim_broken
+	$(MAKE) GRADE=1150 directed_sim
+	signoff run signoff/svb_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_top
+	signoff run signoff/svb_slice.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_slice
 	$(MAKE) $(SLICE)/4_gplace.odb
 	$(MAKE) check_floorplan
 	$(MAKE) check_spares_broken
@@ -563,9 +567,26 @@ ci: tool_check stress_sim
 	$(MAKE) $(TOP)/1_synth.v
 	signoff run signoff/svb_top.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/early_top
 	$(MAKE) rev2_sources
-	signoff run signoff/svb_top_rev2.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_rev2
+	signoff run signoff/svb_top_rev2.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_rev2
 	$(MAKE) rev2_bench_broken
-	signoff run signoff/svb_top_1150.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_top_1150
+	signoff run signoff/svb_top_1150.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_top_1150
+
+# DIRECTED TESTS
+# The directed testbenches of tests/cases, judged against the grade's known
+# misses, which must still fail. directed_sim_broken shows the verdict
+# failing on a log with an unlisted failure and on a run cut short.
+DIRECTED_BENCHES := column_edges_tb rates_tb
+DIRECTED_GRADE := $(if $(GRADE),$(GRADE),943)
+
+directed_sim:
+	@mkdir -p $(BUILD)/directed
+	@for bench in $(DIRECTED_BENCHES); do $(call run_directed_sim,$$bench,$(BUILD)/directed/$$bench.log) || true; done
+	python3 scripts/directed_verdict.py --misses tests/cases/known_misses.txt --grade $(DIRECTED_GRADE) \
+	  $(addprefix $(BUILD)/directed/,$(addsuffix .log,$(DIRECTED_BENCHES)))
+
+directed_sim_broken:
+	! python3 scripts/directed_verdict.py --misses tests/cases/known_misses.txt --grade 943 tests/cases/directed/unlisted_fail.log
+	! python3 scripts/directed_verdict.py --misses tests/cases/known_misses.txt --grade 943 tests/cases/directed/cut_short.log
 
 # GATHER TRACES
 # Cycle tables of the bench's gather run from its waveform: one 16-byte
