@@ -109,11 +109,19 @@ more cycles have passed for a buffer opened by those pieces to reach the
 table. The byte count is taken as the view enters the look-up register, so
 it covers every byte accepted before its gather beat and perhaps a few
 after, and the slices' piece counts are taken once those bytes have been
-dealt.
+dealt. The count leaves out the bytes of a column whose start is still
+pending, which join it as that column starts, and gather beats behind a
+pending start wait in the input register until the column has started.
+So a gather never waits on bytes that are dealt only after a start that
+itself waits for the look-up.
 
 Column start and end. A column start waits until the previous column has
-drained, every gather batch has ended and the configuration has been
-fetched. At the start the distributor latches ``ENABLE``, ``MAX_LENGTH`` and
+finished (its buffer list queued behind its payload and its last row
+offered on ``vw_``), every gather batch has ended, the look-up is idle and
+the configuration has been fetched with ``ENABLE`` at 1. Between columns
+with ``ENABLE`` at 0 the input register takes gather beats only: its ready
+register rises for a gather beat already offered at the pins, and stays up
+inside an open batch. At the start the distributor latches ``ENABLE``, ``MAX_LENGTH`` and
 ``INDEX_BASE``, resets the sequence count and pulses ``col_start`` to every
 slice and to the allocator. After the column's last piece it pulses
 ``col_end``.
@@ -244,7 +252,11 @@ arrival. The reader sends a row as soon as all four views are in, and the
 column's last row once the column has ended and all its views are in. The
 stored column bits steer each pair's view to its place in the row and are
 cleared before the pins. When the column's views fill its last row exactly
-and that row has already left, an empty beat carries ``vw_tlast``.
+and that row has left before the reader learns of the column's end, an
+empty beat carries ``vw_tlast``. The rejected count compares the views of
+each accepted row with the limit held beside the output register, which
+loads with the row, so a row that waits on ``vw_tready`` while the next
+column starts is still judged by its own column's limit.
 
 Output merger. Four sources compete for ``pl_`` beat by beat: payload, gathered
 data, gathered offsets and the buffer list. Payload is pulled from the slices
@@ -268,8 +280,12 @@ core raises a request, the ring node sees it through a two-flop
 synchronizer, captures the configuration into a holding register and raises
 its acknowledge, and the core, seeing that through its own synchronizer,
 takes the held configuration and lowers the request. The status counters
-travel the other way in the same handshake, held stable by the core while the
-request is high. A ``ring_ready`` level from the ring node, low in ring
+travel the other way in the same handshake. The core loads the status words
+only as it raises the request and holds them until the next rise, and the
+words have no reset. A core reset lowers the request without an
+acknowledge while the node may still be taking the words, so after a reset
+the first request waits 32 core cycles, longer than the node's synchronizer
+and sampling edge (three ring cycles). A ``ring_ready`` level from the ring node, low in ring
 reset, tells the core to start a fresh fetch after a ring reset ends.
 
 Gather pipeline
