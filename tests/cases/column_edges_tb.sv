@@ -1,4 +1,4 @@
-// Directed testbench for column starts, ENABLE, empty lengths, status counts and the status crossing.
+// Directed testbench for the edges of a column and the status crossing.
 
 // MACRO MODELS
 `include "models/fakeram_256x64.v"
@@ -477,15 +477,17 @@ module column_edges_tb;
 
   // Pacing rules 1 to 3, with an empty string outstanding until every string
   // before it is complete
-  function automatic void check_pacing(lengths_t lengths, in_beat_t beats[$], string what);
+  function automatic int check_pacing(lengths_t lengths, in_beat_t beats[$], string what);
     longint starts[$];
     longint ends[$];
     logic [7:0] stream[$];
     longint position;
     int received;
+    int peak;
     column_layout(0, lengths, stream, starts, ends);
     position = 0;
     received = 0;
+    peak = 0;
     foreach (beats[b]) begin
       int open;
       if (beats[b].user[1] != (b == 0) || beats[b].last != (b == beats.size() - 1))
@@ -502,9 +504,11 @@ module column_edges_tb;
       open = 0;
       for (int k = 0; k < received; k++) open += int'(ends[k] > position);
       if (open > Q) fail($sformatf("bench error, %s: %0d strings outstanding after beat %0d", what, open, b));
+      if (open > peak) peak = open;
     end
     if (received != lengths.size() || position != stream.size())
       fail($sformatf("bench error, %s: %0d of %0d lengths, %0d of %0d bytes", what, received, lengths.size(), position, stream.size()));
+    return peak;
   endfunction
 
   function automatic longint data_stop(longint position, int sent, longint starts[$], longint total);
@@ -553,7 +557,7 @@ module column_edges_tb;
       beat.last = position >= stream.size() && next == lengths.size();
       beats.push_back(beat);
     end while (!beats[$].last && beats.size() < 100000);
-    check_pacing(lengths, beats, $sformatf("column %0d", column));
+    void'(check_pacing(lengths, beats, $sformatf("column %0d", column)));
   endfunction
 
   // One beat for each entry of the plan: a byte count and a count of length fields
@@ -583,7 +587,8 @@ module column_edges_tb;
       beat.last = b == plan_bytes.size() - 1;
       beats.push_back(beat);
     end
-    check_pacing(lengths, beats, $sformatf("column %0d", column));
+    $display("column %0d: %0d beats, at most %0d strings outstanding", column, beats.size(),
+             check_pacing(lengths, beats, $sformatf("column %0d", column)));
   endfunction
 
   function automatic void build_gather(views_t views, ref in_beat_t beats[$]);
@@ -819,7 +824,7 @@ module column_edges_tb;
 
   // COLUMN START AFTER A GATHER BATCH
 
-  // Column A, a batch of its four views, then column B after a gap
+  // Column A, a gather batch of its views, then column B after a gap
   task automatic gather_then_start(string what, lengths_t lengths_a, int unsigned picks[$], int gap, int percent, output bit done);
     lengths_t lengths_b;
     in_beat_t beats[$];
@@ -1139,6 +1144,15 @@ module column_edges_tb;
 
   // STATUS HELD THROUGH A CORE RESET
 
+  task automatic wait_request(bit level);
+    for (int waited = 0; waited < 200; waited++) begin
+      @(posedge clk_core);
+      #0.1;
+      if (dut.u_config_fetch.fetch_request === level) return;
+    end
+    fail($sformatf("fetch request not %b for 200 cycles", level));
+  endtask
+
   task automatic case_status_hold_on_reset();
     lengths_t lengths;
     int unsigned picks[$];
@@ -1200,21 +1214,9 @@ module column_edges_tb;
         fail($sformatf("status words before the reset are %h %h %h, so the reset clears nothing", snapshot[0], snapshot[1], snapshot[2]));
 
       // reset a number of core cycles after the request rises
-      for (int waited = 0; waited < 200; waited++) begin
-        @(posedge clk_core);
-        #0.1;
-        if (dut.u_config_fetch.fetch_request === 1'b1) break;
-      end
-      for (int waited = 0; waited < 200; waited++) begin
-        @(posedge clk_core);
-        #0.1;
-        if (dut.u_config_fetch.fetch_request === 1'b0) break;
-      end
-      for (int waited = 0; waited < 200; waited++) begin
-        @(posedge clk_core);
-        #0.1;
-        if (dut.u_config_fetch.fetch_request === 1'b1) break;
-      end
+      wait_request(1'b1);
+      wait_request(1'b0);
+      wait_request(1'b1);
       repeat (delay) @(posedge clk_core);
       #0.37;
       if (dut.u_config_fetch.fetch_request === 1'b1)
