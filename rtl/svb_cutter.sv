@@ -493,25 +493,26 @@ module svb_cutter (
   end
 
   // BYTES RECEIVED
-  // Bytes of a column whose start is still pending are held apart and
-  // join the count as the column starts, so that the gather fence of the
+  // Bytes of a column whose start is still pending are held apart from the
+  // count and join it as the column starts, so that the gather fence of the
   // column before never waits on them.
-  logic [7:0] pending_bytes;
-  logic       start_push;
+  logic [15:0] received_total;
+  logic [7:0]  pending_bytes;
+  logic        start_push;
 
   assign start_push = beat_push && !beat_user[0] && beat_user[1];
+  assign bytes_received = received_total - 16'(pending_bytes);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bytes_received <= '0;
+      received_total <= '0;
       pending_bytes <= '0;
-    end else if (column_start) begin
-      bytes_received <= bytes_received + 16'(pending_bytes) + 16'(pushed_bytes);
-      pending_bytes <= '0;
-    end else if (start_pending || start_push) begin
-      pending_bytes <= pending_bytes + pushed_bytes;
     end else begin
-      bytes_received <= bytes_received + 16'(pushed_bytes);
+      received_total <= received_total + 16'(pushed_bytes);
+      if (column_start)
+        pending_bytes <= '0;
+      else if (start_pending || start_push)
+        pending_bytes <= pending_bytes + pushed_bytes;
     end
   end
 
