@@ -11,9 +11,10 @@ module svb_bank_arbiter (
   output logic         advance,
 
   // Reads
-  input  logic         drain_request,
-  input  logic [7:0]   drain_row,
-  output logic         drain_grant,
+  input  logic [1:0]   drain_request,     // one bit a bank
+  input  logic         drain_paired,      // bank 1 only with bank 0
+  input  logic [7:0]   drain_row [2],
+  output logic [1:0]   drain_grant,
   input  logic         gather_request,
   input  logic [7:0]   gather_row [2],
   output logic         gather_grant,
@@ -24,65 +25,49 @@ module svb_bank_arbiter (
   output logic [7:0]   bank_addr [2]
 );
 
-  logic [2:0] drain_wait;
   logic [2:0] gather_wait;
   logic       prefer_gather;
-  logic       drain_urgent;
   logic       gather_urgent;
+  logic [1:0] write_banks;
 
   // GRANT
   // A read that takes the banks from a pending append stalls the whole
   // packer for that cycle, so the append waits in its write register.
-  // A drain read waits up to seven cycles, longer than a gather read,
-  // so that it does not cut into the appends of a string of up to 224
-  // bytes, whose lane credits have no slack.
-  assign drain_urgent = drain_request && (drain_wait == 3'd7);
+  // Only a gather read that has waited four cycles does so. A drain read
+  // takes only the banks that the append leaves free, because a long
+  // string's lane credits have no slack for a stall. Its wait is bounded by
+  // the slice's free slots, since the appends stop when no slot is free.
   assign gather_urgent = gather_request && (gather_wait >= 3'd4);
+  assign write_banks = write_valid ? write_bank_enable : 2'b00;
 
   always_comb begin
-    drain_grant = 1'b0;
+    drain_grant = 2'b00;
     gather_grant = 1'b0;
     advance = 1'b1;
     if (mbist_en) begin
       advance = 1'b0;
-    end else if (drain_urgent || gather_urgent) begin
+    end else if (gather_urgent) begin
       advance = 1'b0;
-      if (drain_urgent && gather_urgent) begin
-        gather_grant = prefer_gather;
-        drain_grant = !prefer_gather;
-      end else begin
-        gather_grant = gather_urgent;
-        drain_grant = drain_urgent;
-      end
-    end else if (!write_valid) begin
-      if (drain_request && gather_request) begin
-        gather_grant = prefer_gather;
-        drain_grant = !prefer_gather;
-      end else begin
-        gather_grant = gather_request;
-        drain_grant = drain_request;
-      end
+      gather_grant = 1'b1;
+    end else begin
+      gather_grant = gather_request && (write_banks == 2'b00) && (prefer_gather || (drain_request == 2'b00));
+      drain_grant[0] = !gather_grant && drain_request[0] && !write_banks[0];
+      drain_grant[1] = !gather_grant && drain_request[1] && !write_banks[1] && (!drain_paired || drain_grant[0]);
     end
   end
 
-  // WAIT COUNTS
+  // WAIT COUNT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_wait <= '0;
       gather_wait <= '0;
       prefer_gather <= 1'b0;
     end else begin
-      if (!drain_request || drain_grant)
-        drain_wait <= '0;
-      else if (drain_wait != 3'd7)
-        drain_wait <= drain_wait + 3'd1;
-
       if (!gather_request || gather_grant)
         gather_wait <= '0;
       else if (gather_wait != 3'd7)
         gather_wait <= gather_wait + 3'd1;
 
-      if (drain_grant)
+      if (drain_grant != 2'b00)
         prefer_gather <= 1'b1;
       else if (gather_grant)
         prefer_gather <= 1'b0;
@@ -91,21 +76,20 @@ module svb_bank_arbiter (
 
   // BANK PORTS
   always_comb begin
-    if (drain_grant) begin
-      bank_ce = 2'b11;
-      bank_we = 2'b00;
-      bank_addr[0] = drain_row;
-      bank_addr[1] = drain_row;
-    end else if (gather_grant) begin
-      bank_ce = 2'b11;
-      bank_we = 2'b00;
-      bank_addr[0] = gather_row[0];
-      bank_addr[1] = gather_row[1];
-    end else begin
-      bank_ce = (write_valid && !mbist_en) ? write_bank_enable : 2'b00;
-      bank_we = 2'b11;
-      bank_addr[0] = write_row[0];
-      bank_addr[1] = write_row[1];
+    for (int bank = 0; bank < 2; bank++) begin
+      if (gather_grant) begin
+        bank_ce[bank] = 1'b1;
+        bank_we[bank] = 1'b0;
+        bank_addr[bank] = gather_row[bank];
+      end else if (drain_grant[bank]) begin
+        bank_ce[bank] = 1'b1;
+        bank_we[bank] = 1'b0;
+        bank_addr[bank] = drain_row[bank];
+      end else begin
+        bank_ce[bank] = write_valid && !mbist_en && write_bank_enable[bank];
+        bank_we[bank] = 1'b1;
+        bank_addr[bank] = write_row[bank];
+      end
     end
   end
 

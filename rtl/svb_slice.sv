@@ -356,14 +356,14 @@ module svb_slice #(
   logic [255:0]     bank_data;
   logic             read_issued;
   logic             capture_clock;
-  logic             drain_grant;
+  logic [1:0]       drain_grant;
   logic             gather_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       read_issued <= 1'b0;
     else
-      read_issued <= drain_grant || gather_grant;
+      read_issued <= (drain_grant != 2'b00) || gather_grant;
   end
 
   svb_clock_gate u_gate_capture (
@@ -378,8 +378,10 @@ module svb_slice #(
   end
 
   // DRAIN READER
-  logic         drain_request;
-  logic [7:0]   drain_row;
+  logic [1:0]   drain_request;
+  logic         drain_paired;
+  logic [7:0]   drain_row [2];
+  logic         drain_beat_read;
   logic         drain_pop;
   logic         drain_head_valid;
   logic [255:0] drain_head_data;
@@ -398,7 +400,9 @@ module svb_slice #(
     .drained_event (drained_event),
     .drained_slot  (drained_slot),
     .drained_bytes (drained_bytes),
+    .beat_read     (drain_beat_read),
     .read_request  (drain_request),
+    .read_paired   (drain_paired),
     .read_row      (drain_row),
     .read_grant    (drain_grant),
     .bank_data     (bank_data),
@@ -475,6 +479,7 @@ module svb_slice #(
     .write_row         (write_row),
     .advance           (advance),
     .drain_request     (drain_request),
+    .drain_paired      (drain_paired),
     .drain_row         (drain_row),
     .drain_grant       (drain_grant),
     .gather_request    (gather_request),
@@ -533,7 +538,7 @@ module svb_slice #(
       load_bytes <= '0;
     end else begin
       staged_bytes <= staged_bytes + (lane_valid_q ? 15'(lane_count_q) : 15'd0) - (lane_pop ? 15'(lane_pop_count) : 15'd0);
-      drain_bytes <= drain_bytes + (close_event ? 15'(fill[close_event_slot]) : 15'd0) - (drain_grant ? 15'(drained_bytes) : 15'd0);
+      drain_bytes <= drain_bytes + (close_event ? 15'(fill[close_event_slot]) : 15'd0) - (drain_beat_read ? 15'(drained_bytes) : 15'd0);
       load_bytes <= (load_total > 15'd16383) ? 14'd16383 : load_total[13:0];
     end
   end
