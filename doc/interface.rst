@@ -580,9 +580,9 @@ for each, and is what the bench holds the design to.
      - Outcome
    * - A slice's payload banks (single port)
      - Append writes, drain reads, gather reads
-     - Append first. A gather read that has waited 4 cycles, or a drain read
-       that has waited 7, goes next, and the two alternate. No read waits
-       more than 8 cycles for a bank.
+     - Append first. A drain read takes any bank the append leaves free. A
+       gather read that has waited 4 cycles goes next, and drain and gather
+       reads alternate. No gather read waits more than 4 cycles for a bank.
    * - Slices for the strings of one view row
      - Up to four new strings a cycle
      - The four strings of a row go to four different slices, the first to

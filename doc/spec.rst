@@ -186,10 +186,12 @@ turn, starting after the slot opened last, so that a drained buffer stays
 readable by gathers for as long as possible. At a column start every owner
 is cleared.
 
-Drain reader. The oldest closed slot is read two words a cycle into a
-four-beat drain FIFO, whenever the banks are free of appends. Each beat is
-reported to the top when its bank read is granted, with a flag on the
-buffer's last beat, and the top pulls the beats in order. A pulled beat
+Drain reader. The oldest closed slot is read into a four-beat drain FIFO,
+each bank on its own whenever the append leaves that bank free, so up to
+two words a cycle. A beat's bank 0 word is read first and its bank 1 word
+in the same cycle or later. Each beat is reported to the top when the read of its bank 1 word is
+granted, with a flag on the buffer's last beat, and the top pulls the
+beats in order. A pulled beat
 returns two cycles later with its buffer's index.
 
 Gather path. Requests wait in a four-entry queue. The head is checked: the
@@ -219,10 +221,12 @@ FIFO's credits count free entries less the beats issued toward them; a pull
 returns a credit in the cycle it arrives, and an operation may take that
 credit at once.
 
-Bank arbitration. Appends have priority. A gather read that has waited four
-cycles, or a drain read that has waited seven, takes the next cycle, and
-drain and gather reads alternate between themselves, so no read waits more
-than eight cycles.
+Bank arbitration. Appends have priority. A drain read takes any bank that
+the append leaves free and never stalls the append. Its wait is bounded by
+the slice's free slots, because the slot being drained is not free and the
+appends stop when no slot is free. A gather read needs both banks, and one
+that has waited four cycles takes the next cycle from the append. Drain and
+gather reads alternate between themselves when both can go.
 
 View FIFO. 64 entries of 128 bits in two 64x64 register files, with the
 sequence numbers in flip-flops beside them. Views leave toward the top one a
@@ -261,9 +265,11 @@ column starts is still judged by its own column's limit.
 Output merger. Four sources compete for ``pl_`` beat by beat: payload, gathered
 data, gathered offsets and the buffer list. Payload is pulled from the slices
 one buffer at a time and packed back to back in a 64-byte accumulator,
-recording up to three starts a beat. At each buffer's end the next buffer
-comes from a slice that is not taking appends, so drains do not compete with
-the long string in flight, and otherwise the slices take turns. Gathered bytes come from
+recording up to three starts a beat. At each buffer's end the next buffer comes from a slice with five closed
+buffers or more, and such slices take turns, so that none runs out of free
+slots. Otherwise it comes from a slice that is not taking appends, so
+drains do not compete with the long string in flight, and otherwise the
+slices take turns. Gathered bytes come from
 short views' own bytes and from the slices' gather FIFOs, one view a cycle in
 batch order, packed in a second accumulator. The gather packer's order queue
 holds 24 records of mode, flag, slice, length and batch end, and a short
@@ -531,8 +537,7 @@ between beats, because the top combines the four slices' returns by OR.
    * - ``rt_drain_avail``, ``rt_drain_last``
      - out
      - 1, 1
-     - Pulse: one drain beat granted its bank read, and whether it is its
-       buffer's last
+     - Pulse: one drain beat granted the read of its bank 1 word, and whether it is its buffer's last
    * - ``rt_gather_avail``
      - out
      - 1
@@ -817,8 +822,7 @@ the staging empty still passes it in the same cycle, so the depth adds no
 latency. Every latency in cycles is the same in both grades: the append
 cursor updates in one cycle, and a rollover's request, grant and return
 take at most six. In time, each latency is 870/943 of the released one.
-The 943 ps grade's design descriptions leave the define out, so its RTL
-keeps four entries and builds release 1.5's netlists byte for byte. The grade
+The 943 ps grade's design descriptions leave the define out, so its RTL keeps four entries. The grade
 keeps the slice outline so that the top keeps its outline and pins. Its
 grid removes the bare rail stubs that release 1.5 traced to its worst
 drop.
