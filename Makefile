@@ -34,7 +34,7 @@ include scripts/power.mk
 include eco/eco.mk
 include scripts/mutants.mk
 
-.PHONY: directed_sim directed_sim_broken
+.PHONY: directed_sim directed_sim_broken bump_sources bump_sources_broken
 .PHONY: all path_classes released_compare lef_pins lef_pins_broken rail_stubs rail_stubs_broken check_spares_broken gds_merge_broken gather_trace stress_sim signoff ir_maps closure_reports slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
   slice_synth slice_floorplan slice_pdn slice_gplace slice_place slice_cts slice_groute slice_route slice_final \
   slice_gds slice_views top_synth top_floorplan top_pdn top_gplace top_place top_cts top_groute top_route \
@@ -137,7 +137,7 @@ $(eval $(call synthesis,$(TOP),svb_top,$(TOP_SDC),$(SLICE)/svb_slice_slow.lib))
 
 # LAYOUT STAGES
 # A grade's settings file sources the released one and changes some values.
-settings = flow/settings/$(1).tcl $(if $(GRADE),flow/settings/$(1)$(GRADE_SUFFIX).tcl)
+settings = flow/settings/$(patsubst %_rev2,%,$(1)).tcl $(if $(GRADE),flow/settings/$(1)$(GRADE_SUFFIX).tcl)
 
 # Each stage reads the database of the one before and writes its own
 # database and DEF. It reruns only when its inputs' content changes.
@@ -179,6 +179,7 @@ FINAL_VIEWS := 9_final.def 9_final.v 9_final.spef 9_final.sdc
 $(addprefix $(SLICE)/,$(FINAL_VIEWS)): $(SLICE)/9_final.odb ;
 $(addprefix $(TOP)/,$(FINAL_VIEWS)): $(TOP)/9_final.odb ;
 $(TOP)/7_groute.def: $(TOP)/7_groute.odb ;
+$(TOP)/3_pdn.def: $(TOP)/3_pdn.odb ;
 
 # GDS
 # KLayout puts the kit's cell layouts and the slices' GDS into the final
@@ -441,6 +442,22 @@ rail_stubs_broken: $(RELEASED_BUILD)/top/9_final.odb scripts/rail_stubs.tcl
 	  grep -E '^(RAILS|FAIL)' $(TOP)/rail_stubs_released.log; echo 'PASS the check fails on the 943 ps top'; \
 	else tail -5 $(TOP)/rail_stubs_released.log; echo 'FAIL the check stopped for another reason'; false; fi
 
+# BUMP SOURCES
+# The feed points in each top configuration against the bumps that the
+# built grid gives (scripts/bump_sources.py), and once more against a copy
+# with one point moved, which must fail.
+BUMP_CONFIGS := $(if $(GRADE),signoff/svb_top$(GRADE_SUFFIX).toml,signoff/svb_top.toml signoff/svb_top_eco.toml \
+  signoff/svb_top_rev2.toml)
+
+bump_sources: $(TOP)/3_pdn.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< --check $(BUMP_CONFIGS)
+
+bump_sources_broken: $(TOP)/3_pdn.def scripts/bump_sources.py
+	@sed '0,/\["M9", /s//["M9", 1/' $(firstword $(BUMP_CONFIGS)) > $(TOP)/bump_moved.toml
+	@if python3 scripts/bump_sources.py $< --check $(TOP)/bump_moved.toml; then \
+	  echo 'FAIL the check passed a configuration with a moved feed point'; false; \
+	else echo 'PASS the check fails on a configuration with a moved feed point'; fi
+
 # PATH CLASSES
 # The setup endpoints of a stage under SLACK_BELOW ps at the slow corner, by
 # the class of their worst path (scripts/path_classes.tcl), at each level.
@@ -636,23 +653,23 @@ gather_trace:
 # Both levels from the committed files to GDS and views, the whole sign-off
 # run at each level, the slice first since the top's run reads its verdict,
 # then the IR ECO on the top's routed database and the whole run of its own
-# configuration, revision 2 on the released top and its run, and the
-# project's own checks; the comparison with release 1.5's netlists and
-# layouts; then the same for the 870 ps grade (grade_1150_signoff). Every step runs, and any
-# failure fails the target at the end. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv, for the ECO's run too.
+# configuration, revision 2's top through the same stages and its run, and
+# the project's own checks; then the same for the 870 ps grade
+# (grade_1150_signoff). Every step runs, and any failure fails the target
+# at the end. SIGNOFF_FLAGS=--record renews runs/signoff.csv, for the ECO's
+# run too. released_compare, which holds the 943 ps grade to release 1.5's
+# files, runs at commit 1893339.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN := flat_timing check_final scan_sim scan_sim_broken reset_sim reset_sim_broken ir_maps closure_reports \
-  power_breakdown power_breakdown_broken eco_whole_drop eco_maps mutant_checks
+  power_breakdown power_breakdown_broken eco_whole_drop eco_maps mutant_checks bump_sources bump_sources_broken
 
-signoff: slice top pictures
+signoff: slice top rev2_top pictures
 	@status=0; \
 	signoff run signoff/svb_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/svb_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco_signoff ECO_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
 	$(MAKE) --no-print-directory rev2_signoff REV2_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
 	for target in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$target || status=1; done; \
-	$(MAKE) --no-print-directory released_compare || status=1; \
 	$(MAKE) --no-print-directory grade_1150_signoff || status=1; \
 	exit $$status
 
@@ -665,7 +682,7 @@ signoff: slice top pictures
 # grade's set, and judge the routed top, which needs no IR ECO.
 GRADE_OWN := rail_stubs rail_stubs_broken lef_pins lef_pins_broken flat_timing top_skew check_final scan_sim \
   scan_sim_broken reset_sim reset_sim_broken ir_maps closure_reports power_breakdown power_breakdown_broken \
-  whole_drop mutant_checks
+  whole_drop mutant_checks bump_sources bump_sources_broken
 GRADE_SIGNOFF_FLAGS ?=
 .PHONY: grade_1150 grade_1150_signoff grade_signoff whole_drop
 
@@ -697,6 +714,7 @@ whole_drop: $(SIGNOFF_RUNS)/$(SLICE_RUN)/report.json $(SIGNOFF_RUNS)/$(TOP_RUN)/
 clean:
 	rm -rf $(SLICE) $(TOP) $(VIEWS) $(HANDOFF)
 
-# Revision 2 reads the names above.
+# The IR ECO of revision 1's top. Revision 2 reads the names above.
+$(eval $(call ir_eco,$(TOP),svb_top))
 include eco/rev2.mk
 include eco/rev2_bench.mk

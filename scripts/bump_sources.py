@@ -3,8 +3,8 @@
 
 Each rail's bumps sit on every other crossing of its own M9 and M8 straps
 at the bump pitch, as the flow's own drop estimate places them. A bump
-feeds its M9 strap over the pad's height, so each bump gives points along
-that strap every 2 um across the pad.
+feeds every M9 strap of its rail that lies wholly under its pad, so each
+bump gives points along those straps every 2 um across the pad.
 """
 import argparse
 import re
@@ -77,16 +77,18 @@ def sources(path, pitch, pad, step):
                 if (column + row) % 2 == 0:
                     x = first_x + column * pitch
                     y = first_y + row * pitch
-                    strap = [w for w in verticals if abs(w[0] / units - x) < 1e-3]
-                    if not strap:
+                    if not any(abs(w[0] / units - x) < 1e-3 for w in verticals):
                         sys.exit(f"{path}: no {net} M9 strap at x = {x:.3f} um")
-                    low = min(min(w[1], w[3]) for w in strap) / units
-                    high = max(max(w[1], w[3]) for w in strap) / units
+                    under = sorted({w[0] for w in verticals if abs(w[0] / units - x) + w[4] / units / 2 <= pad / 2})
                     offsets = int(round(pad / step / 2))
-                    for k in range(-offsets, offsets + 1):
-                        along = y + k * step
-                        if low <= along <= high:
-                            points.append((x, along))
+                    for centre in under:
+                        strap = [w for w in verticals if w[0] == centre]
+                        low = min(min(w[1], w[3]) for w in strap) / units
+                        high = max(max(w[1], w[3]) for w in strap) / units
+                        for k in range(-offsets, offsets + 1):
+                            along = y + k * step
+                            if low <= along <= high:
+                                points.append((centre / units, along))
                 row += 1
             column += 1
         result[net] = points

@@ -41,7 +41,7 @@ set strap_m7_width 0.544
 set strap_m7_spacing 0.128
 set strap_m7_pitch 10.8
 set mesh_width 2.0               ;# the widest that M8 and M9 allow
-set mesh_pitch 12.5             ;# per rail, VDD and VSS alternate at half of it
+set mesh_pitch 6.25             ;# per rail, VDD and VSS alternate at half of it
 set bump_pitch 50.0
 
 # PLACEMENT
