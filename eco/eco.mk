@@ -18,30 +18,33 @@ eco_signoff: $(ECO_SIGNOFF).verdict
 eco_whole_drop: $(ECO_SIGNOFF)_whole_drop.txt
 
 # STAGE
-$(TOP)/10_eco.key: $(TOP)/9_final.odb flow/load.tcl flow/settings/svb_top.tcl $(PNR_HOOKS) $(ECO_SCRIPTS) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(svb_top_env))
+# Each top takes it through ir_eco, called once the libraries are named.
+ECO_GDS_LEFS = $(RF_LEF) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(SLICE)/svb_slice.lef
 
-$(TOP)/10_eco.odb: $(TOP)/10_eco.key
-	@echo '10_eco of svb_top'
-	@$(svb_top_env) $(call run_pnr,$(TOP)/10_eco,eco/ir_eco.tcl)
-	@$(call check_pnr_log,$(TOP)/10_eco)
+define ir_eco
+$(1)/10_eco.key: $(1)/9_final.odb flow/load.tcl flow/settings/svb_top.tcl $(PNR_HOOKS) $(ECO_SCRIPTS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$$($(2)_env))
 
-$(addprefix $(TOP)/,$(ECO_VIEWS)): $(TOP)/10_eco.odb ;
+$(1)/10_eco.odb: $(1)/10_eco.key
+	@echo '10_eco of $(2)'
+	@$$($(2)_env) $$(call run_pnr,$(1)/10_eco,eco/ir_eco.tcl)
+	@$$(call check_pnr_log,$(1)/10_eco)
+
+$(addprefix $(1)/,$(ECO_VIEWS)): $(1)/10_eco.odb ;
 
 # GDS
 # The same merge as that of the final DEF.
-ECO_GDS_LEFS := $(RF_LEF) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(SLICE)/svb_slice.lef
+$(1)/10_eco_gds.key: $(1)/10_eco.def flow/gds_merge.py $(SLICE)/9_final.gds $(ECO_GDS_LEFS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$$(KIT_GDS))
 
-$(TOP)/10_eco_gds.key: $(TOP)/10_eco.def flow/gds_merge.py $(SLICE)/9_final.gds $(ECO_GDS_LEFS) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(KIT_GDS))
-
-$(TOP)/10_eco.gds: $(TOP)/10_eco_gds.key
-	@echo 'GDS of svb_top after the IR ECO'
+$(1)/10_eco.gds: $(1)/10_eco_gds.key
+	@echo 'GDS of $(2) after the IR ECO'
 	@klayout -zz -r flow/gds_merge.py -rd design=svb_top -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd def_file=$(TOP)/10_eco.def -rd lef_files='$(KIT_LEFS) $(abspath $(ECO_GDS_LEFS))' \
-	  -rd gds_files='$(KIT_GDS) $(abspath $(SLICE)/9_final.gds)' \
-	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$@ > $(TOP)/10_eco_gds.log 2>&1 \
-	  || { tail -5 $(TOP)/10_eco_gds.log; rm -f $@; false; }
+	  -rd def_file=$(1)/10_eco.def -rd lef_files='$$(KIT_LEFS) $(abspath $(ECO_GDS_LEFS))' \
+	  -rd gds_files='$$(KIT_GDS) $(abspath $(SLICE)/9_final.gds)' \
+	  -rd allow_empty='$$(GDS_ALLOW_EMPTY)' -rd out_file=$$@ > $(1)/10_eco_gds.log 2>&1 \
+	  || { tail -5 $(1)/10_eco_gds.log; rm -f $$@; false; }
+endef
 
 # SIGN-OFF
 # The run's log stands for it, and is redone when any of its inputs changes.

@@ -1,7 +1,10 @@
 # REVISION 2
 # Revision 2's RTL, model and bench are patched copies in the build folder,
-# so rtl/ and tb/ stay those of revision 1. Its layout is the released top
-# with a change list put into spare cells and metal.
+# so rtl/ and tb/ stay those of revision 1. Its top is laid out by the same
+# stages and IR ECO as revision 1's, from its own synthesis, against
+# revision 1's slices. The metal ECO of the change list below made
+# revision 2 on release 1.4's top and is kept for such work, outside the
+# sign-off target.
 
 .PHONY: rev2_sources rev2_synth
 
@@ -28,18 +31,34 @@ $(REV2_RTL_FILES) $(REV2_TB_FILES) &: $(REV2)/sources.key
 $(REV2_DESIGN): design.json scripts/design_copy.py $(REV2_RTL_FILES) $(REV2_TB_FILES)
 	python3 scripts/design_copy.py design.json --folder $(REV2) --out $@
 
-# SYNTHESIS
-# The top of revision 2 against the same slice view and constraints.
-$(REV2)/1_synth.key: $(REV2_RTL_FILES) $(TOP_SDC) $(SYNTH_SCRIPT) $(VIEW_LIBS) $(SLICE)/svb_slice_slow.lib FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(svb_top_env))
+# SYNTHESIS AND LAYOUT
+# The top of revision 2 against the same slice view and constraints, then
+# every stage of revision 1's top.
+REV2_TOP := $(REV2)/top
+svb_top_rev2_env = $(svb_top_env) LEVEL_DIR='$(abspath $(REV2_TOP))' RTL_FILES='$(abspath $(REV2_RTL_FILES))'
 
-$(REV2)/1_synth.v: $(REV2)/1_synth.key
-	@echo 'synthesis of svb_top, revision 2'
-	@$(svb_top_env) RTL_FILES='$(abspath $(REV2_RTL_FILES))' RESULT_DIR='$(abspath $(REV2))' $(call run_synth,$(REV2)/1_synth)
+$(eval $(call synthesis,$(REV2_TOP),svb_top_rev2,$(TOP_SDC) $(REV2_RTL_FILES),$(SLICE)/svb_slice_slow.lib))
+$(eval $(call stage,$(REV2_TOP),svb_top_rev2,2_floorplan,1_synth.v,floorplan,$(call floorplan_scripts,svb_top) pins/svb_top.pins \
+  $(SLICE)/svb_slice.lef $(RF_LEF)))
+$(eval $(call stage,$(REV2_TOP),svb_top_rev2,3_pdn,2_floorplan.odb,pdn,$(call pdn_scripts,svb_top)))
+$(eval $(call stage,$(REV2_TOP),svb_top_rev2,4_gplace,3_pdn.odb,global_place,$(GPLACE_SCRIPTS),$(REV2_TOP)/check_setup.rpt))
+$(eval $(call stage,$(REV2_TOP),svb_top_rev2,5_place,4_gplace.odb,detail_place,flow/detail_place.tcl))
+$(eval $(call stage,$(REV2_TOP),svb_top_rev2,6_cts,5_place.odb,clock_tree,flow/clock_tree.tcl flow/scan_enable_tree.tcl \
+  $(SLICE)/svb_slice_fast.lib))
+$(eval $(call stage,$(REV2_TOP),svb_top_rev2,7_groute,6_cts.odb,global_route,flow/global_route.tcl))
+$(eval $(call stage,$(REV2_TOP),svb_top_rev2,8_route,7_groute.odb,detail_route,flow/detail_route.tcl))
+$(eval $(call stage,$(REV2_TOP),svb_top_rev2,9_final,8_route.odb,final,flow/final.tcl))
+$(addprefix $(REV2_TOP)/,$(FINAL_VIEWS)): $(REV2_TOP)/9_final.odb ;
+$(eval $(call ir_eco,$(REV2_TOP),svb_top_rev2))
+
+.PHONY: rev2_top
+rev2_synth: $(REV2_TOP)/1_synth.v
+rev2_top: $(REV2_TOP)/10_eco.gds
 
 # METAL ECO
-# Revision 2's change list on the released top, by the metal ECO stage,
-# with the VSS rail ties that the stage draws after routing.
+# Revision 2's change list on release 1.4's top, by the metal ECO stage,
+# with the VSS rail ties that the stage draws after routing. It names that
+# top's cells and nets and runs at commit 1893339.
 REV2_CHANGES := eco/changes/rev2.txt
 REV2_RAIL_TIES := eco/changes/rev2_rail_ties.txt
 REV2_VIEWS := 11_rev2.def 11_rev2.v 11_rev2.spef 11_rev2.sdc
@@ -100,25 +119,17 @@ $(TOP)/11_rev2.gds: $(TOP)/11_rev2_gds.key
 	  || { tail -5 $(TOP)/11_rev2_gds.log; rm -f $@; false; }
 
 # SIGN-OFF
-# Revision 2's goals are committed, written from the released top's run,
-# and must equal those written from the build's own run of it.
+# Revision 2's top after the IR ECO, the slices as revision 1's run left them.
 REV2_SIGNOFF := $(BUILD)/signoff/svb_top_rev2
-REV2_GOALS := signoff/svb_top_rev2.goals.toml
 REV2_SIGNOFF_FLAGS ?=
 REV2_SIGNOFF_INPUTS := signoff/svb_top_rev2.toml signoff/svb_top.limits.toml $(REV2_DESIGN) $(REV2_RTL_FILES) \
-  $(REV2_TB_FILES) $(wildcard constraints/svb_top.*.sdc) $(REV2)/1_synth.v $(TOP)/10_eco.def $(TOP)/11_rev2.def \
-  $(TOP)/11_rev2.gds $(SLICE)/9_final.gds $(SLICE_VIEW_FILES) $(VIEW_LIBS) $(RF_LEF)
+  $(REV2_TB_FILES) $(wildcard constraints/svb_top.*.sdc) $(REV2_TOP)/1_synth.v $(REV2_TOP)/9_final.def \
+  $(REV2_TOP)/10_eco.def $(REV2_TOP)/10_eco.gds $(SLICE)/9_final.gds $(SLICE_VIEW_FILES) $(VIEW_LIBS) $(RF_LEF)
 
 .PHONY: rev2_signoff rev2_handoff
 rev2_signoff: $(REV2_SIGNOFF).verdict
 
-.PHONY: rev2_goals_check
-rev2_goals_check: $(ECO_SIGNOFF).log scripts/eco_goals.py
-	@python3 scripts/eco_goals.py $(ECO_SIGNOFF)/report.json $(REV2)/goals.toml
-	@cmp $(REV2)/goals.toml $(REV2_GOALS) && echo 'PASS revision 2 goals equal those of the build'"'"'s released top' \
-	  || { diff $(REV2)/goals.toml $(REV2_GOALS); echo 'FAIL revision 2 goals differ from the build'"'"'s released top'; false; }
-
-$(REV2_SIGNOFF).key: $(REV2_SIGNOFF_INPUTS) $(REV2_GOALS) FORCE
+$(REV2_SIGNOFF).key: $(REV2_SIGNOFF_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),)
 
 $(REV2_SIGNOFF).log: $(REV2_SIGNOFF).key
@@ -137,17 +148,17 @@ $(REV2_SIGNOFF).verdict: $(REV2_SIGNOFF).log
 REV2_VIEWS_DIR := $(REV2)/views
 REV2_VIEW_FILES := $(addprefix $(REV2_VIEWS_DIR)/,svb_top.lef svb_top_slow.lib svb_top_typical.lib svb_top_fast.lib)
 
-$(REV2)/views.key: $(TOP)/11_rev2.odb $(TOP_ABSTRACT_SDC) flow/abstract.tcl flow/load.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(svb_top_env) $(TOP_TYPICAL_LIBS) $(TOP_FAST_LIBS))
+$(REV2)/views.key: $(REV2_TOP)/10_eco.odb $(TOP_ABSTRACT_SDC) flow/abstract.tcl flow/load.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(svb_top_rev2_env) $(TOP_TYPICAL_LIBS) $(TOP_FAST_LIBS))
 
 $(REV2_VIEW_FILES) &: $(REV2)/views.key
 	@echo 'views of svb_top, revision 2'
 	@mkdir -p $(REV2_VIEWS_DIR)
-	@$(svb_top_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=slow STAGE=11_rev2 VIEW_DIR='$(abspath $(REV2_VIEWS_DIR))' \
+	@$(svb_top_rev2_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=slow STAGE=10_eco VIEW_DIR='$(abspath $(REV2_VIEWS_DIR))' \
 	  $(call run_pnr,$(REV2_VIEWS_DIR)/abstract_slow,flow/abstract.tcl)
-	@$(svb_top_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=typical STAGE=11_rev2 LIB_FILES='$(TOP_TYPICAL_LIBS)' \
+	@$(svb_top_rev2_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=typical STAGE=10_eco LIB_FILES='$(TOP_TYPICAL_LIBS)' \
 	  VIEW_DIR='$(abspath $(REV2_VIEWS_DIR))' $(call run_pnr,$(REV2_VIEWS_DIR)/abstract_typical,flow/abstract.tcl)
-	@$(svb_top_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=fast STAGE=11_rev2 LIB_FILES='$(TOP_FAST_LIBS)' \
+	@$(svb_top_rev2_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=fast STAGE=10_eco LIB_FILES='$(TOP_FAST_LIBS)' \
 	  VIEW_DIR='$(abspath $(REV2_VIEWS_DIR))' $(call run_pnr,$(REV2_VIEWS_DIR)/abstract_fast,flow/abstract.tcl)
 
 $(REV2)/views_compare.txt: $(REV2_VIEW_FILES) $(TOP_VIEW_FILES) scripts/view_compare.py
@@ -157,66 +168,66 @@ $(REV2)/views_compare.txt: $(REV2_VIEW_FILES) $(TOP_VIEW_FILES) scripts/view_com
 	@cat $@
 
 # OWN CHECKS
-# The checks of revision 1's layout, on revision 2's: final database with
-# the used spares counted as logic, flat timing and skew with the slices,
-# scan shift and four-state reset of the routed netlist, and the drop the
-# design sees. Their reports sit beside revision 1's under names of their own.
+# The checks of revision 1's layout, on revision 2's: final database, flat
+# timing and skew with the slices, scan shift and four-state reset of the
+# routed netlist, and the drop the design sees. Their reports sit in
+# revision 2's folder.
 REV2_GATESIM := $(GATESIM)/rev2
-REV2_OWN := rev2_goals_check rev2_feasibility_broken rev2_check_final rev2_flat_timing rev2_skew rev2_scan_sim rev2_reset_sim rev2_whole_drop rev2_views
+REV2_OWN := rev2_check_final rev2_flat_timing rev2_skew rev2_scan_sim rev2_reset_sim rev2_whole_drop rev2_views
+rev2_flat_env = $(flat_env) LEVEL_DIR='$(abspath $(REV2_TOP))'
 
 .PHONY: $(REV2_OWN)
 
-rev2_check_final: $(TOP)/11_rev2.odb
-	@$(svb_top_env) STAGE=11_rev2 SPARES_USED=1 $(call run_pnr,$(TOP)/check_rev2,scripts/check_floorplan.tcl) \
-	  || { $(call report_checks,$(TOP)/check_rev2.log); grep '^INFO\|^  used' $(TOP)/check_rev2.log; false; }
-	@$(call report_checks,$(TOP)/check_rev2.log)
-	@grep '^INFO.*spare\|^INFO untouched' $(TOP)/check_rev2.log
+rev2_check_final: $(REV2_TOP)/10_eco.odb
+	@$(svb_top_rev2_env) STAGE=10_eco $(call run_pnr,$(REV2_TOP)/check_final,scripts/check_floorplan.tcl) \
+	  || { $(call report_checks,$(REV2_TOP)/check_final.log); false; }
+	@$(call report_checks,$(REV2_TOP)/check_final.log)
 
-$(TOP)/flat_rev2.key: $(TOP)/11_rev2.odb $(SLICE)/9_final.odb flow/flat_timing.tcl flow/load.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(TOP)/11_rev2.v $(SLICE)/9_final.v $(TOP)/11_rev2.spef $(SLICE)/9_final.spef,$(flat_env))
+$(REV2_TOP)/flat_10_eco.key: $(REV2_TOP)/10_eco.odb $(SLICE)/9_final.odb flow/flat_timing.tcl flow/load.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(REV2_TOP)/10_eco.v $(SLICE)/9_final.v $(REV2_TOP)/10_eco.spef $(SLICE)/9_final.spef,$(rev2_flat_env))
 
-$(TOP)/flat_11_rev2.rpt: $(TOP)/flat_rev2.key
+$(REV2_TOP)/flat_10_eco.rpt: $(REV2_TOP)/flat_10_eco.key
 	@echo 'flat timing of svb_top, revision 2'
-	@$(flat_env) STAGE=11_rev2 CORNER=slow LIB_FILES='$(SLICE_LIBS)' $(call run_pnr,$(TOP)/flat_11_rev2_slow,flow/flat_timing.tcl)
-	@$(flat_env) STAGE=11_rev2 CORNER=fast LIB_FILES='$(SLICE_FAST_LIBS)' $(call run_pnr,$(TOP)/flat_11_rev2_fast,flow/flat_timing.tcl)
-	@cat $(TOP)/flat_11_rev2_slow.rpt $(TOP)/flat_11_rev2_fast.rpt > $@.new
+	@$(rev2_flat_env) STAGE=10_eco CORNER=slow LIB_FILES='$(SLICE_LIBS)' $(call run_pnr,$(REV2_TOP)/flat_slow,flow/flat_timing.tcl)
+	@$(rev2_flat_env) STAGE=10_eco CORNER=fast LIB_FILES='$(SLICE_FAST_LIBS)' $(call run_pnr,$(REV2_TOP)/flat_fast,flow/flat_timing.tcl)
+	@cat $(REV2_TOP)/flat_10_eco_slow.rpt $(REV2_TOP)/flat_10_eco_fast.rpt > $@.new
 	@cat $@.new
 	@if grep -q '^FAIL' $@.new; then rm -f $@.new; false; else mv $@.new $@; fi
 
-rev2_flat_timing: $(TOP)/flat_11_rev2.rpt
+rev2_flat_timing: $(REV2_TOP)/flat_10_eco.rpt
 
-$(TOP)/skew_rev2.key: $(TOP)/11_rev2.odb $(SLICE)/skew.rpt flow/skew.tcl flow/load.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(svb_top_env))
+$(REV2_TOP)/skew_10_eco.key: $(REV2_TOP)/10_eco.odb $(SLICE)/skew.rpt flow/skew.tcl flow/load.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(svb_top_rev2_env))
 
-$(TOP)/skew_11_rev2.rpt: $(TOP)/skew_rev2.key
+$(REV2_TOP)/skew_10_eco.rpt: $(REV2_TOP)/skew_10_eco.key
 	@echo 'skew of svb_top, revision 2'
-	@$(svb_top_env) STAGE=11_rev2 CORNER=slow SLICE_SKEW='$(abspath $(SLICE)/skew.rpt)' \
-	  $(call run_pnr,$(TOP)/skew_11_rev2_slow,flow/skew.tcl)
-	@$(svb_top_env) STAGE=11_rev2 CORNER=fast SLICE_SKEW='$(abspath $(SLICE)/skew.rpt)' LIB_FILES='$(TOP_FAST_LIBS)' \
-	  $(call run_pnr,$(TOP)/skew_11_rev2_fast,flow/skew.tcl)
-	@cat $(TOP)/skew_11_rev2_slow.rpt $(TOP)/skew_11_rev2_fast.rpt > $@
+	@$(svb_top_rev2_env) STAGE=10_eco CORNER=slow SLICE_SKEW='$(abspath $(SLICE)/skew.rpt)' \
+	  $(call run_pnr,$(REV2_TOP)/skew_slow,flow/skew.tcl)
+	@$(svb_top_rev2_env) STAGE=10_eco CORNER=fast SLICE_SKEW='$(abspath $(SLICE)/skew.rpt)' LIB_FILES='$(TOP_FAST_LIBS)' \
+	  $(call run_pnr,$(REV2_TOP)/skew_fast,flow/skew.tcl)
+	@cat $(REV2_TOP)/skew_10_eco_slow.rpt $(REV2_TOP)/skew_10_eco_fast.rpt > $@
 	@cat $@
 
-rev2_skew: $(TOP)/skew_11_rev2.rpt
+rev2_skew: $(REV2_TOP)/skew_10_eco.rpt
 
-$(REV2_GATESIM)/top/scan_chains.svh: $(TOP)/11_rev2.v $(SLICE)/9_final.v $(GATESIM_SCRIPT)
+$(REV2_GATESIM)/top/scan_chains.svh: $(REV2_TOP)/10_eco.v $(SLICE)/9_final.v $(GATESIM_SCRIPT)
 	@mkdir -p $(@D)
 	@python3 $(GATESIM_SCRIPT) trace --top svb_top --models $(GATESIM_KIT_MODELS) $(GATESIM_MODELS) \
-	  --table $(@D)/scan_chains.txt --svh $@ $(TOP)/11_rev2.v $(SLICE)/9_final.v
+	  --table $(@D)/scan_chains.txt --svh $@ $(REV2_TOP)/10_eco.v $(SLICE)/9_final.v
 
 $(REV2_GATESIM)/cells.v: $(GATESIM)/cells.v
 	@mkdir -p $(@D)
 	@cp $< $@
 
-rev2_scan_sim: $(TOP)/11_rev2.v $(REV2_GATESIM)/cells.v $(REV2_GATESIM)/top/scan_chains.svh
+rev2_scan_sim: $(REV2_TOP)/10_eco.v $(REV2_GATESIM)/cells.v $(REV2_GATESIM)/top/scan_chains.svh
 	@tail -1 $(REV2_GATESIM)/top/scan_chains.txt
-	$(call gatesim_pass,tb/gate/scan_top.f,scan_shift_tb,$(REV2_GATESIM)/scan_top.log,$(SLICE)/9_final.v,$(TOP)/11_rev2.v,$(REV2_GATESIM))
+	$(call gatesim_pass,tb/gate/scan_top.f,scan_shift_tb,$(REV2_GATESIM)/scan_top.log,$(SLICE)/9_final.v,$(REV2_TOP)/10_eco.v,$(REV2_GATESIM))
 
-rev2_reset_sim: $(TOP)/11_rev2.v $(REV2_GATESIM)/cells.v
-	$(call gatesim_pass,tb/gate/reset_top.f,reset_tb,$(REV2_GATESIM)/reset_top.log,$(SLICE)/9_final.v,$(TOP)/11_rev2.v,$(REV2_GATESIM))
+rev2_reset_sim: $(REV2_TOP)/10_eco.v $(REV2_GATESIM)/cells.v
+	$(call gatesim_pass,tb/gate/reset_top.f,reset_tb,$(REV2_GATESIM)/reset_top.log,$(SLICE)/9_final.v,$(REV2_TOP)/10_eco.v,$(REV2_GATESIM))
 
-REV2_DROP_ARGS := --slice $(ECO_SLICE_SIGNOFF) --top released=$(ECO_SIGNOFF) --top rev2=$(REV2_SIGNOFF) \
-  --def $(TOP)/11_rev2.def --lef $(SLICE)/svb_slice.lef
+REV2_DROP_ARGS := --slice $(ECO_SLICE_SIGNOFF) --top revision_1=$(ECO_SIGNOFF) --top revision_2=$(REV2_SIGNOFF) \
+  --def $(REV2_TOP)/10_eco.def --lef $(SLICE)/svb_slice.lef
 
 $(REV2_SIGNOFF)_whole_drop.txt: $(REV2_SIGNOFF).log scripts/whole_drop.py
 	python3 scripts/whole_drop.py $(REV2_DROP_ARGS) > $@.new || { cat $@.new; rm -f $@.new; false; }
@@ -227,18 +238,17 @@ rev2_whole_drop: $(REV2_SIGNOFF)_whole_drop.txt
 rev2_views: $(REV2)/views_compare.txt
 
 # HAND-OFF
-# Revision 2's views in a folder of their own beside revision 1's, with
-# its spare list marking the cells it uses.
-REV2_HANDOFF_FILES := $(TOP)/11_rev2.gds $(TOP)/11_rev2.v $(TOP)/11_rev2.spef $(REV2_VIEW_FILES)
+# Revision 2's views in a folder of their own beside revision 1's.
+REV2_HANDOFF_FILES := $(REV2_TOP)/10_eco.gds $(REV2_TOP)/10_eco.v $(REV2_TOP)/10_eco.spef $(REV2_VIEW_FILES)
 
-$(REV2)/svb_top_spares.txt: $(TOP)/11_rev2.def scripts/spare_tracks.py
+$(REV2)/svb_top_spares.txt: $(REV2_TOP)/10_eco.def scripts/spare_tracks.py
 	python3 scripts/spare_tracks.py $< --lef $(SPARE_LEFS) --list $@ > $(REV2)/spare_tracks.rpt
 	@tail -1 $(REV2)/spare_tracks.rpt
 
 rev2_handoff: $(REV2_HANDOFF_FILES) $(REV2)/svb_top_spares.txt $(REV2)/views_compare.txt
 	@rm -rf $(HANDOFF)/rev2 && mkdir -p $(HANDOFF)/rev2/constraints
-	@for file in $(TOP)/11_rev2.gds $(TOP)/11_rev2.v $(TOP)/11_rev2.spef; do \
-	  cp $$file $(HANDOFF)/rev2/svb_top$${file##*/11_rev2}; done
+	@for file in $(REV2_TOP)/10_eco.gds $(REV2_TOP)/10_eco.v $(REV2_TOP)/10_eco.spef; do \
+	  cp $$file $(HANDOFF)/rev2/svb_top$${file##*/10_eco}; done
 	@cp $(REV2_VIEW_FILES) $(REV2)/svb_top_spares.txt $(HANDOFF)/rev2/
 	@cp $(wildcard constraints/svb_top.*.sdc) $(HANDOFF)/rev2/constraints/
 
