@@ -147,9 +147,10 @@ their plusargs (``+test=NAME``).
      - A refill request of one column is numbered in the next, and drains of
        two columns mix on ``pl_``.
      - medium
-     - A column starts only after the previous one has drained and its
-       requests have been granted. Its end is marked on ``pl_`` by the
-       buffer-list beat.
+     - A column starts only after the previous one has finished (its
+       buffer list queued behind its payload and its last row offered on
+       ``vw_``) and its requests have been granted. Its end is marked on
+       ``pl_`` by the buffer-list beat.
      - ``columns``: a rollover at the end of one column, the next right
        behind it
    * - R4

@@ -20,8 +20,8 @@ from an empty build folder at commit ``4b0ad60``
   payload rate read 31.983. No latency in cycles changes.
 - It drops into the same slot. The top's outline, its 1,540 pins, their
   order, layers and shapes equal release 1.5's abstract
-  (``make GRADE=1150 lef_pins``). Only the clock changes for the chip
-  (``doc/integration.rst``).
+  (``make GRADE=1150 lef_pins``). Against revision 1, whose RTL it
+  builds, only the clock changes for the chip (``doc/integration.rst``).
 - Its grid runs every rail end that hung bare past the grid's own longest
   stub on to the next strap. The longest bare stub is 1.542 um at the
   slice and 2.988 um at the top, against 5.238 um in release 1.5's top.
