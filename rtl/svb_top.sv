@@ -271,6 +271,8 @@ module svb_top (
   logic         in_tready_register;
   logic         accept_enable;
   logic         gather_only;
+  logic         start_waiting;
+  logic         start_waiting_next;
   logic         column_finished;
   logic         pack_room;
   logic         pack_room_after;
@@ -316,8 +318,6 @@ module svb_top (
 
   // DISTRIBUTOR
   logic              start_allowed;
-  logic              start_waiting;
-  logic              start_waiting_next;
   logic              current_credit;
   logic [3:0]        free_slices;
   logic              current_active;
