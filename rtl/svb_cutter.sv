@@ -204,8 +204,18 @@ module svb_cutter (
   logic [7:0][15:0] window_length;
   logic [7:0][5:0]  window_short;
   logic [3:0]       window_count;
+  logic [3:0]       window_room;
 
-  assign refill_count = (window_count > 4'd4) ? 3'd0 : ((queue_count > 6'd4) ? 3'd4 : queue_count[2:0]);
+  // The refill tops the window up to eight lengths rather than waiting for
+  // it to fall to four, so a cycle that takes fewer than four strings still
+  // leaves four for the next.
+  assign window_room = 4'd8 - window_count;
+
+  always_comb begin
+    refill_count = (queue_count > 6'd4) ? 3'd4 : queue_count[2:0];
+    if (window_room < 4'(refill_count))
+      refill_count = window_room[2:0];
+  end
 
   // Window with the refill appended, before the strings taken are removed
   logic [11:0][15:0] extended_length;
@@ -389,14 +399,12 @@ module svb_cutter (
   end
 
   always_comb begin
-    new_taken = '0;
     last_closes = 1'b1;
     last_remaining = '0;
     last_short = '0;
     last_slice = current_slice;
     for (int entry = 0; entry < 4; entry++) begin
       if (take[entry]) begin
-        new_taken = new_taken + 3'(list_new[entry]);
         last_closes = piece_closes[entry];
         last_remaining = remaining_after[entry];
         last_short = short_after[entry];
@@ -423,7 +431,16 @@ module svb_cutter (
       count_by_count[count] = byte_count + pushed_bytes - 8'(consumed_by_count[count]);
       read_by_count[count] = {1'b0, read_byte} + consumed_by_count[count];
     end
-    pieces_taken = 3'(take[0]) + 3'(take[1]) + 3'(take[2]) + 3'(take[3]);
+  end
+
+  // A piece is taken only with every piece before it, so the counts are
+  // encoded from the take bits rather than added.
+  always_comb begin
+    pieces_taken = take[3] ? 3'd4 : take[2] ? 3'd3 : take[1] ? 3'd2 : take[0] ? 3'd1 : 3'd0;
+    if (current_remaining_valid)
+      new_taken = take[3] ? 3'd3 : take[2] ? 3'd2 : take[1] ? 3'd1 : 3'd0;
+    else
+      new_taken = pieces_taken;
   end
 
 
@@ -452,11 +469,15 @@ module svb_cutter (
   assign pushed_bytes = beat_push ? 8'(beat_bytes) : 8'd0;
   assign pushed_lengths = beat_push ? packed_count : 3'd0;
 
-  // The room checks use counts before this cycle's cut, which keeps the
-  // cut logic off the path to the ready register.
+  // Room in the next cycle, for the ready register. It counts this cycle's
+  // cut, because the cutter starts a column a cycle after the first lengths
+  // arrive and from then on holds a beat of strings in hand.
+  logic [5:0] queue_next;
+
   assign pack_room = (byte_count <= 8'd96) && (queue_count <= 6'd28);
-  assign pack_room_after = beat_push ? ((byte_count <= 8'd64) && (queue_count <= 6'd24))
-                                     : pack_room;
+  assign queue_next = queue_count + 6'(pushed_lengths) - 6'(refill_count);
+
+  assign pack_room_after = (count_by_count[pieces_taken] <= 8'd96) && (queue_next <= 6'd28);
 
   assign column_done = column_active && last_pending && (byte_count == 8'd0) && (queue_count == 6'd0)
                        && (window_count == 4'd0) && !current_remaining_valid;

@@ -226,6 +226,9 @@ module gather_stress_tb;
   longint       in_stall_cycles = 0;
   longint       pack_beats_in = 0;
   bit           logging = 1'b0;
+  bit           pack_logging = 1'b0;
+  longint       pack_log_cycle[$];
+  longint       refused_log_cycle[$];
   longint       gather_log_cycle[$];
   int           gather_log_views[$];
   longint       data_log_cycle[$];
@@ -373,6 +376,10 @@ module gather_stress_tb;
     accepted = rst_core_n && in_present && in_tready === 1'b1;
     if (rst_core_n && in_present && !accepted) in_stall_cycles++;
     if (accepted && !presented.user[0]) pack_beats_in++;
+    if (pack_logging && rst_core_n && in_present && !presented.user[0]) begin
+      if (accepted) pack_log_cycle.push_back(cycle);
+      else refused_log_cycle.push_back(cycle);
+    end
     if (accepted && presented.user[0]) begin
       gather_views_in += presented.keep[16] ? 2 : 1;
       gather_views_total += presented.keep[16] ? 2 : 1;
@@ -515,6 +522,42 @@ module gather_stress_tb;
       beat.last = position >= stream.size() && next == lengths.size();
       beats.push_back(beat);
     end while (!beats[$].last);
+  endfunction
+
+  // Four lengths a beat. Each beat's bytes end lead bytes short of its last
+  // string's end, so with a lead strings straddle beats.
+  function automatic void build_grouped(int column, int unsigned lengths[$], int lead, ref in_beat_t beats[$]);
+    logic [7:0] stream[$];
+    longint ends[$];
+    longint position;
+    int next;
+    foreach (lengths[k]) begin
+      for (int i = 0; i < lengths[k]; i++) stream.push_back(string_byte(column, k, i));
+      ends.push_back(stream.size());
+    end
+    next = 0;
+    position = 0;
+    while (next < lengths.size() || position < stream.size()) begin
+      in_beat_t beat;
+      longint stop;
+      beat = '0;
+      beat.user[1] = next == 0;
+      for (int f = 0; f < 4 && next < lengths.size(); f++) begin
+        beat.user[2 + 17 * f] = 1'b1;
+        beat.user[3 + 17 * f +: 16] = lengths[next][15:0];
+        next++;
+      end
+      stop = next == lengths.size() ? stream.size() : ends[next - 1] - lead;
+      if (stop < position) stop = position;
+      if (stop > position + 32) stop = position + 32;
+      for (int b = 0; position < stop; b++) begin
+        beat.data[8 * b +: 8] = stream[position];
+        beat.keep[b] = 1'b1;
+        position++;
+      end
+      beat.last = next == lengths.size() && position == stream.size();
+      beats.push_back(beat);
+    end
   endfunction
 
   function automatic void build_gather(views_t views, ref in_beat_t beats[$]);
@@ -1086,11 +1129,59 @@ module gather_stress_tb;
     expected_flagged += failed;
   endtask
 
+  // CASE 4: SHORT STRINGS AT FOUR A CYCLE
+
+  // Four lengths a beat from the host must be taken at one beat a cycle once
+  // the column has started, with the bytes in step and with them behind.
+  localparam int SHORT_START_CYCLES = 10;
+
+  task automatic case_short_strings(int lead);
+    int unsigned lengths[$];
+    in_beat_t beats[$];
+    string what;
+    int column;
+    int refused;
+    longint first;
+    longint last;
+
+    current_case = "short strings";
+    what = $sformatf("short strings, bytes %0d behind", lead);
+    lengths.delete();
+    repeat (6000) lengths.push_back(random_next() % 9);
+    column = ++column_number;
+    clear_column();
+    beats.delete();
+    build_grouped(column, lengths, lead, beats);
+    pack_log_cycle.delete();
+    refused_log_cycle.delete();
+    pack_logging = 1'b1;
+    foreach (beats[i]) input_queue.push_back(beats[i]);
+    wait_column(4000, what);
+    pack_logging = 1'b0;
+    void'(check_column(what, column, lengths));
+    if (pack_log_cycle.size() != beats.size()) begin
+      fail($sformatf("%s: %0d of %0d beats logged", what, pack_log_cycle.size(), beats.size()));
+      return;
+    end
+
+    first = pack_log_cycle[0];
+    last = pack_log_cycle[$];
+    refused = 0;
+    foreach (refused_log_cycle[i])
+      if (refused_log_cycle[i] > first + SHORT_START_CYCLES && refused_log_cycle[i] < last) begin
+        if (refused < 4) fail($sformatf("%s: beat refused %0d cycles after the first", what, refused_log_cycle[i] - first));
+        refused++;
+      end
+    $display("%s: %0d beats in %0d cycles, %0d refused after the first %0d cycles", what, beats.size(), last - first + 1,
+             refused, SHORT_START_CYCLES);
+    $display("FIGURE short_strings_lead%0d_views_per_cycle %.3f", lead, real'(lengths.size()) / real'(last - first + 1));
+  endtask
+
   // END OF RUN
 
   task automatic finish_run();
     string names[$];
-    names = '{"core reset", "view rate", "stall then high", "stall then toggle", "failed views"};
+    names = '{"core reset", "view rate", "stall then high", "stall then toggle", "failed views", "short strings"};
     foreach (names[i])
       $display("case %s: %s", names[i], case_errors.exists(names[i]) ? $sformatf("FAIL %0d errors", case_errors[names[i]]) : "pass");
     $display("run: %0d core cycles", cycle);
@@ -1120,6 +1211,8 @@ module gather_stress_tb;
     case_stall(PL_TOGGLE, "stall then toggle");
     case_reused(reused_views);
     case_failed(reused_views);
+    case_short_strings(0);
+    case_short_strings(5);
 
     // status since the core reset
     current_case = "failed views";
