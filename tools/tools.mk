@@ -68,6 +68,13 @@ run_directed_sim = timeout $(GATE_SIM_SECONDS) $(RTL_SIM_TOOL) sim --threads $(T
   --seed $(GATE_SIM_SEED) --top $(1) --timescale 1ns/1ps $(SIM_DEFINES) -Itb -Irtl -I. models/ICGx1_ASAP7_75t_L.v \
   $(RTL_FILES) tests/cases/$(1).sv > $(2) 2>&1
 
+# DIRECTED CASE ON AN RTL COPY
+# One case of a directed testbench against the RTL files of a folder, for
+# the mutant checks.
+run_directed_copy = timeout $(BENCH_TEST_SECONDS) $(RTL_SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) \
+  --seed $(GATE_SIM_SEED) --top $(2) --timescale 1ns/1ps $(SIM_DEFINES) -Itb -I$(1) -I. models/ICGx1_ASAP7_75t_L.v \
+  $(1)/*.sv tests/cases/$(2).sv +case=$(3) > $(4) 2>&1
+
 # BENCH TEST ON AN RTL COPY
 # One bench test against the RTL files of a folder, without waveform, for
 # the mutant checks. The folder's files are taken when the rule runs.
