@@ -197,6 +197,13 @@ module column_edges_tb;
   longint   last_pl_cycle = 0;
   int       starts_taken = 0;
 
+  // gather batch timing
+  bit       batch_offered = 1'b0;
+  longint   batch_first_cycle = 0;  // cycle before the first beat is on the pins
+  int       batch_beats = 0;
+  int       batch_spans[$];         // cycles from the first beat offered to the last taken
+  int       batch_sizes[$];
+
   // views by column since the last core reset
   views_t   view_log;
   views_t   view_columns[$];
@@ -347,6 +354,14 @@ module column_edges_tb;
     if (accepted) begin
       last_in_cycle = cycle;
       if (!presented.user[0] && presented.user[1]) starts_taken++;
+      if (presented.user[0]) begin
+        batch_beats++;
+        if (presented.last) begin
+          batch_spans.push_back(cycle - batch_first_cycle);
+          batch_sizes.push_back(batch_beats);
+          batch_offered = 1'b0;
+        end
+      end
     end
 
     // views
@@ -389,6 +404,11 @@ module column_edges_tb;
         if (gap_queue[0] > 0) begin
           gap_queue[0]--;
         end else begin
+          if (input_queue[0].user[0] && !batch_offered) begin
+            batch_offered = 1'b1;
+            batch_first_cycle = cycle;
+            batch_beats = 0;
+          end
           presented <= input_queue.pop_front();
           void'(gap_queue.pop_front());
           in_present <= 1'b1;
@@ -408,6 +428,9 @@ module column_edges_tb;
     input_queue.delete();
     gap_queue.delete();
     in_present = 1'b0;
+    batch_offered = 1'b0;
+    batch_spans.delete();
+    batch_sizes.delete();
     pl_stalled = 1'b0;
     vw_stalled = 1'b0;
     forget_outputs();
@@ -591,26 +614,26 @@ module column_edges_tb;
              check_pacing(lengths, beats, $sformatf("column %0d", column)));
   endfunction
 
-  function automatic void build_gather(views_t views, ref in_beat_t beats[$]);
-    for (int v = 0; v < views.size(); v += 2) begin
+  function automatic void build_gather(views_t views, ref in_beat_t beats[$], input int per_beat = 2);
+    for (int v = 0; v < views.size(); v += per_beat) begin
       in_beat_t beat;
       beat = '0;
       beat.user[0] = 1'b1;
       beat.data[127:0] = views[v];
       beat.keep = 32'h0000_ffff;
-      if (v + 1 < views.size()) begin
+      if (per_beat == 2 && v + 1 < views.size()) begin
         beat.data[255:128] = views[v + 1];
         beat.keep = 32'hffff_ffff;
       end
-      beat.last = v + 2 >= views.size();
+      beat.last = v + per_beat >= views.size();
       beats.push_back(beat);
     end
   endfunction
 
-  task automatic send(in_beat_t beats[$], int first_gap = 0);
+  task automatic send(in_beat_t beats[$], int first_gap = 0, int between = 0);
     foreach (beats[i]) begin
       input_queue.push_back(beats[i]);
-      gap_queue.push_back(i == 0 ? first_gap : 0);
+      gap_queue.push_back(i == 0 ? first_gap : between);
     end
   endtask
 
@@ -902,6 +925,61 @@ module column_edges_tb;
 
   // GATHER WITH ENABLE LOW
 
+  // One timed batch of one-view beats, with idle cycles between them
+  task automatic timed_batch(string what, int column, lengths_t lengths, int between, output int count, output int span,
+                            output bit done);
+    int unsigned picks[$];
+    in_beat_t beats[$];
+
+    for (int v = 0; v < 12; v++) picks.push_back((v * 23 + 4) % lengths.size());
+    build_gather(pick_views(picks), beats, 1);
+    count = beats.size();
+    batch_spans.delete();
+    batch_sizes.delete();
+    send(beats, 0, between);
+    wait_batch(3000, what, done);
+    if (!done) begin
+      recover(what);
+      return;
+    end
+    check_batch(what, column, picks, lengths, 1024);
+    span = batch_spans.size() > 0 ? batch_spans[0] : 0;
+    if (batch_sizes.size() != 1 || batch_sizes[0] != beats.size())
+      fail($sformatf("%s: %0d batches timed for one of %0d beats", what, batch_sizes.size(), beats.size()));
+  endtask
+
+  // With ENABLE 0 between columns, in_tready rises in the cycle after a
+  // batch's first beat is offered and then holds for the rest of the batch,
+  // so the same batch may take only one cycle more than with ENABLE 1. The
+  // look-up's own room check paces back-to-back beats (two in three cycles
+  // for one-view beats), so the bound of B + 1 cycles besides the idle ones
+  // is checked only on a batch with idle cycles between its beats.
+  task automatic gather_rate(string what, int column, lengths_t lengths, int between, output bit done);
+    int count;
+    int idle;
+    int span_enabled;
+    int span_held;
+
+    ring_write(1, 32'h1);
+    cycles(FETCH_WAIT);
+    timed_batch({what, ", ENABLE 1"}, column, lengths, between, count, span_enabled, done);
+    ring_write(1, 32'h0);
+    cycles(FETCH_WAIT);
+    if (!done) return;
+    timed_batch({what, ", ENABLE 0"}, column, lengths, between, count, span_held, done);
+    if (!done) return;
+
+    idle = between * (count - 1);
+    $display("%s: %0d beats taken in %0d cycles from the first offered with ENABLE 0, %0d with ENABLE 1, %0d of them idle",
+             what, count, span_held, span_enabled, idle);
+    if (span_held > span_enabled + 1)
+      fail($sformatf("%s: %0d cycles with ENABLE 0 against %0d with ENABLE 1, at most one more allowed", what, span_held,
+                     span_enabled));
+    if (between > 0 && span_held - idle > count + 1)
+      fail($sformatf("%s: %0d beats took %0d cycles besides %0d idle, at most %0d allowed", what, count, span_held - idle, idle,
+                     count + 1));
+  endtask
+
   task automatic case_gather_with_enable_low();
     lengths_t lengths;
     lengths_t lengths_next;
@@ -945,6 +1023,13 @@ module column_edges_tb;
       check_batch("gather after ENABLE is written 1", column, picks, lengths, 1024);
       ring_write(1, 32'h0);
       cycles(FETCH_WAIT);
+    end
+
+    gather_rate("back-to-back gather", column, lengths, 0, done);
+    if (done) gather_rate("spaced gather", column, lengths, 2, done);
+    if (!done) begin
+      ring_write(1, 32'h1);
+      return;
     end
 
     // the next column waits for ENABLE
