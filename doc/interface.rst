@@ -373,8 +373,9 @@ between columns (after a column has ended and before the next column's first
 beat is taken), gather beats of the ended column are taken and answered.
 ``in_tready`` is a register, so in that state it rises only in the cycle
 after a gather beat has been offered (``in_tvalid`` high with ``in_tuser``
-bit 0 set), and stays high through the rest of that batch. The first beat of
-each batch then costs one extra cycle. A column's first beat offered while
+bit 0 set), and through the rest of that batch it follows the look-up as
+with ``ENABLE`` at 1. The first beat of each batch then costs one extra
+cycle. A column's first beat offered while
 ``ENABLE`` is 0 sees ``in_tready`` low until ``ENABLE`` is 1 and has been
 fetched.
 

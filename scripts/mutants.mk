@@ -1,7 +1,8 @@
 # MUTANT CHECKS
 # Survivors of the sign-off mutant check, each kept as a patch of rtl/ in
 # tests/cases/mutants and applied to a copy under the build folder. A bench
-# answer must fail on its copy and pass on rtl/. A proof answer must hold
+# answer, or a case of a directed testbench, must fail on its copy and pass
+# on rtl/. A proof answer must hold
 # on its copy and fail on a patch of the same unit that an output shows
 # (NAME.shown.patch), so that the proof is seen able to fail.
 MUTANTS := $(BUILD)/mutants
@@ -10,9 +11,11 @@ PROOF_SECONDS ?= 300
 
 # patch:test
 BENCH_MUTANTS := store_committed:partial_word spare_number:long_column
+# patch:testbench:case
+DIRECTED_MUTANTS := batch_open:column_edges_tb:gather_with_enable_low
 
-.PHONY: mutant_checks mutant_bench mutant_proofs
-mutant_checks: mutant_bench mutant_proofs
+.PHONY: mutant_checks mutant_bench mutant_directed mutant_proofs
+mutant_checks: mutant_bench mutant_directed mutant_proofs
 	@echo 'PASS mutant checks'
 
 # A copy of rtl/ with one patch
@@ -37,6 +40,23 @@ mutant_bench: $(bench_copies)
 	  if $(call run_bench_test,rtl,$$test,$(MUTANTS)/real/$$test.log) && tail -1 $(MUTANTS)/real/$$test.log | grep -q '^BENCH PASS'; then \
 	    echo "PASS $$test on rtl/"; \
 	  else echo "FAIL $$test on rtl/"; tail -5 $(MUTANTS)/real/$$test.log; status=1; fi; \
+	done; exit $$status
+
+# DIRECTED ANSWERS
+# A catch is a case that reports FAIL on its copy and passes on rtl/.
+directed_copies := $(foreach entry,$(DIRECTED_MUTANTS),$(MUTANTS)/$(word 1,$(subst :, ,$(entry)))/rtl)
+
+mutant_directed: $(directed_copies)
+	@mkdir -p $(MUTANTS)/real
+	@status=0; for entry in $(DIRECTED_MUTANTS); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; bench=$${rest%%:*}; case=$${rest#*:}; \
+	  $(call run_directed_copy,$(MUTANTS)/$$name/rtl,$$bench,$$case,$(MUTANTS)/$$name/directed.log); \
+	  if grep -q "^case $$case: FAIL" $(MUTANTS)/$$name/directed.log; then \
+	    echo "PASS $$name caught by $$case: $$(grep -m1 "^case $$case: FAIL" $(MUTANTS)/$$name/directed.log | cut -c1-160)"; \
+	  else echo "FAIL $$name not caught by $$case"; tail -5 $(MUTANTS)/$$name/directed.log; status=1; fi; \
+	  $(call run_directed_copy,rtl,$$bench,$$case,$(MUTANTS)/real/$$case.log); \
+	  if grep -q "^case $$case: pass" $(MUTANTS)/real/$$case.log; then echo "PASS $$case on rtl/"; \
+	  else echo "FAIL $$case on rtl/"; tail -5 $(MUTANTS)/real/$$case.log; status=1; fi; \
 	done; exit $$status
 
 # PROOF ANSWERS
