@@ -38,6 +38,9 @@ module gather_stress_tb;
   localparam real VIEW_RATE_FLOOR = 0.9;
   localparam real BYTE_RATE_FLOOR = 30.0;
 
+  // One view a cycle once a long batch has filled the pipeline
+  localparam real STEADY_VIEW_RATE_FLOOR = 0.98;
+
   localparam int PL_HIGH = 0;
   localparam int PL_LOW = 1;
   localparam int PL_TOGGLE = 2;
@@ -910,6 +913,47 @@ module gather_stress_tb;
     $display("FIGURE gather_16byte_data_bytes_per_cycle %.3f", log_rate(data_log_cycle, data_log_bytes, 8));
   endtask
 
+  // LONG BATCH VIEW RATE
+
+  // Every offsets beat meets a data beat on pl_ here, and neither may cost
+  // a packing cycle
+  task automatic case_long_batch();
+    int unsigned lengths[$];
+    in_beat_t beats[$];
+    views_t views;
+    real whole;
+    real steady;
+    int column;
+
+    current_case = "long batch";
+    lengths.delete();
+    repeat (1200) lengths.push_back(16);
+    column = ++column_number;
+    clear_column();
+    build_column(column, lengths, beats);
+    foreach (beats[i]) input_queue.push_back(beats[i]);
+    wait_column(4000, "1,200-string column");
+    void'(check_column("1,200-string column", column, lengths));
+
+    views.delete();
+    foreach (view_log[k]) views.push_back(view_log[k]);
+    beats.delete();
+    build_gather(views, beats);
+    clear_logs();
+    logging = 1'b1;
+    foreach (beats[i]) input_queue.push_back(beats[i]);
+    wait_batches(1, 4000, "gather of 1,200 views");
+    logging = 1'b0;
+    check_batch("gather of 1,200 views", views, no_flags(views.size()));
+    whole = log_rate(gather_log_cycle, gather_log_views, 8);
+    steady = log_rate(gather_log_cycle, gather_log_views, gather_log_cycle.size() / 4);
+    $display("FIGURE gather_long_batch_views_per_cycle %.3f", whole);
+    $display("FIGURE gather_long_batch_middle_views_per_cycle %.3f", steady);
+    if (whole < VIEW_RATE_FLOOR) fail($sformatf("1,200 views taken at %.3f a cycle, below %.2f", whole, VIEW_RATE_FLOOR));
+    if (steady < STEADY_VIEW_RATE_FLOOR)
+      fail($sformatf("middle half of 1,200 views taken at %.3f a cycle, below %.2f", steady, STEADY_VIEW_RATE_FLOOR));
+  endtask
+
   // CASE 2: LONG OUTPUT STALL
 
   task automatic case_stall(int release_mode, string what);
@@ -1090,7 +1134,7 @@ module gather_stress_tb;
 
   task automatic finish_run();
     string names[$];
-    names = '{"core reset", "view rate", "stall then high", "stall then toggle", "failed views"};
+    names = '{"core reset", "view rate", "long batch", "stall then high", "stall then toggle", "failed views"};
     foreach (names[i])
       $display("case %s: %s", names[i], case_errors.exists(names[i]) ? $sformatf("FAIL %0d errors", case_errors[names[i]]) : "pass");
     $display("run: %0d core cycles", cycle);
@@ -1116,6 +1160,7 @@ module gather_stress_tb;
 
     case_core_reset();
     case_view_rate();
+    case_long_batch();
     case_stall(PL_HIGH, "stall then high");
     case_stall(PL_TOGGLE, "stall then toggle");
     case_reused(reused_views);
