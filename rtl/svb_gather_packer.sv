@@ -232,12 +232,9 @@ module svb_gather_packer (
   logic         chunk_view_end;
   logic         chunk_flag;
   logic         flush_pending;
-  logic         inline_fills;
-  logic         pulled_fills;
-  logic         chunk_fills;       // completes a data beat
-  logic         chunk_closes;      // completes an offsets beat
-  logic         data_free;
   logic         offset_free;
+  logic         offsets_needed;
+  logic         first_waiting;     // first offset of a beat still in running_total
   logic         consume;
 
   assign head_mode = order_entry[order_read][RECORD_WIDTH-1 -: 2];
@@ -268,19 +265,13 @@ module svb_gather_packer (
     end
   end
 
-  // A chunk waits only for the output register that it writes, and views
-  // keep packing while a data or offsets beat waits for pl_. Each mode's
-  // carry is formed before the mode selects it, which keeps the pulled
-  // beat's adder off the order queue's read.
-  assign inline_fills = ({2'b0, residue_count} + {3'b0, head_count}) >= 7'd32;
-  assign pulled_fills = !beat_flag && (({1'b0, residue_count} + beat_count) >= 6'd32);
-  assign chunk_fills = (head_mode == MODE_PULLED) ? pulled_fills : (head_mode == MODE_INLINE) && inline_fills;
-  assign chunk_closes = chunk_view_end && ((slot == 3'd7) || head_last);
-  assign data_free = !data_valid || data_take;
+  // The first view of an offsets beat may pack while the beat before it
+  // waits for pl_. Its end offset stays in running_total, and the next
+  // chunk waits until that offset has moved to the output register.
   assign offset_free = !offset_valid || offset_take;
-
-  assign consume = (order_count != 5'd0) && chunk_ready && !flush_pending
-                   && (!chunk_fills || data_free) && (!chunk_closes || offset_free);
+  assign offsets_needed = first_waiting || (chunk_view_end && ((slot != 3'd0) || head_last));
+  assign consume = (order_count != 5'd0) && chunk_ready && (!data_valid || data_take) && !flush_pending
+                   && (offset_free || !offsets_needed);
   assign beat_pop = consume && (head_mode == MODE_PULLED);
   assign order_pop = consume && chunk_view_end;
   assign inline_pop = order_pop && (head_mode == MODE_INLINE);
@@ -298,8 +289,8 @@ module svb_gather_packer (
   assign doubled = {chunk_data, chunk_data};
   assign rotated = doubled[9'd256 - {1'b0, residue_count, 3'b000} +: 256];
   assign total = 6'(residue_count) + chunk_count;
-  assign emit = consume && chunk_fills;
-  assign flush = flush_pending && data_free;
+  assign emit = consume && total[5];
+  assign flush = flush_pending && (!data_valid || data_take);
 
   always_comb begin
     for (int lane = 0; lane < 32; lane++)
@@ -345,16 +336,14 @@ module svb_gather_packer (
   end
 
   // OFFSETS
-  // The running total gives each view's end offset in the batch's data. The
-  // first seven offsets of a beat wait in a holding row and move to the
-  // output register with the eighth or the batch's last. The next beat's
-  // offsets then collect while that beat waits for pl_.
-  logic [31:0]      running_total;
-  logic [31:0]      view_end_offset;
-  logic [2:0]       slot;
-  logic             offset_emit;
-  logic [6:0][31:0] held_value;
-  logic [6:0]       held_flagged;
+  // The running total gives each view's end offset in the batch's data.
+  // Offsets collect in the output register, which is offered once eight
+  // are in or the batch ends.
+  logic [31:0] running_total;
+  logic [31:0] view_end_offset;
+  logic [2:0]  slot;
+  logic        offset_emit;
+  logic        first_flagged;
 
   // Carry select: only the low bits wait for the chunk's count
   logic [6:0]  low_sum;
@@ -363,7 +352,7 @@ module svb_gather_packer (
   assign low_sum = {1'b0, running_total[5:0]} + {1'b0, chunk_count};
   assign high_next = running_total[31:6] + 26'd1;
   assign view_end_offset = {low_sum[6] ? high_next : running_total[31:6], low_sum[5:0]};
-  assign offset_emit = consume && chunk_closes;
+  assign offset_emit = order_pop && ((slot == 3'd7) || head_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -377,21 +366,24 @@ module svb_gather_packer (
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 7; lane++)
-      if (order_pop && !offset_emit && slot == 3'(lane)) begin
-        held_value[lane] <= view_end_offset;
-        held_flagged[lane] <= chunk_flag;
-      end
+    if (!rst_n)
+      first_waiting <= 1'b0;
+    else
+      first_waiting <= !offset_free && (first_waiting || (order_pop && slot == 3'd0));
   end
 
   always_ff @(posedge clk) begin
+    if (order_pop && slot == 3'd0)
+      first_flagged <= chunk_flag;
+    if (offset_free && (first_waiting || (order_pop && slot == 3'd0))) begin
+      offset_value[0] <= first_waiting ? running_total : view_end_offset;
+      offset_flagged[0] <= first_waiting ? first_flagged : chunk_flag;
+    end
+    if (order_pop && slot != 3'd0) begin
+      offset_value[slot] <= view_end_offset;
+      offset_flagged[slot] <= chunk_flag;
+    end
     if (offset_emit) begin
-      for (int lane = 0; lane < 7; lane++) begin
-        offset_value[lane] <= (slot == 3'(lane)) ? view_end_offset : held_value[lane];
-        offset_flagged[lane] <= (slot == 3'(lane)) ? chunk_flag : held_flagged[lane];
-      end
-      offset_value[7] <= view_end_offset;
-      offset_flagged[7] <= chunk_flag;
       offset_count <= {1'b0, slot} + 4'd1;
       offset_last <= head_last;
     end
@@ -400,7 +392,7 @@ module svb_gather_packer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offset_valid <= 1'b0;
-    end else if (offset_free) begin
+    end else if (!offset_valid || offset_take) begin
       offset_valid <= offset_emit;
     end
   end

@@ -308,7 +308,10 @@ module svb_output_merger (
   end
 
   // BEAT ARBITRATION
-  // Round robin by beat among the sources with a beat ready.
+  // Round robin by beat among the sources with a beat ready. Gathered
+  // offsets also wait for a ready data beat, because the gather packer
+  // stops while its data beat waits but can pack one view while its
+  // offsets beat waits.
   logic [2:0] source_ready;
   logic [1:0] last_source;
   logic [1:0] chosen;
@@ -326,7 +329,7 @@ module svb_output_merger (
     for (int step = 3; step >= 1; step--) begin
       logic [1:0] candidate;
       candidate = 2'((3'(last_source) + 3'(step)) % 3'd3);
-      if (source_ready[candidate]) begin
+      if (source_ready[candidate] && !(candidate == 2'd2 && data_valid)) begin
         chosen = candidate;
         choose = stage_room;
       end
