@@ -233,8 +233,8 @@ module svb_gather_packer (
   logic         chunk_flag;
   logic         flush_pending;
   logic         offset_free;
-  logic         offsets_needed;
   logic         first_waiting;     // first offset of a beat still in running_total
+  logic         first_last;
   logic         consume;
 
   assign head_mode = order_entry[order_read][RECORD_WIDTH-1 -: 2];
@@ -265,13 +265,9 @@ module svb_gather_packer (
     end
   end
 
-  // The first view of an offsets beat may pack while the beat before it
-  // waits for pl_. Its end offset stays in running_total, and the next
-  // chunk waits until that offset has moved to the output register.
   assign offset_free = !offset_valid || offset_take;
-  assign offsets_needed = first_waiting || (chunk_view_end && ((slot != 3'd0) || head_last));
   assign consume = (order_count != 5'd0) && chunk_ready && (!data_valid || data_take) && !flush_pending
-                   && (offset_free || !offsets_needed);
+                   && !(first_waiting && (!offset_free || first_last));
   assign beat_pop = consume && (head_mode == MODE_PULLED);
   assign order_pop = consume && chunk_view_end;
   assign inline_pop = order_pop && (head_mode == MODE_INLINE);
@@ -338,12 +334,20 @@ module svb_gather_packer (
   // OFFSETS
   // The running total gives each view's end offset in the batch's data.
   // Offsets collect in the output register, which is offered once eight
-  // are in or the batch ends.
+  // are in or the batch ends. While a beat waits for pl_, the first view
+  // of the next beat may still pack. Its end offset stays in running_total
+  // and moves to the register as the waiting beat leaves, and packing stops
+  // until then. The stop is decided from registers alone, to keep the head
+  // view's fields off the wide packing enables.
   logic [31:0] running_total;
   logic [31:0] view_end_offset;
   logic [2:0]  slot;
-  logic        offset_emit;
+  logic        view_closes;
+  logic        first_pop;
+  logic        first_held;
+  logic        first_close;        // held offset ends its batch
   logic        first_flagged;
+  logic        offset_emit;
 
   // Carry select: only the low bits wait for the chunk's count
   logic [6:0]  low_sum;
@@ -352,16 +356,21 @@ module svb_gather_packer (
   assign low_sum = {1'b0, running_total[5:0]} + {1'b0, chunk_count};
   assign high_next = running_total[31:6] + 26'd1;
   assign view_end_offset = {low_sum[6] ? high_next : running_total[31:6], low_sum[5:0]};
-  assign offset_emit = order_pop && ((slot == 3'd7) || head_last);
+  assign view_closes = (slot == 3'd7) || head_last;
+  assign first_pop = order_pop && (slot == 3'd0);
+  assign first_held = first_pop && !offset_free;
+  assign first_close = first_waiting && first_last && offset_free;
+  assign offset_emit = (order_pop && view_closes && !first_held) || first_close;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running_total <= '0;
       slot <= '0;
-    end else if (consume) begin
-      running_total <= (order_pop && head_last) ? 32'd0 : view_end_offset;
+    end else begin
+      if (consume || first_close)
+        running_total <= (first_close || (order_pop && head_last && !first_held)) ? 32'd0 : view_end_offset;
       if (order_pop)
-        slot <= offset_emit ? 3'd0 : slot + 3'd1;
+        slot <= view_closes ? 3'd0 : slot + 3'd1;
     end
   end
 
@@ -369,13 +378,15 @@ module svb_gather_packer (
     if (!rst_n)
       first_waiting <= 1'b0;
     else
-      first_waiting <= !offset_free && (first_waiting || (order_pop && slot == 3'd0));
+      first_waiting <= !offset_free && (first_waiting || first_pop);
   end
 
   always_ff @(posedge clk) begin
-    if (order_pop && slot == 3'd0)
+    if (first_pop) begin
       first_flagged <= chunk_flag;
-    if (offset_free && (first_waiting || (order_pop && slot == 3'd0))) begin
+      first_last <= head_last;
+    end
+    if (offset_free && (first_waiting || first_pop)) begin
       offset_value[0] <= first_waiting ? running_total : view_end_offset;
       offset_flagged[0] <= first_waiting ? first_flagged : chunk_flag;
     end
@@ -385,7 +396,7 @@ module svb_gather_packer (
     end
     if (offset_emit) begin
       offset_count <= {1'b0, slot} + 4'd1;
-      offset_last <= head_last;
+      offset_last <= first_close || head_last;
     end
   end
 
