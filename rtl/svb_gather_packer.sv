@@ -232,7 +232,9 @@ module svb_gather_packer (
   logic         chunk_view_end;
   logic         chunk_flag;
   logic         flush_pending;
-  logic         outputs_free;
+  logic         offset_free;
+  logic         first_waiting;     // first offset of a beat still in running_total
+  logic         first_last;
   logic         consume;
 
   assign head_mode = order_entry[order_read][RECORD_WIDTH-1 -: 2];
@@ -263,8 +265,9 @@ module svb_gather_packer (
     end
   end
 
-  assign outputs_free = (!data_valid || data_take) && (!offset_valid || offset_take);
-  assign consume = (order_count != 5'd0) && chunk_ready && outputs_free && !flush_pending;
+  assign offset_free = !offset_valid || offset_take;
+  assign consume = (order_count != 5'd0) && chunk_ready && (!data_valid || data_take) && !flush_pending
+                   && !(first_waiting && (!offset_free || first_last));
   assign beat_pop = consume && (head_mode == MODE_PULLED);
   assign order_pop = consume && chunk_view_end;
   assign inline_pop = order_pop && (head_mode == MODE_INLINE);
@@ -331,10 +334,19 @@ module svb_gather_packer (
   // OFFSETS
   // The running total gives each view's end offset in the batch's data.
   // Offsets collect in the output register, which is offered once eight
-  // are in or the batch ends.
+  // are in or the batch ends. While a beat waits for pl_, the first view
+  // of the next beat may still pack. Its end offset stays in running_total
+  // and moves to the register as the waiting beat leaves, and packing stops
+  // until then. The stop is decided from registers alone, to keep the head
+  // view's fields off the wide packing enables.
   logic [31:0] running_total;
   logic [31:0] view_end_offset;
   logic [2:0]  slot;
+  logic        view_closes;
+  logic        first_pop;
+  logic        first_held;
+  logic        first_close;        // held offset ends its batch
+  logic        first_flagged;
   logic        offset_emit;
 
   // Carry select: only the low bits wait for the chunk's count
@@ -344,25 +356,47 @@ module svb_gather_packer (
   assign low_sum = {1'b0, running_total[5:0]} + {1'b0, chunk_count};
   assign high_next = running_total[31:6] + 26'd1;
   assign view_end_offset = {low_sum[6] ? high_next : running_total[31:6], low_sum[5:0]};
-  assign offset_emit = order_pop && ((slot == 3'd7) || head_last);
+  assign view_closes = (slot == 3'd7) || head_last;
+  assign first_pop = order_pop && (slot == 3'd0);
+  assign first_held = first_pop && !offset_free;
+  assign first_close = first_waiting && first_last && offset_free;
+  assign offset_emit = (order_pop && view_closes && !first_held) || first_close;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running_total <= '0;
       slot <= '0;
-    end else if (consume) begin
-      running_total <= (order_pop && head_last) ? 32'd0 : view_end_offset;
+    end else begin
+      if (consume || first_close)
+        running_total <= (first_close || (order_pop && head_last && !first_held)) ? 32'd0 : view_end_offset;
       if (order_pop)
-        slot <= offset_emit ? 3'd0 : slot + 3'd1;
+        slot <= view_closes ? 3'd0 : slot + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (order_pop) begin
+    if (!rst_n)
+      first_waiting <= 1'b0;
+    else
+      first_waiting <= !offset_free && (first_waiting || first_pop);
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_pop) begin
+      first_flagged <= chunk_flag;
+      first_last <= head_last;
+    end
+    if (offset_free && (first_waiting || first_pop)) begin
+      offset_value[0] <= first_waiting ? running_total : view_end_offset;
+      offset_flagged[0] <= first_waiting ? first_flagged : chunk_flag;
+    end
+    if (order_pop && slot != 3'd0) begin
       offset_value[slot] <= view_end_offset;
       offset_flagged[slot] <= chunk_flag;
+    end
+    if (offset_emit) begin
       offset_count <= {1'b0, slot} + 4'd1;
-      offset_last <= head_last;
+      offset_last <= first_close || head_last;
     end
   end
 
