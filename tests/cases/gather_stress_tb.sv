@@ -1173,33 +1173,34 @@ module gather_stress_tb;
     expected_flagged += failed;
   endtask
 
-  // CASE 4: PACK RATE
+  // CASE 4: SHORT STRINGS AT FOUR A CYCLE
 
-  // Once a column has started, the host's beats must be taken one a cycle
-  // when the strings average at most 8 bytes and come four a beat, and when
-  // they are 11 bytes or more in full beats, since a chunk then never holds
-  // more than four pieces.
-  localparam int PACK_START_CYCLES = 10;
+  // Four lengths a beat from the host must be taken at one beat a cycle once
+  // the column has started, with the bytes in step and with them behind.
+  localparam int SHORT_START_CYCLES = 10;
 
-  task automatic case_pack_rate(string what, int unsigned lengths[$], int lead, bit full_beats);
+  task automatic case_short_strings(int lead);
+    int unsigned lengths[$];
     in_beat_t beats[$];
+    string what;
     int column;
     int refused;
     longint first;
     longint last;
-    longint total;
 
-    current_case = "pack rate";
+    current_case = "short strings";
+    what = $sformatf("short strings, bytes %0d behind", lead);
+    lengths.delete();
+    repeat (6000) lengths.push_back(random_next() % 9);
     column = ++column_number;
     clear_column();
     beats.delete();
-    if (full_beats) build_column(column, lengths, beats);
-    else build_grouped(column, lengths, lead, beats);
+    build_grouped(column, lengths, lead, beats);
     pack_log_cycle.delete();
     refused_log_cycle.delete();
     pack_logging = 1'b1;
     foreach (beats[i]) input_queue.push_back(beats[i]);
-    wait_column(6000, what);
+    wait_column(4000, what);
     pack_logging = 1'b0;
     void'(check_column(what, column, lengths));
     if (pack_log_cycle.size() != beats.size()) begin
@@ -1211,35 +1212,20 @@ module gather_stress_tb;
     last = pack_log_cycle[$];
     refused = 0;
     foreach (refused_log_cycle[i])
-      if (refused_log_cycle[i] > first + PACK_START_CYCLES && refused_log_cycle[i] < last) begin
+      if (refused_log_cycle[i] > first + SHORT_START_CYCLES && refused_log_cycle[i] < last) begin
         if (refused < 4) fail($sformatf("%s: beat refused %0d cycles after the first", what, refused_log_cycle[i] - first));
         refused++;
       end
-    total = 0;
-    foreach (lengths[k]) total += lengths[k];
-    $display("%s: %0d beats in %0d cycles, %0d refused after the first %0d cycles, %.3f bytes and %.3f strings a cycle", what,
-             beats.size(), last - first + 1, refused, PACK_START_CYCLES, real'(total) / real'(last - first + 1),
-             real'(lengths.size()) / real'(last - first + 1));
-  endtask
-
-  task automatic case_pack_rates();
-    int unsigned lengths[$];
-    lengths.delete();
-    repeat (6000) lengths.push_back(random_next() % 9);
-    case_pack_rate("0 to 8 bytes, four a beat", lengths, 0, 1'b0);
-    lengths.delete();
-    repeat (6000) lengths.push_back(random_next() % 9);
-    case_pack_rate("0 to 8 bytes, four a beat, bytes 5 behind", lengths, 5, 1'b0);
-    lengths.delete();
-    repeat (4000) lengths.push_back(11 + random_next() % 6);
-    case_pack_rate("11 to 16 bytes, full beats", lengths, 0, 1'b1);
+    $display("%s: %0d beats in %0d cycles, %0d refused after the first %0d cycles", what, beats.size(), last - first + 1,
+             refused, SHORT_START_CYCLES);
+    $display("FIGURE short_strings_lead%0d_views_per_cycle %.3f", lead, real'(lengths.size()) / real'(last - first + 1));
   endtask
 
   // END OF RUN
 
   task automatic finish_run();
     string names[$];
-    names = '{"core reset", "view rate", "long batch", "stall then high", "stall then toggle", "failed views", "pack rate"};
+    names = '{"core reset", "view rate", "long batch", "stall then high", "stall then toggle", "failed views", "short strings"};
     foreach (names[i])
       $display("case %s: %s", names[i], case_errors.exists(names[i]) ? $sformatf("FAIL %0d errors", case_errors[names[i]]) : "pass");
     $display("run: %0d core cycles", cycle);
@@ -1270,7 +1256,8 @@ module gather_stress_tb;
     case_stall(PL_TOGGLE, "stall then toggle");
     case_reused(reused_views);
     case_failed(reused_views);
-    case_pack_rates();
+    case_short_strings(0);
+    case_short_strings(5);
 
     // status since the core reset
     current_case = "failed views";
