@@ -406,7 +406,7 @@ behind it wait too.
 With ``pl_tready`` held high and no pack beats in flight, the block takes
 one gather view a cycle, and gathers a batch of long views at up to 32
 bytes a cycle, one beat a cycle of each view's bytes with no gap between
-views. The ``gather`` run measures 0.933 views a cycle on 16-byte long
+views. The ``gather`` run measures 1.000 views a cycle on 16-byte long
 views and 31.2 bytes a cycle on 1,000-byte views. Each view of a batch
 waits until the pack data dealt ahead of it has left staging, and gathered
 data shares the payload output with drained buffers beat by beat, so
@@ -601,7 +601,8 @@ for each, and is what the bench holds the design to.
    * - Output merger (``pl_``)
      - Payload, gathered data, gathered offsets, buffer list
      - Round robin by beat among kinds that have a beat ready, with the
-       ordering rules of `Payload output pl_`_.
+       ordering rules of `Payload output pl_`_. Gathered offsets also wait
+       while a gathered data beat is ready.
    * - A buffer slot
      - A new index, and a gather still reading the slot
      - Each slice reuses its eight slots in turn after the one it opened

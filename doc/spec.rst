@@ -48,9 +48,12 @@ Stream distributor
 Input beats are registered at the pins and enter a four-beat byte buffer. The
 cutter works on a 32-byte chunk taken from the two oldest beats at the
 current byte pointer, so a string piece can cross a beat boundary without
-costing a cycle. The lengths enter a 32-entry length queue. The cutter keeps
-the next eight lengths in a head window, with each length also saturated to
-6 bits so that the piece ends can be found with three 6-bit additions.
+costing a cycle. The lengths enter a 32-entry length queue. The cutter keeps the next eight lengths in a head window, topped up from the
+queue each cycle, with each length also saturated to 6 bits so that the
+piece ends can be found with three 6-bit additions. The input's ready
+register is set from the byte count after this cycle's cut and the length
+count after this cycle's refill, so a cycle that cuts a full beat leaves
+room for the next.
 
 Each cycle the cutter takes pieces in string order: the rest of the current
 string first, then whole new strings, up to four pieces and up to the end of
@@ -277,8 +280,10 @@ view's 12 bytes wait beside them in an inline queue of eight, read in the
 same order. Pulls follow the order queue ahead of the packing: each pulled
 view gets exactly the beats that its length fills, back to back, and the
 next view's pulls follow at once, from whichever slice holds it. A slice's
-beat may be pulled in the cycle that its announcement arrives. Offsets are
-summed as views pass and sent eight a beat.
+beat may be pulled in the cycle that its announcement arrives. Offsets are summed as views pass and sent eight a beat, and a ready data
+beat goes to ``pl_`` ahead of them. While an offsets beat waits, the first
+view of the next may still pack, its end offset held in the running total
+until the waiting beat leaves.
 
 Ring node and configuration. The ring node runs on ``clk_ring``. The core
 fetches the configuration with a four-phase request and acknowledge: the
