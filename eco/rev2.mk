@@ -15,7 +15,6 @@ REV2_TB_FILES := $(REV2)/tb/svb_model.sv $(REV2)/tb/svb_tb.sv
 REV2_DESIGN := $(REV2)/design.json
 
 rev2_sources: $(REV2_DESIGN)
-rev2_synth: $(REV2)/1_synth.v
 
 # SOURCES
 $(REV2)/sources.key: $(RTL_FILES) tb/svb_model.sv tb/svb_tb.sv $(REV2_PATCHES) FORCE

@@ -490,6 +490,7 @@ module svb_cutter (
       read_word <= '0;
       read_byte <= '0;
       byte_count <= '0;
+      bytes_received <= '0;
       bytes_dealt <= '0;
       queue_write <= '0;
       queue_read <= '0;
@@ -505,6 +506,7 @@ module svb_cutter (
       if (read_sum[5])
         read_word <= next_word(read_word);
       byte_count <= count_by_count[pieces_taken];
+      bytes_received <= bytes_received + 16'(pushed_bytes);
       bytes_dealt <= bytes_dealt + 16'(consumed_by_count[pieces_taken]);
       queue_write <= queue_write + 5'(pushed_lengths);
       queue_read <= queue_read + 5'(refill_count);
@@ -513,29 +515,9 @@ module svb_cutter (
     end
   end
 
-  // BYTES RECEIVED
-  // Bytes of a column whose start is still pending are held apart from the
-  // count and join it as the column starts, so that the gather fence of the
-  // column before never waits on them.
-  logic [15:0] received_total;
-  logic [7:0]  pending_bytes;
-  logic        start_push;
+  logic start_push;
 
   assign start_push = beat_push && !beat_user[0] && beat_user[1];
-  assign bytes_received = received_total - 16'(pending_bytes);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      received_total <= '0;
-      pending_bytes <= '0;
-    end else begin
-      received_total <= received_total + 16'(pushed_bytes);
-      if (column_start)
-        pending_bytes <= '0;
-      else if (start_pending || start_push)
-        pending_bytes <= pending_bytes + pushed_bytes;
-    end
-  end
 
   // Window shift by the strings taken. The window is clocked only while it
   // holds a string that may be taken or takes a refill, and places past

@@ -45,6 +45,7 @@ module svb_gather_lookup (
 
   // Pack progress
   input  logic [15:0]       bytes_received,
+  input  logic              start_pending,
   input  logic [15:0]       bytes_dealt,
   input  logic [3:0][7:0]   pieces_dealt,
   input  logic [3:0][7:0]   pieces_done,
@@ -193,7 +194,10 @@ module svb_gather_lookup (
   // still opening. Unless packing has been quiet for four cycles, its
   // look-up waits until every byte received before it has been dealt,
   // every piece dealt by then has left the slices' staging, and four more
-  // cycles have passed for the open to reach the table.
+  // cycles have passed for the open to reach the table. While the next
+  // column's start waits for the look-up, every byte of the ended column
+  // has been dealt and the received count also holds the next column's
+  // bytes, so the byte step passes.
   typedef enum logic [2:0] {
     FENCE_BYTES,
     FENCE_COUNT,
@@ -250,7 +254,7 @@ module svb_gather_lookup (
     end else begin
       case (fence_state)
         FENCE_BYTES: begin
-          if (bytes_passed)
+          if (bytes_passed || start_pending)
             fence_state <= FENCE_COUNT;
         end
         // The piece counts trail the byte count by a cycle

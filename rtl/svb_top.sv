@@ -503,6 +503,7 @@ module svb_top (
     .record_bytes      (record_bytes),
     .record_last       (record_last),
     .bytes_received    (bytes_received),
+    .start_pending     (start_waiting),
     .bytes_dealt       (bytes_dealt),
     .pieces_dealt      (pieces_dealt),
     .pieces_done       (pieces_done),
