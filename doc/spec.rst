@@ -112,11 +112,11 @@ more cycles have passed for a buffer opened by those pieces to reach the
 table. The byte count is taken as the view enters the look-up register, so
 it covers every byte accepted before its gather beat and perhaps a few
 after, and the slices' piece counts are taken once those bytes have been
-dealt. The count leaves out the bytes of a column whose start is still
-pending, which join it as that column starts, and gather beats behind a
-pending start wait in the input register until the column has started.
-So a gather never waits on bytes that are dealt only after a start that
-itself waits for the look-up.
+dealt. While the next column's start is pending, the ended column has
+finished and all its bytes have been dealt, so the byte step passes, and
+gather beats behind a pending start wait in the input register until the
+column has started. So a gather never waits on bytes that are dealt only
+after a start that itself waits for the look-up.
 
 Column start and end. A column start waits until the previous column has
 finished (its buffer list queued behind its payload and its last row
