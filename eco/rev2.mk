@@ -143,7 +143,7 @@ $(REV2_SIGNOFF).verdict: $(REV2_SIGNOFF).log
 
 # VIEWS
 # Revision 2's abstract and timing views, one session a corner, beside
-# revision 1's. The pins and arcs must not have moved.
+# revision 1's.
 REV2_VIEWS_DIR := $(REV2)/views
 REV2_VIEW_FILES := $(addprefix $(REV2_VIEWS_DIR)/,svb_top.lef svb_top_slow.lib svb_top_typical.lib svb_top_fast.lib)
 
@@ -160,8 +160,13 @@ $(REV2_VIEW_FILES) &: $(REV2)/views.key
 	@$(svb_top_rev2_env) SDC_FILE='$(abspath $(TOP_ABSTRACT_SDC))' CORNER=fast STAGE=10_eco LIB_FILES='$(TOP_FAST_LIBS)' \
 	  VIEW_DIR='$(abspath $(REV2_VIEWS_DIR))' $(call run_pnr,$(REV2_VIEWS_DIR)/abstract_fast,flow/abstract.tcl)
 
-$(REV2)/views_compare.txt: $(REV2_VIEW_FILES) $(TOP_VIEW_FILES) scripts/view_compare.py
-	python3 scripts/view_compare.py --first $(TOP) --second $(REV2_VIEWS_DIR) --design svb_top > $@.new \
+# Revision 2 is a layout of its own, so its pins, their order, layers and
+# shapes must equal revision 1's, and its timing views must hold the same
+# pins and arcs, with values within 10% or 20 ps of revision 1's.
+$(REV2)/views_compare.txt: $(REV2_VIEW_FILES) $(TOP_VIEW_FILES) scripts/view_compare.py scripts/lef_pins.py
+	{ python3 scripts/lef_pins.py $(TOP)/svb_top.lef $(REV2_VIEWS_DIR)/svb_top.lef --macro svb_top \
+	  && python3 scripts/view_compare.py --first $(TOP) --second $(REV2_VIEWS_DIR) --design svb_top --timing-only \
+	  --tolerance-pct 10 --tolerance-abs 20; } > $@.new \
 	  || { cat $@.new; rm -f $@.new; false; }
 	@mv $@.new $@
 	@cat $@

@@ -66,16 +66,18 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--tolerance-pct", type=float, default=1.0)
     parser.add_argument("--tolerance-abs", type=float, default=0.5, help="in the Liberty's units (ps, fF)")
+    parser.add_argument("--timing-only", action="store_true", help="leave the abstracts out, as for two layouts")
     args = parser.parse_args()
     failures = 0
 
     # ABSTRACT
-    first = lef_lines(os.path.join(args.first, f"{args.design}.lef"))
-    second = lef_lines(os.path.join(args.second, f"{args.design}.lef"))
-    differing = sum(1 for a, b in zip(first, second) if a != b) + abs(len(first) - len(second))
-    if differing:
-        failures += 1
-    print(f"{'PASS' if not differing else 'FAIL'} abstract: {len(second)} lines, {differing} differ")
+    if not args.timing_only:
+        first = lef_lines(os.path.join(args.first, f"{args.design}.lef"))
+        second = lef_lines(os.path.join(args.second, f"{args.design}.lef"))
+        differing = sum(1 for a, b in zip(first, second) if a != b) + abs(len(first) - len(second))
+        if differing:
+            failures += 1
+        print(f"{'PASS' if not differing else 'FAIL'} abstract: {len(second)} lines, {differing} differ")
 
     # TIMING VIEWS
     for corner in CORNERS:
