@@ -157,16 +157,18 @@ Power
 -----
 
 The bump plan is a 50 um grid over the whole block, VDD and VSS
-alternating, each bump over an M9 strap of its rail. The block's M9 straps
-are its supply pins (2 um wide, VDD and VSS alternating at 6.25 um), and
-the chip's bumps land on them. The supply is 0.70 V.
+alternating, each bump over the M9 straps of its rail. The block's M9
+straps are its supply pins (2 um wide, VDD and VSS alternating at
+3.125 um), and each bump's 16 um pad lands on three straps of its rail. The
+supply is 0.70 V.
 
 The block takes its supply from bumps on a 50 um pitch over its whole area,
 alternating VDD and VSS, on M9. M8 and M9 carry power only, so chip signals
 may not cross the block on those layers. The static drop limit is 3% per
 rail at 1.25 times the power-virus power. Static drop is linear in current,
 so that is 2.4% at the power that sign-off measures, split as 0.4% in the
-slices and 2.0% in the top. The bumps themselves are taken as ideal sources.
+slices and 2.0% in the top. Sign-off feeds the grid at the bumps, each an
+ideal source on the straps of its rail under its pad.
 Total power is about 140 mW, of which 85 mW is SRAM.
 
 Drops add on the shared grid. The block's own drop is at most 2.0% at the

@@ -281,15 +281,15 @@ Top power grid
    * - M8
      - Horizontal mesh
      - 2.0 um
-     - 12.5 um
+     - 6.25 um
    * - M9
      - Vertical mesh under the bumps, the supply pins
      - 2.0 um
-     - 12.5 um
+     - 6.25 um
 
-The M8 and M9 straps of VDD and VSS alternate 6.25 um apart. The mesh pitch
+The M8 and M9 straps of VDD and VSS alternate 3.125 um apart. The mesh pitch
 divides the 50 um bump pitch, so each bump sits on a crossing of its own
-rail's straps. The M6 to M7 and M8 to M9 via arrays use a cut pitch of
+rail's straps, and its 16 um pad covers three M9 straps of its rail. The M6 to M7 and M8 to M9 via arrays use a cut pitch of
 0.078 um and 0.114 um, because the default arrays break the via spacing
 rules. The M5 and M6 straps stop at the slices' 5 um halo, so that their
 ends leave the slices' port edges free.
@@ -297,10 +297,13 @@ ends leave the slices' port edges free.
 The strap sizes come from the IR estimate on the placed top
 (``runs/r07_top_ir.rst``). The drop sits in the top's own cell area, so the
 M5 and M6 straps went from 10.8 to 5.4 um and M5 from 0.12 to 0.216 um, and
-the mesh got the widest straps that M8 and M9 allow. The estimate reads a
-worst drop of 1.89% on VDD and 1.77% on VSS on the last placement, within
-the top's share of 2.0% (2.25% and 2.09% on the placement before the last RTL
-update, at two clock gates near the south edge).
+the mesh got the widest straps that M8 and M9 allow. Sign-off feeds the
+grid at the bumps, with points every 2 um on the straps of each bump's rail
+under its pad (``scripts/bump_sources.py``). The current then runs along
+M9 and M8 to the nearest bump, so the mesh pitch went from 12.5 to 6.25 um
+a rail, which took the 870 ps top from 2.944% to 1.672% at the slices' pins
+(``runs/r25_repairs.rst``). M8 and M9 carry no signals, so routing is not
+touched.
 
 Clock structure
 ---------------
