@@ -165,7 +165,7 @@ $(eval $(call stage,$(SLICE),svb_slice,8_route,7_groute.odb,detail_route,flow/de
 $(eval $(call stage,$(SLICE),svb_slice,9_final,8_route.odb,final,flow/final.tcl))
 
 $(eval $(call stage,$(TOP),svb_top,2_floorplan,1_synth.v,floorplan,$(call floorplan_scripts,svb_top) pins/svb_top.pins $(SLICE)/svb_slice.lef $(RF_LEF) \
-  $(if $(GRADE),pins/svb_top_north_1_5.txt)))
+  pins/svb_top_north_1_5.txt))
 $(eval $(call stage,$(TOP),svb_top,3_pdn,2_floorplan.odb,pdn,$(call pdn_scripts,svb_top)))
 $(eval $(call stage,$(TOP),svb_top,4_gplace,3_pdn.odb,global_place,$(GPLACE_SCRIPTS),$(TOP)/check_setup.rpt))
 $(eval $(call stage,$(TOP),svb_top,5_place,4_gplace.odb,detail_place,flow/detail_place.tcl))

@@ -38,7 +38,7 @@ svb_top_rev2_env = $(svb_top_env) LEVEL_DIR='$(abspath $(REV2_TOP))' RTL_FILES='
 
 $(eval $(call synthesis,$(REV2_TOP),svb_top_rev2,$(TOP_SDC) $(REV2_RTL_FILES),$(SLICE)/svb_slice_slow.lib))
 $(eval $(call stage,$(REV2_TOP),svb_top_rev2,2_floorplan,1_synth.v,floorplan,$(call floorplan_scripts,svb_top) pins/svb_top.pins \
-  $(SLICE)/svb_slice.lef $(RF_LEF)))
+  $(SLICE)/svb_slice.lef $(RF_LEF) pins/svb_top_north_1_5.txt))
 $(eval $(call stage,$(REV2_TOP),svb_top_rev2,3_pdn,2_floorplan.odb,pdn,$(call pdn_scripts,svb_top)))
 $(eval $(call stage,$(REV2_TOP),svb_top_rev2,4_gplace,3_pdn.odb,global_place,$(GPLACE_SCRIPTS),$(REV2_TOP)/check_setup.rpt))
 $(eval $(call stage,$(REV2_TOP),svb_top_rev2,5_place,4_gplace.odb,detail_place,flow/detail_place.tcl))

@@ -13,6 +13,9 @@ set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
 set host_pin_layer M5
 set north_pin_reach 60.0        ;# north pins within this of the spine centre
+# The north pins stand where release 1.5 has them, so that every grade and
+# revision of the top drops into the same slot.
+set north_pin_places pins/svb_top_north_1_5.txt
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 

@@ -2,7 +2,6 @@
 # changes below.
 source [file join [file dirname [info script]] svb_top.tcl]
 
-
 # POWER GRID
 # Rails whose end hangs bare past the grid's longest stub run on to the
 # next strap of their net (flow/rail_ends.tcl), if they stay this far from
@@ -26,7 +25,3 @@ set hold_setup_margin 15.0        ;# ps
 # nets get a chain of strong buffers at most this far apart.
 set slew_chain_length 60.0        ;# um
 
-# PINS
-# The north pins stand where release 1.5 has them, so that the grade drops
-# into the same slot.
-set north_pin_places pins/svb_top_north_1_5.txt
