@@ -219,9 +219,10 @@ $(REV2_GATESIM)/top/scan_chains.svh: $(REV2_TOP)/10_eco.v $(SLICE)/9_final.v $(G
 	@python3 $(GATESIM_SCRIPT) trace --top svb_top --models $(GATESIM_KIT_MODELS) $(GATESIM_MODELS) \
 	  --table $(@D)/scan_chains.txt --svh $@ $(REV2_TOP)/10_eco.v $(SLICE)/9_final.v
 
-$(REV2_GATESIM)/cells.v: $(GATESIM)/cells.v
+$(REV2_GATESIM)/cells.v: $(SLICE)/9_final.v $(REV2_TOP)/10_eco.v $(GATESIM_KIT_MODELS) $(GATESIM_MODELS) $(GATESIM_SCRIPT)
 	@mkdir -p $(@D)
-	@cp $< $@
+	@python3 $(GATESIM_SCRIPT) models --kit $(GATESIM_KIT_MODELS) --known $(GATESIM_MODELS) --out $@ \
+	  $(SLICE)/9_final.v $(REV2_TOP)/10_eco.v
 
 rev2_scan_sim: $(REV2_TOP)/10_eco.v $(REV2_GATESIM)/cells.v $(REV2_GATESIM)/top/scan_chains.svh
 	@tail -1 $(REV2_GATESIM)/top/scan_chains.txt
