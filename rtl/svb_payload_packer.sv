@@ -76,6 +76,7 @@ module svb_payload_packer (
   logic [3:0]      beat_ready;
   logic [3:0]      next_last;
   logic [3:0]      slice_pull;
+  logic [3:0]      ready_after;
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
@@ -83,6 +84,7 @@ module svb_payload_packer (
       next_last[slice] = (drain_ready[slice] != 3'd0) ? last_flags[slice][0] : drain_last[slice];
       slice_pull[slice] = pull_grant && (pull_slice == 2'(slice));
       last_pull[slice] = slice_pull[slice] && next_last[slice];
+      ready_after[slice] = (drain_ready[slice] + 3'(drain_avail[slice]) - 3'(slice_pull[slice])) != 3'd0;
     end
   end
 
@@ -109,13 +111,9 @@ module svb_payload_packer (
 
   // DRAIN CHOICE
   // A slice is drained buffer by buffer, so the choice falls only at a
-  // buffer's end. Slices with five closed buffers or more come first and
-  // take turns, so that none runs out of free slots. Otherwise the next
-  // buffer comes from a slice that is not taking appends, when one has
-  // beats, because appends and drain reads of one slice share its banks.
-  // A buffer is chosen only in a cycle without a pull or with the last
-  // pull of the current buffer, so the current slice counts as ready when it
-  // has a second beat, and the pull itself stays off the choice's path.
+  // buffer's end. The next buffer comes from a slice that is not taking
+  // appends, when one has beats, because appends and drain reads of one
+  // slice share its banks. Slices take turns otherwise.
   logic [3:0] drain_candidate;
   logic [1:0] last_drained;
   logic [1:0] order_head;
@@ -124,24 +122,8 @@ module svb_payload_packer (
   logic [1:0] current_slice;
   logic [2:0] in_flight;              // pulled, not yet packed
   logic       pull_done;
-  logic [3:0] ready_next;
-  logic [3:0] backlogged;
-  logic [3:0] preferred;
-  logic [3:0] preferred_ready;
 
-  always_comb begin
-    for (int slice = 0; slice < 4; slice++) begin
-      if (current_valid && (current_slice == 2'(slice)))
-        ready_next[slice] = (drain_ready[slice] > 3'd1) || ((drain_ready[slice] == 3'd1) && drain_avail[slice]);
-      else
-        ready_next[slice] = beat_ready[slice];
-      backlogged[slice] = ready_next[slice] && (buffers_left[slice] >= 4'd5);
-    end
-  end
-
-  assign preferred = (backlogged != 4'd0) ? backlogged : ~appending;
-  assign preferred_ready = ready_next & preferred;
-  assign drain_candidate = (preferred_ready != 4'd0) ? preferred_ready : ready_next;
+  assign drain_candidate = ((ready_after & ~appending) != 4'd0) ? (ready_after & ~appending) : ready_after;
 
   always_comb begin
     order_head = last_drained;
