@@ -1,6 +1,51 @@
 Kalimba-SVB release notes
 =========================
 
+Release 1.7
+-----------
+
+Release 1.7 mends the RTL that both grades and both revisions share, feeds
+the top's grid at the bumps, and lays every top out anew. Revision 2 is now
+laid out from its own synthesis by revision 1's stages and IR ECO, since
+its change list named cells of release 1.4's netlist
+(``runs/r25_repairs.rst``).
+
+- A column start right after a gather batch of the ended column no longer
+  deadlocks the block, and gathers of the ended column are taken with
+  ``CTRL.ENABLE`` at 0.
+- ``STATUS`` counts a rejected string against its own column's limit, and
+  the status words hold across a core reset while the ring node may sample
+  them. After a core reset the first fetch starts 32 ``clk_core`` cycles
+  after release at the earliest.
+- Pacing rule 3 counts an empty string as outstanding until every string
+  before it is complete (interface note, Pacing rule).
+- Long strings of one length (within one bubble a rollover at 943 ps) and
+  four short strings a beat are taken at a full beat a cycle, and 16-byte
+  long views gather at one view a cycle.
+- The top's M8 and M9 mesh has half the pitch, and sign-off feeds the grid
+  at the bumps.
+- Every top places its north pins where release 1.5 has them.
+- CI runs the directed testbenches at both grades and coverage at every
+  level.
+
+Open for release 1.7:
+
+- Strings of 9 bytes reach 31.5 bytes a cycle and strings of 8 to 16 bytes
+  lose about 64 cycles in 1,125, because a chunk can hold five pieces for
+  four lanes and a new row can land on the slice still cutting a string.
+  The row placement that mends the second added 300 cells to the 870 ps
+  top, past the size check.
+- Random mixes of long strings lose 400 to 900 cycles in 4,000 to 6,000
+  beats, because a slice cannot append a long string and drain at once. A
+  deeper drain FIFO would take 1,530 um2 a slice, past the outline.
+- Strings of 16 bytes lose about 75 cycles in 1,000 beats, because the
+  payload packer keeps choosing the slices that append in alternate
+  cycles. The preference that mended it hung a long column at five
+  staging entries and was taken out.
+- The directed rate cases list these as known misses
+  (``tests/cases/known_misses.txt``).
+
+
 Release 1.6
 -----------
 
