@@ -162,11 +162,12 @@ $(REV2_VIEW_FILES) &: $(REV2)/views.key
 
 # Revision 2 is a layout of its own, so its pins, their order, layers and
 # shapes must equal revision 1's, and its timing views must hold the same
-# pins and arcs, with values within 10% or 20 ps of revision 1's.
+# pin attributes and arcs. Their values are its own layout's, held to the
+# port budgets by its sign-off run.
 $(REV2)/views_compare.txt: $(REV2_VIEW_FILES) $(TOP_VIEW_FILES) scripts/view_compare.py scripts/lef_pins.py
 	{ python3 scripts/lef_pins.py $(TOP)/svb_top.lef $(REV2_VIEWS_DIR)/svb_top.lef --macro svb_top \
 	  && python3 scripts/view_compare.py --first $(TOP) --second $(REV2_VIEWS_DIR) --design svb_top --timing-only \
-	  --tolerance-pct 10 --tolerance-abs 20; } > $@.new \
+	  --arcs-only; } > $@.new \
 	  || { cat $@.new; rm -f $@.new; false; }
 	@mv $@.new $@
 	@cat $@
@@ -177,7 +178,7 @@ $(REV2)/views_compare.txt: $(REV2_VIEW_FILES) $(TOP_VIEW_FILES) scripts/view_com
 # routed netlist, and the drop the design sees. Their reports sit in
 # revision 2's folder.
 REV2_GATESIM := $(GATESIM)/rev2
-REV2_OWN := rev2_check_final rev2_flat_timing rev2_skew rev2_scan_sim rev2_reset_sim rev2_whole_drop rev2_views
+REV2_OWN := rev2_check_final rev2_flat_timing rev2_skew rev2_scan_sim rev2_reset_sim rev2_whole_drop rev2_views rev2_views_broken
 rev2_flat_env = $(flat_env) LEVEL_DIR='$(abspath $(REV2_TOP))'
 
 .PHONY: $(REV2_OWN)
@@ -241,6 +242,15 @@ $(REV2_SIGNOFF)_whole_drop.txt: $(REV2_SIGNOFF).log scripts/whole_drop.py
 
 rev2_whole_drop: $(REV2_SIGNOFF)_whole_drop.txt
 rev2_views: $(REV2)/views_compare.txt
+
+# The arc comparison must fail on revision 2's views with one arc dropped.
+.PHONY: rev2_views_broken
+rev2_views_broken: $(REV2_VIEW_FILES) $(TOP_VIEW_FILES) scripts/view_compare.py tests/cases/drop_arc.py
+	@python3 tests/cases/drop_arc.py $(REV2_VIEWS_DIR) $(REV2)/views_dropped_arc
+	@if python3 scripts/view_compare.py --first $(TOP) --second $(REV2)/views_dropped_arc --design svb_top \
+	  --timing-only --arcs-only > $(REV2)/views_dropped_arc.txt; then \
+	  echo 'FAIL the arc comparison passed views with an arc dropped'; false; \
+	else grep FAIL $(REV2)/views_dropped_arc.txt | head -3; echo 'PASS the arc comparison fails on views with an arc dropped'; fi
 
 # HAND-OFF
 # Revision 2's views in a folder of their own beside revision 1's.

@@ -67,6 +67,7 @@ def main():
     parser.add_argument("--tolerance-pct", type=float, default=1.0)
     parser.add_argument("--tolerance-abs", type=float, default=0.5, help="in the Liberty's units (ps, fF)")
     parser.add_argument("--timing-only", action="store_true", help="leave the abstracts out, as for two layouts")
+    parser.add_argument("--arcs-only", action="store_true", help="compare which pin attributes and arcs exist, not their values")
     args = parser.parse_args()
     failures = 0
 
@@ -85,6 +86,14 @@ def main():
         first = liberty_entries(os.path.join(args.first, name))
         second = liberty_entries(os.path.join(args.second, name))
         missing = sorted(set(first) ^ set(second))
+        if args.arcs_only:
+            if missing or not first:
+                failures += 1
+            print(f"{'FAIL' if missing or not first else 'PASS'} {corner} view: {len(first)} pin attributes and arc "
+                  f"tables, {len(missing)} unmatched")
+            for key in missing[:5]:
+                print(f"  unmatched {' '.join(key)}")
+            continue
         worst = 0.0
         outside = 0
         compared = 0
