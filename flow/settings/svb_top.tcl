@@ -82,6 +82,12 @@ set global_route_hold_margin {}
 set route_hold_margin 10         ;# ps
 set route_top_layer M7
 set route_top_supply_layer M9
+# A logic gate whose net runs from the north pins down the spine to the
+# host pins got its slew buffer among the far loads, and still drove the
+# long wire to it (0.432 ns at sign-off's slow corner at 870 ps, and
+# 0.336 ns at 943 ps once the north pins stood as in release 1.5, against
+# 0.32). Such nets get a chain of strong buffers at most this far apart.
+set slew_chain_length 60.0        ;# um
 set route_adjustment 0.20
 set route_adjusted_layers {M2 M3}
 

@@ -18,10 +18,3 @@ set setup_margin 20.0             ;# ps
 # it at +5.0 ps. Hold repair keeps this much setup slack in hand.
 set hold_setup_margin 15.0        ;# ps
 
-# ROUTING
-# A logic gate whose net runs from the north pins down the spine to the
-# host pins got its slew buffer among the far loads, and still drove the
-# long wire to it (0.432 ns at sign-off's slow corner, against 0.32). Such
-# nets get a chain of strong buffers at most this far apart.
-set slew_chain_length 60.0        ;# um
-
