@@ -137,7 +137,8 @@ $(eval $(call synthesis,$(TOP),svb_top,$(TOP_SDC),$(SLICE)/svb_slice_slow.lib))
 
 # LAYOUT STAGES
 # A grade's settings file sources the released one and changes some values.
-settings = flow/settings/$(patsubst %_rev2,%,$(1)).tcl $(if $(GRADE),flow/settings/$(1)$(GRADE_SUFFIX).tcl)
+settings = flow/settings/$(patsubst %_rev2,%,$(1)).tcl $(if $(filter %_rev2,$(1)),flow/settings/$(1).tcl) \
+  $(if $(GRADE),flow/settings/$(1)$(GRADE_SUFFIX).tcl)
 
 # Each stage reads the database of the one before and writes its own
 # database and DEF. It reruns only when its inputs' content changes.

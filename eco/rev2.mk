@@ -1,8 +1,8 @@
 # REVISION 2
 # Revision 2's RTL, model and bench are patched copies in the build folder,
 # so rtl/ and tb/ stay those of revision 1. Its top is laid out by the same
-# stages and IR ECO as revision 1's, from its own synthesis, against
-# revision 1's slices. The metal ECO of the change list below made
+# stages and IR ECO as revision 1's, from its own synthesis and settings
+# (flow/settings/svb_top_rev2.tcl), against revision 1's slices. The metal ECO of the change list below made
 # revision 2 on release 1.4's top and is kept for such work, outside the
 # sign-off target.
 
@@ -34,7 +34,7 @@ $(REV2_DESIGN): design.json scripts/design_copy.py $(REV2_RTL_FILES) $(REV2_TB_F
 # The top of revision 2 against the same slice view and constraints, then
 # every stage of revision 1's top.
 REV2_TOP := $(REV2)/top
-svb_top_rev2_env = $(svb_top_env) LEVEL_DIR='$(abspath $(REV2_TOP))' RTL_FILES='$(abspath $(REV2_RTL_FILES))'
+svb_top_rev2_env = $(svb_top_env) SETTINGS=svb_top_rev2 LEVEL_DIR='$(abspath $(REV2_TOP))' RTL_FILES='$(abspath $(REV2_RTL_FILES))'
 
 $(eval $(call synthesis,$(REV2_TOP),svb_top_rev2,$(TOP_SDC) $(REV2_RTL_FILES),$(SLICE)/svb_slice_slow.lib))
 $(eval $(call stage,$(REV2_TOP),svb_top_rev2,2_floorplan,1_synth.v,floorplan,$(call floorplan_scripts,svb_top) pins/svb_top.pins \
