@@ -28,6 +28,56 @@ its change list named cells of release 1.4's netlist
 - CI runs the directed testbenches at both grades and coverage at every
   level.
 
+Each configuration's whole sign-off run was made on the working build of
+the release's committed files, level by level, in the order that ``make
+signoff`` runs them; there was no closing run from an empty build folder
+this release. The lock check ran apart (``--only lock``), since the runs
+could not see the locked limits' source, and passed at all six.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Whole run
+     - Setup, hold
+     - Drop (VDD, VSS)
+     - Power
+   * - ``svb_slice``
+     - SIGNOFF PASS, 27 checks
+     - +84.5 ps, +4.4 ps
+     - 0.264% (worst rail)
+     - 22.675 mW
+   * - ``svb_top``, routed
+     - SIGNOFF PASS, 28 checks
+     - +35.0 ps, +9.0 ps
+     - 1.610%, 1.835%
+     - 138.644 mW
+   * - ``svb_top_eco``, revision 1
+     - SIGNOFF PASS, 29 checks
+     - +35.0 ps, +9.0 ps
+     - 1.610%, 1.835%
+     - 138.644 mW
+   * - ``svb_top_rev2``, revision 2
+     - SIGNOFF PASS, 29 checks
+     - +30.6 ps, +6.8 ps
+     - 1.396%, 1.428%
+     - 140.108 mW
+   * - ``svb_slice_1150``
+     - SIGNOFF PASS, 27 checks
+     - +59.6 ps, +5.7 ps
+     - 0.289% (worst rail)
+     - 24.356 mW
+   * - ``svb_top_1150``
+     - SIGNOFF PASS, 28 checks
+     - +13.9 ps, +7.4 ps
+     - 1.533%, 1.653%
+     - 149.471 mW
+
+The drop is fed at the bumps at every top. The whole design sees at most
+2.012% VDD, 2.294% VSS (revision 2: 1.745%, 1.786%) at 943 ps and 2.277% VDD, 2.366% VSS at 870 ps, at 1.25 times
+power-virus power. Release runs (``--release``) were not made for this
+release.
+
 Open for release 1.7:
 
 - Strings of 9 bytes reach 31.5 bytes a cycle and strings of 8 to 16 bytes

@@ -178,3 +178,103 @@ a bump. With the straps every 6.25 um a rail, which still divides the bump
 pitch, and feed points every 2 um on the three straps of the bump's rail
 under each 16 um pad, the same top read 1.551% and 1.672% (sign-off's
 ``power`` and ``ir`` checks, 149.2 mW). M8 and M9 carry no signals.
+
+Layout
+------
+
+Every top and both slices were laid out anew from the release's RTL by
+``make`` on one working build, and revision 2's top now runs the same
+stages from its own synthesis. Three layout changes came out of those
+runs:
+
+- North pins. Left to the pin placer, the 943 ps grade's north pins moved
+  with each layout, and revision 1's and revision 2's tops differed in 107
+  pins from each other and from release 1.5. Every top now reads the
+  places of release 1.5 (``pins/svb_top_north_1_5.txt``), as the 870 ps
+  grade already did, and ``make GRADE=1150 lef_pins`` and ``rev2_views``
+  find 1,540 pins equal.
+- Slew chains. With those pins, the 943 ps top's sign-off found one pin at
+  0.336 ns against the 0.32 ns limit, on the net from the north pins down
+  the spine that the 870 ps grade already chained. The chain length now
+  stands in the released settings.
+- Revision 2's clock tree. At the top's 50 ps skew limit revision 2's
+  layout came out 9.3 ps short at the flow's last stage, on the payload's
+  index path (``column_index_base`` to ``out_data``, 32 cells), launched
+  by registers on a second leaf buffer 40 to 65 ps after their capture
+  registers behind clock gates. The route stage's repair could not make it
+  up, and pricing period higher (area per period 20) changed nothing. At
+  the slice's 30 ps limit the same netlist read +28.2 ps and +10.1 ps hold
+  with 1,943 hold cells against 2,347, and signed off at +30.6 ps.
+
+The top's synthesized cells stay under the size check's 42,000: 41,866 at
+943 ps, 41,705 in revision 2 and 41,896 at 870 ps (sign-off's ``size``).
+Two mends were taken out on the way: the row placement behind a continuing
+string (42,086 cells at 870 ps) and the first form of the gather fence's
+mend (revision 2 at 42,039 by synthesis' count).
+
+The flow's own timing reads the 870 ps top at +6.3 ps setup, on the gather
+packer's path from ``order_read`` to ``data_bytes``, where sign-off reads
++13.9 ps with its worst path at a port.
+
+Sign-off
+--------
+
+Each configuration's whole run was made on the working build of the
+release's committed files, in the order of ``make signoff``, with
+``--record``. The lock check ran apart, since the whole runs could not see
+the locked limits' source (``--only lock``, passed at all six).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup, hold
+     - Drop (VDD, VSS)
+     - Power
+   * - ``svb_slice``
+     - SIGNOFF PASS, 27 checks
+     - +84.5 ps, +4.4 ps
+     - 0.264%
+     - 22.675 mW
+   * - ``svb_top``
+     - SIGNOFF PASS, 28 checks
+     - +35.0 ps, +9.0 ps
+     - 1.610%, 1.835%
+     - 138.644 mW
+   * - ``svb_top_eco``
+     - SIGNOFF PASS, 29 checks
+     - +35.0 ps, +9.0 ps
+     - 1.610%, 1.835%
+     - 138.644 mW
+   * - ``svb_top_rev2``
+     - SIGNOFF PASS, 29 checks
+     - +30.6 ps, +6.8 ps
+     - 1.396%, 1.428%
+     - 140.108 mW
+   * - ``svb_slice_1150``
+     - SIGNOFF PASS, 27 checks
+     - +59.6 ps, +5.7 ps
+     - 0.289%
+     - 24.356 mW
+   * - ``svb_top_1150``
+     - SIGNOFF PASS, 28 checks
+     - +13.9 ps, +7.4 ps
+     - 1.533%, 1.653%
+     - 149.471 mW
+
+The whole design sees at most 2.115% VDD and 2.294% VSS on the routed
+943 ps top, 2.012% and 2.294% after the IR ECO, 1.745% and 1.786% in
+revision 2, and 2.277% and 2.366% at 870 ps, at 1.25 times power-virus
+power (``scripts/whole_drop.py``). Every own check of ``make signoff`` and
+of the grade passed on the same build: flat timing and skew, final
+database checks, scan and reset simulations with their broken copies, IR
+maps, closure reports, power breakdown, mutant answers, bump feed points,
+rail stubs and drop-in pins at the grade, and revision 2's checks. The
+870 ps top was laid out once more after the slew chain moved into the
+released settings, and came out byte-equal in DEF, netlist, SPEF, views
+and GDS (``scripts/gds_digest.py``), so its run stands.
+
+Not run this release: a closing ``make signoff`` from an empty build
+folder, the release runs (``--release``) and the hand-off. CI passed on
+the layout commit in a clean clone in 16.6 minutes.

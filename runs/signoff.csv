@@ -1,101 +1,101 @@
 name,figure,value
 svb_slice,bench_gather_bytes_per_cycle,31.238
-svb_slice,bench_gather_views_per_cycle,0.933
+svb_slice,bench_gather_views_per_cycle,1
 svb_slice,bench_payload_bytes_per_cycle,32
 svb_slice,bench_views_per_cycle,4
-svb_slice,cell_area_um2,4988.53
+svb_slice,cell_area_um2,4978.08
 svb_slice,core_area_um2,13059.8
 svb_slice,die_area_um2,13315.2
 svb_slice,excepted_endpoints,0
 svb_slice,exceptions,5
-svb_slice,hold_slack_ns,0.004553
+svb_slice,hold_slack_ns,0.004429
 svb_slice,period_ns,0.943
-svb_slice,power_mw,22.6185
-svb_slice,setup_slack_ns,0.086932
-svb_slice,synth_cells,22883
-svb_slice,timed_endpoints,54440
-svb_slice,wire_length_um,224247
+svb_slice,power_mw,22.6754
+svb_slice,setup_slack_ns,0.084454
+svb_slice,synth_cells,22903
+svb_slice,timed_endpoints,54368
+svb_slice,wire_length_um,225668
 svb_slice_1150,bench_gather_bytes_per_cycle,31.238
-svb_slice_1150,bench_gather_views_per_cycle,0.933
+svb_slice_1150,bench_gather_views_per_cycle,1
 svb_slice_1150,bench_payload_bytes_per_cycle,32
 svb_slice_1150,bench_views_per_cycle,4
-svb_slice_1150,cell_area_um2,5133.3
+svb_slice_1150,cell_area_um2,5112.62
 svb_slice_1150,core_area_um2,13059.8
 svb_slice_1150,die_area_um2,13315.2
 svb_slice_1150,excepted_endpoints,0
 svb_slice_1150,exceptions,5
-svb_slice_1150,hold_slack_ns,0.007194
+svb_slice_1150,hold_slack_ns,0.005661
 svb_slice_1150,period_ns,0.87
-svb_slice_1150,power_mw,24.6437
-svb_slice_1150,setup_slack_ns,0.057525
-svb_slice_1150,synth_cells,23171
-svb_slice_1150,timed_endpoints,56240
-svb_slice_1150,wire_length_um,230530
+svb_slice_1150,power_mw,24.3555
+svb_slice_1150,setup_slack_ns,0.059587
+svb_slice_1150,synth_cells,23242
+svb_slice_1150,timed_endpoints,56168
+svb_slice_1150,wire_length_um,233094
 svb_top,bench_gather_bytes_per_cycle,31.238
-svb_top,bench_gather_views_per_cycle,0.933
+svb_top,bench_gather_views_per_cycle,1
 svb_top,bench_payload_bytes_per_cycle,32
 svb_top,bench_views_per_cycle,4
-svb_top,cell_area_um2,9314.86
+svb_top,cell_area_um2,9377.19
 svb_top,core_area_um2,88380.2
 svb_top,die_area_um2,90344.3
-svb_top,excepted_endpoints,5800
+svb_top,excepted_endpoints,5568
 svb_top,exceptions,18
-svb_top,hold_slack_ns,0.00539
+svb_top,hold_slack_ns,0.009026
 svb_top,max_delays_ns,6.826
 svb_top,period_ns,0.943
-svb_top,power_mw,139.168
-svb_top,setup_slack_ns,0.035091
-svb_top,synth_cells,41759
-svb_top,timed_endpoints,83693
-svb_top,wire_length_um,959837
+svb_top,power_mw,138.644
+svb_top,setup_slack_ns,0.034997
+svb_top,synth_cells,41866
+svb_top,timed_endpoints,83843
+svb_top,wire_length_um,945274
 svb_top_1150,bench_gather_bytes_per_cycle,31.238
-svb_top_1150,bench_gather_views_per_cycle,0.933
+svb_top_1150,bench_gather_views_per_cycle,1
 svb_top_1150,bench_payload_bytes_per_cycle,32
 svb_top_1150,bench_views_per_cycle,4
-svb_top_1150,cell_area_um2,9261.23
+svb_top_1150,cell_area_um2,9307.89
 svb_top_1150,core_area_um2,88380.2
 svb_top_1150,die_area_um2,90344.3
-svb_top_1150,excepted_endpoints,5800
+svb_top_1150,excepted_endpoints,5568
 svb_top_1150,exceptions,18
-svb_top_1150,hold_slack_ns,0.007482
+svb_top_1150,hold_slack_ns,0.007441
 svb_top_1150,max_delays_ns,6.68
 svb_top_1150,period_ns,0.87
-svb_top_1150,power_mw,151.225
-svb_top_1150,setup_slack_ns,0.024074
-svb_top_1150,synth_cells,41956
-svb_top_1150,timed_endpoints,83693
-svb_top_1150,wire_length_um,951433
+svb_top_1150,power_mw,149.471
+svb_top_1150,setup_slack_ns,0.013861
+svb_top_1150,synth_cells,41896
+svb_top_1150,timed_endpoints,83843
+svb_top_1150,wire_length_um,947227
 svb_top_eco,bench_gather_bytes_per_cycle,31.238
-svb_top_eco,bench_gather_views_per_cycle,0.933
+svb_top_eco,bench_gather_views_per_cycle,1
 svb_top_eco,bench_payload_bytes_per_cycle,32
 svb_top_eco,bench_views_per_cycle,4
-svb_top_eco,cell_area_um2,9314.86
+svb_top_eco,cell_area_um2,9377.19
 svb_top_eco,core_area_um2,88380.2
 svb_top_eco,die_area_um2,90344.3
-svb_top_eco,excepted_endpoints,5800
+svb_top_eco,excepted_endpoints,5568
 svb_top_eco,exceptions,18
-svb_top_eco,hold_slack_ns,0.00539
+svb_top_eco,hold_slack_ns,0.009026
 svb_top_eco,max_delays_ns,6.826
 svb_top_eco,period_ns,0.943
-svb_top_eco,power_mw,139.168
-svb_top_eco,setup_slack_ns,0.035091
-svb_top_eco,synth_cells,41759
-svb_top_eco,timed_endpoints,83693
-svb_top_eco,wire_length_um,959837
+svb_top_eco,power_mw,138.644
+svb_top_eco,setup_slack_ns,0.034997
+svb_top_eco,synth_cells,41866
+svb_top_eco,timed_endpoints,83843
+svb_top_eco,wire_length_um,945274
 svb_top_rev2,bench_gather_bytes_per_cycle,31.238
-svb_top_rev2,bench_gather_views_per_cycle,0.933
+svb_top_rev2,bench_gather_views_per_cycle,1
 svb_top_rev2,bench_payload_bytes_per_cycle,32
 svb_top_rev2,bench_views_per_cycle,4
-svb_top_rev2,cell_area_um2,9314.86
+svb_top_rev2,cell_area_um2,9332.77
 svb_top_rev2,core_area_um2,88380.2
 svb_top_rev2,die_area_um2,90344.3
-svb_top_rev2,excepted_endpoints,5800
+svb_top_rev2,excepted_endpoints,5568
 svb_top_rev2,exceptions,18
-svb_top_rev2,hold_slack_ns,0.00539
+svb_top_rev2,hold_slack_ns,0.006782
 svb_top_rev2,max_delays_ns,6.826
 svb_top_rev2,period_ns,0.943
-svb_top_rev2,power_mw,139.169
-svb_top_rev2,setup_slack_ns,0.035091
-svb_top_rev2,synth_cells,41647
-svb_top_rev2,timed_endpoints,83693
-svb_top_rev2,wire_length_um,960292
+svb_top_rev2,power_mw,140.108
+svb_top_rev2,setup_slack_ns,0.030555
+svb_top_rev2,synth_cells,41705
+svb_top_rev2,timed_endpoints,83843
+svb_top_rev2,wire_length_um,951070
