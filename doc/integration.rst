@@ -47,10 +47,10 @@ after the IR ECO, the slice's those of its routed database.
 Revision 2
 ----------
 
-Revision 2 of ``svb_top`` is the released top with a change made in spare
-cells and metal alone. Its views sit under ``build/handoff/rev2/``, beside
-revision 1's, and the same ``SHA256SUMS`` covers both. Its spare list marks
-the 18 spares that it uses.
+Revision 2 of ``svb_top`` is a layout of its own of the patched RTL, with
+revision 1's outline, pins and slices. Its views sit under
+``build/handoff/rev2/``, beside revision 1's, and the same ``SHA256SUMS``
+covers both.
 
 For the chip, only two register values change: ``ID`` reads 0x5356_4202, and
 the views-flagged count of ``GATHER_STATUS`` stops at 0xFFFF until a core

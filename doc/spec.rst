@@ -746,15 +746,13 @@ differs from it in two registers and nothing else:
      - counts modulo 2^16
      - stops at 0xFFFF until a core reset
 
-Revision 2 is made on the released top in spare cells and metal alone, and
-the slices are the same in both. Its RTL, model and testbench are the
-patches of ``eco/rev2``, which the build applies to copies in the build
-folder, and its layout is the change list ``eco/changes/rev2.txt`` laid on
-the top's ``10_eco`` (``runs/r21_revision_2.rst``). In gates, the count is
-held by blocking its increment: 15 spare cells form the AND of the sixteen
-count bits, and a last spare ORs it into the inverted increment at the head
-of the carry chain. Bit 0 of the ``ID`` read loses its address-0 term by a
-rewire, and bit 1 gains it through one spare.
+The slices are the same in both revisions. Revision 2's RTL, model and
+testbench are the patches of ``eco/rev2``, which the build applies to
+copies in the build folder, and its top is laid out from that RTL by
+revision 1's stages and IR ECO, with revision 1's outline and pins. Release
+1.5 made it on release 1.4's top in spare cells and metal alone, by the
+change list ``eco/changes/rev2.txt`` (``runs/r21_revision_2.rst``), which
+names that top's cells and runs at commit ``1893339``.
 
 Grades
 ------
