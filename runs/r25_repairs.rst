@@ -222,7 +222,9 @@ Sign-off
 Each configuration's whole run was made on the working build of the
 release's committed files, in the order of ``make signoff``, with
 ``--record``. The lock check ran apart, since the whole runs could not see
-the locked limits' source (``--only lock``, passed at all six).
+the locked limits' source (``--only lock``, passed at all six,
+``runs/signoff_lock_1_7.txt``). The whole runs' output is in
+``runs/signoff_svb_*.txt``, less their lock line.
 
 .. list-table::
    :header-rows: 1
