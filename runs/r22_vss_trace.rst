@@ -224,7 +224,7 @@ What failed or was not checked
   slice then had only a run of its ``power`` check. It read
   9.540 mV at the same worst point. The slice's whole run that followed
   ended in SIGNOFF FAIL with 27 checks passed, failing ``lock``, because
-  ``../shared/lock`` holds release 1.4's limits, and ``record``, because
+  the locked limits are release 1.4's, and ``record``, because
   the commit's ``runs/signoff.csv`` still held release 1.2's figures. The
   top's ``ir`` took the slice's power from it all the same, and the 1.3
   figures here come from that run (``drop_top_slices``).
