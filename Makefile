@@ -655,23 +655,45 @@ gather_trace:
 # run at each level, the slice first since the top's run reads its verdict,
 # then the IR ECO on the top's routed database and the whole run of its own
 # configuration, revision 2's top through the same stages and its run, and
-# the project's own checks; then the same for the 870 ps grade
-# (grade_1150_signoff). Every step runs, and any failure fails the target
-# at the end. SIGNOFF_FLAGS=--record renews runs/signoff.csv, for the ECO's
-# run too. released_compare, which holds the 943 ps grade to release 1.5's
-# files, runs at commit 1893339.
+# the project's own checks (grade_943_signoff); and the same for the 870 ps
+# grade (grade_1150_signoff). The two grades share no build folder, so they
+# run side by side, each sign-off run on SIGNOFF_CORES of the machine's
+# cores: first both grades' layouts, since the 870 ps grade's own checks
+# compare with the 943 ps grade's top, then both grades' runs and checks,
+# the 870 ps grade's output in $(BUILD)/grade_1150_signoff.log. Each
+# side's runs take SIGNOFF_SIDE_CORES cores, so that both fit the machine's
+# fifteen. Every step
+# runs, and any failure fails the target at the end. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv, for the ECO's run too. released_compare, which
+# holds the 943 ps grade to release 1.5's files, runs at commit 1893339.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN := flat_timing check_final scan_sim scan_sim_broken reset_sim reset_sim_broken ir_maps closure_reports \
   power_breakdown power_breakdown_broken eco_whole_drop eco_maps mutant_checks bump_sources bump_sources_broken
+.PHONY: grade_943_layouts grade_943_signoff
+SIGNOFF_SIDE_CORES ?= 7
 
-signoff: slice top rev2_top pictures
+signoff:
+	@mkdir -p $(BUILD); status=0; \
+	$(MAKE) --no-print-directory grade_1150 > $(BUILD)/grade_1150_layouts.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory grade_943_layouts || status=1; \
+	wait $$grade || { status=1; tail -40 $(BUILD)/grade_1150_layouts.log; }; \
+	$(MAKE) --no-print-directory grade_1150_signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
+	  > $(BUILD)/grade_1150_signoff.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory grade_943_signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
+	  || status=1; \
+	wait $$grade || status=1; \
+	cat $(BUILD)/grade_1150_signoff.log; \
+	exit $$status
+
+grade_943_layouts: slice top top_views rev2_top pictures
+
+grade_943_signoff: grade_943_layouts
 	@status=0; \
 	signoff run signoff/svb_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/svb_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco_signoff ECO_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
 	$(MAKE) --no-print-directory rev2_signoff REV2_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
 	for target in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$target || status=1; done; \
-	$(MAKE) --no-print-directory grade_1150_signoff || status=1; \
 	exit $$status
 
 # THE 870 PS GRADE
