@@ -121,6 +121,7 @@ proc pin_kind {pin} {
 }
 set causes [dict create]
 set pairs [dict create]
+set slice_pairs [dict create]
 foreach inst [$block getInsts] {
   if {![string match hold* [$inst getName]]} {
     continue
@@ -154,6 +155,19 @@ foreach inst [$block getInsts] {
     set cause "other register pairs"
   }
   dict incr causes $cause
+  if {$cause eq "slice-to-top skew"} {
+    set ends {}
+    foreach pin [list $start [[$path_end vertex] pin]] kind $kinds {
+      if {$kind eq "slice"} {
+        lappend ends "slice [regsub {\[[0-9]+\]$} [get_name $pin] {}]"
+      } elseif {$kind eq "port"} {
+        lappend ends port
+      } else {
+        lappend ends [lindex [split [get_full_name $pin] .] 0]
+      }
+    }
+    dict incr slice_pairs [join $ends " -> "]
+  }
   if {$cause eq "other register pairs"} {
     set pair "[lindex [split [get_full_name $start] .] 0] -> [lindex [split [get_full_name [[$path_end vertex] pin]] .] 0]"
     dict incr pairs $pair
@@ -209,6 +223,11 @@ dict for {cause count} $causes {
 puts $channel ""
 puts $channel "other register pairs by the units at their ends, the ten largest"
 foreach {pair count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $pairs] 0 19] {
+  puts $channel [format "  %-60s %6d" $pair $count]
+}
+puts $channel ""
+puts $channel "slice-to-top skew by the slice pin and the unit at the other end, the ten largest"
+foreach {pair count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $slice_pairs] 0 19] {
   puts $channel [format "  %-60s %6d" $pair $count]
 }
 puts $channel ""
