@@ -379,6 +379,14 @@ Records
   cells by cause, the payload rate and its fifth staging entry, the worst
   paths of its layout, the closing run of release 1.6 with both grades,
   the grade's release runs and its hand-off checksums.
-- ``signoff_release_1150.txt``: the output of the grade's release runs.
+- ``r25_repairs.rst``: the RTL repairs of release 1.7 with their
+  directed tests before and after, the rates that stay open, the grid fed
+  at the bumps, the layout changes and the working build's sign-off.
+- ``r26_closing_1_7.rst``: the closing run of release 1.7 with both grades
+  and the release bars, the hand-off's checksums, and the top's hold cells
+  traced by cause against release 1.6, with a trial of clock buffers ahead
+  of the slices.
+- ``signoff_release.txt`` and ``signoff_release_1150.txt``: the output of
+  the last release runs of each grade.
 - ``signoff_1_6_943.txt``: the output of the 943 ps grade's four whole runs
   in the closing run of release 1.6.
