@@ -28,11 +28,12 @@ its change list named cells of release 1.4's netlist
 - CI runs the directed testbenches at both grades and coverage at every
   level.
 
-Each configuration's whole sign-off run was made on the working build of
-the release's committed files, level by level, in the order that ``make
-signoff`` runs them; there was no closing run from an empty build folder
-this release. The lock check ran apart (``--only lock``), since the runs
-could not see the locked limits' source, and passed at all six.
+One ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder
+at ``4f9eb72`` signed off all six configurations with the release bars,
+lock and record included, and every own check of both grades passed. Its
+layouts equal those of the working build on which each configuration had
+been signed off level by level (``runs/r26_closing_1_7.rst``). ``make
+handoff`` and ``make GRADE=1150 handoff`` gathered the views.
 
 .. list-table::
    :header-rows: 1
@@ -43,40 +44,39 @@ could not see the locked limits' source, and passed at all six.
      - Drop (VDD, VSS)
      - Power
    * - ``svb_slice``
-     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 29 checks
      - +84.5 ps, +4.4 ps
      - 0.264% (worst rail)
      - 22.675 mW
    * - ``svb_top``, routed
-     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks
      - +35.0 ps, +9.0 ps
      - 1.610%, 1.835%
      - 138.644 mW
    * - ``svb_top_eco``, revision 1
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 31 checks
      - +35.0 ps, +9.0 ps
      - 1.610%, 1.835%
      - 138.644 mW
    * - ``svb_top_rev2``, revision 2
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 31 checks
      - +30.6 ps, +6.8 ps
      - 1.396%, 1.428%
      - 140.108 mW
    * - ``svb_slice_1150``
-     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 29 checks
      - +59.6 ps, +5.7 ps
      - 0.289% (worst rail)
      - 24.356 mW
    * - ``svb_top_1150``
-     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks
      - +13.9 ps, +7.4 ps
      - 1.533%, 1.653%
      - 149.471 mW
 
 The drop is fed at the bumps at every top. The whole design sees at most
 2.012% VDD, 2.294% VSS (revision 2: 1.745%, 1.786%) at 943 ps and 2.277% VDD, 2.366% VSS at 870 ps, at 1.25 times
-power-virus power. Release runs (``--release``) were not made for this
-release.
+power-virus power.
 
 Open for release 1.7:
 
@@ -90,10 +90,15 @@ Open for release 1.7:
   deeper drain FIFO would take 1,530 um2 a slice, past the outline.
 - Strings of 16 bytes lose about 75 cycles in 1,000 beats, because the
   payload packer keeps choosing the slices that append in alternate
-  cycles. The preference that mended it hung a long column at five
-  staging entries and was taken out.
+  cycles. The preference that mended it left a long column unfinished at
+  the bench's limit at five staging entries and was taken out.
 - The directed rate cases list these as known misses
   (``tests/cases/known_misses.txt``).
+- The tops take more hold cells than in release 1.6, 3,218 against 2,564
+  at 943 ps and 2,126 against 1,654 at 870 ps, mostly on the slices' view
+  outputs into the reorder buffer, since the tree now clocks the slices
+  about 10 ps earlier against the top's registers
+  (``runs/r26_closing_1_7.rst``).
 
 
 Release 1.6
