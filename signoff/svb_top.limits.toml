@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 28000                  # twice the planned 14,000 of its own logic
+cells = 30000                  # the planned 14,000 of its own logic, with room for the rate repairs
 
 [limits]
 ir_drop_pct = 2.0              # 3% at 1.25 times power-virus power, less the slice share
