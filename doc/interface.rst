@@ -550,7 +550,7 @@ Test ports
      - 1
      - Static. Selects memory BIST mode, in which the macros belong to the
        BIST controllers. Changed only while the host ports are idle. From
-       the second ``clk_core`` edge after it rises, the host ports accept
+       the third ``clk_core`` edge after it rises, the host ports accept
        nothing.
    * - ``mbist_done``
      - 1
