@@ -111,9 +111,17 @@ module svb_payload_packer (
 
   // DRAIN CHOICE
   // A slice is drained buffer by buffer, so the choice falls only at a
-  // buffer's end. The next buffer comes from a slice that is not taking
-  // appends, when one has beats, because appends and drain reads of one
-  // slice share its banks. Slices take turns otherwise.
+  // buffer's end. Appends and drain reads of one slice share its banks, and
+  // the next buffer comes from a slice that is not taking appends when one
+  // has beats. Slices with six closed buffers or more, which have at most
+  // one free slot, go ahead of the others. A quiet one is served first, and
+  // then one that is not in the middle of a long string. Slices take turns
+  // within each group.
+  //
+  // With short strings the slices take pieces in alternate cycles, and a
+  // choice sampled in one cycle kept missing the same two slices. A
+  // backlogged slice is passed over only while it takes pieces in
+  // back-to-back cycles, and its appends stop once its slots run out.
   logic [3:0] drain_candidate;
   logic [1:0] last_drained;
   logic [1:0] order_head;
@@ -122,8 +130,41 @@ module svb_payload_packer (
   logic [1:0] current_slice;
   logic [2:0] in_flight;              // pulled, not yet packed
   logic       pull_done;
+  logic [3:0] appended;               // took a piece last cycle
+  logic [3:0] streaming;
+  logic [3:0] backlogged;
+  logic [3:0] quiet;
+  logic [3:0] quiet_backlogged;
+  logic [3:0] open_backlogged;
 
-  assign drain_candidate = ((ready_after & ~appending) != 4'd0) ? (ready_after & ~appending) : ready_after;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      appended <= '0;
+    else
+      appended <= appending;
+  end
+
+  // The count reads 15 while a close message runs behind its last pull.
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++)
+      backlogged[slice] = (buffers_left[slice] >= 4'd6) && (buffers_left[slice] <= 4'd8);
+  end
+
+  assign streaming = appending & appended;
+  assign quiet = ready_after & ~appending;
+  assign quiet_backlogged = quiet & backlogged;
+  assign open_backlogged = ready_after & backlogged & ~streaming;
+
+  always_comb begin
+    if (quiet_backlogged != 4'd0)
+      drain_candidate = quiet_backlogged;
+    else if (open_backlogged != 4'd0)
+      drain_candidate = open_backlogged;
+    else if (quiet != 4'd0)
+      drain_candidate = quiet;
+    else
+      drain_candidate = ready_after;
+  end
 
   always_comb begin
     order_head = last_drained;
