@@ -76,6 +76,7 @@ module svb_payload_packer (
   logic [3:0]      beat_ready;
   logic [3:0]      next_last;
   logic [3:0]      slice_pull;
+  logic [3:0]      ready_after;
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
@@ -83,6 +84,7 @@ module svb_payload_packer (
       next_last[slice] = (drain_ready[slice] != 3'd0) ? last_flags[slice][0] : drain_last[slice];
       slice_pull[slice] = pull_grant && (pull_slice == 2'(slice));
       last_pull[slice] = slice_pull[slice] && next_last[slice];
+      ready_after[slice] = (drain_ready[slice] + 3'(drain_avail[slice]) - 3'(slice_pull[slice])) != 3'd0;
     end
   end
 
@@ -128,7 +130,6 @@ module svb_payload_packer (
   logic [1:0] current_slice;
   logic [2:0] in_flight;              // pulled, not yet packed
   logic       pull_done;
-  logic [3:0] ready_next;
   logic [3:0] appended;               // took a piece last cycle
   logic [3:0] streaming;
   logic [3:0] backlogged;
@@ -143,18 +144,6 @@ module svb_payload_packer (
       appended <= appending;
   end
 
-  // A buffer is chosen only in a cycle without a pull or with the current
-  // buffer's last pull, so the current slice counts as ready when it holds
-  // a second beat. That keeps the pull arbitration off the choice.
-  always_comb begin
-    for (int slice = 0; slice < 4; slice++) begin
-      if (current_valid && (current_slice == 2'(slice)))
-        ready_next[slice] = (drain_ready[slice] > 3'd1) || ((drain_ready[slice] == 3'd1) && drain_avail[slice]);
-      else
-        ready_next[slice] = beat_ready[slice];
-    end
-  end
-
   // The count reads 15 while a close message runs behind its last pull.
   always_comb begin
     for (int slice = 0; slice < 4; slice++)
@@ -162,9 +151,9 @@ module svb_payload_packer (
   end
 
   assign streaming = appending & appended;
-  assign quiet = ready_next & ~appending;
+  assign quiet = ready_after & ~appending;
   assign quiet_backlogged = quiet & backlogged;
-  assign open_backlogged = ready_next & backlogged & ~streaming;
+  assign open_backlogged = ready_after & backlogged & ~streaming;
 
   always_comb begin
     if (quiet_backlogged != 4'd0)
@@ -174,7 +163,7 @@ module svb_payload_packer (
     else if (quiet != 4'd0)
       drain_candidate = quiet;
     else
-      drain_candidate = ready_next;
+      drain_candidate = ready_after;
   end
 
   always_comb begin
