@@ -40,7 +40,8 @@ module svb_gather_lookup (
   output logic              record_flagged,
   output logic [1:0]        record_slice,
   output logic [10:0]       record_length,
-  output logic [95:0]       record_bytes,
+  output logic              inline_valid,
+  output logic [95:0]       inline_bytes,
   output logic              record_last,
 
   // Pack progress
@@ -170,9 +171,7 @@ module svb_gather_lookup (
   assign result_space = (5'(record_count) + 5'(record_valid) + 5'(reading_valid) + 5'(reply_valid)) < 5'(RECORD_DEPTH)
                         && (!request_short || inline_space);
   // A short view's bytes also need a place in the packer's inline queue
-  assign inline_space = (4'(inline_count) + 4'(record_valid && record_mode == MODE_INLINE)
-                         + 4'(reading_valid && reading_mode == MODE_INLINE)
-                         + 4'(reply_valid && reply_mode == MODE_INLINE)) < 4'(INLINE_DEPTH);
+  assign inline_space = inline_count < 4'(INLINE_DEPTH);
 
   // A credit counts in the cycle it arrives, a cycle before the count
   // takes it, which keeps four credits enough for one view a cycle.
@@ -288,6 +287,13 @@ module svb_gather_lookup (
   end
 
   assign lookup_address = request_n[7:0];
+
+  // A short view's bytes enter the packer's inline queue as the view
+  // issues, three cycles ahead of its record. The queue is read in record
+  // order, and its count then holds the views in flight.
+  assign inline_valid = request_advance && request_short;
+  assign inline_bytes = request_bytes;
+
   assign view_pop = (view_count != 3'd0) && (!request_valid || request_advance);
 
   always_ff @(posedge clk) begin
@@ -316,12 +322,10 @@ module svb_gather_lookup (
   logic [17:0] reading_n;
   logic [9:0]  reading_offset;
   logic [10:0] reading_length;
-  logic [95:0] reading_bytes;
   logic        reading_last;
   logic [17:0] reply_n;
   logic [9:0]  reply_offset;
   logic [10:0] reply_length;
-  logic [95:0] reply_bytes;
   logic        reply_last;
   logic [18:0] reading_distance;
   logic        reading_in_range;
@@ -358,7 +362,6 @@ module svb_gather_lookup (
       reading_n <= request_n;
       reading_offset <= request_offset;
       reading_length <= request_length;
-      reading_bytes <= request_bytes;
       reading_last <= request_last;
     end
     if (reading_valid) begin
@@ -367,7 +370,6 @@ module svb_gather_lookup (
       reply_n <= reading_n;
       reply_offset <= reading_offset;
       reply_length <= reading_length;
-      reply_bytes <= reading_bytes;
       reply_last <= reading_last;
     end
   end
@@ -417,7 +419,6 @@ module svb_gather_lookup (
       record_flagged <= (reply_mode == MODE_NONE) && !reply_hit;
       record_slice <= reply_slice;
       record_length <= reply_length;
-      record_bytes <= reply_bytes;
       record_last <= reply_last;
     end
   end

@@ -10,7 +10,8 @@ module svb_gather_packer (
   input  logic               record_flagged,
   input  logic [1:0]         record_slice,
   input  logic [10:0]        record_length,
-  input  logic [95:0]        record_bytes,
+  input  logic               inline_valid,
+  input  logic [95:0]        inline_bytes,
   input  logic               record_last,
   output logic [4:0]         record_count,
   output logic [3:0]         inline_count,
@@ -81,7 +82,7 @@ module svb_gather_packer (
 
   assign record_count = order_count;
   assign inline_count = inline_queued;
-  assign inline_push = record_valid && (record_mode == MODE_INLINE);
+  assign inline_push = inline_valid;
 
   for (genvar entry = 0; entry < ORDER_DEPTH; entry++) begin : g_order
     logic                    entry_enable;
@@ -119,7 +120,7 @@ module svb_gather_packer (
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_data <= record_bytes;
+      entry_data <= inline_bytes;
     end
 
     assign inline_entry[entry] = entry_data;

@@ -463,7 +463,8 @@ module svb_top (
   logic        record_flagged;
   logic [1:0]  record_slice;
   logic [10:0] record_length;
-  logic [95:0] record_bytes;
+  logic        inline_valid;
+  logic [95:0] inline_bytes;
   logic        record_last;
   logic        lookup_busy;
   logic        batch_open;
@@ -500,7 +501,8 @@ module svb_top (
     .record_flagged    (record_flagged),
     .record_slice      (record_slice),
     .record_length     (record_length),
-    .record_bytes      (record_bytes),
+    .inline_valid      (inline_valid),
+    .inline_bytes      (inline_bytes),
     .record_last       (record_last),
     .bytes_received    (bytes_received),
     .start_pending     (start_waiting),
@@ -587,7 +589,8 @@ module svb_top (
     .record_flagged (record_flagged),
     .record_slice   (record_slice),
     .record_length  (record_length),
-    .record_bytes   (record_bytes),
+    .inline_valid   (inline_valid),
+    .inline_bytes   (inline_bytes),
     .record_last    (record_last),
     .record_count   (record_count),
     .inline_count   (inline_count),
