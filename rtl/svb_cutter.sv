@@ -253,28 +253,12 @@ module svb_cutter (
   logic [1:0]      row_rotation;
   logic [1:0]      rotation_now;
   logic [3:0][1:0] new_slice;
-  logic            rotation_kept;
-  logic [3:0]      fits_fresh;
-  logic [3:0]      fits_continued;
 
-  // A row that starts behind a continuing string begins on the slice after
-  // that string's when a second new string fits in the chunk. The row's
-  // last place then falls on the busy slice, and the new strings of the
-  // cycle find free ones. Rows of long strings are still placed by load.
-  assign rotation_kept = current_remaining_valid && fits_continued[2];
+  assign rotation_now = (sequence_next[1:0] == 2'd0) ? free_first : row_rotation;
 
-  assign rotation_now = (sequence_next[1:0] != 2'd0) ? row_rotation
-                      : rotation_kept ? current_slice + 2'd1 : free_first;
-
-  // The slices are formed for each rotation and selected last, so the fit
-  // of the second new string, which comes late, drives only the last select.
   always_comb begin
-    for (int entry = 0; entry < 4; entry++) begin
-      if (sequence_next[1:0] == 2'd0 && rotation_kept)
-        new_slice[entry] = current_slice + 2'd1 + 2'(entry);
-      else
-        new_slice[entry] = ((sequence_next[1:0] == 2'd0) ? free_first : row_rotation) + sequence_next[1:0] + 2'(entry);
-    end
+    for (int entry = 0; entry < 4; entry++)
+      new_slice[entry] = rotation_now + sequence_next[1:0] + 2'(entry);
   end
 
   // STRING LIST
@@ -341,6 +325,8 @@ module svb_cutter (
   // selected afterwards.
   logic [3:0] closes_fresh;
   logic [3:0] closes_continued;
+  logic [3:0] fits_fresh;
+  logic [3:0] fits_continued;
 
   always_comb begin
     for (int entry = 0; entry < 4; entry++) begin
