@@ -88,9 +88,11 @@ theirs.
 Gather beats pass the same input register, and their views wait in a
 four-entry view queue. Every view then passes the same three look-up stages
 in batch order, so its record reaches the merger's order queue in order.
-Short and empty views are recorded with their bytes. A view longer than the
-column's limit is recorded flagged. For a long view the distributor
-subtracts ``INDEX_BASE`` and checks all 32 bits of ``n`` and of the offset:
+Short and empty views are recorded without their bytes, which go to the
+merger's inline queue, in the same order, as the view leaves the look-up
+register. A view longer than the column's limit is recorded flagged. For a
+long view the distributor subtracts ``INDEX_BASE`` and checks all 32 bits of
+``n`` and of the offset:
 ``n`` must be below the count the allocator has given out and not older
 than the last 256, and the offset below 1,024. It then reads the
 descriptor table. The entry's tag (``n`` bits 17:8 and the column number)
@@ -272,8 +274,8 @@ recording up to three starts a beat. At each buffer's end the next buffer
 comes from a slice that is not taking appends, so drains do not compete with
 the long string in flight, and otherwise the slices take turns. A slice with
 six closed buffers or more, and so at most one free slot, is served ahead of
-the others: first among the slices not taking appends, then among those that
-did not take a piece in both this cycle and the last. Gathered bytes come from
+the others, a quiet one first and then one that has not taken a piece in
+both this cycle and the last. Gathered bytes come from
 short views' own bytes and from the slices' gather FIFOs, one view a cycle in
 batch order, packed in a second accumulator. The gather packer's order queue
 holds 24 records of mode, flag, slice, length and batch end, and a short

@@ -1,5 +1,5 @@
-Payload drain choice for 16-byte strings
-========================================
+Payload drain choice and the gather look-up's inline bytes
+=========================================================
 
 With 2,000 strings of 16 bytes the input lost 75 cycles at 943 ps and 74
 at 870 ps. Each slice takes a piece every other cycle, two slices in one
@@ -142,24 +142,6 @@ Sign-off's mutant check of ``svb_top_1150``, whose extra bench runs
 1.7). Its five survivors are release 1.7's, less the one at
 ``svb_append_packer.sv:603``.
 
-Synthesized cells of the top (sign-off's ``size``, at most 42,000):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Top
-     - Before
-     - After
-   * - 943 ps
-     - 41,866
-     - 41,814
-   * - Revision 2
-     - 41,705
-     - 41,828
-   * - 870 ps
-     - 41,896
-     - 41,932
-
 A second step took the pull arbitration off the choice, counting the
 current slice as ready when it holds a second beat. It left every ``pl_``
 beat and every choice the same in all bench runs at both grades, and moved
@@ -168,5 +150,78 @@ repair (-73.4 ps on release 1.7). Revision 2's top then synthesized to
 43,164 cells with the clock missed by 33 ps, with faster inverters and
 gates spread over the netlist, so we reverted it.
 
+Room in the top
+---------------
+
+A short view's 12 bytes rode beside its look-up through the request,
+reading, reply and record registers, only to be written into the gather
+packer's inline queue with the record. They are now written from the
+request stage as the view issues, which takes out 288 registers. The queue
+is read in record order, so every pop is unchanged, and its count now holds
+the short views in flight that the look-up used to add to it. The pins
+(``pl_``, ``vw_`` and ``in_tready``) are the same cycle by cycle in all
+fourteen bench runs at both grades, and ``make mutant_checks`` passes.
+Sign-off's mutant check of ``svb_top_1150`` gives 86.7% and 85.0% again,
+with the same five survivors.
+
+Rows behind a continuing string
+-------------------------------
+
+With that room we brought back the cutter's part of 98212be, where a row
+that starts behind a string still being cut, in a chunk where a second new
+string fits, starts on the slice after that string's. It took
+``mixed_8_16`` from 64 refused cycles to 4 at 943 ps (bound 33) and to 3 at
+870 ps (bound 0), and ``mixed_8_64`` to 0 at both grades. The tops
+synthesized to 41,318 cells at 943 ps, 41,328 in revision 2 and 41,413 at
+870 ps, and the bench runs and the stress test passed at both grades.
+
+Sign-off's mutant check of ``svb_top_1150`` then drew a mutant of the new
+step, ``current_slice + 2'd1`` with the constant's bit 0 inverted, which
+puts the row's first string on the busy slice, where it only waits a
+cycle::
+
+  PASS  mutants      2 of 2 items passed, 1304 s
+        note: all: 83.3% by the design's own bench alone, which is what binds at a release
+        note: survivor 2 (all): rtl/svb_cutter.sv:274: bit 0 of a constant inverted in 'current_slice + 2'd1 + 2'(entry)', in the logic of u_cutter.new_slice (Yosys's $add, pin B, bit 0 of 2)
+
+The design bench caught 25 of the 30 mutants, under the 85% that binds at
+a release, so the change was reverted. We did not run the directed rate
+cases on that mutant. A bench run that holds the input rate of strings of
+8 to 16 bytes would answer it, but the design bench already has its twelve
+runs.
+
+Synthesized cells of the top (sign-off's ``size``, at most 42,000):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Release 1.7
+     - Drain choice
+     - With the inline bytes
+   * - 943 ps
+     - 41,866
+     - 41,814
+     - 41,134
+   * - Revision 2
+     - 41,705
+     - 41,828
+     - 41,135
+   * - 870 ps
+     - 41,896
+     - 41,932
+     - 41,369
+
+The fourteen bench runs pass at both grades in the simulator, sign-off's
+``design`` and ``bench`` checks pass for ``svb_top``, ``svb_top_1150`` and
+``svb_top_rev2``, and the gather stress test and the directed testbenches
+pass at both grades.
+
+Revision 2's synthesis estimate now has its latest path from the gather
+packer's issue pointer through the pull arbitration to the payload packer's
+``last_drained``, 20 ps short of 943 ps (within the 3% by which layouts part
+from the estimate). The reverted second step took the pull arbitration off
+that path.
+
 Not checked: the 943 ps grade's mutant check, the layouts, timing after
-layout and the whole sign-off runs were not made again for this change.
+layout and the whole sign-off runs were not made again for these changes.
