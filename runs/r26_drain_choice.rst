@@ -161,8 +161,8 @@ is read in record order, so every pop is unchanged, and its count now holds
 the short views in flight that the look-up used to add to it. The pins
 (``pl_``, ``vw_`` and ``in_tready``) are the same cycle by cycle in all
 fourteen bench runs at both grades, and ``make mutant_checks`` passes.
-Sign-off's mutant check of ``svb_top_1150`` gives 86.7% and 85.0% again,
-with the same five survivors.
+Sign-off's mutant checks of ``svb_top_1150`` and ``svb_top`` give 86.7% and
+85.0% again, with the same five survivors.
 
 Rows behind a continuing string
 -------------------------------
@@ -223,5 +223,5 @@ packer's issue pointer through the pull arbitration to the payload packer's
 from the estimate). The reverted second step took the pull arbitration off
 that path.
 
-Not checked: the 943 ps grade's mutant check, the layouts, timing after
-layout and the whole sign-off runs were not made again for these changes.
+Not checked: the layouts, timing after layout and the whole sign-off runs
+were not made again for these changes.
