@@ -249,6 +249,33 @@ foreach entry $memory_buffers {
     $memory_name $fast_lead $slow_lead]
 }
 
+# SLICE CLOCK LAG
+# The tree places the slices' clock pins anywhere inside its skew limit,
+# and their view outputs into the reorder buffer have little logic, so each
+# slice's pin gets a short chain of leaf buffers that clocks it later.
+if {[info exists slice_clock_lag]} {
+  set lag_master [[ord::get_db] findMaster $clock_leaf_buffer]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $tree_blocks} {
+      continue
+    }
+    set iterm [$inst findITerm clk_core]
+    lassign [$iterm getAvgXY] found x y
+    for {set step 0} {$step < $slice_clock_lag} {incr step} {
+      set buffer [odb::dbInst_create $block $lag_master "clkbuf_lag_[$inst getName]_$step"]
+      set net [odb::dbNet_create $block "clknet_lag_[$inst getName]_$step"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$iterm getNet]
+      [$buffer findITerm Y] connect $net
+      $iterm disconnect
+      $iterm connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+}
+
 # TIMING BEHIND THE TREE
 set ::clock_tree_built 1
 read_constraints

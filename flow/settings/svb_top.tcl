@@ -67,6 +67,7 @@ set clock_buffers BUFx12f_ASAP7_75t_L
 set clock_leaf_buffer BUFx6f_ASAP7_75t_L   ;# drives a cluster of up to 30 clock pins
 set clock_cluster_size 30
 set clock_max_skew 50            ;# ps
+set slice_clock_lag 2            ;# leaf buffers ahead of each slice's clock pin
 set hold_margin 5                ;# ps
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set memory_clock_lead 25          ;# ps at the fast corner, ahead of the memory's launching registers
