@@ -58,7 +58,7 @@ Ring reset alone
    the fetch has completed, so a column can pause for some cycles but loses
    nothing. A column in flight keeps the configuration that it sampled at
    its start. A column whose start beat was taken before ``in_tready`` fell
-   takes the configuration fetched either before the reset or after it.
+   takes the configuration fetched before the reset.
 
 No port completes a transfer while the logic behind it is in reset.
 ``in_tready``, ``vw_tvalid`` and ``pl_tvalid`` are forced low as soon as

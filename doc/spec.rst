@@ -120,16 +120,22 @@ gather beats behind a pending start wait in the input register until the
 column has started. So a gather never waits on bytes that are dealt only
 after a start that itself waits for the look-up.
 
-Column start and end. A column start waits until the previous column has
-finished (its buffer list queued behind its payload and its last row
-offered on ``vw_``), every gather batch has ended, the look-up is idle and
-the configuration has been fetched with ``ENABLE`` at 1. Between columns
-with ``ENABLE`` at 0 the input register takes gather beats only: its ready
-register rises for a gather beat already offered at the pins, and stays up
-inside an open batch. At the start the distributor latches ``ENABLE``, ``MAX_LENGTH`` and
-``INDEX_BASE``, resets the sequence count and pulses ``col_start`` to every
-slice and to the allocator. After the column's last piece it pulses
-``col_end``.
+Column start and end. The input register takes a column's start beat
+only once the configuration has been fetched with ``ENABLE`` at 1. As the
+beat is accepted at the pins, the fetched ``MAX_LENGTH`` and ``INDEX_BASE``
+are copied into a start pair, so a write that is fetched later does not
+reach the column. Between columns with ``ENABLE`` at 0 the input register
+takes gather beats only: its ready register rises for a gather beat already
+offered at the pins, and stays up inside an open batch.
+
+The column then starts when the previous column has finished (its buffer
+list queued behind its payload and its last row offered on ``vw_``), every
+gather batch has ended and the look-up is idle. ``ENABLE`` is not looked at
+again, so a column whose start beat has been taken always starts. At the
+start the distributor moves the start pair into the column's limit and
+base, which the ended column's gathers used until then, resets the sequence
+count and pulses ``col_start`` to every slice and to the allocator. After
+the column's last piece it pulses ``col_end``.
 
 Slice
 -----

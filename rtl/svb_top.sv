@@ -241,7 +241,7 @@ module svb_top (
     .mbist_fail         (mbist_fail)
   );
 
-  // Column configuration, latched as the column starts
+  // Column configuration
   logic       start_fire;
   logic [6:0] column_number;
   logic [10:0] fetched_limit;
@@ -255,20 +255,39 @@ module svb_top (
       fetched_limit = config_max_length[10:0];
   end
 
+  // The values are taken as the start beat is accepted at the pins and held
+  // until the column starts, since the ended column's gathers still use the
+  // running pair and a later write must not reach the new column.
+  logic        in_tready_register;
+  logic        start_taken;
+  logic [10:0] start_limit;
+  logic [31:0] start_index_base;
+
+  assign start_taken = in_tvalid && in_tready_register && !in_tuser[0] && in_tuser[1];
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      start_limit <= 11'd1024;
+      start_index_base <= '0;
+    end else if (start_taken) begin
+      start_limit <= fetched_limit;
+      start_index_base <= config_index_base;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       column_limit <= 11'd1024;
       column_index_base <= '0;
       column_number <= '0;
     end else if (start_fire) begin
-      column_limit <= fetched_limit;
-      column_index_base <= config_index_base;
+      column_limit <= start_limit;
+      column_index_base <= start_index_base;
       column_number <= column_number + 7'd1;
     end
   end
 
   // INPUT
-  logic         in_tready_register;
   logic         accept_enable;
   logic         gather_only;
   logic         start_waiting;
@@ -641,10 +660,11 @@ module svb_top (
   assign column_completed = column_finished;
 
   // Between columns with ENABLE at 0 only gather beats of the ended column
-  // are taken, so no new column starts.
+  // are taken, so no new column starts. A start beat is taken only with
+  // ENABLE at 1, so the column it opens starts whatever ENABLE is later.
   assign accept_enable = config_valid && !mbist_mode && (config_enable || column_busy || start_waiting);
   assign gather_only = config_valid && !mbist_mode && !config_enable && !column_busy && !start_waiting;
-  assign start_allowed = !column_busy && config_valid && config_enable && !mbist_mode && !lookup_busy
+  assign start_allowed = !column_busy && config_valid && !mbist_mode && !lookup_busy
                          && !batch_open && gather_idle;
 
   // MEMORY BIST START
