@@ -59,9 +59,10 @@ puts [format "IR power: slice %.2f mW, memory %.2f mW, top cells %.2f mW (%.2f m
   [expr {$slice_power * 1e3}] [expr {$memory_power * 1e3}] [expr {$top_power * 1e3}] [expr {$measured * 1e3}]]
 
 # BUMP SOURCES
-# A rail's bumps sit on every other crossing of its own M9 and M8 straps
-# at the bump pitch, so that each rail has one bump every two pitches
-# squared (5,000 um2) and the two rails interleave. A source covers the pad.
+# One grid of bump sites at the bump pitch from the first VDD strap
+# crossing, VDD on the sites where column plus row is even and VSS on the
+# others, so that each rail has one bump every 5,000 um2. A source covers
+# the pad, which spans more than one strap pitch of either rail.
 proc first_strap {net layer vertical} {
   set first ""
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
@@ -82,6 +83,9 @@ set die [$block getDieArea]
 set die_right [expr {double([$die xMax]) / $dbu}]
 set die_top [expr {double([$die yMax]) / $dbu}]
 
+set first_x [first_strap VDD M9 1]
+set first_y [first_strap VDD M8 0]
+
 set channel [open $build/ir.rpt w]
 puts $channel [format "supply %.3f V, bumps every %.1f um, pad %.1f um, M8 and M9 straps %.2f um every %.1f um, M7 %.3f um every %.1f um" \
   $ir_supply $bump_pitch $bump_pad $mesh_width $mesh_pitch $strap_m7_width $strap_m7_pitch]
@@ -90,11 +94,10 @@ foreach net {VDD VSS} volts [list $ir_supply 0.0] {
   set file $build/ir_$net.vsrc
   set sources [open $file w]
   set count 0
-  set first_x [first_strap $net M9 1]
-  set first_y [first_strap $net M8 0]
+  set parity [expr {$net eq "VDD" ? 0 : 1}]
   for {set column 0} {$first_x + $column * $bump_pitch < $die_right} {incr column} {
     for {set row 0} {$first_y + $row * $bump_pitch < $die_top} {incr row} {
-      if {($column + $row) % 2 == 0} {
+      if {($column + $row) % 2 == $parity} {
         puts $sources [format "%.3f, %.3f, %.1f, %.3f" [expr {$first_x + $column * $bump_pitch}] \
           [expr {$first_y + $row * $bump_pitch}] $bump_pad $volts]
         incr count

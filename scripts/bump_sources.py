@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Feed points of the top's bumps for the sign-off configurations.
 
-Each rail's bumps sit on every other crossing of its own M9 and M8 straps
-at the bump pitch, as the flow's own drop estimate places them. A bump
-feeds every M9 strap of its rail that lies wholly under its pad, so each
-bump gives points along those straps every 2 um across the pad.
+The bump sites form one grid at the bump pitch from the first crossing of
+the VDD M9 and M8 straps. VDD takes the sites where column plus row is even
+and VSS the others. A bump feeds every M9 strap of its own rail that lies
+wholly under its pad, so each bump gives points along those straps every
+2 um across the pad.
 """
 import argparse
 import re
@@ -61,37 +62,38 @@ def sources(path, pitch, pad, step):
     units, die, wires = read_def(path)
     right = die[2] / units
     top = die[3] / units
-    result = {}
+    straps = {}
     for net in ("VDD", "VSS"):
         verticals = [w for w in wires.get((net, "M9"), []) if w[0] == w[2]]
         horizontals = [w for w in wires.get((net, "M8"), []) if w[1] == w[3]]
         if not verticals or not horizontals:
             sys.exit(f"{path}: {net} has no M9 or no M8 straps")
-        first_x = min(w[0] for w in verticals) / units
-        first_y = min(w[1] for w in horizontals) / units
-        points = []
-        column = 0
-        while first_x + column * pitch < right:
-            row = 0
-            while first_y + row * pitch < top:
-                if (column + row) % 2 == 0:
-                    x = first_x + column * pitch
-                    y = first_y + row * pitch
-                    if not any(abs(w[0] / units - x) < 1e-3 for w in verticals):
-                        sys.exit(f"{path}: no {net} M9 strap at x = {x:.3f} um")
-                    under = sorted({w[0] for w in verticals if abs(w[0] / units - x) + w[4] / units / 2 <= pad / 2})
-                    offsets = int(round(pad / step / 2))
-                    for centre in under:
-                        strap = [w for w in verticals if w[0] == centre]
-                        low = min(min(w[1], w[3]) for w in strap) / units
-                        high = max(max(w[1], w[3]) for w in strap) / units
-                        for k in range(-offsets, offsets + 1):
-                            along = y + k * step
-                            if low <= along <= high:
-                                points.append((centre / units, along))
-                row += 1
-            column += 1
-        result[net] = points
+        straps[net] = (verticals, horizontals)
+    first_x = min(w[0] for w in straps["VDD"][0]) / units
+    first_y = min(w[1] for w in straps["VDD"][1]) / units
+    offsets = int(round(pad / step / 2))
+    result = {"VDD": [], "VSS": []}
+    column = 0
+    while first_x + column * pitch < right:
+        row = 0
+        while first_y + row * pitch < top:
+            net = "VDD" if (column + row) % 2 == 0 else "VSS"
+            verticals = straps[net][0]
+            x = first_x + column * pitch
+            y = first_y + row * pitch
+            under = sorted({w[0] for w in verticals if abs(w[0] / units - x) + w[4] / units / 2 <= pad / 2})
+            if not under:
+                sys.exit(f"{path}: no {net} M9 strap under the bump at ({x:.3f}, {y:.3f}) um")
+            for centre in under:
+                strap = [w for w in verticals if w[0] == centre]
+                low = min(min(w[1], w[3]) for w in strap) / units
+                high = max(max(w[1], w[3]) for w in strap) / units
+                for k in range(-offsets, offsets + 1):
+                    along = y + k * step
+                    if low <= along <= high:
+                        result[net].append((centre / units, along))
+            row += 1
+        column += 1
     return result
 
 

@@ -59,7 +59,7 @@ model = ["models/fakeram7_256x34.v"]
 [power]
 # BUMP SOURCES BEGIN (scripts/bump_sources.py writes the lines up to the end mark)
 sources.VDD = [["M9", 17.245, 9.245], ["M9", 17.245, 11.245], ["M9", 17.245, 13.245], ["M9", 17.245, 15.245], ["M9", 17.245, 17.245], ["M9", 17.245, 19.245], ["M9", 17.245, 21.245], ["M9", 17.245, 23.245], ["M9", 17.245, 25.245], ["M9", 23.495, 9.245], ["M9", 23.495, 11.245], ["M9", 23.495, 13.245], ["M9", 23.495, 15.245], ["M9", 23.495, 17.245], ["M9", 23.495, 19.245], ["M9", 23.495, 21.245], ["M9", 23.495, 23.245], ["M9", 23.495, 25.245], ["M9", 17.245, 109.245], ["M9", 17.245, 111.245], ["M9", 17.245, 113.245], ["M9", 17.245, 115.245], ["M9", 17.245, 117.245], ["M9", 17.245, 119.245], ["M9", 17.245, 121.245], ["M9", 17.245, 123.245], ["M9", 17.245, 125.245], ["M9", 23.495, 109.245], ["M9", 23.495, 111.245], ["M9", 23.495, 113.245], ["M9", 23.495, 115.245], ["M9", 23.495, 117.245], ["M9", 23.495, 119.245], ["M9", 23.495, 121.245], ["M9", 23.495, 123.245], ["M9", 23.495, 125.245], ["M9", 17.245, 209.245], ["M9", 17.245, 211.245], ["M9", 17.245, 213.245], ["M9", 17.245, 215.245], ["M9", 17.245, 217.245], ["M9", 17.245, 219.245], ["M9", 17.245, 221.245], ["M9", 17.245, 223.245], ["M9", 17.245, 225.245], ["M9", 23.495, 209.245], ["M9", 23.495, 211.245], ["M9", 23.495, 213.245], ["M9", 23.495, 215.245], ["M9", 23.495, 217.245], ["M9", 23.495, 219.245], ["M9", 23.495, 221.245], ["M9", 23.495, 223.245], ["M9", 23.495, 225.245], ["M9", 60.995, 59.245], ["M9", 60.995, 61.245], ["M9", 60.995, 63.245], ["M9", 60.995, 65.245], ["M9", 60.995, 67.245], ["M9", 60.995, 69.245], ["M9", 60.995, 71.245], ["M9", 60.995, 73.245], ["M9", 60.995, 75.245], ["M9", 67.245, 59.245], ["M9", 67.245, 61.245], ["M9", 67.245, 63.245], ["M9", 67.245, 65.245], ["M9", 67.245, 67.245], ["M9", 67.245, 69.245], ["M9", 67.245, 71.245], ["M9", 67.245, 73.245], ["M9", 67.245, 75.245], ["M9", 73.495, 59.245], ["M9", 73.495, 61.245], ["M9", 73.495, 63.245], ["M9", 73.495, 65.245], ["M9", 73.495, 67.245], ["M9", 73.495, 69.245], ["M9", 73.495, 71.245], ["M9", 73.495, 73.245], ["M9", 73.495, 75.245], ["M9", 60.995, 159.245], ["M9", 60.995, 161.245], ["M9", 60.995, 163.245], ["M9", 60.995, 165.245], ["M9", 60.995, 167.245], ["M9", 60.995, 169.245], ["M9", 60.995, 171.245], ["M9", 60.995, 173.245], ["M9", 60.995, 175.245], ["M9", 67.245, 159.245], ["M9", 67.245, 161.245], ["M9", 67.245, 163.245], ["M9", 67.245, 165.245], ["M9", 67.245, 167.245], ["M9", 67.245, 169.245], ["M9", 67.245, 171.245], ["M9", 67.245, 173.245], ["M9", 67.245, 175.245], ["M9", 73.495, 159.245], ["M9", 73.495, 161.245], ["M9", 73.495, 163.245], ["M9", 73.495, 165.245], ["M9", 73.495, 167.245], ["M9", 73.495, 169.245], ["M9", 73.495, 171.245], ["M9", 73.495, 173.245], ["M9", 73.495, 175.245], ["M9", 110.995, 9.245], ["M9", 110.995, 11.245], ["M9", 110.995, 13.245], ["M9", 110.995, 15.245], ["M9", 110.995, 17.245], ["M9", 110.995, 19.245], ["M9", 110.995, 21.245], ["M9", 110.995, 23.245], ["M9", 110.995, 25.245], ["M9", 117.245, 9.245], ["M9", 117.245, 11.245], ["M9", 117.245, 13.245], ["M9", 117.245, 15.245], ["M9", 117.245, 17.245], ["M9", 117.245, 19.245], ["M9", 117.245, 21.245], ["M9", 117.245, 23.245], ["M9", 117.245, 25.245], ["M9", 123.495, 9.245], ["M9", 123.495, 11.245], ["M9", 123.495, 13.245], ["M9", 123.495, 15.245], ["M9", 123.495, 17.245], ["M9", 123.495, 19.245], ["M9", 123.495, 21.245], ["M9", 123.495, 23.245], ["M9", 123.495, 25.245], ["M9", 110.995, 109.245], ["M9", 110.995, 111.245], ["M9", 110.995, 113.245], ["M9", 110.995, 115.245], ["M9", 110.995, 117.245], ["M9", 110.995, 119.245], ["M9", 110.995, 121.245], ["M9", 110.995, 123.245], ["M9", 110.995, 125.245], ["M9", 117.245, 109.245], ["M9", 117.245, 111.245], ["M9", 117.245, 113.245], ["M9", 117.245, 115.245], ["M9", 117.245, 117.245], ["M9", 117.245, 119.245], ["M9", 117.245, 121.245], ["M9", 117.245, 123.245], ["M9", 117.245, 125.245], ["M9", 123.495, 109.245], ["M9", 123.495, 111.245], ["M9", 123.495, 113.245], ["M9", 123.495, 115.245], ["M9", 123.495, 117.245], ["M9", 123.495, 119.245], ["M9", 123.495, 121.245], ["M9", 123.495, 123.245], ["M9", 123.495, 125.245], ["M9", 110.995, 209.245], ["M9", 110.995, 211.245], ["M9", 110.995, 213.245], ["M9", 110.995, 215.245], ["M9", 110.995, 217.245], ["M9", 110.995, 219.245], ["M9", 110.995, 221.245], ["M9", 110.995, 223.245], ["M9", 110.995, 225.245], ["M9", 117.245, 209.245], ["M9", 117.245, 211.245], ["M9", 117.245, 213.245], ["M9", 117.245, 215.245], ["M9", 117.245, 217.245], ["M9", 117.245, 219.245], ["M9", 117.245, 221.245], ["M9", 117.245, 223.245], ["M9", 117.245, 225.245], ["M9", 123.495, 209.245], ["M9", 123.495, 211.245], ["M9", 123.495, 213.245], ["M9", 123.495, 215.245], ["M9", 123.495, 217.245], ["M9", 123.495, 219.245], ["M9", 123.495, 221.245], ["M9", 123.495, 223.245], ["M9", 123.495, 225.245], ["M9", 160.995, 59.245], ["M9", 160.995, 61.245], ["M9", 160.995, 63.245], ["M9", 160.995, 65.245], ["M9", 160.995, 67.245], ["M9", 160.995, 69.245], ["M9", 160.995, 71.245], ["M9", 160.995, 73.245], ["M9", 160.995, 75.245], ["M9", 167.245, 59.245], ["M9", 167.245, 61.245], ["M9", 167.245, 63.245], ["M9", 167.245, 65.245], ["M9", 167.245, 67.245], ["M9", 167.245, 69.245], ["M9", 167.245, 71.245], ["M9", 167.245, 73.245], ["M9", 167.245, 75.245], ["M9", 173.495, 59.245], ["M9", 173.495, 61.245], ["M9", 173.495, 63.245], ["M9", 173.495, 65.245], ["M9", 173.495, 67.245], ["M9", 173.495, 69.245], ["M9", 173.495, 71.245], ["M9", 173.495, 73.245], ["M9", 173.495, 75.245], ["M9", 160.995, 159.245], ["M9", 160.995, 161.245], ["M9", 160.995, 163.245], ["M9", 160.995, 165.245], ["M9", 160.995, 167.245], ["M9", 160.995, 169.245], ["M9", 160.995, 171.245], ["M9", 160.995, 173.245], ["M9", 160.995, 175.245], ["M9", 167.245, 159.245], ["M9", 167.245, 161.245], ["M9", 167.245, 163.245], ["M9", 167.245, 165.245], ["M9", 167.245, 167.245], ["M9", 167.245, 169.245], ["M9", 167.245, 171.245], ["M9", 167.245, 173.245], ["M9", 167.245, 175.245], ["M9", 173.495, 159.245], ["M9", 173.495, 161.245], ["M9", 173.495, 163.245], ["M9", 173.495, 165.245], ["M9", 173.495, 167.245], ["M9", 173.495, 169.245], ["M9", 173.495, 171.245], ["M9", 173.495, 173.245], ["M9", 173.495, 175.245], ["M9", 210.995, 9.245], ["M9", 210.995, 11.245], ["M9", 210.995, 13.245], ["M9", 210.995, 15.245], ["M9", 210.995, 17.245], ["M9", 210.995, 19.245], ["M9", 210.995, 21.245], ["M9", 210.995, 23.245], ["M9", 210.995, 25.245], ["M9", 217.245, 9.245], ["M9", 217.245, 11.245], ["M9", 217.245, 13.245], ["M9", 217.245, 15.245], ["M9", 217.245, 17.245], ["M9", 217.245, 19.245], ["M9", 217.245, 21.245], ["M9", 217.245, 23.245], ["M9", 217.245, 25.245], ["M9", 223.495, 9.245], ["M9", 223.495, 11.245], ["M9", 223.495, 13.245], ["M9", 223.495, 15.245], ["M9", 223.495, 17.245], ["M9", 223.495, 19.245], ["M9", 223.495, 21.245], ["M9", 223.495, 23.245], ["M9", 223.495, 25.245], ["M9", 210.995, 109.245], ["M9", 210.995, 111.245], ["M9", 210.995, 113.245], ["M9", 210.995, 115.245], ["M9", 210.995, 117.245], ["M9", 210.995, 119.245], ["M9", 210.995, 121.245], ["M9", 210.995, 123.245], ["M9", 210.995, 125.245], ["M9", 217.245, 109.245], ["M9", 217.245, 111.245], ["M9", 217.245, 113.245], ["M9", 217.245, 115.245], ["M9", 217.245, 117.245], ["M9", 217.245, 119.245], ["M9", 217.245, 121.245], ["M9", 217.245, 123.245], ["M9", 217.245, 125.245], ["M9", 223.495, 109.245], ["M9", 223.495, 111.245], ["M9", 223.495, 113.245], ["M9", 223.495, 115.245], ["M9", 223.495, 117.245], ["M9", 223.495, 119.245], ["M9", 223.495, 121.245], ["M9", 223.495, 123.245], ["M9", 223.495, 125.245], ["M9", 210.995, 209.245], ["M9", 210.995, 211.245], ["M9", 210.995, 213.245], ["M9", 210.995, 215.245], ["M9", 210.995, 217.245], ["M9", 210.995, 219.245], ["M9", 210.995, 221.245], ["M9", 210.995, 223.245], ["M9", 210.995, 225.245], ["M9", 217.245, 209.245], ["M9", 217.245, 211.245], ["M9", 217.245, 213.245], ["M9", 217.245, 215.245], ["M9", 217.245, 217.245], ["M9", 217.245, 219.245], ["M9", 217.245, 221.245], ["M9", 217.245, 223.245], ["M9", 217.245, 225.245], ["M9", 223.495, 209.245], ["M9", 223.495, 211.245], ["M9", 223.495, 213.245], ["M9", 223.495, 215.245], ["M9", 223.495, 217.245], ["M9", 223.495, 219.245], ["M9", 223.495, 221.245], ["M9", 223.495, 223.245], ["M9", 223.495, 225.245], ["M9", 260.995, 59.245], ["M9", 260.995, 61.245], ["M9", 260.995, 63.245], ["M9", 260.995, 65.245], ["M9", 260.995, 67.245], ["M9", 260.995, 69.245], ["M9", 260.995, 71.245], ["M9", 260.995, 73.245], ["M9", 260.995, 75.245], ["M9", 267.245, 59.245], ["M9", 267.245, 61.245], ["M9", 267.245, 63.245], ["M9", 267.245, 65.245], ["M9", 267.245, 67.245], ["M9", 267.245, 69.245], ["M9", 267.245, 71.245], ["M9", 267.245, 73.245], ["M9", 267.245, 75.245], ["M9", 273.495, 59.245], ["M9", 273.495, 61.245], ["M9", 273.495, 63.245], ["M9", 273.495, 65.245], ["M9", 273.495, 67.245], ["M9", 273.495, 69.245], ["M9", 273.495, 71.245], ["M9", 273.495, 73.245], ["M9", 273.495, 75.245], ["M9", 260.995, 159.245], ["M9", 260.995, 161.245], ["M9", 260.995, 163.245], ["M9", 260.995, 165.245], ["M9", 260.995, 167.245], ["M9", 260.995, 169.245], ["M9", 260.995, 171.245], ["M9", 260.995, 173.245], ["M9", 260.995, 175.245], ["M9", 267.245, 159.245], ["M9", 267.245, 161.245], ["M9", 267.245, 163.245], ["M9", 267.245, 165.245], ["M9", 267.245, 167.245], ["M9", 267.245, 169.245], ["M9", 267.245, 171.245], ["M9", 267.245, 173.245], ["M9", 267.245, 175.245], ["M9", 273.495, 159.245], ["M9", 273.495, 161.245], ["M9", 273.495, 163.245], ["M9", 273.495, 165.245], ["M9", 273.495, 167.245], ["M9", 273.495, 169.245], ["M9", 273.495, 171.245], ["M9", 273.495, 173.245], ["M9", 273.495, 175.245], ["M9", 310.995, 9.245], ["M9", 310.995, 11.245], ["M9", 310.995, 13.245], ["M9", 310.995, 15.245], ["M9", 310.995, 17.245], ["M9", 310.995, 19.245], ["M9", 310.995, 21.245], ["M9", 310.995, 23.245], ["M9", 310.995, 25.245], ["M9", 317.245, 9.245], ["M9", 317.245, 11.245], ["M9", 317.245, 13.245], ["M9", 317.245, 15.245], ["M9", 317.245, 17.245], ["M9", 317.245, 19.245], ["M9", 317.245, 21.245], ["M9", 317.245, 23.245], ["M9", 317.245, 25.245], ["M9", 323.495, 9.245], ["M9", 323.495, 11.245], ["M9", 323.495, 13.245], ["M9", 323.495, 15.245], ["M9", 323.495, 17.245], ["M9", 323.495, 19.245], ["M9", 323.495, 21.245], ["M9", 323.495, 23.245], ["M9", 323.495, 25.245], ["M9", 310.995, 109.245], ["M9", 310.995, 111.245], ["M9", 310.995, 113.245], ["M9", 310.995, 115.245], ["M9", 310.995, 117.245], ["M9", 310.995, 119.245], ["M9", 310.995, 121.245], ["M9", 310.995, 123.245], ["M9", 310.995, 125.245], ["M9", 317.245, 109.245], ["M9", 317.245, 111.245], ["M9", 317.245, 113.245], ["M9", 317.245, 115.245], ["M9", 317.245, 117.245], ["M9", 317.245, 119.245], ["M9", 317.245, 121.245], ["M9", 317.245, 123.245], ["M9", 317.245, 125.245], ["M9", 323.495, 109.245], ["M9", 323.495, 111.245], ["M9", 323.495, 113.245], ["M9", 323.495, 115.245], ["M9", 323.495, 117.245], ["M9", 323.495, 119.245], ["M9", 323.495, 121.245], ["M9", 323.495, 123.245], ["M9", 323.495, 125.245], ["M9", 310.995, 209.245], ["M9", 310.995, 211.245], ["M9", 310.995, 213.245], ["M9", 310.995, 215.245], ["M9", 310.995, 217.245], ["M9", 310.995, 219.245], ["M9", 310.995, 221.245], ["M9", 310.995, 223.245], ["M9", 310.995, 225.245], ["M9", 317.245, 209.245], ["M9", 317.245, 211.245], ["M9", 317.245, 213.245], ["M9", 317.245, 215.245], ["M9", 317.245, 217.245], ["M9", 317.245, 219.245], ["M9", 317.245, 221.245], ["M9", 317.245, 223.245], ["M9", 317.245, 225.245], ["M9", 323.495, 209.245], ["M9", 323.495, 211.245], ["M9", 323.495, 213.245], ["M9", 323.495, 215.245], ["M9", 323.495, 217.245], ["M9", 323.495, 219.245], ["M9", 323.495, 221.245], ["M9", 323.495, 223.245], ["M9", 323.495, 225.245]]
-sources.VSS = [["M9", 14.120, 6.120], ["M9", 14.120, 8.120], ["M9", 14.120, 10.120], ["M9", 14.120, 12.120], ["M9", 14.120, 14.120], ["M9", 14.120, 16.120], ["M9", 14.120, 18.120], ["M9", 14.120, 20.120], ["M9", 14.120, 22.120], ["M9", 20.370, 6.120], ["M9", 20.370, 8.120], ["M9", 20.370, 10.120], ["M9", 20.370, 12.120], ["M9", 20.370, 14.120], ["M9", 20.370, 16.120], ["M9", 20.370, 18.120], ["M9", 20.370, 20.120], ["M9", 20.370, 22.120], ["M9", 14.120, 106.120], ["M9", 14.120, 108.120], ["M9", 14.120, 110.120], ["M9", 14.120, 112.120], ["M9", 14.120, 114.120], ["M9", 14.120, 116.120], ["M9", 14.120, 118.120], ["M9", 14.120, 120.120], ["M9", 14.120, 122.120], ["M9", 20.370, 106.120], ["M9", 20.370, 108.120], ["M9", 20.370, 110.120], ["M9", 20.370, 112.120], ["M9", 20.370, 114.120], ["M9", 20.370, 116.120], ["M9", 20.370, 118.120], ["M9", 20.370, 120.120], ["M9", 20.370, 122.120], ["M9", 14.120, 206.120], ["M9", 14.120, 208.120], ["M9", 14.120, 210.120], ["M9", 14.120, 212.120], ["M9", 14.120, 214.120], ["M9", 14.120, 216.120], ["M9", 14.120, 218.120], ["M9", 14.120, 220.120], ["M9", 14.120, 222.120], ["M9", 20.370, 206.120], ["M9", 20.370, 208.120], ["M9", 20.370, 210.120], ["M9", 20.370, 212.120], ["M9", 20.370, 214.120], ["M9", 20.370, 216.120], ["M9", 20.370, 218.120], ["M9", 20.370, 220.120], ["M9", 20.370, 222.120], ["M9", 57.870, 56.120], ["M9", 57.870, 58.120], ["M9", 57.870, 60.120], ["M9", 57.870, 62.120], ["M9", 57.870, 64.120], ["M9", 57.870, 66.120], ["M9", 57.870, 68.120], ["M9", 57.870, 70.120], ["M9", 57.870, 72.120], ["M9", 64.120, 56.120], ["M9", 64.120, 58.120], ["M9", 64.120, 60.120], ["M9", 64.120, 62.120], ["M9", 64.120, 64.120], ["M9", 64.120, 66.120], ["M9", 64.120, 68.120], ["M9", 64.120, 70.120], ["M9", 64.120, 72.120], ["M9", 70.370, 56.120], ["M9", 70.370, 58.120], ["M9", 70.370, 60.120], ["M9", 70.370, 62.120], ["M9", 70.370, 64.120], ["M9", 70.370, 66.120], ["M9", 70.370, 68.120], ["M9", 70.370, 70.120], ["M9", 70.370, 72.120], ["M9", 57.870, 156.120], ["M9", 57.870, 158.120], ["M9", 57.870, 160.120], ["M9", 57.870, 162.120], ["M9", 57.870, 164.120], ["M9", 57.870, 166.120], ["M9", 57.870, 168.120], ["M9", 57.870, 170.120], ["M9", 57.870, 172.120], ["M9", 64.120, 156.120], ["M9", 64.120, 158.120], ["M9", 64.120, 160.120], ["M9", 64.120, 162.120], ["M9", 64.120, 164.120], ["M9", 64.120, 166.120], ["M9", 64.120, 168.120], ["M9", 64.120, 170.120], ["M9", 64.120, 172.120], ["M9", 70.370, 156.120], ["M9", 70.370, 158.120], ["M9", 70.370, 160.120], ["M9", 70.370, 162.120], ["M9", 70.370, 164.120], ["M9", 70.370, 166.120], ["M9", 70.370, 168.120], ["M9", 70.370, 170.120], ["M9", 70.370, 172.120], ["M9", 107.870, 6.120], ["M9", 107.870, 8.120], ["M9", 107.870, 10.120], ["M9", 107.870, 12.120], ["M9", 107.870, 14.120], ["M9", 107.870, 16.120], ["M9", 107.870, 18.120], ["M9", 107.870, 20.120], ["M9", 107.870, 22.120], ["M9", 114.120, 6.120], ["M9", 114.120, 8.120], ["M9", 114.120, 10.120], ["M9", 114.120, 12.120], ["M9", 114.120, 14.120], ["M9", 114.120, 16.120], ["M9", 114.120, 18.120], ["M9", 114.120, 20.120], ["M9", 114.120, 22.120], ["M9", 120.370, 6.120], ["M9", 120.370, 8.120], ["M9", 120.370, 10.120], ["M9", 120.370, 12.120], ["M9", 120.370, 14.120], ["M9", 120.370, 16.120], ["M9", 120.370, 18.120], ["M9", 120.370, 20.120], ["M9", 120.370, 22.120], ["M9", 107.870, 106.120], ["M9", 107.870, 108.120], ["M9", 107.870, 110.120], ["M9", 107.870, 112.120], ["M9", 107.870, 114.120], ["M9", 107.870, 116.120], ["M9", 107.870, 118.120], ["M9", 107.870, 120.120], ["M9", 107.870, 122.120], ["M9", 114.120, 106.120], ["M9", 114.120, 108.120], ["M9", 114.120, 110.120], ["M9", 114.120, 112.120], ["M9", 114.120, 114.120], ["M9", 114.120, 116.120], ["M9", 114.120, 118.120], ["M9", 114.120, 120.120], ["M9", 114.120, 122.120], ["M9", 120.370, 106.120], ["M9", 120.370, 108.120], ["M9", 120.370, 110.120], ["M9", 120.370, 112.120], ["M9", 120.370, 114.120], ["M9", 120.370, 116.120], ["M9", 120.370, 118.120], ["M9", 120.370, 120.120], ["M9", 120.370, 122.120], ["M9", 107.870, 206.120], ["M9", 107.870, 208.120], ["M9", 107.870, 210.120], ["M9", 107.870, 212.120], ["M9", 107.870, 214.120], ["M9", 107.870, 216.120], ["M9", 107.870, 218.120], ["M9", 107.870, 220.120], ["M9", 107.870, 222.120], ["M9", 114.120, 206.120], ["M9", 114.120, 208.120], ["M9", 114.120, 210.120], ["M9", 114.120, 212.120], ["M9", 114.120, 214.120], ["M9", 114.120, 216.120], ["M9", 114.120, 218.120], ["M9", 114.120, 220.120], ["M9", 114.120, 222.120], ["M9", 120.370, 206.120], ["M9", 120.370, 208.120], ["M9", 120.370, 210.120], ["M9", 120.370, 212.120], ["M9", 120.370, 214.120], ["M9", 120.370, 216.120], ["M9", 120.370, 218.120], ["M9", 120.370, 220.120], ["M9", 120.370, 222.120], ["M9", 157.870, 56.120], ["M9", 157.870, 58.120], ["M9", 157.870, 60.120], ["M9", 157.870, 62.120], ["M9", 157.870, 64.120], ["M9", 157.870, 66.120], ["M9", 157.870, 68.120], ["M9", 157.870, 70.120], ["M9", 157.870, 72.120], ["M9", 164.120, 56.120], ["M9", 164.120, 58.120], ["M9", 164.120, 60.120], ["M9", 164.120, 62.120], ["M9", 164.120, 64.120], ["M9", 164.120, 66.120], ["M9", 164.120, 68.120], ["M9", 164.120, 70.120], ["M9", 164.120, 72.120], ["M9", 170.370, 56.120], ["M9", 170.370, 58.120], ["M9", 170.370, 60.120], ["M9", 170.370, 62.120], ["M9", 170.370, 64.120], ["M9", 170.370, 66.120], ["M9", 170.370, 68.120], ["M9", 170.370, 70.120], ["M9", 170.370, 72.120], ["M9", 157.870, 156.120], ["M9", 157.870, 158.120], ["M9", 157.870, 160.120], ["M9", 157.870, 162.120], ["M9", 157.870, 164.120], ["M9", 157.870, 166.120], ["M9", 157.870, 168.120], ["M9", 157.870, 170.120], ["M9", 157.870, 172.120], ["M9", 164.120, 156.120], ["M9", 164.120, 158.120], ["M9", 164.120, 160.120], ["M9", 164.120, 162.120], ["M9", 164.120, 164.120], ["M9", 164.120, 166.120], ["M9", 164.120, 168.120], ["M9", 164.120, 170.120], ["M9", 164.120, 172.120], ["M9", 170.370, 156.120], ["M9", 170.370, 158.120], ["M9", 170.370, 160.120], ["M9", 170.370, 162.120], ["M9", 170.370, 164.120], ["M9", 170.370, 166.120], ["M9", 170.370, 168.120], ["M9", 170.370, 170.120], ["M9", 170.370, 172.120], ["M9", 207.870, 6.120], ["M9", 207.870, 8.120], ["M9", 207.870, 10.120], ["M9", 207.870, 12.120], ["M9", 207.870, 14.120], ["M9", 207.870, 16.120], ["M9", 207.870, 18.120], ["M9", 207.870, 20.120], ["M9", 207.870, 22.120], ["M9", 214.120, 6.120], ["M9", 214.120, 8.120], ["M9", 214.120, 10.120], ["M9", 214.120, 12.120], ["M9", 214.120, 14.120], ["M9", 214.120, 16.120], ["M9", 214.120, 18.120], ["M9", 214.120, 20.120], ["M9", 214.120, 22.120], ["M9", 220.370, 6.120], ["M9", 220.370, 8.120], ["M9", 220.370, 10.120], ["M9", 220.370, 12.120], ["M9", 220.370, 14.120], ["M9", 220.370, 16.120], ["M9", 220.370, 18.120], ["M9", 220.370, 20.120], ["M9", 220.370, 22.120], ["M9", 207.870, 106.120], ["M9", 207.870, 108.120], ["M9", 207.870, 110.120], ["M9", 207.870, 112.120], ["M9", 207.870, 114.120], ["M9", 207.870, 116.120], ["M9", 207.870, 118.120], ["M9", 207.870, 120.120], ["M9", 207.870, 122.120], ["M9", 214.120, 106.120], ["M9", 214.120, 108.120], ["M9", 214.120, 110.120], ["M9", 214.120, 112.120], ["M9", 214.120, 114.120], ["M9", 214.120, 116.120], ["M9", 214.120, 118.120], ["M9", 214.120, 120.120], ["M9", 214.120, 122.120], ["M9", 220.370, 106.120], ["M9", 220.370, 108.120], ["M9", 220.370, 110.120], ["M9", 220.370, 112.120], ["M9", 220.370, 114.120], ["M9", 220.370, 116.120], ["M9", 220.370, 118.120], ["M9", 220.370, 120.120], ["M9", 220.370, 122.120], ["M9", 207.870, 206.120], ["M9", 207.870, 208.120], ["M9", 207.870, 210.120], ["M9", 207.870, 212.120], ["M9", 207.870, 214.120], ["M9", 207.870, 216.120], ["M9", 207.870, 218.120], ["M9", 207.870, 220.120], ["M9", 207.870, 222.120], ["M9", 214.120, 206.120], ["M9", 214.120, 208.120], ["M9", 214.120, 210.120], ["M9", 214.120, 212.120], ["M9", 214.120, 214.120], ["M9", 214.120, 216.120], ["M9", 214.120, 218.120], ["M9", 214.120, 220.120], ["M9", 214.120, 222.120], ["M9", 220.370, 206.120], ["M9", 220.370, 208.120], ["M9", 220.370, 210.120], ["M9", 220.370, 212.120], ["M9", 220.370, 214.120], ["M9", 220.370, 216.120], ["M9", 220.370, 218.120], ["M9", 220.370, 220.120], ["M9", 220.370, 222.120], ["M9", 257.870, 56.120], ["M9", 257.870, 58.120], ["M9", 257.870, 60.120], ["M9", 257.870, 62.120], ["M9", 257.870, 64.120], ["M9", 257.870, 66.120], ["M9", 257.870, 68.120], ["M9", 257.870, 70.120], ["M9", 257.870, 72.120], ["M9", 264.120, 56.120], ["M9", 264.120, 58.120], ["M9", 264.120, 60.120], ["M9", 264.120, 62.120], ["M9", 264.120, 64.120], ["M9", 264.120, 66.120], ["M9", 264.120, 68.120], ["M9", 264.120, 70.120], ["M9", 264.120, 72.120], ["M9", 270.370, 56.120], ["M9", 270.370, 58.120], ["M9", 270.370, 60.120], ["M9", 270.370, 62.120], ["M9", 270.370, 64.120], ["M9", 270.370, 66.120], ["M9", 270.370, 68.120], ["M9", 270.370, 70.120], ["M9", 270.370, 72.120], ["M9", 257.870, 156.120], ["M9", 257.870, 158.120], ["M9", 257.870, 160.120], ["M9", 257.870, 162.120], ["M9", 257.870, 164.120], ["M9", 257.870, 166.120], ["M9", 257.870, 168.120], ["M9", 257.870, 170.120], ["M9", 257.870, 172.120], ["M9", 264.120, 156.120], ["M9", 264.120, 158.120], ["M9", 264.120, 160.120], ["M9", 264.120, 162.120], ["M9", 264.120, 164.120], ["M9", 264.120, 166.120], ["M9", 264.120, 168.120], ["M9", 264.120, 170.120], ["M9", 264.120, 172.120], ["M9", 270.370, 156.120], ["M9", 270.370, 158.120], ["M9", 270.370, 160.120], ["M9", 270.370, 162.120], ["M9", 270.370, 164.120], ["M9", 270.370, 166.120], ["M9", 270.370, 168.120], ["M9", 270.370, 170.120], ["M9", 270.370, 172.120], ["M9", 307.870, 6.120], ["M9", 307.870, 8.120], ["M9", 307.870, 10.120], ["M9", 307.870, 12.120], ["M9", 307.870, 14.120], ["M9", 307.870, 16.120], ["M9", 307.870, 18.120], ["M9", 307.870, 20.120], ["M9", 307.870, 22.120], ["M9", 314.120, 6.120], ["M9", 314.120, 8.120], ["M9", 314.120, 10.120], ["M9", 314.120, 12.120], ["M9", 314.120, 14.120], ["M9", 314.120, 16.120], ["M9", 314.120, 18.120], ["M9", 314.120, 20.120], ["M9", 314.120, 22.120], ["M9", 320.370, 6.120], ["M9", 320.370, 8.120], ["M9", 320.370, 10.120], ["M9", 320.370, 12.120], ["M9", 320.370, 14.120], ["M9", 320.370, 16.120], ["M9", 320.370, 18.120], ["M9", 320.370, 20.120], ["M9", 320.370, 22.120], ["M9", 307.870, 106.120], ["M9", 307.870, 108.120], ["M9", 307.870, 110.120], ["M9", 307.870, 112.120], ["M9", 307.870, 114.120], ["M9", 307.870, 116.120], ["M9", 307.870, 118.120], ["M9", 307.870, 120.120], ["M9", 307.870, 122.120], ["M9", 314.120, 106.120], ["M9", 314.120, 108.120], ["M9", 314.120, 110.120], ["M9", 314.120, 112.120], ["M9", 314.120, 114.120], ["M9", 314.120, 116.120], ["M9", 314.120, 118.120], ["M9", 314.120, 120.120], ["M9", 314.120, 122.120], ["M9", 320.370, 106.120], ["M9", 320.370, 108.120], ["M9", 320.370, 110.120], ["M9", 320.370, 112.120], ["M9", 320.370, 114.120], ["M9", 320.370, 116.120], ["M9", 320.370, 118.120], ["M9", 320.370, 120.120], ["M9", 320.370, 122.120], ["M9", 307.870, 206.120], ["M9", 307.870, 208.120], ["M9", 307.870, 210.120], ["M9", 307.870, 212.120], ["M9", 307.870, 214.120], ["M9", 307.870, 216.120], ["M9", 307.870, 218.120], ["M9", 307.870, 220.120], ["M9", 307.870, 222.120], ["M9", 314.120, 206.120], ["M9", 314.120, 208.120], ["M9", 314.120, 210.120], ["M9", 314.120, 212.120], ["M9", 314.120, 214.120], ["M9", 314.120, 216.120], ["M9", 314.120, 218.120], ["M9", 314.120, 220.120], ["M9", 314.120, 222.120], ["M9", 320.370, 206.120], ["M9", 320.370, 208.120], ["M9", 320.370, 210.120], ["M9", 320.370, 212.120], ["M9", 320.370, 214.120], ["M9", 320.370, 216.120], ["M9", 320.370, 218.120], ["M9", 320.370, 220.120], ["M9", 320.370, 222.120]]
+sources.VSS = [["M9", 14.120, 59.245], ["M9", 14.120, 61.245], ["M9", 14.120, 63.245], ["M9", 14.120, 65.245], ["M9", 14.120, 67.245], ["M9", 14.120, 69.245], ["M9", 14.120, 71.245], ["M9", 14.120, 73.245], ["M9", 14.120, 75.245], ["M9", 20.370, 59.245], ["M9", 20.370, 61.245], ["M9", 20.370, 63.245], ["M9", 20.370, 65.245], ["M9", 20.370, 67.245], ["M9", 20.370, 69.245], ["M9", 20.370, 71.245], ["M9", 20.370, 73.245], ["M9", 20.370, 75.245], ["M9", 14.120, 159.245], ["M9", 14.120, 161.245], ["M9", 14.120, 163.245], ["M9", 14.120, 165.245], ["M9", 14.120, 167.245], ["M9", 14.120, 169.245], ["M9", 14.120, 171.245], ["M9", 14.120, 173.245], ["M9", 14.120, 175.245], ["M9", 20.370, 159.245], ["M9", 20.370, 161.245], ["M9", 20.370, 163.245], ["M9", 20.370, 165.245], ["M9", 20.370, 167.245], ["M9", 20.370, 169.245], ["M9", 20.370, 171.245], ["M9", 20.370, 173.245], ["M9", 20.370, 175.245], ["M9", 64.120, 9.245], ["M9", 64.120, 11.245], ["M9", 64.120, 13.245], ["M9", 64.120, 15.245], ["M9", 64.120, 17.245], ["M9", 64.120, 19.245], ["M9", 64.120, 21.245], ["M9", 64.120, 23.245], ["M9", 64.120, 25.245], ["M9", 70.370, 9.245], ["M9", 70.370, 11.245], ["M9", 70.370, 13.245], ["M9", 70.370, 15.245], ["M9", 70.370, 17.245], ["M9", 70.370, 19.245], ["M9", 70.370, 21.245], ["M9", 70.370, 23.245], ["M9", 70.370, 25.245], ["M9", 64.120, 109.245], ["M9", 64.120, 111.245], ["M9", 64.120, 113.245], ["M9", 64.120, 115.245], ["M9", 64.120, 117.245], ["M9", 64.120, 119.245], ["M9", 64.120, 121.245], ["M9", 64.120, 123.245], ["M9", 64.120, 125.245], ["M9", 70.370, 109.245], ["M9", 70.370, 111.245], ["M9", 70.370, 113.245], ["M9", 70.370, 115.245], ["M9", 70.370, 117.245], ["M9", 70.370, 119.245], ["M9", 70.370, 121.245], ["M9", 70.370, 123.245], ["M9", 70.370, 125.245], ["M9", 64.120, 209.245], ["M9", 64.120, 211.245], ["M9", 64.120, 213.245], ["M9", 64.120, 215.245], ["M9", 64.120, 217.245], ["M9", 64.120, 219.245], ["M9", 64.120, 221.245], ["M9", 64.120, 223.245], ["M9", 64.120, 225.245], ["M9", 70.370, 209.245], ["M9", 70.370, 211.245], ["M9", 70.370, 213.245], ["M9", 70.370, 215.245], ["M9", 70.370, 217.245], ["M9", 70.370, 219.245], ["M9", 70.370, 221.245], ["M9", 70.370, 223.245], ["M9", 70.370, 225.245], ["M9", 114.120, 59.245], ["M9", 114.120, 61.245], ["M9", 114.120, 63.245], ["M9", 114.120, 65.245], ["M9", 114.120, 67.245], ["M9", 114.120, 69.245], ["M9", 114.120, 71.245], ["M9", 114.120, 73.245], ["M9", 114.120, 75.245], ["M9", 120.370, 59.245], ["M9", 120.370, 61.245], ["M9", 120.370, 63.245], ["M9", 120.370, 65.245], ["M9", 120.370, 67.245], ["M9", 120.370, 69.245], ["M9", 120.370, 71.245], ["M9", 120.370, 73.245], ["M9", 120.370, 75.245], ["M9", 114.120, 159.245], ["M9", 114.120, 161.245], ["M9", 114.120, 163.245], ["M9", 114.120, 165.245], ["M9", 114.120, 167.245], ["M9", 114.120, 169.245], ["M9", 114.120, 171.245], ["M9", 114.120, 173.245], ["M9", 114.120, 175.245], ["M9", 120.370, 159.245], ["M9", 120.370, 161.245], ["M9", 120.370, 163.245], ["M9", 120.370, 165.245], ["M9", 120.370, 167.245], ["M9", 120.370, 169.245], ["M9", 120.370, 171.245], ["M9", 120.370, 173.245], ["M9", 120.370, 175.245], ["M9", 164.120, 9.245], ["M9", 164.120, 11.245], ["M9", 164.120, 13.245], ["M9", 164.120, 15.245], ["M9", 164.120, 17.245], ["M9", 164.120, 19.245], ["M9", 164.120, 21.245], ["M9", 164.120, 23.245], ["M9", 164.120, 25.245], ["M9", 170.370, 9.245], ["M9", 170.370, 11.245], ["M9", 170.370, 13.245], ["M9", 170.370, 15.245], ["M9", 170.370, 17.245], ["M9", 170.370, 19.245], ["M9", 170.370, 21.245], ["M9", 170.370, 23.245], ["M9", 170.370, 25.245], ["M9", 164.120, 109.245], ["M9", 164.120, 111.245], ["M9", 164.120, 113.245], ["M9", 164.120, 115.245], ["M9", 164.120, 117.245], ["M9", 164.120, 119.245], ["M9", 164.120, 121.245], ["M9", 164.120, 123.245], ["M9", 164.120, 125.245], ["M9", 170.370, 109.245], ["M9", 170.370, 111.245], ["M9", 170.370, 113.245], ["M9", 170.370, 115.245], ["M9", 170.370, 117.245], ["M9", 170.370, 119.245], ["M9", 170.370, 121.245], ["M9", 170.370, 123.245], ["M9", 170.370, 125.245], ["M9", 164.120, 209.245], ["M9", 164.120, 211.245], ["M9", 164.120, 213.245], ["M9", 164.120, 215.245], ["M9", 164.120, 217.245], ["M9", 164.120, 219.245], ["M9", 164.120, 221.245], ["M9", 164.120, 223.245], ["M9", 164.120, 225.245], ["M9", 170.370, 209.245], ["M9", 170.370, 211.245], ["M9", 170.370, 213.245], ["M9", 170.370, 215.245], ["M9", 170.370, 217.245], ["M9", 170.370, 219.245], ["M9", 170.370, 221.245], ["M9", 170.370, 223.245], ["M9", 170.370, 225.245], ["M9", 214.120, 59.245], ["M9", 214.120, 61.245], ["M9", 214.120, 63.245], ["M9", 214.120, 65.245], ["M9", 214.120, 67.245], ["M9", 214.120, 69.245], ["M9", 214.120, 71.245], ["M9", 214.120, 73.245], ["M9", 214.120, 75.245], ["M9", 220.370, 59.245], ["M9", 220.370, 61.245], ["M9", 220.370, 63.245], ["M9", 220.370, 65.245], ["M9", 220.370, 67.245], ["M9", 220.370, 69.245], ["M9", 220.370, 71.245], ["M9", 220.370, 73.245], ["M9", 220.370, 75.245], ["M9", 214.120, 159.245], ["M9", 214.120, 161.245], ["M9", 214.120, 163.245], ["M9", 214.120, 165.245], ["M9", 214.120, 167.245], ["M9", 214.120, 169.245], ["M9", 214.120, 171.245], ["M9", 214.120, 173.245], ["M9", 214.120, 175.245], ["M9", 220.370, 159.245], ["M9", 220.370, 161.245], ["M9", 220.370, 163.245], ["M9", 220.370, 165.245], ["M9", 220.370, 167.245], ["M9", 220.370, 169.245], ["M9", 220.370, 171.245], ["M9", 220.370, 173.245], ["M9", 220.370, 175.245], ["M9", 264.120, 9.245], ["M9", 264.120, 11.245], ["M9", 264.120, 13.245], ["M9", 264.120, 15.245], ["M9", 264.120, 17.245], ["M9", 264.120, 19.245], ["M9", 264.120, 21.245], ["M9", 264.120, 23.245], ["M9", 264.120, 25.245], ["M9", 270.370, 9.245], ["M9", 270.370, 11.245], ["M9", 270.370, 13.245], ["M9", 270.370, 15.245], ["M9", 270.370, 17.245], ["M9", 270.370, 19.245], ["M9", 270.370, 21.245], ["M9", 270.370, 23.245], ["M9", 270.370, 25.245], ["M9", 264.120, 109.245], ["M9", 264.120, 111.245], ["M9", 264.120, 113.245], ["M9", 264.120, 115.245], ["M9", 264.120, 117.245], ["M9", 264.120, 119.245], ["M9", 264.120, 121.245], ["M9", 264.120, 123.245], ["M9", 264.120, 125.245], ["M9", 270.370, 109.245], ["M9", 270.370, 111.245], ["M9", 270.370, 113.245], ["M9", 270.370, 115.245], ["M9", 270.370, 117.245], ["M9", 270.370, 119.245], ["M9", 270.370, 121.245], ["M9", 270.370, 123.245], ["M9", 270.370, 125.245], ["M9", 264.120, 209.245], ["M9", 264.120, 211.245], ["M9", 264.120, 213.245], ["M9", 264.120, 215.245], ["M9", 264.120, 217.245], ["M9", 264.120, 219.245], ["M9", 264.120, 221.245], ["M9", 264.120, 223.245], ["M9", 264.120, 225.245], ["M9", 270.370, 209.245], ["M9", 270.370, 211.245], ["M9", 270.370, 213.245], ["M9", 270.370, 215.245], ["M9", 270.370, 217.245], ["M9", 270.370, 219.245], ["M9", 270.370, 221.245], ["M9", 270.370, 223.245], ["M9", 270.370, 225.245], ["M9", 314.120, 59.245], ["M9", 314.120, 61.245], ["M9", 314.120, 63.245], ["M9", 314.120, 65.245], ["M9", 314.120, 67.245], ["M9", 314.120, 69.245], ["M9", 314.120, 71.245], ["M9", 314.120, 73.245], ["M9", 314.120, 75.245], ["M9", 320.370, 59.245], ["M9", 320.370, 61.245], ["M9", 320.370, 63.245], ["M9", 320.370, 65.245], ["M9", 320.370, 67.245], ["M9", 320.370, 69.245], ["M9", 320.370, 71.245], ["M9", 320.370, 73.245], ["M9", 320.370, 75.245], ["M9", 314.120, 159.245], ["M9", 314.120, 161.245], ["M9", 314.120, 163.245], ["M9", 314.120, 165.245], ["M9", 314.120, 167.245], ["M9", 314.120, 169.245], ["M9", 314.120, 171.245], ["M9", 314.120, 173.245], ["M9", 314.120, 175.245], ["M9", 320.370, 159.245], ["M9", 320.370, 161.245], ["M9", 320.370, 163.245], ["M9", 320.370, 165.245], ["M9", 320.370, 167.245], ["M9", 320.370, 169.245], ["M9", 320.370, 171.245], ["M9", 320.370, 173.245], ["M9", 320.370, 175.245]]
 # BUMP SOURCES END
 
 [[mode]]
