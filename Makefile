@@ -34,7 +34,7 @@ include scripts/power.mk
 include eco/eco.mk
 include scripts/mutants.mk
 
-.PHONY: directed_sim directed_sim_broken bump_sources bump_sources_broken
+.PHONY: directed_sim directed_sim_broken bump_sources bump_sources_broken bump_sites bump_sites_broken
 .PHONY: all path_classes released_compare lef_pins lef_pins_broken rail_stubs rail_stubs_broken check_spares_broken gds_merge_broken gather_trace stress_sim signoff ir_maps closure_reports slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
   slice_synth slice_floorplan slice_pdn slice_gplace slice_place slice_cts slice_groute slice_route slice_final \
   slice_gds slice_views top_synth top_floorplan top_pdn top_gplace top_place top_cts top_groute top_route \
@@ -453,6 +453,16 @@ BUMP_CONFIGS := $(if $(GRADE),signoff/svb_top$(GRADE_SUFFIX).toml,signoff/svb_to
 bump_sources: $(TOP)/3_pdn.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py $< --check $(BUMP_CONFIGS)
 
+# The pads of both rails alternate on one grid at the bump pitch in every
+# top configuration, and the check fails on release 1.7's sources, whose
+# VSS pads sat beside the VDD pads.
+bump_sites:
+	python3 scripts/bump_sources.py --sites signoff/svb_top.toml signoff/svb_top_eco.toml signoff/svb_top_rev2.toml \
+	  signoff/svb_top_1150.toml
+
+bump_sites_broken:
+	! python3 scripts/bump_sources.py --sites tests/cases/bump_sources_shared_sites.toml
+
 bump_sources_broken: $(TOP)/3_pdn.def scripts/bump_sources.py
 	@sed '0,/\["M9", /s//["M9", 1/' $(firstword $(BUMP_CONFIGS)) > $(TOP)/bump_moved.toml
 	@if python3 scripts/bump_sources.py $< --check $(TOP)/bump_moved.toml; then \
@@ -570,7 +580,7 @@ top_views: $(TOP)/svb_top.lef
 SIGNOFF_CORES ?= 8
 CI_OUT := $(BUILD)/signoff
 
-ci: tool_check stress_sim directed_sim directed_sim_broken
+ci: tool_check stress_sim directed_sim directed_sim_broken bump_sites bump_sites_broken
 	$(MAKE) GRADE=1150 directed_sim
 	signoff run signoff/svb_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_top
 	signoff run signoff/svb_slice.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_slice
@@ -668,7 +678,7 @@ gather_trace:
 # holds the 943 ps grade to release 1.5's files, runs at commit 1893339.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN := flat_timing check_final scan_sim scan_sim_broken reset_sim reset_sim_broken ir_maps closure_reports \
-  power_breakdown power_breakdown_broken eco_whole_drop eco_maps mutant_checks bump_sources bump_sources_broken
+  power_breakdown power_breakdown_broken eco_whole_drop eco_maps mutant_checks bump_sources bump_sources_broken bump_sites bump_sites_broken
 .PHONY: grade_943_layouts grade_943_signoff
 SIGNOFF_SIDE_CORES ?= 7
 

@@ -156,11 +156,12 @@ Test
 Power
 -----
 
-The bump plan is a 50 um grid over the whole block, VDD and VSS
-alternating, each bump over the M9 straps of its rail. The block's M9
+The bump plan is a 50 um grid over the whole block, VDD and VSS on
+alternate sites, each bump over the M9 straps of its rail. The block's M9
 straps are its supply pins (2 um wide, VDD and VSS alternating at
-3.125 um), and each bump's 16 um pad lands on three straps of its rail. The
-supply is 0.70 V.
+3.125 um). The grid starts at the first crossing of VDD straps, so a VDD
+bump's 16 um pad lands on three VDD straps and a VSS bump's pad on two VSS
+straps. The supply is 0.70 V.
 
 The block takes its supply from bumps on a 50 um pitch over its whole area,
 alternating VDD and VSS, on M9. M8 and M9 carry power only, so chip signals

@@ -287,9 +287,13 @@ Top power grid
      - 2.0 um
      - 6.25 um
 
-The M8 and M9 straps of VDD and VSS alternate 3.125 um apart. The mesh pitch
-divides the 50 um bump pitch, so each bump sits on a crossing of its own
-rail's straps, and its 16 um pad covers three M9 straps of its rail. The M6 to M7 and M8 to M9 via arrays use a cut pitch of
+The M8 and M9 straps of VDD and VSS alternate 3.125 um apart. The bump
+sites form one 50 um grid from the first crossing of VDD straps, with VDD
+on the sites where column plus row is even and VSS on the others. The mesh
+pitch divides the bump pitch, so a VDD bump sits on a crossing of VDD
+straps and its 16 um pad covers three of them, while a VSS bump sits
+midway between VSS straps and its pad covers two M9 and two M8 straps of
+VSS. The M6 to M7 and M8 to M9 via arrays use a cut pitch of
 0.078 um and 0.114 um, because the default arrays break the via spacing
 rules. The M5 and M6 straps stop at the slices' 5 um halo, so that their
 ends leave the slices' port edges free.

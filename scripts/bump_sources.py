@@ -97,6 +97,51 @@ def sources(path, pitch, pad, step):
     return result
 
 
+def read_sources(path):
+    points = {}
+    for line in open(path):
+        for net in ("VDD", "VSS"):
+            if line.startswith(f"sources.{net} = "):
+                found = re.findall(r'\["M9",\s*(-?[\d.]+),\s*(-?[\d.]+)\]', line)
+                points[net] = [(float(x), float(y)) for x, y in found]
+    if set(points) != {"VDD", "VSS"} or not all(points.values()):
+        sys.exit(f"{path}: no VDD or no VSS bump sources")
+    return points
+
+
+def pads(points, reach):
+    # Points closer than the reach belong to one pad; pads lie a pitch apart.
+    groups = []
+    for point in sorted(points):
+        joined = [g for g in groups if any(abs(point[0] - p[0]) <= reach and abs(point[1] - p[1]) <= reach for p in g)]
+        merged = [point]
+        for group in joined:
+            merged.extend(group)
+            groups.remove(group)
+        groups.append(merged)
+    return [((min(p[0] for p in g) + max(p[0] for p in g)) / 2, (min(p[1] for p in g) + max(p[1] for p in g)) / 2)
+            for g in groups]
+
+
+def check_sites(path, pitch, pad):
+    points = read_sources(path)
+    centres = {net: pads(points[net], pad / 2) for net in points}
+    errors = []
+    for net, other in (("VDD", "VSS"), ("VSS", "VDD")):
+        for x, y in centres[net]:
+            nearest_other = min(((x - a) ** 2 + (y - b) ** 2) ** 0.5 for a, b in centres[other])
+            same = [((x - a) ** 2 + (y - b) ** 2) ** 0.5 for a, b in centres[net] if (a, b) != (x, y)]
+            if abs(nearest_other - pitch) > pad / 2:
+                errors.append(f"{net} pad at ({x:.3f}, {y:.3f}) um: nearest {other} pad {nearest_other:.3f} um away")
+            if same and min(same) < pitch * 2 ** 0.5 - pad / 2:
+                errors.append(f"{net} pad at ({x:.3f}, {y:.3f}) um: next {net} pad {min(same):.3f} um away")
+    for error in errors[:10]:
+        print(f"{path}: {error}")
+    print(f"bump sites in {path}: VDD {len(centres['VDD'])} pads, VSS {len(centres['VSS'])} pads, "
+          f"{len(errors)} off the alternating {pitch:g} um grid")
+    return 1 if errors else 0
+
+
 def toml_lines(points):
     lines = [BEGIN]
     for net in ("VDD", "VSS"):
@@ -119,13 +164,19 @@ def update(path, lines):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("def_file")
+    parser.add_argument("def_file", nargs="?")
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--pad", type=float, default=16.0)
     parser.add_argument("--step", type=float, default=2.0)
     parser.add_argument("--update", nargs="*", default=[], help="configurations whose marked lines are renewed")
     parser.add_argument("--check", nargs="*", default=[], help="configurations whose marked lines must match")
+    parser.add_argument("--sites", nargs="*", default=[],
+                        help="configurations whose pads must alternate VDD and VSS on one grid at the pitch")
     args = parser.parse_args()
+    if args.sites:
+        sys.exit(max(check_sites(path, args.pitch, args.pad) for path in args.sites))
+    if not args.def_file:
+        parser.error("a DEF file is needed unless --sites is given")
     points = sources(args.def_file, args.pitch, args.pad, args.step)
     lines = toml_lines(points)
     for path in args.update:
