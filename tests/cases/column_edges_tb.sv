@@ -703,7 +703,7 @@ module column_edges_tb;
   // CHECKS
 
   // Views against the strings sent, payload against the views, indices against the allocator's promise
-  function automatic void check_column(string what, int column, lengths_t lengths, int limit);
+  function automatic void check_column(string what, int column, lengths_t lengths, int limit, int unsigned base = 0);
     views_t views;
     words_t empty;
     int unsigned named[int unsigned];
@@ -742,6 +742,10 @@ module column_edges_tb;
             fail($sformatf("%s: short view %0d byte %0d is %h", what, k, i, view[32 + 8 * i +: 8]));
             break;
           end
+        continue;
+      end
+      if (view[127:32] === '0) begin
+        fail($sformatf("%s: view %0d (length %0d) is rejected, limit %0d", what, k, lengths[k], limit));
         continue;
       end
       for (int i = 0; i < 4; i++)
@@ -791,7 +795,8 @@ module column_edges_tb;
       seen[empty[i]] = 1'b1;
     end
     foreach (seen[index])
-      if (index >= given) fail($sformatf("%s: index %h outside the %0d given out", what, index, given));
+      if (32'(index - base) >= given)
+        fail($sformatf("%s: index %h outside the %0d given out from base %h", what, index, given, base));
     if (seen.num() != given) fail($sformatf("%s: %0d distinct indices for %0d delivered", what, seen.num(), given));
 
     $display("%s: %0d strings, %0d buffers, %0d empty, %0d payload bytes, %s", what, lengths.size(), buffers, empty.size(),
@@ -1338,10 +1343,337 @@ module column_edges_tb;
     cycles(FETCH_WAIT);
   endtask
 
+  // CONFIGURATION WRITTEN AFTER A COLUMN START
+
+  localparam logic [31:0] LATE_BASE = 32'h0012_3400;
+
+  task automatic wait_start(int limit, string what, int starts_before, output bit done);
+    for (int waited = 0; starts_taken == starts_before; waited++) begin
+      if (waited >= limit) begin
+        fail($sformatf("%s: start beat not taken after %0d cycles, %s", what, limit, port_state()));
+        done = 1'b0;
+        return;
+      end
+      @(posedge clk_core);
+    end
+    done = 1'b1;
+  endtask
+
+  // A start beat offered while ENABLE is 0 waits, and is taken once ENABLE 1 is fetched
+  task automatic held_start(int held, string what, int starts_before, output bit done);
+    for (int waited = 0; waited < held; waited++) begin
+      if (starts_taken != starts_before) begin
+        fail($sformatf("%s: start beat taken %0d cycles after it was offered with ENABLE 0", what, waited));
+        break;
+      end
+      @(posedge clk_core);
+    end
+    ring_write(1, 32'h1);
+    wait_start(FETCH_WAIT + 100, {what, " after ENABLE is written 1"}, starts_before, done);
+  endtask
+
+  task automatic restore_config();
+    pl_percent = 100;
+    ring_write(1, 32'h1);
+    ring_write(2, 32'h400);
+    ring_write(3, 32'h0);
+    cycles(FETCH_WAIT);
+  endtask
+
+  // Column A, a batch of its eight views, column B's start beat in the next
+  // cycle and ring writes once that beat is taken. With pl_ held the batch
+  // stays in the gather path until pl_tready rises 200 ns after the first
+  // write. Without the hold, A's views are repeated so the batch is still
+  // being read when the writes are fetched.
+  task automatic late_config(string what, bit enable_write, bit stalled);
+    lengths_t lengths_a;
+    lengths_t lengths_b;
+    lengths_t lengths_c;
+    int unsigned picks[$];
+    in_beat_t beats[$];
+    int column_a;
+    int column_b;
+    int column_c;
+    int starts_before;
+    realtime first_write;
+    bit done;
+
+    lengths_a = '{20, 5, 300, 13, 64, 0, 12, 40};
+    lengths_b = '{100, 200, 5, 640};
+    lengths_c = '{100, 46, 47, 5, 13, 0, 640, 30, 12, 200};
+    ring_write(2, 32'h400);
+    ring_write(3, LATE_BASE);
+    ring_write(1, 32'h1);
+    cycles(FETCH_WAIT);
+
+    column_a = ++column_number;
+    build_column(column_a, lengths_a, beats);
+    send(beats);
+    wait_column(3000, {what, " column A"}, done);
+    if (!done) begin
+      recover({what, " column A"});
+      restore_config();
+      return;
+    end
+    check_column({what, " column A"}, column_a, lengths_a, 1024, LATE_BASE);
+
+    // A's batch, then B's start beat
+    picks = '{0, 1, 2, 3, 4, 5, 6, 7};
+    if (!stalled) repeat (4) picks = {picks, 2, 4, 7, 0};
+    if (stalled) pl_percent = 0;
+    beats.delete();
+    build_gather(pick_views(picks), beats);
+    send(beats);
+    column_b = ++column_number;
+    beats.delete();
+    build_column(column_b, lengths_b, beats);
+    starts_before = starts_taken;
+    send(beats);
+    wait_start(2000, {what, " column B"}, starts_before, done);
+    if (!done) begin
+      recover({what, " column B"});
+      restore_config();
+      return;
+    end
+    if (batch_offered) fail($sformatf("%s: B's start beat taken before the batch's last beat", what));
+
+    // writes after B's start beat
+    if (enable_write) begin
+      ring_write(1, 32'h0);
+      first_write = $realtime;
+    end else begin
+      ring_write(2, 46);
+      first_write = $realtime;
+      ring_write(3, LATE_BASE + 32'h8000_0000);
+    end
+    if (stalled) begin
+      if ($realtime < first_write + 200.0) #(first_write + 200.0 - $realtime);
+      @(posedge clk_core);
+      pl_percent = 100;
+    end
+
+    wait_batch(3000, {what, " batch of A"}, done);
+    if (done) check_batch({what, " batch of A"}, column_a, picks, lengths_a, 1024);
+    wait_column(3000, {what, " column B"}, done);
+    if (!done && enable_write) begin
+      ring_write(1, 32'h1);
+      wait_column(3000, {what, " column B after ENABLE is written 1"}, done);
+      if (done) $display("%s: column B started only once ENABLE was written 1", what);
+      ring_write(1, 32'h0);
+    end
+    if (!done) begin
+      recover({what, " column B"});
+      restore_config();
+      return;
+    end
+    check_column({what, " column B"}, column_b, lengths_b, 1024, LATE_BASE);
+
+    // C takes the writes, or waits for ENABLE
+    cycles(FETCH_WAIT);
+    column_c = ++column_number;
+    beats.delete();
+    build_column(column_c, lengths_c, beats);
+    starts_before = starts_taken;
+    send(beats);
+    if (enable_write) begin
+      held_start(2000, {what, " column C"}, starts_before, done);
+    end else begin
+      wait_start(2000, {what, " column C"}, starts_before, done);
+    end
+    if (done) wait_column(3000, {what, " column C"}, done);
+    if (!done) begin
+      recover({what, " column C"});
+      restore_config();
+      return;
+    end
+    if (enable_write)
+      check_column({what, " column C"}, column_c, lengths_c, 1024, LATE_BASE);
+    else
+      check_column({what, " column C"}, column_c, lengths_c, 46, LATE_BASE + 32'h8000_0000);
+    restore_config();
+  endtask
+
+  task automatic case_config_after_start();
+    late_config("limit and base after B's start", 1'b0, 1'b1);
+  endtask
+
+  task automatic case_enable_after_start();
+    late_config("ENABLE 0 after B's start", 1'b1, 1'b1);
+  endtask
+
+  task automatic case_config_after_start_pl_high();
+    late_config("limit and base after B's start, pl_tready high", 1'b0, 1'b0);
+  endtask
+
+  task automatic case_enable_after_start_pl_high();
+    late_config("ENABLE 0 after B's start, pl_tready high", 1'b1, 1'b0);
+  endtask
+
+  // RANDOM CONFIGURATION WRITES
+
+  // Register values as last written on the ring
+  logic [15:0] written_max_length = 16'h400;
+  logic [31:0] written_base = '0;
+  bit          written_enable = 1'b1;
+  longint      written_cycle = 0;
+
+  function automatic int limit_of(logic [15:0] max_length);
+    return max_length > 1024 ? 1024 : max_length < 12 ? 12 : int'(max_length);
+  endfunction
+
+  task automatic random_write();
+    int unsigned pick;
+    pick = random_next() % 8;
+    if (pick < 2) begin
+      written_enable = 1'b0;
+      ring_write(1, 32'h0);
+    end else if (pick < 5) begin
+      case (random_next() % 6)
+        0: written_max_length = 46;
+        1: written_max_length = 16'h400;
+        2: written_max_length = random_next() % 12;
+        3: written_max_length = 1025 + random_next() % 3000;
+        default: written_max_length = 12 + random_next() % 1013;
+      endcase
+      ring_write(2, written_max_length);
+    end else begin
+      case (random_next() % 3)
+        0: written_base = 32'hffff_fff0 + random_next() % 16;
+        1: written_base = written_base + 32'h8000_0000;
+        default: written_base = random_next();
+      endcase
+      ring_write(3, written_base);
+    end
+    written_cycle = cycle;
+  endtask
+
+  function automatic int unsigned random_length();
+    case (random_next() % 8)
+      0: return 0;
+      1, 2: return 1 + random_next() % 12;
+      3, 4, 5: return 13 + random_next() % 188;
+      6: return 200 + random_next() % 825;
+      default: return random_next() % 1025;
+    endcase
+  endfunction
+
+  // Each column is checked against the registers as written before its
+  // start beat was offered. The next start beat is offered at least
+  // FETCH_WAIT cycles after the last write, and no write but the ENABLE 1
+  // that releases a held start beat comes before that beat is taken, so
+  // none falls in the 100 ns before a start.
+  task automatic case_config_random();
+    localparam int COLUMNS = 20;
+    int percents[4] = '{100, 60, 30, 15};
+    lengths_t lengths;
+    lengths_t lengths_before;
+    int unsigned picks[$];
+    int unsigned longs[$];
+    in_beat_t beats[$];
+    int column;
+    int column_before;
+    int limit;
+    int limit_before;
+    int unsigned base;
+    int starts_before;
+    int bytes;
+    bit batch;
+    bit held;
+    bit done;
+
+    random_state = 64'h3c6e_f372_fe94_f82b;
+    written_max_length = 16'h400;
+    written_base = '0;
+    written_enable = 1'b1;
+    restore_config();
+
+    for (int c = 0; c < COLUMNS; c++) begin
+      string what;
+      what = $sformatf("random column %0d", c);
+
+      // writes between columns
+      repeat (random_next() % 3) random_write();
+      if (cycle < written_cycle + FETCH_WAIT) cycles(written_cycle + FETCH_WAIT - cycle + random_next() % 40);
+      held = !written_enable;
+      limit = limit_of(written_max_length);
+      base = written_base;
+
+      lengths.delete();
+      repeat (1 + random_next() % 24) lengths.push_back(random_length());
+      bytes = 0;
+      foreach (lengths[k]) bytes += lengths[k];
+
+      // a batch of the ended column ahead of the start beat, mostly long views to keep it in the gather path
+      batch = c > 0 && lengths_before.size() > 0 && random_next() % 4 != 0;
+      longs.delete();
+      foreach (lengths_before[k]) if (lengths_before[k] > 12 && lengths_before[k] <= limit_before) longs.push_back(k);
+      picks.delete();
+      if (batch)
+        repeat (1 + random_next() % 16)
+          picks.push_back(longs.size() > 0 && random_next() % 3 != 0 ? longs[random_next() % longs.size()]
+                                                                     : random_next() % lengths_before.size());
+      pl_percent = percents[random_next() % 4];
+      beats.delete();
+      if (batch) begin
+        build_gather(pick_views(picks), beats);
+        send(beats, random_next() % 3, random_next() % 2);
+      end
+      column = ++column_number;
+      beats.delete();
+      build_column(column, lengths, beats);
+      starts_before = starts_taken;
+      send(beats, random_next() % 3 == 0 ? random_next() % 6 : 0);
+      if (held) begin
+        held_start(300, what, starts_before, done);
+        written_enable = 1'b1;
+      end else begin
+        wait_start(4000, what, starts_before, done);
+      end
+
+      // writes inside the column
+      if (done) begin
+        cycles(random_next() % 2 == 0 ? 0 : random_next() % 200);
+        repeat (random_next() % 4) random_write();
+      end
+
+      if (done && batch) begin
+        wait_batch(4000, {what, " batch"}, done);
+        if (done) check_batch({what, " batch"}, column_before, picks, lengths_before, limit_before);
+      end
+      if (done) begin
+        wait_column(4000 + bytes * 5 / pl_percent, what, done);
+        if (!done && !written_enable) begin
+          ring_write(1, 32'h1);
+          written_enable = 1'b1;
+          wait_column(3000, {what, " after ENABLE is written 1"}, done);
+          if (done) $display("%s: started only once ENABLE was written 1", what);
+        end
+      end
+      if (!done) begin
+        recover(what);
+        written_max_length = 16'h400;
+        written_base = '0;
+        written_enable = 1'b1;
+        restore_config();
+        lengths_before.delete();
+        continue;
+      end
+      check_column(what, column, lengths, limit, base);
+      $display("%s: limit %0d, base %h, pl_tready %0d%%, %0d views gathered ahead%s", what, limit, base, pl_percent,
+               picks.size(), held ? ", start held by ENABLE 0" : "");
+      lengths_before = lengths;
+      column_before = column;
+      limit_before = limit;
+      cycles(random_next() % 20);
+    end
+    restore_config();
+  endtask
+
   // RUN
 
   string case_names[$] = '{"column_start_after_gather", "gather_with_enable_low", "empty_lengths_ahead", "empty_lengths_repeat",
-                           "rejected_count_limit", "status_hold_on_reset"};
+                           "rejected_count_limit", "status_hold_on_reset", "config_after_start", "enable_after_start",
+                           "config_after_start_pl_high", "enable_after_start_pl_high", "config_random"};
   string cases_run[$];
 
   task automatic finish_run();
@@ -1395,7 +1727,12 @@ module column_edges_tb;
         2: case_empty_lengths_ahead();
         3: case_empty_lengths_repeat();
         4: case_rejected_count_limit();
-        default: case_status_hold_on_reset();
+        5: case_status_hold_on_reset();
+        6: case_config_after_start();
+        7: case_enable_after_start();
+        8: case_config_after_start_pl_high();
+        9: case_enable_after_start_pl_high();
+        default: case_config_random();
       endcase
       cycles(50);
     end
