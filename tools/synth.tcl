@@ -35,7 +35,16 @@ link_design $top
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 
 # BUILD
-synthesize -stages $out_dir/stages
+# The 870 ps top's control paths into the cutter and the payload choice
+# missed its clock after layout by 10 ps at the default effort, and met it
+# at the high one with 17 ps on every register path. The 943 ps top keeps
+# the default, because the high effort's netlist overflowed its global
+# route, and the slice keeps it because its area sets its outline.
+if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) eq "svb_top_1150"} {
+  synthesize -effort high -stages $out_dir/stages
+} else {
+  synthesize -stages $out_dir/stages
+}
 write_hints $out_dir/stages
 
 # RESULTS
