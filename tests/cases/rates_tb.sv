@@ -30,6 +30,8 @@ module rates_tb;
   localparam int SETTLE_CYCLES = 10;  // spare indices arrive within these
   localparam real BATCH_VIEW_FLOOR = 0.9;
   localparam real MIDDLE_VIEW_FLOOR = 0.99;
+  localparam int MIX_SEEDS = 6;       // columns of each random mix
+  localparam longint unsigned SEED_STEP = 64'h1_0000_0000;
 
   // DUT PORTS
 
@@ -667,7 +669,7 @@ module rates_tb;
   // At four staging entries every rollover may cost one cycle. Each rollover
   // opens a buffer that reaches pl_, so the buffers on pl_ bound the
   // rollovers (the first buffer of each slice counts too, a margin of four).
-  task automatic pack_case(int column, lengths_t lengths, bit quads);
+  task automatic pack_case(int column, string label, lengths_t lengths, bit quads);
     in_beat_t beats[$];
     longint bytes;
     longint cycles;
@@ -691,10 +693,11 @@ module rates_tb;
     allowed = STAGE_ENTRIES >= 5 ? 0 : buffers;
     cycles = column_last_cycle - column_first_cycle + 1;
     $display("%s: %0d strings, %0d beats, %0d buffers, %0d refused cycles (at most %0d), %.2f bytes and %.3f views a cycle",
-             current_case, lengths.size(), beats.size(), buffers, refused_cycles, allowed, real'(bytes) / cycles,
+             label, lengths.size(), beats.size(), buffers, refused_cycles, allowed, real'(bytes) / cycles,
              real'(lengths.size()) / cycles);
     if (refused_cycles > allowed)
-      fail($sformatf("%0d refused cycles, at most %0d at %0d staging entries", refused_cycles, allowed, STAGE_ENTRIES));
+      fail($sformatf("%s: %0d refused cycles, at most %0d at %0d staging entries", label, refused_cycles, allowed,
+                     STAGE_ENTRIES));
   endtask
 
   // GATHER CASE
@@ -761,19 +764,29 @@ module rates_tb;
 
   int column_number = 0;
 
+  // Each random mix runs as one column a seed, the first seed being the
+  // mix's own, and every column is judged on its own.
+  task automatic mix_case(longint unsigned seed, int count, int unsigned shortest, int unsigned longest);
+    for (int index = 0; index < MIX_SEEDS; index++) begin
+      if (index > 0) column_number++;
+      pack_case(column_number, $sformatf("%s seed %0d", current_case, index),
+                random_lengths(seed + index * SEED_STEP, count, shortest, longest), 1'b0);
+    end
+  endtask
+
   task automatic run_case(string name);
     current_case = name;
     column_number++;
     case (name)
-      "long_600": pack_case(column_number, fixed_lengths(150, 600), 1'b0);
-      "long_300_first": pack_case(column_number, fixed_lengths(150, 300), 1'b0);
-      "short_16": pack_case(column_number, fixed_lengths(2000, 16), 1'b0);
-      "mixed_13_1024": pack_case(column_number, random_lengths(64'h5eed_0d13_1024_0001, 250, 13, 1024), 1'b0);
-      "mixed_0_1024": pack_case(column_number, random_lengths(64'h5eed_0d00_1024_0002, 400, 0, 1024), 1'b0);
-      "mixed_8_64": pack_case(column_number, random_lengths(64'h5eed_0d08_0064_0003, 2000, 8, 64), 1'b0);
-      "nine_bytes": pack_case(column_number, fixed_lengths(4000, 9), 1'b0);
-      "mixed_8_16": pack_case(column_number, random_lengths(64'h5eed_0d08_0016_0004, 4000, 8, 16), 1'b0);
-      "short_0_8": pack_case(column_number, random_lengths(64'h5eed_0d00_0008_0005, 6000, 0, 8), 1'b1);
+      "long_600": pack_case(column_number, name, fixed_lengths(150, 600), 1'b0);
+      "long_300_first": pack_case(column_number, name, fixed_lengths(150, 300), 1'b0);
+      "short_16": pack_case(column_number, name, fixed_lengths(2000, 16), 1'b0);
+      "mixed_13_1024": mix_case(64'h5eed_0d13_1024_0001, 250, 13, 1024);
+      "mixed_0_1024": mix_case(64'h5eed_0d00_1024_0002, 400, 0, 1024);
+      "mixed_8_64": mix_case(64'h5eed_0d08_0064_0003, 2000, 8, 64);
+      "nine_bytes": pack_case(column_number, name, fixed_lengths(4000, 9), 1'b0);
+      "mixed_8_16": mix_case(64'h5eed_0d08_0016_0004, 4000, 8, 16);
+      "short_0_8": pack_case(column_number, name, random_lengths(64'h5eed_0d00_0008_0005, 6000, 0, 8), 1'b1);
       "gather_16": gather_case(column_number);
       default: fail($sformatf("no case named %s", name));
     endcase
