@@ -115,15 +115,20 @@ module svb_payload_packer (
   // the next buffer comes from a slice that is not taking appends when one
   // has beats. Slices with six closed buffers or more, which have at most
   // one free slot, go ahead of the others. A quiet one is served first, and
-  // then one that is not in the middle of a long string. Slices take turns
-  // within each group.
+  // then one that is not in the middle of a long string.
   //
   // With short strings the slices take pieces in alternate cycles, and a
   // choice sampled in one cycle kept missing the same two slices. A
   // backlogged slice is passed over only while it takes pieces in
   // back-to-back cycles, and its appends stop once its slots run out.
+  //
+  // Within a group the choice starts at the slice that last took pieces in
+  // back-to-back cycles and goes down from it. The dealer gives the next
+  // strings to the slices above that one in turn, so that slice and the
+  // ones just below it are the last to start another long string, which
+  // would stop their drain halfway through a buffer.
   logic [3:0] drain_candidate;
-  logic [1:0] last_drained;
+  logic [1:0] last_streamed;
   logic [1:0] order_head;
   logic       order_pop;
   logic       current_valid;
@@ -142,6 +147,16 @@ module svb_payload_packer (
       appended <= '0;
     else
       appended <= appending;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_streamed <= '0;
+    end else begin
+      for (int slice = 0; slice < 4; slice++)
+        if (streaming[slice])
+          last_streamed <= 2'(slice);
+    end
   end
 
   // The count reads 15 while a close message runs behind its last pull.
@@ -167,10 +182,10 @@ module svb_payload_packer (
   end
 
   always_comb begin
-    order_head = last_drained;
-    for (int step = 4; step >= 1; step--) begin
+    order_head = last_streamed;
+    for (int step = 3; step >= 0; step--) begin
       logic [1:0] candidate;
-      candidate = last_drained + 2'(step);
+      candidate = last_streamed - 2'(step);
       if (drain_candidate[candidate])
         order_head = candidate;
     end
@@ -188,13 +203,11 @@ module svb_payload_packer (
     if (!rst_n) begin
       current_valid <= 1'b0;
       current_slice <= '0;
-      last_drained <= 2'd3;
       in_flight <= '0;
     end else begin
       if (order_pop) begin
         current_valid <= 1'b1;
         current_slice <= order_head;
-        last_drained <= order_head;
       end else if (pull_done) begin
         current_valid <= 1'b0;
       end
