@@ -278,10 +278,12 @@ data, gathered offsets and the buffer list. Payload is pulled from the slices
 one buffer at a time and packed back to back in a 64-byte accumulator,
 recording up to three starts a beat. At each buffer's end the next buffer
 comes from a slice that is not taking appends, so drains do not compete with
-the long string in flight, and otherwise the slices take turns. A slice with
-six closed buffers or more, and so at most one free slot, is served ahead of
-the others, a quiet one first and then one that has not taken a piece in
-both this cycle and the last. Gathered bytes come from
+the long string in flight. A slice with six closed buffers or more, and so
+at most one free slot, is served ahead of the others, a quiet one first and
+then one that has not taken a piece in both this cycle and the last. Within
+each preference the choice starts at the slice that last took pieces in
+back-to-back cycles and goes down from it, because the dealer gives the
+next strings to the slices above that one in turn. Gathered bytes come from
 short views' own bytes and from the slices' gather FIFOs, one view a cycle in
 batch order, packed in a second accumulator. The gather packer's order queue
 holds 24 records of mode, flag, slice, length and batch end, and a short
