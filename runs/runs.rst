@@ -386,6 +386,14 @@ Records
   and the release bars, the hand-off's checksums, and the top's hold cells
   traced by cause against release 1.6, with a trial of clock buffers ahead
   of the slices.
+- ``r27_drain_choice.rst``: the payload packer's drain choice that serves
+  slices with six closed buffers first, why the earlier preference timed
+  out, and the gather look-up's inline bytes written at issue.
+- ``r28_repairs_1_8.rst``: the repairs of release 1.8 with their directed
+  tests before and after, the bump sites and their drop, the rates over six
+  seeds, a trial of a 40-byte cut (``r28_forty_byte_cut.patch``), the
+  slice clock lag and the 870 ps top's synthesis, and the closing run of
+  the release with its hand-off.
 - ``signoff_release.txt`` and ``signoff_release_1150.txt``: the output of
   the last release runs of each grade.
 - ``signoff_1_6_943.txt``: the output of the 943 ps grade's four whole runs
