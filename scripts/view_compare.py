@@ -87,6 +87,9 @@ def main():
         second = liberty_entries(os.path.join(args.second, name))
         missing = sorted(set(first) ^ set(second))
         if args.arcs_only:
+            # same_signal pairs the outputs that one register drives, which
+            # follows the scan order of each netlist, not the interface.
+            missing = [key for key in missing if key[-1] != "same_signal"]
             if missing or not first:
                 failures += 1
             print(f"{'FAIL' if missing or not first else 'PASS'} {corner} view: {len(first)} pin attributes and arc "
