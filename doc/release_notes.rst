@@ -1,6 +1,100 @@
 Kalimba-SVB release notes
 =========================
 
+Release 1.8
+-----------
+
+Release 1.8 mends the RTL that both grades and both revisions share, puts
+the bumps of both rails on one grid in IR sign-off, and lays every level
+out anew (``runs/r28_repairs_1_8.rst``).
+
+- A column takes ``MAX_LENGTH`` and ``INDEX_BASE`` as its start beat is
+  accepted, so a write fetched later never reaches it, and a column whose
+  start beat has been taken starts whatever ``ENABLE`` is written
+  afterwards.
+- Sign-off and the flow's drop estimate place VDD and VSS bumps on
+  alternate sites of one 50 um grid. Release 1.7 put the VSS pads 3.125 um
+  from the VDD pads on the same sites.
+- The payload packer serves slices with six closed buffers first and
+  starts its choice below the slice last taking a long string. Strings of
+  16 bytes and random mixes of 13 to 1,024 bytes now meet the rate at
+  943 ps, and the other long mixes refuse about half as many cycles.
+- Two leaf buffers ahead of each slice's clock pin clock the slices later
+  against the top's registers (1,770 hold cells at the 943 ps top against
+  3,218).
+- The 870 ps top is synthesized at high effort.
+- The interface note gives the third ``clk_core`` edge after ``mbist_en``
+  rises as the first at which the host ports accept nothing.
+
+One ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder
+laid out both grades and ran every sign-off and own check
+(``runs/r28_repairs_1_8.rst``). ``make handoff`` and ``make GRADE=1150
+handoff`` gathered the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Whole run
+     - Setup, hold
+     - Drop (VDD, VSS)
+     - Power
+   * - ``svb_slice``
+     - SIGNOFF PASS, 28 checks
+     - +84.5 ps, +4.4 ps
+     - 0.264%, 0.229%
+     - 22.530 mW
+   * - ``svb_top``, routed
+     - SIGNOFF FAIL on ``ir``, 28 of 29 checks
+     - +23.2 ps, +7.3 ps
+     - 2.136%, 1.404%
+     - 137.551 mW
+   * - ``svb_top_eco``, revision 1
+     - SIGNOFF FAIL on ``ir``, 29 of 30 checks
+     - +23.2 ps, +7.3 ps
+     - 2.135%, 1.345%
+     - 137.551 mW
+   * - ``svb_top_rev2``, revision 2
+     - SIGNOFF FAIL on ``electrical``, 29 of 30 checks
+     - +32.0 ps, +7.6 ps
+     - 1.365%, 1.900%
+     - 138.319 mW
+   * - ``svb_slice_1150``
+     - SIGNOFF PASS, 28 checks
+     - +59.6 ps, +5.7 ps
+     - 0.289%, 0.241%
+     - 24.492 mW
+   * - ``svb_top_1150``
+     - SIGNOFF PASS, 29 checks
+     - +21.2 ps, +6.1 ps
+     - 1.541%, 1.528%
+     - 149.145 mW
+
+The whole design sees at most 2.671% VDD and 2.042% VSS at 943 ps (after
+the ECO 2.668% and 1.681%, revision 2 1.706% and 2.375%) and 2.288% VDD
+and 2.211% VSS at 870 ps, at 1.25 times power-virus power. The tops take
+1,770 hold cells at 943 ps and 1,394 at 870 ps, against 3,218 and 2,126 in
+release 1.7.
+
+Open for release 1.8:
+
+- The 943 ps top misses the VDD drop limit by 0.136 points, before and
+  after the IR ECO. The two memory clock buffers of one reorder group
+  share a row end at (146.0, 50.5) um on bare rail, where the ECO's band
+  strap would displace 107 routed nets and is left out. The 870 ps top,
+  whose rail ends run on to the next strap, reads 0.694 V at the same
+  buffers and passes.
+- Strings of 9 bytes, of 8 to 16 bytes, and of 8 to 64 bytes at 870 ps,
+  and random mixes of 0 to 1,024 bytes, and of 13 to 1,024 bytes at
+  870 ps, stay below a full beat a cycle (``tests/cases/known_misses.txt``).
+  A 40-byte cut mends the short strings in simulation but is not in the
+  release (``runs/r28_repairs_1_8.rst``).
+- Revision 2's top slews 0.377 ns at one scan-enable buffer's input
+  against 0.32 ns, on a long net from a ``scan_en`` port buffer.
+- Release runs were not made: their record check needs the figures that
+  this release's run wrote first.
+
+
 Release 1.7
 -----------
 

@@ -693,18 +693,18 @@ The planned size is now the one measured on the layout of release 1.4
      - Placed cells
      - Of them
    * - ``svb_slice``
-     - 26,376, 195 spare cells and 6 memories
-     - 22,883 synthesized cells, 805 hold cells, 590 scan-enable
-       buffers
+     - 26,281, 195 spare cells and 6 memories
+     - 22,903 synthesized cells, 598 hold cells
    * - ``svb_top``, its own logic
-     - 59,131, 455 spare cells and 9 memories
-     - 41,759 synthesized cells, 2,564 hold cells, 1,158 scan-enable
-       buffers, one lockup latch
+     - 58,336, 455 spare cells and 9 memories
+     - 41,391 synthesized cells, 1,770 hold cells, one lockup latch
    * - Whole block
-     - 164,635, 1,235 spare cells and 33 memories
+     - 163,460, 1,235 spare cells and 33 memories
      - four slices and the top
 
-The top's synthesized cells stay under the size check's 42,000. Release
+The figures are those of the 943 ps grade in release 1.8. The top's
+synthesized cells stay under the size check's 45,000, at 41,391 at 943 ps
+and 39,746 at 870 ps, where the top is synthesized at high effort. Release
 1.2 added 513 registers to the gather packer (its order and inline
 queues), and the top synthesizes to 1,090 cells more than release 1.1.
 The data enables of release 1.3 added 42 cells to the slice and 72 to the

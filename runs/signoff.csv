@@ -10,7 +10,7 @@ svb_slice,excepted_endpoints,0
 svb_slice,exceptions,5
 svb_slice,hold_slack_ns,0.004429
 svb_slice,period_ns,0.943
-svb_slice,power_mw,22.6754
+svb_slice,power_mw,22.5297
 svb_slice,setup_slack_ns,0.084454
 svb_slice,synth_cells,22903
 svb_slice,timed_endpoints,54368
@@ -26,7 +26,7 @@ svb_slice_1150,excepted_endpoints,0
 svb_slice_1150,exceptions,5
 svb_slice_1150,hold_slack_ns,0.005661
 svb_slice_1150,period_ns,0.87
-svb_slice_1150,power_mw,24.3555
+svb_slice_1150,power_mw,24.4916
 svb_slice_1150,setup_slack_ns,0.059587
 svb_slice_1150,synth_cells,23242
 svb_slice_1150,timed_endpoints,56168
@@ -35,67 +35,67 @@ svb_top,bench_gather_bytes_per_cycle,31.238
 svb_top,bench_gather_views_per_cycle,1
 svb_top,bench_payload_bytes_per_cycle,32
 svb_top,bench_views_per_cycle,4
-svb_top,cell_area_um2,9377.19
+svb_top,cell_area_um2,9097.28
 svb_top,core_area_um2,88380.2
 svb_top,die_area_um2,90344.3
-svb_top,excepted_endpoints,5568
+svb_top,excepted_endpoints,5756
 svb_top,exceptions,18
-svb_top,hold_slack_ns,0.009026
+svb_top,hold_slack_ns,0.007304
 svb_top,max_delays_ns,6.826
 svb_top,period_ns,0.943
-svb_top,power_mw,138.644
-svb_top,setup_slack_ns,0.034997
-svb_top,synth_cells,41866
-svb_top,timed_endpoints,83843
-svb_top,wire_length_um,945274
+svb_top,power_mw,137.551
+svb_top,setup_slack_ns,0.023153
+svb_top,synth_cells,41391
+svb_top,timed_endpoints,82280
+svb_top,wire_length_um,950443
 svb_top_1150,bench_gather_bytes_per_cycle,31.238
 svb_top_1150,bench_gather_views_per_cycle,1
 svb_top_1150,bench_payload_bytes_per_cycle,32
 svb_top_1150,bench_views_per_cycle,4
-svb_top_1150,cell_area_um2,9307.89
+svb_top_1150,cell_area_um2,9133.07
 svb_top_1150,core_area_um2,88380.2
 svb_top_1150,die_area_um2,90344.3
-svb_top_1150,excepted_endpoints,5568
+svb_top_1150,excepted_endpoints,5756
 svb_top_1150,exceptions,18
-svb_top_1150,hold_slack_ns,0.007441
+svb_top_1150,hold_slack_ns,0.006058
 svb_top_1150,max_delays_ns,6.68
 svb_top_1150,period_ns,0.87
-svb_top_1150,power_mw,149.471
-svb_top_1150,setup_slack_ns,0.013861
-svb_top_1150,synth_cells,41896
-svb_top_1150,timed_endpoints,83843
-svb_top_1150,wire_length_um,947227
+svb_top_1150,power_mw,149.145
+svb_top_1150,setup_slack_ns,0.021169
+svb_top_1150,synth_cells,39746
+svb_top_1150,timed_endpoints,82280
+svb_top_1150,wire_length_um,1.00858e+06
 svb_top_eco,bench_gather_bytes_per_cycle,31.238
 svb_top_eco,bench_gather_views_per_cycle,1
 svb_top_eco,bench_payload_bytes_per_cycle,32
 svb_top_eco,bench_views_per_cycle,4
-svb_top_eco,cell_area_um2,9377.19
+svb_top_eco,cell_area_um2,9097.28
 svb_top_eco,core_area_um2,88380.2
 svb_top_eco,die_area_um2,90344.3
-svb_top_eco,excepted_endpoints,5568
+svb_top_eco,excepted_endpoints,5756
 svb_top_eco,exceptions,18
-svb_top_eco,hold_slack_ns,0.009026
+svb_top_eco,hold_slack_ns,0.007304
 svb_top_eco,max_delays_ns,6.826
 svb_top_eco,period_ns,0.943
-svb_top_eco,power_mw,138.644
-svb_top_eco,setup_slack_ns,0.034997
-svb_top_eco,synth_cells,41866
-svb_top_eco,timed_endpoints,83843
-svb_top_eco,wire_length_um,945274
+svb_top_eco,power_mw,137.551
+svb_top_eco,setup_slack_ns,0.023153
+svb_top_eco,synth_cells,41391
+svb_top_eco,timed_endpoints,82280
+svb_top_eco,wire_length_um,950443
 svb_top_rev2,bench_gather_bytes_per_cycle,31.238
 svb_top_rev2,bench_gather_views_per_cycle,1
 svb_top_rev2,bench_payload_bytes_per_cycle,32
 svb_top_rev2,bench_views_per_cycle,4
-svb_top_rev2,cell_area_um2,9332.77
+svb_top_rev2,cell_area_um2,9145.09
 svb_top_rev2,core_area_um2,88380.2
 svb_top_rev2,die_area_um2,90344.3
-svb_top_rev2,excepted_endpoints,5568
+svb_top_rev2,excepted_endpoints,5756
 svb_top_rev2,exceptions,18
-svb_top_rev2,hold_slack_ns,0.006782
+svb_top_rev2,hold_slack_ns,0.007552
 svb_top_rev2,max_delays_ns,6.826
 svb_top_rev2,period_ns,0.943
-svb_top_rev2,power_mw,140.108
-svb_top_rev2,setup_slack_ns,0.030555
-svb_top_rev2,synth_cells,41705
-svb_top_rev2,timed_endpoints,83843
-svb_top_rev2,wire_length_um,951070
+svb_top_rev2,power_mw,138.319
+svb_top_rev2,setup_slack_ns,0.031987
+svb_top_rev2,synth_cells,41456
+svb_top_rev2,timed_endpoints,82280
+svb_top_rev2,wire_length_um,936542
