@@ -397,7 +397,24 @@ proc free_place {inst target y taken} {
   return $best
 }
 
-if {[llength $moved] > 0} {
+# UPSIZED CELLS
+# Each cell of the level's eco_upsize list, {instance master ...}, takes the
+# stronger master and the free row space nearest its place, as a moved
+# clock buffer does.
+set upsized {}
+if {[info exists eco_upsize]} {
+  foreach {name master_name} $eco_upsize {
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "eco_upsize: no instance $name or no master $master_name"
+    }
+    lassign [$inst getLocation] from_x from_y
+    lappend upsized [list $inst $from_x $from_y [[$inst getMaster] getWidth] $master]
+  }
+}
+
+if {[llength $moved] > 0 || [llength $upsized] > 0} {
   remove_fillers
   set taken [dict create]
   foreach row [$block getRows] {
@@ -429,6 +446,31 @@ if {[llength $moved] > 0} {
     lappend kept $move
   }
   set moved $kept
+  foreach size $upsized {
+    lassign $size inst from_x from_y from_width master
+    set row_cells [dict get $taken $from_y]
+    set index [lsearch -exact $row_cells [list $from_x [expr {$from_x + $from_width}]]]
+    dict set taken $from_y [lreplace $row_cells $index $index]
+    set kept_fixed [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $kept_fixed
+    set place [free_place $inst [expr {$from_x + $from_width / 2}] [expr {$from_y + [$master getHeight] / 2}] $taken]
+    if {$place eq {}} {
+      error "eco_upsize: no free row space near [$inst getName]"
+    }
+    lassign $place cost x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    dict lappend taken $y [list $x [expr {$x + [$master getWidth]}]]
+    puts $report [format "%-16s sized to %s at %s %s" [$inst getName] [$master getName] [um $x] [um $y]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
 }
 foreach move $moved {
   lassign $move inst from_x from_y

@@ -9,3 +9,9 @@ source [file join [file dirname [info script]] svb_top.tcl]
 # gated branches against the free ones: +28.2 ps setup and +10.1 ps hold
 # at the flow's last stage, with 1,943 hold cells against 2,347.
 set clock_max_skew 30            ;# ps
+
+# IR ECO
+# The scan_en port buffer at the north edge drives 214 um of wire to the
+# scan-enable tree's first buffer, whose input slewed 0.377 ns against the
+# 0.32 ns limit. The ECO stage gives it the strongest buffer.
+set eco_upsize {port_buffer_scan_en12608 BUFx12f_ASAP7_75t_L}
