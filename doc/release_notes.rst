@@ -23,6 +23,9 @@ out anew (``runs/r28_repairs_1_8.rst``).
   against the top's registers (1,770 hold cells at the 943 ps top against
   3,218).
 - The 870 ps top is synthesized at high effort.
+- The IR ECO can size listed cells. Revision 2's gives a ``scan_en`` port
+  buffer at the north edge a BUFx12f, whose long net slewed 0.377 ns at
+  the scan-enable tree's first input against 0.32 ns.
 - The interface note gives the third ``clk_core`` edge after ``mbist_en``
   rises as the first at which the host ports accept nothing.
 
@@ -55,7 +58,7 @@ handoff`` gathered the views.
      - 2.135%, 1.345%
      - 137.551 mW
    * - ``svb_top_rev2``, revision 2
-     - SIGNOFF FAIL on ``electrical``, 29 of 30 checks
+     - SIGNOFF PASS, 30 checks
      - +32.0 ps, +7.6 ps
      - 1.365%, 1.900%
      - 138.319 mW
@@ -89,8 +92,6 @@ Open for release 1.8:
   870 ps, stay below a full beat a cycle (``tests/cases/known_misses.txt``).
   A 40-byte cut mends the short strings in simulation but is not in the
   release (``runs/r28_repairs_1_8.rst``).
-- Revision 2's top slews 0.377 ns at one scan-enable buffer's input
-  against 0.32 ns, on a long net from a ``scan_en`` port buffer.
 - Release runs were not made: their record check needs the figures that
   this release's run wrote first.
 

@@ -233,7 +233,8 @@ checks), beside the other grade's checks. One own check, revision 2's
 final check, first failed on a stamp that the two makes wrote at once,
 and passed when run again. Revision 2's view comparison was changed before
 it ran (commit ``d3510af``, see below). Later commits change documents, run
-records and the known-miss list only.
+records and the known-miss list, and the IR ECO stage with revision 2's
+settings and configuration, whose run is described below.
 
 .. list-table::
    :header-rows: 1
@@ -258,8 +259,8 @@ records and the known-miss list only.
      - +23.2 ps, +7.3 ps
      - 2.135%, 1.345%
      - 137.551 mW
-   * - ``svb_top_rev2``
-     - SIGNOFF FAIL, ``electrical``
+   * - ``svb_top_rev2``, after the sizing below
+     - SIGNOFF PASS, 30 checks
      - +32.0 ps, +7.6 ps
      - 1.365%, 1.900%
      - 138.319 mW
@@ -296,14 +297,31 @@ the same buffers at the same place and reads 0.694 V there against
 (``runs/r24_grade_1150.rst``). The whole design still sees at most 2.671%
 at 1.25 times power-virus power, within the requirements' 3%.
 
-Revision 2 misses one slew:
+Revision 2 first missed one slew:
 
 ::
 
     fail slew/func/SS: 1 pins over; worst scan_enable_5_918/A 0.377 ns (at most 0.32)
 
 The pin's driver is a ``scan_en`` port buffer (BUFx4f) at the north edge,
-214 um away.
+214 um away. The IR ECO stage now sizes the cells that a level's settings
+list (``eco_upsize``), in their place or the nearest free row space, and
+routes their nets again, and revision 2 lists that buffer with a BUFx12f.
+The stage placed it where it stood and routed 2 nets again, with no DRC
+marker. Revision 1's ECO output is byte-equal to the closing run's, and
+revision 2's routed top before the ECO too. Revision 2's frozen netlist
+names the buffer as its one change. Its whole run, on a copy of the
+closing build with the new ECO, passed:
+
+::
+
+    PASS  electrical   19 of 19 items passed, 169 s
+    PASS  frozen       9 of 9 items passed, 178 s
+            note: netlist: frozen.except allows 1 changes
+    SIGNOFF PASS svb_top_rev2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The worst slew is now 0.270 ns at the slow corner, and revision 2's own
+checks all passed again on that build.
 
 Revision 2's view comparison failed as built:
 
@@ -334,8 +352,8 @@ Hold cells by cause (``make closure_reports``):
      - 1,394
 
 Hand-off: ``make handoff`` and ``make GRADE=1150 handoff`` ran on the
-closing build. Their checksum lists begin with these sha256 prefixes:
-``build/handoff/SHA256SUMS`` eb5289cb7a561ca2 and
+closing build, the 943 ps one again after revision 2's sizing. Their
+checksum lists have these sha256 prefixes: ``build/handoff/SHA256SUMS`` 5d71295bcfd7d8be and
 ``build/1150/handoff/SHA256SUMS`` 76a39103f1c0774e. The 943 ps top's GDS is
 ``fb9864464e19646314c960e62d862244c38eb5341b735cb78ea6d535d280087c``.
 
@@ -348,6 +366,6 @@ Not run or not met
 - The 40-byte cut was not laid out past global route at 870 ps and its
   timing was not signed off.
 - ``svb_top`` and ``svb_top_eco`` fail ``ir`` on VDD (2.136% and 2.135%
-  against 2.0%), and ``svb_top_rev2`` fails ``electrical`` on one slew.
+  against 2.0%).
 - The release bars were not run: the sign-off command refuses
   ``--release`` and ``--record`` together, and the record was stale.

@@ -86,16 +86,16 @@ svb_top_rev2,bench_gather_bytes_per_cycle,31.238
 svb_top_rev2,bench_gather_views_per_cycle,1
 svb_top_rev2,bench_payload_bytes_per_cycle,32
 svb_top_rev2,bench_views_per_cycle,4
-svb_top_rev2,cell_area_um2,9145.09
+svb_top_rev2,cell_area_um2,9145.23
 svb_top_rev2,core_area_um2,88380.2
 svb_top_rev2,die_area_um2,90344.3
 svb_top_rev2,excepted_endpoints,5756
 svb_top_rev2,exceptions,18
-svb_top_rev2,hold_slack_ns,0.007552
+svb_top_rev2,hold_slack_ns,0.007556
 svb_top_rev2,max_delays_ns,6.826
 svb_top_rev2,period_ns,0.943
-svb_top_rev2,power_mw,138.319
-svb_top_rev2,setup_slack_ns,0.031987
+svb_top_rev2,power_mw,138.318
+svb_top_rev2,setup_slack_ns,0.031989
 svb_top_rev2,synth_cells,41456
 svb_top_rev2,timed_endpoints,82280
 svb_top_rev2,wire_length_um,936542
