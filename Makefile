@@ -35,7 +35,7 @@ include eco/eco.mk
 include scripts/mutants.mk
 
 .PHONY: directed_sim directed_sim_broken bump_sources bump_sources_broken bump_sites bump_sites_broken
-.PHONY: all path_classes released_compare lef_pins lef_pins_broken rail_stubs rail_stubs_broken check_spares_broken gds_merge_broken gather_trace stress_sim signoff ir_maps closure_reports slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
+.PHONY: all path_classes released_compare lef_pins lef_pins_broken rail_stubs rail_stubs_top rail_stubs_broken check_spares_broken gds_merge_broken gather_trace stress_sim signoff ir_maps closure_reports slice top views pictures check_floorplan check_floorplan_top check_final equivalence ci clean FORCE handoff \
   slice_synth slice_floorplan slice_pdn slice_gplace slice_place slice_cts slice_groute slice_route slice_final \
   slice_gds slice_views top_synth top_floorplan top_pdn top_gplace top_place top_cts top_groute top_route \
   top_final top_gds top_ir top_skew top_views slice_skew flat_timing
@@ -419,29 +419,28 @@ check_final: $(SLICE)/9_final.odb $(TOP)/9_final.odb
 # BARE RAIL STUBS
 # The longest bare rail stub of each level's routed layout, which fails past
 # the grid's own longest (scripts/rail_stubs.tcl), and the same check on the
-# 943 ps grade's routed top, whose band rows end on bare stubs, which must
-# fail. RELEASED_BUILD names that grade's build folder.
-RELEASED_BUILD ?= build
-RELEASED_LEFS := $(abspath $(RELEASED_BUILD)/views/fakeregfile_128x64.lef) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef \
-  $(abspath $(RELEASED_BUILD)/slice/svb_slice.lef)
+# top's grid built again on its floorplan without the rail-end ties
+# (tests/cases/rail_ends_untied.tcl), which must fail. The 943 ps slice's
+# grid has no ties, so that grade checks its top alone (rail_stubs_top).
 report_stubs = grep -E '^(RAILS|STUB|PASS|FAIL)' $(1)
 
-rail_stubs: $(SLICE)/9_final.odb $(TOP)/9_final.odb scripts/rail_stubs.tcl
+rail_stubs: rail_stubs_top $(SLICE)/9_final.odb scripts/rail_stubs.tcl
 	@$(svb_slice_env) STAGE=9_final $(call run_pnr,$(SLICE)/rail_stubs,scripts/rail_stubs.tcl) \
 	  || { $(call report_stubs,$(SLICE)/rail_stubs.log); false; }
 	@$(call report_stubs,$(SLICE)/rail_stubs.log)
+
+rail_stubs_top: $(TOP)/9_final.odb scripts/rail_stubs.tcl
 	@$(svb_top_env) STAGE=9_final $(call run_pnr,$(TOP)/rail_stubs,scripts/rail_stubs.tcl) \
 	  || { $(call report_stubs,$(TOP)/rail_stubs.log); false; }
 	@$(call report_stubs,$(TOP)/rail_stubs.log)
 
-rail_stubs_broken: $(RELEASED_BUILD)/top/9_final.odb scripts/rail_stubs.tcl
-	@mkdir -p $(TOP)
-	@if $(svb_top_env) LEVEL_DIR='$(abspath $(RELEASED_BUILD)/top)' MACRO_LEFS='$(RELEASED_LEFS)' STAGE=9_final \
-	  $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(TOP)/rail_stubs_released.log scripts/rail_stubs.tcl > /dev/null 2>&1; then \
-	  echo 'FAIL the check passed the 943 ps top, whose band rows end on bare stubs'; false; \
-	elif grep -q '^FAIL rail stubs' $(TOP)/rail_stubs_released.log; then \
-	  grep -E '^(RAILS|FAIL)' $(TOP)/rail_stubs_released.log; echo 'PASS the check fails on the 943 ps top'; \
-	else tail -5 $(TOP)/rail_stubs_released.log; echo 'FAIL the check stopped for another reason'; false; fi
+rail_stubs_broken: $(TOP)/2_floorplan.odb scripts/rail_stubs.tcl tests/cases/rail_ends_untied.tcl
+	@$(svb_top_env) $(call run_pnr,$(TOP)/rail_ends_untied,tests/cases/rail_ends_untied.tcl)
+	@if $(svb_top_env) STAGE=rail_ends_untied $(call run_pnr,$(TOP)/rail_stubs_untied,scripts/rail_stubs.tcl); then \
+	  echo 'FAIL the check passed the grid of the top without rail-end ties'; false; \
+	elif grep -q '^FAIL rail stubs' $(TOP)/rail_stubs_untied.log; then \
+	  grep -E '^(RAILS|FAIL)' $(TOP)/rail_stubs_untied.log; echo 'PASS the check fails on the grid of the top without rail-end ties'; \
+	else tail -5 $(TOP)/rail_stubs_untied.log; echo 'FAIL the check stopped for another reason'; false; fi
 
 # BUMP SOURCES
 # The feed points in each top configuration against the bumps that the
@@ -496,6 +495,8 @@ released_compare: $(SLICE)/1_synth.v $(SLICE)/9_final.def $(SLICE)/9_final.v $(T
 # A grade's top against the 943 ps grade's: outline, pins, their order,
 # kinds, layers and shapes (scripts/lef_pins.py), and the comparison once
 # more against a copy of that abstract with one pin moved, which must fail.
+# RELEASED_BUILD names the 943 ps grade's build folder.
+RELEASED_BUILD ?= build
 lef_pins: $(TOP)/svb_top.lef $(RELEASED_BUILD)/top/svb_top.lef scripts/lef_pins.py
 	python3 scripts/lef_pins.py $(RELEASED_BUILD)/top/svb_top.lef $(TOP)/svb_top.lef --macro svb_top
 
@@ -678,7 +679,8 @@ gather_trace:
 # holds the 943 ps grade to release 1.5's files, runs at commit 1893339.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN := flat_timing check_final scan_sim scan_sim_broken reset_sim reset_sim_broken ir_maps closure_reports \
-  power_breakdown power_breakdown_broken eco_whole_drop eco_maps mutant_checks bump_sources bump_sources_broken bump_sites bump_sites_broken
+  power_breakdown power_breakdown_broken eco_whole_drop eco_maps mutant_checks bump_sources bump_sources_broken bump_sites bump_sites_broken \
+  rail_stubs_top rail_stubs_broken
 .PHONY: grade_943_layouts grade_943_signoff
 SIGNOFF_SIDE_CORES ?= 7
 

@@ -46,6 +46,11 @@ set strap_m7_pitch 10.8
 set mesh_width 2.0               ;# the widest that M8 and M9 allow
 set mesh_pitch 6.25             ;# per rail, VDD and VSS alternate at half of it
 set bump_pitch 50.0
+# Rails whose end hangs bare past the grid's longest stub run on to the
+# next strap of their net (flow/rail_ends.tcl), if they stay this far from
+# every macro, and one more M5 pair stands at the core's east edge.
+set rail_end_clearance 0.5      ;# um
+set strap_m5_east_pair 1
 
 # PLACEMENT
 set signal_layers M2-M7

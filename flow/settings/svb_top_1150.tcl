@@ -2,13 +2,6 @@
 # changes below.
 source [file join [file dirname [info script]] svb_top.tcl]
 
-# POWER GRID
-# Rails whose end hangs bare past the grid's longest stub run on to the
-# next strap of their net (flow/rail_ends.tcl), if they stay this far from
-# every macro.
-set rail_end_clearance 0.5      ;# um
-set strap_m5_east_pair 1
-
 # PLACEMENT
 # Sign-off asks +10 ps at every corner at this grade, and reads a few ps
 # worse than the flow's extraction.
