@@ -11,7 +11,12 @@ source [file join [file dirname [info script]] svb_top.tcl]
 set clock_max_skew 30            ;# ps
 
 # IR ECO
-# The scan_en port buffer at the north edge drives 214 um of wire to the
-# scan-enable tree's first buffer, whose input slewed 0.377 ns against the
-# 0.32 ns limit. The ECO stage gives it the strongest buffer.
-set eco_upsize {port_buffer_scan_en12608 BUFx12f_ASAP7_75t_L}
+# Two buffers drive long wires whose far input slewed past the 0.32 ns
+# limit at the slow corner, so the ECO stage gives them the strongest
+# buffer: the scan_en port buffer at the north edge, 214 um from the
+# scan-enable tree's first buffer, and a repair buffer at the foot of the
+# spine, 150 um from the next one east.
+set eco_upsize {
+  port_buffer_scan_en12608 BUFx12f_ASAP7_75t_L
+  rebuffer8987 BUFx12f_ASAP7_75t_L
+}
