@@ -19,10 +19,13 @@ eco_whole_drop: $(ECO_SIGNOFF)_whole_drop.txt
 
 # STAGE
 # Each top takes it through ir_eco, called once the libraries are named.
+# A level's own settings, which may list cells to size, are part of the
+# stage's stamp.
 ECO_GDS_LEFS = $(RF_LEF) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(SLICE)/svb_slice.lef
 
 define ir_eco
-$(1)/10_eco.key: $(1)/9_final.odb flow/load.tcl flow/settings/svb_top.tcl $(PNR_HOOKS) $(ECO_SCRIPTS) FORCE
+$(1)/10_eco.key: $(1)/9_final.odb flow/load.tcl flow/settings/svb_top.tcl \
+  $(filter-out flow/settings/svb_top.tcl,$(wildcard flow/settings/$(2).tcl)) $(PNR_HOOKS) $(ECO_SCRIPTS) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$$($(2)_env))
 
 $(1)/10_eco.odb: $(1)/10_eco.key
