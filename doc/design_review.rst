@@ -363,9 +363,10 @@ covers it (``runs/r24_grade_1150.rst``).
        stub gave release 1.5's worst drop.
      - medium
      - Rail ends run on to the next strap of their net, with the grid's
-       stack, in the grid stage.
-     - ``make GRADE=1150 rail_stubs``, and ``rail_stubs_broken`` on release
-       1.5's top; sign-off ``ir`` of the grade
+       stack, in the grid stage of both grades' tops and the 870 ps slice.
+     - ``make rail_stubs_top``, ``make GRADE=1150 rail_stubs``, and
+       ``rail_stubs_broken`` on the top's grid built without the ties;
+       sign-off ``ir`` of both grades
    * - S4
      - The reset gate drives ``in_tready``, ``vw_tvalid`` and
        ``pl_tvalid`` from the north reset pin to the south host pins. Its

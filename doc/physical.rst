@@ -309,6 +309,37 @@ a rail, which took the 870 ps top from 2.944% to 1.672% at the slices' pins
 (``runs/r25_repairs.rst``). M8 and M9 carry no signals, so routing is not
 touched.
 
+Where rows stop beside a memory or at a channel, the first M5 strap of a
+net can lie just past the rail's end, so the rail hangs bare up to the
+first stack inside the rows. At the end of the power grid stage,
+``flow/rail_ends.tcl`` reads each M2 rail with its stacks. A rail end is
+left bare if it lies no farther from a stack than the grid's own longest
+stub: half the M5 pitch, plus one strap and its spacing, to the middle of
+the next strap. Otherwise the rail runs on in M2 to the next M5 strap of
+its net past the end, within one strap pitch, and gets the grid's own
+stack from M2 to M5 there, copied with its M3 and M4 patches from one of
+the net's stacks. A strap that stops short of the rail, where the grid
+trimmed it past its last stack, runs on to the rail. A tie that would come
+within 0.5 um of a macro is left out (``rail_end_clearance``). The core's
+width is no whole number of M5 pitches, so one more M5 pair stands at the
+east core edge, where the last pair stood 3.2 to 3.5 um in
+(``strap_m5_east_pair``). In the band this takes every row end beside the
+reorder buffer groups to the last strap stack beside the group, so the
+memory clock buffers at those row ends no longer draw their current along
+a bare stub. Both grades' tops are built this way, and the 870 ps slice
+too. The 943 ps slice keeps its released grid, whose longest stub is
+2.670 um, with a drop well inside its share.
+
+``scripts/rail_stubs.tcl`` gives the longest bare stub of a routed layout
+and fails past the grid's own longest (1.656 um at the slice, 3.150 um at
+the top). On release 1.9's layouts it passes on both tops at 2.988 um and
+on the 870 ps slice at 1.542 um. Its case that must fail builds the top's
+grid again on the level's floorplan without the ties
+(``tests/cases/rail_ends_untied.tcl``), where 395 rail ends lie past
+3.150 um from a stack and the longest stub is 5.238 um (``make
+rail_stubs_top rail_stubs_broken``, and ``make GRADE=1150 rail_stubs
+rail_stubs_broken``).
+
 Clock structure
 ---------------
 
@@ -673,9 +704,10 @@ The maps of the frozen top show three kinds of hot spot:
 - The slices. Sign-off's solver draws a slice's current from the middle of
   each of its M6 supply pins, 2.3 to 3.3 um from the nearest M7 landing of
   the top's grid.
-- The row ends beside the reorder buffer groups, where the band's rows run
+- The row ends beside the reorder buffer groups, where the band's rows ran
   past the last M5 strap with stacks down to the rails. The memories'
-  clock buffers stand there, the top's highest-power cells.
+  clock buffers stand there, the top's highest-power cells. The grid stage
+  now ties these rail ends to the next strap (Top power grid).
 - The band's south edge, under the host pins' output buffers, the mesh's
   own drop between bumps.
 
@@ -685,7 +717,8 @@ A pair of M5 straps at each row end was planned where it would displace
 the fewest routed nets. The best places still displaced 59 to 138 nets,
 mostly host bus and register file pin wires with no other tracks, and the
 one under 60 left 68 rect-only markers on M3 at its stacks once its nets
-were rewired, so no band strap goes in. Moving the clock buffers at the
+were rewired, so no band strap goes in, and the grid's rail-end ties
+take their place. Moving the clock buffers at the
 row ends to the nearest stacks was tried as well. It rerouted the tree's
 upper branches, since the memories' clock buffers are fed high in the tree,
 and cost scan hops elsewhere 9 ps of hold, so the buffers stay.
@@ -885,15 +918,10 @@ items below (``runs/r24_grade_1150.rst``).
      - The north pins stand where release 1.5's abstract has them,
        instead of where the pin placer puts them.
    * - ``rail_end_clearance``
-     - both
+     - slice
      - 0.5 um
-     - Rail ends run on to the next strap (below). A tie that would come
-       within 0.5 um of a macro is left out.
-   * - ``strap_m5_east_pair``
-     - top
-     - 1
-     - One more M5 pair at the east core edge, where the last pair stood
-       3.2 to 3.5 um in.
+     - The slice's rail ends run on to the next strap, as the top's do
+       (Top power grid).
    * - ``setup_margin``
      - top
      - 20 ps
@@ -919,25 +947,3 @@ fit the released core at 54.2% utilization in global placement, against
 The outline, the slices' places and orientations, the memories, the spine,
 the band, the channels and the host pins are those of release 1.5. The
 slice's pins are placed anew by the pin placer, inside the same outline.
-
-Grid
-~~~~
-
-The straps, their widths and pitches are the released ones. At the end of
-the power grid stage, ``flow/rail_ends.tcl`` reads each M2 rail with its
-stacks. A rail end is left bare if it lies no farther from a stack than
-the grid's own longest stub: half the M5 pitch, plus one strap and its
-spacing, to the middle of the next strap. Otherwise the rail runs on in
-M2 to the next M5 strap of its net past the end, within one strap pitch,
-and gets the grid's own stack from M2 to M5 there. The stack is copied
-from one of the net's stacks, with its M3 and M4 patches. A strap that
-stops short of the rail, where the grid trimmed it past its last stack,
-runs on to the rail. In the band this takes every row end beside the
-reorder buffer groups to the last strap stack beside the group. The memory
-clock buffers at those row ends are no longer on a bare stub.
-
-``scripts/rail_stubs.tcl`` gives the longest bare stub of a routed layout
-and fails past the grid's own longest (1.656 um at the slice, 3.150 um at
-the top). It passes on the grade's layouts, at 1.542 um and 2.988 um. It
-fails on release 1.5's top, whose longest stub is 5.238 um
-(``make rail_stubs_broken``).

@@ -837,6 +837,4 @@ latency. Every latency in cycles is the same in both grades: the append
 cursor updates in one cycle, and a rollover's request, grant and return
 take at most six. In time, each latency is 870/943 of the released one.
 The 943 ps grade's design descriptions leave the define out, so its RTL keeps four entries. The grade
-keeps the slice outline so that the top keeps its outline and pins. Its
-grid removes the bare rail stubs that release 1.5 traced to its worst
-drop.
+keeps the slice outline so that the top keeps its outline and pins.
