@@ -1,6 +1,83 @@
 Kalimba-SVB release notes
 =========================
 
+Release 1.9
+-----------
+
+Release 1.9 changes no RTL. It ties the 943 ps top's bare rail ends to the
+grid and signs off every configuration with the release bars
+(``runs/r29_release_1_9.rst``).
+
+- The 943 ps top's rail ends run on to the next strap of their net, and
+  one more M5 pair stands at its core's east edge, as on the 870 ps top.
+  Its worst VDD drop falls from 2.136% at the memory clock buffers of one
+  reorder group to 1.418% over a slice's supply pins.
+- The bare rail stub check runs on the 943 ps top too. Its case that must
+  fail is the top's grid built again without the ties.
+- Revision 2's IR ECO also gives a BUFx12f to a repair buffer at the foot
+  of the spine, whose 150 um wire slewed 0.322 ns at its far input
+  against 0.32 ns in the new layout.
+- The IR ECO stage runs again when a level's list of cells to size
+  changes.
+
+Make rebuilt the 943 ps tops from the floorplan on, and the 870 ps top,
+whose settings file changed, byte for byte as before. Each 943 ps top had a
+whole run with ``--record``, and every configuration a whole run with
+``--release``. ``make handoff`` gathered the 943 ps grade's views again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Release run
+     - Setup, hold
+     - Drop (VDD, VSS)
+     - Power
+   * - ``svb_slice``
+     - SIGNOFF PASS, 29 checks
+     - +84.5 ps, +4.4 ps
+     - 0.264%, 0.229%
+     - 22.530 mW
+   * - ``svb_top``, routed
+     - SIGNOFF PASS, 30 checks
+     - +17.2 ps, +7.5 ps
+     - 1.418%, 1.405%
+     - 137.502 mW
+   * - ``svb_top_eco``, revision 1
+     - SIGNOFF PASS, 31 checks
+     - +17.2 ps, +7.5 ps
+     - 1.067%, 1.066%
+     - 137.502 mW
+   * - ``svb_top_rev2``, revision 2
+     - SIGNOFF PASS, 31 checks
+     - +30.2 ps, +7.7 ps
+     - 1.024%, 1.616%
+     - 138.381 mW
+   * - ``svb_slice_1150``
+     - SIGNOFF PASS, 29 checks
+     - +59.6 ps, +5.7 ps
+     - 0.289%, 0.241%
+     - 24.492 mW
+   * - ``svb_top_1150``
+     - SIGNOFF PASS, 30 checks
+     - +21.2 ps, +6.1 ps
+     - 1.541%, 1.528%
+     - 149.145 mW
+
+The whole design sees at most 2.102% VDD and 2.042% VSS at 943 ps (after
+the ECO 1.470% and 1.390%, revision 2 1.470% and 2.021%) and 2.288% VDD and
+2.211% VSS at 870 ps, at 1.25 times power-virus power. The 943 ps top
+takes 1,844 hold cells.
+
+Open for release 1.9:
+
+- The directed rate cases' known misses of release 1.8 stand. The 40-byte
+  cut's long column at 870 ps was traced to a repeating drain choice, not
+  a hang (``runs/r29_release_1_9.rst``), and stays out of the release.
+- The 943 ps slice keeps its grid without ties (longest bare stub
+  2.670 um, drop 0.264% against 0.4%).
+
+
 Release 1.8
 -----------
 
@@ -335,7 +412,7 @@ Signed off
 
 Every own check of the run passed at that commit, revision 2's among them
 (``runs/r23_release_1_5.rst``). The release runs, on the same build, are in
-``runs/signoff_release.txt``. ``make handoff`` then gathered both
+``runs/signoff_release.txt`` at commit ``b325e9c``. ``make handoff`` then gathered both
 revisions' views from that build, and their checksums are in the closure
 record.
 

@@ -394,7 +394,13 @@ Records
   seeds, a trial of a 40-byte cut (``r28_forty_byte_cut.patch``), the
   slice clock lag and the 870 ps top's synthesis, and the closing run of
   the release with its hand-off.
+- ``r29_release_1_9.rst``: the 943 ps top's rail-end ties with the drop
+  before and after, revision 2's second sized buffer, the release runs of
+  every configuration, the 943 ps grade's own checks on the new tops, and
+  the 40-byte cut's long column traced.
 - ``signoff_release.txt`` and ``signoff_release_1150.txt``: the output of
   the last release runs of each grade.
+- ``signoff_1_9_943.txt``: the output of the 943 ps tops' three whole runs
+  with ``--record`` in release 1.9.
 - ``signoff_1_6_943.txt``: the output of the 943 ps grade's four whole runs
   in the closing run of release 1.6.

@@ -35,19 +35,19 @@ svb_top,bench_gather_bytes_per_cycle,31.238
 svb_top,bench_gather_views_per_cycle,1
 svb_top,bench_payload_bytes_per_cycle,32
 svb_top,bench_views_per_cycle,4
-svb_top,cell_area_um2,9097.28
+svb_top,cell_area_um2,9108.69
 svb_top,core_area_um2,88380.2
 svb_top,die_area_um2,90344.3
 svb_top,excepted_endpoints,5756
 svb_top,exceptions,18
-svb_top,hold_slack_ns,0.007304
+svb_top,hold_slack_ns,0.007518
 svb_top,max_delays_ns,6.826
 svb_top,period_ns,0.943
-svb_top,power_mw,137.551
-svb_top,setup_slack_ns,0.023153
+svb_top,power_mw,137.502
+svb_top,setup_slack_ns,0.017184
 svb_top,synth_cells,41391
 svb_top,timed_endpoints,82280
-svb_top,wire_length_um,950443
+svb_top,wire_length_um,948379
 svb_top_1150,bench_gather_bytes_per_cycle,31.238
 svb_top_1150,bench_gather_views_per_cycle,1
 svb_top_1150,bench_payload_bytes_per_cycle,32
@@ -69,33 +69,33 @@ svb_top_eco,bench_gather_bytes_per_cycle,31.238
 svb_top_eco,bench_gather_views_per_cycle,1
 svb_top_eco,bench_payload_bytes_per_cycle,32
 svb_top_eco,bench_views_per_cycle,4
-svb_top_eco,cell_area_um2,9097.28
+svb_top_eco,cell_area_um2,9108.69
 svb_top_eco,core_area_um2,88380.2
 svb_top_eco,die_area_um2,90344.3
 svb_top_eco,excepted_endpoints,5756
 svb_top_eco,exceptions,18
-svb_top_eco,hold_slack_ns,0.007304
+svb_top_eco,hold_slack_ns,0.007518
 svb_top_eco,max_delays_ns,6.826
 svb_top_eco,period_ns,0.943
-svb_top_eco,power_mw,137.551
-svb_top_eco,setup_slack_ns,0.023153
+svb_top_eco,power_mw,137.502
+svb_top_eco,setup_slack_ns,0.017184
 svb_top_eco,synth_cells,41391
 svb_top_eco,timed_endpoints,82280
-svb_top_eco,wire_length_um,950443
+svb_top_eco,wire_length_um,948379
 svb_top_rev2,bench_gather_bytes_per_cycle,31.238
 svb_top_rev2,bench_gather_views_per_cycle,1
 svb_top_rev2,bench_payload_bytes_per_cycle,32
 svb_top_rev2,bench_views_per_cycle,4
-svb_top_rev2,cell_area_um2,9145.23
+svb_top_rev2,cell_area_um2,9150.41
 svb_top_rev2,core_area_um2,88380.2
 svb_top_rev2,die_area_um2,90344.3
 svb_top_rev2,excepted_endpoints,5756
 svb_top_rev2,exceptions,18
-svb_top_rev2,hold_slack_ns,0.007556
+svb_top_rev2,hold_slack_ns,0.007733
 svb_top_rev2,max_delays_ns,6.826
 svb_top_rev2,period_ns,0.943
-svb_top_rev2,power_mw,138.318
-svb_top_rev2,setup_slack_ns,0.031989
+svb_top_rev2,power_mw,138.381
+svb_top_rev2,setup_slack_ns,0.030216
 svb_top_rev2,synth_cells,41456
 svb_top_rev2,timed_endpoints,82280
-svb_top_rev2,wire_length_um,936542
+svb_top_rev2,wire_length_um,937077
