@@ -17,6 +17,8 @@ module svb_config_fetch (
   // Fetched configuration
   output logic        config_valid,
   output logic        config_enable,
+  output logic        config_valid_next,
+  output logic        config_enable_next,
   output logic [15:0] config_max_length,
   output logic [31:0] config_index_base,
 
@@ -87,6 +89,11 @@ module svb_config_fetch (
     else if (!settled)
       settle_count <= settle_count + 6'd1;
   end
+
+  // The input's ready register is set from the values of the next cycle,
+  // so a fetch that clears ENABLE holds back the very next beat.
+  assign config_valid_next = ready_seen && (take || config_valid);
+  assign config_enable_next = take ? hold_enable : config_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -182,6 +182,8 @@ module svb_top (
   logic        ring_mbist_start;
   logic        config_valid;
   logic        config_enable;
+  logic        config_valid_next;
+  logic        config_enable_next;
   logic [15:0] config_max_length;
   logic [31:0] config_index_base;
   logic        column_completed;
@@ -231,6 +233,8 @@ module svb_top (
     .mbist_status_word  (mbist_status_word),
     .config_valid       (config_valid),
     .config_enable      (config_enable),
+    .config_valid_next  (config_valid_next),
+    .config_enable_next (config_enable_next),
     .config_max_length  (config_max_length),
     .config_index_base  (config_index_base),
     .column_completed   (column_completed),
@@ -662,8 +666,16 @@ module svb_top (
   // Between columns with ENABLE at 0 only gather beats of the ended column
   // are taken, so no new column starts. A start beat is taken only with
   // ENABLE at 1, so the column it opens starts whatever ENABLE is later.
-  assign accept_enable = config_valid && !mbist_mode && (config_enable || column_busy || start_waiting);
-  assign gather_only = config_valid && !mbist_mode && !config_enable && !column_busy && !start_waiting;
+  // The input's ready register loads from these terms, so they take the
+  // values of the next cycle: a column in its finishing cycle no longer
+  // counts as busy, and a fetch in this cycle already counts.
+  logic column_busy_next;
+
+  assign column_busy_next = column_busy && !column_finished;
+  assign accept_enable = config_valid_next && !mbist_mode
+                         && (config_enable_next || column_busy_next || start_waiting_next);
+  assign gather_only = config_valid_next && !mbist_mode && !config_enable_next && !column_busy_next
+                       && !start_waiting_next;
   assign start_allowed = !column_busy && config_valid && !mbist_mode && !lookup_busy
                          && !batch_open && gather_idle;
 
