@@ -32,7 +32,7 @@ module column_edges_tb;
 
   localparam logic [3:0] RING_NODE = 4'd2;
   localparam int         Q = 16;                 // strings outstanding at the end of a beat
-  localparam longint     RUN_LIMIT = 400000;     // core cycles for the whole run
+  localparam longint     RUN_LIMIT = 600000;     // core cycles for the whole run
   localparam int         FETCH_WAIT = 120;       // core cycles for a ring write to be fetched
 
   // DUT PORTS
@@ -183,6 +183,7 @@ module column_edges_tb;
   bit       checks_on = 1'b0;
   bit       crossing_checks = 1'b0;
   int       pl_percent = 100;  // share of cycles with pl_tready high
+  int       vw_percent = 100;  // share of cycles with vw_tready high, when below 100
   int       column_number = 0;
 
   assign in_tvalid = in_present;
@@ -196,6 +197,19 @@ module column_edges_tb;
   longint   last_vw_cycle = 0;
   longint   last_pl_cycle = 0;
   int       starts_taken = 0;
+  int       ends_taken = 0;
+  longint   start_offer_cycle = 0;  // first cycle the latest start beat was on the pins
+  longint   start_cycle = 0;
+  longint   end_cycle = 0;
+  longint   last_row_cycle = 0;     // first offered
+  longint   list_cycle = 0;
+
+  // fetched ENABLE inside the block
+  bit       enable_probe = 1'b0;
+  logic     enable_before = 1'b1;
+  int       enable_falls = 0;
+  int       enable_faults = 0;
+  longint   enable_fall_cycle = 0;  // first cycle with the fetched ENABLE back at 0
 
   // gather batch timing
   bit       batch_offered = 1'b0;
@@ -301,6 +315,7 @@ module column_edges_tb;
     empty_now.delete();
     for (int v = 0; v < count / 4; v++) empty_now.push_back(pl_tdata[32 * v +: 32]);
     empty_columns.push_back(empty_now);
+    list_cycle = cycle;
     buffer_open = 1'b0;
     payload_partial = 1'b0;
   endfunction
@@ -349,11 +364,30 @@ module column_edges_tb;
       fail($sformatf("control output unknown: in_tready %b vw_tvalid %b vw_tlast %b pl_tvalid %b pl_tlast %b", in_tready,
                      vw_tvalid, vw_tlast, pl_tvalid, pl_tlast));
 
+    // fetched ENABLE, for the fetch-edge case
+    if (rst_core_n && enable_before === 1'b1 && dut.u_config_fetch.config_enable === 1'b0) begin
+      enable_falls++;
+      enable_fall_cycle = cycle;
+    end
+    enable_before = dut.u_config_fetch.config_enable;
+
     // input
     accepted = rst_core_n && in_present && in_tready === 1'b1;
     if (accepted) begin
       last_in_cycle = cycle;
-      if (!presented.user[0] && presented.user[1]) starts_taken++;
+      if (!presented.user[0] && presented.user[1]) begin
+        starts_taken++;
+        start_cycle = cycle;
+        if (enable_probe && dut.u_config_fetch.config_enable !== 1'b1) begin
+          enable_faults++;
+          fail($sformatf("start beat taken at cycle %0d with the fetched ENABLE at %b (offered from cycle %0d, ENABLE fell at cycle %0d)",
+                         cycle, dut.u_config_fetch.config_enable, start_offer_cycle, enable_fall_cycle));
+        end
+      end
+      if (!presented.user[0] && presented.last) begin
+        ends_taken++;
+        end_cycle = cycle;
+      end
       if (presented.user[0]) begin
         batch_beats++;
         if (presented.last) begin
@@ -375,6 +409,8 @@ module column_edges_tb;
         view_log.delete();
       end
     end
+
+    if (rst_core_n && vw_tvalid === 1'b1 && vw_tlast === 1'b1 && !vw_stalled) last_row_cycle = cycle;
 
     // payload, gathered data, offsets, buffer list
     if (rst_core_n && pl_tvalid === 1'b1 && pl_tready) begin
@@ -409,6 +445,7 @@ module column_edges_tb;
             batch_first_cycle = cycle;
             batch_beats = 0;
           end
+          if (!input_queue[0].user[0] && input_queue[0].user[1]) start_offer_cycle = cycle + 1;
           presented <= input_queue.pop_front();
           void'(gap_queue.pop_front());
           in_present <= 1'b1;
@@ -416,6 +453,7 @@ module column_edges_tb;
       end
     end
     pl_tready <= pl_percent >= 100 || random_next() % 100 < pl_percent;
+    if (vw_percent < 100) vw_tready <= random_next() % 100 < vw_percent;
 
     if (cycle > RUN_LIMIT) begin
       fail($sformatf("run passed %0d core cycles: %s", RUN_LIMIT, port_state()));
@@ -694,6 +732,7 @@ module column_edges_tb;
     rst_core_n = 1'b0;
     repeat (3) @(posedge clk_core);
     #0.41 rst_core_n = 1'b1;
+    vw_percent = 100;
     vw_tready = 1'b1;
     pl_percent = 100;
     wait_ready(300, {what, " recovery"});
@@ -1669,11 +1708,315 @@ module column_edges_tb;
     restore_config();
   endtask
 
+  // ENABLE CLEARED WHILE A COLUMN RUNS
+
+  // Column A with ENABLE 0 written 20 cycles after its start, and column B's
+  // start beat offered from the cycle after A's last beat. B's start beat
+  // must stay untaken through A's finish and for 2000 cycles after it, and
+  // is taken once ENABLE 1 is written and fetched.
+  task automatic enable_low_at_finish(string what, lengths_t lengths_a, int percent);
+    lengths_t lengths_b;
+    in_beat_t beats_a[$];
+    in_beat_t beats_b[$];
+    int column_a;
+    int column_b;
+    int starts_before;
+    int ends_before;
+    longint written;
+    longint finished;
+    bit taken;
+    bit done;
+
+    restore_config();
+    repeat (13) lengths_b.push_back(random_next() % 1025);
+    column_a = ++column_number;
+    build_column(column_a, lengths_a, beats_a);
+    column_b = ++column_number;
+    build_column(column_b, lengths_b, beats_b);
+
+    pl_percent = percent;
+    vw_percent = percent;
+    starts_before = starts_taken;
+    ends_before = ends_taken;
+    send(beats_a);
+    send(beats_b);
+    wait_start(2000, {what, " column A"}, starts_before, done);
+    if (!done) begin
+      recover({what, " column A"});
+      restore_config();
+      return;
+    end
+    cycles(20);
+    ring_write(1, 32'h0);
+    written = cycle;
+
+    // A's last beat, long after the write has been fetched
+    for (int waited = 0; ends_taken == ends_before; waited++) begin
+      if (waited >= 60000) begin
+        fail($sformatf("%s: A's last beat not taken, %s", what, port_state()));
+        recover({what, " column A"});
+        restore_config();
+        return;
+      end
+      @(posedge clk_core);
+    end
+    if (end_cycle < written + FETCH_WAIT + 200)
+      fail($sformatf("bench error, %s: A's last beat at cycle %0d, only %0d cycles after the ENABLE 0 write came back", what,
+                     end_cycle, end_cycle - written));
+
+    // B held while A finishes and for 2000 cycles after
+    finished = 0;
+    taken = 1'b0;
+    for (int waited = 0; finished == 0 || cycle < finished + 2000; waited++) begin
+      if (finished == 0 && view_columns.size() > columns_checked && empty_columns.size() > columns_checked)
+        finished = last_row_cycle > list_cycle ? last_row_cycle : list_cycle;
+      if (starts_taken != starts_before + 1) begin
+        taken = 1'b1;
+        if (finished == 0 && empty_columns.size() > columns_checked && last_row_cycle > end_cycle)
+          finished = last_row_cycle > list_cycle ? last_row_cycle : list_cycle;
+        fail($sformatf("%s: B's start beat taken at cycle %0d with ENABLE 0, %0d cycles after A's last beat (cycle %0d), %s; ENABLE 0 written by cycle %0d",
+                       what, start_cycle, start_cycle - end_cycle, end_cycle,
+                       finished == 0 ? "before A's last row and buffer list were seen" :
+                       $sformatf("%0d cycles after A's last row and buffer list (cycle %0d)", start_cycle - finished, finished),
+                       written));
+        break;
+      end
+      if (waited >= 60000) begin
+        fail($sformatf("%s: A not complete, %s", what, port_state()));
+        recover({what, " column A"});
+        restore_config();
+        return;
+      end
+      @(posedge clk_core);
+    end
+
+    if (!taken) begin
+      written = cycle;
+      ring_write(1, 32'h1);
+      wait_start(FETCH_WAIT + 100, {what, " column B after ENABLE is written 1"}, starts_before + 1, done);
+      if (done) $display("%s: B held %0d cycles after A finished, taken %0d cycles after the ENABLE 1 write began", what,
+                         start_cycle - finished, start_cycle - written);
+    end
+    wait_column(3000, {what, " column A"}, done);
+    if (done) begin
+      check_column({what, " column A"}, column_a, lengths_a, 1024);
+      wait_column(3000 + 3000 * 100 / percent, {what, " column B"}, done);
+    end
+    if (!done) begin
+      recover(what);
+      restore_config();
+      return;
+    end
+    check_column({what, " column B"}, column_b, lengths_b, 1024);
+    pl_percent = 100;
+    vw_percent = 100;
+    vw_tready <= 1'b1;
+    restore_config();
+  endtask
+
+  task automatic case_enable_low_at_finish();
+    lengths_t lengths;
+
+    random_state = 64'hbb67_ae85_84ca_a73b;
+    repeat (64) lengths.push_back(random_next() % 1025);
+    enable_low_at_finish("random lengths", lengths, 100);
+
+    lengths.delete();
+    repeat (64) lengths.push_back(600 + random_next() % 425);
+    enable_low_at_finish("long strings", lengths, 100);
+
+    lengths.delete();
+    repeat (2400) lengths.push_back(random_next() % 20 == 0 ? 13 + random_next() % 188 : random_next() % 13);
+    enable_low_at_finish("mostly short strings", lengths, 100);
+
+    lengths.delete();
+    repeat (64) lengths.push_back(random_next() % 1025);
+    enable_low_at_finish("random lengths, vw_tready and pl_tready 70%", lengths, 70);
+  endtask
+
+  // FETCH OF ENABLE AS READY RISES
+
+  // The pins cannot show the cycle in which a fetch lands, so this case reads
+  // the fetched ENABLE inside the block (u_config_fetch.config_enable). The
+  // probe only checks and measures the sweep, and never steers the stimulus.
+  lengths_t edge_lengths_a = '{300, 5, 64, 1000, 13, 0, 250, 12, 800, 40};
+  lengths_t edge_lengths_b = '{40, 3, 700, 0};
+
+  // Column A sent after an idle gap, and B's start beat held behind A's
+  // finish. The ENABLE 0 write is launched at a fixed cycle, so each cycle
+  // of gap moves A's finish one cycle against the fetch. A negative write
+  // cycle leaves ENABLE at 1.
+  task automatic fetch_at_finish(int gap, int write_at, output longint started, output longint finished, output bit done);
+    string what;
+    in_beat_t beats[$];
+    int column_a;
+    int column_b;
+    int starts_before;
+    longint written;
+
+    what = $sformatf("A after %0d idle cycles", gap);
+    column_a = ++column_number;
+    build_column(column_a, edge_lengths_a, beats);
+    starts_before = starts_taken;
+    send(beats, gap);
+    column_b = ++column_number;
+    beats.delete();
+    build_column(column_b, edge_lengths_b, beats);
+    send(beats);
+    written = cycle;
+    if (write_at >= 0)
+      fork
+        begin
+          cycles(write_at);
+          ring_write(1, 32'h0);
+        end
+      join_none
+    wait_start(2000, {what, ", column A"}, starts_before, done);
+    started = start_cycle;
+    wait fork;
+    if (!done) return;
+    if (write_at >= 0) written = cycle;
+    wait_column(3000, {what, ", column A"}, done);
+    if (!done) return;
+    finished = last_row_cycle > list_cycle ? last_row_cycle : list_cycle;
+    check_column({what, ", column A"}, column_a, edge_lengths_a, 1024);
+
+    // B is taken by now, or held by ENABLE 0
+    while (cycle < written + FETCH_WAIT || cycle < finished + 20) @(posedge clk_core);
+    if (starts_taken == starts_before + 1) begin
+      if (write_at < 0) fail($sformatf("%s: B's start beat not taken with ENABLE 1, %s", what, port_state()));
+      ring_write(1, 32'h1);
+      wait_start(FETCH_WAIT + 100, {what, ", column B after ENABLE is written 1"}, starts_before + 1, done);
+      if (!done) return;
+    end else begin
+      ring_write(1, 32'h1);
+    end
+    wait_column(3000, {what, ", column B"}, done);
+    if (!done) return;
+    check_column({what, ", column B"}, column_b, edge_lengths_b, 1024);
+    cycles(FETCH_WAIT);
+  endtask
+
+  // B's start beat offered into an idle block after a delay, while a fetch
+  // that clears ENABLE lands
+  task automatic fetch_at_offer(int delay, output bit done);
+    string what;
+    in_beat_t beats[$];
+    int column_b;
+    int starts_before;
+    longint written;
+
+    what = $sformatf("start beat %0d cycles after the ENABLE 0 write", delay);
+    column_b = ++column_number;
+    build_column(column_b, edge_lengths_b, beats);
+    starts_before = starts_taken;
+    send(beats, delay);
+    ring_write(1, 32'h0);
+    written = cycle;
+    while (cycle < written + FETCH_WAIT || input_queue.size() == beats.size() || cycle < start_offer_cycle + 20)
+      @(posedge clk_core);
+    if (starts_taken == starts_before) begin
+      ring_write(1, 32'h1);
+      wait_start(FETCH_WAIT + 100, {what, ", after ENABLE is written 1"}, starts_before, done);
+      if (!done) return;
+    end else begin
+      ring_write(1, 32'h1);
+    end
+    wait_column(3000, what, done);
+    if (!done) return;
+    check_column(what, column_b, edge_lengths_b, 1024);
+    cycles(FETCH_WAIT);
+  endtask
+
+  function automatic string offset_table(int hits[int]);
+    string text;
+    text = "";
+    foreach (hits[offset]) text = {text, $sformatf(" %0d:%0d", offset, hits[offset])};
+    return text;
+  endfunction
+
+  function automatic void count_hit(ref int hits[int], input longint offset);
+    hits[offset] = hits.exists(offset) ? hits[offset] + 1 : 1;
+  endfunction
+
+  task automatic case_enable_fetch_edge();
+    localparam int FINISH_PASSES = 4;
+    localparam int OFFER_PASSES = 6;
+    int finish_hits[int];
+    int offer_hits[int];
+    string missed;
+    longint span;
+    longint started;
+    longint finished;
+    int falls_before;
+    int finish_faults;
+    bit done;
+
+    restore_config();
+    enable_probe = 1'b1;
+
+    // A's start to its finish with ENABLE left at 1
+    fetch_at_finish(0, -1, started, finished, done);
+    if (!done) begin
+      enable_probe = 1'b0;
+      recover("A with ENABLE 1");
+      restore_config();
+      return;
+    end
+    span = finished - started;
+    if (span < 100) fail($sformatf("bench error, A takes only %0d cycles from its start beat to its finish", span));
+
+    // Each pass starts its iterations three cycles later than the one before,
+    // which moves the fetch loop against the ring write.
+    for (int pass = 0; pass < FINISH_PASSES; pass++)
+      for (int gap = 20; gap <= 70; gap++) begin
+        cycles(pass * 3);
+        falls_before = enable_falls;
+        fetch_at_finish(gap, span, started, finished, done);
+        if (!done) begin
+          recover($sformatf("A after %0d idle cycles", gap));
+          restore_config();
+          continue;
+        end
+        if (enable_falls == falls_before) fail($sformatf("A after %0d idle cycles: ENABLE 0 never fetched", gap));
+        else count_hit(finish_hits, enable_fall_cycle - finished);
+      end
+
+    finish_faults = enable_faults;
+    for (int pass = 0; pass < OFFER_PASSES; pass++)
+      for (int delay = 10; delay <= 50; delay++) begin
+        cycles(pass * 3);
+        falls_before = enable_falls;
+        fetch_at_offer(delay, done);
+        if (!done) begin
+          recover($sformatf("start beat %0d cycles after the ENABLE 0 write", delay));
+          restore_config();
+          continue;
+        end
+        if (enable_falls == falls_before) fail($sformatf("start beat %0d cycles after the ENABLE 0 write: ENABLE 0 never fetched", delay));
+        else count_hit(offer_hits, start_offer_cycle - enable_fall_cycle);
+      end
+    enable_probe = 1'b0;
+
+    $display("fetch at finish: %0d start beats taken with ENABLE 0, ENABLE fell at these cycles from A's last row and buffer list (cycle:times):%s",
+             finish_faults, offset_table(finish_hits));
+    $display("fetch at offer: %0d start beats taken with ENABLE 0, first offered at these cycles from ENABLE's fall (cycle:times):%s",
+             enable_faults - finish_faults, offset_table(offer_hits));
+    missed = "";
+    for (int offset = -4; offset <= 4; offset++) if (!finish_hits.exists(offset)) missed = {missed, $sformatf(" %0d", offset)};
+    if (missed != "") fail($sformatf("bench error, ENABLE never fell at%s cycles from A's finish", missed));
+    missed = "";
+    for (int offset = -2; offset <= 2; offset++) if (!offer_hits.exists(offset)) missed = {missed, $sformatf(" %0d", offset)};
+    if (missed != "") fail($sformatf("bench error, no start beat was first offered at%s cycles from ENABLE's fall", missed));
+    restore_config();
+  endtask
+
   // RUN
 
   string case_names[$] = '{"column_start_after_gather", "gather_with_enable_low", "empty_lengths_ahead", "empty_lengths_repeat",
                            "rejected_count_limit", "status_hold_on_reset", "config_after_start", "enable_after_start",
-                           "config_after_start_pl_high", "enable_after_start_pl_high", "config_random"};
+                           "config_after_start_pl_high", "enable_after_start_pl_high", "config_random", "enable_low_at_finish",
+                           "enable_fetch_edge"};
   string cases_run[$];
 
   task automatic finish_run();
@@ -1732,7 +2075,9 @@ module column_edges_tb;
         7: case_enable_after_start();
         8: case_config_after_start_pl_high();
         9: case_enable_after_start_pl_high();
-        default: case_config_random();
+        10: case_config_random();
+        11: case_enable_low_at_finish();
+        default: case_enable_fetch_edge();
       endcase
       cycles(50);
     end
