@@ -126,7 +126,12 @@ beat is accepted at the pins, the fetched ``MAX_LENGTH`` and ``INDEX_BASE``
 are copied into a start pair, so a write that is fetched later does not
 reach the column. Between columns with ``ENABLE`` at 0 the input register
 takes gather beats only: its ready register rises for a gather beat already
-offered at the pins, and stays up inside an open batch.
+offered at the pins, and stays up inside an open batch. The ready register
+loads from the admission terms that the next cycle will see, that is the
+configuration as this cycle's fetch leaves it and a column that is no
+longer busy once it finishes in this cycle. A fetch that clears ``ENABLE``
+therefore holds back the very next beat, and a start beat offered behind a
+column's finish waits for ``ENABLE``.
 
 The column then starts when the previous column has finished (its buffer
 list queued behind its payload and its last row offered on ``vw_``), every
