@@ -11,12 +11,10 @@ source [file join [file dirname [info script]] svb_top.tcl]
 set clock_max_skew 30            ;# ps
 
 # IR ECO
-# Two buffers drive long wires whose far input slewed past the 0.32 ns
-# limit at the slow corner, so the ECO stage gives them the strongest
-# buffer: the scan_en port buffer at the north edge, 214 um from the
-# scan-enable tree's first buffer, and a repair buffer at the foot of the
-# spine, 150 um from the next one east.
+# The scan_en port buffer at the north edge drives a long wire to the
+# scan-enable tree's first buffer, whose input has slewed close to the
+# 0.32 ns limit at the slow corner, so the ECO stage gives it the strongest
+# buffer.
 set eco_upsize {
-  port_buffer_scan_en12608 BUFx12f_ASAP7_75t_L
-  rebuffer8987 BUFx12f_ASAP7_75t_L
+  port_buffer_scan_en13119 BUFx12f_ASAP7_75t_L
 }
