@@ -20,6 +20,78 @@ report_corner_slacks $build/8_route_before_repair.rpt
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $route_hold_margin
+
+# NAMED REPAIRS
+# Where sign-off still finds a near miss behind the repairs, a level's
+# settings may give listed cells another master (route_resize, instance and
+# master) and put a strong buffer halfway along a listed net (route_split).
+if {[info exists route_resize]} {
+  foreach {name master_name} $route_resize {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "route_resize: no instance $name or no master $master_name"
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $kept
+    puts "RESIZE $name to $master_name"
+  }
+}
+if {[info exists route_split]} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach net_name $route_split {
+    set net [[ord::get_db_block] findNet $net_name]
+    if {$net eq "NULL"} {
+      error "route_split: no net $net_name"
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {[$iterm isOutputSignal]} {
+        set driver [list $pin_x $pin_y]
+      } else {
+        lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pin_x $pin_y]
+      }
+    }
+    # The loads in the far half of the net move behind the new buffer,
+    # which stands halfway to them.
+    set reach 0.0
+    foreach load $loads {
+      lassign $load pin pin_x pin_y
+      set reach [expr {max($reach, abs($pin_x - [lindex $driver 0]) + abs($pin_y - [lindex $driver 1]))}]
+    }
+    set far {}
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      lassign $load pin pin_x pin_y
+      if {abs($pin_x - [lindex $driver 0]) + abs($pin_y - [lindex $driver 1]) > $reach / 2} {
+        lappend far $pin
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+      }
+    }
+    set location [list [expr {([lindex $driver 0] + $x / [llength $far]) / 2.0 / $dbu}] \
+      [expr {([lindex $driver 1] + $y / [llength $far]) / 2.0 / $dbu}]]
+    set kept {}
+    foreach pin $far {
+      set load [[[ord::get_db_block] findITerm $pin] getInst]
+      if {[$load isDoNotTouch]} {
+        lappend kept $load
+        $load setDoNotTouch 0
+      }
+    }
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $far] \
+      -location $location -buffer_name split_buffer -net_name split_net]
+    foreach load $kept {
+      $load setDoNotTouch 1
+    }
+    puts "SPLIT $net_name at $location by [get_full_name $buffer] for [llength $far] loads"
+  }
+}
+
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer $route_top_layer \
