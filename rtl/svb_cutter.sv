@@ -25,7 +25,8 @@ module svb_cutter (
   // Dealer
   input  logic              current_credit,
   input  logic [3:0]        free_slices,
-  input  logic [1:0]        free_first,
+  input  logic [3:0][1:0]   slice_order,
+  output logic [3:0]        row_used,
   output logic              current_active,
   output logic [1:0]        current_slice,
   output logic [255:0]      chunk,
@@ -246,19 +247,56 @@ module svb_cutter (
   assign current_active = current_remaining_valid;
 
   // ROW ROTATION
-  // The four strings of a view row go to four different slices, the first
-  // to the least loaded free slice and the rest in slice order after it.
-  // Each slice then writes its own reorder-buffer port and never meets
-  // another slice there.
-  logic [1:0]      row_rotation;
-  logic [1:0]      rotation_now;
+  // The four strings of a view row go to four different slices, so each
+  // slice writes its own reorder-buffer port and never meets another slice
+  // there. A string of up to 63 bytes takes the next slice in turn after
+  // the string before it, which spreads the gathers of short views evenly.
+  // A longer string takes the first slice in the dealer's order, which puts
+  // the slice being drained last. Either way the slice is one the row has
+  // not used, free if the row leaves one, and otherwise the string waits.
+  // A row may begin inside the cycle, so the slices taken earlier in the
+  // cycle are kept apart from the row's own list.
+  logic [1:0]      last_new_slice;
   logic [3:0][1:0] new_slice;
-
-  assign rotation_now = (sequence_next[1:0] == 2'd0) ? free_first : row_rotation;
+  logic [3:0]      new_free;
+  logic [4:0][3:0] used_after;
 
   always_comb begin
-    for (int entry = 0; entry < 4; entry++)
-      new_slice[entry] = rotation_now + sequence_next[1:0] + 2'(entry);
+    logic [3:0] used;
+    logic [3:0] taken_now;
+    logic [1:0] previous;
+    used = row_used;
+    taken_now = '0;
+    previous = last_new_slice;
+    used_after[0] = row_used;
+    for (int entry = 0; entry < 4; entry++) begin
+      logic [3:0] open_slices;
+      logic [3:0] ready_slices;
+      logic [3:0] wanted;
+      logic [1:0] by_turn;
+      logic [1:0] by_order;
+      if (2'(sequence_next[1:0] + 2'(entry)) == 2'd0)
+        used = '0;
+      open_slices = ~used;
+      ready_slices = free_slices & ~taken_now;
+      wanted = ((open_slices & ready_slices) != 4'd0) ? (open_slices & ready_slices) : open_slices;
+      by_turn = previous;
+      for (int step = 3; step >= 1; step--) begin
+        if (wanted[previous + 2'(step)])
+          by_turn = previous + 2'(step);
+      end
+      by_order = slice_order[0];
+      for (int position = 3; position >= 0; position--) begin
+        if (wanted[slice_order[position]])
+          by_order = slice_order[position];
+      end
+      new_slice[entry] = (window_short[entry] == 6'd63) ? by_order : by_turn;
+      new_free[entry] = ready_slices[new_slice[entry]];
+      used = used | (4'd1 << new_slice[entry]);
+      taken_now = taken_now | (4'd1 << new_slice[entry]);
+      used_after[entry + 1] = used;
+      previous = new_slice[entry];
+    end
   end
 
   // STRING LIST
@@ -360,7 +398,7 @@ module svb_cutter (
     for (int entry = 0; entry < 4; entry++) begin
       logic dealt;
       if (list_new[entry])
-        dealt = free_slices[new_slice[list_new_index[entry]]] && (10'(list_new_index[entry]) < view_room);
+        dealt = new_free[list_new_index[entry]] && (10'(list_new_index[entry]) < view_room);
       else
         dealt = current_credit;
       take[entry] = enabled && list_valid[entry] && piece_fits[entry] && dealt;
@@ -575,11 +613,19 @@ module svb_cutter (
     end
   end
 
-  // A row that begins among the new strings of a cycle keeps the rotation
-  // in use, because its slices follow on from the row before.
+  // The slices a row has used, after this cycle's new strings.
   always_ff @(posedge clk) begin
-    if (new_taken != 3'd0)
-      row_rotation <= rotation_now;
+    if (!rst_n)
+      row_used <= '0;
+    else if (new_taken != 3'd0)
+      row_used <= used_after[new_taken];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      last_new_slice <= '0;
+    else if (new_taken != 3'd0)
+      last_new_slice <= new_slice[new_taken - 3'd1];
   end
 
   always_ff @(posedge clk) begin

@@ -24,7 +24,9 @@ module svb_dealer #(
   input  logic [1:0]        current_slice,
   output logic              current_credit,
   output logic [3:0]        free_slices,
-  output logic [1:0]        free_first,
+  output logic [3:0][1:0]   slice_order,
+  input  logic              drain_active,
+  input  logic [1:0]        drain_slice,
   input  logic [255:0]      chunk,
   input  logic [3:0]        piece_valid,
   input  logic [3:0][1:0]   piece_slice,
@@ -88,16 +90,26 @@ module svb_dealer #(
       candidate[slice] = has_credit[slice] && !(current_active && current_slice == 2'(slice));
   end
 
-  // Ranking by load, ties to the lower slice number. The ranking is
-  // registered, so it lags the estimate by a cycle, and the first free
-  // slice is then taken from it.
+  // Ranking by load, ties to the lower slice number, with the slice whose
+  // buffer pl_ is draining put last. A long string dealt to that slice takes
+  // both of its banks and stops the drain halfway through the buffer. The
+  // ranking is registered, so it lags the estimate by a cycle.
+  logic [3:0] draining;
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++)
+      draining[slice] = drain_active && drain_slice == 2'(slice);
+  end
+
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
       rank[slice] = '0;
       for (int other = 0; other < 4; other++) begin
         if (other != slice) begin
-          if (load_estimate[other] < load_estimate[slice]
-              || (load_estimate[other] == load_estimate[slice] && other < slice))
+          if ((draining[slice] && !draining[other])
+              || (draining[slice] == draining[other]
+                  && (load_estimate[other] < load_estimate[slice]
+                      || (load_estimate[other] == load_estimate[slice] && other < slice))))
             rank[slice] = rank[slice] + 2'd1;
         end
       end
@@ -110,14 +122,7 @@ module svb_dealer #(
   end
 
   assign free_slices = candidate;
-
-  always_comb begin
-    free_first = by_load[0];
-    for (int position = 3; position >= 0; position--) begin
-      if (candidate[by_load[position]])
-        free_first = by_load[position];
-    end
-  end
+  assign slice_order = by_load;
 
   // LANE SELECTION
   logic [3:0][3:0] select;

@@ -13,6 +13,9 @@ module svb_payload_packer (
   input  logic [3:0]         drain_avail,
   input  logic [3:0]         drain_last,
   input  logic [3:0]         appending,
+  input  logic [3:0]         row_used,
+  output logic               drain_active,
+  output logic [1:0]         drain_slice,
 
   // Returned beats
   input  logic               beat_valid,
@@ -123,10 +126,7 @@ module svb_payload_packer (
   // back-to-back cycles, and its appends stop once its slots run out.
   //
   // Within a group the choice starts at the slice that last took pieces in
-  // back-to-back cycles and goes down from it. The dealer gives the next
-  // strings to the slices above that one in turn, so that slice and the
-  // ones just below it are the last to start another long string, which
-  // would stop their drain halfway through a buffer.
+  // back-to-back cycles and goes down from it.
   logic [3:0] drain_candidate;
   logic [1:0] last_streamed;
   logic [1:0] order_head;
@@ -195,6 +195,8 @@ module svb_payload_packer (
   // The current buffer is pulled beat by beat from its slice, and the
   // next buffer is chosen behind its last pull.
   assign pull_slice = current_slice;
+  assign drain_active = current_valid;
+  assign drain_slice = current_slice;
   assign pull_want = current_valid && beat_ready[current_slice] && pull_space;
   assign pull_done = pull_grant && next_last[current_slice];
   assign order_pop = (drain_candidate != 4'd0) && (!current_valid || pull_done);

@@ -341,7 +341,10 @@ module svb_top (
   logic [3:0]        free_slices;
   logic              current_active;
   logic [1:0]        current_slice;
-  logic [1:0]        free_first;
+  logic [3:0][1:0]   slice_order;
+  logic [3:0]        row_used;
+  logic              drain_active;
+  logic [1:0]        drain_slice;
   logic [255:0]      chunk;
   logic [3:0]        piece_valid;
   logic [3:0][1:0]   piece_slice;
@@ -380,7 +383,8 @@ module svb_top (
     .free_slices     (free_slices),
     .current_active  (current_active),
     .current_slice   (current_slice),
-    .free_first      (free_first),
+    .slice_order     (slice_order),
+    .row_used        (row_used),
     .chunk           (chunk),
     .piece_valid     (piece_valid),
     .piece_slice     (piece_slice),
@@ -406,7 +410,9 @@ module svb_top (
     .current_slice     (current_slice),
     .current_credit    (current_credit),
     .free_slices       (free_slices),
-    .free_first        (free_first),
+    .slice_order       (slice_order),
+    .drain_active      (drain_active),
+    .drain_slice       (drain_slice),
     .chunk             (chunk),
     .piece_valid       (piece_valid),
     .piece_slice       (piece_slice),
@@ -593,6 +599,9 @@ module svb_top (
     .drain_avail    (drain_avail_seen),
     .drain_last     (drain_last_seen),
     .appending      (slice_appending),
+    .row_used       (row_used),
+    .drain_active   (drain_active),
+    .drain_slice    (drain_slice),
     .gather_avail   (gather_avail_seen),
     .slice_rt_valid (slice_rt_valid),
     .slice_rt_kind  (slice_rt_kind),
