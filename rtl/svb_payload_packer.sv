@@ -125,6 +125,12 @@ module svb_payload_packer (
   // backlogged slice is passed over only while it takes pieces in
   // back-to-back cycles, and its appends stop once its slots run out.
   //
+  // The dealer keeps long strings off the slice being drained while the
+  // view row has another slice left, so a slice that the current row has
+  // already used gets no new string until the next row, and it goes ahead
+  // of the other quiet slices, backlogged or not. The row's last unused
+  // slice takes the very next string, so it counts as busy.
+  //
   // Within a group the choice starts at the slice that last took pieces in
   // back-to-back cycles and goes down from it.
   logic [3:0] drain_candidate;
@@ -141,6 +147,9 @@ module svb_payload_packer (
   logic [3:0] quiet;
   logic [3:0] quiet_backlogged;
   logic [3:0] open_backlogged;
+  logic [3:0] row_open;
+  logic [3:0] dealt_next;             // the row's last unused slice
+  logic [3:0] quiet_used;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -165,18 +174,27 @@ module svb_payload_packer (
       backlogged[slice] = (buffers_left[slice] >= 4'd6) && (buffers_left[slice] <= 4'd8);
   end
 
+  assign row_open = ~row_used;
+  assign dealt_next = ((row_open & (row_open - 4'd1)) == 4'd0) ? row_open : 4'd0;
   assign streaming = appending & appended;
-  assign quiet = ready_after & ~appending;
+  assign quiet = ready_after & ~appending & ~dealt_next;
+  assign quiet_used = quiet & row_used;
   assign quiet_backlogged = quiet & backlogged;
-  assign open_backlogged = ready_after & backlogged & ~streaming;
+  assign open_backlogged = ready_after & backlogged & ~streaming & ~dealt_next;
 
   always_comb begin
-    if (quiet_backlogged != 4'd0)
+    if ((quiet_backlogged & row_used) != 4'd0)
+      drain_candidate = quiet_backlogged & row_used;
+    else if (quiet_backlogged != 4'd0)
       drain_candidate = quiet_backlogged;
     else if (open_backlogged != 4'd0)
       drain_candidate = open_backlogged;
+    else if (quiet_used != 4'd0)
+      drain_candidate = quiet_used;
     else if (quiet != 4'd0)
       drain_candidate = quiet;
+    else if ((ready_after & ~dealt_next) != 4'd0)
+      drain_candidate = ready_after & ~dealt_next;
     else
       drain_candidate = ready_after;
   end
