@@ -249,53 +249,64 @@ module svb_cutter (
   // ROW ROTATION
   // The four strings of a view row go to four different slices, so each
   // slice writes its own reorder-buffer port and never meets another slice
-  // there. A string of up to 63 bytes takes the next slice in turn after
-  // the string before it, which spreads the gathers of short views evenly.
-  // A longer string takes the first slice in the dealer's order, which puts
-  // the slice being drained last. Either way the slice is one the row has
-  // not used, free if the row leaves one, and otherwise the string waits.
-  // A row may begin inside the cycle, so the slices taken earlier in the
-  // cycle are kept apart from the row's own list.
+  // there. The cycle's first new string takes a slice the row has not used,
+  // free if the row leaves one. A string of up to 63 bytes takes the next
+  // such slice in turn after the string before it, which spreads the
+  // gathers of short views evenly. A longer one takes the first in the
+  // dealer's order, which puts the slice being drained last.
+  //
+  // The cycle's later new strings follow in slice order, and one whose
+  // slice its row has used waits for the next cycle. A choice made string
+  // by string within the cycle put a chain of four choices ahead of the
+  // take decision, which missed the 870 ps clock by 176 ps.
   logic [1:0]      last_new_slice;
+  logic [3:0]      first_used;
+  logic [3:0]      first_wanted;
+  logic [1:0]      first_by_turn;
+  logic [1:0]      first_by_order;
+  logic [1:0]      first_slice;
   logic [3:0][1:0] new_slice;
   logic [3:0]      new_free;
   logic [4:0][3:0] used_after;
 
+  assign first_used = (sequence_next[1:0] == 2'd0) ? 4'd0 : row_used;
+
   always_comb begin
+    if ((~first_used & free_slices) != 4'd0)
+      first_wanted = ~first_used & free_slices;
+    else
+      first_wanted = ~first_used;
+    first_by_turn = last_new_slice;
+    for (int step = 3; step >= 1; step--) begin
+      if (first_wanted[last_new_slice + 2'(step)])
+        first_by_turn = last_new_slice + 2'(step);
+    end
+    first_by_order = slice_order[0];
+    for (int position = 3; position >= 0; position--) begin
+      if (first_wanted[slice_order[position]])
+        first_by_order = slice_order[position];
+    end
+  end
+
+  assign first_slice = (window_short[0] == 6'd63) ? first_by_order : first_by_turn;
+
+  // A later string whose row began at the first string's row keeps the
+  // first string's list of used slices.
+  always_comb begin
+    logic       same_row;
     logic [3:0] used;
-    logic [3:0] taken_now;
-    logic [1:0] previous;
-    used = row_used;
-    taken_now = '0;
-    previous = last_new_slice;
+    same_row = 1'b1;
+    used = first_used;
     used_after[0] = row_used;
     for (int entry = 0; entry < 4; entry++) begin
-      logic [3:0] open_slices;
-      logic [3:0] ready_slices;
-      logic [3:0] wanted;
-      logic [1:0] by_turn;
-      logic [1:0] by_order;
-      if (2'(sequence_next[1:0] + 2'(entry)) == 2'd0)
+      new_slice[entry] = first_slice + 2'(entry);
+      if (entry > 0 && 2'(sequence_next[1:0] + 2'(entry)) == 2'd0) begin
+        same_row = 1'b0;
         used = '0;
-      open_slices = ~used;
-      ready_slices = free_slices & ~taken_now;
-      wanted = ((open_slices & ready_slices) != 4'd0) ? (open_slices & ready_slices) : open_slices;
-      by_turn = previous;
-      for (int step = 3; step >= 1; step--) begin
-        if (wanted[previous + 2'(step)])
-          by_turn = previous + 2'(step);
       end
-      by_order = slice_order[0];
-      for (int position = 3; position >= 0; position--) begin
-        if (wanted[slice_order[position]])
-          by_order = slice_order[position];
-      end
-      new_slice[entry] = (window_short[entry] == 6'd63) ? by_order : by_turn;
-      new_free[entry] = ready_slices[new_slice[entry]];
+      new_free[entry] = free_slices[new_slice[entry]] && !(entry > 0 && same_row && first_used[new_slice[entry]]);
       used = used | (4'd1 << new_slice[entry]);
-      taken_now = taken_now | (4'd1 << new_slice[entry]);
       used_after[entry + 1] = used;
-      previous = new_slice[entry];
     end
   end
 
