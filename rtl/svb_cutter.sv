@@ -25,7 +25,8 @@ module svb_cutter (
   // Dealer
   input  logic              current_credit,
   input  logic [3:0]        free_slices,
-  input  logic [1:0]        free_first,
+  input  logic [3:0][1:0]   slice_order,
+  output logic [3:0]        row_used,
   output logic              current_active,
   output logic [1:0]        current_slice,
   output logic [255:0]      chunk,
@@ -246,19 +247,67 @@ module svb_cutter (
   assign current_active = current_remaining_valid;
 
   // ROW ROTATION
-  // The four strings of a view row go to four different slices, the first
-  // to the least loaded free slice and the rest in slice order after it.
-  // Each slice then writes its own reorder-buffer port and never meets
-  // another slice there.
-  logic [1:0]      row_rotation;
-  logic [1:0]      rotation_now;
+  // The four strings of a view row go to four different slices, so each
+  // slice writes its own reorder-buffer port and never meets another slice
+  // there. The cycle's first new string takes a slice the row has not used,
+  // free if the row leaves one. A string of up to 63 bytes takes the next
+  // such slice in turn after the string before it, which spreads the
+  // gathers of short views evenly. A longer one takes the first in the
+  // dealer's order, which puts the slice being drained last.
+  //
+  // The cycle's later new strings follow in slice order, and one whose
+  // slice its row has used waits for the next cycle. A choice made string
+  // by string within the cycle put a chain of four choices ahead of the
+  // take decision, which missed the 870 ps clock by 176 ps.
+  logic [1:0]      last_new_slice;
+  logic [3:0]      first_used;
+  logic [3:0]      first_wanted;
+  logic [1:0]      first_by_turn;
+  logic [1:0]      first_by_order;
+  logic [1:0]      first_slice;
   logic [3:0][1:0] new_slice;
+  logic [3:0]      new_free;
+  logic [4:0][3:0] used_after;
 
-  assign rotation_now = (sequence_next[1:0] == 2'd0) ? free_first : row_rotation;
+  assign first_used = (sequence_next[1:0] == 2'd0) ? 4'd0 : row_used;
 
   always_comb begin
-    for (int entry = 0; entry < 4; entry++)
-      new_slice[entry] = rotation_now + sequence_next[1:0] + 2'(entry);
+    if ((~first_used & free_slices) != 4'd0)
+      first_wanted = ~first_used & free_slices;
+    else
+      first_wanted = ~first_used;
+    first_by_turn = last_new_slice;
+    for (int step = 3; step >= 1; step--) begin
+      if (first_wanted[last_new_slice + 2'(step)])
+        first_by_turn = last_new_slice + 2'(step);
+    end
+    first_by_order = slice_order[0];
+    for (int position = 3; position >= 0; position--) begin
+      if (first_wanted[slice_order[position]])
+        first_by_order = slice_order[position];
+    end
+  end
+
+  assign first_slice = (window_short[0] == 6'd63) ? first_by_order : first_by_turn;
+
+  // A later string whose row began at the first string's row keeps the
+  // first string's list of used slices.
+  always_comb begin
+    logic       same_row;
+    logic [3:0] used;
+    same_row = 1'b1;
+    used = first_used;
+    used_after[0] = row_used;
+    for (int entry = 0; entry < 4; entry++) begin
+      new_slice[entry] = first_slice + 2'(entry);
+      if (entry > 0 && 2'(sequence_next[1:0] + 2'(entry)) == 2'd0) begin
+        same_row = 1'b0;
+        used = '0;
+      end
+      new_free[entry] = free_slices[new_slice[entry]] && !(entry > 0 && same_row && first_used[new_slice[entry]]);
+      used = used | (4'd1 << new_slice[entry]);
+      used_after[entry + 1] = used;
+    end
   end
 
   // STRING LIST
@@ -360,7 +409,7 @@ module svb_cutter (
     for (int entry = 0; entry < 4; entry++) begin
       logic dealt;
       if (list_new[entry])
-        dealt = free_slices[new_slice[list_new_index[entry]]] && (10'(list_new_index[entry]) < view_room);
+        dealt = new_free[list_new_index[entry]] && (10'(list_new_index[entry]) < view_room);
       else
         dealt = current_credit;
       take[entry] = enabled && list_valid[entry] && piece_fits[entry] && dealt;
@@ -575,11 +624,19 @@ module svb_cutter (
     end
   end
 
-  // A row that begins among the new strings of a cycle keeps the rotation
-  // in use, because its slices follow on from the row before.
+  // The slices a row has used, after this cycle's new strings.
   always_ff @(posedge clk) begin
-    if (new_taken != 3'd0)
-      row_rotation <= rotation_now;
+    if (!rst_n)
+      row_used <= '0;
+    else if (new_taken != 3'd0)
+      row_used <= used_after[new_taken];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      last_new_slice <= '0;
+    else if (new_taken != 3'd0)
+      last_new_slice <= new_slice[new_taken - 3'd1];
   end
 
   always_ff @(posedge clk) begin

@@ -13,6 +13,9 @@ module svb_payload_packer (
   input  logic [3:0]         drain_avail,
   input  logic [3:0]         drain_last,
   input  logic [3:0]         appending,
+  input  logic [3:0]         row_used,
+  output logic               drain_active,
+  output logic [1:0]         drain_slice,
 
   // Returned beats
   input  logic               beat_valid,
@@ -122,11 +125,14 @@ module svb_payload_packer (
   // backlogged slice is passed over only while it takes pieces in
   // back-to-back cycles, and its appends stop once its slots run out.
   //
+  // The dealer keeps long strings off the slice being drained while the
+  // view row has another slice left, so a slice that the current row has
+  // already used gets no new string until the next row, and it goes ahead
+  // of the other quiet slices, backlogged or not. The row's last unused
+  // slice takes the very next string, so it counts as busy.
+  //
   // Within a group the choice starts at the slice that last took pieces in
-  // back-to-back cycles and goes down from it. The dealer gives the next
-  // strings to the slices above that one in turn, so that slice and the
-  // ones just below it are the last to start another long string, which
-  // would stop their drain halfway through a buffer.
+  // back-to-back cycles and goes down from it.
   logic [3:0] drain_candidate;
   logic [1:0] last_streamed;
   logic [1:0] order_head;
@@ -141,6 +147,9 @@ module svb_payload_packer (
   logic [3:0] quiet;
   logic [3:0] quiet_backlogged;
   logic [3:0] open_backlogged;
+  logic [3:0] row_open;
+  logic [3:0] dealt_next;             // the row's last unused slice
+  logic [3:0] quiet_used;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -165,18 +174,27 @@ module svb_payload_packer (
       backlogged[slice] = (buffers_left[slice] >= 4'd6) && (buffers_left[slice] <= 4'd8);
   end
 
+  assign row_open = ~row_used;
+  assign dealt_next = ((row_open & (row_open - 4'd1)) == 4'd0) ? row_open : 4'd0;
   assign streaming = appending & appended;
-  assign quiet = ready_after & ~appending;
+  assign quiet = ready_after & ~appending & ~dealt_next;
+  assign quiet_used = quiet & row_used;
   assign quiet_backlogged = quiet & backlogged;
-  assign open_backlogged = ready_after & backlogged & ~streaming;
+  assign open_backlogged = ready_after & backlogged & ~streaming & ~dealt_next;
 
   always_comb begin
-    if (quiet_backlogged != 4'd0)
+    if ((quiet_backlogged & row_used) != 4'd0)
+      drain_candidate = quiet_backlogged & row_used;
+    else if (quiet_backlogged != 4'd0)
       drain_candidate = quiet_backlogged;
     else if (open_backlogged != 4'd0)
       drain_candidate = open_backlogged;
+    else if (quiet_used != 4'd0)
+      drain_candidate = quiet_used;
     else if (quiet != 4'd0)
       drain_candidate = quiet;
+    else if ((ready_after & ~dealt_next) != 4'd0)
+      drain_candidate = ready_after & ~dealt_next;
     else
       drain_candidate = ready_after;
   end
@@ -195,6 +213,8 @@ module svb_payload_packer (
   // The current buffer is pulled beat by beat from its slice, and the
   // next buffer is chosen behind its last pull.
   assign pull_slice = current_slice;
+  assign drain_active = current_valid;
+  assign drain_slice = current_slice;
   assign pull_want = current_valid && beat_ready[current_slice] && pull_space;
   assign pull_done = pull_grant && next_last[current_slice];
   assign order_pop = (drain_candidate != 4'd0) && (!current_valid || pull_done);
