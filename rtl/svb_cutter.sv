@@ -28,10 +28,11 @@ module svb_cutter (
   input  logic [1:0]        free_first,
   output logic              current_active,
   output logic [1:0]        current_slice,
-  output logic [255:0]      chunk,
+  output logic [319:0]      chunk,
   output logic [3:0]        piece_valid,
   output logic [3:0][1:0]   piece_slice,
   output logic [3:0][4:0]   piece_first,
+  output logic [3:0]        piece_wide,
   output logic [3:0][5:0]   piece_count,
   output logic [3:0]        piece_start,
   output logic [3:0]        piece_end,
@@ -98,25 +99,32 @@ module svb_cutter (
   end
 
   // Chunk read
-  logic [63:0][7:0] read_pair;
+  // The chunk is 40 bytes, so four whole short strings fit where a 32-byte
+  // cut would leave a fifth piece. A piece that begins before byte 8 stops
+  // at byte 32, so no piece is longer than 32 bytes and each one fits its
+  // lane modulo 32.
+  logic [71:0][7:0] read_span;
   logic [5:0]   available;
+  logic [5:0]   available_wide;
 
-  assign read_pair = {buffer_word[next_word(read_word)], buffer_word[read_word]};
+  assign read_span = {buffer_word[next_word(next_word(read_word))][7:0], buffer_word[next_word(read_word)],
+                      buffer_word[read_word]};
 
   // Shift down by the read byte, one power of two a stage
   always_comb begin
-    logic [63:0][7:0] stage;
-    stage = read_pair;
+    logic [71:0][7:0] stage;
+    stage = read_span;
     for (int level = 4; level >= 0; level--) begin
       if (read_byte[level]) begin
-        for (int lane = 0; lane < 64; lane++)
-          stage[lane] = (lane + (1 << level) < 64) ? stage[lane + (1 << level)] : 8'd0;
+        for (int lane = 0; lane < 72; lane++)
+          stage[lane] = (lane + (1 << level) < 72) ? stage[lane + (1 << level)] : 8'd0;
       end
     end
-    chunk = stage[31:0];
+    chunk = stage[39:0];
   end
 
   assign available = (byte_count >= 8'd32) ? 6'd32 : byte_count[5:0];
+  assign available_wide = (byte_count >= 8'd40) ? 6'd40 : byte_count[5:0];
 
   function automatic logic [5:0] saturate(input logic [15:0] length);
     saturate = (length > 16'd63) ? 6'd63 : length[5:0];
@@ -304,6 +312,9 @@ module svb_cutter (
 
   logic [3:0][7:0] stop_fresh;
   logic [3:0][7:0] stop_continued;
+  logic [3:0]      wide_fresh;
+  logic [3:0]      wide_continued;
+  logic [3:0][5:0] piece_limit;
 
   assign stop_fresh[0] = 8'(window_short[0]);
   assign stop_fresh[1] = 8'(window_short[0]) + 8'(window_short[1]);
@@ -314,28 +325,40 @@ module svb_cutter (
   assign stop_continued[2] = 8'(current_short) + 8'(window_short[0]) + 8'(window_short[1]);
   assign stop_continued[3] = 8'(current_short) + 8'(window_short[0]) + 8'(window_short[1]) + 8'(window_short[2]);
 
-  always_comb begin
-    piece_stop = current_remaining_valid ? stop_continued : stop_fresh;
-    piece_begin[0] = 8'd0;
-    for (int entry = 1; entry < 4; entry++)
-      piece_begin[entry] = piece_stop[entry - 1];
+  // Pieces that begin at byte 8 or later
+  assign wide_fresh[0] = 1'b0;
+  assign wide_continued[0] = 1'b0;
+
+  for (genvar entry = 1; entry < 4; entry++) begin : g_wide
+    assign wide_fresh[entry] = stop_fresh[entry - 1] >= 8'd8;
+    assign wide_continued[entry] = stop_continued[entry - 1] >= 8'd8;
   end
 
-  // The compares against the available bytes are made for both lists and
-  // selected afterwards.
+  // A piece that begins at byte 8 or later runs past byte 32 when its
+  // string is shorter than 63 bytes or closes there. A long string keeps
+  // the 32-byte cut, because moving its start moves the slice drains of a
+  // long column onto its appends.
   logic [3:0] closes_fresh;
   logic [3:0] closes_continued;
   logic [3:0] fits_fresh;
   logic [3:0] fits_continued;
+  logic [3:0] stretch_fresh;
+  logic [3:0] stretch_continued;
+  logic [3:0] piece_stretch;
 
   always_comb begin
     for (int entry = 0; entry < 4; entry++) begin
-      logic [7:0] limit;
-      limit = (piece_stop[entry] < 8'(available)) ? piece_stop[entry] : 8'(available);
-      piece_bytes[entry] = 6'(limit - piece_begin[entry]);
-      closes_fresh[entry] = stop_fresh[entry] <= 8'(available);
-      closes_continued[entry] = stop_continued[entry] <= 8'(available);
+      closes_fresh[entry] = (stop_fresh[entry] <= 8'(available))
+                            || (wide_fresh[entry] && stop_fresh[entry] <= 8'(available_wide));
+      closes_continued[entry] = (stop_continued[entry] <= 8'(available))
+                                || (wide_continued[entry] && stop_continued[entry] <= 8'(available_wide));
+      stretch_fresh[entry] = wide_fresh[entry]
+                             && (stop_fresh[entry] <= 8'(available_wide) || window_short[entry] != 6'd63);
     end
+    stretch_continued[0] = 1'b0;
+    for (int entry = 1; entry < 4; entry++)
+      stretch_continued[entry] = wide_continued[entry]
+                                 && (stop_continued[entry] <= 8'(available_wide) || window_short[entry - 1] != 6'd63);
     fits_fresh[0] = (window_length[0] == 16'd0) || (available != 6'd0);
     fits_continued[0] = available != 6'd0;
     for (int entry = 1; entry < 4; entry++) begin
@@ -347,9 +370,26 @@ module svb_cutter (
         fits_continued[entry] = stop_continued[entry - 1] <= 8'(available);
       else
         fits_continued[entry] = stop_continued[entry - 1] < 8'(available);
+      fits_fresh[entry] = fits_fresh[entry] || (closes_fresh[entry - 1] && stretch_fresh[entry]);
+      fits_continued[entry] = fits_continued[entry] || (closes_continued[entry - 1] && stretch_continued[entry]);
     end
+  end
+
+  always_comb begin
+    piece_stop = current_remaining_valid ? stop_continued : stop_fresh;
+    piece_wide = current_remaining_valid ? wide_continued : wide_fresh;
+    piece_stretch = current_remaining_valid ? stretch_continued : stretch_fresh;
     piece_closes = current_remaining_valid ? closes_continued : closes_fresh;
     piece_fits = current_remaining_valid ? fits_continued : fits_fresh;
+    piece_begin[0] = 8'd0;
+    for (int entry = 1; entry < 4; entry++)
+      piece_begin[entry] = piece_stop[entry - 1];
+    for (int entry = 0; entry < 4; entry++) begin
+      logic [7:0] limit;
+      piece_limit[entry] = piece_stretch[entry] ? available_wide : available;
+      limit = (piece_stop[entry] < 8'(piece_limit[entry])) ? piece_stop[entry] : 8'(piece_limit[entry]);
+      piece_bytes[entry] = 6'(limit - piece_begin[entry]);
+    end
   end
 
   // TAKE DECISION
@@ -385,7 +425,7 @@ module svb_cutter (
       logic [6:0]  low_difference;
       logic [9:0]  high_part;
       logic [9:0]  high_less_one;
-      chunk_bytes = 6'(8'(available) - piece_begin[entry]);
+      chunk_bytes = 6'(8'(piece_limit[entry]) - piece_begin[entry]);
       low_difference = {1'b0, list_length[entry][5:0]} - {1'b0, chunk_bytes};
       high_part = list_length[entry][15:6];
       high_less_one = high_part - 10'd1;
@@ -418,19 +458,19 @@ module svb_cutter (
   // in parallel with the take decision, which then only selects one.
   logic [4:0][5:0] consumed_by_count;
   logic [4:0][7:0] count_by_count;
-  logic [4:0][5:0] read_by_count;
+  logic [4:0][6:0] read_by_count;
   logic [2:0]      pieces_taken;
 
   always_comb begin
     for (int count = 0; count < 5; count++) begin
       if (count == 0)
         consumed_by_count[count] = 6'd0;
-      else if (piece_stop[count - 1] < 8'(available))
+      else if (piece_stop[count - 1] < 8'(piece_limit[count - 1]))
         consumed_by_count[count] = 6'(piece_stop[count - 1]);
       else
-        consumed_by_count[count] = available;
+        consumed_by_count[count] = piece_limit[count - 1];
       count_by_count[count] = byte_count + pushed_bytes - 8'(consumed_by_count[count]);
-      read_by_count[count] = {1'b0, read_byte} + consumed_by_count[count];
+      read_by_count[count] = {2'b0, read_byte} + 7'(consumed_by_count[count]);
     end
   end
 
@@ -461,7 +501,7 @@ module svb_cutter (
 
   // POINTERS AND COUNTS
   logic [4:0][3:0] count_after;
-  logic [5:0] read_sum;
+  logic [6:0] read_sum;
   logic [2:0] pushed_lengths;
   logic       column_done;
   logic       last_pending;
@@ -503,8 +543,7 @@ module svb_cutter (
           write_word <= write_word_next;
       end
       read_byte <= read_sum[4:0];
-      if (read_sum[5])
-        read_word <= next_word(read_word);
+      read_word <= read_word + read_sum[6:5];
       byte_count <= count_by_count[pieces_taken];
       bytes_received <= bytes_received + 16'(pushed_bytes);
       bytes_dealt <= bytes_dealt + 16'(consumed_by_count[pieces_taken]);

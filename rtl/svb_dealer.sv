@@ -25,10 +25,11 @@ module svb_dealer #(
   output logic              current_credit,
   output logic [3:0]        free_slices,
   output logic [1:0]        free_first,
-  input  logic [255:0]      chunk,
+  input  logic [319:0]      chunk,
   input  logic [3:0]        piece_valid,
   input  logic [3:0][1:0]   piece_slice,
   input  logic [3:0][4:0]   piece_first,
+  input  logic [3:0]        piece_wide,
   input  logic [3:0][5:0]   piece_count,
   input  logic [3:0]        piece_start,
   input  logic [3:0]        piece_end,
@@ -36,7 +37,7 @@ module svb_dealer #(
   input  logic [3:0][8:0]   piece_seq,
 
   // Lanes
-  output logic [255:0]      lane_data,
+  output logic [3:0][255:0] lane_data,
   output logic [3:0]        lane_valid,
   output logic [3:0][4:0]   lane_first,
   output logic [3:0][5:0]   lane_count,
@@ -129,8 +130,10 @@ module svb_dealer #(
     end
   end
 
-  logic       chunk_enable;
-  logic       chunk_clock;
+  logic         chunk_enable;
+  logic         chunk_clock;
+  logic [319:0] chunk_held;
+  logic [3:0]   lane_wide;
 
   assign chunk_enable = piece_valid[0];
 
@@ -142,7 +145,19 @@ module svb_dealer #(
   );
 
   always_ff @(posedge chunk_clock) begin
-    lane_data <= chunk;
+    chunk_held <= chunk;
+  end
+
+  // Bytes 8 to 31 of the chunk are shared by the four lanes. A lane whose
+  // piece begins at byte 8 or later takes bytes 32 to 39 in place of bytes
+  // 0 to 7, because the slices read a piece modulo 32. Only 64 bits a lane
+  // are then separate, which keeps the lanes near one bus where they meet
+  // the input.
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      lane_data[slice][255:64] = chunk_held[255:64];
+      lane_data[slice][63:0] = lane_wide[slice] ? chunk_held[319:256] : chunk_held[63:0];
+    end
   end
 
   // LANE REGISTERS
@@ -160,12 +175,14 @@ module svb_dealer #(
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < 4; slice++) begin
       logic [4:0]  first;
+      logic        wide;
       logic [5:0]  count;
       logic        start;
       logic        stop;
       logic [15:0] length;
       logic [8:0]  sequence_number;
       first = '0;
+      wide = 1'b0;
       count = '0;
       start = 1'b0;
       stop = 1'b0;
@@ -174,6 +191,7 @@ module svb_dealer #(
       for (int piece = 0; piece < 4; piece++) begin
         if (select[slice][piece]) begin
           first = first | piece_first[piece];
+          wide = wide | piece_wide[piece];
           count = count | piece_count[piece];
           start = start | piece_start[piece];
           stop = stop | piece_end[piece];
@@ -183,6 +201,7 @@ module svb_dealer #(
       end
       if (select[slice] != '0) begin
         lane_first[slice] <= first;
+        lane_wide[slice] <= wide;
         lane_count[slice] <= count;
         lane_start[slice] <= start;
         lane_end[slice] <= stop;

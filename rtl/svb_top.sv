@@ -104,7 +104,7 @@ module svb_top (
   logic [3:0]          slice_mbist_done;
   logic [3:0]          slice_mbist_fail;
 
-  logic [255:0]        lane_data;
+  logic [3:0][255:0]   lane_data;
   logic [3:0]          lane_valid;
   logic [3:0][4:0]     lane_first;
   logic [3:0][5:0]     lane_count;
@@ -342,10 +342,11 @@ module svb_top (
   logic              current_active;
   logic [1:0]        current_slice;
   logic [1:0]        free_first;
-  logic [255:0]      chunk;
+  logic [319:0]      chunk;
   logic [3:0]        piece_valid;
   logic [3:0][1:0]   piece_slice;
   logic [3:0][4:0]   piece_first;
+  logic [3:0]        piece_wide;
   logic [3:0][5:0]   piece_count;
   logic [3:0]        piece_start;
   logic [3:0]        piece_end;
@@ -385,6 +386,7 @@ module svb_top (
     .piece_valid     (piece_valid),
     .piece_slice     (piece_slice),
     .piece_first     (piece_first),
+    .piece_wide      (piece_wide),
     .piece_count     (piece_count),
     .piece_start     (piece_start),
     .piece_end       (piece_end),
@@ -411,6 +413,7 @@ module svb_top (
     .piece_valid       (piece_valid),
     .piece_slice       (piece_slice),
     .piece_first       (piece_first),
+    .piece_wide        (piece_wide),
     .piece_count       (piece_count),
     .piece_start       (piece_start),
     .piece_end         (piece_end),
@@ -706,7 +709,7 @@ module svb_top (
     .col_end         (column_end),
     .col_done        (slice_col_done[0]),
     .lane_valid      (lane_valid[0]),
-    .lane_data       (lane_data),
+    .lane_data       (lane_data[0]),
     .lane_first      (lane_first[0]),
     .lane_count      (lane_count[0]),
     .lane_start      (lane_start[0]),
@@ -762,7 +765,7 @@ module svb_top (
     .col_end         (column_end),
     .col_done        (slice_col_done[1]),
     .lane_valid      (lane_valid[1]),
-    .lane_data       (lane_data),
+    .lane_data       (lane_data[1]),
     .lane_first      (lane_first[1]),
     .lane_count      (lane_count[1]),
     .lane_start      (lane_start[1]),
@@ -818,7 +821,7 @@ module svb_top (
     .col_end         (column_end),
     .col_done        (slice_col_done[2]),
     .lane_valid      (lane_valid[2]),
-    .lane_data       (lane_data),
+    .lane_data       (lane_data[2]),
     .lane_first      (lane_first[2]),
     .lane_count      (lane_count[2]),
     .lane_start      (lane_start[2]),
@@ -874,7 +877,7 @@ module svb_top (
     .col_end         (column_end),
     .col_done        (slice_col_done[3]),
     .lane_valid      (lane_valid[3]),
-    .lane_data       (lane_data),
+    .lane_data       (lane_data[3]),
     .lane_first      (lane_first[3]),
     .lane_count      (lane_count[3]),
     .lane_start      (lane_start[3]),
