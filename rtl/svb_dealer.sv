@@ -37,8 +37,9 @@ module svb_dealer #(
   input  logic [3:0][8:0]   piece_seq,
 
   // Lanes
-  output logic [3:0][255:0] lane_data,
+  output logic [319:0]      lane_data,
   output logic [3:0]        lane_valid,
+  output logic [3:0]        lane_wide,
   output logic [3:0][4:0]   lane_first,
   output logic [3:0][5:0]   lane_count,
   output logic [3:0]        lane_start,
@@ -130,10 +131,8 @@ module svb_dealer #(
     end
   end
 
-  logic         chunk_enable;
-  logic         chunk_clock;
-  logic [319:0] chunk_held;
-  logic [3:0]   lane_wide;
+  logic       chunk_enable;
+  logic       chunk_clock;
 
   assign chunk_enable = piece_valid[0];
 
@@ -145,19 +144,7 @@ module svb_dealer #(
   );
 
   always_ff @(posedge chunk_clock) begin
-    chunk_held <= chunk;
-  end
-
-  // Bytes 8 to 31 of the chunk are shared by the four lanes. A lane whose
-  // piece begins at byte 8 or later takes bytes 32 to 39 in place of bytes
-  // 0 to 7, because the slices read a piece modulo 32. Only 64 bits a lane
-  // are then separate, which keeps the lanes near one bus where they meet
-  // the input.
-  always_comb begin
-    for (int slice = 0; slice < 4; slice++) begin
-      lane_data[slice][255:64] = chunk_held[255:64];
-      lane_data[slice][63:0] = lane_wide[slice] ? chunk_held[319:256] : chunk_held[63:0];
-    end
+    lane_data <= chunk;
   end
 
   // LANE REGISTERS

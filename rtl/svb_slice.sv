@@ -32,7 +32,8 @@ module svb_slice #(
 
   // Lane
   input  logic         lane_valid,
-  input  logic [255:0] lane_data,
+  input  logic [319:0] lane_data,
+  input  logic         lane_wide,
   input  logic [4:0]   lane_first,
   input  logic [5:0]   lane_count,
   input  logic         lane_start,
@@ -143,7 +144,9 @@ module svb_slice #(
   end
 
   // Data registers load only with their valid. The top drives a new chunk
-  // on lane_data in every cycle, whichever lane takes it.
+  // on lane_data in every cycle, whichever lane takes it. A piece that
+  // begins at chunk byte 8 or later takes bytes 32 to 39 in place of bytes
+  // 0 to 7, because the packer reads a piece modulo 32.
   always_ff @(posedge clk) begin
     if (grant_valid)
       grant_index_q <= grant_index;
@@ -160,7 +163,7 @@ module svb_slice #(
 
   always_ff @(posedge clk) begin
     if (lane_valid) begin
-      lane_data_q <= lane_data;
+      lane_data_q <= {lane_data[255:64], lane_wide ? lane_data[319:256] : lane_data[63:0]};
       lane_first_q <= lane_first;
       lane_count_q <= lane_count;
       lane_start_q <= lane_start;

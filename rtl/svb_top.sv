@@ -104,8 +104,9 @@ module svb_top (
   logic [3:0]          slice_mbist_done;
   logic [3:0]          slice_mbist_fail;
 
-  logic [3:0][255:0]   lane_data;
+  logic [319:0]        lane_data;
   logic [3:0]          lane_valid;
+  logic [3:0]          lane_wide;
   logic [3:0][4:0]     lane_first;
   logic [3:0][5:0]     lane_count;
   logic [3:0]          lane_start;
@@ -421,6 +422,7 @@ module svb_top (
     .piece_seq         (piece_seq),
     .lane_data         (lane_data),
     .lane_valid        (lane_valid),
+    .lane_wide         (lane_wide),
     .lane_first        (lane_first),
     .lane_count        (lane_count),
     .lane_start        (lane_start),
@@ -709,7 +711,8 @@ module svb_top (
     .col_end         (column_end),
     .col_done        (slice_col_done[0]),
     .lane_valid      (lane_valid[0]),
-    .lane_data       (lane_data[0]),
+    .lane_data       (lane_data),
+    .lane_wide       (lane_wide[0]),
     .lane_first      (lane_first[0]),
     .lane_count      (lane_count[0]),
     .lane_start      (lane_start[0]),
@@ -765,7 +768,8 @@ module svb_top (
     .col_end         (column_end),
     .col_done        (slice_col_done[1]),
     .lane_valid      (lane_valid[1]),
-    .lane_data       (lane_data[1]),
+    .lane_data       (lane_data),
+    .lane_wide       (lane_wide[1]),
     .lane_first      (lane_first[1]),
     .lane_count      (lane_count[1]),
     .lane_start      (lane_start[1]),
@@ -821,7 +825,8 @@ module svb_top (
     .col_end         (column_end),
     .col_done        (slice_col_done[2]),
     .lane_valid      (lane_valid[2]),
-    .lane_data       (lane_data[2]),
+    .lane_data       (lane_data),
+    .lane_wide       (lane_wide[2]),
     .lane_first      (lane_first[2]),
     .lane_count      (lane_count[2]),
     .lane_start      (lane_start[2]),
@@ -877,7 +882,8 @@ module svb_top (
     .col_end         (column_end),
     .col_done        (slice_col_done[3]),
     .lane_valid      (lane_valid[3]),
-    .lane_data       (lane_data[3]),
+    .lane_data       (lane_data),
+    .lane_wide       (lane_wide[3]),
     .lane_first      (lane_first[3]),
     .lane_count      (lane_count[3]),
     .lane_start      (lane_start[3]),
