@@ -27,10 +27,11 @@ module svb_dealer #(
   output logic [3:0][1:0]   slice_order,
   input  logic              drain_active,
   input  logic [1:0]        drain_slice,
-  input  logic [255:0]      chunk,
+  input  logic [319:0]      chunk,
   input  logic [3:0]        piece_valid,
   input  logic [3:0][1:0]   piece_slice,
   input  logic [3:0][4:0]   piece_first,
+  input  logic [3:0]        piece_wide,
   input  logic [3:0][5:0]   piece_count,
   input  logic [3:0]        piece_start,
   input  logic [3:0]        piece_end,
@@ -38,8 +39,9 @@ module svb_dealer #(
   input  logic [3:0][8:0]   piece_seq,
 
   // Lanes
-  output logic [255:0]      lane_data,
+  output logic [319:0]      lane_data,
   output logic [3:0]        lane_valid,
+  output logic [3:0]        lane_wide,
   output logic [3:0][4:0]   lane_first,
   output logic [3:0][5:0]   lane_count,
   output logic [3:0]        lane_start,
@@ -165,12 +167,14 @@ module svb_dealer #(
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < 4; slice++) begin
       logic [4:0]  first;
+      logic        wide;
       logic [5:0]  count;
       logic        start;
       logic        stop;
       logic [15:0] length;
       logic [8:0]  sequence_number;
       first = '0;
+      wide = 1'b0;
       count = '0;
       start = 1'b0;
       stop = 1'b0;
@@ -179,6 +183,7 @@ module svb_dealer #(
       for (int piece = 0; piece < 4; piece++) begin
         if (select[slice][piece]) begin
           first = first | piece_first[piece];
+          wide = wide | piece_wide[piece];
           count = count | piece_count[piece];
           start = start | piece_start[piece];
           stop = stop | piece_end[piece];
@@ -188,6 +193,7 @@ module svb_dealer #(
       end
       if (select[slice] != '0) begin
         lane_first[slice] <= first;
+        lane_wide[slice] <= wide;
         lane_count[slice] <= count;
         lane_start[slice] <= start;
         lane_end[slice] <= stop;

@@ -104,8 +104,9 @@ module svb_top (
   logic [3:0]          slice_mbist_done;
   logic [3:0]          slice_mbist_fail;
 
-  logic [255:0]        lane_data;
+  logic [319:0]        lane_data;
   logic [3:0]          lane_valid;
+  logic [3:0]          lane_wide;
   logic [3:0][4:0]     lane_first;
   logic [3:0][5:0]     lane_count;
   logic [3:0]          lane_start;
@@ -349,10 +350,11 @@ module svb_top (
   logic [3:0]        row_used;
   logic              drain_active;
   logic [1:0]        drain_slice;
-  logic [255:0]      chunk;
+  logic [319:0]      chunk;
   logic [3:0]        piece_valid;
   logic [3:0][1:0]   piece_slice;
   logic [3:0][4:0]   piece_first;
+  logic [3:0]        piece_wide;
   logic [3:0][5:0]   piece_count;
   logic [3:0]        piece_start;
   logic [3:0]        piece_end;
@@ -393,6 +395,7 @@ module svb_top (
     .piece_valid     (piece_valid),
     .piece_slice     (piece_slice),
     .piece_first     (piece_first),
+    .piece_wide      (piece_wide),
     .piece_count     (piece_count),
     .piece_start     (piece_start),
     .piece_end       (piece_end),
@@ -421,6 +424,7 @@ module svb_top (
     .piece_valid       (piece_valid),
     .piece_slice       (piece_slice),
     .piece_first       (piece_first),
+    .piece_wide        (piece_wide),
     .piece_count       (piece_count),
     .piece_start       (piece_start),
     .piece_end         (piece_end),
@@ -428,6 +432,7 @@ module svb_top (
     .piece_seq         (piece_seq),
     .lane_data         (lane_data),
     .lane_valid        (lane_valid),
+    .lane_wide         (lane_wide),
     .lane_first        (lane_first),
     .lane_count        (lane_count),
     .lane_start        (lane_start),
@@ -728,6 +733,7 @@ module svb_top (
     .col_done        (slice_col_done[0]),
     .lane_valid      (lane_valid[0]),
     .lane_data       (lane_data),
+    .lane_wide       (lane_wide[0]),
     .lane_first      (lane_first[0]),
     .lane_count      (lane_count[0]),
     .lane_start      (lane_start[0]),
@@ -784,6 +790,7 @@ module svb_top (
     .col_done        (slice_col_done[1]),
     .lane_valid      (lane_valid[1]),
     .lane_data       (lane_data),
+    .lane_wide       (lane_wide[1]),
     .lane_first      (lane_first[1]),
     .lane_count      (lane_count[1]),
     .lane_start      (lane_start[1]),
@@ -840,6 +847,7 @@ module svb_top (
     .col_done        (slice_col_done[2]),
     .lane_valid      (lane_valid[2]),
     .lane_data       (lane_data),
+    .lane_wide       (lane_wide[2]),
     .lane_first      (lane_first[2]),
     .lane_count      (lane_count[2]),
     .lane_start      (lane_start[2]),
@@ -896,6 +904,7 @@ module svb_top (
     .col_done        (slice_col_done[3]),
     .lane_valid      (lane_valid[3]),
     .lane_data       (lane_data),
+    .lane_wide       (lane_wide[3]),
     .lane_first      (lane_first[3]),
     .lane_count      (lane_count[3]),
     .lane_start      (lane_start[3]),
