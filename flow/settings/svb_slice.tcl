@@ -1,5 +1,9 @@
 # FLOORPLAN
 set core_utilization 0.535      ;# standard cells and taps over free core area
+# The core keeps release 1.5's 145.692 by 89.640 um, so that the top keeps
+# its outline and pins. The lanes' byte choice added about 8 um2 of cells,
+# which the utilization above would have turned into 0.108 um of width.
+set core_size {145.692 89.640}
 set core_aspect 0.615           ;# height over width, 80 over 130
 set core_margin 0.54            ;# die edge to core, two rows
 set macro_halo 2.0
