@@ -24,11 +24,14 @@ module svb_dealer #(
   input  logic [1:0]        current_slice,
   output logic              current_credit,
   output logic [3:0]        free_slices,
-  output logic [1:0]        free_first,
-  input  logic [255:0]      chunk,
+  output logic [3:0][1:0]   slice_order,
+  input  logic              drain_active,
+  input  logic [1:0]        drain_slice,
+  input  logic [319:0]      chunk,
   input  logic [3:0]        piece_valid,
   input  logic [3:0][1:0]   piece_slice,
   input  logic [3:0][4:0]   piece_first,
+  input  logic [3:0]        piece_wide,
   input  logic [3:0][5:0]   piece_count,
   input  logic [3:0]        piece_start,
   input  logic [3:0]        piece_end,
@@ -36,8 +39,9 @@ module svb_dealer #(
   input  logic [3:0][8:0]   piece_seq,
 
   // Lanes
-  output logic [255:0]      lane_data,
+  output logic [319:0]      lane_data,
   output logic [3:0]        lane_valid,
+  output logic [3:0]        lane_wide,
   output logic [3:0][4:0]   lane_first,
   output logic [3:0][5:0]   lane_count,
   output logic [3:0]        lane_start,
@@ -88,16 +92,26 @@ module svb_dealer #(
       candidate[slice] = has_credit[slice] && !(current_active && current_slice == 2'(slice));
   end
 
-  // Ranking by load, ties to the lower slice number. The ranking is
-  // registered, so it lags the estimate by a cycle, and the first free
-  // slice is then taken from it.
+  // Ranking by load, ties to the lower slice number, with the slice whose
+  // buffer pl_ is draining put last. A long string dealt to that slice takes
+  // both of its banks and stops the drain halfway through the buffer. The
+  // ranking is registered, so it lags the estimate by a cycle.
+  logic [3:0] draining;
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++)
+      draining[slice] = drain_active && drain_slice == 2'(slice);
+  end
+
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
       rank[slice] = '0;
       for (int other = 0; other < 4; other++) begin
         if (other != slice) begin
-          if (load_estimate[other] < load_estimate[slice]
-              || (load_estimate[other] == load_estimate[slice] && other < slice))
+          if ((draining[slice] && !draining[other])
+              || (draining[slice] == draining[other]
+                  && (load_estimate[other] < load_estimate[slice]
+                      || (load_estimate[other] == load_estimate[slice] && other < slice))))
             rank[slice] = rank[slice] + 2'd1;
         end
       end
@@ -110,14 +124,7 @@ module svb_dealer #(
   end
 
   assign free_slices = candidate;
-
-  always_comb begin
-    free_first = by_load[0];
-    for (int position = 3; position >= 0; position--) begin
-      if (candidate[by_load[position]])
-        free_first = by_load[position];
-    end
-  end
+  assign slice_order = by_load;
 
   // LANE SELECTION
   logic [3:0][3:0] select;
@@ -160,12 +167,14 @@ module svb_dealer #(
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < 4; slice++) begin
       logic [4:0]  first;
+      logic        wide;
       logic [5:0]  count;
       logic        start;
       logic        stop;
       logic [15:0] length;
       logic [8:0]  sequence_number;
       first = '0;
+      wide = 1'b0;
       count = '0;
       start = 1'b0;
       stop = 1'b0;
@@ -174,6 +183,7 @@ module svb_dealer #(
       for (int piece = 0; piece < 4; piece++) begin
         if (select[slice][piece]) begin
           first = first | piece_first[piece];
+          wide = wide | piece_wide[piece];
           count = count | piece_count[piece];
           start = start | piece_start[piece];
           stop = stop | piece_end[piece];
@@ -183,6 +193,7 @@ module svb_dealer #(
       end
       if (select[slice] != '0) begin
         lane_first[slice] <= first;
+        lane_wide[slice] <= wide;
         lane_count[slice] <= count;
         lane_start[slice] <= start;
         lane_end[slice] <= stop;

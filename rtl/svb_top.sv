@@ -104,8 +104,9 @@ module svb_top (
   logic [3:0]          slice_mbist_done;
   logic [3:0]          slice_mbist_fail;
 
-  logic [255:0]        lane_data;
+  logic [319:0]        lane_data;
   logic [3:0]          lane_valid;
+  logic [3:0]          lane_wide;
   logic [3:0][4:0]     lane_first;
   logic [3:0][5:0]     lane_count;
   logic [3:0]          lane_start;
@@ -345,11 +346,15 @@ module svb_top (
   logic [3:0]        free_slices;
   logic              current_active;
   logic [1:0]        current_slice;
-  logic [1:0]        free_first;
-  logic [255:0]      chunk;
+  logic [3:0][1:0]   slice_order;
+  logic [3:0]        row_used;
+  logic              drain_active;
+  logic [1:0]        drain_slice;
+  logic [319:0]      chunk;
   logic [3:0]        piece_valid;
   logic [3:0][1:0]   piece_slice;
   logic [3:0][4:0]   piece_first;
+  logic [3:0]        piece_wide;
   logic [3:0][5:0]   piece_count;
   logic [3:0]        piece_start;
   logic [3:0]        piece_end;
@@ -384,11 +389,13 @@ module svb_top (
     .free_slices     (free_slices),
     .current_active  (current_active),
     .current_slice   (current_slice),
-    .free_first      (free_first),
+    .slice_order     (slice_order),
+    .row_used        (row_used),
     .chunk           (chunk),
     .piece_valid     (piece_valid),
     .piece_slice     (piece_slice),
     .piece_first     (piece_first),
+    .piece_wide      (piece_wide),
     .piece_count     (piece_count),
     .piece_start     (piece_start),
     .piece_end       (piece_end),
@@ -410,11 +417,14 @@ module svb_top (
     .current_slice     (current_slice),
     .current_credit    (current_credit),
     .free_slices       (free_slices),
-    .free_first        (free_first),
+    .slice_order       (slice_order),
+    .drain_active      (drain_active),
+    .drain_slice       (drain_slice),
     .chunk             (chunk),
     .piece_valid       (piece_valid),
     .piece_slice       (piece_slice),
     .piece_first       (piece_first),
+    .piece_wide        (piece_wide),
     .piece_count       (piece_count),
     .piece_start       (piece_start),
     .piece_end         (piece_end),
@@ -422,6 +432,7 @@ module svb_top (
     .piece_seq         (piece_seq),
     .lane_data         (lane_data),
     .lane_valid        (lane_valid),
+    .lane_wide         (lane_wide),
     .lane_first        (lane_first),
     .lane_count        (lane_count),
     .lane_start        (lane_start),
@@ -597,6 +608,9 @@ module svb_top (
     .drain_avail    (drain_avail_seen),
     .drain_last     (drain_last_seen),
     .appending      (slice_appending),
+    .row_used       (row_used),
+    .drain_active   (drain_active),
+    .drain_slice    (drain_slice),
     .gather_avail   (gather_avail_seen),
     .slice_rt_valid (slice_rt_valid),
     .slice_rt_kind  (slice_rt_kind),
@@ -719,6 +733,7 @@ module svb_top (
     .col_done        (slice_col_done[0]),
     .lane_valid      (lane_valid[0]),
     .lane_data       (lane_data),
+    .lane_wide       (lane_wide[0]),
     .lane_first      (lane_first[0]),
     .lane_count      (lane_count[0]),
     .lane_start      (lane_start[0]),
@@ -775,6 +790,7 @@ module svb_top (
     .col_done        (slice_col_done[1]),
     .lane_valid      (lane_valid[1]),
     .lane_data       (lane_data),
+    .lane_wide       (lane_wide[1]),
     .lane_first      (lane_first[1]),
     .lane_count      (lane_count[1]),
     .lane_start      (lane_start[1]),
@@ -831,6 +847,7 @@ module svb_top (
     .col_done        (slice_col_done[2]),
     .lane_valid      (lane_valid[2]),
     .lane_data       (lane_data),
+    .lane_wide       (lane_wide[2]),
     .lane_first      (lane_first[2]),
     .lane_count      (lane_count[2]),
     .lane_start      (lane_start[2]),
@@ -887,6 +904,7 @@ module svb_top (
     .col_done        (slice_col_done[3]),
     .lane_valid      (lane_valid[3]),
     .lane_data       (lane_data),
+    .lane_wide       (lane_wide[3]),
     .lane_first      (lane_first[3]),
     .lane_count      (lane_count[3]),
     .lane_start      (lane_start[3]),
