@@ -131,6 +131,13 @@ module svb_payload_packer (
   // of the other quiet slices, backlogged or not. The row's last unused
   // slice takes the very next string, so it counts as busy.
   //
+  // A quiet slice with seven closed buffers or more goes ahead of all
+  // others, even as the row's last unused slice, because it has no free
+  // slot and its next piece waits for a whole buffer to drain. Counted as
+  // busy, such a slice held the row's last string until every other slice
+  // had drained, and served after another backlogged slice it ran out of
+  // slots in the middle of a string.
+  //
   // Within a group the choice starts at the slice that last took pieces in
   // back-to-back cycles and goes down from it.
   logic [3:0] drain_candidate;
@@ -144,7 +151,9 @@ module svb_payload_packer (
   logic [3:0] appended;               // took a piece last cycle
   logic [3:0] streaming;
   logic [3:0] backlogged;
+  logic [3:0] full;                   // no free slot
   logic [3:0] quiet;
+  logic [3:0] quiet_full;
   logic [3:0] quiet_backlogged;
   logic [3:0] open_backlogged;
   logic [3:0] row_open;
@@ -174,16 +183,24 @@ module svb_payload_packer (
       backlogged[slice] = (buffers_left[slice] >= 4'd6) && (buffers_left[slice] <= 4'd8);
   end
 
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++)
+      full[slice] = (buffers_left[slice] >= 4'd7) && (buffers_left[slice] <= 4'd8);
+  end
+
   assign row_open = ~row_used;
   assign dealt_next = ((row_open & (row_open - 4'd1)) == 4'd0) ? row_open : 4'd0;
   assign streaming = appending & appended;
   assign quiet = ready_after & ~appending & ~dealt_next;
+  assign quiet_full = ready_after & full & ~appending;
   assign quiet_used = quiet & row_used;
   assign quiet_backlogged = quiet & backlogged;
   assign open_backlogged = ready_after & backlogged & ~streaming & ~dealt_next;
 
   always_comb begin
-    if ((quiet_backlogged & row_used) != 4'd0)
+    if (quiet_full != 4'd0)
+      drain_candidate = quiet_full;
+    else if ((quiet_backlogged & row_used) != 4'd0)
       drain_candidate = quiet_backlogged & row_used;
     else if (quiet_backlogged != 4'd0)
       drain_candidate = quiet_backlogged;
