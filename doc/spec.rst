@@ -21,7 +21,7 @@ Packing:
 
 #. The stream distributor registers each input beat at the pins, pairs the
    lengths with the data bytes and numbers the strings of the column.
-#. Each cycle it cuts up to four strings, and up to 32 bytes, from the byte
+#. Each cycle it cuts up to four strings, and up to 40 bytes, from the byte
    stream and deals each to a slice over that slice's lane.
 #. The slice's view former builds short views at once. Its append packer
    writes long strings' bytes into the open 1 KB buffer slot and gives the
@@ -46,7 +46,7 @@ Stream distributor
 ------------------
 
 Input beats are registered at the pins and enter a four-beat byte buffer. The
-cutter works on a 32-byte chunk taken from the two oldest beats at the
+cutter works on a 40-byte chunk taken from the three oldest beats at the
 current byte pointer, so a string piece can cross a beat boundary without
 costing a cycle. The lengths enter a 32-entry length queue. The cutter keeps the next eight lengths in a head window, topped up from the
 queue each cycle, with each length also saturated to 6 bits so that the
@@ -56,22 +56,42 @@ count after this cycle's refill, so a cycle that cuts a full beat leaves
 room for the next.
 
 Each cycle the cutter takes pieces in string order: the rest of the current
-string first, then whole new strings, up to four pieces and up to the end of
-the chunk. A piece is the part of one string inside the chunk, and may have 0
-bytes (an empty string, or a rejected string whose bytes have run out). All
-four lanes carry the same chunk, and each lane's descriptor names its piece.
+string first, then whole new strings, up to four pieces. A piece is the part
+of one string inside the chunk, and may have 0 bytes (an empty string, or a
+rejected string whose bytes have run out). A piece that begins before byte
+8 ends by byte 32. One that begins at byte 8 or later may run to byte 40,
+unless it belongs to a string of 63 bytes or more that does not end there.
+So no piece is longer than 32 bytes, and a 32-byte stretch of 9-byte
+strings, which holds five pieces, is cut in one cycle whenever the chunk
+holds four whole strings. Long strings keep the 32-byte cut, because
+moving their starts moved the slices' drains onto their appends in long
+columns.
+
+The four lanes share one 40-byte chunk register. A slice reads its piece
+modulo 32, so each lane's descriptor carries a wide bit with which the
+slice takes chunk bytes 32 to 39 in place of bytes 0 to 7, and the piece's
+first byte is given modulo 32.
 
 Dealing. A piece that continues a string goes to the slice that has the
 string. The four strings of a view row go to four different slices, because
-each slice owns one register-file pair of the reorder buffer. The first
-string of a row goes to the free slice with the smallest load, where the
-load is the bytes a slice still has to write or drain, as the slice last
-reported it plus the bytes dealt to it since, ties to the lower slice
-number. The row's next three strings go to the following slices in turn. A
-slice that has no staging credit, or already takes a piece this cycle, is
-not free, and a string whose slice is not free waits. If the next piece
-cannot be dealt, it and the pieces after it wait for the next cycle, so
-strings keep their order on every lane.
+each slice owns one register-file pair of the reorder buffer. A slice that
+has no staging credit, or already takes a piece this cycle, is not free.
+The dealer ranks the slices by load, where the load is the bytes a slice
+still has to write or drain, as the slice last reported it plus the bytes
+dealt to it since, ties to the lower slice number. The slice whose buffer
+``pl_`` is draining ranks after the others, because a long string dealt to
+it takes both of its banks and stops the drain halfway through a buffer.
+
+The cycle's first new string takes a slice that its row has not used, a
+free one if the row leaves one. A string of up to 63 bytes takes the next
+such slice after the slice of the string before it, which spreads short
+views' gathers over the slices. A longer string takes the first such slice
+in the dealer's order. The cycle's later new strings follow in slice order,
+and one whose slice its row has already used, or whose slice is not free,
+waits for the next cycle. If the next piece cannot be dealt, it and the
+pieces after it wait, so strings keep their order on every lane. A choice
+made string by string within the cycle would put a chain of four choices
+ahead of the take decision, which missed the 870 ps clock.
 
 Sequence numbers. Each string of the column gets the next sequence number
 ``k``. The distributor holds a string back while ``k`` would overrun the
@@ -283,12 +303,17 @@ data, gathered offsets and the buffer list. Payload is pulled from the slices
 one buffer at a time and packed back to back in a 64-byte accumulator,
 recording up to three starts a beat. At each buffer's end the next buffer
 comes from a slice that is not taking appends, so drains do not compete with
-the long string in flight. A slice with six closed buffers or more, and so
-at most one free slot, is served ahead of the others, a quiet one first and
-then one that has not taken a piece in both this cycle and the last. Within
-each preference the choice starts at the slice that last took pieces in
-back-to-back cycles and goes down from it, because the dealer gives the
-next strings to the slices above that one in turn. Gathered bytes come from
+the long string in flight. A quiet slice with seven closed buffers or more,
+which has no free slot, goes first. Then come slices with six closed
+buffers or more: quiet ones that the current view row has already used,
+other quiet ones, and then ones that have not taken a piece in both this
+cycle and the last. Then come the other quiet slices that the row has
+used, since they get no new string until the next row, the other quiet
+ones, and last any slice with beats. The row's last unused slice takes the
+very next string, so outside the first group it counts as busy and is
+served only when no other slice has beats. Within each group the choice
+starts at the slice that last took pieces in back-to-back cycles and goes
+down from it. Gathered bytes come from
 short views' own bytes and from the slices' gather FIFOs, one view a cycle in
 batch order, packed in a second accumulator. The gather packer's order queue
 holds 24 records of mode, flag, slice, length and batch end, and a short
@@ -471,12 +496,18 @@ between beats, because the top combines the four slices' returns by OR.
      - A piece for this slice
    * - ``lane_data``
      - in
-     - 256
+     - 320
      - The chunk, shared by all lanes
+   * - ``lane_wide``
+     - in
+     - 1
+     - The piece begins at chunk byte 8 or later, and the slice takes bytes
+       32 to 39 in place of bytes 0 to 7
    * - ``lane_first``, ``lane_count``
      - in
      - 5, 6
-     - The piece's first byte in the chunk and its byte count (0 to 32)
+     - The piece's first byte in the chunk, modulo 32, and its byte count
+       (0 to 32)
    * - ``lane_start``, ``lane_end``
      - in
      - 1, 1
