@@ -12,15 +12,12 @@ synth = "$build/rev2/top/1_synth.v"
 def = "$build/rev2/top/10_eco.def"
 gds = "$build/rev2/top/10_eco.gds"
 
-# The IR ECO adds supply straps and gives the buffer of a long wire a
-# stronger master in its place, so every other cell, every net, the clock
-# tree and the pins are those of the routed top.
+# The IR ECO adds supply straps, so every cell, every net, the clock tree
+# and the pins are those of the routed top.
 [frozen]
 start = "$build/rev2/top/9_final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M9"]
-except = ["port_buffer_scan_en13119"]
-reason = "sized up by the IR ECO, driving a long wire whose far input slewed past 0.32 ns"
 
 [[extra_bench]]
 top = "svb_tb"

@@ -9,12 +9,3 @@ source [file join [file dirname [info script]] svb_top.tcl]
 # gated branches against the free ones: +28.2 ps setup and +10.1 ps hold
 # at the flow's last stage, with 1,943 hold cells against 2,347.
 set clock_max_skew 30            ;# ps
-
-# IR ECO
-# The scan_en port buffer at the north edge drives a long wire to the
-# scan-enable tree's first buffer, whose input has slewed close to the
-# 0.32 ns limit at the slow corner, so the ECO stage gives it the strongest
-# buffer.
-set eco_upsize {
-  port_buffer_scan_en13119 BUFx12f_ASAP7_75t_L
-}
