@@ -454,10 +454,11 @@ if {[llength $used_spares] > 0} {
 
 # SCAN CHAINS
 # Each chain is traced from its scan input through the flops' scan pins,
-# lockup latches and the buffers that repair has put on the way.
+# lockup latches and the buffers that repair has put on the way. Repair
+# also uses the clock inverters (CKINVDC) as strong data inverters.
 proc buffer_like {inst} {
   set master [[$inst getMaster] getName]
-  return [regexp {^(BUF|INV|HB)} $master]
+  return [regexp {^(BUF|INV|CKINV|HB)} $master]
 }
 
 proc chain_nets {net} {
