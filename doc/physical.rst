@@ -139,6 +139,11 @@ M5 tracks.
    * - Macro halo
      - 2 um, a hard placement blockage
 
+Both grades now pin the core at this size (``core_size``). The lanes' byte
+choice, which came into the slice with the 40-byte cut, added about 8 um2
+of cells, which the target utilization would have turned into 0.108 um of
+width, and the top must keep its outline.
+
 The first cut of 130 x 80 um assumed 0.135 um2 a cell. Synthesis gave
 an average of about 0.19 um2, because a third of the cells are scan flops of
 0.36 um2, so the outline grew. With ``STAGE_ENTRIES`` = 4, the memory
@@ -624,7 +629,11 @@ The slice routes signals on M1 to M6 and the top on M1 to M7, with M8 and M9
 left to the power mesh. Global routing takes a quarter of the M2 and M3
 tracks off for pin access and the rails. After global routing and again after
 detailed routing, repair works on the route's own parasitics and the cells it
-adds are routed incrementally. The kit's technology LEF holds no antenna
+adds are routed incrementally. Where sign-off still finds a near miss, a
+level's settings may name cells that take another master after the route
+stage's repairs (``route_resize``) and nets that get a ``BUFx12f`` halfway
+to their far loads (``route_split``), ahead of that stage's legalization and
+incremental route. The kit's technology LEF holds no antenna
 rules, so the antenna checks after both routes find nothing to repair and are
 kept as a guard. Decap cells take the larger gaps in the rows and filler
 cells the rest, and the lockup latches and port buffers get their supply by
@@ -911,7 +920,7 @@ items below (``runs/r24_grade_1150.rst``).
      - 145.692 x 89.640 um, the released core
      - The grade's cells need 0.2% more area, which made the slice 0.108 um
        wider, and so the top 0.216 um wider, than release 1.5. The top must
-       keep the released outline.
+       keep the released outline. The 943 ps slice pins the same core.
    * - ``north_pin_places``
      - top
      - ``pins/svb_top_north_1_5.txt``
@@ -938,6 +947,14 @@ items below (``runs/r24_grade_1150.rst``).
      - 60 um
      - A net whose slow loads lie far from its driver gets strong buffers
        at most 60 um apart, from the driver to the loads.
+   * - ``route_resize``, ``route_split``
+     - top
+     - ``_44170_`` to ``INVx5``, net ``_15026_`` split, the ``mbist_en``
+       port buffer to ``BUFx12f``
+     - An ``INVx1`` behind the global route's slew buffers drove three
+       loads over the spine and the south band, which slewed up to
+       0.592 ns at sign-off against 0.32 ns. The port buffer drives
+       183 um of spine wire to a hold cell, which then slewed 0.3203 ns.
 
 The grade's slices have five staging entries (``STAGE_ENTRIES``, from the
 define in its design descriptions), about 300 registers more a slice; they

@@ -11,22 +11,15 @@ set setup_margin 20.0             ;# ps
 # it at +5.0 ps. Hold repair keeps this much setup slack in hand.
 set hold_setup_margin 15.0        ;# ps
 
-
 # ROUTING
-# Sign-off found three near misses that the route stage's repairs left.
-# The reset's path from rst_core_n through the synchronizer to in_tready
-# (max delay, 11 ps short) runs on small repair buffers, which take
-# stronger cells. A small buffer drove 156 um of spine wire to another, whose
-# input slewed 0.385 ns against 0.32, so the net gets a strong buffer
-# halfway. An input hold path from in_tuser[33] missed by 0.7 ps and takes
-# a hold cell in place of its last buffer.
+# An INVx1 behind the global route's slew buffers drove three loads spread
+# over the spine and the south band, whose inputs slewed up to 0.592 ns
+# against 0.32 at sign-off. It takes a stronger inverter, and its net a
+# strong buffer halfway to the far loads. The mbist_en port buffer at the
+# north edge drives 183 um of spine wire to a hold cell, whose input then
+# slewed 0.3203 ns, so it takes the strongest buffer.
 set route_resize {
-  rebuffer11034 BUFx6f_ASAP7_75t_SL
-  rebuffer2716 BUFx6f_ASAP7_75t_SL
-  rebuffer5080 BUFx6f_ASAP7_75t_SL
-  rebuffer5081 BUFx6f_ASAP7_75t_SL
-  rebuffer5082 BUFx6f_ASAP7_75t_SL
-  output11851 BUFx6f_ASAP7_75t_SL
-  rebuffer15573 HB1xp67_ASAP7_75t_L
+  _44170_ INVx5_ASAP7_75t_L
+  port_buffer_mbist_en15215 BUFx12f_ASAP7_75t_L
 }
-set route_split {net9842}
+set route_split {_15026_}
