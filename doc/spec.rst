@@ -719,8 +719,8 @@ top's own logic was first planned at 14,000 instances and synthesizes to
 about 41,000 cells, most of them the registers and multiplexers of the
 merger, the reorder buffer and the distributor.
 
-The planned size is now the one measured on the layout of release 1.4
-(``runs/r20_release_1_4.rst``), with the spare cells apart:
+The planned size is now the one measured on the layout of release 1.10
+(``runs/r30_release_1_10.rst``), with the spare cells apart:
 
 .. list-table::
    :header-rows: 1
@@ -729,18 +729,20 @@ The planned size is now the one measured on the layout of release 1.4
      - Placed cells
      - Of them
    * - ``svb_slice``
-     - 26,281, 195 spare cells and 6 memories
-     - 22,903 synthesized cells, 598 hold cells
+     - 26,625, 195 spare cells and 6 memories
+     - 23,024 synthesized cells, 754 hold cells
    * - ``svb_top``, its own logic
-     - 58,336, 455 spare cells and 9 memories
-     - 41,391 synthesized cells, 1,770 hold cells, one lockup latch
+     - 59,911, 455 spare cells and 9 memories
+     - 42,564 synthesized cells, 1,356 hold cells, one lockup latch
    * - Whole block
-     - 163,460, 1,235 spare cells and 33 memories
+     - 166,411, 1,235 spare cells and 33 memories
      - four slices and the top
 
-The figures are those of the 943 ps grade in release 1.8. The top's
-synthesized cells stay under the size check's 45,000, at 41,391 at 943 ps
-and 39,746 at 870 ps, where the top is synthesized at high effort. Release
+The figures are those of the 943 ps grade. The top's synthesized cells
+stay under the size check's 45,000, at 42,554 at 943 ps and 41,244 at
+870 ps, where the top is synthesized at high effort. The 40-byte cut, the
+dealing by the row's unused slices and the drain choice of release 1.10
+added about 1,200 cells to the top and 120 to the slice. Release
 1.2 added 513 registers to the gather packer (its order and inline
 queues), and the top synthesizes to 1,090 cells more than release 1.1.
 The data enables of release 1.3 added 42 cells to the slice and 72 to the
