@@ -1,6 +1,93 @@
 Kalimba-SVB release notes
 =========================
 
+Release 1.10
+------------
+
+Release 1.10 mends the RTL that both grades and both revisions share, so
+every level was laid out again and signed off (``runs/r30_release_1_10.rst``).
+
+- The input's ready register loads from the admission terms of the next
+  cycle. A column's start beat offered behind the previous column's finish
+  no longer slips in with ``ENABLE`` at 0, and a fetch that clears
+  ``ENABLE`` holds back the very next beat. Two directed cases check both.
+- The cutter reads 40 bytes, and a piece that begins at byte 8 or later may
+  run to byte 40. The four lanes share one 40-byte register, and a slice
+  takes bytes 32 to 39 in place of 0 to 7 by its lane's new wide bit.
+  Strings of 9 bytes, of 8 to 16 bytes and of 8 to 64 bytes now keep a full
+  beat a cycle at both grades.
+- The cycle's first new string takes a slice its view row has not used,
+  long strings in the dealer's order with the slice being drained last, and
+  the drain choice serves a full slice first and then the slices the row
+  has used. Random mixes of 13 to 1,024 bytes meet the rate at both grades,
+  and of 0 to 1,024 bytes at 943 ps.
+- The 943 ps slice's core is pinned at release 1.5's size, as the 870 ps
+  slice's is, so that the outlines stay.
+- The route stage takes named cell sizes and net splits from a level's
+  settings. The 870 ps top names three, and revision 2's IR ECO no longer
+  sizes any buffer.
+- The floorplan check's scan chain tracer passes through clock inverters,
+  which repair now uses on the data path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Run with ``--record``
+     - Run with ``--release``
+     - Setup, hold
+     - Drop (VDD, VSS)
+     - Power
+   * - ``svb_slice``
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+     - +42.0 ps, +6.8 ps
+     - 0.259%, 0.226%
+     - 22.699 mW
+   * - ``svb_top``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - +33.4 ps, +7.5 ps
+     - 1.429%, 1.656%
+     - 140.637 mW
+   * - ``svb_top_eco``
+     - SIGNOFF PASS, 30 checks
+     - not run
+     - +33.4 ps, +7.5 ps
+     - 0.988%, 1.637%
+     - 140.637 mW
+   * - ``svb_top_rev2``
+     - SIGNOFF PASS, 30 checks
+     - not run
+     - +28.9 ps, +6.9 ps
+     - 1.138%, 1.147%
+     - 140.827 mW
+   * - ``svb_slice_1150``
+     - SIGNOFF PASS, 28 checks
+     - not run
+     - +70.8 ps, +7.1 ps
+     - 0.286%, 0.250%
+     - 24.591 mW
+   * - ``svb_top_1150``
+     - SIGNOFF PASS, 29 checks
+     - not run
+     - +26.9 ps, +8.4 ps
+     - 1.548%, 1.742%
+     - 152.748 mW
+
+The whole design sees at most 2.110% VDD and 2.071% VSS at 943 ps (after
+the ECO 1.473% and 2.046%, revision 2 1.473% and 1.434%) and 2.294% VDD and
+2.230% VSS at 870 ps, at 1.25 times power-virus power. The 943 ps top takes
+1,356 hold cells.
+
+Open for release 1.10:
+
+- Random mixes of 0 to 1,024 bytes at 870 ps refuse 22, 137, 0, 56, 1 and
+  106 cycles over six seeds, a listed miss of the directed rate cases.
+- The release runs of ``svb_top_eco``, ``svb_top_rev2``, ``svb_slice_1150``
+  and ``svb_top_1150`` were not made. Each passed its whole run with
+  ``--record``.
+
 Release 1.9
 -----------
 

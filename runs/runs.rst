@@ -398,8 +398,17 @@ Records
   before and after, revision 2's second sized buffer, the release runs of
   every configuration, the 943 ps grade's own checks on the new tops, and
   the 40-byte cut's long column traced.
+- ``r30_release_1_10.rst``: the start beat taken with ``ENABLE`` at 0, the
+  40-byte cut, the dealing by the row's unused slices and the drain choice
+  with the directed rate cases before and after, what was tried and left
+  out, the new layouts with the 870 ps top's named repairs, and the whole
+  runs of every configuration.
+- ``signoff_1_10.txt``: the output of every configuration's whole run with
+  ``--record`` in release 1.10.
+- ``signoff_release_1_10.txt``: the output of release 1.10's runs with
+  ``--release``.
 - ``signoff_release.txt`` and ``signoff_release_1150.txt``: the output of
-  the last release runs of each grade.
+  release 1.9's release runs of each grade.
 - ``signoff_1_9_943.txt``: the output of the 943 ps tops' three whole runs
   with ``--record`` in release 1.9.
 - ``signoff_1_6_943.txt``: the output of the 943 ps grade's four whole runs
