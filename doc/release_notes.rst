@@ -1,6 +1,18 @@
 Kalimba-SVB release notes
 =========================
 
+Since release 1.10
+------------------
+
+Tests only; the RTL and the layouts are release 1.10's.
+
+- The column-edge testbench has a case at the edges of the ``MAX_LENGTH``
+  clamp (``max_length_edges``): eleven values from 0 to 0xFFFF, among
+  them 11, 12, 1024 and 1025, each with a column of strings around both
+  edges, checked view by view and by the rejected count of ``STATUS``.
+  ``mutant_checks`` shows it failing on a clamp that starts at 1026 in
+  place of 1025.
+
 Release 1.10
 ------------
 

@@ -1,5 +1,6 @@
 # MUTANT CHECKS
-# Survivors of the sign-off mutant check, each kept as a patch of rtl/ in
+# Survivors of the sign-off mutant check, and one-line faults that were
+# found to pass every other test, each kept as a patch of rtl/ in
 # tests/cases/mutants and applied to a copy under the build folder. A bench
 # answer, or a case of a directed testbench, must fail on its copy and pass
 # on rtl/. A proof answer must hold
@@ -12,7 +13,7 @@ PROOF_SECONDS ?= 300
 # patch:test
 BENCH_MUTANTS := store_committed:partial_word spare_number:long_column
 # patch:testbench:case
-DIRECTED_MUTANTS := batch_open:column_edges_tb:gather_with_enable_low
+DIRECTED_MUTANTS := batch_open:column_edges_tb:gather_with_enable_low max_length_clamp:column_edges_tb:max_length_edges
 
 .PHONY: mutant_checks mutant_bench mutant_directed mutant_proofs
 mutant_checks: mutant_bench mutant_directed mutant_proofs

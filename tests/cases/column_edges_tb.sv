@@ -2011,12 +2011,64 @@ module column_edges_tb;
     restore_config();
   endtask
 
+  // MAX_LENGTH AT THE EDGES OF ITS CLAMP
+
+  // Interface, String views: the limit is min(MAX_LENGTH, 1024) and never
+  // below 12. Each MAX_LENGTH value below takes a column of strings around
+  // both ends of the clamp, checked view by view at the limit, and the
+  // rejected count of STATUS must rise by the strings over that limit.
+  // Values one past each end (1025 and 11) tell a clamp that starts one
+  // step late from the right one; the rest pin the edges and the wide values.
+  task automatic case_max_length_edges();
+    logic [15:0] values[$] = '{16'd1023, 16'd1024, 16'd1025, 16'd1026, 16'h07ff, 16'h0801, 16'hffff,
+                               16'd0, 16'd11, 16'd12, 16'd13};
+    lengths_t lengths;
+    in_beat_t beats[$];
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    int limit;
+    int expected;
+    int column;
+    bit done;
+    string what;
+
+    lengths = '{1025, 12, 1024, 13, 1026, 11, 1023, 0, 1025, 14, 2047, 1024};
+    foreach (values[v]) begin
+      what = $sformatf("MAX_LENGTH %0d", values[v]);
+      limit = limit_of(values[v]);
+      expected = 0;
+      foreach (lengths[i]) if (lengths[i] > limit) expected++;
+      ring_write(2, values[v]);
+      cycles(FETCH_WAIT);
+      ring_read(4, status_before);
+      column = ++column_number;
+      beats.delete();
+      build_column(column, lengths, beats);
+      send(beats);
+      wait_column(4000, what, done);
+      if (!done) begin
+        recover(what);
+        continue;
+      end
+      check_column(what, column, lengths, limit);
+      cycles(FETCH_WAIT);
+      ring_read(4, status_after);
+      $display("%s: limit %0d, STATUS %h then %h", what, limit, status_before, status_after);
+      if (16'(status_after[31:16] - status_before[31:16]) != expected)
+        fail($sformatf("%s: strings rejected rose by %0d, expected %0d", what, 16'(status_after[31:16] - status_before[31:16]), expected));
+      if (16'(status_after[15:0] - status_before[15:0]) != 1)
+        fail($sformatf("%s: columns completed rose by %0d, expected 1", what, 16'(status_after[15:0] - status_before[15:0])));
+    end
+    ring_write(2, 32'h400);
+    cycles(FETCH_WAIT);
+  endtask
+
   // RUN
 
   string case_names[$] = '{"column_start_after_gather", "gather_with_enable_low", "empty_lengths_ahead", "empty_lengths_repeat",
                            "rejected_count_limit", "status_hold_on_reset", "config_after_start", "enable_after_start",
                            "config_after_start_pl_high", "enable_after_start_pl_high", "config_random", "enable_low_at_finish",
-                           "enable_fetch_edge"};
+                           "enable_fetch_edge", "max_length_edges"};
   string cases_run[$];
 
   task automatic finish_run();
@@ -2077,7 +2129,8 @@ module column_edges_tb;
         9: case_enable_after_start_pl_high();
         10: case_config_random();
         11: case_enable_low_at_finish();
-        default: case_enable_fetch_edge();
+        12: case_enable_fetch_edge();
+        default: case_max_length_edges();
       endcase
       cycles(50);
     end
