@@ -232,6 +232,66 @@ module rates_tb;
     end
   endfunction
 
+  // Beats of the next 32 bytes of the column, except that a beat that would
+  // hold the first byte of a fifth string ends just before that byte. Each
+  // length goes in the beat that holds its string's first byte, an empty
+  // string's in the beat that holds the next non-empty string's first byte
+  // (the last beat for empty strings at the column's end).
+  function automatic void build_split_column(int column, lengths_t lengths, ref in_beat_t beats[$]);
+    in_beat_t next;
+    int bytes;
+    int fields;
+    int empty;
+
+    beats.delete();
+    next = '0;
+    next.user[1] = 1'b1;
+    bytes = 0;
+    fields = 0;
+    empty = 0;
+    foreach (lengths[k]) begin
+      if (lengths[k] == 0) begin
+        empty++;
+        continue;
+      end
+      if (bytes == 32 || (bytes > 0 && fields + empty + 1 > 4)) begin
+        beats.push_back(next);
+        next = '0;
+        bytes = 0;
+        fields = 0;
+      end
+      if (fields + empty + 1 > 4) fail("bench error: more than four lengths for one beat");
+      repeat (empty + 1) begin
+        next.user[2 + 17 * fields] = 1'b1;
+        fields++;
+      end
+      next.user[3 + 17 * (fields - 1) +: 16] = lengths[k][15:0];
+      empty = 0;
+      for (int i = 0; i < lengths[k]; i++) begin
+        if (bytes == 32) begin
+          beats.push_back(next);
+          next = '0;
+          bytes = 0;
+          fields = 0;
+        end
+        next.data[8 * bytes +: 8] = string_byte(column, k, i);
+        next.keep[bytes] = 1'b1;
+        bytes++;
+      end
+    end
+    if (fields + empty > 4) begin
+      beats.push_back(next);
+      next = '0;
+      fields = 0;
+    end
+    repeat (empty) begin
+      next.user[2 + 17 * fields] = 1'b1;
+      fields++;
+    end
+    next.last = 1'b1;
+    beats.push_back(next);
+  endfunction
+
   // Four lengths a beat, each beat carrying exactly those strings' bytes
   function automatic void build_quads(int column, lengths_t lengths, ref in_beat_t beats[$]);
     beats.delete();
@@ -311,6 +371,8 @@ module rates_tb;
   longint       column_first_cycle = 0;
   longint       column_last_cycle = 0;
   int           refused_cycles = 0;
+  int           refused_run = 0;
+  int           longest_run = 0;
   longint       batch_first_cycle = -1;
   longint       gather_cycles[$];
   int           gather_views[$];
@@ -337,6 +399,8 @@ module rates_tb;
     payload_partial = 1'b0;
     payload_done = 1'b0;
     refused_cycles = 0;
+    refused_run = 0;
+    longest_run = 0;
   endfunction
 
   function automatic void clear_gathers();
@@ -441,7 +505,13 @@ module rates_tb;
         column_first_cycle = cycle;
       end
       if (accepted) column_last_cycle = cycle;
-      if (!accepted && column_open && !presented.last && cycle - column_first_cycle >= SETTLE_CYCLES) refused_cycles++;
+      if (!accepted && column_open && !presented.last && cycle - column_first_cycle >= SETTLE_CYCLES) begin
+        refused_cycles++;
+        refused_run++;
+        if (refused_run > longest_run) longest_run = refused_run;
+      end else begin
+        refused_run = 0;
+      end
       if (accepted && presented.last) column_open = 1'b0;
     end
     if (in_present && presented.user[0]) begin
@@ -669,7 +739,13 @@ module rates_tb;
   // At four staging entries every rollover may cost one cycle. Each rollover
   // opens a buffer that reaches pl_, so the buffers on pl_ bound the
   // rollovers (the first buffer of each slice counts too, a margin of four).
-  task automatic pack_case(int column, string label, lengths_t lengths, bit quads);
+  // A rollover's refusal also stands alone, so no two refused cycles may
+  // follow each other.
+  localparam int BEATS_FULL = 0;      // 32-byte beats, lengths moved ahead
+  localparam int BEATS_QUADS = 1;     // four strings a beat
+  localparam int BEATS_SPLIT = 2;     // a beat ends before a fifth string
+
+  task automatic pack_case(int column, string label, lengths_t lengths, int beat_rule);
     in_beat_t beats[$];
     longint bytes;
     longint cycles;
@@ -678,8 +754,11 @@ module rates_tb;
     bit done;
 
     clear_column();
-    if (quads) build_quads(column, lengths, beats);
-    else build_column(column, lengths, beats);
+    case (beat_rule)
+      BEATS_QUADS: build_quads(column, lengths, beats);
+      BEATS_SPLIT: build_split_column(column, lengths, beats);
+      default: build_column(column, lengths, beats);
+    endcase
     bytes = 0;
     foreach (lengths[k]) bytes += lengths[k];
     send(beats);
@@ -692,12 +771,14 @@ module rates_tb;
     buffers = check_column(column, lengths);
     allowed = STAGE_ENTRIES >= 5 ? 0 : buffers;
     cycles = column_last_cycle - column_first_cycle + 1;
-    $display("%s: %0d strings, %0d beats, %0d buffers, %0d refused cycles (at most %0d), %.2f bytes and %.3f views a cycle",
-             label, lengths.size(), beats.size(), buffers, refused_cycles, allowed, real'(bytes) / cycles,
-             real'(lengths.size()) / cycles);
+    $display("%s: %0d strings, %0d beats in %0d cycles, %0d buffers, %0d refused cycles (at most %0d), longest stretch %0d, %.2f bytes and %.3f views a cycle",
+             label, lengths.size(), beats.size(), cycles, buffers, refused_cycles, allowed, longest_run,
+             real'(bytes) / cycles, real'(lengths.size()) / cycles);
     if (refused_cycles > allowed)
       fail($sformatf("%s: %0d refused cycles, at most %0d at %0d staging entries", label, refused_cycles, allowed,
                      STAGE_ENTRIES));
+    if (longest_run > 1)
+      fail($sformatf("%s: %0d refused cycles in a row", label, longest_run));
   endtask
 
   // GATHER CASE
@@ -770,23 +851,87 @@ module rates_tb;
     for (int index = 0; index < MIX_SEEDS; index++) begin
       if (index > 0) column_number++;
       pack_case(column_number, $sformatf("%s seed %0d", current_case, index),
-                random_lengths(seed + index * SEED_STEP, count, shortest, longest), 1'b0);
+                random_lengths(seed + index * SEED_STEP, count, shortest, longest), BEATS_FULL);
     end
   endtask
+
+  // Two columns of 400 strings of 0 to 1,024 bytes each, in beats that end
+  // before a fifth string. The first stopped the input at 943 ps for up to
+  // 52 cycles at a time, the second at 870 ps for up to 49, where the slice
+  // carrying a long string had no free slot while pl_ drained another. Each
+  // starts from a core reset and the reset configuration.
+  localparam int unsigned LONG_MIX_A[400] = '{
+      467, 719, 1020, 229, 644, 571, 669, 379, 220, 62, 988, 741, 548, 872, 439, 627, 45, 617, 251, 746,
+      26, 998, 203, 643, 958, 286, 252, 518, 18, 30, 129, 657, 309, 125, 829, 162, 311, 962, 942, 940,
+      197, 1005, 1003, 972, 668, 584, 672, 939, 842, 11, 510, 430, 559, 863, 913, 749, 581, 661, 29, 1016,
+      704, 352, 635, 796, 538, 1019, 325, 20, 983, 734, 553, 682, 390, 986, 238, 631, 735, 437, 500, 834,
+      844, 922, 483, 511, 79, 339, 324, 978, 333, 819, 123, 357, 584, 0, 565, 483, 607, 249, 586, 325,
+      281, 429, 663, 985, 177, 775, 289, 564, 137, 698, 316, 882, 728, 973, 807, 69, 121, 543, 79, 308,
+      172, 337, 715, 254, 40, 610, 975, 123, 23, 583, 999, 151, 826, 559, 46, 146, 168, 869, 454, 359,
+      10, 717, 45, 866, 208, 904, 814, 882, 551, 460, 636, 820, 199, 939, 64, 372, 758, 744, 364, 520,
+      45, 504, 749, 45, 619, 337, 743, 633, 899, 401, 659, 459, 397, 702, 736, 815, 745, 115, 301, 729,
+      859, 942, 801, 777, 1016, 768, 312, 185, 260, 506, 394, 544, 520, 525, 553, 547, 795, 903, 747, 338,
+      901, 995, 303, 685, 854, 613, 273, 675, 60, 645, 191, 637, 574, 76, 588, 349, 746, 346, 560, 279,
+      422, 662, 190, 576, 517, 501, 416, 142, 904, 157, 2, 692, 813, 420, 708, 51, 610, 986, 896, 860,
+      408, 208, 17, 844, 838, 902, 599, 733, 147, 556, 296, 594, 840, 189, 614, 369, 287, 203, 657, 286,
+      189, 783, 468, 233, 509, 701, 571, 535, 794, 597, 668, 75, 66, 16, 438, 464, 131, 548, 845, 773,
+      576, 180, 40, 744, 608, 66, 181, 920, 374, 257, 323, 195, 1013, 884, 323, 975, 742, 493, 333, 863,
+      877, 662, 476, 305, 110, 58, 88, 438, 297, 534, 233, 261, 15, 267, 315, 895, 921, 108, 872, 613,
+      581, 80, 14, 322, 865, 991, 566, 990, 165, 945, 359, 994, 302, 370, 108, 545, 20, 597, 35, 205,
+      753, 114, 671, 364, 1022, 547, 813, 625, 151, 276, 198, 439, 496, 943, 289, 132, 750, 189, 206, 44,
+      311, 428, 731, 93, 600, 644, 439, 112, 110, 905, 865, 917, 525, 688, 6, 950, 746, 789, 304, 58,
+      403, 585, 852, 746, 391, 857, 710, 52, 344, 950, 50, 789, 926, 793, 109, 684, 853, 755, 916, 340
+    };
+  localparam int unsigned LONG_MIX_B[400] = '{
+      379, 69, 909, 959, 618, 629, 485, 982, 350, 90, 634, 131, 754, 42, 67, 769, 917, 365, 651, 811,
+      139, 782, 94, 286, 185, 435, 727, 529, 308, 277, 286, 194, 157, 166, 835, 606, 514, 976, 785, 960,
+      593, 992, 792, 930, 563, 767, 19, 135, 805, 273, 428, 70, 784, 65, 31, 957, 146, 18, 697, 693,
+      510, 739, 287, 285, 879, 422, 45, 642, 874, 643, 143, 342, 923, 773, 933, 373, 945, 721, 329, 553,
+      63, 298, 383, 662, 992, 387, 255, 706, 572, 430, 217, 261, 268, 11, 432, 691, 810, 31, 295, 145,
+      576, 659, 958, 386, 582, 812, 431, 467, 719, 1020, 229, 644, 571, 669, 379, 220, 62, 988, 741, 548,
+      872, 439, 627, 45, 617, 251, 746, 26, 998, 203, 643, 958, 286, 252, 518, 18, 30, 129, 657, 309,
+      125, 829, 162, 311, 962, 942, 940, 197, 1005, 1003, 972, 668, 584, 672, 939, 842, 11, 510, 430, 559,
+      863, 913, 749, 581, 661, 29, 1016, 704, 352, 635, 796, 538, 1019, 325, 20, 983, 734, 553, 682, 390,
+      986, 238, 631, 735, 437, 500, 834, 844, 922, 483, 511, 79, 339, 324, 978, 333, 819, 123, 357, 584,
+      0, 565, 483, 607, 249, 586, 325, 281, 429, 663, 985, 177, 775, 289, 564, 137, 698, 316, 882, 728,
+      973, 807, 69, 121, 543, 79, 308, 172, 337, 715, 254, 40, 610, 975, 123, 23, 583, 999, 151, 826,
+      559, 46, 146, 168, 869, 454, 359, 10, 717, 45, 866, 208, 904, 814, 882, 551, 460, 636, 820, 199,
+      939, 64, 372, 758, 744, 364, 520, 45, 504, 749, 45, 619, 337, 743, 633, 899, 401, 659, 459, 397,
+      702, 736, 815, 745, 115, 301, 729, 859, 942, 801, 777, 1016, 768, 312, 185, 260, 506, 394, 544, 520,
+      525, 553, 547, 795, 903, 747, 338, 901, 995, 303, 685, 854, 613, 273, 675, 60, 645, 191, 637, 574,
+      76, 588, 349, 746, 346, 560, 279, 422, 662, 190, 576, 517, 501, 416, 142, 904, 157, 2, 692, 813,
+      420, 708, 51, 610, 986, 896, 860, 408, 208, 17, 844, 838, 902, 599, 733, 147, 556, 296, 594, 840,
+      189, 614, 369, 287, 203, 657, 286, 189, 783, 468, 233, 509, 701, 571, 535, 794, 597, 668, 75, 66,
+      16, 438, 464, 131, 548, 845, 773, 576, 180, 40, 744, 608, 66, 181, 920, 374, 257, 323, 195, 1013
+    };
+
+  function automatic lengths_t listed_lengths(int unsigned values[400]);
+    lengths_t lengths;
+    foreach (values[k]) lengths.push_back(values[k]);
+    return lengths;
+  endfunction
 
   task automatic run_case(string name);
     current_case = name;
     column_number++;
     case (name)
-      "long_600": pack_case(column_number, name, fixed_lengths(150, 600), 1'b0);
-      "long_300_first": pack_case(column_number, name, fixed_lengths(150, 300), 1'b0);
-      "short_16": pack_case(column_number, name, fixed_lengths(2000, 16), 1'b0);
+      "long_600": pack_case(column_number, name, fixed_lengths(150, 600), BEATS_FULL);
+      "long_300_first": pack_case(column_number, name, fixed_lengths(150, 300), BEATS_FULL);
+      "short_16": pack_case(column_number, name, fixed_lengths(2000, 16), BEATS_FULL);
       "mixed_13_1024": mix_case(64'h5eed_0d13_1024_0001, 250, 13, 1024);
       "mixed_0_1024": mix_case(64'h5eed_0d00_1024_0002, 400, 0, 1024);
       "mixed_8_64": mix_case(64'h5eed_0d08_0064_0003, 2000, 8, 64);
-      "nine_bytes": pack_case(column_number, name, fixed_lengths(4000, 9), 1'b0);
+      "nine_bytes": pack_case(column_number, name, fixed_lengths(4000, 9), BEATS_FULL);
       "mixed_8_16": mix_case(64'h5eed_0d08_0016_0004, 4000, 8, 16);
-      "short_0_8": pack_case(column_number, name, random_lengths(64'h5eed_0d00_0008_0005, 6000, 0, 8), 1'b1);
+      "short_0_8": pack_case(column_number, name, random_lengths(64'h5eed_0d00_0008_0005, 6000, 0, 8), BEATS_QUADS);
+      "long_mix_a": begin
+        recover();
+        pack_case(column_number, name, listed_lengths(LONG_MIX_A), BEATS_SPLIT);
+      end
+      "long_mix_b": begin
+        recover();
+        pack_case(column_number, name, listed_lengths(LONG_MIX_B), BEATS_SPLIT);
+      end
       "gather_16": gather_case(column_number);
       default: fail($sformatf("no case named %s", name));
     endcase
@@ -802,7 +947,7 @@ module rates_tb;
 
     // long_300_first must be the first column after reset
     names = '{"long_300_first", "long_600", "short_16", "mixed_13_1024", "mixed_0_1024", "mixed_8_64", "nine_bytes",
-              "mixed_8_16", "short_0_8", "gather_16"};
+              "mixed_8_16", "short_0_8", "long_mix_a", "long_mix_b", "gather_16"};
     if ($value$plusargs("case=%s", chosen)) names = '{chosen};
 
     #0.1;
