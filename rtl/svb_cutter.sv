@@ -263,9 +263,15 @@ module svb_cutter (
   // gathers of short views evenly. A longer one takes the first in the
   // dealer's order, which puts the slice being drained last.
   //
-  // The cycle's later new strings follow in slice order, and one whose
-  // slice its row has used waits for the next cycle. A choice made string
-  // by string within the cycle put a chain of four choices ahead of the
+  // Each later new string of the cycle takes the next slice after the
+  // string before it that its row has not used and no string of the cycle
+  // has taken, one with a staging credit if there is one, and otherwise
+  // waits for the next cycle. In slice order alone, a string whose next
+  // slice the row had used waited a cycle although another slice was free,
+  // which cost the input a cycle at 870 ps. These choices depend only on
+  // registers, on the credits and on the first string's slice, so they are
+  // formed for each first slice and then selected: a choice made string by
+  // string after the first one put a chain of four choices ahead of the
   // take decision, which missed the 870 ps clock by 176 ps.
   logic [1:0]      last_new_slice;
   logic [3:0]      first_used;
@@ -298,24 +304,51 @@ module svb_cutter (
 
   assign first_slice = (window_short[0] == 6'd63) ? first_by_order : first_by_turn;
 
-  // A later string whose row began at the first string's row keeps the
-  // first string's list of used slices.
+  logic [3:0][3:0][1:0] chain_slice;      // [first slice][string]
+  logic [3:0][3:0]      chain_free;       // [first slice][string]
+  logic [3:0][4:0][3:0] chain_used;       // [first slice][strings taken]
+
   always_comb begin
-    logic       same_row;
-    logic [3:0] used;
-    same_row = 1'b1;
-    used = first_used;
-    used_after[0] = row_used;
-    for (int entry = 0; entry < 4; entry++) begin
-      new_slice[entry] = first_slice + 2'(entry);
-      if (entry > 0 && 2'(sequence_next[1:0] + 2'(entry)) == 2'd0) begin
-        same_row = 1'b0;
-        used = '0;
+    for (int first = 0; first < 4; first++) begin
+      logic [3:0] used;
+      logic [3:0] taken;
+      logic [1:0] previous;
+      previous = 2'(first);
+      taken = 4'(4'd1 << first);
+      used = first_used | taken;
+      chain_slice[first][0] = previous;
+      chain_free[first][0] = free_slices[previous];
+      chain_used[first][0] = row_used;
+      chain_used[first][1] = used;
+      for (int entry = 1; entry < 4; entry++) begin
+        logic [3:0] open;
+        logic [1:0] pick;
+        if (2'(sequence_next[1:0] + 2'(entry)) == 2'd0)
+          used = '0;
+        open = ~used & ~taken;
+        if ((open & free_slices) != 4'd0)
+          open = open & free_slices;
+        pick = previous + 2'd1;
+        for (int step = 3; step >= 1; step--)
+          if (open[2'(previous + 2'(step))])
+            pick = previous + 2'(step);
+        chain_slice[first][entry] = pick;
+        chain_free[first][entry] = free_slices[pick];
+        previous = pick;
+        taken = taken | (4'd1 << pick);
+        used = used | (4'd1 << pick);
+        chain_used[first][entry + 1] = used;
       end
-      new_free[entry] = free_slices[new_slice[entry]] && !(entry > 0 && same_row && first_used[new_slice[entry]]);
-      used = used | (4'd1 << new_slice[entry]);
-      used_after[entry + 1] = used;
     end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < 4; entry++) begin
+      new_slice[entry] = chain_slice[first_slice][entry];
+      new_free[entry] = chain_free[first_slice][entry];
+    end
+    for (int count = 0; count < 5; count++)
+      used_after[count] = chain_used[first_slice][count];
   end
 
   // STRING LIST

@@ -26,6 +26,7 @@ module svb_dealer #(
   output logic [3:0]        free_slices,
   output logic [3:0][1:0]   slice_order,
   input  logic              drain_active,
+  input  logic [3:0][3:0]   closed_buffers,
   input  logic [1:0]        drain_slice,
   input  logic [319:0]      chunk,
   input  logic [3:0]        piece_valid,
@@ -92,10 +93,16 @@ module svb_dealer #(
       candidate[slice] = has_credit[slice] && !(current_active && current_slice == 2'(slice));
   end
 
-  // Ranking by load, ties to the lower slice number, with the slice whose
-  // buffer pl_ is draining put last. A long string dealt to that slice takes
-  // both of its banks and stops the drain halfway through the buffer. The
-  // ranking is registered, so it lags the estimate by a cycle.
+  // Ranking by closed buffers and then by load, ties to the lower slice
+  // number, with the slice whose buffer pl_ is draining put last. A long
+  // string dealt to that slice takes both of its banks and stops the drain
+  // halfway through the buffer. A slice with no free slot goes after it,
+  // since a long string that does not fit its open buffer would stop the
+  // input until a whole buffer has drained. Each slice takes one string a
+  // row, so the order sets when in the row a slice takes it: the slices
+  // with the most closed buffers come last, which gives the drain, which
+  // serves them first, time to free a slot. The ranking is registered, so
+  // it lags the estimate by a cycle.
   logic [3:0] draining;
 
   always_comb begin
@@ -103,13 +110,34 @@ module svb_dealer #(
       draining[slice] = drain_active && drain_slice == 2'(slice);
   end
 
+  // Closed buffers from the payload packer's counts, taken a cycle late.
+  // A count of 15 is a close message running behind its last pull, and a
+  // count of 8 has no free slot, as has 7.
+  logic [3:0][2:0] backlog;
+  logic [3:0]      no_slot;
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++)
+      no_slot[slice] = backlog[slice] == 3'd7;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 4; slice++)
+      backlog[slice] <= (closed_buffers[slice] > 4'd7) ? ((closed_buffers[slice] == 4'd8) ? 3'd7 : 3'd0)
+                        : closed_buffers[slice][2:0];
+  end
+
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
       rank[slice] = '0;
       for (int other = 0; other < 4; other++) begin
         if (other != slice) begin
-          if ((draining[slice] && !draining[other])
-              || (draining[slice] == draining[other]
+          if ((no_slot[slice] && !no_slot[other])
+              || (no_slot[slice] == no_slot[other] && draining[slice] && !draining[other])
+              || (no_slot[slice] == no_slot[other] && draining[slice] == draining[other]
+                  && backlog[slice] > backlog[other])
+              || (no_slot[slice] == no_slot[other] && draining[slice] == draining[other]
+                  && backlog[slice] == backlog[other]
                   && (load_estimate[other] < load_estimate[slice]
                       || (load_estimate[other] == load_estimate[slice] && other < slice))))
             rank[slice] = rank[slice] + 2'd1;

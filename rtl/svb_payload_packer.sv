@@ -14,7 +14,9 @@ module svb_payload_packer (
   input  logic [3:0]         drain_last,
   input  logic [3:0]         appending,
   input  logic [3:0]         row_used,
+  input  logic [3:0]         string_open,       // the slice taking the current string
   output logic               drain_active,
+  output logic [3:0][3:0]    closed_buffers,
   output logic [1:0]         drain_slice,
 
   // Returned beats
@@ -24,11 +26,19 @@ module svb_payload_packer (
   input  logic               beat_last,
   input  logic [17:0]        beat_index,
   output logic               beat_pop,
+  input  logic               beat_pair,         // first beat of a pair pull
+  input  logic               side_valid,        // the pair's second beat
+  input  logic [255:0]       side_data,
+  input  logic [17:0]        side_index,
+  output logic               side_take,
 
   // Pulls
   input  logic               pull_space,
+  input  logic               pair_space,
   output logic               pull_want,
   output logic [1:0]         pull_slice,
+  output logic               pair_want,
+  output logic [1:0]         pair_slice,
   input  logic               pull_grant,
 
   // Beats
@@ -79,15 +89,17 @@ module svb_payload_packer (
   logic [3:0]      beat_ready;
   logic [3:0]      next_last;
   logic [3:0]      slice_pull;
+  logic [3:0]      main_pull;         // the pull of the current buffer
   logic [3:0]      ready_after;
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
       beat_ready[slice] = (drain_ready[slice] != 3'd0) || drain_avail[slice];
       next_last[slice] = (drain_ready[slice] != 3'd0) ? last_flags[slice][0] : drain_last[slice];
-      slice_pull[slice] = pull_grant && (pull_slice == 2'(slice));
+      main_pull[slice] = pull_grant && (pull_slice == 2'(slice));
+      slice_pull[slice] = main_pull[slice] || (pull_grant && pair_want && pair_slice == 2'(slice));
       last_pull[slice] = slice_pull[slice] && next_last[slice];
-      ready_after[slice] = (drain_ready[slice] + 3'(drain_avail[slice]) - 3'(slice_pull[slice])) != 3'd0;
+      ready_after[slice] = (drain_ready[slice] + 3'(drain_avail[slice]) - 3'(main_pull[slice])) != 3'd0;
     end
   end
 
@@ -125,6 +137,10 @@ module svb_payload_packer (
   // backlogged slice is passed over only while it takes pieces in
   // back-to-back cycles, and its appends stop once its slots run out.
   //
+  // A slice counts as busy while it takes pieces and while it holds the
+  // string that the cutter has not finished, so a long string that pauses
+  // for a lane credit or a rollover does not make its slice look quiet.
+  //
   // The dealer keeps long strings off the slice being drained while the
   // view row has another slice left, so a slice that the current row has
   // already used gets no new string until the next row, and it goes ahead
@@ -133,15 +149,21 @@ module svb_payload_packer (
   //
   // A quiet slice with seven closed buffers or more goes ahead of all
   // others, even as the row's last unused slice, because it has no free
-  // slot and its next piece waits for a whole buffer to drain. Counted as
-  // busy, such a slice held the row's last string until every other slice
-  // had drained, and served after another backlogged slice it ran out of
-  // slots in the middle of a string.
+  // slot and its next piece waits for a whole buffer to drain.
   //
-  // Within a group the choice starts at the slice that last took pieces in
-  // back-to-back cycles and goes down from it.
+  // A full or backlogged slice counts by its closed buffers rather than
+  // by its announced beats. A slice whose buffer has just drained has no
+  // beat of its next buffer announced for a few cycles, and passed over
+  // then it waited a whole buffer more, while its next string took its
+  // last free slot.
+  //
+  // Within a group the choice takes the slice with the most closed
+  // buffers, and of those the one that took a piece most recently. The
+  // dealer deals the row's strings to the slices with the fewest closed
+  // buffers first, so the slice with the most is dealt last in the row,
+  // and the slice that has just finished its string is the one whose next
+  // string lies furthest ahead.
   logic [3:0] drain_candidate;
-  logic [1:0] last_streamed;
   logic [1:0] order_head;
   logic       order_pop;
   logic       current_valid;
@@ -152,6 +174,8 @@ module svb_payload_packer (
   logic [3:0] streaming;
   logic [3:0] backlogged;
   logic [3:0] full;                   // no free slot
+  logic [3:0] closed_after;           // a closed buffer left after this cycle's pull
+  logic [3:0][3:0] closed_count;
   logic [3:0] quiet;
   logic [3:0] quiet_full;
   logic [3:0] quiet_backlogged;
@@ -167,35 +191,25 @@ module svb_payload_packer (
       appended <= appending;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_streamed <= '0;
-    end else begin
-      for (int slice = 0; slice < 4; slice++)
-        if (streaming[slice])
-          last_streamed <= 2'(slice);
+  // The count reads 15 while a close message runs behind its last pull.
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      closed_count[slice] = (buffers_left[slice] <= 4'd8) ? buffers_left[slice] : 4'd0;
+      backlogged[slice] = closed_count[slice] >= 4'd6;
+      full[slice] = closed_count[slice] >= 4'd7;
+      closed_after[slice] = (closed_count[slice] >= 4'd2) || ((closed_count[slice] == 4'd1) && !last_pull[slice]);
     end
   end
 
-  // The count reads 15 while a close message runs behind its last pull.
-  always_comb begin
-    for (int slice = 0; slice < 4; slice++)
-      backlogged[slice] = (buffers_left[slice] >= 4'd6) && (buffers_left[slice] <= 4'd8);
-  end
-
-  always_comb begin
-    for (int slice = 0; slice < 4; slice++)
-      full[slice] = (buffers_left[slice] >= 4'd7) && (buffers_left[slice] <= 4'd8);
-  end
-
+  assign closed_buffers = buffers_left;
   assign row_open = ~row_used;
   assign dealt_next = ((row_open & (row_open - 4'd1)) == 4'd0) ? row_open : 4'd0;
   assign streaming = appending & appended;
-  assign quiet = ready_after & ~appending & ~dealt_next;
-  assign quiet_full = ready_after & full & ~appending;
+  assign quiet = ready_after & ~appending & ~string_open & ~dealt_next;
+  assign quiet_full = closed_after & full & ~appending;
   assign quiet_used = quiet & row_used;
-  assign quiet_backlogged = quiet & backlogged;
-  assign open_backlogged = ready_after & backlogged & ~streaming & ~dealt_next;
+  assign quiet_backlogged = closed_after & backlogged & ~appending & ~string_open & ~dealt_next;
+  assign open_backlogged = ready_after & backlogged & ~streaming & ~string_open & ~dealt_next;
 
   always_comb begin
     if (quiet_full != 4'd0)
@@ -216,23 +230,60 @@ module svb_payload_packer (
       drain_candidate = ready_after;
   end
 
+  // newer[a][b] is set when slice a took a piece more recently than slice
+  // b. Slices that take pieces in the same cycle keep their order.
+  logic [3:0][3:0] newer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newer <= '0;
+    end else begin
+      for (int a = 0; a < 4; a++)
+        for (int b = 0; b < 4; b++)
+          if (appending[a] && !appending[b])
+            newer[a][b] <= 1'b1;
+          else if (appending[b] && !appending[a])
+            newer[a][b] <= 1'b0;
+    end
+  end
+
+  // The candidate with the most closed buffers, then the most recent, then
+  // the lower slice number
   always_comb begin
-    order_head = last_streamed;
-    for (int step = 3; step >= 0; step--) begin
-      logic [1:0] candidate;
-      candidate = last_streamed - 2'(step);
-      if (drain_candidate[candidate])
-        order_head = candidate;
+    order_head = '0;
+    for (int a = 3; a >= 0; a--) begin
+      logic best;
+      best = drain_candidate[a];
+      for (int b = 0; b < 4; b++)
+        if (b != a && drain_candidate[b]
+            && ((closed_count[b] > closed_count[a])
+                || (closed_count[b] == closed_count[a] && !newer[a][b] && (newer[b][a] || b < a))))
+          best = 1'b0;
+      if (best)
+        order_head = 2'(a);
     end
   end
 
   // PULLS
   // The current buffer is pulled beat by beat from its slice, and the
   // next buffer is chosen behind its last pull.
+  //
+  // A buffer's last beat is mostly a part beat, and pulled alone it leaves
+  // pl_ a cycle without a whole beat, which over a column of long strings
+  // is about one cycle in fifty. So the pull of a last beat also takes the
+  // first beat of the next buffer, when that buffer is in another slice,
+  // has a beat announced and runs past one beat, and no earlier pair is
+  // still waiting. The two beats then leave in one pl_ beat when they fit.
+  logic pair_outstanding;
+
   assign pull_slice = current_slice;
   assign drain_active = current_valid;
   assign drain_slice = current_slice;
   assign pull_want = current_valid && beat_ready[current_slice] && pull_space;
+  assign pair_slice = order_head;
+  assign pair_want = pull_want && next_last[current_slice] && pair_space && !pair_outstanding
+                     && (drain_candidate != 4'd0) && (order_head != current_slice)
+                     && beat_ready[order_head] && !next_last[order_head];
   assign pull_done = pull_grant && next_last[current_slice];
   assign order_pop = (drain_candidate != 4'd0) && (!current_valid || pull_done);
 
@@ -241,6 +292,7 @@ module svb_payload_packer (
       current_valid <= 1'b0;
       current_slice <= '0;
       in_flight <= '0;
+      pair_outstanding <= 1'b0;
     end else begin
       if (order_pop) begin
         current_valid <= 1'b1;
@@ -248,7 +300,11 @@ module svb_payload_packer (
       end else if (pull_done) begin
         current_valid <= 1'b0;
       end
-      in_flight <= in_flight + 3'(pull_grant) - 3'(beat_pop);
+      in_flight <= in_flight + 3'(pull_grant) + 3'(pull_grant && pair_want) - 3'(beat_pop) - 3'(side_take);
+      if (pull_grant && pair_want)
+        pair_outstanding <= 1'b1;
+      else if (beat_pop && beat_pair)
+        pair_outstanding <= 1'b0;
     end
   end
 
@@ -280,16 +336,34 @@ module svb_payload_packer (
     add_index = {low[18] ? base[31:18] + 14'd1 : base[31:18], low[17:0]};
   endfunction
 
+  // A pair's first beat that leaves less than a whole beat with the
+  // residue takes the side beat, always a whole one, in the same cycle.
+  // The side beat is rotated up to the end of the first beat's bytes.
+  logic [511:0]     side_doubled;
+  logic [31:0][7:0] side_rotated;
+  logic [31:0][7:0] pair_part;
+  logic             pair_fits;
+
   assign doubled = {beat_data, beat_data};
   assign rotated = doubled[9'd256 - {1'b0, residue_count, 3'b000} +: 256];
   assign total = 6'(residue_count) + beat_count;
   assign out_free = !out_valid || out_take;
   assign beat_pop = beat_valid && out_free;
-  assign emit = beat_pop && total[5];
+  assign pair_fits = beat_pair && side_valid && !total[5] && (merged_count != 2'd3);
+  assign side_take = beat_pop && pair_fits;
+  assign emit = beat_pop && (total[5] || pair_fits);
+  assign side_doubled = {side_data, side_data};
+  assign side_rotated = side_doubled[9'd256 - {1'b0, total[4:0], 3'b000} +: 256];
+
+  logic [1:0]       paired_count;
+  logic [2:0][4:0]  paired_byte;
+  logic [2:0][31:0] paired_index;
 
   always_comb begin
-    for (int lane = 0; lane < 32; lane++)
+    for (int lane = 0; lane < 32; lane++) begin
       low_part[lane] = (5'(lane) < residue_count) ? residue[lane] : rotated[lane];
+      pair_part[lane] = (5'(lane) < total[4:0]) ? low_part[lane] : side_rotated[lane];
+    end
     merged_count = start_count;
     merged_byte = start_byte;
     merged_index = start_index;
@@ -298,6 +372,11 @@ module svb_payload_packer (
       merged_index[start_count] = add_index(index_base, beat_index);
       merged_count = start_count + 2'd1;
     end
+    paired_count = merged_count + 2'd1;
+    paired_byte = merged_byte;
+    paired_index = merged_index;
+    paired_byte[merged_count] = total[4:0];
+    paired_index[merged_count] = add_index(index_base, side_index);
   end
 
   always_ff @(posedge clk) begin
@@ -312,7 +391,7 @@ module svb_payload_packer (
     end else if (beat_pop) begin
       residue_count <= total[4:0];
       start_count <= emit ? 2'd0 : merged_count;
-      expect_first <= beat_last;
+      expect_first <= beat_last && !pair_fits;
     end else if (flush_residue) begin
       residue_count <= '0;
       start_count <= '0;
@@ -321,7 +400,7 @@ module svb_payload_packer (
 
   always_ff @(posedge clk) begin
     if (beat_pop) begin
-      residue <= emit ? rotated : low_part;
+      residue <= pair_fits ? side_rotated : emit ? rotated : low_part;
       start_byte <= merged_byte;
       start_index <= merged_index;
     end
@@ -399,20 +478,21 @@ module svb_payload_packer (
 
   always_comb begin
     for (int slot = 0; slot < 3; slot++)
-      start_next[slot] = emit ? (2'(slot) < merged_count) : (2'(slot) < start_count);
+      start_next[slot] = !emit ? (2'(slot) < start_count)
+                         : pair_fits ? (2'(slot) < paired_count) : (2'(slot) < merged_count);
   end
 
   always_ff @(posedge clk) begin
     if (emit || flush_residue) begin
       out_kind <= 2'd0;
-      out_data <= emit ? low_part : residue;
+      out_data <= !emit ? residue : pair_fits ? pair_part : low_part;
       out_count <= emit ? 6'd32 : 6'(residue_count);
       out_last <= 1'b0;
       out_start_valid <= start_next;
       for (int slot = 0; slot < 3; slot++) begin
         if (start_next[slot]) begin
-          out_start_byte[slot] <= emit ? merged_byte[slot] : start_byte[slot];
-          out_start_index[slot] <= emit ? merged_index[slot] : start_index[slot];
+          out_start_byte[slot] <= !emit ? start_byte[slot] : pair_fits ? paired_byte[slot] : merged_byte[slot];
+          out_start_index[slot] <= !emit ? start_index[slot] : pair_fits ? paired_index[slot] : merged_index[slot];
         end
       end
     end else if (send_list) begin

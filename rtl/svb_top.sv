@@ -349,6 +349,7 @@ module svb_top (
   logic [3:0][1:0]   slice_order;
   logic [3:0]        row_used;
   logic              drain_active;
+  logic [3:0][3:0]   closed_buffers;
   logic [1:0]        drain_slice;
   logic [319:0]      chunk;
   logic [3:0]        piece_valid;
@@ -419,6 +420,7 @@ module svb_top (
     .free_slices       (free_slices),
     .slice_order       (slice_order),
     .drain_active      (drain_active),
+    .closed_buffers    (closed_buffers),
     .drain_slice       (drain_slice),
     .chunk             (chunk),
     .piece_valid       (piece_valid),
@@ -595,6 +597,17 @@ module svb_top (
       slice_appending[slice] = lane_valid[slice] && (lane_count[slice] != 6'd0);
   end
 
+  // The slice of the string that the cutter has not finished, a cycle
+  // late like the lanes, for the drain choice.
+  logic [3:0] string_open;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n)
+      string_open <= '0;
+    else
+      string_open <= current_active ? 4'(4'd1 << current_slice) : 4'd0;
+  end
+
   svb_output_merger u_merger (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
@@ -609,7 +622,9 @@ module svb_top (
     .drain_last     (drain_last_seen),
     .appending      (slice_appending),
     .row_used       (row_used),
+    .string_open    (string_open),
     .drain_active   (drain_active),
+    .closed_buffers (closed_buffers),
     .drain_slice    (drain_slice),
     .gather_avail   (gather_avail_seen),
     .slice_rt_valid (slice_rt_valid),
