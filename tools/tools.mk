@@ -75,6 +75,13 @@ run_directed_copy = timeout $(BENCH_TEST_SECONDS) $(RTL_SIM_TOOL) sim --threads 
   --seed $(GATE_SIM_SEED) --top $(2) --timescale 1ns/1ps $(SIM_DEFINES) -Itb -I$(1) -I. models/ICGx1_ASAP7_75t_L.v \
   $(1)/*.sv tests/cases/$(2).sv +case=$(3) > $(4) 2>&1
 
+# RATE PROBE
+# One case of the rates testbench against rtl/ with more columns of each
+# random mix, for the rate probe.
+run_rate_probe = timeout $(GATE_SIM_SECONDS) $(RTL_SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) \
+  --seed $(GATE_SIM_SEED) --top rates_tb --timescale 1ns/1ps $(SIM_DEFINES) -Itb -Irtl -I. models/ICGx1_ASAP7_75t_L.v \
+  $(RTL_FILES) tests/cases/rates_tb.sv +case=$(1) +mix_seeds=$(2) > $(3) 2>&1
+
 # BENCH TEST ON AN RTL COPY
 # One bench test against the RTL files of a folder, without waveform, for
 # the mutant checks. The folder's files are taken when the rule runs.
