@@ -613,6 +613,17 @@ directed_sim:
 	python3 scripts/directed_verdict.py --misses tests/cases/known_misses.txt --grade $(DIRECTED_GRADE) \
 	  $(addprefix $(BUILD)/directed/,$(addsuffix .log,$(DIRECTED_BENCHES)))
 
+# RATE PROBE
+# The rates testbench's random mixes over PROBE_SEEDS columns each, outside
+# CI, with a summary of the columns over their bound (runs/r31_drain_rate.rst).
+PROBE_SEEDS ?= 40
+PROBE_CASES := mixed_0_1024 mixed_13_1024 mixed_8_64
+.PHONY: rate_probe
+rate_probe:
+	@mkdir -p $(BUILD)/probe
+	@for case in $(PROBE_CASES); do $(call run_rate_probe,$$case,$(PROBE_SEEDS),$(BUILD)/probe/$$case.log) || true; done
+	python3 scripts/probe_summary.py $(DIRECTED_GRADE) $(addprefix $(BUILD)/probe/,$(addsuffix .log,$(PROBE_CASES)))
+
 directed_sim_broken:
 	! python3 scripts/directed_verdict.py --misses tests/cases/known_misses.txt --grade 943 tests/cases/directed/unlisted_fail.log
 	! python3 scripts/directed_verdict.py --misses tests/cases/known_misses.txt --grade 943 tests/cases/directed/cut_short.log

@@ -848,7 +848,10 @@ module rates_tb;
   // Each random mix runs as one column a seed, the first seed being the
   // mix's own, and every column is judged on its own.
   task automatic mix_case(longint unsigned seed, int count, int unsigned shortest, int unsigned longest);
-    for (int index = 0; index < MIX_SEEDS; index++) begin
+    int seeds;
+    // +mix_seeds=N runs more columns of each mix, for a wider probe
+    if (!$value$plusargs("mix_seeds=%d", seeds)) seeds = MIX_SEEDS;
+    for (int index = 0; index < seeds; index++) begin
       if (index > 0) column_number++;
       pack_case(column_number, $sformatf("%s seed %0d", current_case, index),
                 random_lengths(seed + index * SEED_STEP, count, shortest, longest), BEATS_FULL);
