@@ -76,22 +76,35 @@ Dealing. A piece that continues a string goes to the slice that has the
 string. The four strings of a view row go to four different slices, because
 each slice owns one register-file pair of the reorder buffer. A slice that
 has no staging credit, or already takes a piece this cycle, is not free.
-The dealer ranks the slices by load, where the load is the bytes a slice
-still has to write or drain, as the slice last reported it plus the bytes
-dealt to it since, ties to the lower slice number. The slice whose buffer
+The dealer ranks the slices by their closed buffers, as the payload packer
+counts them, and then by load, where the load is the bytes a slice still
+has to write or drain, as the slice last reported it plus the bytes dealt
+to it since, ties to the lower slice number. The slice whose buffer
 ``pl_`` is draining ranks after the others, because a long string dealt to
 it takes both of its banks and stops the drain halfway through a buffer.
+A slice with no free slot ranks last of all, because a long string that
+does not fit its open buffer would stop the input until a whole buffer
+has drained. Each slice takes one string of every view row, so the order
+sets when in the row a slice takes its string: the slices with the most
+closed buffers take theirs last, which gives the drain, which serves them
+first, time to free a slot.
 
 The cycle's first new string takes a slice that its row has not used, a
 free one if the row leaves one. A string of up to 63 bytes takes the next
 such slice after the slice of the string before it, which spreads short
 views' gathers over the slices. A longer string takes the first such slice
-in the dealer's order. The cycle's later new strings follow in slice order,
-and one whose slice its row has already used, or whose slice is not free,
-waits for the next cycle. If the next piece cannot be dealt, it and the
-pieces after it wait, so strings keep their order on every lane. A choice
-made string by string within the cycle would put a chain of four choices
-ahead of the take decision, which missed the 870 ps clock.
+in the dealer's order that took no piece in the cycle before, if there is
+one: a slice straight behind another string has its staging full, and the
+extra packer cycle of a rollover would stop the input even at 870 ps.
+Each of the cycle's later new strings takes the next slice after the slice
+of the string before it that its row has not used and no string of the
+cycle has taken, and waits for the next cycle if that slice is not free.
+If the next piece cannot be dealt, it and the pieces after it wait, so
+strings keep their order on every lane. The later strings' slices depend
+only on registers and the first string's slice, so they are formed for
+each first slice and then selected. A choice made string by string within
+the cycle would put a chain of four choices ahead of the take decision,
+which missed the 870 ps clock.
 
 Sequence numbers. Each string of the column gets the next sequence number
 ``k``. The distributor holds a string back while ``k`` would overrun the
@@ -303,17 +316,24 @@ data, gathered offsets and the buffer list. Payload is pulled from the slices
 one buffer at a time and packed back to back in a 64-byte accumulator,
 recording up to three starts a beat. At each buffer's end the next buffer
 comes from a slice that is not taking appends, so drains do not compete with
-the long string in flight. A quiet slice with seven closed buffers or more,
-which has no free slot, goes first. Then come slices with six closed
-buffers or more: quiet ones that the current view row has already used,
-other quiet ones, and then ones that have not taken a piece in both this
-cycle and the last. Then come the other quiet slices that the row has
-used, since they get no new string until the next row, the other quiet
-ones, and last any slice with beats. The row's last unused slice takes the
-very next string, so outside the first group it counts as busy and is
-served only when no other slice has beats. Within each group the choice
-starts at the slice that last took pieces in back-to-back cycles and goes
-down from it. Gathered bytes come from
+the long string in flight. A slice that takes pieces, or holds the string
+that the cutter has not finished, is busy. A slice with seven closed
+buffers or more that takes no piece, which has no free slot, goes first.
+Then come slices with six closed buffers or more that are not busy: those
+that the current view row has already used, and then the others. Then
+come those with beats that have not taken a piece in both this cycle and
+the last, then the quiet slices with beats that the row has used, since
+they get no new string until the next row, the other quiet ones, and last
+any slice with beats. The first three groups count a slice by its closed
+buffers rather than by announced beats, so a slice whose buffer has just
+drained is not passed over while the beats of its next buffer are read.
+The row's last unused slice takes the very next string, so outside the
+first group it counts as busy and is served only when no other slice has
+beats. Within each group the choice takes the slice with the most closed
+buffers, then the one that took a piece most recently, then the lower
+slice number: the dealer gives the slice with the most closed buffers the
+row's last string, and a slice that has just finished its string takes
+its next one furthest ahead. Gathered bytes come from
 short views' own bytes and from the slices' gather FIFOs, one view a cycle in
 batch order, packed in a second accumulator. The gather packer's order queue
 holds 24 records of mode, flag, slice, length and batch end, and a short

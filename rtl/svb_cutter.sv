@@ -25,6 +25,7 @@ module svb_cutter (
   // Dealer
   input  logic              current_credit,
   input  logic [3:0]        free_slices,
+  input  logic [3:0]        rested_slices,
   input  logic [3:0][1:0]   slice_order,
   output logic [3:0]        row_used,
   output logic              current_active,
@@ -261,21 +262,25 @@ module svb_cutter (
   // free if the row leaves one. A string of up to 63 bytes takes the next
   // such slice in turn after the string before it, which spreads the
   // gathers of short views evenly. A longer one takes the first in the
-  // dealer's order, which puts the slice being drained last.
+  // dealer's order, which puts the slice being drained last, passing over
+  // a slice that took a piece in the cycle before while another is free:
+  // straight behind another string, its staging is full, and the extra
+  // packer cycle of a rollover would stop the input even at 870 ps.
   //
   // Each later new string of the cycle takes the next slice after the
   // string before it that its row has not used and no string of the cycle
-  // has taken, one with a staging credit if there is one, and otherwise
-  // waits for the next cycle. In slice order alone, a string whose next
-  // slice the row had used waited a cycle although another slice was free,
-  // which cost the input a cycle at 870 ps. These choices depend only on
-  // registers, on the credits and on the first string's slice, so they are
-  // formed for each first slice and then selected: a choice made string by
-  // string after the first one put a chain of four choices ahead of the
-  // take decision, which missed the 870 ps clock by 176 ps.
+  // has taken, and waits for the next cycle if that slice is not free. In
+  // slice order alone, a string whose next slice the row had used waited a
+  // cycle although another slice was free, which cost the input a cycle at
+  // 870 ps. These slices depend only on registers and on the first
+  // string's slice, so they are formed for each first slice and then
+  // selected: a choice made string by string within the cycle put a chain
+  // of four choices ahead of the take decision, which missed the 870 ps
+  // clock by 176 ps.
   logic [1:0]      last_new_slice;
   logic [3:0]      first_used;
   logic [3:0]      first_wanted;
+  logic [3:0]      order_wanted;
   logic [1:0]      first_by_turn;
   logic [1:0]      first_by_order;
   logic [1:0]      first_slice;
@@ -295,9 +300,10 @@ module svb_cutter (
       if (first_wanted[last_new_slice + 2'(step)])
         first_by_turn = last_new_slice + 2'(step);
     end
+    order_wanted = ((~first_used & rested_slices) != 4'd0) ? (~first_used & rested_slices) : first_wanted;
     first_by_order = slice_order[0];
     for (int position = 3; position >= 0; position--) begin
-      if (first_wanted[slice_order[position]])
+      if (order_wanted[slice_order[position]])
         first_by_order = slice_order[position];
     end
   end
@@ -305,8 +311,6 @@ module svb_cutter (
   assign first_slice = (window_short[0] == 6'd63) ? first_by_order : first_by_turn;
 
   logic [3:0][3:0][1:0] chain_slice;      // [first slice][string]
-  logic [3:0][3:0]      chain_free;       // [first slice][string]
-  logic [3:0][4:0][3:0] chain_used;       // [first slice][strings taken]
 
   always_comb begin
     for (int first = 0; first < 4; first++) begin
@@ -317,38 +321,36 @@ module svb_cutter (
       taken = 4'(4'd1 << first);
       used = first_used | taken;
       chain_slice[first][0] = previous;
-      chain_free[first][0] = free_slices[previous];
-      chain_used[first][0] = row_used;
-      chain_used[first][1] = used;
       for (int entry = 1; entry < 4; entry++) begin
         logic [3:0] open;
         logic [1:0] pick;
         if (2'(sequence_next[1:0] + 2'(entry)) == 2'd0)
           used = '0;
         open = ~used & ~taken;
-        if ((open & free_slices) != 4'd0)
-          open = open & free_slices;
         pick = previous + 2'd1;
         for (int step = 3; step >= 1; step--)
           if (open[2'(previous + 2'(step))])
             pick = previous + 2'(step);
         chain_slice[first][entry] = pick;
-        chain_free[first][entry] = free_slices[pick];
         previous = pick;
         taken = taken | (4'd1 << pick);
         used = used | (4'd1 << pick);
-        chain_used[first][entry + 1] = used;
       end
     end
   end
 
   always_comb begin
+    logic [3:0] used;
+    used = first_used;
+    used_after[0] = row_used;
     for (int entry = 0; entry < 4; entry++) begin
       new_slice[entry] = chain_slice[first_slice][entry];
-      new_free[entry] = chain_free[first_slice][entry];
+      new_free[entry] = free_slices[new_slice[entry]];
+      if (entry > 0 && 2'(sequence_next[1:0] + 2'(entry)) == 2'd0)
+        used = '0;
+      used = used | (4'd1 << new_slice[entry]);
+      used_after[entry + 1] = used;
     end
-    for (int count = 0; count < 5; count++)
-      used_after[count] = chain_used[first_slice][count];
   end
 
   // STRING LIST
@@ -600,7 +602,16 @@ module svb_cutter (
   assign pack_room = (byte_count <= 8'd96) && (queue_count <= 6'd28);
   assign queue_next = queue_count + 6'(pushed_lengths) - 6'(refill_count);
 
-  assign pack_room_after = (count_by_count[pieces_taken] <= 8'd96) && (queue_next <= 6'd28);
+  // The room is judged for each number of pieces ahead of the take
+  // decision, which then only selects.
+  logic [4:0] room_by_count;
+
+  always_comb begin
+    for (int count = 0; count < 5; count++)
+      room_by_count[count] = count_by_count[count] <= 8'd96;
+  end
+
+  assign pack_room_after = room_by_count[pieces_taken] && (queue_next <= 6'd28);
 
   assign column_done = column_active && last_pending && (byte_count == 8'd0) && (queue_count == 6'd0)
                        && (window_count == 4'd0) && !current_remaining_valid;

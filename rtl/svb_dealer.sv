@@ -24,6 +24,7 @@ module svb_dealer #(
   input  logic [1:0]        current_slice,
   output logic              current_credit,
   output logic [3:0]        free_slices,
+  output logic [3:0]        rested_slices,     // free and dealt no piece last cycle
   output logic [3:0][1:0]   slice_order,
   input  logic              drain_active,
   input  logic [3:0][3:0]   closed_buffers,
@@ -152,6 +153,7 @@ module svb_dealer #(
   end
 
   assign free_slices = candidate;
+  assign rested_slices = candidate & ~lane_valid;
   assign slice_order = by_load;
 
   // LANE SELECTION

@@ -64,7 +64,7 @@ module svb_output_merger (
   // register, which keeps the queue's read multiplexer off the packers'
   // paths. Four places cover the three cycles from a pull to its beat,
   // with the beat taken in the same cycle counted as gone.
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 3;
   localparam int LANDING_DEPTH = QUEUE_DEPTH + 1;
 
   logic         return_valid;
@@ -84,8 +84,6 @@ module svb_output_merger (
   logic [2:0]   in_flight;
   logic         landing_pop;
   logic         pull_space;
-  logic         pair_space;
-  logic [3:0]   landing_after;
   logic         head_valid;
   logic         head_load;
   logic         head_fill;
@@ -102,63 +100,8 @@ module svb_output_merger (
   logic         payload_grant;
   logic         gather_grant;
 
-  // PAIR RETURNS
-  // A payload pull may take the last beat of one buffer and the first beat
-  // of the next, from another slice, in one cycle. Both beats return three
-  // cycles later: the second lands in the side register and the first,
-  // flagged, in the queue. Every slice answers a pull after the same three
-  // cycles, so a delay line names the second slice.
-  logic             payload_pair_want;
-  logic [1:0]       payload_pair_slice;
-  logic             payload_pair_grant;
-  logic [2:0]       pair_pending;
-  logic [2:0][1:0]  pair_second;
-  logic             pair_return;
-  logic [3:0]       return_mask;
-  logic             side_valid;
-  logic [255:0]     side_data;
-  logic [17:0]      side_index;
-  logic             side_take;
-  logic             side_insert;
-
-  assign payload_pair_grant = payload_grant && payload_pair_want;
-  assign pair_return = pair_pending[2];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pair_pending <= '0;
-    end else begin
-      pair_pending <= {pair_pending[1:0], payload_pair_grant};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pair_second <= {pair_second[1:0], payload_pair_slice};
-  end
-
   always_comb begin
-    for (int slice = 0; slice < 4; slice++)
-      return_mask[slice] = !(pair_return && pair_second[2] == 2'(slice));
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      side_valid <= 1'b0;
-    else if (pair_return)
-      side_valid <= 1'b1;
-    else if (side_take || side_insert)
-      side_valid <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (pair_return) begin
-      side_data <= slice_rt_data[pair_second[2]];
-      side_index <= slice_rt_index[pair_second[2]];
-    end
-  end
-
-  always_comb begin
-    return_valid = (slice_rt_valid & return_mask) != 4'd0;
+    return_valid = slice_rt_valid != 4'd0;
     return_kind = 1'b0;
     return_data = '0;
     return_count = '0;
@@ -166,16 +109,13 @@ module svb_output_merger (
     return_flag = 1'b0;
     return_index = '0;
     for (int slice = 0; slice < 4; slice++) begin
-      if (return_mask[slice]) begin
-        return_kind = return_kind | slice_rt_kind[slice];
-        return_data = return_data | slice_rt_data[slice];
-        return_count = return_count | slice_rt_count[slice];
-        return_last = return_last | slice_rt_last[slice];
-        return_flag = return_flag | slice_rt_flag[slice];
-        return_index = return_index | slice_rt_index[slice];
-      end
+      return_kind = return_kind | slice_rt_kind[slice];
+      return_data = return_data | slice_rt_data[slice];
+      return_count = return_count | slice_rt_count[slice];
+      return_last = return_last | slice_rt_last[slice];
+      return_flag = return_flag | slice_rt_flag[slice];
+      return_index = return_index | slice_rt_index[slice];
     end
-    return_flag = return_flag | pair_return;
   end
 
   assign return_word = {return_index, return_kind, return_flag, return_last, return_count, return_data};
@@ -186,19 +126,22 @@ module svb_output_merger (
 
   // A returned beat goes to the head when the head is free and nothing
   // waits ahead of it.
-  // The flagged first beat of a pair that leaves alone takes the second
-  // beat from the side register into the head. The side register counts
-  // as a landing place.
+  // The pulls in flight less this cycle's return, ahead of the grants,
+  // which come late.
+  logic [2:0] returned_after;
+
+  assign returned_after = in_flight - 3'(return_valid);
   assign landing_pop = payload_pop || gather_pop;
-  assign side_insert = payload_pop && head_flag && side_valid && !side_take;
   assign head_load = !head_valid || landing_pop;
-  assign head_fill = head_load && (side_insert || (queue_count != 3'd0) || return_valid);
-  assign queue_pop = head_load && !side_insert && (queue_count != 3'd0);
-  assign queue_push = return_valid && !(head_load && !side_insert && queue_count == 3'd0);
-  assign landing_after = 4'(queue_count) + 4'(head_valid) + 4'(side_valid) - 4'(landing_pop) - 4'(side_take)
-                         + 4'(in_flight);
-  assign pull_space = landing_after < 4'(LANDING_DEPTH);
-  assign pair_space = landing_after < 4'(LANDING_DEPTH - 1);
+  assign head_fill = head_load && ((queue_count != 3'd0) || return_valid);
+  assign queue_pop = head_load && (queue_count != 3'd0);
+  assign queue_push = return_valid && !(head_load && queue_count == 3'd0);
+  // Whether a pull finds a place, formed with and without this cycle's
+  // packing, which comes late.
+  logic [3:0] landing_held;
+
+  assign landing_held = 4'(queue_count) + 4'(head_valid) + 4'(in_flight);
+  assign pull_space = landing_pop ? (landing_held <= 4'(LANDING_DEPTH)) : (landing_held < 4'(LANDING_DEPTH));
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_landing
     logic         entry_enable;
@@ -230,11 +173,14 @@ module svb_output_merger (
     .gated_clk   (head_clock)
   );
 
+  logic [282:0] head_next;
+  logic [5:0]   head_count_next;
+
+  assign head_next = (queue_count != 3'd0) ? queue_entry[queue_read] : return_word;
+  assign head_count_next = head_fill ? head_next[261:256] : head_count;
+
   always_ff @(posedge head_clock) begin
-    if (side_insert)
-      head_word <= {side_index, 1'b0, 1'b0, 1'b0, 6'd32, side_data};
-    else
-      head_word <= (queue_count != 3'd0) ? queue_entry[queue_read] : return_word;
+    head_word <= head_next;
   end
 
   assign {head_index, head_kind, head_flag, head_last, head_count, head_data} = head_word;
@@ -253,9 +199,8 @@ module svb_output_merger (
         queue_read <= advance(queue_read);
       queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
       if (head_load)
-        head_valid <= side_insert || (queue_count != 3'd0) || return_valid;
-      in_flight <= in_flight + 3'(payload_grant || gather_grant) + 3'(payload_pair_grant) - 3'(return_valid)
-                   - 3'(pair_return);
+        head_valid <= (queue_count != 3'd0) || return_valid;
+      in_flight <= (payload_grant || gather_grant) ? returned_after + 3'd1 : returned_after;
     end
   end
 
@@ -291,21 +236,13 @@ module svb_output_merger (
     .drain_slice     (drain_slice),
     .beat_valid      (head_valid && !head_kind),
     .beat_data       (head_data),
-    .beat_count      (head_count),
     .beat_last       (head_last),
     .beat_index      (head_index),
+    .beat_count_next (head_count_next),
     .beat_pop        (payload_pop),
-    .beat_pair       (head_flag),
-    .side_valid      (side_valid),
-    .side_data       (side_data),
-    .side_index      (side_index),
-    .side_take       (side_take),
     .pull_space      (pull_space),
-    .pair_space      (pair_space),
     .pull_want       (payload_want),
     .pull_slice      (payload_slice),
-    .pair_want       (payload_pair_want),
-    .pair_slice      (payload_pair_slice),
     .pull_grant      (payload_grant),
     .out_take        (payload_take),
     .out_valid       (payload_valid),
@@ -392,9 +329,7 @@ module svb_output_merger (
       if (conflict)
         prefer_gather <= !prefer_gather;
       for (int slice = 0; slice < 4; slice++) begin
-        rt_pull[slice] <= (payload_grant && payload_slice == 2'(slice))
-                          || (payload_pair_grant && payload_pair_slice == 2'(slice))
-                          || (gather_grant && gather_slice == 2'(slice));
+        rt_pull[slice] <= (payload_grant && payload_slice == 2'(slice)) || (gather_grant && gather_slice == 2'(slice));
         rt_pull_kind[slice] <= gather_grant && gather_slice == 2'(slice);
       end
     end

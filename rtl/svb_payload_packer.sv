@@ -22,23 +22,15 @@ module svb_payload_packer (
   // Returned beats
   input  logic               beat_valid,
   input  logic [255:0]       beat_data,
-  input  logic [5:0]         beat_count,
   input  logic               beat_last,
   input  logic [17:0]        beat_index,
   output logic               beat_pop,
-  input  logic               beat_pair,         // first beat of a pair pull
-  input  logic               side_valid,        // the pair's second beat
-  input  logic [255:0]       side_data,
-  input  logic [17:0]        side_index,
-  output logic               side_take,
+  input  logic [5:0]         beat_count_next,   // the head's count in the next cycle
 
   // Pulls
   input  logic               pull_space,
-  input  logic               pair_space,
   output logic               pull_want,
   output logic [1:0]         pull_slice,
-  output logic               pair_want,
-  output logic [1:0]         pair_slice,
   input  logic               pull_grant,
 
   // Beats
@@ -89,17 +81,13 @@ module svb_payload_packer (
   logic [3:0]      beat_ready;
   logic [3:0]      next_last;
   logic [3:0]      slice_pull;
-  logic [3:0]      main_pull;         // the pull of the current buffer
-  logic [3:0]      ready_after;
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
       beat_ready[slice] = (drain_ready[slice] != 3'd0) || drain_avail[slice];
       next_last[slice] = (drain_ready[slice] != 3'd0) ? last_flags[slice][0] : drain_last[slice];
-      main_pull[slice] = pull_grant && (pull_slice == 2'(slice));
-      slice_pull[slice] = main_pull[slice] || (pull_grant && pair_want && pair_slice == 2'(slice));
+      slice_pull[slice] = pull_grant && (pull_slice == 2'(slice));
       last_pull[slice] = slice_pull[slice] && next_last[slice];
-      ready_after[slice] = (drain_ready[slice] + 3'(drain_avail[slice]) - 3'(main_pull[slice])) != 3'd0;
     end
   end
 
@@ -163,7 +151,7 @@ module svb_payload_packer (
   // buffers first, so the slice with the most is dealt last in the row,
   // and the slice that has just finished its string is the one whose next
   // string lies furthest ahead.
-  logic [3:0] drain_candidate;
+  logic       drain_any;
   logic [1:0] order_head;
   logic       order_pop;
   logic       current_valid;
@@ -174,15 +162,9 @@ module svb_payload_packer (
   logic [3:0] streaming;
   logic [3:0] backlogged;
   logic [3:0] full;                   // no free slot
-  logic [3:0] closed_after;           // a closed buffer left after this cycle's pull
   logic [3:0][3:0] closed_count;
-  logic [3:0] quiet;
-  logic [3:0] quiet_full;
-  logic [3:0] quiet_backlogged;
-  logic [3:0] open_backlogged;
   logic [3:0] row_open;
   logic [3:0] dealt_next;             // the row's last unused slice
-  logic [3:0] quiet_used;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -197,7 +179,6 @@ module svb_payload_packer (
       closed_count[slice] = (buffers_left[slice] <= 4'd8) ? buffers_left[slice] : 4'd0;
       backlogged[slice] = closed_count[slice] >= 4'd6;
       full[slice] = closed_count[slice] >= 4'd7;
-      closed_after[slice] = (closed_count[slice] >= 4'd2) || ((closed_count[slice] == 4'd1) && !last_pull[slice]);
     end
   end
 
@@ -205,30 +186,6 @@ module svb_payload_packer (
   assign row_open = ~row_used;
   assign dealt_next = ((row_open & (row_open - 4'd1)) == 4'd0) ? row_open : 4'd0;
   assign streaming = appending & appended;
-  assign quiet = ready_after & ~appending & ~string_open & ~dealt_next;
-  assign quiet_full = closed_after & full & ~appending;
-  assign quiet_used = quiet & row_used;
-  assign quiet_backlogged = closed_after & backlogged & ~appending & ~string_open & ~dealt_next;
-  assign open_backlogged = ready_after & backlogged & ~streaming & ~string_open & ~dealt_next;
-
-  always_comb begin
-    if (quiet_full != 4'd0)
-      drain_candidate = quiet_full;
-    else if ((quiet_backlogged & row_used) != 4'd0)
-      drain_candidate = quiet_backlogged & row_used;
-    else if (quiet_backlogged != 4'd0)
-      drain_candidate = quiet_backlogged;
-    else if (open_backlogged != 4'd0)
-      drain_candidate = open_backlogged;
-    else if (quiet_used != 4'd0)
-      drain_candidate = quiet_used;
-    else if (quiet != 4'd0)
-      drain_candidate = quiet;
-    else if ((ready_after & ~dealt_next) != 4'd0)
-      drain_candidate = ready_after & ~dealt_next;
-    else
-      drain_candidate = ready_after;
-  end
 
   // newer[a][b] is set when slice a took a piece more recently than slice
   // b. Slices that take pieces in the same cycle keep their order.
@@ -247,52 +204,105 @@ module svb_payload_packer (
     end
   end
 
-  // The candidate with the most closed buffers, then the most recent, then
-  // the lower slice number
+  // ahead[a][b] is set when slice a goes before slice b within a group: it
+  // has more closed buffers, or as many and took a piece more recently, or
+  // the lower slice number.
+  logic [3:0][3:0] ahead;
+
   always_comb begin
-    order_head = '0;
+    for (int a = 0; a < 4; a++)
+      for (int b = 0; b < 4; b++)
+        ahead[a][b] = (closed_count[a] > closed_count[b])
+                      || (closed_count[a] == closed_count[b] && (newer[a][b] || (!newer[b][a] && a < b)));
+  end
+
+  // The choice for given slices with beats after this cycle's pull and
+  // given last pulls.
+  function automatic logic [2:0] choose(input logic [3:0] ready, input logic [3:0] last);
+    logic [3:0] closed_after;         // a closed buffer left after the pull
+    logic [3:0] quiet;
+    logic [3:0] quiet_full;
+    logic [3:0] quiet_backlogged;
+    logic [3:0] open_backlogged;
+    logic [3:0] quiet_used;
+    logic [3:0] candidate;
+    logic [1:0] head;
+    for (int slice = 0; slice < 4; slice++)
+      closed_after[slice] = (closed_count[slice] >= 4'd2) || ((closed_count[slice] == 4'd1) && !last[slice]);
+    quiet = ready & ~appending & ~string_open & ~dealt_next;
+    quiet_full = closed_after & full & ~appending;
+    quiet_used = quiet & row_used;
+    quiet_backlogged = closed_after & backlogged & ~appending & ~string_open & ~dealt_next;
+    open_backlogged = ready & backlogged & ~streaming & ~string_open & ~dealt_next;
+    if (quiet_full != 4'd0)
+      candidate = quiet_full;
+    else if ((quiet_backlogged & row_used) != 4'd0)
+      candidate = quiet_backlogged & row_used;
+    else if (quiet_backlogged != 4'd0)
+      candidate = quiet_backlogged;
+    else if (open_backlogged != 4'd0)
+      candidate = open_backlogged;
+    else if (quiet_used != 4'd0)
+      candidate = quiet_used;
+    else if (quiet != 4'd0)
+      candidate = quiet;
+    else if ((ready & ~dealt_next) != 4'd0)
+      candidate = ready & ~dealt_next;
+    else
+      candidate = ready;
+    head = '0;
     for (int a = 3; a >= 0; a--) begin
       logic best;
-      best = drain_candidate[a];
+      best = candidate[a];
       for (int b = 0; b < 4; b++)
-        if (b != a && drain_candidate[b]
-            && ((closed_count[b] > closed_count[a])
-                || (closed_count[b] == closed_count[a] && !newer[a][b] && (newer[b][a] || b < a))))
+        if (b != a && candidate[b] && !ahead[a][b])
           best = 1'b0;
       if (best)
-        order_head = 2'(a);
+        head = 2'(a);
+    end
+    choose = {candidate != 4'd0, head};
+  endfunction
+
+  // The choice is formed both for a cycle in which the current buffer is
+  // pulled and for one in which it is not, so that the pull's grant, which
+  // comes late, only selects.
+  logic [3:0] ready_held;
+  logic [3:0] ready_pulled;
+  logic [3:0] last_pulled;
+  logic [2:0] choice_held;
+  logic [2:0] choice_pulled;
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      ready_held[slice] = (drain_ready[slice] != 3'd0) || drain_avail[slice];
+      ready_pulled[slice] = (drain_ready[slice] + 3'(drain_avail[slice])
+                             - 3'(current_slice == 2'(slice))) != 3'd0;
+      last_pulled[slice] = (current_slice == 2'(slice)) && next_last[slice];
     end
   end
+
+  assign choice_held = choose(ready_held, 4'd0);
+  assign choice_pulled = choose(ready_pulled, last_pulled);
+  assign {drain_any, order_head} = pull_grant ? choice_pulled : choice_held;
 
   // PULLS
   // The current buffer is pulled beat by beat from its slice, and the
   // next buffer is chosen behind its last pull.
-  //
-  // A buffer's last beat is mostly a part beat, and pulled alone it leaves
-  // pl_ a cycle without a whole beat, which over a column of long strings
-  // is about one cycle in fifty. So the pull of a last beat also takes the
-  // first beat of the next buffer, when that buffer is in another slice,
-  // has a beat announced and runs past one beat, and no earlier pair is
-  // still waiting. The two beats then leave in one pl_ beat when they fit.
-  logic pair_outstanding;
+  logic [2:0] packed_after;           // in flight less this cycle's packing
 
+  assign packed_after = in_flight - 3'(beat_pop);
   assign pull_slice = current_slice;
   assign drain_active = current_valid;
   assign drain_slice = current_slice;
   assign pull_want = current_valid && beat_ready[current_slice] && pull_space;
-  assign pair_slice = order_head;
-  assign pair_want = pull_want && next_last[current_slice] && pair_space && !pair_outstanding
-                     && (drain_candidate != 4'd0) && (order_head != current_slice)
-                     && beat_ready[order_head] && !next_last[order_head];
   assign pull_done = pull_grant && next_last[current_slice];
-  assign order_pop = (drain_candidate != 4'd0) && (!current_valid || pull_done);
+  assign order_pop = drain_any && (!current_valid || pull_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
       current_slice <= '0;
       in_flight <= '0;
-      pair_outstanding <= 1'b0;
     end else begin
       if (order_pop) begin
         current_valid <= 1'b1;
@@ -300,11 +310,7 @@ module svb_payload_packer (
       end else if (pull_done) begin
         current_valid <= 1'b0;
       end
-      in_flight <= in_flight + 3'(pull_grant) + 3'(pull_grant && pair_want) - 3'(beat_pop) - 3'(side_take);
-      if (pull_grant && pair_want)
-        pair_outstanding <= 1'b1;
-      else if (beat_pop && beat_pair)
-        pair_outstanding <= 1'b0;
+      in_flight <= pull_grant ? packed_after + 3'd1 : packed_after;
     end
   end
 
@@ -336,34 +342,38 @@ module svb_payload_packer (
     add_index = {low[18] ? base[31:18] + 14'd1 : base[31:18], low[17:0]};
   endfunction
 
-  // A pair's first beat that leaves less than a whole beat with the
-  // residue takes the side beat, always a whole one, in the same cycle.
-  // The side beat is rotated up to the end of the first beat's bytes.
-  logic [511:0]     side_doubled;
-  logic [31:0][7:0] side_rotated;
-  logic [31:0][7:0] pair_part;
-  logic             pair_fits;
-
   assign doubled = {beat_data, beat_data};
   assign rotated = doubled[9'd256 - {1'b0, residue_count, 3'b000} +: 256];
-  assign total = 6'(residue_count) + beat_count;
   assign out_free = !out_valid || out_take;
   assign beat_pop = beat_valid && out_free;
-  assign pair_fits = beat_pair && side_valid && !total[5] && (merged_count != 2'd3);
-  assign side_take = beat_pop && pair_fits;
-  assign emit = beat_pop && (total[5] || pair_fits);
-  assign side_doubled = {side_data, side_data};
-  assign side_rotated = side_doubled[9'd256 - {1'b0, total[4:0], 3'b000} +: 256];
+  assign emit = beat_pop && total[5];
 
-  logic [1:0]       paired_count;
-  logic [2:0][4:0]  paired_byte;
-  logic [2:0][31:0] paired_index;
+  // The sum of the residue and the head beat's count is kept in a
+  // register from both their next values, so that the packing decision
+  // waits for no adder.
+  logic [4:0] residue_next;
 
   always_comb begin
-    for (int lane = 0; lane < 32; lane++) begin
+    if (column_start)
+      residue_next = '0;
+    else if (beat_pop)
+      residue_next = total[4:0];
+    else if (flush_residue)
+      residue_next = '0;
+    else
+      residue_next = residue_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      total <= '0;
+    else
+      total <= 6'(residue_next) + beat_count_next;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++)
       low_part[lane] = (5'(lane) < residue_count) ? residue[lane] : rotated[lane];
-      pair_part[lane] = (5'(lane) < total[4:0]) ? low_part[lane] : side_rotated[lane];
-    end
     merged_count = start_count;
     merged_byte = start_byte;
     merged_index = start_index;
@@ -372,11 +382,6 @@ module svb_payload_packer (
       merged_index[start_count] = add_index(index_base, beat_index);
       merged_count = start_count + 2'd1;
     end
-    paired_count = merged_count + 2'd1;
-    paired_byte = merged_byte;
-    paired_index = merged_index;
-    paired_byte[merged_count] = total[4:0];
-    paired_index[merged_count] = add_index(index_base, side_index);
   end
 
   always_ff @(posedge clk) begin
@@ -389,18 +394,18 @@ module svb_payload_packer (
       start_count <= '0;
       expect_first <= 1'b1;
     end else if (beat_pop) begin
-      residue_count <= total[4:0];
+      residue_count <= residue_next;
       start_count <= emit ? 2'd0 : merged_count;
-      expect_first <= beat_last && !pair_fits;
+      expect_first <= beat_last;
     end else if (flush_residue) begin
-      residue_count <= '0;
+      residue_count <= residue_next;
       start_count <= '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (beat_pop) begin
-      residue <= pair_fits ? side_rotated : emit ? rotated : low_part;
+      residue <= emit ? rotated : low_part;
       start_byte <= merged_byte;
       start_index <= merged_index;
     end
@@ -478,21 +483,20 @@ module svb_payload_packer (
 
   always_comb begin
     for (int slot = 0; slot < 3; slot++)
-      start_next[slot] = !emit ? (2'(slot) < start_count)
-                         : pair_fits ? (2'(slot) < paired_count) : (2'(slot) < merged_count);
+      start_next[slot] = emit ? (2'(slot) < merged_count) : (2'(slot) < start_count);
   end
 
   always_ff @(posedge clk) begin
     if (emit || flush_residue) begin
       out_kind <= 2'd0;
-      out_data <= !emit ? residue : pair_fits ? pair_part : low_part;
+      out_data <= emit ? low_part : residue;
       out_count <= emit ? 6'd32 : 6'(residue_count);
       out_last <= 1'b0;
       out_start_valid <= start_next;
       for (int slot = 0; slot < 3; slot++) begin
         if (start_next[slot]) begin
-          out_start_byte[slot] <= !emit ? start_byte[slot] : pair_fits ? paired_byte[slot] : merged_byte[slot];
-          out_start_index[slot] <= !emit ? start_index[slot] : pair_fits ? paired_index[slot] : merged_index[slot];
+          out_start_byte[slot] <= emit ? merged_byte[slot] : start_byte[slot];
+          out_start_index[slot] <= emit ? merged_index[slot] : start_index[slot];
         end
       end
     end else if (send_list) begin

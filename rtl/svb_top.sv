@@ -344,6 +344,7 @@ module svb_top (
   logic              start_allowed;
   logic              current_credit;
   logic [3:0]        free_slices;
+  logic [3:0]        rested_slices;
   logic              current_active;
   logic [1:0]        current_slice;
   logic [3:0][1:0]   slice_order;
@@ -388,6 +389,7 @@ module svb_top (
     .column_end      (column_end),
     .current_credit  (current_credit),
     .free_slices     (free_slices),
+    .rested_slices   (rested_slices),
     .current_active  (current_active),
     .current_slice   (current_slice),
     .slice_order     (slice_order),
@@ -418,6 +420,7 @@ module svb_top (
     .current_slice     (current_slice),
     .current_credit    (current_credit),
     .free_slices       (free_slices),
+    .rested_slices     (rested_slices),
     .slice_order       (slice_order),
     .drain_active      (drain_active),
     .closed_buffers    (closed_buffers),

@@ -12,14 +12,9 @@ set setup_margin 20.0             ;# ps
 set hold_setup_margin 15.0        ;# ps
 
 # ROUTING
-# An INVx1 behind the global route's slew buffers drove three loads spread
-# over the spine and the south band, whose inputs slewed up to 0.592 ns
-# against 0.32 at sign-off. It takes a stronger inverter, and its net a
-# strong buffer halfway to the far loads. The mbist_en port buffer at the
-# north edge drives 183 um of spine wire to a hold cell, whose input then
-# slewed 0.3203 ns, so it takes the strongest buffer.
-set route_resize {
-  _44170_ INVx5_ASAP7_75t_L
-  port_buffer_mbist_en15215 BUFx12f_ASAP7_75t_L
-}
-set route_split {_15026_}
+# The route stage may give named cells of this layout another master
+# (route_resize) and put a strong buffer halfway along named nets
+# (route_split), where sign-off's slew limit needs it. The names belong to
+# one layout; the present layout needs none.
+set route_resize {}
+set route_split {}
