@@ -419,7 +419,10 @@ After the tree the constraints are read again with the tree marked as
 built, so that the port budgets follow the registers' mean clock arrival.
 Setup and hold are then repaired at the slow (SS) and fast (FF) corners in
 one session, and again on global-route and on extracted parasitics after
-detailed routing. Hold is repaired with a margin of 5 ps, with ``scan_en``,
+detailed routing. Setup repair keeps 5 ps in hand at 943 ps, 15 ps on
+revision 2's top, whose closest path is the cutter's deal into the chunk
+register's clock gate, and 20 ps at 870 ps, so that each top reaches
+sign-off's +10 ps at every corner. Hold is repaired with a margin of 5 ps, with ``scan_en``,
 ``test_mode`` and ``mbist_en`` freed from their case analysis, so that the
 shift and BIST modes' hold paths are repaired with the functional ones.
 The top repairs hold on global routes not at all and keeps 10 ps on
@@ -949,12 +952,10 @@ items below (``runs/r24_grade_1150.rst``).
        at most 60 um apart, from the driver to the loads.
    * - ``route_resize``, ``route_split``
      - top
-     - ``_44170_`` to ``INVx5``, net ``_15026_`` split, the ``mbist_en``
-       port buffer to ``BUFx12f``
-     - An ``INVx1`` behind the global route's slew buffers drove three
-       loads over the spine and the south band, which slewed up to
-       0.592 ns at sign-off against 0.32 ns. The port buffer drives
-       183 um of spine wire to a hold cell, which then slewed 0.3203 ns.
+     - none
+     - The lists name cells and nets of one layout that sign-off's slew
+       limit needs strengthened after the route stage's repairs. The
+       present layout passes sign-off's ``electrical`` check with none.
 
 The grade's slices have five staging entries (``STAGE_ENTRIES``, from the
 define in its design descriptions), about 300 registers more a slice; they

@@ -9,3 +9,10 @@ source [file join [file dirname [info script]] svb_top.tcl]
 # gated branches against the free ones: +28.2 ps setup and +10.1 ps hold
 # at the flow's last stage, with 1,943 hold cells against 2,347.
 set clock_max_skew 30            ;# ps
+
+# PLACEMENT
+# Revision 2's repairs keep 15 ps of setup slack in hand, where the
+# released settings keep 5, so that its top reaches sign-off's +10 ps at
+# every corner; its closest path is the cutter's deal into the chunk
+# register's clock gate.
+set setup_margin 15.0             ;# ps
