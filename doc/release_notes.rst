@@ -1,17 +1,92 @@
 Kalimba-SVB release notes
 =========================
 
-Since release 1.10
-------------------
+Release 1.11
+------------
 
-Tests only; the RTL and the layouts are release 1.10's.
+Release 1.11 mends the drain rate with long strings, where columns of 0 to
+1,024-byte strings stopped the input for up to 52 cycles at a time
+(``runs/r31_drain_rate.rst``). The RTL changes lie in the top, so the tops
+of both grades and both revisions were laid out again and every level was
+signed off.
 
+- The dealer ranks the slices by their closed buffers before their load,
+  with the slice being drained after the others and a slice with no free
+  slot last of all.
+- A long string passes over a slice that took a piece in the cycle before,
+  while another is free.
+- Each later new string of a cycle takes the next slice its row has not
+  used, rather than waiting a cycle.
+- The drain choice counts the slice holding the cutter's unfinished string
+  as busy, counts full and backlogged slices by their closed buffers, and
+  within a group serves the slice with the most closed buffers first, then
+  the one that took a piece most recently.
+- Two rate cases, ``long_mix_a`` and ``long_mix_b``, and a stretch check
+  for every pack case: two refused cycles in a row fail it. All rate
+  cases pass at both grades and the known-miss list is empty. ``make
+  rate_probe`` runs the random mixes over 40 columns each.
 - The column-edge testbench has a case at the edges of the ``MAX_LENGTH``
-  clamp (``max_length_edges``): eleven values from 0 to 0xFFFF, among
-  them 11, 12, 1024 and 1025, each with a column of strings around both
-  edges, checked view by view and by the rejected count of ``STATUS``.
-  ``mutant_checks`` shows it failing on a clamp that starts at 1026 in
-  place of 1025.
+  clamp (``max_length_edges``), and ``mutant_checks`` shows it failing on a
+  clamp that starts at 1026 in place of 1025.
+- Revision 2's top repairs setup with 15 ps in hand, and the 870 ps top's
+  route stage names no repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Run with ``--record``
+     - Setup, hold
+     - Drop (VDD, VSS)
+     - Power
+   * - ``svb_slice``
+     - SIGNOFF PASS, 28 checks
+     - +42.0 ps, +6.8 ps
+     - 0.259%, 0.225%
+     - 22.671 mW
+   * - ``svb_top``
+     - SIGNOFF PASS, 29 checks
+     - +22.9 ps, +8.2 ps
+     - 1.427%, 1.659%
+     - 139.63 mW
+   * - ``svb_top_eco``
+     - SIGNOFF PASS, 30 checks
+     - +22.9 ps, +8.2 ps
+     - 1.064%, 1.640%
+     - 139.63 mW
+   * - ``svb_top_rev2``
+     - SIGNOFF PASS, 30 checks
+     - +30.2 ps, +7.6 ps
+     - 0.979%, 1.745%
+     - 140.31 mW
+   * - ``svb_slice_1150``
+     - SIGNOFF PASS, 28 checks
+     - +70.8 ps, +7.1 ps
+     - 0.286%, 0.250%
+     - 24.588 mW
+   * - ``svb_top_1150``
+     - SIGNOFF PASS, 29 checks
+     - +25.0 ps, +8.2 ps
+     - 1.548%, 1.957%
+     - 152.21 mW
+
+The whole design sees at most 2.108% VDD and 2.074% VSS at 943 ps (after
+the ECO 1.471% VDD and 2.050% VSS, revision 2 1.471% VDD and 2.181% VSS) and 2.293% VDD and 2.446% VSS
+at 870 ps, at 1.25 times power-virus power. The 943 ps top takes 1,335
+hold cells and synthesizes to 43,315 cells by the size check's count.
+
+With ``--release``, ``svb_slice`` passed 29 checks and ``svb_top`` 30
+(``runs/signoff_release_1_11.txt``).
+
+Open for release 1.11:
+
+- Over 40 columns of each random mix (``make rate_probe``), 2 of 120
+  columns at 943 ps and 11 of 120 at 870 ps refuse cycles beyond their
+  bound; pair pulls, which would remove the part-beat loss, take the
+  943 ps top past the size check's 45,000 cells.
+- The runs with ``--release`` of ``svb_slice_1150``, ``svb_top_1150``,
+  ``svb_top_eco`` and ``svb_top_rev2`` were not made. Each passed its whole
+  run with ``--record``.
 
 Release 1.10
 ------------

@@ -739,8 +739,8 @@ top's own logic was first planned at 14,000 instances and synthesizes to
 about 41,000 cells, most of them the registers and multiplexers of the
 merger, the reorder buffer and the distributor.
 
-The planned size is now the one measured on the layout of release 1.10
-(``runs/r30_release_1_10.rst``), with the spare cells apart:
+The planned size is now the one measured on the layout of release 1.11
+(``runs/r31_drain_rate.rst``), with the spare cells apart:
 
 .. list-table::
    :header-rows: 1
@@ -752,15 +752,16 @@ The planned size is now the one measured on the layout of release 1.10
      - 26,625, 195 spare cells and 6 memories
      - 23,024 synthesized cells, 754 hold cells
    * - ``svb_top``, its own logic
-     - 59,911, 455 spare cells and 9 memories
-     - 42,564 synthesized cells, 1,356 hold cells, one lockup latch
+     - 59,930, 455 spare cells and 9 memories
+     - 43,400 synthesized cells, 1,335 hold cells, one lockup latch
    * - Whole block
-     - 166,411, 1,235 spare cells and 33 memories
+     - 166,430, 1,235 spare cells and 33 memories
      - four slices and the top
 
 The figures are those of the 943 ps grade. The top's synthesized cells
-stay under the size check's 45,000, at 42,554 at 943 ps and 41,244 at
-870 ps, where the top is synthesized at high effort. The 40-byte cut, the
+stay under the size check's 45,000, at 43,315 at 943 ps and 41,834 at
+870 ps, where the top is synthesized at high effort. The dealing and drain
+choice of release 1.11 added about 760 cells to the top. The 40-byte cut, the
 dealing by the row's unused slices and the drain choice of release 1.10
 added about 1,200 cells to the top and 120 to the slice. Release
 1.2 added 513 registers to the gather packer (its order and inline

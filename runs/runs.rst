@@ -403,6 +403,16 @@ Records
   with the directed rate cases before and after, what was tried and left
   out, the new layouts with the 870 ps top's named repairs, and the whole
   runs of every configuration.
+- ``r31_drain_rate.rst``: the two columns whose input stopped for up to
+  52 cycles, their causes traced, release 1.11's dealing, row rotation and
+  drain choice with the directed rate cases and the rate probe before and
+  after, a trial of pair pulls (``r31_pair_pull.patch``) left out for the
+  top's size, the new layouts of the tops and the whole runs of every
+  configuration.
+- ``signoff_1_11.txt``: the output of every configuration's whole run with
+  ``--record`` in release 1.11.
+- ``signoff_release_1_11.txt``: the output of release 1.11's runs with
+  ``--release``.
 - ``signoff_1_10.txt``: the output of every configuration's whole run with
   ``--record`` in release 1.10.
 - ``signoff_release_1_10.txt``: the output of release 1.10's runs with
